@@ -1,0 +1,494 @@
+Elbert-TSS specification
+========================
+
+Elbert-TSS splices advertisements into a live MPEG transport stream. Two multi-program
+transport streams enter on 8-bit parallel TS ports: the network feed (``net``) and the
+insertion server's stream (``ins``). The spliced stream leaves on a third port (``out``).
+Between breaks the chip passes the network feed through, with its timestamps corrected for
+the time each packet spent inside. At a cue it replaces the components of one network
+program by the insertion server's, each component at an access unit boundary, and puts
+them on the network's timeline. A pacing engine holds back insertion video where the
+decoder buffer of the spliced program would otherwise overflow.
+
+The chip runs its datapath on a 108 MHz core clock, holds about 30,000 standard cells and
+12 SRAM macros, and sits in a 70-pad ring on IHP SG13G2. It is controlled over SPI by the
+line card's microcontroller. Register and pin details are in the Elbert-TSS interface
+description. This document covers behaviour, clocking, floorplan and budgets.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   ts_net_* -> ts_rx -> cdc_fifo -> ts_parser -> pid_map/splice -> la_writer -> 4 x 1024x64 lookahead
+                                                                -> au_index  -> 512x64 index -> pacer -> 512x32 trajectory
+   ts_ins_* -> (the same, second copy)
+   lookahead (both) -> out_sched grant -> assembler + restamper -> out_fifo -> cdc_fifo -> ts_tx -> ts_out_*
+
+Each input accepts one byte per ``ts_clk`` cycle. The parser aligns packets, reads the
+headers, and looks the PID up in the input's PID map. A packet that the map forwards is
+written with a 4-byte stamp word into the next free slot of the input's lookahead. The
+output scheduler grants one packet per output slot, the oldest due packet first, or a null
+packet when nothing is due. The assembler reads the granted slot, rewrites PID, continuity
+counter and timestamps, and writes the output FIFO, from which the TS transmitter sends
+one byte per ``ts_clk`` cycle.
+
+Packets
+-------
+
+A packet starts with a byte for which ``ts_X_start`` and ``ts_X_valid`` are high and whose
+value is 0x47, and has 188 bytes. Bytes are counted only in cycles with ``ts_X_valid``
+high, so a source can pause between any two bytes.
+
+Alignment errors are handled as follows.
+
+* A start flag inside a packet ends that packet, which is discarded, and counts a sync
+  error. The flagged byte begins a new packet if it is 0x47.
+* A start flag on a byte other than 0x47 counts a sync error, and bytes are dropped until
+  the next valid start.
+* A byte lost in the input FIFO (the FIFO was full) discards the packet it belongs to and
+  counts an overflow.
+* A packet with ``transport_error_indicator`` set is discarded and counts a sync error.
+
+For each packet the parser extracts the PID, ``payload_unit_start_indicator`` (PUSI),
+``adaptation_field_control``, the continuity counter, the PCR when the adaptation field
+carries one, and the PES header fields when the packet starts a PES packet.
+
+A packet starts a PES packet when PUSI is set, it has a payload, and the payload begins
+with 00 00 01 followed by a ``stream_id`` of 0xBD or 0xC0 to 0xEF. Such a packet is an
+**access unit boundary** when its PES header carries a PTS. We treat every PES packet of
+video and audio as one access unit, which is how broadcast encoders send them. The decode
+time of an access unit is its DTS if present, else its PTS. In video packets the parser
+also looks for an MPEG-2 picture start code (00 00 01 00) and marks the access unit as a
+key unit when the picture coding type is 1 (I picture).
+
+Continuity is checked per map entry on packets with a payload. A counter that is not the
+last one plus one (modulo 16), and not a repeat of it, counts a continuity error. The
+packet is still forwarded, because the output counter is regenerated.
+
+PID map
+-------
+
+Each input has a PID map of ``PID_MAP_DEPTH`` entries (16 in this design) in two banks,
+active and standby. Lookups use the active bank. The host writes only the standby bank,
+and the two banks change roles at a **bank swap**. An entry holds:
+
+============  =====  =====================================================================
+field         bits   meaning
+============  =====  =====================================================================
+in_pid        13     PID on the input
+out_pid       13     PID on the output
+class         2      0 data, 1 video, 2 audio, 3 reserved (treated as data)
+keep          1      the PID may be forwarded at all
+splice        1      the entry is a component of the spliced program
+program       2      program slot of the entry, selects its timestamp offset
+============  =====  =====================================================================
+
+The lowest-numbered entry whose ``in_pid`` matches and whose ``keep`` bit is set wins. A
+packet with no such entry is dropped.
+
+Every entry of the active bank also has an **on-air** bit and an **armed** bit, which the
+chip keeps. After reset and after a bank swap, network entries are on air and insertion
+entries are off air, and no entry is armed.
+
+A packet is forwarded when its entry is on air after the packet's own switch decision
+(see below). Network entries with ``splice`` clear are therefore forwarded at all times.
+Insertion entries with ``splice`` clear are never forwarded.
+
+A bank swap of an input happens at the next packet boundary of that input after it is
+requested. It is requested by the host through ``CTRL.swap_net`` or ``CTRL.swap_ins`` while
+no event is armed, or by the splice controller when it arms an event (see below). Either
+way it happens only if the standby bank's ready bit is set, and it clears that bit.
+
+Splicing
+--------
+
+A **cue** gives an event PTS ``S`` on the network's timeline (33 bits, 90 kHz) and a
+direction: out of network (a break starts) or back to the network (the break ends). An out
+cue may also give a break duration. Cues come from two places.
+
+* An SCTE-35 ``splice_insert`` on the network input's cue PID (register ``CUE_PID``). The
+  section must start in the packet (pointer field 0), be unencrypted, and have
+  ``program_splice_flag`` 1, ``splice_immediate_flag`` 0 and ``time_specified_flag`` 1.
+  ``S`` is ``pts_time`` plus ``pts_adjustment``. ``out_of_network_indicator`` gives the
+  direction, and ``break_duration`` gives the duration when ``duration_flag`` is set.
+  ``splice_event_cancel_indicator`` set, or any other command, is ignored. The CRC is
+  not checked.
+* A write of ``CUE_CMD`` after ``CUE_PTS`` and ``CUE_DURATION``.
+
+The splice controller has four states.
+
+=============  ================================  ============================================
+state          left by                           then
+=============  ================================  ============================================
+IDLE           an out cue                        OUT_ARMED
+OUT_ARMED      every armed entry has switched    BREAK, or RETURN_ARMED with ``S + duration``
+BREAK          a return cue                      RETURN_ARMED
+RETURN_ARMED   every armed entry has switched    IDLE
+=============  ================================  ============================================
+
+A cue that does not fit the state (an out cue outside IDLE, a return cue outside BREAK) is
+discarded and counted in ``STATUS.cue_dropped``. When a register cue and a stream cue
+arrive in the same cycle, the register cue is taken and the stream cue is discarded.
+
+On an out cue the controller first swaps the insertion map if its standby bank is ready,
+and then arms every entry with ``splice`` set on both inputs. On a return cue it swaps the
+network map if its standby bank is ready, and then arms the same way. While an event is
+armed, host writes to either standby bank are refused and flagged in
+``STATUS.standby_refused``.
+
+An armed entry switches at its first access unit boundary whose PTS is at or after the
+event PTS. The PTS of an insertion packet is first taken onto the network timeline (see
+Timestamps). The boundary packet itself belongs to the new state, so
+
+* at an out event a network entry goes off air and the boundary packet is dropped, and an
+  insertion entry goes on air and the boundary packet is forwarded,
+* at a return event the reverse happens.
+
+Data-class entries have no access units. An armed data entry switches together with the
+first video entry of its input that switches, or at the deadline.
+
+A component that stops before the event PTS would keep the event armed for ever, so each
+event has a **deadline**. When an access unit boundary of any armed entry of an input has a
+PTS at or after ``S + DEADLINE``, every entry of that input that is still armed switches at
+once and ``STATUS.forced`` is set. The host can also end the armed event at once with
+``CTRL.cue_force``, which switches every armed entry on both inputs.
+
+PTS comparisons are modulo 2^33: ``a`` is at or after ``b`` when ``(a - b) mod 2^33`` is
+below 2^32.
+
+Only one network program is spliced at a time. Its program slot is ``SPLICE.net_program``,
+and the insertion program that replaces it is ``SPLICE.ins_program``.
+
+Timestamps
+----------
+
+System time counts the 27 MHz station clock, advancing on every fourth ``core_clk`` cycle.
+It is kept twice: as a 32-bit tick count, and in PCR form (33-bit base at 90 kHz and a
+9-bit extension modulo 300). Both are cleared by the chip reset only.
+
+When a packet with a PCR arrives, the restamper records the offset of that entry's program
+on that input as ``off[input][program] = PCR - t_arrival`` in PCR form, where
+``t_arrival`` is the system time at which the parser saw the packet's sync byte.
+
+Every forwarded packet that carries a PCR leaves with
+
+``PCR_out = t_grant + off_net[p] + PCR_LEAD - DELAY``
+
+where ``t_grant`` is the system time at which the packet was granted, ``p`` is the
+packet's own program for network packets and ``SPLICE.net_program`` for insertion packets,
+``DELAY`` is the fixed delay register (in 90 kHz units), and ``PCR_LEAD`` is the design
+constant of 900 ticks (one base unit is 300 ticks) that covers the time from grant to the
+PCR bytes at the output pins. A network packet's PCR thus changes only by the jitter of its
+output slot, and the PCR of every packet matches the time it actually leaves, which keeps
+the PCR error far inside the 500 ns of ISO/IEC 13818-1.
+
+Network PTS and DTS pass unchanged. The PTS and DTS of every forwarded insertion packet are
+moved onto the network's timeline:
+
+``PTS_out = PTS_in + delta``, with ``delta = base(off_net[n] - off_ins[i])`` modulo 2^33
+
+where ``n`` and ``i`` are the two splice program slots and ``base`` is the 90 kHz part of a
+PCR-form difference (the base difference less one when the extension difference borrows).
+Marker bits are kept.
+
+Departure and pacing
+--------------------
+
+Outside the pacing rule below, a packet is due ``DELAY`` after its arrival stamp. The
+output scheduler grants when the output FIFO holds 60 bytes or fewer. It grants the due
+packet with the older stamp, the network's on a tie, and a null packet (PID 0x1FFF, payload
+of 0xFF bytes) when no packet is due. While ``CTRL.out_enable`` is clear nothing is granted
+and nothing leaves. Each input keeps at most 168 packets. A forwarded packet that finds no
+free slot is dropped and counted in ``DROPS``.
+
+The pacing engine keeps one decoder buffer model for the video of the spliced program, in
+units of whole packets. ``F`` rises by one for each granted packet whose stamp word marks it
+as paced (a forwarded packet of an entry with ``splice`` set and class video), on either
+input. It falls by the size of each on-air video access unit of those entries when that
+unit's removal time is reached. The removal time in system time is the unit's decode time
+less the base of its input's program offset plus ``DELAY``. ``F`` is kept at all times, so
+the network's undecoded tail is in the model when a break starts. While the controller is
+in OUT_ARMED, BREAK or RETURN_ARMED, an insertion paced packet is due only while
+``F < VBV_SIZE``. Network packets are never held.
+
+Access unit records
+-------------------
+
+For each input, ``au_index`` logs every access unit of the lowest-numbered entry that has
+``splice`` set and class video. A unit ends at the next boundary of the same entry, and its
+record is then written to the next word of the input's index SRAM (512 records, circular).
+The host can read the records, for example to choose the PTS of a register cue.
+
+================  =====  ===============================================================
+index field       bits   meaning
+================  =====  ===============================================================
+[63:31]           33     decode time (DTS, else PTS)
+[30:19]           12     size in packets, boundary packet included
+[18:11]           8      slot of the boundary packet (the write slot if it was dropped)
+[10:6]            5      map entry
+[5:4]             2      program
+[3]               1      on air (the boundary packet was forwarded)
+[2]               1      key unit (an I picture start code was seen)
+[1:0]             2      0
+================  =====  ===============================================================
+
+The pacer reads each new record. For on-air records it writes a trajectory record to its
+input's trajectory SRAM (512 words, circular): removal time in 90 kHz units in bits [31:12]
+(20 bits, modulo 2^20) and size in packets in bits [11:0]. It reads the oldest trajectory
+record back when its removal time is reached and takes its size off ``F``.
+
+Lookahead
+---------
+
+Each input has four 1024x64 banks. Slot ``s`` (0 to 167) lies in bank ``s mod 4`` at words
+``24 * (s div 4)`` to ``24 * (s div 4) + 23``, so consecutive slots use different banks.
+Slot byte ``b`` (0 to 191) is byte ``b mod 8`` of word ``b div 8``, byte 0 in bits [63:56].
+Slot bytes 0 to 3 are the stamp word and bytes 4 to 191 the packet, whose PID field already
+holds ``out_pid``.
+
+==========  ==================================================================
+stamp byte  content
+==========  ==================================================================
+0           [7:6] program, [5] paced, [4] input (0 net, 1 ins), [3:0] 0
+1 to 3      arrival time, low 24 bits of the tick count
+==========  ==================================================================
+
+A bank is read or written one word a cycle. When the writer and the reader want the same
+bank in the same cycle the reader wins, and the writer holds the word in its own buffer of
+two words. The reader never reads a slot that the writer has not completed.
+
+Read pipeline
+-------------
+
+The time from grant to output FIFO write is fixed, so ``t_grant`` fixes each PCR:
+
+====  ====================================================================================
+edge  stage
+====  ====================================================================================
+0     grant registered (input, slot, ``t_grant``)
+1     bank select and word address in the wrapper input flops
+2     macro samples the address, data out 7.6 ns later at the slow corner
+3     ``A_DOUT`` in the wrapper capture flops
+4     bank mux (4 to 1) flop at the east end of the input's macro channel
+5     input select (2 to 1), PID, continuity counter and timestamp substitution
+6     output FIFO write of word 0, then one word a cycle
+====  ====================================================================================
+
+A PTS or DTS field can straddle two 64-bit words (for example, with a 4-byte adaptation
+field PTS[32:15] lies in word 2 and PTS[14:0] in word 3). The high part is written with the
+carry of the low part assumed zero. When the low part in the next word carries, the
+assembler sends a byte-lane correction with that next word, and ``out_fifo`` rewrites the
+affected bytes of the word it wrote one cycle earlier. The correction reaches the port
+hundreds of cycles before the word leaves.
+
+The output continuity counter is regenerated per output PID. It rises by one on each packet
+with a payload, so each output PID is continuous across splices.
+
+Clocks
+------
+
+=============  ===================  ======================  =========================  ======================================
+clock          func and bist        shift                   setup / hold uncertainty   domain
+=============  ===================  ======================  =========================  ======================================
+``core_clk``   9.259 ns (108 MHz)   40 ns                   0.3 / 0.05 ns              everything but the two below
+``ts_clk``     37.037 ns (27 MHz)   40 ns                   0.9 / 0.05 ns              TS port registers, TS side of FIFOs
+``spi_sclk``   40 ns (25 MHz)       40 ns                   1.0 / 0.05 ns              SPI shift register, count and decode
+=============  ===================  ======================  =========================  ======================================
+
+The three clocks are asynchronous. Every crossing is a ``sync_2ff`` on a single bit or a
+Gray pointer, or data held stable and qualified by such a bit. The three sign-off modes
+are ``func``, ``shift`` (scan shift, every clock at 25 MHz) and ``bist`` (memory BIST at
+speed on ``core_clk``). Every mode holds all three mode pins by case analysis.
+
+========  ===========  =========  ==========
+mode      test_mode    scan_en    mbist_en
+========  ===========  =========  ==========
+func      0            0          0
+shift     1            1          0
+bist      0            0          1
+========  ===========  =========  ==========
+
+The ``core_clk`` tree has a unit-level clock gate at the root of each unit's branch, with
+its enable registered one cycle ahead beside the gate, and register-level gates below.
+Units that only react to events (pacer, splice controller, au_index, restamper offsets,
+output scheduler and assembler between packets, an input front end with its input
+disabled) have their unit gate closed when idle. ``test_mode`` opens every clock gate.
+
+Resets
+------
+
+=================  =====================================  =====================================================
+reset              source                                 what it resets
+=================  =====================================  =====================================================
+chip               ``rst_n`` pad                          every register of every domain
+core datapath      ``CTRL.core_reset``                    parsers, map on-air and armed bits, writers,
+                                                          au_index, splice controller, pacer, restamper
+                                                          offsets, and the whole output path
+TS ports           ``CTRL.ts_reset``                      both ``ts_rx``, both input FIFOs, and the whole
+                                                          output path
+SPI frame          ``spi_cs_n`` high                      SPI shift register, bit count and frame decode
+BIST hold          rising ``mbist_en``                    as core datapath, until BIST is done and
+                                                          ``mbist_en`` is low
+=================  =====================================  =====================================================
+
+The **output path** is ``out_sched``, ``assembler``, ``out_fifo``, the output FIFO and
+``ts_tx``. It is always reset as one unit, so that the written and sent byte counts restart
+together. A grant in flight is cancelled, and no grant is made until both clock sides of
+the output path have left reset.
+
+Each reset enters the asynchronous input of the ``rst_sync`` of every domain it reaches,
+together with ``rst_n``, so it reaches gated flops without a clock edge. The register
+bits ``core_reset`` and ``ts_reset`` each clear themselves once every domain they reach
+reports its reset asserted, so each lasts at least two cycles of the slower clock.
+``test_mode`` holds every reset inactive.
+
+While a reset is held the ports behave as follows.
+
+* An input whose parser or ``ts_rx`` is in reset accepts nothing. After release it drops
+  bytes until the next packet start.
+* The output stops at once (the packet in flight is cut, ``ts_out_valid`` low) and
+  restarts with a whole packet.
+* SPI frames are ignored while ``rst_n`` is low.
+
+The SPI domain has no synchronizer, because ``spi_sclk`` runs only inside frames. Its
+flops are cleared while ``rst_n`` is low or ``spi_cs_n`` is high. The clear is released at
+once when ``spi_cs_n`` falls (timed as recovery against ``spi_sclk``). It is asserted only
+after ``spi_cs_n`` has been high for two ``core_clk`` edges, which gives at least 9 ns
+after the last falling edge of ``spi_sclk`` for the frame to be stored. A completed frame
+is held in a register that ``spi_cs_n`` does not clear until the core has taken it.
+
+Test
+----
+
+Scan replaces every flop, with four chains balanced within one flop, stitched by
+placement and shifted at 25 MHz from ``scan_in[3:0]`` to ``scan_out[3:0]``. A chain
+changes clock domain only through a lockup latch and never ends on a synchronizer's first
+stage. In the RTL, ``scan_out[3:2]`` are low and ``scan_out[1:0]`` carry BIST done and
+fail while ``mbist_en`` is high. The chain ends are muxed in by ``scan_en``.
+
+``mbist_en`` is a static test pin, synchronized into ``core_clk``. Its rising edge holds the
+datapath in reset and starts one March C- pass on all 12 macros in parallel at 108 MHz.
+Each ``sram_sp`` keeps both of its ports idle for one cycle before and one cycle after
+every change of ``A_BIST_EN``. BIST done and fail stay on ``scan_out[1:0]`` and in
+``BIST_STATUS`` until ``mbist_en`` falls, and the datapath leaves reset only then, so no
+slot state points at March data.
+
+SRAM use
+--------
+
+``A_MEN`` is high only in a cycle with a read or a write, and ``A_WEN`` and ``A_REN`` are
+low whenever ``A_MEN`` is low, because the macro draws clock power from them even when
+deselected. ``A_DLY`` is tied high. Every macro input comes from a wrapper flop placed at
+the pin, and ``A_DOUT`` is captured in a wrapper flop loaded only in the cycle after a
+read.
+
+=============  ========================  =====  ==============================================
+memory         macro                     count  use
+=============  ========================  =====  ==============================================
+lookahead      RM_IHPSG13_1P_1024x64     8      42 slots of 24 words each (1008 words used)
+index          RM_IHPSG13_1P_512x64      2      one access unit record a word
+trajectory     RM_IHPSG13_1P_512x32      2      one removal record a word
+=============  ========================  =====  ==============================================
+
+Sizes and margins
+-----------------
+
+The main figures follow from the packet rate. A full-rate input delivers one byte per
+``ts_clk`` cycle, so one 188-byte packet every 188 x 37.037 ns = 6.96 us, which is 752
+``core_clk`` cycles. A lookahead bank moves a packet in 24 cycles, so the read and write
+traffic of one input uses about 6% of its banks' cycles.
+
+=========================================  =======================================================
+figure                                     derivation
+=========================================  =======================================================
+lookahead per input                        168 slots = 168 x 6.96 us = 1.17 ms of full-rate input
+``DELAY`` default                          9 x 11.1 us = 100 us, well inside the lookahead
+grant to output FIFO                       6 ``core_clk`` cycles = 55.6 ns, fixed
+output grant threshold                     60 bytes = 2.2 us of output, against 6 cycles to the first word
+output FIFO                                32 words = 256 bytes, which holds 60 bytes plus one 188-byte
+                                           packet (24 words) plus the output FIFO crossing
+PCR error                                  grant to departure varies only by the output FIFO crossing,
+                                           a few ``ts_clk`` cycles (about 150 ns), against 500 ns
+macro area                                 8 x 784.5 x 336.5 + 2 x 784.5 x 191.3 + 2 x 416.6 x 191.3
+                                           um2 = 2.571 mm2
+core outline                               (2.571 mm2 of macros + cell area) / 0.53, square; about
+                                           2.56 mm on a side with 0.9 mm2 of cells
+die outline                                core plus the 180 um pad ring and its clearance on each side,
+                                           about 3.26 mm
+busiest pad edge                           west: 20 signal, 2 core supply and 2 I/O supply pads of
+                                           80 um, 1.92 mm of about 2.9 mm
+=========================================  =======================================================
+
+Timing budgets
+--------------
+
+Targets hold at the slow corner (1.08 V, 125 C) with 5% OCV on cells and nets, and hold is
+also checked at the fast corner.
+
+==================  ==========================================================================
+path                budget
+==================  ==========================================================================
+SRAM read           9.259 - 0.3 - 1.05 x 7.58 (access at the slow corner) leaves about 1.0 ns
+                    for the ``A_DOUT`` wire and the capture setup, plus the lead of the macro clock
+SRAM inputs         setup (up to 0.97 ns) has several ns to spare. Hold (up to 1.0 ns at the
+                    slow corner, against 0.4 ns clock to Q) binds, and is met by clocking each
+                    macro 0.6 to 1.0 ns ahead of its wrapper flops
+TS input            37.037 - 24 - 0.9 = 12.1 ns, plus the capture clock's insertion, for pad,
+                    wire and setup
+TS output           37.037 - 24 - 0.9 = 12.1 ns for clock insertion (at most 3.5 ns), clock to Q,
+                    wire and the 16 mA pad into 10 pF (about 4.7 ns)
+SPI                 40 - 18 - 1 = 21 ns each way, on full-period paths
+pacer fullness      one 13-bit add, compare and select in 8.9 ns, with the operands summed a
+                    cycle earlier
+==================  ==========================================================================
+
+Load states and power
+---------------------
+
+=========  ====================================================  ===============================================
+state      traffic                                               target
+=========  ====================================================  ===============================================
+full       both inputs at full rate through a splice, output at  reference. Static IR drop within 2% per rail at
+           full rate                                             1.25 times this power, so 1.6% at this power
+partial    network at full rate passing through, insertion       core power (cells and SRAMs, pads left out) at
+           input idle                                            most 55% of full
+idle       no traffic, output disabled, configuration loaded,    standard-cell power at most 15% of the full
+           clocks running                                        load's standard-cell power
+=========  ====================================================  ===============================================
+
+Partial over full is (S + I) / (S + 2I + X), where S is what runs in both states, I one
+input path and X the splice machinery. We meet it by keeping S small (output path gated
+per word and per packet), by gating a front end whose input is idle, and by letting the
+splice machinery react only to events, so it draws almost nothing outside a break. At
+least 90% of flops sit behind a clock gate. Each state is its own analysis case on the one
+core rail, at the typical corner, from the testbench run of that state on the final
+netlist.
+
+Floorplan
+---------
+
+Data flows from west to east. The core is square and holds the macros and the cells at
+53% utilization.
+
+* West strip: both front ends, network in the north half and insertion in the south half.
+  The TS input registers of both inputs form one cluster near the south end of the west
+  edge, next to their pads.
+* Lookahead blocks: four 1024x64 macros per input in two columns, the upper pair in R0
+  (pins down) and the lower pair in MX (pins up), facing a channel that holds the wrapper
+  flops and the bank mux. The network block is flush with the north edge of the core and
+  the insertion block with the south edge.
+* Middle band: the index macros face the band from its top (network, R0) and bottom
+  (insertion, MX) at the west end, and the trajectory macros likewise at the east end.
+  The splice controller, register file, pacing engine and BIST controller sit between.
+* East strip: scheduler, assembler, restamper and output FIFO, with the output TS
+  registers near the south end of the east edge.
+* SPI logic sits at the north edge next to its pads. Macros keep 40 um halos.
+
+``core_clk`` and ``ts_clk`` enter at the centre of the south edge. ``ts_clk`` runs as a
+buffered trunk west and east to the two TS register clusters, with its insertion delay
+within 3.5 ns from the pad at the slow corner. ``spi_sclk`` has a small tree at the north
+edge. The grid has Metal1 followpins, Metal5 straps that cross every macro's Metal4 supply
+pins, TopMetal1 and TopMetal2 straps, and a core ring on the top metals fed by six
+``VDD`` and six ``VSS`` pads, at least one pair on each edge. Signals route on Metal1 to
+Metal5 only.
