@@ -1,0 +1,386 @@
+// Front end of one TS input: parser, PID map, lookahead writer and access unit index
+// behind one unit clock gate. Requests that arrive while the gate is closed are caught in a
+// few flops on the free-running clock and open the gate for the next cycle, so the unit
+// runs only while bytes, requests or its own work are pending.
+
+module front_end #(
+  parameter bit IS_INSERTION = 1'b0,
+  parameter int PID_MAP_DEPTH = 16
+) (
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             rst_config_n,
+  input  logic                             test_mode,
+  // The stamp keeps the low 24 bits of the tick count.
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0]                      time_ticks,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [32:0]                      time_base,
+  input  logic [8:0]                       time_ext,
+
+  input  logic                             fifo_empty,
+  input  logic [9:0]                       fifo_data,
+  output logic                             fifo_pop,
+
+  input  logic                             enable,
+  input  logic [12:0]                      cue_pid,
+  input  logic                             cue_pid_enable,
+  input  logic                             map_write,
+  input  logic [$clog2(PID_MAP_DEPTH)-1:0] map_address,
+  input  logic [31:0]                      map_write_data,
+  input  logic                             map_read_active,
+  input  logic [$clog2(PID_MAP_DEPTH)-1:0] map_read_address,
+  output logic [31:0]                      map_read_data,
+  input  logic                             swap_request,
+  output logic                             swap_done,
+  output logic                             active_bank,
+
+  input  logic                             event_arm,
+  input  logic                             event_swap,
+  input  logic                             event_return,
+  input  logic [32:0]                      event_pts,
+  input  logic [32:0]                      event_deadline,
+  input  logic                             event_force,
+  output logic                             armed_any,
+  output logic                             entry_switched,
+  output logic                             entry_forced,
+
+  output logic                             pcr_valid,
+  output logic [1:0]                       pcr_program,
+  output logic [32:0]                      pcr_base,
+  output logic [8:0]                       pcr_ext,
+  output logic [32:0]                      arrival_base,
+  output logic [8:0]                       arrival_ext,
+
+  output logic                             cue_valid,
+  output logic                             cue_out_of_network,
+  output logic [32:0]                      cue_pts,
+  output logic                             cue_duration_valid,
+  output logic [32:0]                      cue_duration,
+  output logic [31:0]                      cue_event_id,
+
+  output logic [3:0]                       bank_request,
+  output logic [3:0]                       bank_write,
+  output logic [9:0]                       bank_address [4],
+  output logic [63:0]                      bank_write_data,
+  input  logic                             read_request,
+  input  logic [1:0]                       read_bank,
+  input  logic [9:0]                       read_address,
+  output logic                             slot_commit,
+  input  logic                             slot_free,
+
+  output logic                             index_request,
+  output logic                             index_write,
+  output logic [8:0]                       index_address,
+  output logic [63:0]                      index_write_data,
+  input  logic [63:0]                      index_read_data,
+  input  logic                             index_read_valid,
+  output logic [8:0]                       index_write_pointer,
+  input  logic                             pacer_read_request,
+  input  logic [8:0]                       pacer_read_address,
+  output logic                             pacer_read_ack,
+  output logic [63:0]                      pacer_read_data,
+  input  logic                             host_read_request,
+  input  logic [8:0]                       host_read_address,
+  output logic                             host_read_ack,
+  output logic [63:0]                      host_read_data,
+
+  output logic                             forwarded,
+  output logic                             dropped,
+  output logic                             sync_error,
+  output logic                             cc_error,
+  output logic                             overflow
+);
+
+  localparam int INDEX_BITS = $clog2(PID_MAP_DEPTH);
+
+  // Requests caught on the free-running clock
+  logic        swap_request_seen;
+  logic        event_arm_seen;
+  logic        event_force_seen;
+  logic        slot_free_seen;
+  logic        event_swap_held;
+  logic        event_return_held;
+  logic [32:0] event_pts_held;
+  logic [32:0] event_deadline_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_request_seen <= 1'b0;
+      event_arm_seen <= 1'b0;
+      event_force_seen <= 1'b0;
+      slot_free_seen <= 1'b0;
+    end else begin
+      swap_request_seen <= swap_request;
+      event_arm_seen <= event_arm;
+      event_force_seen <= event_force;
+      slot_free_seen <= slot_free;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_swap_held <= 1'b0;
+      event_return_held <= 1'b0;
+      event_pts_held <= 33'd0;
+      event_deadline_held <= 33'd0;
+    end else if (event_arm) begin
+      event_swap_held <= event_swap;
+      event_return_held <= event_return;
+      event_pts_held <= event_pts;
+      event_deadline_held <= event_deadline;
+    end
+  end
+
+  // Unit clock gate
+  logic unit_clk;
+  logic clock_on;
+  logic wake;
+  logic parser_busy;
+  logic map_busy;
+  logic writer_busy;
+  logic index_busy;
+
+  assign wake = (enable && !fifo_empty) || swap_request || event_arm || event_force || slot_free
+             || pacer_read_request || host_read_request
+             || swap_request_seen || event_arm_seen || event_force_seen || slot_free_seen
+             || parser_busy || map_busy || writer_busy || index_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_on <= 1'b0;
+    end else begin
+      clock_on <= wake;
+    end
+  end
+
+  // A caught request is acted on in the cycle after it arrives, so the gate must be open then.
+  a_requests_clocked : assert property (@(posedge clk)
+    !(swap_request_seen || event_arm_seen || event_force_seen || slot_free_seen) || clock_on);
+
+  // Nothing leaves the unit while its clock is stopped.
+  a_outputs_clocked : assert property (@(posedge clk)
+    !(fifo_pop || |bank_write || index_request) || clock_on);
+
+  clk_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (clock_on),
+    .test_mode (test_mode),
+    .gated_clk (unit_clk)
+  );
+
+  // Parser
+  logic        start_allowed;
+  logic        word_space;
+  logic        packet_close;
+  logic        packet_open;
+  logic        byte_valid;
+  logic [7:0]  byte_data;
+  logic [7:0]  byte_position;
+  logic        packet_discard;
+  logic        header_valid;
+  logic [12:0] pid;
+  logic        has_payload;
+  logic [3:0]  continuity;
+  logic        packet_end;
+  logic        packet_good;
+  logic        au_boundary;
+  logic [32:0] pts;
+  logic [32:0] decode_time;
+  logic        key_seen;
+  logic        pcr_present;
+  logic [23:0] arrival_ticks;
+  logic        actions_pending;
+
+  assign start_allowed = !actions_pending;
+
+  ts_parser #(
+    .IS_INSERTION (IS_INSERTION)
+  ) u_parser (
+    .clk                (unit_clk),
+    .rst_n              (rst_n),
+    .clock_on           (clock_on),
+    .enable             (enable),
+    .time_ticks         (time_ticks[23:0]),
+    .time_base          (time_base),
+    .time_ext           (time_ext),
+    .fifo_empty         (fifo_empty),
+    .fifo_data          (fifo_data),
+    .fifo_pop           (fifo_pop),
+    .cue_pid            (cue_pid),
+    .cue_pid_enable     (cue_pid_enable),
+    .start_allowed      (start_allowed),
+    .word_space         (word_space),
+    .packet_close       (packet_close),
+    .packet_open        (packet_open),
+    .byte_valid         (byte_valid),
+    .byte_data          (byte_data),
+    .byte_position      (byte_position),
+    .packet_discard     (packet_discard),
+    .header_valid       (header_valid),
+    .pid                (pid),
+    .has_payload        (has_payload),
+    .continuity         (continuity),
+    .packet_end         (packet_end),
+    .packet_good        (packet_good),
+    .au_boundary        (au_boundary),
+    .pts                (pts),
+    .decode_time        (decode_time),
+    .key_seen           (key_seen),
+    .pcr_present        (pcr_present),
+    .pcr_base           (pcr_base),
+    .pcr_ext            (pcr_ext),
+    .arrival_ticks      (arrival_ticks),
+    .arrival_base       (arrival_base),
+    .arrival_ext        (arrival_ext),
+    .cue_valid          (cue_valid),
+    .cue_out_of_network (cue_out_of_network),
+    .cue_pts            (cue_pts),
+    .cue_duration_valid (cue_duration_valid),
+    .cue_duration       (cue_duration),
+    .cue_event_id       (cue_event_id),
+    .sync_error         (sync_error),
+    .overflow           (overflow),
+    .busy               (parser_busy)
+  );
+
+  // PID map
+  logic                  write_needed;
+  logic [12:0]           out_pid;
+  logic [1:0]            entry_program;
+  logic                  paced;
+  logic [INDEX_BITS-1:0] entry_index;
+  logic                  decide_valid;
+  logic                  decide_hit;
+  logic                  decide_forward;
+  logic                  decide_logged;
+  logic                  map_armed_any;
+
+  pid_map #(
+    .IS_INSERTION (IS_INSERTION),
+    .DEPTH        (PID_MAP_DEPTH)
+  ) u_map (
+    .clk              (clk),
+    .unit_clk         (unit_clk),
+    .rst_n            (rst_n),
+    .rst_config_n     (rst_config_n),
+    .map_write        (map_write),
+    .map_address      (map_address),
+    .map_write_data   (map_write_data),
+    .map_read_active  (map_read_active),
+    .map_read_address (map_read_address),
+    .map_read_data    (map_read_data),
+    .swap_request     (swap_request_seen),
+    .event_arm        (event_arm_seen),
+    .event_swap       (event_swap_held),
+    .event_return     (event_return_held),
+    .event_pts        (event_pts_held),
+    .event_deadline   (event_deadline_held),
+    .event_force      (event_force_seen),
+    .swap_done        (swap_done),
+    .active_bank      (active_bank),
+    .armed_any        (map_armed_any),
+    .entry_switched   (entry_switched),
+    .entry_forced     (entry_forced),
+    .actions_pending  (actions_pending),
+    .packet_open      (packet_open),
+    .header_valid     (header_valid),
+    .pid              (pid),
+    .has_payload      (has_payload),
+    .continuity       (continuity),
+    .packet_end       (packet_end),
+    .packet_good      (packet_good),
+    .au_boundary      (au_boundary),
+    .pts              (pts),
+    .write_needed     (write_needed),
+    .out_pid          (out_pid),
+    .entry_program    (entry_program),
+    .paced            (paced),
+    .entry_index      (entry_index),
+    .decide_valid     (decide_valid),
+    .decide_hit       (decide_hit),
+    .decide_forward   (decide_forward),
+    .decide_logged    (decide_logged),
+    .cc_error         (cc_error),
+    .busy             (map_busy)
+  );
+
+  // The arm request counts as armed from the cycle after event_arm.
+  assign armed_any = map_armed_any || event_arm_seen;
+
+  assign pcr_valid = decide_hit && pcr_present;
+  assign pcr_program = entry_program;
+
+  // Lookahead writer
+  logic [7:0] write_slot;
+
+  la_writer #(
+    .IS_INSERTION (IS_INSERTION)
+  ) u_writer (
+    .clk             (unit_clk),
+    .rst_n           (rst_n),
+    .byte_valid      (byte_valid),
+    .byte_data       (byte_data),
+    .byte_position   (byte_position),
+    .packet_discard  (packet_discard),
+    .write_needed    (write_needed),
+    .arrival_ticks   (arrival_ticks),
+    .decide_valid    (decide_valid),
+    .decide_forward  (decide_forward),
+    .entry_program   (entry_program),
+    .paced           (paced),
+    .out_pid         (out_pid),
+    .packet_close    (packet_close),
+    .word_space      (word_space),
+    .write_slot      (write_slot),
+    .slot_free       (slot_free_seen),
+    .read_request    (read_request),
+    .read_bank       (read_bank),
+    .read_address    (read_address),
+    .bank_request    (bank_request),
+    .bank_write      (bank_write),
+    .bank_address    (bank_address),
+    .bank_write_data (bank_write_data),
+    .slot_commit     (slot_commit),
+    .forwarded       (forwarded),
+    .dropped         (dropped),
+    .busy            (writer_busy)
+  );
+
+  // Access unit index
+  au_index #(
+    .DEPTH (PID_MAP_DEPTH)
+  ) u_index (
+    .clk                 (unit_clk),
+    .rst_n               (rst_n),
+    .clock_on            (clock_on),
+    .decide_valid        (decide_valid),
+    .decide_logged       (decide_logged),
+    .decide_forward      (decide_forward),
+    .au_boundary         (au_boundary),
+    .decode_time         (decode_time),
+    .key_seen            (key_seen),
+    .write_slot          (write_slot),
+    .entry_index         (entry_index),
+    .entry_program       (entry_program),
+    .swap_done           (swap_done),
+    .index_request       (index_request),
+    .index_write         (index_write),
+    .index_address       (index_address),
+    .index_write_data    (index_write_data),
+    .index_read_valid    (index_read_valid),
+    .index_write_pointer (index_write_pointer),
+    .pacer_read_request  (pacer_read_request),
+    .pacer_read_address  (pacer_read_address),
+    .pacer_read_ack      (pacer_read_ack),
+    .host_read_request   (host_read_request),
+    .host_read_address   (host_read_address),
+    .host_read_ack       (host_read_ack),
+    .busy                (index_busy)
+  );
+
+  // Index read data is held in the SRAM wrapper's capture flops until the next read.
+  assign pacer_read_data = index_read_data;
+  assign host_read_data = index_read_data;
+
+endmodule

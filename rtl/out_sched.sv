@@ -1,0 +1,401 @@
+// Output scheduler. We keep a queue of committed slots per input, fetch the stamp word of
+// each head slot with a one-word read, and grant one packet per output slot once the output
+// level is at or below the threshold: the due head with the older stamp (the network's on a
+// tie), or a null packet. A granted slot is read as 24 words on consecutive cycles from edge 0.
+
+module out_sched #(
+  parameter int SLOTS = 168,
+  parameter int THRESHOLD = 60,
+  parameter int WAKE_MARGIN = 2
+) (
+  input  logic        clk,
+  // verilator lint_off SYNCASYNCNET
+  input  logic        rst_n,
+  // verilator lint_on SYNCASYNCNET
+  input  logic        rst_datapath_n,
+  input  logic        test_mode,
+  input  logic [23:0] time_ticks,
+  input  logic [32:0] time_base,
+  input  logic [8:0]  time_ext,
+  input  logic        out_enable,
+  input  logic [15:0] delay,
+  input  logic        output_ts_ready,
+
+  input  logic [1:0]  slot_commit,
+  output logic [1:0]  slot_free,
+  output logic [1:0]  read_request,
+  output logic [1:0]  read_bank [2],
+  output logic [9:0]  read_address [2],
+  input  logic [63:0] head_word [2],
+
+  input  logic        hold_insertion_paced,
+  output logic        paced_grant,
+  output logic        paced_grant_input,
+
+  output logic        grant,
+  output logic        grant_input,
+  output logic [1:0]  grant_program,
+  output logic [32:0] grant_base,
+  output logic [8:0]  grant_ext,
+
+  output logic        grant_next,
+  output logic        packet_start,
+  output logic        packet_null,
+  output logic        packet_input,
+  output logic [12:0] packet_pid,
+  output logic        packet_payload,
+  output logic        fetch_pending,
+
+  input  logic        byte_pushed,
+  input  logic [4:0]  out_cdc_level,
+  output logic        out_packet,
+  output logic        null_packet
+);
+
+  localparam logic [8:0]  PACKET_BYTES = 9'd188;
+  localparam logic [4:0]  LAST_WORD = 5'd23;
+  localparam logic [4:0]  LAST_PHASE = 5'd29;
+  localparam logic [7:0]  LAST_SLOT = 8'(SLOTS - 1);
+  localparam logic [12:0] NULL_PID = 13'h1FFF;
+
+  // Unit clock gate
+  logic gated_clk;
+  logic clock_enable;
+  logic wake;
+  logic [1:0] warm;
+
+  clk_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (clock_enable),
+    .test_mode (test_mode),
+    .gated_clk (gated_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_enable <= 1'b0;
+    end else begin
+      clock_enable <= wake;
+    end
+  end
+
+  // Count of gated edges in a row. The due flags and the level flag are registered, so they
+  // are trusted only from the second edge after the gate opens.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      warm <= 2'd0;
+    end else if (!clock_enable) begin
+      warm <= 2'd0;
+    end else if (warm != 2'd3) begin
+      warm <= warm + 2'd1;
+    end
+  end
+
+  // Slot queues
+  // They follow the front ends' slot state, so they are kept through an output path reset.
+  logic [7:0] head [2];
+  logic [7:0] count [2];
+  logic [5:0] head_row [2];
+  logic [9:0] head_base [2];
+
+  for (genvar i = 0; i < 2; i++) begin : g_queue
+    always_ff @(posedge clk or negedge rst_datapath_n) begin
+      if (!rst_datapath_n) begin
+        count[i] <= 8'd0;
+      end else if (slot_commit[i] && !slot_free[i]) begin
+        count[i] <= count[i] + 8'd1;
+      end else if (slot_free[i] && !slot_commit[i]) begin
+        count[i] <= count[i] - 8'd1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_datapath_n) begin
+      if (!rst_datapath_n) begin
+        head[i] <= 8'd0;
+      end else if (slot_free[i]) begin
+        if (head[i] == LAST_SLOT) begin
+          head[i] <= 8'd0;
+        end else begin
+          head[i] <= head[i] + 8'd1;
+        end
+      end
+    end
+
+    assign head_row[i] = head[i][7:2];
+    assign head_base[i] = {head_row[i], 4'd0} + {1'b0, head_row[i], 3'd0};
+  end
+
+  // Output level in bytes
+  logic [8:0] reserved;
+  logic [9:0] level;
+  logic       level_ok;
+  logic       level_near;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved <= 9'd0;
+    end else if (packet_start || byte_pushed) begin
+      reserved <= reserved + (packet_start ? PACKET_BYTES : 9'd0) - {8'd0, byte_pushed};
+    end
+  end
+
+  assign level = {1'b0, reserved} + {5'd0, out_cdc_level};
+  assign level_near = level <= 10'(THRESHOLD + WAKE_MARGIN);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_ok <= 1'b0;
+    end else begin
+      level_ok <= level <= 10'(THRESHOLD);
+    end
+  end
+
+  // Grant in flight
+  logic       active;
+  logic [4:0] phase;
+  logic       packet_paced;
+  logic [1:0] reading;
+  logic [1:0] continuing;
+  logic       last_word;
+
+  assign last_word = active && phase == LAST_WORD;
+
+  for (genvar i = 0; i < 2; i++) begin : g_reading
+    // Reading lasts up to the slot_free cycle, because the head moves only after it.
+    assign reading[i] = active && !packet_null && packet_input == 1'(i) && phase <= LAST_WORD + 5'd1;
+    assign continuing[i] = active && !packet_null && packet_input == 1'(i) && phase < LAST_WORD;
+  end
+
+  // Head stamp fetch
+  logic [1:0]  stamp_valid;
+  logic [1:0]  fetching;
+  logic [2:0]  fetch_age [2];
+  logic [1:0]  fetch_needed;
+  logic [1:0]  start_read;
+  logic [23:0] head_arrival [2];
+  logic [1:0]  head_program [2];
+  logic [1:0]  head_paced;
+  logic [12:0] head_pid [2];
+  logic [1:0]  head_payload;
+
+  for (genvar i = 0; i < 2; i++) begin : g_fetch
+    assign fetch_needed[i] = count[i] != 8'd0 && !stamp_valid[i] && !fetching[i] && !reading[i];
+
+    // The word is in the assembler's bank mux flop four cycles after the request.
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fetching[i] <= 1'b0;
+        fetch_age[i] <= 3'd0;
+      end else if (fetch_needed[i]) begin
+        fetching[i] <= 1'b1;
+        fetch_age[i] <= 3'd1;
+      end else if (fetching[i]) begin
+        // One cycle more than the capture, for the due flag to follow the new stamp
+        if (fetch_age[i] == 3'd6) begin
+          fetching[i] <= 1'b0;
+        end
+        fetch_age[i] <= fetch_age[i] + 3'd1;
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stamp_valid[i] <= 1'b0;
+      end else if (start_read[i]) begin
+        stamp_valid[i] <= 1'b0;
+      end else if (fetching[i] && fetch_age[i] == 3'd5) begin
+        stamp_valid[i] <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        head_arrival[i] <= 24'd0;
+        head_program[i] <= 2'd0;
+        head_paced[i] <= 1'b0;
+        head_pid[i] <= 13'd0;
+        head_payload[i] <= 1'b0;
+      end else if (fetching[i] && fetch_age[i] == 3'd5) begin
+        head_arrival[i] <= head_word[i][55:32];
+        head_program[i] <= head_word[i][63:62];
+        head_paced[i] <= head_word[i][61];
+        head_pid[i] <= head_word[i][20:8];
+        head_payload[i] <= head_word[i][4];
+      end
+    end
+  end
+
+  assign fetch_pending = |fetching;
+
+  // Due flags
+  logic [24:0] delay_ticks;
+  logic [23:0] elapsed [2];
+  logic [23:0] stamp_order;
+  logic [1:0]  due;
+  logic        network_first;
+  logic [1:0]  held;
+
+  assign held[0] = 1'b0;
+  assign held[1] = head_paced[1] && hold_insertion_paced;
+  assign stamp_order = head_arrival[1] - head_arrival[0];
+
+  // One base unit is 300 ticks.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_ticks <= 25'd0;
+    end else begin
+      delay_ticks <= {1'b0, delay, 8'd0} + {4'd0, delay, 5'd0} + {6'd0, delay, 3'd0} + {7'd0, delay, 2'd0};
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_due
+    assign elapsed[i] = time_ticks - head_arrival[i];
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        due[i] <= 1'b0;
+      end else begin
+        due[i] <= stamp_valid[i] && {1'b0, elapsed[i]} >= delay_ticks && !held[i];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      network_first <= 1'b1;
+    end else begin
+      network_first <= stamp_order < 24'h800000;
+    end
+  end
+
+  // Grant decision
+  logic running;
+  logic pick_network;
+  logic pick_insertion;
+  logic pick_packet;
+
+  assign running = out_enable && output_ts_ready;
+  assign pick_network = due[0] && (!due[1] || network_first);
+  assign pick_insertion = due[1] && !pick_network;
+  assign pick_packet = pick_network || pick_insertion;
+  // A head whose stamp is on its way would otherwise lose the slot to a null packet.
+  assign grant_next = clock_enable && warm[1] && running && level_ok && !active && !(|fetch_needed) && !(|fetching);
+  assign start_read[0] = grant_next && pick_network;
+  assign start_read[1] = grant_next && pick_insertion;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant <= 1'b0;
+      packet_start <= 1'b0;
+    end else begin
+      grant <= grant_next && pick_packet;
+      packet_start <= grant_next;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_null <= 1'b0;
+      packet_input <= 1'b0;
+      packet_pid <= 13'd0;
+      packet_payload <= 1'b0;
+      packet_paced <= 1'b0;
+      grant_input <= 1'b0;
+      grant_program <= 2'd0;
+      grant_base <= 33'd0;
+      grant_ext <= 9'd0;
+    end else if (grant_next) begin
+      packet_null <= !pick_packet;
+      packet_input <= pick_insertion;
+      packet_pid <= pick_packet ? head_pid[pick_insertion] : NULL_PID;
+      packet_payload <= pick_packet ? head_payload[pick_insertion] : 1'b1;
+      packet_paced <= pick_packet && head_paced[pick_insertion];
+      grant_input <= pick_insertion;
+      grant_program <= head_program[pick_insertion];
+      grant_base <= time_base;
+      grant_ext <= time_ext;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      phase <= 5'd0;
+    end else if (grant_next) begin
+      active <= 1'b1;
+      phase <= 5'd0;
+    end else if (active) begin
+      if (phase == LAST_PHASE) begin
+        active <= 1'b0;
+      end
+      phase <= phase + 5'd1;
+    end
+  end
+
+  // Read ports
+  for (genvar i = 0; i < 2; i++) begin : g_port
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_request[i] <= 1'b0;
+      end else if (start_read[i] || fetch_needed[i]) begin
+        read_request[i] <= 1'b1;
+      end else if (!continuing[i]) begin
+        read_request[i] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_bank[i] <= 2'd0;
+        read_address[i] <= 10'd0;
+      end else if (start_read[i] || fetch_needed[i]) begin
+        read_bank[i] <= head[i][1:0];
+        read_address[i] <= head_base[i];
+      end else if (continuing[i]) begin
+        read_address[i] <= read_address[i] + 10'd1;
+      end
+    end
+  end
+
+  // Completion
+  // A grant is counted, and its slot freed, only once every word has been read, so a grant
+  // cancelled by an output path reset leaves its slot at the head to be granted again.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_free <= 2'd0;
+      out_packet <= 1'b0;
+      null_packet <= 1'b0;
+      paced_grant <= 1'b0;
+    end else begin
+      slot_free[0] <= last_word && !packet_null && !packet_input;
+      slot_free[1] <= last_word && !packet_null && packet_input;
+      out_packet <= last_word;
+      null_packet <= last_word && packet_null;
+      paced_grant <= last_word && packet_paced;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      paced_grant_input <= 1'b0;
+    end else if (last_word) begin
+      paced_grant_input <= packet_input;
+    end
+  end
+
+  // Wake conditions
+  assign wake = grant_next || active || (|fetch_needed) || (|fetching) || (running && level_near);
+
+  a_fetch_not_while_reading : assert property (@(posedge gated_clk) disable iff (!rst_n)
+    !(fetch_needed[0] && reading[0]) && !(fetch_needed[1] && reading[1]));
+
+  a_network_grant_with_stamp : assert property (@(posedge gated_clk) disable iff (!rst_n)
+    !start_read[0] || (stamp_valid[0] && count[0] != 8'd0));
+
+  a_insertion_grant_with_stamp : assert property (@(posedge gated_clk) disable iff (!rst_n)
+    !start_read[1] || (stamp_valid[1] && count[1] != 8'd0));
+
+  a_level_bound : assert property (@(posedge clk) disable iff (!rst_n)
+    reserved <= PACKET_BYTES + 9'(THRESHOLD));
+
+endmodule
