@@ -79,7 +79,8 @@ address  name                access  content
 0x01     CTRL                RW      [0] out_enable, [1] net_enable, [2] ins_enable,
                                      [4] core_reset (set by host, cleared by the chip),
                                      [5] ts_reset (likewise), [8] swap_net (pulse),
-                                     [9] swap_ins (pulse), [12] cue_force (pulse)
+                                     [9] swap_ins (pulse), [12] cue_force (pulse). A swap pulse acts only if
+                                     that input's ready bit is set when it is written
 0x02     STATUS              R/W1C   [1:0] splice state (0 IDLE, 1 OUT_ARMED, 2 BREAK, 3 RETURN_ARMED), R;
                                      sticky W1C: [8] cue_received, [9] break_started, [10] break_ended,
                                      [11] cue_dropped, [12] standby_refused, [13] forced,
@@ -107,7 +108,7 @@ address  name                access  content
 0x14     DROPS               R/W     [15:0] network, [31:16] insertion packets dropped for want of a slot
 0x15     CUE_EVENT_ID        R       splice_event_id of the last accepted stream cue
 0x16     INDEX_SELECT        RW      [8:0] record address, [16] input (0 net, 1 ins)
-0x17     INDEX_DATA_LO       R       bits 31 to 0 of the selected record
+0x17     INDEX_DATA_LO       R       bits 31 to 0 of the selected record, fetched when the address byte of the read arrives
 0x18     INDEX_DATA_HI       R       bits 63 to 32 of the selected record
 0x19     INDEX_WRITE         R       [8:0] next network record address, [24:16] next insertion record address
 0x1A     PACER_FULLNESS      R       [12:0] ``F`` in packets, two's complement

@@ -59,8 +59,8 @@ with 00 00 01 followed by a ``stream_id`` of 0xBD or 0xC0 to 0xEF. Such a packet
 **access unit boundary** when its PES header carries a PTS. We treat every PES packet of
 video and audio as one access unit, which is how broadcast encoders send them. The decode
 time of an access unit is its DTS if present, else its PTS. In video packets the parser
-also looks for an MPEG-2 picture start code (00 00 01 00) and marks the access unit as a
-key unit when the picture coding type is 1 (I picture).
+also looks for an MPEG-2 picture start code (00 00 01 00), within one packet, and marks the
+access unit as a key unit when the picture coding type is 1 (I picture).
 
 Continuity is checked per map entry on packets with a payload. A counter that is not the
 last one plus one (modulo 16), and not a repeat of it, counts a continuity error. The
@@ -95,8 +95,8 @@ A packet is forwarded when its entry is on air after the packet's own switch dec
 (see below). Network entries with ``splice`` clear are therefore forwarded at all times.
 Insertion entries with ``splice`` clear are never forwarded.
 
-A bank swap of an input happens at the next packet boundary of that input after it is
-requested. It is requested by the host through ``CTRL.swap_net`` or ``CTRL.swap_ins`` while
+A bank swap of an input happens at once when no packet of that input is in progress, and
+otherwise when the packet in progress ends. It is requested by the host through ``CTRL.swap_net`` or ``CTRL.swap_ins`` while
 no event is armed, or by the splice controller when it arms an event (see below). Either
 way it happens only if the standby bank's ready bit is set, and it clears that bit.
 
@@ -178,10 +178,13 @@ Every forwarded packet that carries a PCR leaves with
 where ``t_grant`` is the system time at which the packet was granted, ``p`` is the
 packet's own program for network packets and ``SPLICE.net_program`` for insertion packets,
 ``DELAY`` is the fixed delay register (in 90 kHz units), and ``PCR_LEAD`` is the design
-constant of 900 ticks (one base unit is 300 ticks) that covers the time from grant to the
-PCR bytes at the output pins. A network packet's PCR thus changes only by the jitter of its
-output slot, and the PCR of every packet matches the time it actually leaves, which keeps
-the PCR error far inside the 500 ns of ISO/IEC 13818-1.
+constant of 900 ticks (three base units). The real time from grant to the PCR bytes at the
+pins is about 75 ticks. We keep the lead in whole base units so that the sum needs no
+extension carry, and the difference is a constant: every output program's clock runs 825
+ticks (31 us) ahead of the input's timing, which costs the decoder 31 us of its buffer
+delay and is the same for every packet. What matters for the 500 ns limit of ISO/IEC
+13818-1 is that the PCR follows the time each packet actually leaves. A network packet's
+PCR thus changes only by the jitter of its output slot.
 
 Network PTS and DTS pass unchanged. The PTS and DTS of every forwarded insertion packet are
 moved onto the network's timeline:
@@ -195,7 +198,9 @@ Marker bits are kept.
 Departure and pacing
 --------------------
 
-Outside the pacing rule below, a packet is due ``DELAY`` after its arrival stamp. The
+Outside the pacing rule below, a packet is due ``DELAY`` after its arrival stamp, that is
+when the low 24 bits of the tick count, less the stamp, modulo 2^24, reach ``DELAY`` x 300.
+``DELAY`` must therefore stay below 55,925. The
 output scheduler grants when the output FIFO holds 60 bytes or fewer. It grants the due
 packet with the older stamp, the network's on a tie, and a null packet (PID 0x1FFF, payload
 of 0xFF bytes) when no packet is due. While ``CTRL.out_enable`` is clear nothing is granted
@@ -208,7 +213,9 @@ as paced (a forwarded packet of an entry with ``splice`` set and class video), o
 input. It falls by the size of each on-air video access unit of those entries when that
 unit's removal time is reached. The removal time in system time is the unit's decode time
 less the base of its input's program offset plus ``DELAY``. ``F`` is kept at all times, so
-the network's undecoded tail is in the model when a break starts. While the controller is
+the network's undecoded tail is in the model when a break starts. ``F`` is a 13-bit two's
+complement count without saturation, and a trajectory record that finds its SRAM full is
+dropped. While the controller is
 in OUT_ARMED, BREAK or RETURN_ARMED, an insertion paced packet is due only while
 ``F < VBV_SIZE``. Network packets are never held.
 
@@ -282,8 +289,16 @@ assembler sends a byte-lane correction with that next word, and ``out_fifo`` rew
 affected bytes of the word it wrote one cycle earlier. The correction reaches the port
 hundreds of cycles before the word leaves.
 
-The output continuity counter is regenerated per output PID. It rises by one on each packet
-with a payload, so each output PID is continuous across splices.
+The output continuity counter is regenerated per output PID, in a table of 32 output PIDs
+(null packets included) that is refilled round-robin when more are in use. The first packet
+with a payload on an output PID leaves with 0, each later one with the last value plus one,
+and a packet without a payload repeats the last value. Each output PID is therefore
+continuous across splices.
+
+A PCR is replaced only when the adaptation field is present, its length is at least 7 and
+its ``PCR_flag`` is set. PTS and DTS are moved only in a packet that starts a PES packet
+(start code and a ``stream_id`` as above) whose ``PTS_DTS_flags`` announce them and whose
+fields lie wholly inside the packet.
 
 Clocks
 ------
@@ -346,9 +361,12 @@ reports its reset asserted, so each lasts at least two cycles of the slower cloc
 While a reset is held the ports behave as follows.
 
 * An input whose parser or ``ts_rx`` is in reset accepts nothing. After release it drops
-  bytes until the next packet start.
+  bytes until the next packet start. An input whose enable bit is clear is treated the same
+  way, without counting errors.
 * The output stops at once (the packet in flight is cut, ``ts_out_valid`` low) and
-  restarts with a whole packet.
+  restarts with a whole packet. A packet whose grant was cancelled stays at the head of its
+  queue and is sent whole later, because the slot state belongs to the datapath reset.
+  Clearing ``CTRL.out_enable`` lets the packet in flight finish.
 * SPI frames are ignored while ``rst_n`` is low.
 
 The SPI domain has no synchronizer, because ``spi_sclk`` runs only inside frames. Its
