@@ -106,7 +106,8 @@ module assembler #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clock_enable <= 1'b0;
+      // Open while reset is held, so that every gated flop sees edges during reset.
+      clock_enable <= 1'b1;
     end else begin
       clock_enable <= grant_next || packet_start || busy || fetch_pending;
     end

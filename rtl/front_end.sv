@@ -148,7 +148,8 @@ module front_end #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clock_on <= 1'b0;
+      // Open while reset is held, so that every gated flop sees edges during reset.
+      clock_on <= 1'b1;
     end else begin
       clock_on <= wake;
     end

@@ -44,7 +44,8 @@ module out_fifo (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clock_enable <= 1'b0;
+      // Open while reset is held, so that every gated flop sees edges during reset.
+      clock_enable <= 1'b1;
     end else begin
       clock_enable <= producer_busy || write || words_held || holding || staged;
     end

@@ -161,7 +161,8 @@ module restamper (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clock_enable <= 1'b0;
+      // Open while reset is held, so that every gated flop sees edges during reset.
+      clock_enable <= 1'b1;
     end else begin
       clock_enable <= net_pcr_valid || ins_pcr_valid || net_capture_pending || ins_capture_pending
                       || grant || program_changed;

@@ -254,7 +254,8 @@ module splice_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      clock_enable <= 1'b0;
+      // Open while reset is held, so that every gated flop sees edges during reset.
+      clock_enable <= 1'b1;
     end else begin
       clock_enable <= cue_accepted || cue_pending || cue_force || force_requested || (|swap_done)
                       || (|swap_seen) || control_changes;

@@ -219,13 +219,14 @@ module sram_sp #(
   end
 
   // Macro pin rules
+  // Written without implications, which Icarus cannot parse
   a_port_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    !men_q |-> !wen_q && !ren_q);
+    !(!men_q && (wen_q || ren_q)));
 
   a_bist_port_idle : assert property (@(posedge clk) disable iff (!rst_n)
-    !bist_men_q |-> !bist_wen_q && !bist_ren_q);
+    !(!bist_men_q && (bist_wen_q || bist_ren_q)));
 
   a_bist_switch_quiet : assert property (@(posedge clk) disable iff (!rst_n)
-    (bist_port_on != $past(bist_port_on)) |-> !men_q && !bist_men_q && $past(!men_q && !bist_men_q));
+    !((bist_port_on != $past(bist_port_on)) && !(!men_q && !bist_men_q && $past(!men_q && !bist_men_q))));
 
 endmodule
