@@ -1,0 +1,33 @@
+# Elbert-TSS: RTL checks, flow and sign-off
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+CONFIG := signoff/elbert_tss.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: all bench ci ci-function ci-flow ci-early signoff help
+
+all: flow
+
+include flow/flow.mk
+-include scripts/checks.mk
+-include scripts/power/power.mk
+
+# Testbench on the RTL, every run
+bench:
+	$(MAKE) -f tb/Makefile run
+
+# Continuous integration
+ci-function:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+
+ci-flow: flow-ci
+
+ci-early: ci-flow
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_OUT)/place.odb --out build/signoff/early
+
+ci:
+	@python3 scripts/ci_steps.py ci-function ci-flow ci-early
+
+# Full sign-off from a clean checkout
+signoff:
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
