@@ -1,0 +1,915 @@
+# Elbert-TSS reference model
+#
+# Time is counted in ticks of the 27 MHz station clock, which is also the TS port clock of the
+# testbench (ts_clk is four core periods). The model turns the byte streams of both inputs and
+# the host's operations into the expected output packets of every output PID, the register
+# values that the host reads, and the decoder buffer of the spliced video. Internal latencies
+# that the specification leaves open are parameters of Timing; a case is only valid when every
+# Timing in TIMING_CORNERS gives the same packets.
+
+import heapq
+
+from transport import (
+    NULL_PID, PACKET_SIZE, PTS_MODULUS, PCR_MODULUS, SYNC_BYTE, TICKS_PER_BASE,
+    PacketInfo, parse_splice_insert, pts_at_or_after, rewrite,
+)
+
+ENTRIES = 16
+SLOTS = 168
+INDEX_WORDS = 512
+SPI_FRAME_NS = 2240
+PCR_LEAD = 900
+
+NET, INS = 0, 1
+INPUT_NAMES = ("net", "ins")
+DATA, VIDEO, AUDIO = 0, 1, 2
+IDLE, OUT_ARMED, BREAK, RETURN_ARMED = 0, 1, 2, 3
+
+# Register addresses
+ID = 0x00
+CTRL = 0x01
+STATUS = 0x02
+IRQ_ENABLE = 0x03
+BANK = 0x04
+CUE_PID = 0x05
+SPLICE = 0x06
+DELAY = 0x07
+VBV_SIZE = 0x08
+DEADLINE = 0x09
+CUE_PTS_LO = 0x0A
+CUE_PTS_HI = 0x0B
+CUE_DURATION_LO = 0x0C
+CUE_DURATION_HI = 0x0D
+CUE_CMD = 0x0E
+OUT_GAP = 0x0F
+NET_PACKETS = 0x10
+INS_PACKETS = 0x11
+OUT_PACKETS = 0x12
+NULL_PACKETS = 0x13
+DROPS = 0x14
+CUE_EVENT_ID = 0x15
+INDEX_SELECT = 0x16
+INDEX_DATA_LO = 0x17
+INDEX_DATA_HI = 0x18
+INDEX_WRITE = 0x19
+PACER_FULLNESS = 0x1A
+BIST_STATUS = 0x1B
+NET_MAP = 0x40
+INS_MAP = 0x50
+NET_ACTIVE = 0x60
+INS_ACTIVE = 0x70
+
+ID_VALUE = 0x45545353
+
+# CTRL bits
+OUT_ENABLE = 1 << 0
+NET_ENABLE = 1 << 1
+INS_ENABLE = 1 << 2
+CORE_RESET = 1 << 4
+TS_RESET = 1 << 5
+SWAP_NET = 1 << 8
+SWAP_INS = 1 << 9
+CUE_FORCE = 1 << 12
+
+# STATUS sticky bits
+CUE_RECEIVED = 8
+BREAK_STARTED = 9
+BREAK_ENDED = 10
+CUE_DROPPED = 11
+STANDBY_REFUSED = 12
+FORCED = 13
+SYNC_ERROR = (14, 15)
+CC_ERROR = (16, 17)
+OVERFLOW = (18, 19)
+PACER_UNDERFLOW = 20
+OUT_UNDERRUN = 21
+
+# Host operation codes, shared with the testbench
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_READ_RANGE = 0x03
+OP_POLL = 0x04
+OP_ABORT = 0x05
+OP_RESET = 0x06
+OP_MBIST = 0x07
+OP_WAIT_PIN = 0x08
+OP_CHECK_PIN = 0x09
+OP_WINDOW = 0x0A
+OP_DRAIN = 0x0B
+OP_OUT_COUNT = 0x0C
+OP_END = 0x0D
+
+# Operation flags
+FLAG_STRICT = 0x01
+FLAG_DISTURB = 0x02
+FLAG_FAST_RELEASE = 0x04
+
+PIN_SCAN_OUT = 0
+PIN_CUE_IRQ = 1
+
+
+def entry_word(in_pid, out_pid, klass, keep=True, splice=False, program=0):
+    return (in_pid << 19) | (out_pid << 6) | (klass << 4) | (int(keep) << 3) | (int(splice) << 2) | program
+
+
+class Entry:
+    def __init__(self, word):
+        self.word = word
+        self.in_pid = (word >> 19) & 0x1FFF
+        self.out_pid = (word >> 6) & 0x1FFF
+        self.klass = (word >> 4) & 3
+        self.keep = bool(word & 8)
+        self.splice = bool(word & 4)
+        self.program = word & 3
+
+    @property
+    def timed(self):
+        return self.klass in (VIDEO, AUDIO)
+
+
+class Op:
+    """one host operation; the testbench starts it at tick plus phase sixteenths of a tick"""
+
+    def __init__(self, tick, code, address=0, data=0, mask=0xFFFFFFFF, param=0, flags=FLAG_STRICT,
+                 phase=0, note=""):
+        self.tick = tick
+        self.code = code
+        self.address = address
+        self.data = data
+        self.mask = mask
+        self.param = param
+        self.flags = flags
+        self.phase = phase
+        self.note = note
+        self.observed = []
+
+
+class Timing:
+    """latencies that the specification leaves to the design, in ticks"""
+
+    def __init__(self, name, write=61.5, read=19.0, decision=120, cue=40, grant_phase=0,
+                 grant_latency=70, reset_hold=4, reset_recovery=6, output_recovery=30):
+        self.name = name
+        self.write = write
+        self.read = read
+        self.decision = decision
+        self.cue = cue
+        self.grant_phase = grant_phase
+        self.grant_latency = grant_latency
+        self.reset_hold = reset_hold
+        self.reset_recovery = reset_recovery
+        self.output_recovery = output_recovery
+
+
+TIMING_CORNERS = [
+    Timing("nominal"),
+    Timing("early", write=59.5, read=16.5, decision=20, cue=5, grant_phase=0, grant_latency=40,
+           reset_hold=2, reset_recovery=2, output_recovery=10),
+    Timing("late", write=66.0, read=24.0, decision=188, cue=80, grant_phase=150, grant_latency=130,
+           reset_hold=8, reset_recovery=16, output_recovery=80),
+    Timing("mixed", write=59.5, read=24.0, decision=188, cue=5, grant_phase=90, grant_latency=100,
+           reset_hold=6, reset_recovery=10, output_recovery=40),
+]
+
+
+class Segment:
+    """bytes driven on consecutive ticks from tick on; start flags the first byte"""
+
+    def __init__(self, tick, data, start=True):
+        self.tick = tick
+        self.data = bytes(data)
+        self.start = start
+
+
+class InputPacket:
+    def __init__(self, source, index, tick, data):
+        self.source = source
+        self.index = index
+        self.tick = tick
+        self.data = data
+        self.info = PacketInfo(data)
+
+
+class Forwarded:
+    def __init__(self, packet, entry, data, paced, delta):
+        self.packet = packet
+        self.entry = entry
+        self.data = data
+        self.paced = paced
+        self.delta = delta
+        self.stamp = packet.tick
+        self.grant = None
+        self.lost = False
+
+    @property
+    def key(self):
+        return (self.packet.source, self.packet.index)
+
+
+class Unit:
+    def __init__(self, entry_index, program, decode_time, on_air, key):
+        self.entry_index = entry_index
+        self.program = program
+        self.decode_time = decode_time
+        self.size = 1
+        self.on_air = on_air
+        self.key = key
+
+
+class InputState:
+    def __init__(self, number):
+        self.number = number
+        self.banks = [[0] * ENTRIES, [0] * ENTRIES]
+        self.active = 0
+        self.ready = False
+        self.reset_datapath()
+
+    def reset_datapath(self):
+        self.on_air = [self.number == NET] * ENTRIES
+        self.armed = [False] * ENTRIES
+        self.last_cc = [None] * ENTRIES
+        self.pending_swap = False
+        self.pending_arm = None
+        self.offsets = {}
+        self.lookahead = []
+        self.unit = None
+        self.records = []
+        self.trajectory = []
+
+    def entry(self, index):
+        return Entry(self.banks[self.active][index])
+
+    def lookup(self, pid):
+        for index in range(ENTRIES):
+            entry = self.entry(index)
+            if entry.keep and entry.in_pid == pid:
+                return index, entry
+        return None, None
+
+    def tracked_entry(self):
+        for index in range(ENTRIES):
+            entry = self.entry(index)
+            if entry.splice and entry.klass == VIDEO:
+                return index
+        return None
+
+    def swap(self):
+        self.active ^= 1
+        self.ready = False
+        self.on_air = [self.number == NET] * ENTRIES
+        self.armed = [False] * ENTRIES
+        self.last_cc = [None] * ENTRIES
+
+
+class ModelError(Exception):
+    pass
+
+
+class Chip:
+    def __init__(self, timing, chip_reset_tick=32):
+        self.timing = timing
+        self.chip_reset_tick = chip_reset_tick
+        self.events = []
+        self.sequence = 0
+        self.now = 0
+        self.reset_registers()
+        self.inputs = [InputState(NET), InputState(INS)]
+        self.state = IDLE
+        self.event = None
+        self.fullness = 0
+        self.fullness_max = 0
+        self.output = []
+        self.forwarded_items = []
+        self.output_epoch = 0
+        self.datapath_epoch = 0
+        self.output_hold = 0
+        self.blocked = {NET: [], INS: []}
+        self.maybe_status = 0
+        self.maybe_index = set()
+        self.last_removal = 0
+        self.maybe_fullness = False
+        self.pacing = True
+        self.log = []
+
+    # Registers
+
+    def reset_registers(self):
+        self.ctrl = 0
+        self.status = 0
+        self.irq_enable = 0
+        self.cue_pid = 0
+        self.splice = 0
+        self.delay = 9
+        self.vbv_size = 1224
+        self.deadline = 90000
+        self.cue_pts = 0
+        self.cue_duration = 0
+        self.out_gap = 0
+        self.counters = {NET_PACKETS: 0, INS_PACKETS: 0, OUT_PACKETS: 0, NULL_PACKETS: 0}
+        self.counted_drops = [0, 0]
+        self.drops = [0, 0]
+        self.cue_event_id = 0
+        self.index_select = 0
+        self.bist_done = False
+
+    def set_status(self, bit):
+        self.status |= 1 << bit
+
+    def read(self, address):
+        if address == ID:
+            return ID_VALUE
+        if address == CTRL:
+            return self.ctrl
+        if address == STATUS:
+            return (self.status & 0x3FFF00) | self.state
+        if address == IRQ_ENABLE:
+            return self.irq_enable
+        if address == BANK:
+            return (int(self.inputs[NET].ready) | (int(self.inputs[INS].ready) << 1)
+                    | (self.inputs[NET].active << 4) | (self.inputs[INS].active << 5))
+        if address == CUE_PID:
+            return self.cue_pid
+        if address == SPLICE:
+            return self.splice
+        if address == DELAY:
+            return self.delay
+        if address == VBV_SIZE:
+            return self.vbv_size
+        if address == DEADLINE:
+            return self.deadline
+        if address == CUE_PTS_LO:
+            return self.cue_pts & 0xFFFFFFFF
+        if address == CUE_PTS_HI:
+            return self.cue_pts >> 32
+        if address == CUE_DURATION_LO:
+            return self.cue_duration & 0xFFFFFFFF
+        if address == CUE_DURATION_HI:
+            return self.cue_duration >> 32
+        if address == OUT_GAP:
+            return self.out_gap
+        if address in self.counters:
+            return self.counters[address] & 0xFFFFFFFF
+        if address == DROPS:
+            return (self.drops[NET] & 0xFFFF) | ((self.drops[INS] & 0xFFFF) << 16)
+        if address == CUE_EVENT_ID:
+            return self.cue_event_id
+        if address == INDEX_SELECT:
+            return self.index_select
+        if address in (INDEX_DATA_LO, INDEX_DATA_HI):
+            record = self.index_record((self.index_select >> 16) & 1, self.index_select & 0x1FF)
+            return record & 0xFFFFFFFF if address == INDEX_DATA_LO else record >> 32
+        if address == INDEX_WRITE:
+            return (len(self.inputs[NET].records) % INDEX_WORDS) \
+                | ((len(self.inputs[INS].records) % INDEX_WORDS) << 16)
+        if address == PACER_FULLNESS:
+            return self.fullness & 0x1FFF
+        if address == BIST_STATUS:
+            return 1 if self.bist_done else 0
+        for base, number, active in ((NET_MAP, NET, False), (INS_MAP, INS, False),
+                                     (NET_ACTIVE, NET, True), (INS_ACTIVE, INS, True)):
+            if base <= address < base + ENTRIES:
+                state = self.inputs[number]
+                bank = state.active if active else state.active ^ 1
+                return state.banks[bank][address - base]
+        return 0
+
+    def index_record(self, number, word):
+        records = self.inputs[number].records
+        found = 0
+        for position in range(word, len(records), INDEX_WORDS):
+            found = records[position]
+        return found
+
+    def write(self, tick, address, value):
+        if address == CTRL:
+            self.write_ctrl(tick, value)
+        elif address == STATUS:
+            self.status &= ~(value & 0x3FFF00)
+        elif address == IRQ_ENABLE:
+            self.irq_enable = value & 0xFFFFFF00
+        elif address == BANK:
+            self.inputs[NET].ready = bool(value & 1)
+            self.inputs[INS].ready = bool(value & 2)
+        elif address == CUE_PID:
+            self.cue_pid = value & 0x11FFF
+        elif address == SPLICE:
+            self.splice = value & 0x33
+        elif address == DELAY:
+            self.delay = value & 0xFFFF
+        elif address == VBV_SIZE:
+            self.vbv_size = value & 0xFFF
+        elif address == DEADLINE:
+            self.deadline = value & 0xFFFFFF
+        elif address == CUE_PTS_LO:
+            self.cue_pts = (self.cue_pts & (1 << 32)) | value
+        elif address == CUE_PTS_HI:
+            self.cue_pts = (self.cue_pts & 0xFFFFFFFF) | ((value & 1) << 32)
+        elif address == CUE_DURATION_LO:
+            self.cue_duration = (self.cue_duration & (1 << 32)) | value
+        elif address == CUE_DURATION_HI:
+            self.cue_duration = (self.cue_duration & 0xFFFFFFFF) | ((value & 1) << 32)
+        elif address == CUE_CMD:
+            duration = self.cue_duration if value & 2 else None
+            self.take_cue(tick, bool(value & 1), self.cue_pts, duration, None)
+        elif address == OUT_GAP:
+            self.out_gap = value & 0xFF
+        elif address in self.counters:
+            self.counters[address] = value
+            if address in (NET_PACKETS, INS_PACKETS):
+                self.counted_drops[address - NET_PACKETS] = 0
+        elif address == DROPS:
+            self.drops = [value & 0xFFFF, value >> 16]
+        elif address == INDEX_SELECT:
+            self.index_select = value & 0x101FF
+        else:
+            for base, number in ((NET_MAP, NET), (INS_MAP, INS)):
+                if base <= address < base + ENTRIES:
+                    if self.state in (OUT_ARMED, RETURN_ARMED):
+                        self.set_status(STANDBY_REFUSED)
+                        self.log.append((tick, "refused", hex(address)))
+                    else:
+                        state = self.inputs[number]
+                        state.banks[state.active ^ 1][address - base] = value
+
+    def write_ctrl(self, tick, value):
+        was_enabled = self.ctrl & OUT_ENABLE
+        self.ctrl = value & (OUT_ENABLE | NET_ENABLE | INS_ENABLE)
+        if value & CORE_RESET:
+            self.reset_output(tick)
+            self.reset_datapath()
+        elif value & TS_RESET:
+            self.reset_output(tick)
+        armed = self.state in (OUT_ARMED, RETURN_ARMED)
+        if value & SWAP_NET and not armed:
+            self.inputs[NET].pending_swap = True
+        if value & SWAP_INS and not armed:
+            self.inputs[INS].pending_swap = True
+        if value & CUE_FORCE and armed:
+            self.maybe_status |= 1 << FORCED
+            for state in self.inputs:
+                state.pending_arm = None
+                for index in range(ENTRIES):
+                    if state.armed[index]:
+                        self.switch(state, index)
+            self.check_event(tick)
+        if not self.ctrl & OUT_ENABLE:
+            self.output_epoch += 1
+        elif not was_enabled or value & (CORE_RESET | TS_RESET):
+            self.schedule(max(tick, self.output_hold), 0, self.restart_output, self.output_epoch)
+
+    # Scheduling
+
+    def schedule(self, tick, priority, action, *arguments):
+        self.sequence += 1
+        heapq.heappush(self.events, (tick, priority, self.sequence, action, arguments))
+
+    def run(self, segments, ops):
+        self.ops = ops
+        self.place_ops(ops)
+        self.parse_inputs(segments)
+        while self.events:
+            tick, _, _, action, arguments = heapq.heappop(self.events)
+            self.now = tick
+            action(tick, *arguments)
+        return self
+
+    def place_ops(self, ops):
+        timing = self.timing
+        mbist_start = None
+        for op in ops:
+            start = op.tick + op.phase / 16.0
+            if op.code == OP_WRITE:
+                effect = start + timing.write + max(0, op.param - 56) * 1.08
+                self.schedule(effect, 1, self.do_write, op)
+                if op.address == CTRL and op.data & (CORE_RESET | TS_RESET):
+                    for number in (NET, INS):
+                        self.blocked[number].append((effect, effect + timing.reset_hold + timing.reset_recovery))
+            elif op.code in (OP_READ, OP_READ_RANGE, OP_POLL):
+                self.schedule(start + timing.read, 1, self.do_read, op)
+            elif op.code in (OP_CHECK_PIN, OP_OUT_COUNT):
+                self.schedule(start + 1, 1, self.do_read, op)
+            elif op.code == OP_RESET:
+                end = start + op.param
+                self.schedule(start, 0, self.do_chip_reset, op)
+                for number in (NET, INS):
+                    self.blocked[number].append((start, end + timing.reset_recovery))
+            elif op.code == OP_MBIST:
+                self.schedule(start + 1, 0, self.do_bist, op, bool(op.data))
+                if op.data:
+                    mbist_start = start
+                else:
+                    for number in (NET, INS):
+                        self.blocked[number].append((mbist_start, start + timing.reset_recovery))
+
+    def is_blocked(self, windows, tick):
+        return any(begin <= tick <= end for begin, end in windows)
+
+    # Input parsing, as the parser aligns packets
+
+    def parse_inputs(self, segments):
+        for number in (NET, INS):
+            packet = None
+            count = 0
+            for segment in segments[number]:
+                for offset, byte in enumerate(segment.data):
+                    tick = segment.tick + offset
+                    start = segment.start and offset == 0
+                    if self.is_blocked(self.blocked[number], tick):
+                        packet = None
+                        continue
+                    if start:
+                        if packet is not None:
+                            self.schedule(tick, 2, self.do_sync_error, number)
+                        packet = None
+                        if byte == SYNC_BYTE:
+                            packet = (tick, bytearray([byte]))
+                        else:
+                            self.schedule(tick, 2, self.do_sync_error, number)
+                        continue
+                    if packet is None:
+                        continue
+                    packet[1].append(byte)
+                    if len(packet[1]) == PACKET_SIZE:
+                        data = bytes(packet[1])
+                        item = InputPacket(number, count, packet[0], data)
+                        count += 1
+                        if item.info.tei:
+                            self.schedule(tick, 2, self.do_sync_error, number)
+                        else:
+                            self.schedule(packet[0] + self.timing.decision, 2, self.do_packet, item)
+                        packet = None
+
+    def do_sync_error(self, tick, number):
+        if self.ctrl & (NET_ENABLE << number):
+            self.set_status(SYNC_ERROR[number])
+
+    # Packet path
+
+    def do_packet(self, tick, packet):
+        number = packet.source
+        state = self.inputs[number]
+        if not self.ctrl & (NET_ENABLE << number):
+            return
+        info = packet.info
+        if state.pending_swap:
+            state.pending_swap = False
+            if state.ready:
+                if state.unit is not None:
+                    # whether a swap ends the open unit is left open, so the record count is too
+                    self.maybe_index.add(number)
+                state.swap()
+                self.log.append((tick, "swap", number, state.active))
+        if state.pending_arm is not None:
+            self.arm(state)
+            state.pending_arm = None
+
+        if number == NET and self.cue_pid & 0x10000 and info.pid == self.cue_pid & 0x1FFF \
+                and info.pusi and info.has_payload:
+            cue = parse_splice_insert(info.payload)
+            if cue is not None:
+                end = packet.tick + PACKET_SIZE + self.timing.cue
+                self.schedule(max(end, tick + 0.5), 1, self.do_stream_cue, cue)
+
+        index, entry = state.lookup(info.pid)
+        if entry is None:
+            return
+
+        if info.has_payload:
+            last = state.last_cc[index]
+            if last is not None and info.continuity not in (last, (last + 1) % 16):
+                self.set_status(CC_ERROR[number])
+            elif last is None and info.continuity not in (0, 1):
+                self.maybe_status |= 1 << CC_ERROR[number]
+            state.last_cc[index] = info.continuity
+
+        if info.pcr is not None:
+            state.offsets[entry.program] = (info.pcr - packet.tick) % PCR_MODULUS
+
+        delta = None
+        if number == INS:
+            delta = self.delta()
+        boundary = entry.timed and info.access_unit_boundary
+        if boundary and state.armed[index]:
+            if delta is None and number == INS:
+                raise ModelError("insertion boundary before both program offsets are known")
+            pts = info.pts if delta is None else (info.pts + delta) % PTS_MODULUS
+            if pts_at_or_after(pts, self.event.pts):
+                self.switch(state, index)
+                if entry.klass == VIDEO:
+                    for other in range(ENTRIES):
+                        if state.armed[other] and not state.entry(other).timed:
+                            self.switch(state, other)
+            if pts_at_or_after(pts, (self.event.pts + self.deadline) % PTS_MODULUS):
+                for other in range(ENTRIES):
+                    if state.armed[other]:
+                        self.switch(state, other)
+                self.set_status(FORCED)
+                self.log.append((tick, "deadline", number))
+        forwarded = state.on_air[index]
+
+        if state.tracked_entry() == index:
+            if boundary:
+                if state.unit is not None:
+                    self.close_unit(tick, state)
+                key = 1 in info.picture_types
+                state.unit = Unit(index, entry.program, info.decode_time, forwarded, key)
+            elif state.unit is not None:
+                state.unit.size += 1
+                if 1 in info.picture_types:
+                    state.unit.key = True
+
+        self.check_event(tick)
+
+        if not forwarded:
+            return
+        self.counters[NET_PACKETS + number] += 1
+        if len(state.lookahead) >= SLOTS:
+            self.drops[number] += 1
+            self.counted_drops[number] += 1
+            self.log.append((tick, "drop", number, packet.index))
+            return
+        if number == INS and delta is None:
+            raise ModelError("insertion packet forwarded before both program offsets are known")
+        data = rewrite(packet.data, pid=entry.out_pid, pts_delta=delta)
+        item = Forwarded(packet, entry, data, entry.splice and entry.klass == VIDEO, delta)
+        state.lookahead.append(item)
+        self.forwarded_items.append(item)
+
+    def delta(self):
+        net = self.inputs[NET].offsets.get(self.splice & 3)
+        ins = self.inputs[INS].offsets.get((self.splice >> 4) & 3)
+        if net is None or ins is None:
+            return None
+        return ((net - ins) % PCR_MODULUS) // TICKS_PER_BASE % PTS_MODULUS
+
+    def close_unit(self, tick, state):
+        unit = state.unit
+        record = ((unit.decode_time % PTS_MODULUS) << 31) | ((unit.size & 0xFFF) << 19) \
+            | (unit.entry_index << 6) | (unit.program << 4) | (int(unit.on_air) << 3) | (int(unit.key) << 2)
+        state.records.append(record)
+        if unit.on_air and unit.program not in state.offsets:
+            # no PCR of the program since the last reset, so the removal time is not defined
+            self.maybe_fullness = True
+        elif unit.on_air:
+            offset = state.offsets[unit.program]
+            removal = unit.decode_time * TICKS_PER_BASE - offset + self.delay * TICKS_PER_BASE
+            removal = tick + signed_modulo(removal - tick, PCR_MODULUS)
+            self.last_removal = max(self.last_removal, removal)
+            self.schedule(max(removal, tick), 3, self.do_removal, unit.size, self.datapath_epoch)
+        state.unit = None
+
+    def do_removal(self, tick, size, epoch):
+        if epoch != self.datapath_epoch:
+            return
+        self.fullness -= size
+        if self.fullness < 0:
+            self.set_status(PACER_UNDERFLOW)
+            self.maybe_status |= 1 << PACER_UNDERFLOW
+
+    # Splice control
+
+    def do_stream_cue(self, tick, cue):
+        event_id, out, pts, duration = cue
+        self.take_cue(tick, out, pts, duration, event_id)
+
+    def take_cue(self, tick, out, pts, duration, event_id):
+        if out and self.state == IDLE:
+            self.state = OUT_ARMED
+            self.event = CueEvent(True, pts, duration)
+            self.prepare(INS)
+            self.arm(self.inputs[NET])
+        elif not out and self.state == BREAK:
+            self.state = RETURN_ARMED
+            self.event = CueEvent(False, pts, None)
+            self.prepare(NET)
+            self.arm(self.inputs[INS])
+        else:
+            self.set_status(CUE_DROPPED)
+            self.log.append((tick, "cue dropped", out, pts))
+            return
+        self.set_status(CUE_RECEIVED)
+        if event_id is not None:
+            self.cue_event_id = event_id
+        self.log.append((tick, "cue", out, pts, duration))
+        self.check_event(tick)
+
+    def prepare(self, number):
+        state = self.inputs[number]
+        if state.ready:
+            state.pending_swap = True
+            state.pending_arm = True
+        else:
+            self.arm(state)
+
+    def arm(self, state):
+        for index in range(ENTRIES):
+            entry = state.entry(index)
+            state.armed[index] = entry.splice and entry.keep
+
+    def switch(self, state, index):
+        state.armed[index] = False
+        state.on_air[index] = (state.number == NET) != self.event.out
+        self.log.append((self.now, "switch", state.number, index, state.on_air[index]))
+
+    def check_event(self, tick):
+        if self.state not in (OUT_ARMED, RETURN_ARMED):
+            return
+        for state in self.inputs:
+            if state.pending_arm is not None or any(state.armed):
+                return
+        if self.state == OUT_ARMED:
+            self.set_status(BREAK_STARTED)
+            if self.event.duration is not None:
+                self.state = RETURN_ARMED
+                self.event = CueEvent(False, (self.event.pts + self.event.duration) % PTS_MODULUS, None)
+                self.prepare(NET)
+                self.arm(self.inputs[INS])
+                self.log.append((tick, "auto return", self.event.pts))
+                self.check_event(tick)
+            else:
+                self.state = BREAK
+                self.log.append((tick, "break"))
+        else:
+            self.set_status(BREAK_ENDED)
+            self.state = IDLE
+            self.log.append((tick, "idle"))
+
+    # Output
+
+    def restart_output(self, tick, epoch):
+        if epoch != self.output_epoch or not self.ctrl & OUT_ENABLE:
+            return
+        self.output_epoch += 1
+        self.schedule(tick + self.timing.grant_phase, 4, self.do_grant, self.output_epoch)
+
+    def do_grant(self, tick, epoch):
+        if epoch != self.output_epoch:
+            return
+        candidates = []
+        for state in self.inputs:
+            for item in state.lookahead:
+                if item.stamp + self.delay * TICKS_PER_BASE > tick:
+                    break
+                if self.pacing and item.paced and item.packet.source == INS and self.state != IDLE \
+                        and self.fullness >= self.vbv_size:
+                    continue
+                candidates.append(item)
+                break
+        self.counters[OUT_PACKETS] += 1
+        if candidates:
+            item = min(candidates, key=lambda item: (item.stamp, item.packet.source))
+            self.inputs[item.packet.source].lookahead.remove(item)
+            item.grant = tick
+            if item.paced:
+                self.fullness += 1
+                self.fullness_max = max(self.fullness_max, self.fullness)
+            self.output.append(item)
+        else:
+            self.counters[NULL_PACKETS] += 1
+        self.schedule(tick + PACKET_SIZE + self.out_gap, 4, self.do_grant, epoch)
+
+    # Resets
+
+    def reset_output(self, tick, hold=None):
+        for item in self.output:
+            if not item.lost and item.grant is not None \
+                    and item.grant + self.timing.grant_latency + PACKET_SIZE > tick:
+                item.lost = True
+        self.output_epoch += 1
+        if hold is None:
+            hold = tick + self.timing.reset_hold + self.timing.output_recovery
+        self.output_hold = hold
+        if hold != float("inf"):
+            self.schedule(hold, 0, self.restart_output, self.output_epoch)
+
+    def reset_datapath(self):
+        for state in self.inputs:
+            for item in state.lookahead:
+                item.lost = True
+                self.output.append(item)
+            state.reset_datapath()
+        self.state = IDLE
+        self.event = None
+        self.fullness = 0
+        self.datapath_epoch += 1
+
+    def do_chip_reset(self, tick, op):
+        self.reset_output(tick, hold=tick + op.param + self.timing.output_recovery)
+        self.reset_datapath()
+        self.reset_registers()
+        for state in self.inputs:
+            state.banks = [[0] * ENTRIES, [0] * ENTRIES]
+            state.active = 0
+            state.ready = False
+            state.reset_datapath()
+
+    def do_bist(self, tick, op, level):
+        if level:
+            self.reset_output(tick, hold=float("inf"))
+            self.reset_datapath()
+            self.bist_done = True
+        else:
+            self.output_hold = tick + self.timing.output_recovery
+            self.schedule(self.output_hold, 0, self.restart_output, self.output_epoch)
+
+    # Host operations
+
+    def do_write(self, tick, op):
+        self.write(tick, op.address, op.data)
+
+    def do_read(self, tick, op):
+        if op.code == OP_CHECK_PIN:
+            if op.address == PIN_CUE_IRQ:
+                values = [int(bool(self.status & self.irq_enable & 0xFFFFFF00))]
+            else:
+                values = [0]
+        elif op.code == OP_OUT_COUNT:
+            values = [(self.counters[OUT_PACKETS] - self.counters[NULL_PACKETS]) & 0xFFFFFFFF]
+        else:
+            value = self.read(op.address)
+            values = [value]
+            if op.address in (NET_PACKETS, INS_PACKETS):
+                values.append((value - self.counted_drops[op.address - NET_PACKETS]) & 0xFFFFFFFF)
+        op.observed.append(values)
+
+    # Results
+
+    def finish(self):
+        """output packets by output PID in the order the scheduler granted them"""
+        for state in self.inputs:
+            for item in state.lookahead:
+                item.lost = True
+                self.output.append(item)
+            state.lookahead = []
+        delay = self.delay * TICKS_PER_BASE
+        order = sorted(self.output, key=lambda item: (item.grant if item.grant is not None
+                                                      else item.stamp + delay, item.stamp))
+        streams = {}
+        for item in order:
+            streams.setdefault(item.entry.out_pid, []).append(item)
+        return streams
+
+
+def signed_modulo(value, modulus):
+    value %= modulus
+    return value - modulus if value >= modulus // 2 else value
+
+
+class CueEvent:
+    def __init__(self, out, pts, duration):
+        self.out = out
+        self.pts = pts
+        self.duration = duration
+
+
+def simulate(segments, ops, timing, pacing=True):
+    for op in ops:
+        op.observed = []
+    chip = Chip(timing)
+    chip.pacing = pacing
+    chip.run(segments, ops)
+    return chip, chip.finish()
+
+
+def decoder_buffer(chip, streams, pid):
+    """peak decoder buffer of one output PID in packets, and packets that came after their unit was decoded
+
+    A packet enters the buffer when it leaves the chip, and an access unit leaves at its decode time on the
+    output's own clock, which the restamped PCR sets to the departure time plus a fixed offset.
+    """
+    offset = chip.inputs[NET].offsets.get(chip.splice & 3)
+    if offset is None:
+        return 0, 0
+    clock = offset + PCR_LEAD - chip.delay * TICKS_PER_BASE - chip.timing.grant_latency
+    events = []
+    for item in streams.get(pid, []):
+        if item.grant is None or item.lost:
+            continue
+        departure = item.grant + chip.timing.grant_latency
+        info = PacketInfo(item.data)
+        removal = None
+        if info.access_unit_boundary:
+            removal = departure + signed_modulo(info.decode_time * TICKS_PER_BASE - departure - clock, PCR_MODULUS)
+        events.append((departure, removal))
+    units = []
+    level = 0
+    peak = 0
+    late = 0
+    open_unit = False
+    events.sort(key=lambda event: event[0])
+    for departure, removal in events:
+        while units and units[0][0] <= departure:
+            level -= units.pop(0)[1]
+            if not units:
+                open_unit = False
+        if removal is not None:
+            units.append([removal, 1])
+            open_unit = True
+            level += 1
+        elif units:
+            units[-1][1] += 1
+            level += 1
+        elif open_unit:
+            late += 1
+        peak = max(peak, level)
+    return peak, late

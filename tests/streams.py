@@ -1,0 +1,205 @@
+# Synthetic multi-program transport streams for the testbench cases
+
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+from transport import (  # noqa: E402
+    NULL_PID, PACKET_SIZE, PTS_MODULUS, TICKS_PER_BASE,
+    build_packet, payload_room, pes_header, picture_header, splice_insert_section,
+)
+
+VIDEO_PATTERN = [("I", 10), ("P", 4), ("B", 2), ("B", 2), ("P", 4), ("B", 2), ("B", 2)]
+PICTURE_TYPES = {"I": 1, "P": 2, "B": 3}
+
+
+def filler(rng, count):
+    # no zero bytes, so that no start code appears by chance
+    return bytes(rng.randrange(1, 256) for _ in range(count))
+
+
+class Component:
+    """one elementary stream: its PID, share of the mux and timestamp rules"""
+
+    def __init__(self, pid, kind, rate, clock=0, decode_delay=0, stream_id=None, pattern=None,
+                 pcr_interval=None, start=0, stop=None, af_lengths=None, af_only_every=0,
+                 pts_only=False, first_continuity=0, gaps=(), boundary_af=None, big_unit=None,
+                 pcr_on_boundary=False):
+        self.pid = pid
+        self.kind = kind
+        self.rate = rate
+        self.clock = clock
+        self.decode_delay = decode_delay
+        self.stream_id = stream_id
+        self.pattern = pattern
+        self.pcr_interval = pcr_interval
+        self.start = start
+        self.stop = stop
+        self.af_lengths = af_lengths
+        self.af_only_every = af_only_every
+        self.pts_only = pts_only
+        self.continuity = first_continuity
+        self.gaps = gaps
+        self.boundary_af = boundary_af
+        self.big_unit = big_unit
+        self.pcr_on_boundary = pcr_on_boundary
+        self.credit = 0.0
+        self.ticks = []
+        self.units = []
+
+    def active(self, tick):
+        if tick < self.start or (self.stop is not None and tick >= self.stop):
+            return False
+        return not any(begin <= tick < end for begin, end in self.gaps)
+
+
+class Mux:
+    """weighted fair share of packet slots, one packet per 188 ticks unless paused"""
+
+    def __init__(self, components, seed):
+        self.components = components
+        self.rng = random.Random(seed)
+        self.forced = {}
+
+    def place(self, tick, data):
+        self.forced[tick] = data
+
+    def schedule(self, first_tick, count, spacing=PACKET_SIZE):
+        ticks = [first_tick + spacing * index for index in range(count)]
+        owners = []
+        for tick in ticks:
+            if tick in self.forced:
+                owners.append(None)
+                continue
+            best = None
+            for component in self.components:
+                if not component.active(tick):
+                    continue
+                component.credit += component.rate
+                if component.credit >= 1.0 and (best is None or component.credit > best.credit):
+                    best = component
+            if best is not None:
+                best.credit -= 1.0
+                best.ticks.append(tick)
+            owners.append(best)
+        return ticks, owners
+
+    def build(self, first_tick, count, spacing=PACKET_SIZE):
+        ticks, owners = self.schedule(first_tick, count, spacing)
+        packets = {}
+        for component in self.components:
+            for tick, data in build_component(component, self.rng):
+                packets[tick] = data
+        stream = []
+        null_continuity = 0
+        for tick, owner in zip(ticks, owners):
+            if tick in self.forced:
+                stream.append((tick, self.forced[tick]))
+            elif owner is None:
+                stream.append((tick, build_packet(NULL_PID, null_continuity, b"")))
+                null_continuity = (null_continuity + 1) % 16
+            else:
+                stream.append((tick, packets[tick]))
+        return stream
+
+
+def build_component(component, rng):
+    if component.kind == "video":
+        return build_timed(component, rng, component.pattern or VIDEO_PATTERN)
+    if component.kind == "audio":
+        return build_timed(component, rng, component.pattern or [("A", 1)])
+    return build_data(component, rng)
+
+
+def build_timed(component, rng, pattern):
+    ticks = component.ticks
+    output = []
+    position = 0
+    unit = 0
+    last_decode = None
+    last_pcr = None
+    big_done = False
+    while position < len(ticks):
+        picture, size = pattern[unit % len(pattern)]
+        unit += 1
+        if component.big_unit is not None and not big_done and ticks[position] >= component.big_unit[0]:
+            picture, size = "I", component.big_unit[1]
+            big_done = True
+        group = ticks[position:position + size]
+        position += size
+        decode = (group[-1] + component.decode_delay + component.clock) // TICKS_PER_BASE
+        if last_decode is not None and decode <= last_decode:
+            decode = last_decode + 1
+        last_decode = decode
+        if component.kind == "video" and picture != "B" and not component.pts_only:
+            pts, dts = decode + 2, decode
+        else:
+            pts, dts = decode, None
+        component.units.append((group[0], pts % PTS_MODULUS, dts, len(group)))
+        for number, tick in enumerate(group):
+            pcr = None
+            due = last_pcr is None or tick - last_pcr >= component.pcr_interval if component.pcr_interval else False
+            if due or (number == 0 and component.pcr_on_boundary):
+                pcr = tick + component.clock
+                last_pcr = tick
+            af_length = None
+            if number == 0 and component.boundary_af:
+                af_length = component.boundary_af.pop(0)
+            elif number > 0 and component.af_lengths:
+                af_length = component.af_lengths.pop(0)
+            if af_length is not None and pcr is not None and af_length < 7:
+                af_length = 7
+            if number == 0:
+                header = pes_header(component.stream_id, pts % PTS_MODULUS,
+                                    None if dts is None else dts % PTS_MODULUS)
+                if component.kind == "video":
+                    header += picture_header(PICTURE_TYPES[picture], unit % 1024)
+                room = payload_room(af_length, pcr)
+                payload = header + filler(rng, room - len(header))
+                data = build_packet(component.pid, component.continuity, payload, pusi=True,
+                                    af_length=af_length, pcr=pcr, random_access=picture == "I")
+                component.continuity = (component.continuity + 1) % 16
+            elif component.af_only_every and number % component.af_only_every == 0 and pcr is not None:
+                data = build_packet(component.pid, component.continuity, b"", af_length=183, pcr=pcr)
+            else:
+                room = payload_room(af_length, pcr)
+                data = build_packet(component.pid, component.continuity, filler(rng, room),
+                                    af_length=af_length, pcr=pcr)
+                if room > 0:
+                    component.continuity = (component.continuity + 1) % 16
+            output.append((tick, data))
+    return output
+
+
+def build_data(component, rng):
+    output = []
+    for number, tick in enumerate(component.ticks):
+        af_length = None
+        if component.af_lengths:
+            af_length = component.af_lengths.pop(0)
+        if component.af_only_every and number % component.af_only_every == component.af_only_every - 1:
+            data = build_packet(component.pid, component.continuity, b"", af_length=183)
+        else:
+            start = number % 4 == 0
+            payload = (b"\x00\x42" if start else b"") + filler(rng, 184)
+            data = build_packet(component.pid, component.continuity, payload, pusi=start,
+                                af_length=af_length)
+            if payload_room(af_length) > 0:
+                component.continuity = (component.continuity + 1) % 16
+        output.append((tick, data))
+    return output
+
+
+def cue_packet(pid, continuity, **fields):
+    section = splice_insert_section(**fields)
+    return build_packet(pid, continuity, b"\x00" + section + b"\xFF" * 184, pusi=True)
+
+
+def first_boundary_at_or_after(component, pts):
+    """arrival tick of the first access unit of component whose PTS is at or after pts"""
+    for tick, unit_pts, _, _ in component.units:
+        if (unit_pts - pts) % PTS_MODULUS < (1 << 32):
+            return tick, unit_pts
+    return None, None

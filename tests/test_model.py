@@ -1,0 +1,193 @@
+#!/usr/bin/env python3
+"""Self-test of the reference model: python3 tests/test_model.py"""
+
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+
+import elbert_tss as model  # noqa: E402
+from elbert_tss import (  # noqa: E402
+    AUDIO, DATA, INS, NET, VIDEO, Chip, Op, Segment, TIMING_CORNERS, entry_word,
+)
+from transport import (  # noqa: E402
+    PCR_MODULUS, PTS_MODULUS, PacketInfo, build_packet, decode_pcr, decode_timestamp, encode_pcr,
+    encode_timestamp, parse_splice_insert, pes_header, pts_at_or_after, replace_timestamp, rewrite,
+    splice_insert_section,
+)
+
+NOMINAL = TIMING_CORNERS[0]
+
+
+def pes_packet(pid, continuity, pts, dts=None, pcr=None):
+    return build_packet(pid, continuity, pes_header(0xE0, pts, dts) + b"\x11" * 184, pusi=True, pcr=pcr)
+
+
+def body_packet(pid, continuity):
+    return build_packet(pid, continuity, b"\x22" * 184)
+
+
+def run(net_packets, ins_packets, ops, first=2000):
+    """packets are (slot, bytes); slots are 188 ticks apart from tick first"""
+    segments = {
+        NET: [Segment(first + 188 * slot, data) for slot, data in net_packets],
+        INS: [Segment(first + 47 + 188 * slot, data) for slot, data in ins_packets],
+    }
+    chip, streams = model.simulate(segments, ops, NOMINAL)
+    return chip, streams
+
+
+def configure(net_words, ins_words, splice=0x20):
+    ops = []
+    tick = 40
+    for address, value in ([(model.SPLICE, splice)]
+                           + [(model.NET_MAP + index, word) for index, word in enumerate(net_words)]
+                           + [(model.INS_MAP + index, word) for index, word in enumerate(ins_words)]
+                           + [(model.BANK, 3),
+                              (model.CTRL, model.OUT_ENABLE | model.NET_ENABLE | model.INS_ENABLE
+                               | model.SWAP_NET | model.SWAP_INS)]):
+        ops.append(Op(tick, model.OP_WRITE, address, value))
+        tick += 64
+    return ops
+
+
+class TransportTest(unittest.TestCase):
+    def test_timestamp_round_trip(self):
+        for value in (0, 1, 0x7FFF, 0x8000, 0x1_2345_6789, PTS_MODULUS - 1):
+            field = encode_timestamp(0x3, value)
+            self.assertEqual(decode_timestamp(field), value)
+            self.assertEqual(field[0] >> 4, 0x3)
+            self.assertEqual(field[0] & 1 | field[2] & 1 | field[4] & 1, 1)
+
+    def test_replace_keeps_markers(self):
+        field = encode_timestamp(0x2, 100)
+        new = replace_timestamp(field, PTS_MODULUS - 1)
+        self.assertEqual(decode_timestamp(new), PTS_MODULUS - 1)
+        self.assertEqual(new[0] >> 4, 0x2)
+
+    def test_pcr_round_trip(self):
+        for ticks in (0, 299, 300, PCR_MODULUS - 1, 123456789012):
+            self.assertEqual(decode_pcr(encode_pcr(ticks)), ticks)
+
+    def test_splice_insert(self):
+        section = splice_insert_section(7, True, PTS_MODULUS - 10, pts_adjustment=20, duration=900)
+        self.assertEqual(parse_splice_insert(b"\x00" + section), (7, True, 10, 900))
+        for variant in (dict(cancel=True), dict(immediate=True), dict(time_specified=False),
+                        dict(encrypted=True), dict(program_splice=False), dict(command_type=6)):
+            section = splice_insert_section(7, True, 1000, **variant)
+            self.assertIsNone(parse_splice_insert(b"\x00" + section), variant)
+        section = splice_insert_section(7, True, 1000)
+        self.assertIsNone(parse_splice_insert(b"\x01\xFF" + section))
+
+    def test_pes_offsets(self):
+        for length in (None, 0, 1, 7, 100, 156):
+            packet = build_packet(0x100, 0, pes_header(0xE0, 1234, 1200) + b"\x01" * 184, pusi=True,
+                                  af_length=length)
+            info = PacketInfo(packet)
+            self.assertTrue(info.access_unit_boundary)
+            self.assertEqual((info.pts, info.dts), (1234, 1200))
+            shifted = PacketInfo(rewrite(packet, pid=0x321, pts_delta=PTS_MODULUS - 1234))
+            self.assertEqual((shifted.pid, shifted.pts, shifted.dts), (0x321, 0, PTS_MODULUS - 34))
+
+    def test_pts_comparison_wraps(self):
+        self.assertTrue(pts_at_or_after(5, PTS_MODULUS - 5))
+        self.assertFalse(pts_at_or_after(PTS_MODULUS - 5, 5))
+        self.assertTrue(pts_at_or_after(7, 7))
+
+
+class MapTest(unittest.TestCase):
+    def test_lowest_kept_entry_wins(self):
+        words = [entry_word(0x50, 0x60, DATA, keep=False), entry_word(0x50, 0x61, DATA),
+                 entry_word(0x50, 0x62, DATA)]
+        ops = configure(words, [])
+        chip, streams = run([(0, body_packet(0x50, 0)), (1, body_packet(0x50, 1)), (2, body_packet(0x77, 0))],
+                            [], ops)
+        self.assertEqual(sorted(streams), [0x61])
+        self.assertEqual(len(streams[0x61]), 2)
+
+    def test_insertion_without_splice_never_forwarded(self):
+        ops = configure([], [entry_word(0x80, 0x81, DATA)])
+        chip, streams = run([], [(0, body_packet(0x80, 0)), (1, body_packet(0x80, 1))], ops)
+        self.assertEqual(streams, {})
+
+    def test_continuity_error(self):
+        ops = configure([entry_word(0x50, 0x60, DATA)], [])
+        chip, _ = run([(0, body_packet(0x50, 0)), (1, body_packet(0x50, 1)), (2, body_packet(0x50, 1)),
+                       (3, body_packet(0x50, 3))], [], ops)
+        self.assertTrue(chip.status & (1 << model.CC_ERROR[NET]))
+
+    def test_standby_write_refused_while_armed(self):
+        ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True)], [])
+        ops.append(Op(3000, model.OP_WRITE, model.CUE_CMD, 1))
+        ops.append(Op(3100, model.OP_WRITE, model.NET_MAP + 3, 0x1234))
+        chip, _ = run([(0, pes_packet(0x100, 0, 1000, pcr=0))], [], ops)
+        self.assertEqual(chip.state, model.OUT_ARMED)
+        self.assertTrue(chip.status & (1 << model.STANDBY_REFUSED))
+        self.assertEqual(chip.read(model.NET_MAP + 3), 0)
+
+
+class SpliceTest(unittest.TestCase):
+    def setUp(self):
+        net = [entry_word(0x100, 0x100, VIDEO, splice=True, program=0),
+               entry_word(0x101, 0x101, AUDIO, splice=True, program=0)]
+        ins = [entry_word(0x400, 0x100, VIDEO, splice=True, program=2)]
+        self.ops = configure(net, ins)
+
+    def test_switch_at_boundary_and_restamp(self):
+        # network clock 1000 base units ahead of the insertion clock, half a unit off the grid
+        net_clock, ins_clock = 500_000 * 300, 499_000 * 300 - 150
+        net, ins = [], []
+        for slot in range(12):
+            tick = 2000 + 188 * slot
+            pts = 600 + slot * 10
+            net.append((slot, pes_packet(0x100, slot, pts, pcr=tick + net_clock) if slot % 2 == 0
+                        else body_packet(0x100, slot)))
+            ins.append((slot, pes_packet(0x400, slot, pts - 1000, pcr=tick + 47 + ins_clock) if slot % 2 == 0
+                        else body_packet(0x400, slot)))
+        self.ops.append(Op(2200, model.OP_WRITE, model.CUE_PTS_LO, 660))
+        self.ops.append(Op(2264, model.OP_WRITE, model.CUE_CMD, 1))
+        chip, streams = run(net, ins, self.ops)
+        sources = [item.packet.source for item in streams[0x100]]
+        self.assertEqual(sources, [NET] * 6 + [INS] * 6)
+        first_inserted = PacketInfo(streams[0x100][6].data)
+        self.assertEqual(first_inserted.pts, 660 - 1 + 0)
+        self.assertEqual(chip.state, model.OUT_ARMED)
+
+    def test_deadline_forces_the_other_entries(self):
+        ops = self.ops
+        ops.append(Op(41, model.OP_WRITE, model.DEADLINE, 20))
+        ops.append(Op(2200, model.OP_WRITE, model.CUE_CMD, 1))
+        net = [(0, pes_packet(0x100, 0, 5, pcr=10_000_000)), (1, pes_packet(0x101, 0, 5)),
+               (2, pes_packet(0x101, 1, 40)), (3, body_packet(0x100, 1)), (4, body_packet(0x100, 2))]
+        chip, streams = run(net, [], ops)
+        self.assertTrue(chip.status & (1 << model.FORCED))
+        self.assertEqual([item.packet.index for item in streams[0x100]], [0])
+
+    def test_event_without_armed_entries_completes(self):
+        chip = Chip(NOMINAL)
+        chip.write(0, model.CUE_CMD, 3)
+        self.assertEqual(chip.state, model.IDLE)
+        self.assertTrue(chip.status & (1 << model.BREAK_STARTED))
+        self.assertTrue(chip.status & (1 << model.BREAK_ENDED))
+        chip.write(0, model.CUE_CMD, 0)
+        self.assertTrue(chip.status & (1 << model.CUE_DROPPED))
+
+
+class RegisterTest(unittest.TestCase):
+    def test_write_one_to_clear(self):
+        chip = Chip(NOMINAL)
+        chip.status = 0x3FFF00
+        chip.write(0, model.STATUS, 0x100)
+        self.assertEqual(chip.read(model.STATUS), 0x3FFE00)
+
+    def test_defaults(self):
+        chip = Chip(NOMINAL)
+        self.assertEqual(chip.read(model.ID), 0x45545353)
+        self.assertEqual(chip.read(model.DELAY), 9)
+        self.assertEqual(chip.read(model.VBV_SIZE), 1224)
+        self.assertEqual(chip.read(model.DEADLINE), 90000)
+
+
+if __name__ == "__main__":
+    unittest.main()
