@@ -1,0 +1,116 @@
+# Project checks beyond sign-off: each prints one CHECK line, and each NAME-fails target passes only when NAME
+# fails on its deliberately broken input.
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHECKS_OUT := $(CHECKS_ROOT)/build/checks
+CHECKS_FLOW ?= $(or $(FLOW_OUT),$(CHECKS_ROOT)/build/flow)
+CHECKS_NETLIST ?= $(CHECKS_FLOW)/synth.v
+CHECKS_PLACED ?= $(CHECKS_FLOW)/place.odb
+CHECKS_CTS ?= $(CHECKS_FLOW)/cts.odb
+CHECKS_OPENROAD := openroad -threads 4 -no_splash -exit
+CHECKS_OPENROAD_PYTHON := openroad -python -no_splash -exit
+CHECKS_SCRIPTS := $(CHECKS_ROOT)/scripts
+CHECKS_FAULTS := $(CHECKS_ROOT)/tests/faults
+
+CHECKS := reset_x reset_x_netlist sram_select sram_select_netlist clock_gating clock_gating_placed ts_insertion \
+  utilization
+CHECKS_FAILS := reset_x-fails sram_select-fails clock_gating-fails ts_insertion-fails utilization-fails
+
+.PHONY: checks checks-fails $(CHECKS) $(CHECKS_FAILS)
+
+checks:
+	@cd $(CHECKS_ROOT) && python3 scripts/ci_steps.py $(CHECKS)
+
+checks-fails:
+	@cd $(CHECKS_ROOT) && python3 scripts/ci_steps.py $(CHECKS_FAILS)
+
+# Succeeds when the log of a failing run holds the expected line: $(call expect_failure,LOG,PATTERN,WHAT)
+define expect_failure
+status=$$?; grep -v '^\[INFO\|^\[WARNING\|ORD-0039\|memory leak' $(1); \
+if [ $$status -ne 0 ] && grep -q '$(2)' $(1); then echo "$(3): failed as it must"; \
+else echo "$(3): did not fail as it must"; exit 1; fi
+endef
+
+# A tool that crashes before the result line still leaves one: $(call crashed,LOG,NAME,LIMIT)
+define crashed
+grep -q '^CHECK $(2) ' $(1) || echo "CHECK $(2) FAIL none $(3)"
+endef
+
+# Reset to known outputs, in Icarus
+reset_x:
+	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/reset_x.py --rtl --out $(CHECKS_OUT)/reset_x/rtl
+
+reset_x_netlist:
+	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/reset_x.py --netlist $(CHECKS_NETLIST) --name reset_x_netlist \
+	  --out $(CHECKS_OUT)/reset_x/netlist
+
+reset_x-fails:
+	@mkdir -p $(CHECKS_OUT)/reset_x/fault
+	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/reset_x.py --rtl --patch $(CHECKS_FAULTS)/reset_x_pad_data.patch \
+	  --out $(CHECKS_OUT)/reset_x/fault > $(CHECKS_OUT)/reset_x/fault/check.log 2>&1; \
+	$(call expect_failure,$(CHECKS_OUT)/reset_x/fault/check.log,^CHECK reset_x FAIL [1-9],$@)
+
+# Macro select rule over the workload run
+sram_select:
+	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/sram_select.py --rtl --out $(CHECKS_OUT)/sram_select/rtl
+
+sram_select_netlist:
+	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/sram_select.py --netlist $(CHECKS_NETLIST) \
+	  --name sram_select_netlist --out $(CHECKS_OUT)/sram_select/netlist
+
+sram_select-fails:
+	@mkdir -p $(CHECKS_OUT)/sram_select/fault
+	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/sram_select.py --rtl \
+	  --patch $(CHECKS_FAULTS)/sram_select_early_select.patch --out $(CHECKS_OUT)/sram_select/fault \
+	  > $(CHECKS_OUT)/sram_select/fault/check.log 2>&1; \
+	$(call expect_failure,$(CHECKS_OUT)/sram_select/fault/check.log,^CHECK sram_select FAIL [1-9],$@)
+
+# Flops behind clock gates
+clock_gating:
+	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/clock_gating.py $(CHECKS_NETLIST) \
+	  --out $(CHECKS_OUT)/clock_gating/synth
+
+clock_gating_placed:
+	@mkdir -p $(CHECKS_OUT)/clock_gating/placed
+	@cd $(CHECKS_ROOT) && $(CHECKS_OPENROAD_PYTHON) $(CHECKS_SCRIPTS)/clock_gating.py $(CHECKS_PLACED) \
+	  --name clock_gating_placed --out $(CHECKS_OUT)/clock_gating/placed \
+	  > $(CHECKS_OUT)/clock_gating/placed/check.log 2>&1; \
+	status=$$?; grep -v ORD-0039 $(CHECKS_OUT)/clock_gating/placed/check.log; \
+	$(call crashed,$(CHECKS_OUT)/clock_gating/placed/check.log,clock_gating_placed,90); exit $$status
+
+clock_gating-fails:
+	@mkdir -p $(CHECKS_OUT)/clock_gating/fault
+	@cd $(CHECKS_ROOT) && python3 $(CHECKS_FAULTS)/bypass_clock_gates.py $(CHECKS_NETLIST) \
+	  $(CHECKS_OUT)/clock_gating/fault/bypassed.v
+	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/clock_gating.py $(CHECKS_OUT)/clock_gating/fault/bypassed.v \
+	  --out $(CHECKS_OUT)/clock_gating/fault > $(CHECKS_OUT)/clock_gating/fault/check.log 2>&1; \
+	$(call expect_failure,$(CHECKS_OUT)/clock_gating/fault/check.log,^CHECK clock_gating FAIL [0-9],$@)
+
+# ts_clk insertion after clock tree synthesis
+ts_insertion:
+	@mkdir -p $(CHECKS_OUT)/ts_insertion/cts
+	@cd $(CHECKS_ROOT) && CHECK_ODB=$(CHECKS_CTS) CHECK_OUT=$(CHECKS_OUT)/ts_insertion/cts \
+	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/ts_insertion.tcl > $(CHECKS_OUT)/ts_insertion/cts/check.log 2>&1; \
+	status=$$?; grep '^TS_INSERTION\|^ts_insertion:\|^CHECK' $(CHECKS_OUT)/ts_insertion/cts/check.log; \
+	$(call crashed,$(CHECKS_OUT)/ts_insertion/cts/check.log,ts_insertion,3.5); exit $$status
+
+# A placed database without a clock tree stands in for a broken tree.
+ts_insertion-fails:
+	@mkdir -p $(CHECKS_OUT)/ts_insertion/fault
+	@cd $(CHECKS_ROOT) && CHECK_ODB=$(CHECKS_PLACED) CHECK_OUT=$(CHECKS_OUT)/ts_insertion/fault \
+	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/ts_insertion.tcl > $(CHECKS_OUT)/ts_insertion/fault/check.log 2>&1; \
+	$(call expect_failure,$(CHECKS_OUT)/ts_insertion/fault/check.log,^TS_INSERTION no clock tree,$@)
+
+# Core utilization, judged by the floorplan check
+utilization:
+	@mkdir -p $(CHECKS_OUT)/utilization/placed
+	@$(CHECKS_SCRIPTS)/utilization.sh $(CHECKS_PLACED) $(CHECKS_OUT)/utilization/placed
+
+utilization-fails:
+	@mkdir -p $(CHECKS_OUT)/utilization/fault
+	@$(CHECKS_OPENROAD_PYTHON) $(CHECKS_FAULTS)/utilization_small_core.py $(CHECKS_PLACED) \
+	  $(CHECKS_OUT)/utilization/fault/small_core.odb > $(CHECKS_OUT)/utilization/fault/generate.log 2>&1 \
+	  || (cat $(CHECKS_OUT)/utilization/fault/generate.log; exit 1)
+	@$(CHECKS_SCRIPTS)/utilization.sh $(CHECKS_OUT)/utilization/fault/small_core.odb $(CHECKS_OUT)/utilization/fault \
+	  > $(CHECKS_OUT)/utilization/fault/check.log 2>&1; \
+	$(call expect_failure,$(CHECKS_OUT)/utilization/fault/check.log,^CHECK utilization FAIL [0-9],$@)
