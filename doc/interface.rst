@@ -101,8 +101,8 @@ address  name                access  content
 0x0D     CUE_DURATION_HI     RW      [0] break duration bit 32
 0x0E     CUE_CMD             W       [0] out of network, [1] duration valid; any write issues the cue
 0x0F     OUT_GAP             RW      [7:0] idle ``ts_clk`` cycles after each output packet
-0x10     NET_PACKETS         R/W     packets forwarded from the network input
-0x11     INS_PACKETS         R/W     packets forwarded from the insertion input
+0x10     NET_PACKETS         R/W     packets written to the network lookahead (drops not counted)
+0x11     INS_PACKETS         R/W     packets written to the insertion lookahead (drops not counted)
 0x12     OUT_PACKETS         R/W     packets granted, null packets included
 0x13     NULL_PACKETS        R/W     null packets granted
 0x14     DROPS               R/W     [15:0] network, [31:16] insertion packets dropped for want of a slot
@@ -113,13 +113,20 @@ address  name                access  content
 0x19     INDEX_WRITE         R       [8:0] next network record address, [24:16] next insertion record address
 0x1A     PACER_FULLNESS      R       [12:0] ``F`` in packets, two's complement
 0x1B     BIST_STATUS         R       [0] done, [1] fail, [15:4] failing macros (bit per macro)
-0x40+e   NET_MAP[e]          RW      standby network entry ``e`` (see below); reads return the standby bank
+0x40+e   NET_MAP[e]          RW      standby network entry ``e`` (see below); reads return the standby bank.
+                                     ``e`` runs to ``PID_MAP_DEPTH`` - 1 (7); higher entries read 0
+                                     and ignore writes
 0x50+e   INS_MAP[e]          RW      standby insertion entry ``e``
 0x60+e   NET_ACTIVE[e]       R       active network entry ``e``
 0x70+e   INS_ACTIVE[e]       R       active insertion entry ``e``
 =======  ==================  ======  =========================================================================
 
 Counters (0x10 to 0x14) wrap, and a write sets them to the written value.
+
+Sticky status bits are set as follows: ``cue_received`` by an accepted cue only,
+``forced`` by the deadline or by ``CTRL.cue_force`` switching at least one armed entry,
+``pacer_underflow`` by a removal that takes the pacer's ``F`` below zero. ``BIST_STATUS``
+holds done and fail from the end of a BIST run until ``mbist_en`` falls.
 
 A map entry is packed as ``[31:19] in_pid``, ``[18:6] out_pid``, ``[5:4] class``,
 ``[3] keep``, ``[2] splice``, ``[1:0] program``.

@@ -69,7 +69,7 @@ packet is still forwarded, because the output counter is regenerated.
 PID map
 -------
 
-Each input has a PID map of ``PID_MAP_DEPTH`` entries (16 in this design) in two banks,
+Each input has a PID map of ``PID_MAP_DEPTH`` entries in two banks,
 active and standby. Lookups use the active bank. The host writes only the standby bank,
 and the two banks change roles at a **bank swap**. An entry holds:
 
@@ -84,6 +84,10 @@ splice        1      the entry is a component of the spliced program
 program       2      program slot of the entry, selects its timestamp offset
 ============  =====  =====================================================================
 
+``PID_MAP_DEPTH`` is 8. The depth moves the size most and leaves throughput alone, and 8 is
+the depth in the accepted range of 8 to 32 that brings the cell count nearest the planned
+30,000 (run ``synth-1`` in the run table).
+
 The lowest-numbered entry whose ``in_pid`` matches and whose ``keep`` bit is set wins. A
 packet with no such entry is dropped.
 
@@ -96,7 +100,11 @@ A packet is forwarded when its entry is on air after the packet's own switch dec
 Insertion entries with ``splice`` clear are never forwarded.
 
 A bank swap of an input happens at once when no packet of that input is in progress, and
-otherwise when the packet in progress ends. It is requested by the host through ``CTRL.swap_net`` or ``CTRL.swap_ins`` while
+otherwise when the packet in progress ends. After a swap, the entries with ``splice`` set
+take the on-air state that the old bank's spliced entries had (outside an armed event they
+all share one state), and the other entries take the reset state above. A network swap at
+a return cue thus keeps the program off air until its return point. A swap of an input
+discards its open access unit record. It is requested by the host through ``CTRL.swap_net`` or ``CTRL.swap_ins`` while
 no event is armed, or by the splice controller when it arms an event (see below). Either
 way it happens only if the standby bank's ready bit is set, and it clears that bit.
 
@@ -149,9 +157,9 @@ Data-class entries have no access units. An armed data entry switches together w
 first video entry of its input that switches, or at the deadline.
 
 A component that stops before the event PTS would keep the event armed for ever, so each
-event has a **deadline**. When an access unit boundary of any armed entry of an input has a
-PTS at or after ``S + DEADLINE``, every entry of that input that is still armed switches at
-once and ``STATUS.forced`` is set. The host can also end the armed event at once with
+event has a **deadline**. When an access unit boundary of any entry of an input with
+``splice`` set, armed or not, has a PTS at or after ``S + DEADLINE``, every entry of that
+input that is still armed switches at once and ``STATUS.forced`` is set. The host can also end the armed event at once with
 ``CTRL.cue_force``, which switches every armed entry on both inputs.
 
 PTS comparisons are modulo 2^33: ``a`` is at or after ``b`` when ``(a - b) mod 2^33`` is
@@ -203,7 +211,10 @@ when the low 24 bits of the tick count, less the stamp, modulo 2^24, reach ``DEL
 ``DELAY`` must therefore stay below 55,925. The
 output scheduler grants when the output FIFO holds 60 bytes or fewer. It grants the due
 packet with the older stamp, the network's on a tie, and a null packet (PID 0x1FFF, payload
-of 0xFF bytes) when no packet is due. While ``CTRL.out_enable`` is clear nothing is granted
+of 0xFF bytes) when no packet is due. The PCR of a packet assumes that it leaves behind 60
+bytes, so while the FIFO holds fewer than 52 bytes (after the output starts, or when it has
+run dry) the grant is a null packet whatever is due. Each input's packets leave in arrival
+order, so a held packet also holds the packets of its input behind it. While ``CTRL.out_enable`` is clear nothing is granted
 and nothing leaves. Each input keeps at most 168 packets. A forwarded packet that finds no
 free slot is dropped and counted in ``DROPS``.
 
@@ -214,8 +225,8 @@ input. It falls by the size of each on-air video access unit of those entries wh
 unit's removal time is reached. The removal time in system time is the unit's decode time
 less the base of its input's program offset plus ``DELAY``. ``F`` is kept at all times, so
 the network's undecoded tail is in the model when a break starts. ``F`` is a 13-bit two's
-complement count without saturation, and a trajectory record that finds its SRAM full is
-dropped. While the controller is
+complement count without saturation. A removal that takes ``F`` below zero sets
+``STATUS.pacer_underflow``. A trajectory record that finds its SRAM full is dropped. While the controller is
 in OUT_ARMED, BREAK or RETURN_ARMED, an insertion paced packet is due only while
 ``F < VBV_SIZE``. Network packets are never held.
 
@@ -364,8 +375,10 @@ While a reset is held the ports behave as follows.
   bytes until the next packet start. An input whose enable bit is clear is treated the same
   way, without counting errors.
 * The output stops at once (the packet in flight is cut, ``ts_out_valid`` low) and
-  restarts with a whole packet. A packet whose grant was cancelled stays at the head of its
-  queue and is sent whole later, because the slot state belongs to the datapath reset.
+  restarts with a whole packet. Packets already read into the output FIFO (the one
+  leaving and at most one behind it) are lost. A packet whose read was cut short by the
+  reset stays at the head of its queue and is sent whole later, because the slot state
+  belongs to the datapath reset.
   Clearing ``CTRL.out_enable`` lets the packet in flight finish.
 * SPI frames are ignored while ``rst_n`` is low.
 

@@ -6,6 +6,7 @@
 module out_sched #(
   parameter int SLOTS = 168,
   parameter int THRESHOLD = 60,
+  parameter int LOW_MARGIN = 8,
   parameter int WAKE_MARGIN = 2
 ) (
   input  logic        clk,
@@ -130,6 +131,7 @@ module out_sched #(
   logic [8:0] reserved;
   logic [9:0] level;
   logic       level_ok;
+  logic       level_low;
   logic       level_near;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -146,8 +148,10 @@ module out_sched #(
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       level_ok <= 1'b0;
+      level_low <= 1'b0;
     end else begin
       level_ok <= level <= 10'(THRESHOLD);
+      level_low <= level < 10'(THRESHOLD - LOW_MARGIN);
     end
   end
 
@@ -276,8 +280,10 @@ module out_sched #(
   logic pick_packet;
 
   assign running = out_enable && output_ts_ready;
-  assign pick_network = due[0] && (!due[1] || network_first);
-  assign pick_insertion = due[1] && !pick_network;
+  // A packet's PCR assumes that it leaves behind a threshold's worth of bytes. When the output
+  // starts from empty, or has run dry, the grant is a null packet until that level is back.
+  assign pick_network = due[0] && (!due[1] || network_first) && !level_low;
+  assign pick_insertion = due[1] && !pick_network && !level_low;
   assign pick_packet = pick_network || pick_insertion;
   // A head whose stamp is on its way would otherwise lose the slot to a null packet.
   assign grant_next = clock_enable && warm[1] && running && level_ok && !active && !(|fetch_needed) && !(|fetching);

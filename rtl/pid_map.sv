@@ -219,6 +219,8 @@ module pid_map #(
   logic             entry_armed;
   logic             entry_timed;
   logic             boundary_armed;
+  logic             entry_spliced;
+  logic             boundary_spliced;
   logic             deadline_switch;
   logic             event_switch;
   logic             first_video_switch;
@@ -232,7 +234,12 @@ module pid_map #(
   assign entry_timed = entry_class == CLASS_VIDEO || entry_class == CLASS_AUDIO;
   assign packet_hit = decide_step && packet_good && lookup_hit;
   assign boundary_armed = packet_hit && entry_armed && entry_timed && au_boundary;
-  assign deadline_switch = boundary_armed && after_deadline;
+
+  // The deadline is taken from a boundary of any spliced entry, armed or not, because the
+  // component still armed may be one that has stopped.
+  assign entry_spliced = |(entry_armable & entry_select);
+  assign boundary_spliced = packet_hit && entry_spliced && entry_timed && au_boundary;
+  assign deadline_switch = boundary_spliced && |armed && after_deadline;
   assign event_switch = boundary_armed && after_event && !after_deadline;
   assign first_video_switch = event_switch && entry_class == CLASS_VIDEO && !video_switched;
   assign switch_on_air = IS_INSERTION ? !event_return : event_return;
@@ -251,13 +258,28 @@ module pid_map #(
 
   assign on_air_after = (on_air & ~switch_mask) | (switch_mask & {DEPTH{switch_on_air}});
 
+  // State after a swap
+  // Spliced entries of the new bank take the state of the old bank's spliced entries, so a
+  // network swap at a return cue keeps the program off air until its return point.
+  logic [DEPTH-1:0] standby_spliced;
+  logic             program_on_air;
+  logic [DEPTH-1:0] swap_on_air;
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_standby
+    assign standby_spliced[e] = entries[!active_bank][e][2];
+  end
+
+  assign program_on_air = |entry_armable ? |(entry_armable & on_air) : ENTRY_ON_AIR_AFTER_SWAP;
+  assign swap_on_air = (standby_spliced & {DEPTH{program_on_air}})
+                     | (~standby_spliced & {DEPTH{ENTRY_ON_AIR_AFTER_SWAP}});
+
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       on_air <= {DEPTH{ENTRY_ON_AIR_AFTER_SWAP}};
       armed <= '0;
       video_switched <= 1'b0;
     end else if (swap_now) begin
-      on_air <= {DEPTH{ENTRY_ON_AIR_AFTER_SWAP}};
+      on_air <= swap_on_air;
       armed <= '0;
       video_switched <= 1'b0;
     end else if (arm_now) begin

@@ -6,7 +6,9 @@
 // for sticky status and ready bits and the host wins for counters. The reset bits stay set
 // until every domain they reach acknowledges.
 
-module regfile (
+module regfile #(
+  parameter int PID_MAP_DEPTH = 16
+) (
   input  logic        clk,
   input  logic        rst_n,
 
@@ -163,6 +165,7 @@ module regfile (
   logic write_drops;
   logic write_index_select;
   logic write_map;
+  logic entry_present;
 
   assign write_ctrl = host_write_request & (host_address == ADDR_CTRL);
   assign write_status = host_write_request & (host_address == ADDR_STATUS);
@@ -185,7 +188,8 @@ module regfile (
   assign write_null_packets = host_write_request & (host_address == ADDR_NULL_PACKETS);
   assign write_drops = host_write_request & (host_address == ADDR_DROPS);
   assign write_index_select = host_write_request & (host_address == ADDR_INDEX_SELECT);
-  assign write_map = host_write_request & (host_address[7:5] == 3'b010);
+  assign entry_present = {1'b0, host_address[3:0]} < 5'(PID_MAP_DEPTH);
+  assign write_map = host_write_request & (host_address[7:5] == 3'b010) & entry_present;
 
   // Plain configuration
   logic [31:8] irq_enable;
@@ -565,7 +569,9 @@ module regfile (
   always_comb begin
     read_value = 32'd0;
     if (host_address[7:6] == 2'b01) begin
-      read_value = host_address[4] ? ins_map_read_data : net_map_read_data;
+      if (entry_present) begin
+        read_value = host_address[4] ? ins_map_read_data : net_map_read_data;
+      end
     end else begin
       case (host_address)
         ADDR_ID: read_value = CHIP_ID;
