@@ -1,0 +1,55 @@
+# Floorplan: outline from the netlist, tracks and rows
+source $::env(FLOW_DIR)/kit.tcl
+read_verilog $::env(FLOW_OUT)/synth.v
+link_design elbert_tss
+set_dont_use $dont_use
+
+# ABC's buffers go now, and repair puts back what the placed nets need
+remove_buffers
+
+# Core size from the netlist
+# Flops count at the area of their scan twins, since scan replaces every one of them before placement.
+set utilization 0.53
+set cell_area 0.0
+set macro_area 0.0
+set scan_twin {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[dict exists $scan_twin $name]} {
+    set master [[ord::get_db] findMaster [dict get $scan_twin $name]]
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  switch [$master getType] {
+    CORE {set cell_area [expr {$cell_area + $area}]}
+    BLOCK {set macro_area [expr {$macro_area + $area}]}
+  }
+}
+
+# The core side is a whole number of 30.24 um steps, so it holds whole sites (0.48) and rows (3.78).
+set step 30.24
+set core_side [expr {ceil(sqrt(($cell_area + $macro_area) / $utilization) / $step) * $step}]
+
+# Ring from the die edge inwards: 140 um for seal ring and bond pads, 180 um of pads, 30 um for the core ring.
+# The core origin is rounded up to the same 30.24 um step, because rows start at multiples of 3.78 um from the die origin.
+set core_offset [expr {ceil((140.0 + 180.0 + 30.0) / $step) * $step}]
+set die_side [expr {$core_side + 2 * $core_offset}]
+puts [format "FLOOR cells %.0f um2, macros %.0f um2, core %.2f um, die %.2f um" $cell_area $macro_area $core_side $die_side]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $core_offset $core_offset [expr {$core_offset + $core_side}] [expr {$core_offset + $core_side}]]
+
+# Routing tracks
+# Metal1 to Metal5 run on the cells' own grid of 0.48 um by 0.42 um, which the kit's track offsets miss.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+make_tracks TopMetal2
+
+write_db $::env(FLOW_OUT)/floorplan_outline.odb

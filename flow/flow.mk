@@ -1,0 +1,115 @@
+# Chip flow from synthesis through placement
+# Each stage is rebuilt when the content of its inputs changes: a stage's key hashes its scripts, its files and
+# the key of the stage before it, and the key file is rewritten only when the key differs.
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(FLOW_ROOT)/flow
+FLOW_OUT ?= $(FLOW_ROOT)/build/flow
+DESIGN_JSON ?= $(FLOW_ROOT)/design.json
+THREADS := 4
+OPENROAD := openroad -threads $(THREADS) -no_splash -exit
+OPENROAD_PYTHON := openroad -python -no_splash -exit
+FLOW_ENV := FLOW_ROOT=$(FLOW_ROOT) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(FLOW_OUT)
+
+SYNTH_FILES = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON)))
+TOOLS = $(eval TOOLS := $$(shell yosys -V; openroad -version))$(TOOLS)
+hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
+start = @date +%s > $(FLOW_OUT)/logs/$(1).start
+took = @echo "$(1): $$(( $$(date +%s) - $$(cat $(FLOW_OUT)/logs/$(1).start) )) s" | tee -a $(FLOW_OUT)/logs/times.txt
+
+KEY_synth = $(call hash,$(TOOLS),$(DESIGN_JSON) $(SYNTH_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_area.script)
+KEY_floorplan = $(call hash,$(KEY_synth),$(addprefix $(FLOW_DIR)/,kit.tcl floorplan.tcl pad_ring.py macros.py floorplan_rows.tcl supplies.tcl))
+KEY_scan = $(call hash,$(KEY_floorplan),$(FLOW_DIR)/scan_replace.py)
+KEY_pdn = $(call hash,$(KEY_scan),$(FLOW_DIR)/pdn.tcl)
+KEY_place = $(call hash,$(KEY_pdn),$(addprefix $(FLOW_DIR)/,constraints.tcl parasitics.tcl place_global.tcl scan_stitch.py \
+  place_legal.tcl) $(wildcard $(FLOW_ROOT)/constraints/*.sdc))
+KEY_timing = $(call hash,$(KEY_place),$(FLOW_DIR)/report_timing.tcl)
+KEY_congestion = $(call hash,$(KEY_place),$(FLOW_DIR)/report_congestion.tcl $(FLOW_DIR)/routing.tcl)
+
+.PHONY: synth floorplan scan pdn place timing congestion image flow check-floorplan check-floorplan-fails flow-ci FORCE
+CHECK_FLOORPLAN := openroad -python -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.py
+synth: $(FLOW_OUT)/synth.v
+floorplan: $(FLOW_OUT)/floorplan.odb
+scan: $(FLOW_OUT)/scan.odb
+pdn: $(FLOW_OUT)/pdn.odb
+place: $(FLOW_OUT)/place.odb
+timing: $(FLOW_OUT)/reports/timing.txt
+congestion: $(FLOW_OUT)/reports/congestion.txt
+image: $(FLOW_ROOT)/doc/layout.png
+flow: timing congestion check-floorplan
+flow-ci: timing check-floorplan check-floorplan-fails
+
+$(FLOW_OUT)/%.key: FORCE
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo '$(KEY_$*)' | cmp -s - $@ || echo '$(KEY_$*)' > $@
+
+# Stages
+$(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.key
+	$(call start,synth)
+	@echo "synth: $(words $(SYNTH_FILES)) files from $(DESIGN_JSON)"
+	cd $(FLOW_ROOT) && $(FLOW_ENV) SYNTH_FILES="$(SYNTH_FILES)" yosys -c $(FLOW_DIR)/synth.tcl > $(FLOW_OUT)/logs/synth.log
+	@echo "synth: $$(tr '\n' ' ' < $(FLOW_OUT)/synth_cells.txt)"
+	$(call took,synth)
+
+$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.key | $(FLOW_OUT)/synth.v
+	$(call start,floorplan)
+	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/floorplan.tcl > $(FLOW_OUT)/logs/floorplan.log
+	$(FLOW_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/pad_ring.py >> $(FLOW_OUT)/logs/floorplan.log
+	$(FLOW_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/macros.py >> $(FLOW_OUT)/logs/floorplan.log
+	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/floorplan_rows.tcl >> $(FLOW_OUT)/logs/floorplan.log
+	@grep '^FLOOR\|^PADRING\|^MACRO strips' $(FLOW_OUT)/logs/floorplan.log
+	$(call took,floorplan)
+
+$(FLOW_OUT)/scan.odb: $(FLOW_OUT)/scan.key | $(FLOW_OUT)/floorplan.odb
+	$(call start,scan)
+	$(FLOW_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/scan_replace.py > $(FLOW_OUT)/logs/scan.log
+	@grep '^SCAN' $(FLOW_OUT)/logs/scan.log
+	$(call took,scan)
+
+$(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/pdn.key | $(FLOW_OUT)/scan.odb
+	$(call start,pdn)
+	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/pdn.tcl > $(FLOW_OUT)/logs/pdn.log
+	@grep 'PSM-0040' $(FLOW_OUT)/logs/pdn.log
+	$(call took,pdn)
+
+$(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.key | $(FLOW_OUT)/pdn.odb
+	$(call start,place)
+	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/place_global.tcl > $(FLOW_OUT)/logs/place.log
+	$(FLOW_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/scan_stitch.py >> $(FLOW_OUT)/logs/place.log
+	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/place_legal.tcl >> $(FLOW_OUT)/logs/place.log
+	@grep '^SCAN\|GPL-0106\|RSZ-0038\|PSM-0040' $(FLOW_OUT)/logs/place.log
+	$(call took,place)
+
+$(FLOW_OUT)/reports/timing.txt: $(FLOW_OUT)/timing.key | $(FLOW_OUT)/place.odb
+	$(call start,timing)
+	for mode in func shift bist; do \
+	  $(FLOW_ENV) FLOW_MODE=$$mode $(OPENROAD) $(FLOW_DIR)/report_timing.tcl > $(FLOW_OUT)/logs/timing_$$mode.log || exit 1; \
+	done
+	grep -h '^TIMING' $(FLOW_OUT)/logs/timing_*.log > $@.tmp
+	test $$(wc -l < $@.tmp) -eq 3 && mv $@.tmp $@
+	@cat $@
+	$(call took,timing)
+
+$(FLOW_OUT)/reports/congestion.txt: $(FLOW_OUT)/congestion.key | $(FLOW_OUT)/place.odb
+	$(call start,congestion)
+	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/report_congestion.tcl > $(FLOW_OUT)/logs/congestion.log
+	sed -n '/GRT-0096/,/GRT-0018/p' $(FLOW_OUT)/logs/congestion.log > $@.tmp
+	test -s $@.tmp && mv $@.tmp $@
+	@cat $@
+	$(call took,congestion)
+
+$(FLOW_ROOT)/doc/layout.png: $(FLOW_OUT)/place.odb $(FLOW_DIR)/image.tcl
+	$(FLOW_ENV) QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(FLOW_DIR)/image.tcl > $(FLOW_OUT)/logs/image.log 2>&1
+	test -s $(FLOW_OUT)/layout.png && cp $(FLOW_OUT)/layout.png $@
+
+# Floorplan and scan rules
+check-floorplan: $(FLOW_OUT)/place.odb
+	$(CHECK_FLOORPLAN) $< > $(FLOW_OUT)/logs/check_floorplan.log 2>&1 || (grep '^CHECK' $(FLOW_OUT)/logs/check_floorplan.log; exit 1)
+	@grep '^CHECK' $(FLOW_OUT)/logs/check_floorplan.log
+
+# The check must fail on a lookahead macro that faces away from its channel
+check-floorplan-fails: $(FLOW_OUT)/place.odb
+	@mkdir -p $(FLOW_OUT)/cases
+	$(FLOW_ENV) $(OPENROAD) $(FLOW_ROOT)/tests/cases/floorplan_flipped_macro.tcl > $(FLOW_OUT)/logs/case_flipped_macro.log
+	! $(CHECK_FLOORPLAN) $(FLOW_OUT)/cases/floorplan_flipped_macro.odb > $(FLOW_OUT)/logs/check_flipped_macro.log 2>&1
+	grep 'CHECK FAIL .*the lower pair of a lookahead block is MX' $(FLOW_OUT)/logs/check_flipped_macro.log
