@@ -4,7 +4,7 @@ Design review
 The plan was read against the requirements before any design work, by working concrete
 cases through it. Each finding below was shown with a failing case, and the plan was fixed
 before the RTL was written. A second set of cases (S1 to S6) came from a later reading of
-the plan; each was settled in the specification before the RTL was written. Severity:
+the plan; each was settled in the specification before the RTL was written. P1 was found while the pad ring was built. Severity:
 high means the design would fail a target or not work, medium costs a unit or a floorplan
 respin.
 
@@ -161,4 +161,12 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - The clear is asserted only after ``spi_cs_n`` has been high for two ``core_clk``
        edges, at least 9 ns after the last edge.
      - testbench run ``spi`` with ``spi_cs_n`` rising at the last falling edge
+     - specified
+   * - P1
+     - The plan counts 50 signal pads and 14 on the south edge, but its own list has 13 south
+       signals and 49 in all, so the 70-pad ring cannot be filled with the listed pads.
+     - low
+     - The ring holds 49 signal pads, six ``VDD`` and six ``VSS`` pads and four I/O supply
+       pairs (69 pads). The free site on the south edge is an I/O filler.
+     - ``scripts/check_floorplan.py`` (pad count and sides)
      - specified
