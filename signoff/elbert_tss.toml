@@ -68,6 +68,11 @@ name = ["spi_cs_n", "spi_mosi"]
 modes = ["shift"]
 input_ns = [0.0, 18.0]
 
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["shift"]
+output_ns = [0.0, 18.0]
+
 # The microcontroller's pin and a short trace are taken as 5 pF.
 [[timing.port]]
 name = ["spi_miso"]
