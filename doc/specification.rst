@@ -187,10 +187,10 @@ where ``t_grant`` is the system time at which the packet was granted, ``p`` is t
 packet's own program for network packets and ``SPLICE.net_program`` for insertion packets,
 ``DELAY`` is the fixed delay register (in 90 kHz units), and ``PCR_LEAD`` is the design
 constant of 900 ticks (three base units). The real time from grant to the PCR bytes at the
-pins is about 75 ticks. We keep the lead in whole base units so that the sum needs no
-extension carry, and the difference is a constant: every output program's clock runs 825
-ticks (31 us) ahead of the input's timing, which costs the decoder 31 us of its buffer
-delay and is the same for every packet. What matters for the 500 ns limit of ISO/IEC
+pins is about 60 ticks (measured in the testbench). We keep the lead in whole base units
+so that the sum needs no extension carry, and the difference is a constant: every output
+program's clock runs about 840 ticks (31 us) ahead of the input's timing, which costs the
+decoder 31 us of its buffer delay and is the same for every packet. What matters for the 500 ns limit of ISO/IEC
 13818-1 is that the PCR follows the time each packet actually leaves. A network packet's
 PCR thus changes only by the jitter of its output slot.
 
@@ -301,7 +301,8 @@ affected bytes of the word it wrote one cycle earlier. The correction reaches th
 hundreds of cycles before the word leaves.
 
 The output continuity counter is regenerated per output PID, in a table of 32 output PIDs
-(null packets included) that is refilled round-robin when more are in use. The first packet
+(null packets included). A new output PID takes the lowest free entry, and once all 32 are
+in use, entries are replaced in turn from entry 0. The first packet
 with a payload on an output PID leaves with 0, each later one with the last value plus one,
 and a packet without a payload repeats the last value. Each output PID is therefore
 continuous across splices.

@@ -1,23 +1,15 @@
-# Elbert-TSS reference model
-#
-# Time is counted in ticks of the 27 MHz station clock, which is also the TS port clock of the
-# testbench (ts_clk is four core periods). The model turns the byte streams of both inputs and
-# the host's operations into the expected output packets of every output PID, the register
-# values that the host reads, and the decoder buffer of the spliced video. Internal latencies
-# that the specification leaves open are parameters of Timing; a case is only valid when every
-# Timing in TIMING_CORNERS gives the same packets.
+# Elbert-TSS reference model; time is in ticks of the 27 MHz station clock
 
 import heapq
 
 from transport import (
-    NULL_PID, PACKET_SIZE, PTS_MODULUS, PCR_MODULUS, SYNC_BYTE, TICKS_PER_BASE,
+    PACKET_SIZE, PTS_MODULUS, PCR_MODULUS, SYNC_BYTE, TICKS_PER_BASE,
     PacketInfo, parse_splice_insert, pts_at_or_after, rewrite,
 )
 
-ENTRIES = 16
+ENTRIES = 8
 SLOTS = 168
 INDEX_WORDS = 512
-SPI_FRAME_NS = 2240
 PCR_LEAD = 900
 
 NET, INS = 0, 1
@@ -84,7 +76,7 @@ OVERFLOW = (18, 19)
 PACER_UNDERFLOW = 20
 OUT_UNDERRUN = 21
 
-# Host operation codes, shared with the testbench
+# Host operation codes, as the testbench decodes them
 OP_WRITE = 0x01
 OP_READ = 0x02
 OP_READ_RANGE = 0x03
@@ -98,11 +90,20 @@ OP_WINDOW = 0x0A
 OP_DRAIN = 0x0B
 OP_OUT_COUNT = 0x0C
 OP_END = 0x0D
+OP_RESET_IN_FRAME = 0x0E
 
 # Operation flags
 FLAG_STRICT = 0x01
 FLAG_DISTURB = 0x02
 FLAG_FAST_RELEASE = 0x04
+FLAG_ALIGN = 0x08
+FLAG_EDGE_RELEASE = 0x10
+
+# An aligned write starts a fixed time after an output packet of one PID leaves, which puts its
+# effect at a known point after the next grant. These are the design's latencies as the testbench
+# sees them at the pins: grant to the sync byte leaving, and frame start to the register write.
+GRANT_TO_DEPARTURE = 62.5
+FRAME_TO_WRITE = 62
 
 PIN_SCAN_OUT = 0
 PIN_CUE_IRQ = 1
@@ -145,10 +146,15 @@ class Op:
 
 
 class Timing:
-    """latencies that the specification leaves to the design, in ticks"""
+    """latencies that the specification leaves to the design, in ticks
+
+    The case generator runs every corner below. Output packets must agree between corners, and a
+    packet that some corner loses to a reset becomes optional for the testbench.
+    """
 
     def __init__(self, name, write=61.5, read=19.0, decision=120, cue=40, grant_phase=0,
-                 grant_latency=70, reset_hold=4, reset_recovery=6, output_recovery=30):
+                 grant_latency=69, reset_hold=4, reset_recovery=6, output_recovery=30, read_window=7.5,
+                 write_done=3):
         self.name = name
         self.write = write
         self.read = read
@@ -159,15 +165,17 @@ class Timing:
         self.reset_hold = reset_hold
         self.reset_recovery = reset_recovery
         self.output_recovery = output_recovery
+        self.read_window = read_window
+        self.write_done = write_done
 
 
 TIMING_CORNERS = [
     Timing("nominal"),
     Timing("early", write=59.5, read=16.5, decision=20, cue=5, grant_phase=0, grant_latency=40,
-           reset_hold=2, reset_recovery=2, output_recovery=10),
-    Timing("late", write=66.0, read=24.0, decision=188, cue=80, grant_phase=150, grant_latency=130,
-           reset_hold=8, reset_recovery=16, output_recovery=80),
-    Timing("mixed", write=59.5, read=24.0, decision=188, cue=5, grant_phase=90, grant_latency=100,
+           reset_hold=2, reset_recovery=2, output_recovery=10, write_done=1),
+    Timing("late", write=66.0, read=24.0, decision=187, cue=80, grant_phase=150, grant_latency=130,
+           reset_hold=8, reset_recovery=16, output_recovery=80, write_done=8),
+    Timing("mixed", write=59.5, read=24.0, decision=187, cue=5, grant_phase=90, grant_latency=100,
            reset_hold=6, reset_recovery=10, output_recovery=40),
 ]
 
@@ -254,11 +262,16 @@ class InputState:
         return None
 
     def swap(self):
+        spliced = [self.on_air[index] for index in range(ENTRIES) if self.entry(index).splice]
         self.active ^= 1
         self.ready = False
-        self.on_air = [self.number == NET] * ENTRIES
+        reset_state = self.number == NET
+        shared = spliced[0] if spliced else reset_state
+        self.on_air = [shared if self.entry(index).splice else reset_state for index in range(ENTRIES)]
         self.armed = [False] * ENTRIES
         self.last_cc = [None] * ENTRIES
+        self.unit = None
+        return len(set(spliced)) > 1
 
 
 class ModelError(Exception):
@@ -266,9 +279,8 @@ class ModelError(Exception):
 
 
 class Chip:
-    def __init__(self, timing, chip_reset_tick=32):
+    def __init__(self, timing):
         self.timing = timing
-        self.chip_reset_tick = chip_reset_tick
         self.events = []
         self.sequence = 0
         self.now = 0
@@ -279,16 +291,23 @@ class Chip:
         self.fullness = 0
         self.fullness_max = 0
         self.output = []
+        self.grants = []
+        self.aligned = []
+        self.alignments = {}
+        self.requeued = []
         self.forwarded_items = []
         self.output_epoch = 0
         self.datapath_epoch = 0
         self.output_hold = 0
         self.blocked = {NET: [], INS: []}
+        self.packet_spans = {NET: [], INS: []}
         self.maybe_status = 0
-        self.maybe_index = set()
         self.last_removal = 0
         self.maybe_fullness = False
+        self.mbist = False
         self.pacing = True
+        # a pacer that starts counting at the cue, to show that a case needs the network's tail in F
+        self.forget_at_cue = False
         self.log = []
 
     # Registers
@@ -306,7 +325,6 @@ class Chip:
         self.cue_duration = 0
         self.out_gap = 0
         self.counters = {NET_PACKETS: 0, INS_PACKETS: 0, OUT_PACKETS: 0, NULL_PACKETS: 0}
-        self.counted_drops = [0, 0]
         self.drops = [0, 0]
         self.cue_event_id = 0
         self.index_select = 0
@@ -415,8 +433,6 @@ class Chip:
             self.out_gap = value & 0xFF
         elif address in self.counters:
             self.counters[address] = value
-            if address in (NET_PACKETS, INS_PACKETS):
-                self.counted_drops[address - NET_PACKETS] = 0
         elif address == DROPS:
             self.drops = [value & 0xFFFF, value >> 16]
         elif address == INDEX_SELECT:
@@ -438,19 +454,19 @@ class Chip:
             self.reset_output(tick)
             self.reset_datapath()
         elif value & TS_RESET:
-            self.reset_output(tick)
+            self.reset_output(tick, requeue=True)
         armed = self.state in (OUT_ARMED, RETURN_ARMED)
-        if value & SWAP_NET and not armed:
-            self.inputs[NET].pending_swap = True
-        if value & SWAP_INS and not armed:
-            self.inputs[INS].pending_swap = True
+        for number, bit in ((NET, SWAP_NET), (INS, SWAP_INS)):
+            if value & bit and not armed and self.inputs[number].ready:
+                self.request_swap(tick, number)
         if value & CUE_FORCE and armed:
-            self.maybe_status |= 1 << FORCED
             for state in self.inputs:
-                state.pending_arm = None
+                if state.pending_arm is not None:
+                    raise ModelError("cue_force while a swap of input %d is pending" % state.number)
                 for index in range(ENTRIES):
                     if state.armed[index]:
                         self.switch(state, index)
+                        self.set_status(FORCED)
             self.check_event(tick)
         if not self.ctrl & OUT_ENABLE:
             self.output_epoch += 1
@@ -467,8 +483,14 @@ class Chip:
         self.ops = ops
         self.place_ops(ops)
         self.parse_inputs(segments)
+        # the output grants null packets for ever, so the run stops well after the last input and operation
+        last_input = max((segment.tick + len(segment.data) for number in (NET, INS) for segment in segments[number]),
+                         default=0)
+        horizon = max([last_input] + [op.tick for op in ops]) + 100000
         while self.events:
             tick, _, _, action, arguments = heapq.heappop(self.events)
+            if tick > horizon:
+                break
             self.now = tick
             action(tick, *arguments)
         return self
@@ -476,9 +498,30 @@ class Chip:
     def place_ops(self, ops):
         timing = self.timing
         mbist_start = None
+        disabled_since = {NET: -1.0, INS: -1.0}
         for op in ops:
             start = op.tick + op.phase / 16.0
-            if op.code == OP_WRITE:
+            effect = start + timing.write
+            if op.code in (OP_RESET, OP_RESET_IN_FRAME):
+                for number in (NET, INS):
+                    if disabled_since[number] is None:
+                        disabled_since[number] = start
+            if op.code == OP_WRITE and op.address == CTRL:
+                for number in (NET, INS):
+                    enabled = bool(op.data & (NET_ENABLE << number))
+                    if enabled and disabled_since[number] is not None:
+                        self.blocked[number].append((disabled_since[number], effect))
+                        disabled_since[number] = None
+                    elif not enabled and disabled_since[number] is None:
+                        disabled_since[number] = effect
+        for number in (NET, INS):
+            if disabled_since[number] is not None:
+                self.blocked[number].append((disabled_since[number], float("inf")))
+        for op in ops:
+            start = op.tick + op.phase / 16.0
+            if op.code == OP_WRITE and op.flags & FLAG_ALIGN:
+                self.aligned.append(op)
+            elif op.code == OP_WRITE:
                 effect = start + timing.write + max(0, op.param - 56) * 1.08
                 self.schedule(effect, 1, self.do_write, op)
                 if op.address == CTRL and op.data & (CORE_RESET | TS_RESET):
@@ -488,6 +531,13 @@ class Chip:
                 self.schedule(start + timing.read, 1, self.do_read, op)
             elif op.code in (OP_CHECK_PIN, OP_OUT_COUNT):
                 self.schedule(start + 1, 1, self.do_read, op)
+            elif op.code == OP_RESET_IN_FRAME:
+                # rst_n falls after the 16th bit and stays low for param bits; the frame is lost
+                begin = start + 16 * 40 / 37.037
+                end = begin + op.param * 40 / 37.037
+                self.schedule(begin, 0, self.do_chip_reset, op)
+                for number in (NET, INS):
+                    self.blocked[number].append((begin, end + timing.reset_recovery))
             elif op.code == OP_RESET:
                 end = start + op.param
                 self.schedule(start, 0, self.do_chip_reset, op)
@@ -510,16 +560,21 @@ class Chip:
         for number in (NET, INS):
             packet = None
             count = 0
+            last_tick = None
             for segment in segments[number]:
                 for offset, byte in enumerate(segment.data):
                     tick = segment.tick + offset
                     start = segment.start and offset == 0
                     if self.is_blocked(self.blocked[number], tick):
+                        if packet is not None:
+                            self.packet_spans[number].append((packet[0], last_tick))
                         packet = None
                         continue
+                    last_tick = tick
                     if start:
                         if packet is not None:
                             self.schedule(tick, 2, self.do_sync_error, number)
+                            self.packet_spans[number].append((packet[0], tick - 1))
                         packet = None
                         if byte == SYNC_BYTE:
                             packet = (tick, bytearray([byte]))
@@ -530,6 +585,7 @@ class Chip:
                         continue
                     packet[1].append(byte)
                     if len(packet[1]) == PACKET_SIZE:
+                        self.packet_spans[number].append((packet[0], tick))
                         data = bytes(packet[1])
                         item = InputPacket(number, count, packet[0], data)
                         count += 1
@@ -551,17 +607,6 @@ class Chip:
         if not self.ctrl & (NET_ENABLE << number):
             return
         info = packet.info
-        if state.pending_swap:
-            state.pending_swap = False
-            if state.ready:
-                if state.unit is not None:
-                    # whether a swap ends the open unit is left open, so the record count is too
-                    self.maybe_index.add(number)
-                state.swap()
-                self.log.append((tick, "swap", number, state.active))
-        if state.pending_arm is not None:
-            self.arm(state)
-            state.pending_arm = None
 
         if number == NET and self.cue_pid & 0x10000 and info.pid == self.cue_pid & 0x1FFF \
                 and info.pusi and info.has_payload:
@@ -589,22 +634,28 @@ class Chip:
         if number == INS:
             delta = self.delta()
         boundary = entry.timed and info.access_unit_boundary
-        if boundary and state.armed[index]:
+        if boundary and entry.splice and any(state.armed):
             if delta is None and number == INS:
                 raise ModelError("insertion boundary before both program offsets are known")
             pts = info.pts if delta is None else (info.pts + delta) % PTS_MODULUS
-            if pts_at_or_after(pts, self.event.pts):
+            own = False
+            if state.armed[index] and pts_at_or_after(pts, self.event.pts):
+                own = True
                 self.switch(state, index)
                 if entry.klass == VIDEO:
                     for other in range(ENTRIES):
                         if state.armed[other] and not state.entry(other).timed:
                             self.switch(state, other)
             if pts_at_or_after(pts, (self.event.pts + self.deadline) % PTS_MODULUS):
-                for other in range(ENTRIES):
-                    if state.armed[other]:
-                        self.switch(state, other)
-                self.set_status(FORCED)
-                self.log.append((tick, "deadline", number))
+                forced = [other for other in range(ENTRIES) if state.armed[other]]
+                for other in forced:
+                    self.switch(state, other)
+                if forced:
+                    self.set_status(FORCED)
+                elif own:
+                    # the boundary's own switch may or may not count as forced
+                    self.maybe_status |= 1 << FORCED
+                self.log.append((tick, "deadline", number, forced))
         forwarded = state.on_air[index]
 
         if state.tracked_entry() == index:
@@ -622,18 +673,33 @@ class Chip:
 
         if not forwarded:
             return
-        self.counters[NET_PACKETS + number] += 1
         if len(state.lookahead) >= SLOTS:
             self.drops[number] += 1
-            self.counted_drops[number] += 1
             self.log.append((tick, "drop", number, packet.index))
             return
+        # the counter follows the last word into the lookahead, which a datapath reset can cut short
+        written = max(tick, packet.tick + PACKET_SIZE - 1 + self.timing.write_done)
+        self.schedule(written, 2, self.count_written, number, self.datapath_epoch)
         if number == INS and delta is None:
             raise ModelError("insertion packet forwarded before both program offsets are known")
-        data = rewrite(packet.data, pid=entry.out_pid, pts_delta=delta)
+        # The expected PCR is the output program's clock at the arrival tick. The testbench adds the
+        # time the packet spent inside and checks that the difference is one constant for the whole run.
+        reference = None
+        if info.pcr is not None:
+            program = entry.program if number == NET else self.splice & 3
+            offset = self.inputs[NET].offsets.get(program)
+            if offset is not None:
+                reference = (packet.tick + offset) % PCR_MODULUS
+        data = rewrite(packet.data, pid=entry.out_pid, pts_delta=delta, pcr=reference)
         item = Forwarded(packet, entry, data, entry.splice and entry.klass == VIDEO, delta)
+        item.pcr_checked = info.pcr is None or reference is not None
+        item.due = packet.tick + self.delay * TICKS_PER_BASE
         state.lookahead.append(item)
         self.forwarded_items.append(item)
+
+    def count_written(self, tick, number, epoch):
+        if epoch == self.datapath_epoch:
+            self.counters[NET_PACKETS + number] += 1
 
     def delta(self):
         net = self.inputs[NET].offsets.get(self.splice & 3)
@@ -664,7 +730,6 @@ class Chip:
         self.fullness -= size
         if self.fullness < 0:
             self.set_status(PACER_UNDERFLOW)
-            self.maybe_status |= 1 << PACER_UNDERFLOW
 
     # Splice control
 
@@ -674,6 +739,8 @@ class Chip:
 
     def take_cue(self, tick, out, pts, duration, event_id):
         if out and self.state == IDLE:
+            if self.forget_at_cue:
+                self.fullness = 0
             self.state = OUT_ARMED
             self.event = CueEvent(True, pts, duration)
             self.prepare(INS)
@@ -690,21 +757,44 @@ class Chip:
         self.set_status(CUE_RECEIVED)
         if event_id is not None:
             self.cue_event_id = event_id
-        self.log.append((tick, "cue", out, pts, duration))
+        self.log.append((tick, "cue", out, pts, duration, self.fullness))
         self.check_event(tick)
 
     def prepare(self, number):
         state = self.inputs[number]
         if state.ready:
-            state.pending_swap = True
             state.pending_arm = True
+            self.request_swap(self.now, number)
         else:
             self.arm(state)
 
+    def request_swap(self, tick, number):
+        """the swap waits for the end of a packet of that input in progress"""
+        when = tick
+        for begin, end in self.packet_spans[number]:
+            if begin <= tick <= end:
+                when = end + 0.5
+                break
+        self.inputs[number].pending_swap = True
+        self.schedule(when, 3, self.do_swap, number)
+
+    def do_swap(self, tick, number):
+        state = self.inputs[number]
+        if not state.pending_swap:
+            return
+        state.pending_swap = False
+        if state.ready:
+            if state.swap():
+                raise ModelError("swap of input %d while its spliced entries differ in on-air state" % number)
+            self.log.append((tick, "swap", number, state.active))
+        if state.pending_arm is not None:
+            state.pending_arm = None
+            self.arm(state)
+            self.check_event(tick)
+
     def arm(self, state):
         for index in range(ENTRIES):
-            entry = state.entry(index)
-            state.armed[index] = entry.splice and entry.keep
+            state.armed[index] = state.entry(index).splice
 
     def switch(self, state, index):
         state.armed[index] = False
@@ -740,11 +830,13 @@ class Chip:
         if epoch != self.output_epoch or not self.ctrl & OUT_ENABLE:
             return
         self.output_epoch += 1
-        self.schedule(tick + self.timing.grant_phase, 4, self.do_grant, self.output_epoch)
+        self.schedule(tick + self.timing.grant_phase, 4, self.do_grant, self.output_epoch, True)
 
-    def do_grant(self, tick, epoch):
+    def do_grant(self, tick, epoch, empty=False):
+        """one grant per output slot; the first after a start finds the output FIFO empty and sends a null"""
         if epoch != self.output_epoch:
             return
+        self.grants.append(tick)
         candidates = []
         for state in self.inputs:
             for item in state.lookahead:
@@ -752,14 +844,21 @@ class Chip:
                     break
                 if self.pacing and item.paced and item.packet.source == INS and self.state != IDLE \
                         and self.fullness >= self.vbv_size:
-                    continue
+                    break
                 candidates.append(item)
                 break
         self.counters[OUT_PACKETS] += 1
-        if candidates:
+        if candidates and not empty:
             item = min(candidates, key=lambda item: (item.stamp, item.packet.source))
             self.inputs[item.packet.source].lookahead.remove(item)
             item.grant = tick
+            for op in self.aligned:
+                if id(op) not in self.alignments and item.entry.out_pid == op.mask >> 16 \
+                        and tick + self.timing.grant_latency >= op.tick:
+                    self.alignments[id(op)] = item.key
+                    after_grant = (op.mask & 0xFFFF) + op.phase / 16.0 - PACKET_SIZE - self.out_gap \
+                        + GRANT_TO_DEPARTURE + FRAME_TO_WRITE
+                    self.schedule(tick + PACKET_SIZE + self.out_gap + after_grant, 1, self.do_write, op)
             if item.paced:
                 self.fullness += 1
                 self.fullness_max = max(self.fullness_max, self.fullness)
@@ -770,11 +869,21 @@ class Chip:
 
     # Resets
 
-    def reset_output(self, tick, hold=None):
-        for item in self.output:
+    def reset_output(self, tick, hold=None, requeue=False):
+        """packets already in the output FIFO are lost; with requeue, one whose read was cut goes back"""
+        for item in list(self.output):
             if not item.lost and item.grant is not None \
                     and item.grant + self.timing.grant_latency + PACKET_SIZE > tick:
-                item.lost = True
+                if requeue and tick < item.grant + self.timing.read_window:
+                    self.requeued.append((tick, item.key))
+                    self.output.remove(item)
+                    item.grant = None
+                    if item.paced:
+                        # whether the pacer counts the second grant again is not specified
+                        self.maybe_fullness = True
+                    self.inputs[item.packet.source].lookahead.insert(0, item)
+                else:
+                    item.lost = True
         self.output_epoch += 1
         if hold is None:
             hold = tick + self.timing.reset_hold + self.timing.output_recovery
@@ -794,7 +903,7 @@ class Chip:
         self.datapath_epoch += 1
 
     def do_chip_reset(self, tick, op):
-        self.reset_output(tick, hold=tick + op.param + self.timing.output_recovery)
+        self.reset_output(tick, hold=tick + 2 * op.param + self.timing.output_recovery)
         self.reset_datapath()
         self.reset_registers()
         for state in self.inputs:
@@ -804,11 +913,13 @@ class Chip:
             state.reset_datapath()
 
     def do_bist(self, tick, op, level):
+        self.mbist = level
         if level:
             self.reset_output(tick, hold=float("inf"))
             self.reset_datapath()
             self.bist_done = True
         else:
+            self.bist_done = False
             self.output_hold = tick + self.timing.output_recovery
             self.schedule(self.output_hold, 0, self.restart_output, self.output_epoch)
 
@@ -822,14 +933,12 @@ class Chip:
             if op.address == PIN_CUE_IRQ:
                 values = [int(bool(self.status & self.irq_enable & 0xFFFFFF00))]
             else:
-                values = [0]
+                values = [1 if self.bist_done and self.mbist else 0]
         elif op.code == OP_OUT_COUNT:
             values = [(self.counters[OUT_PACKETS] - self.counters[NULL_PACKETS]) & 0xFFFFFFFF]
         else:
             value = self.read(op.address)
             values = [value]
-            if op.address in (NET_PACKETS, INS_PACKETS):
-                values.append((value - self.counted_drops[op.address - NET_PACKETS]) & 0xFFFFFFFF)
         op.observed.append(values)
 
     # Results
@@ -862,11 +971,12 @@ class CueEvent:
         self.duration = duration
 
 
-def simulate(segments, ops, timing, pacing=True):
+def simulate(segments, ops, timing, pacing=True, forget_at_cue=False):
     for op in ops:
         op.observed = []
     chip = Chip(timing)
     chip.pacing = pacing
+    chip.forget_at_cue = forget_at_cue
     chip.run(segments, ops)
     return chip, chip.finish()
 

@@ -325,10 +325,12 @@ class PacketInfo:
         return self.dts if self.dts is not None else self.pts
 
 
-def rewrite(packet, pid=None, continuity=None, pts_delta=None):
-    """PID, continuity counter and PTS/DTS substitution as the assembler does it"""
+def rewrite(packet, pid=None, continuity=None, pts_delta=None, pcr=None):
+    """PID, continuity counter, PCR and PTS/DTS substitution as the assembler does it"""
     data = bytearray(packet)
     info = PacketInfo(packet)
+    if pcr is not None and info.pcr_offset is not None:
+        data[info.pcr_offset:info.pcr_offset + 6] = encode_pcr(pcr)
     if pid is not None:
         data[1] = (data[1] & 0xE0) | (pid >> 8)
         data[2] = pid & 0xFF

@@ -156,11 +156,11 @@ module front_end #(
   end
 
   // A caught request is acted on in the cycle after it arrives, so the gate must be open then.
-  a_requests_clocked : assert property (@(posedge clk)
+  a_requests_clocked : assert property (@(posedge clk) disable iff (!rst_n)
     !(swap_request_seen || event_arm_seen || event_force_seen || slot_free_seen) || clock_on);
 
   // Nothing leaves the unit while its clock is stopped.
-  a_outputs_clocked : assert property (@(posedge clk)
+  a_outputs_clocked : assert property (@(posedge clk) disable iff (!rst_n)
     !(fifo_pop || |bank_write || index_request) || clock_on);
 
   clk_gate u_clock_gate (

@@ -227,13 +227,13 @@ module la_writer #(
              || slot_free;
 
   // Buffer and ring bounds
-  a_buffer_room : assert property (@(posedge clk)
+  a_buffer_room : assert property (@(posedge clk) disable iff (!rst_n)
     !word_push || buffer_count != 2'd2 || head_write);
 
-  a_reserved_range : assert property (@(posedge clk)
+  a_reserved_range : assert property (@(posedge clk) disable iff (!rst_n)
     reserved <= 8'(SLOTS));
 
-  a_free_after_commit : assert property (@(posedge clk)
+  a_free_after_commit : assert property (@(posedge clk) disable iff (!rst_n)
     !slot_free || reserved != 8'd0);
 
 endmodule

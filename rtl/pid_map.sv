@@ -353,7 +353,7 @@ module pid_map #(
   end
 
   // Map state changes never overlap a packet decision
-  a_control_between_packets : assert property (@(posedge unit_clk)
+  a_control_between_packets : assert property (@(posedge unit_clk) disable iff (!rst_n)
     !(swap_now || arm_now) || (!decide_step && !match_valid));
 
   assign busy = match_valid || decide_step || decide_valid || cc_error || swap_done || entry_switched

@@ -668,7 +668,7 @@ module ts_parser #(
     end
   end
 
-  a_pop_from_data : assert property (@(posedge clk)
+  a_pop_from_data : assert property (@(posedge clk) disable iff (!rst_n)
     !fifo_pop || !fifo_empty);
 
   // A byte is taken and decoded on the two edges that its FIFO entry already opens, so only

@@ -1,4 +1,4 @@
-# Testbench build and runs, from the project root: make -f tb/Makefile [bench|run|TEST=name]
+# Testbench build and runs, from the project root: make -f tb/Makefile [bench|run|cases|model] [TEST=name]
 
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD := $(PROJECT)/build/bench
@@ -19,7 +19,7 @@ KIT_MODELS := \
 RTL := $(wildcard $(PROJECT)/rtl/*.sv)
 BENCH := $(PROJECT)/tb/elbert_tss_tb.sv
 
-.PHONY: bench run cases clean
+.PHONY: bench run cases model clean
 
 bench: $(BUILD)/Velbert_tss_tb
 
@@ -44,6 +44,9 @@ run: bench
 
 cases:
 	cd $(PROJECT) && python3 tests/gen_cases.py
+
+model:
+	cd $(PROJECT) && python3 tests/test_model.py
 
 clean:
 	rm -rf $(BUILD)

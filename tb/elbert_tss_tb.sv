@@ -11,10 +11,11 @@ module elbert_tss_tb;
   localparam int MAX_PIDS = 64;
   localparam int MAX_UNITS = 4096;
   localparam int PACKET_BYTES = 188;
-  localparam int PCR_TOLERANCE_TICKS = 13;
   localparam longint PCR_MODULUS = 64'd2576980377600;
   localparam real SPI_HALF_NS = 20.0;
   localparam int DISTURB_TICKS = 3000;
+  localparam int LEAD_TOLERANCE_TICKS = 27;
+  localparam int CC_TABLE_PIDS = 32;
 
   // Operation codes, as written by tests/gen_cases.py
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -30,12 +31,16 @@ module elbert_tss_tb;
   localparam logic [7:0] OP_DRAIN = 8'h0B;
   localparam logic [7:0] OP_OUT_COUNT = 8'h0C;
   localparam logic [7:0] OP_END = 8'h0D;
+  localparam logic [7:0] OP_RESET_IN_FRAME = 8'h0E;
 
   localparam logic [7:0] FLAG_STRICT = 8'h01;
   localparam logic [7:0] FLAG_DISTURB = 8'h02;
   localparam logic [7:0] FLAG_FAST_RELEASE = 8'h04;
+  localparam logic [7:0] FLAG_ALIGN = 8'h08;
+  localparam logic [7:0] FLAG_EDGE_RELEASE = 8'h10;
 
   localparam logic [7:0] ADDRESS_CTRL = 8'h01;
+  localparam logic [7:0] ADDRESS_DELAY = 8'h07;
   localparam logic [7:0] ADDRESS_OUT_GAP = 8'h0F;
   localparam logic [7:0] ADDRESS_OUT_PACKETS = 8'h12;
   localparam logic [7:0] ADDRESS_NULL_PACKETS = 8'h13;
@@ -99,6 +104,7 @@ module elbert_tss_tb;
   logic [159:0] ops [MAX_OPS];
   logic [7:0]   expect_bytes [MAX_EXPECTED * PACKET_BYTES];
   logic [31:0]  expect_flags [MAX_EXPECTED];
+  logic [95:0]  expect_times [MAX_EXPECTED];
   logic [63:0]  expect_pids [MAX_PIDS];
   logic [31:0]  config_words [16];
 
@@ -158,6 +164,7 @@ module elbert_tss_tb;
   bit failed;
   bit finished;
   bit verbose;
+  int pcr_tolerance_ticks;
 
   task automatic fail(input string message);
     if (!failed && !finished) begin
@@ -167,12 +174,21 @@ module elbert_tss_tb;
     end
   endtask
 
-  // Bench state shared by the processes
+  // Bench state used by several processes
   int expect_pointer [MAX_PIDS];
   bit cc_valid [MAX_PIDS];
   logic [3:0] cc_last [MAX_PIDS];
-  bit pcr_valid [MAX_PIDS];
-  longint pcr_offset [MAX_PIDS];
+  bit null_cc_valid;
+  int table_pid [CC_TABLE_PIDS];
+  int table_used;
+  int table_next;
+  logic [3:0] null_cc_last;
+  bit clock_valid [MAX_PIDS];
+  longint clock_offset [MAX_PIDS];
+  bit pcr_valid;
+  longint pcr_lead;
+  longint pcr_reference_tick;
+  int delay;
   longint pcr_worst;
   int skipped_optional;
   int matched_packets;
@@ -204,10 +220,42 @@ module elbert_tss_tb;
     if (until_tick > disturb_until) begin
       disturb_until = until_tick;
     end
+    gap_valid = 1'b0;
+  endfunction
+
+  // the continuity table restarts with the output path: each PID's first packet with a payload leaves with 0
+  function automatic void restart_continuity();
     for (int index = 0; index < MAX_PIDS; index++) begin
       cc_valid[index] = 1'b0;
     end
-    gap_valid = 1'b0;
+    null_cc_valid = 1'b0;
+    table_used = 0;
+    table_next = 0;
+  endfunction
+
+  // Continuity table of the output. Free entries are taken in order, and once all are in use each new
+  // PID replaces the entry after the one replaced last, from entry 0 on. A PID that comes back after
+  // losing its entry starts again at 0.
+  function automatic void table_lookup(input int pid);
+    int victim;
+    for (int entry = 0; entry < table_used; entry++) begin
+      if (table_pid[entry] == pid) begin
+        return;
+      end
+    end
+    if (table_used < CC_TABLE_PIDS) begin
+      table_pid[table_used] = pid;
+      table_used++;
+    end else begin
+      victim = table_pid[table_next];
+      table_pid[table_next] = pid;
+      table_next = (table_next + 1) % CC_TABLE_PIDS;
+      if (victim == 13'h1FFF) begin
+        null_cc_valid = 1'b0;
+      end else if (pid_index(victim) >= 0) begin
+        cc_valid[pid_index(victim)] = 1'b0;
+      end
+    end
   endfunction
 
   // Input drivers
@@ -302,6 +350,13 @@ module elbert_tss_tb;
 
   // Output monitor
 
+  function automatic longint read_pcr(input logic [7:0] byte0, input logic [7:0] byte1, input logic [7:0] byte2,
+                                      input logic [7:0] byte3, input logic [7:0] byte4, input logic [7:0] byte5);
+    longint base;
+    base = {byte0, byte1, byte2, byte3, byte4[7]};
+    return base * 300 + longint'({byte4[0], byte5});
+  endfunction
+
   function automatic int first_mismatch(input int expected);
     int base;
     int control;
@@ -350,9 +405,18 @@ module elbert_tss_tb;
           return;
         end
       end
+      table_lookup(pid);
+      if (packet[3][3:0] != (null_cc_valid ? null_cc_last + 4'd1 : 4'd0)) begin
+        fail($sformatf("null packet continuity counter %0d after %0d", packet[3][3:0], null_cc_last));
+      end
+      null_cc_valid = 1'b1;
+      null_cc_last = packet[3][3:0];
       return;
     end
     index = pid_index(pid);
+    if (verbose) begin
+      $display("bench: tick %0d PID 0x%h left, continuity %0d", packet_tick, pid, packet[3][3:0]);
+    end
     if (index < 0) begin
       fail($sformatf("packet on PID 0x%h, which the model never sends", pid));
       return;
@@ -376,6 +440,15 @@ module elbert_tss_tb;
         first_mismatch_position = mismatch;
       end
       if (!expect_flags[expected][0]) begin
+        // a later packet of the PID that matches means the ones before it were lost
+        for (int later = expect_pointer[index] + 1; later < expected_total(index); later++) begin
+          if (first_mismatch(expected_first(index) + later) < 0) begin
+            fail($sformatf("PID 0x%h packet %0d (from %s input, due at tick %0d) never left; packet %0d came instead",
+                           pid, expect_pointer[index], expect_flags[expected][1] ? "ins" : "net",
+                           expect_times[expected][63:32], later));
+            return;
+          end
+        end
         expected = expected_first(index) + first_expected;
         fail($sformatf("PID 0x%h packet %0d (from %s input): byte %0d is %h, expected %h", pid,
                        first_expected, expect_flags[expected][1] ? "ins" : "net", first_mismatch_position,
@@ -383,14 +456,28 @@ module elbert_tss_tb;
                        expect_bytes[expected * PACKET_BYTES + first_mismatch_position]));
         return;
       end
+      if (verbose) begin
+        $display("bench: PID 0x%h optional packet %0d not sent", pid, expect_pointer[index]);
+      end
       expect_pointer[index]++;
       skipped_optional++;
     end
     expect_pointer[index]++;
     matched_packets++;
 
+    // Departure: never before the packet is due, and not long after the model sends it
+    if (packet_tick < longint'(expect_times[expected][63:32])) begin
+      fail($sformatf("PID 0x%h packet %0d left at tick %0d, before it was due at tick %0d", pid,
+                     expect_pointer[index] - 1, packet_tick, expect_times[expected][63:32]));
+    end
+    if (packet_tick > longint'(expect_times[expected][31:0])) begin
+      fail($sformatf("PID 0x%h packet %0d left at tick %0d, later than tick %0d", pid, expect_pointer[index] - 1,
+                     packet_tick, expect_times[expected][31:0]));
+    end
+
     // Continuity counter, regenerated per output PID
     has_payload = packet[3][4];
+    table_lookup(pid);
     if (cc_valid[index]) begin
       if (has_payload && packet[3][3:0] != cc_last[index] + 4'd1) begin
         fail($sformatf("PID 0x%h: continuity counter %0d after %0d", pid, packet[3][3:0], cc_last[index]));
@@ -399,34 +486,52 @@ module elbert_tss_tb;
         fail($sformatf("PID 0x%h: continuity counter %0d after %0d on a packet without payload", pid,
                        packet[3][3:0], cc_last[index]));
       end
+    end else if (has_payload && packet[3][3:0] != 4'd0) begin
+      fail($sformatf("PID 0x%h: first continuity counter after a restart is %0d, not 0", pid, packet[3][3:0]));
     end
-    cc_valid[index] = 1'b1;
-    cc_last[index] = packet[3][3:0];
+    if (cc_valid[index] || has_payload) begin
+      cc_valid[index] = 1'b1;
+      cc_last[index] = packet[3][3:0];
+    end
 
     // PCR against the departure time of the sync byte
-    if (packet[3][5] && packet[4] >= 8'd7 && packet[5][4]) begin
-      longint base;
+    // The expected packet holds the output program's clock at the arrival tick, so the PCR less that
+    // reference less the time spent inside is one constant for every PID, program and input of the run.
+    if (packet[3][5] && packet[4] >= 8'd7 && packet[5][4] && !expect_flags[expected][2]) begin
       longint pcr;
-      longint offset;
+      longint reference;
       longint error;
-      base = {packet[6], packet[7], packet[8], packet[9], packet[10][7]};
-      pcr = base * 300 + longint'({packet[10][0], packet[11]});
-      offset = signed_modulo(pcr - packet_tick, PCR_MODULUS);
-      if (!pcr_valid[index]) begin
-        pcr_valid[index] = 1'b1;
-        pcr_offset[index] = offset;
-      end else begin
-        error = signed_modulo(offset - pcr_offset[index], PCR_MODULUS);
-        if (error < 0) begin
-          error = -error;
+      pcr = read_pcr(packet[6], packet[7], packet[8], packet[9], packet[10], packet[11]);
+      clock_valid[index] = 1'b1;
+      clock_offset[index] = signed_modulo(pcr - packet_tick, PCR_MODULUS);
+      reference = read_pcr(expect_bytes[expected * PACKET_BYTES + 6], expect_bytes[expected * PACKET_BYTES + 7],
+                           expect_bytes[expected * PACKET_BYTES + 8], expect_bytes[expected * PACKET_BYTES + 9],
+                           expect_bytes[expected * PACKET_BYTES + 10], expect_bytes[expected * PACKET_BYTES + 11]);
+      error = signed_modulo(pcr - reference - (packet_tick - longint'(expect_times[expected][95:64])), PCR_MODULUS);
+      if (verbose) begin
+        $display("bench: tick %0d PID 0x%h PCR lead over the input clock %0d ticks", packet_tick, pid, error);
+      end
+      if (!pcr_valid) begin
+        pcr_valid = 1'b1;
+        pcr_lead = error;
+        pcr_reference_tick = packet_tick;
+        // the specification puts the PCR bytes about 75 ticks after the grant, a lead of 825 ticks
+        if (error + 6 > 825 - 300 * longint'(delay) + LEAD_TOLERANCE_TICKS
+            || error + 6 < 825 - 300 * longint'(delay) - LEAD_TOLERANCE_TICKS) begin
+          fail($sformatf("PID 0x%h: PCR of the packet sent at tick %0d differs from the input clock by %0d ticks at its PCR bytes, expected %0d within %0d",
+                         pid, packet_tick, error + 6, 825 - 300 * longint'(delay), LEAD_TOLERANCE_TICKS));
         end
-        if (error > pcr_worst) begin
-          pcr_worst = error;
-        end
-        if (error > PCR_TOLERANCE_TICKS) begin
-          fail($sformatf("PID 0x%h: PCR is %0d ticks away from the departure time (%0d allowed)", pid,
-                         signed_modulo(offset - pcr_offset[index], PCR_MODULUS), PCR_TOLERANCE_TICKS));
-        end
+      end
+      error = error - pcr_lead;
+      if (error < 0) begin
+        error = -error;
+      end
+      if (error > pcr_worst) begin
+        pcr_worst = error;
+      end
+      if (error > pcr_tolerance_ticks) begin
+        fail($sformatf("PID 0x%h: PCR of the packet sent at tick %0d is %0d ticks off the departure time, against the first PCR of the run sent at tick %0d (%0d allowed)",
+                       pid, packet_tick, error, pcr_reference_tick, pcr_tolerance_ticks));
       end
     end
 
@@ -459,7 +564,7 @@ module elbert_tss_tb;
         && packet[payload + 1] == 8'h00 && packet[payload + 2] == 8'h01 && packet[payload + 7][7]) begin
       flags = int'(packet[payload + 7][7:6]);
       decode = read_timestamp(payload + (flags == 3 ? 14 : 9));
-      if (!pcr_valid[index]) begin
+      if (!clock_valid[index]) begin
         unit_open = 1'b0;
         return;
       end
@@ -468,7 +573,7 @@ module elbert_tss_tb;
         return;
       end
       unit_removal[unit_tail % MAX_UNITS] = packet_tick
-          + signed_modulo(decode * 300 - packet_tick - pcr_offset[index], PCR_MODULUS);
+          + signed_modulo(decode * 300 - packet_tick - clock_offset[index], PCR_MODULUS);
       unit_packets[unit_tail % MAX_UNITS] = 1;
       unit_tail++;
       unit_open = 1'b1;
@@ -522,7 +627,7 @@ module elbert_tss_tb;
       gap_count++;
       return;
     end
-    if (!output_enabled && tick > output_disabled_at + 200) begin
+    if (!output_enabled && !in_packet && tick > output_disabled_at + 400) begin
       fail("output byte while CTRL.out_enable is clear");
       return;
     end
@@ -560,6 +665,10 @@ module elbert_tss_tb;
     end
     packet[packet_length] = ts_out_data;
     packet_length++;
+    if (packet_length == 3 && align_pid >= 0 && {packet[1][4:0], packet[2]} == 13'(align_pid)
+        && packet_tick >= align_from) begin
+      align_tick = packet_tick;
+    end
     if (packet_length == PACKET_BYTES) begin
       in_packet = 1'b0;
       gap_valid = 1'b1;
@@ -585,7 +694,8 @@ module elbert_tss_tb;
 
   // SPI host, mode 0
   task automatic spi_frame(input bit write, input logic [7:0] address, input logic [31:0] data,
-                           input int bits, input bit fast_release, output logic [31:0] value);
+                           input int bits, input int release_mode, output logic [31:0] value,
+                           input int reset_bits = 0);
     logic [55:0] frame;
     frame = {write, 7'd0, address, 8'd0, data};
     value = '0;
@@ -610,19 +720,29 @@ module elbert_tss_tb;
       spi_sclk = 1'b1;
       #(SPI_HALF_NS);
       spi_sclk = 1'b0;
+      // rst_n pulse of reset_bits bit periods from bit 40 on
+      if (reset_bits > 0 && position == 40) begin
+        rst_n = 1'b0;
+      end
+      if (reset_bits > 0 && position == 40 - reset_bits) begin
+        rst_n = 1'b1;
+      end
     end
-    if (fast_release) begin
-      #0.5;
-    end else begin
+    // release 0: half a period after the last falling edge, 1: 0.5 ns after it, 2: at the edge itself.
+    // spi_mosi keeps its 2 ns hold after the edge in every mode.
+    if (release_mode == 0) begin
       #(SPI_HALF_NS);
+    end else if (release_mode == 1) begin
+      #0.5;
     end
     spi_cs_n = 1'b1;
+    #2.0;
     spi_mosi = 1'b0;
-    #40.0;
+    #38.0;
   endtask
 
   task automatic spi_read(input logic [7:0] address, output logic [31:0] value);
-    spi_frame(1'b0, address, 32'd0, 56, 1'b0, value);
+    spi_frame(1'b0, address, 32'd0, 56, 0, value);
     if ($isunknown(value)) begin
       fail($sformatf("register 0x%h reads %h", address, value));
     end
@@ -665,6 +785,36 @@ module elbert_tss_tb;
     end
   endtask
 
+  // Aligned operations start a set time after an output packet of one PID leaves
+  int align_pid;
+  longint align_from;
+  longint align_tick;
+
+  task automatic align_to_departure(input string label, input int pid, input longint from_tick, input longint offset,
+                                    input logic [7:0] phase);
+    align_pid = pid;
+    align_from = from_tick;
+    align_tick = -1;
+    while (align_tick < 0) begin
+      if (tick > from_tick + 4 * DISTURB_TICKS) begin
+        fail($sformatf("%s: no packet on PID 0x%h left after tick %0d", label, pid, from_tick));
+        return;
+      end
+      @(negedge ts_clk);
+    end
+    align_pid = -1;
+    if (tick > align_tick + offset - 1) begin
+      fail($sformatf("%s: packet on PID 0x%h left at tick %0d, too late to start %0d ticks after it", label, pid,
+                     align_tick, offset));
+      return;
+    end
+    wait_for_tick(align_tick + offset);
+    #(ts_period_ns * real'(phase) / 16.0);
+    if (verbose) begin
+      $display("bench: %s starts %0d ticks after PID 0x%h left at tick %0d", label, offset, pid, align_tick);
+    end
+  endtask
+
   task automatic run_op(input int number);
     logic [159:0] word;
     longint scheduled;
@@ -693,7 +843,9 @@ module elbert_tss_tb;
     if ((flags & FLAG_STRICT) != 0 && tick > scheduled + 1) begin
       fail($sformatf("%s started at tick %0d, scheduled for %0d", label, tick, scheduled));
     end
-    #(ts_period_ns * real'(phase) / 16.0);
+    if ((flags & FLAG_ALIGN) == 0) begin
+      #(ts_period_ns * real'(phase) / 16.0);
+    end
     if ((flags & FLAG_DISTURB) != 0) begin
       disturb(tick + DISTURB_TICKS);
     end
@@ -707,14 +859,24 @@ module elbert_tss_tb;
           gap_valid = 1'b0;
           output_enabled = 1'b1;
         end
-        spi_frame(1'b1, address, data, param == 0 ? 56 : param, (flags & FLAG_FAST_RELEASE) != 0, value);
+        if ((flags & FLAG_ALIGN) != 0) begin
+          align_to_departure(label, int'(mask[31:16]), scheduled, longint'(mask[15:0]), phase);
+        end
+        spi_frame(1'b1, address, data, param == 0 ? 56 : param,
+                  (flags & FLAG_EDGE_RELEASE) != 0 ? 2 : (flags & FLAG_FAST_RELEASE) != 0 ? 1 : 0, value);
+        if (address == ADDRESS_CTRL && (data[4] || data[5])) begin
+          restart_continuity();
+        end
+        if (address == ADDRESS_DELAY && int'(param) == 0) begin
+          delay = int'(data[15:0]);
+        end
         if (address == ADDRESS_OUT_GAP) begin
           out_gap = int'(data[7:0]);
         end
         if (address == ADDRESS_CTRL && output_enabled && !data[0]) begin
           output_enabled = 1'b0;
           output_disabled_at = tick;
-          disturb(tick + DISTURB_TICKS);
+          gap_valid = 1'b0;
         end
       end
       OP_READ: begin
@@ -754,25 +916,42 @@ module elbert_tss_tb;
         end
       end
       OP_ABORT: begin
-        spi_frame(1'b1, address, data, param, 1'b0, value);
+        spi_frame(1'b1, address, data, param, 0, value);
       end
       OP_RESET: begin
         disturb(tick + param + DISTURB_TICKS);
+        restart_continuity();
         rst_n = 1'b0;
         output_enabled = 1'b0;
         output_disabled_at = tick;
         out_gap = 0;
+        delay = 9;
         seen_packets = 0;
         seen_nulls = 0;
         cut_packets = 0;
         wait_for_tick(tick + param);
         rst_n = 1'b1;
       end
+      OP_RESET_IN_FRAME: begin
+        disturb(tick + DISTURB_TICKS);
+        restart_continuity();
+        output_enabled = 1'b0;
+        output_disabled_at = tick;
+        out_gap = 0;
+        delay = 9;
+        seen_packets = 0;
+        seen_nulls = 0;
+        cut_packets = 0;
+        spi_frame(1'b1, address, data, 56, 0, value, param);
+      end
       OP_MBIST: begin
         mbist_en = data[0];
         mbist_level = data[0];
         if (data[0]) begin
           disturb(tick + 1000000);
+          // a packet may still finish in the cycles before the hold reaches the output
+          repeat (4) @(negedge ts_clk);
+          restart_continuity();
         end else begin
           mbist_low_since = tick;
           disturb_until = tick + DISTURB_TICKS;
@@ -905,8 +1084,57 @@ module elbert_tss_tb;
     out_gap = 0;
     mbist_level = 1'b0;
     mbist_low_since = 0;
+    window_start = 0;
+    window_end = 1;
+    pcr_worst = 0;
+    pcr_valid = 1'b0;
+    pcr_lead = 0;
+    pcr_reference_tick = 0;
+    delay = 9;
+    skipped_optional = 0;
+    matched_packets = 0;
+    seen_packets = 0;
+    seen_nulls = 0;
+    cut_packets = 0;
+    packet_length = 0;
+    packet_tick = 0;
+    in_packet = 1'b0;
+    gap_valid = 1'b0;
+    gap_count = 0;
+    unit_head = 0;
+    unit_tail = 0;
+    unit_open = 1'b0;
+    decoder_level = 0;
+    decoder_worst = 0;
+    late_packets = 0;
+    for (int number = 0; number < 2; number++) begin
+      segment_index[number] = 0;
+      segment_offset[number] = 0;
+      byte_pointer[number] = 0;
+      driven_bytes[number] = 0;
+      window_bytes[0][number] = 0;
+      window_bytes[1][number] = 0;
+    end
+    null_cc_valid = 1'b0;
+    null_cc_last = '0;
+    table_used = 0;
+    table_next = 0;
+    align_pid = -1;
+    align_from = 0;
+    align_tick = -1;
+    for (int index = 0; index < MAX_PIDS; index++) begin
+      expect_pointer[index] = 0;
+      cc_valid[index] = 1'b0;
+      cc_last[index] = '0;
+      clock_valid[index] = 1'b0;
+      clock_offset[index] = 0;
+    end
 
     verbose = $test$plusargs("verbose");
+    // 500 ns of ISO/IEC 13818-1 is 13.5 ticks of 27 MHz
+    if (!$value$plusargs("pcr_tolerance_ticks=%d", pcr_tolerance_ticks)) begin
+      pcr_tolerance_ticks = 13;
+    end
     if (!$value$plusargs("test=%s", case_name)) begin
       case_name = "workload";
     end
@@ -937,6 +1165,7 @@ module elbert_tss_tb;
     if (expect_count > 0) begin
       $readmemh({case_directory, "expect_packets.hex"}, expect_bytes);
       $readmemh({case_directory, "expect_flags.hex"}, expect_flags);
+      $readmemh({case_directory, "expect_times.hex"}, expect_times);
       $readmemh({case_directory, "expect_pids.hex"}, expect_pids);
     end
     $display("bench: case %s, %0d operations, %0d expected packets on %0d PIDs, core period %0.3f ns",

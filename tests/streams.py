@@ -8,7 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from transport import (  # noqa: E402
     NULL_PID, PACKET_SIZE, PTS_MODULUS, TICKS_PER_BASE,
-    build_packet, payload_room, pes_header, picture_header, splice_insert_section,
+    build_packet, payload_room, pes_header, picture_header,
 )
 
 VIDEO_PATTERN = [("I", 10), ("P", 4), ("B", 2), ("B", 2), ("P", 4), ("B", 2), ("B", 2)]
@@ -26,7 +26,7 @@ class Component:
     def __init__(self, pid, kind, rate, clock=0, decode_delay=0, stream_id=None, pattern=None,
                  pcr_interval=None, start=0, stop=None, af_lengths=None, af_only_every=0,
                  pts_only=False, first_continuity=0, gaps=(), boundary_af=None, big_unit=None,
-                 pcr_on_boundary=False):
+                 pcr_on_boundary=False, random_pes=None):
         self.pid = pid
         self.kind = kind
         self.rate = rate
@@ -45,6 +45,7 @@ class Component:
         self.boundary_af = boundary_af
         self.big_unit = big_unit
         self.pcr_on_boundary = pcr_on_boundary
+        self.random_pes = random_pes
         self.credit = 0.0
         self.ticks = []
         self.units = []
@@ -62,9 +63,14 @@ class Mux:
         self.components = components
         self.rng = random.Random(seed)
         self.forced = {}
+        self.claims = {}
 
     def place(self, tick, data):
         self.forced[tick] = data
+
+    def claim(self, tick, component):
+        """gives the slot at tick to component whatever its share"""
+        self.claims[tick] = component
 
     def schedule(self, first_tick, count, spacing=PACKET_SIZE):
         ticks = [first_tick + spacing * index for index in range(count)]
@@ -72,6 +78,10 @@ class Mux:
         for tick in ticks:
             if tick in self.forced:
                 owners.append(None)
+                continue
+            if tick in self.claims:
+                self.claims[tick].ticks.append(tick)
+                owners.append(self.claims[tick])
                 continue
             best = None
             for component in self.components:
@@ -181,6 +191,14 @@ def build_data(component, rng):
             af_length = component.af_lengths.pop(0)
         if component.af_only_every and number % component.af_only_every == component.af_only_every - 1:
             data = build_packet(component.pid, component.continuity, b"", af_length=183)
+        elif component.random_pes and component.random_pes[0] <= tick < component.random_pes[1]:
+            # private PES headers with timestamps anywhere in the 33-bit range
+            pts = rng.randrange(PTS_MODULUS)
+            dts = rng.randrange(PTS_MODULUS) if number % 2 else None
+            payload = pes_header(0xBD, pts, dts) + filler(rng, 184)
+            data = build_packet(component.pid, component.continuity, payload, pusi=True, af_length=af_length)
+            if payload_room(af_length) > 0:
+                component.continuity = (component.continuity + 1) % 16
         else:
             start = number % 4 == 0
             payload = (b"\x00\x42" if start else b"") + filler(rng, 184)
@@ -190,16 +208,3 @@ def build_data(component, rng):
                 component.continuity = (component.continuity + 1) % 16
         output.append((tick, data))
     return output
-
-
-def cue_packet(pid, continuity, **fields):
-    section = splice_insert_section(**fields)
-    return build_packet(pid, continuity, b"\x00" + section + b"\xFF" * 184, pusi=True)
-
-
-def first_boundary_at_or_after(component, pts):
-    """arrival tick of the first access unit of component whose PTS is at or after pts"""
-    for tick, unit_pts, _, _ in component.units:
-        if (unit_pts - pts) % PTS_MODULUS < (1 << 32):
-            return tick, unit_pts
-    return None, None

@@ -151,18 +151,43 @@ class SpliceTest(unittest.TestCase):
         sources = [item.packet.source for item in streams[0x100]]
         self.assertEqual(sources, [NET] * 6 + [INS] * 6)
         first_inserted = PacketInfo(streams[0x100][6].data)
-        self.assertEqual(first_inserted.pts, 660 - 1 + 0)
+        self.assertEqual(first_inserted.pts, 660)
         self.assertEqual(chip.state, model.OUT_ARMED)
 
     def test_deadline_forces_the_other_entries(self):
         ops = self.ops
         ops.append(Op(41, model.OP_WRITE, model.DEADLINE, 20))
+        ops.append(Op(1500, model.OP_WRITE, model.CUE_PTS_LO, 10))
         ops.append(Op(2200, model.OP_WRITE, model.CUE_CMD, 1))
         net = [(0, pes_packet(0x100, 0, 5, pcr=10_000_000)), (1, pes_packet(0x101, 0, 5)),
                (2, pes_packet(0x101, 1, 40)), (3, body_packet(0x100, 1)), (4, body_packet(0x100, 2))]
         chip, streams = run(net, [], ops)
         self.assertTrue(chip.status & (1 << model.FORCED))
         self.assertEqual([item.packet.index for item in streams[0x100]], [0])
+
+    def test_deadline_from_a_boundary_of_an_unarmed_entry(self):
+        ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True), entry_word(0x101, 0x101, AUDIO, splice=True)],
+                        [])
+        ops.append(Op(41, model.OP_WRITE, model.DEADLINE, 20))
+        ops.append(Op(1500, model.OP_WRITE, model.CUE_PTS_LO, 10))
+        ops.append(Op(2200, model.OP_WRITE, model.CUE_CMD, 1))
+        # video switches at PTS 12, audio never reaches a boundary, the next video boundary passes S + 20
+        net = [(0, pes_packet(0x100, 0, 5, pcr=10_000_000)), (2, pes_packet(0x100, 1, 12)),
+               (3, body_packet(0x100, 2)), (4, pes_packet(0x100, 3, 40))]
+        chip, streams = run(net, [], ops)
+        self.assertTrue(chip.status & (1 << model.FORCED))
+        self.assertEqual(chip.state, model.BREAK)
+
+    def test_swap_keeps_the_spliced_state(self):
+        chip = Chip(NOMINAL)
+        state = chip.inputs[NET]
+        state.banks[0][0] = entry_word(0x100, 0x100, VIDEO, splice=True)
+        state.banks[1][0] = entry_word(0x100, 0x100, VIDEO, splice=True)
+        state.banks[1][1] = entry_word(0x101, 0x101, DATA)
+        state.on_air[0] = False
+        state.ready = True
+        state.swap()
+        self.assertEqual(state.on_air[:2], [False, True])
 
     def test_event_without_armed_entries_completes(self):
         chip = Chip(NOMINAL)
@@ -172,6 +197,33 @@ class SpliceTest(unittest.TestCase):
         self.assertTrue(chip.status & (1 << model.BREAK_ENDED))
         chip.write(0, model.CUE_CMD, 0)
         self.assertTrue(chip.status & (1 << model.CUE_DROPPED))
+
+
+class OutputTest(unittest.TestCase):
+    def test_first_grant_is_null_and_pcr_is_referenced(self):
+        ops = configure([entry_word(0x100, 0x100, VIDEO)], [])
+        chip, streams = run([(0, pes_packet(0x100, 0, 5000, pcr=3_000_000))], [], ops)
+        item = streams[0x100][0]
+        self.assertEqual(PacketInfo(item.data).pcr, 3_000_000)
+        self.assertGreater(chip.counters[model.NULL_PACKETS], 0)
+        self.assertGreater(item.grant, chip.grants[0])
+
+    def test_held_packet_holds_its_input(self):
+        net = [entry_word(0x100, 0x100, VIDEO, splice=True)]
+        ins = [entry_word(0x400, 0x100, VIDEO, splice=True, program=2),
+               entry_word(0x401, 0x101, AUDIO, splice=True, program=2)]
+        ops = configure(net, ins)
+        ops.insert(0, Op(30, model.OP_WRITE, model.VBV_SIZE, 1))
+        ops.append(Op(900, model.OP_WRITE, model.CUE_PTS_LO, 10))
+        ops.append(Op(1000, model.OP_WRITE, model.CUE_CMD, 1))
+        # both clocks at 1,000,000 ticks ahead of arrival, so the restamp offset is 0
+        chip, streams = run([(0, pes_packet(0x100, 0, 5, pcr=1_002_000))],
+                            [(1, pes_packet(0x400, 0, 10, pcr=1_002_235)), (2, body_packet(0x400, 1)),
+                             (3, pes_packet(0x401, 0, 10))], ops)
+        granted = [item for item in chip.output if item.grant is not None]
+        self.assertEqual([item.packet.source for item in granted], [NET])
+        held = [item for item in chip.output if item.packet.source == INS and item.grant is None]
+        self.assertEqual(len(held), 3)
 
 
 class RegisterTest(unittest.TestCase):
