@@ -547,14 +547,17 @@ def slot_tick(start, index, offset=0):
 def workload(case):
     configure(case)
     start = TRAFFIC_START
-    count = 200
+    count = 330
     video_delay = 9000
     net = network_components(video_delay=video_delay, audio_delay=8000)
-    ins = insertion_components(video_delay=video_delay, audio_delay=8000)
-    cue_out = slot_tick(start, 35)
-    cue_back = slot_tick(start, 125)
-    # the return event is moved off access units that both inputs send within a few ticks of each other
-    splice_out = event_pts(cue_out + 20 * PACKET_SIZE + video_delay)
+    ins = insertion_components(video_delay=video_delay, audio_delay=8000,
+                               rates={"video": 0.50, "audio": 0.07, "data": 0.04})
+    # The break is long enough for the insertion input to forward more than its 168 slots, so that
+    # packets read after its slot ring has wrapped are compared.
+    cue_out = slot_tick(start, 20)
+    cue_back = slot_tick(start, 290)
+    # both events are moved off access units that both inputs send within a few ticks of each other
+    splice_out = event_pts(cue_out + 20 * PACKET_SIZE + video_delay) + 7
     splice_back = event_pts(cue_back + 20 * PACKET_SIZE + video_delay) + 7
     cues = CueStream()
     cues.add(cue_out, event_id=0x5001, out_of_network=True, pts_time=splice_out)
@@ -742,7 +745,8 @@ def cue_register(case):
                                video={"pattern": pattern}, y_video={"pattern": pattern})
     cues = CueStream()
     cues.add(cue2, event_id=0x7702, out_of_network=True, pts_time=splice2)
-    traffic(case, net, ins, start, count, net_forced=cues.packets, ins_offset=100)
+    quiet = range(103, 109)
+    traffic(case, net, ins, start, count, net_forced=cues.packets, ins_offset=100, ins_silence=quiet)
     case.notes.append("breaks %d to %d and %d to %d, force at tick %d" % (splice1, back1, splice2, back2, force_tick))
 
     case.wait_until(slot_tick(start, 10))
@@ -794,6 +798,14 @@ def cue_register(case):
     case.write(model.CTRL, model.OUT_ENABLE | model.NET_ENABLE | model.SWAP_INS, note="host swap, input off")
     case.read(model.BANK, exact=True, note="swapped at once with the input off")
     case.write(model.CTRL, ENABLES, note="insertion input on")
+
+    # host swap with the insertion input enabled but silent
+    case.write(model.INS_MAP + 0, INS_MAP_WORDS[0], note="standby entry 0 for the silent swap")
+    case.write(model.BANK, 2, note="insertion standby ready for the silent swap")
+    case.wait_until(slot_tick(start, quiet.start, 100) + 80)
+    case.write(model.CTRL, ENABLES | model.SWAP_INS, note="host swap, insertion input silent")
+    case.read(model.BANK, exact=True, note="swapped at once with the input silent")
+    case.read(model.INS_ACTIVE + 0, exact=True, note="active entry 0 after the silent swap")
     case.write(model.BANK, 2, note="insertion standby ready for the cue")
 
     command = cue2 + PACKET_SIZE - 61
