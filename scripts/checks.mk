@@ -13,8 +13,9 @@ CHECKS_SCRIPTS := $(CHECKS_ROOT)/scripts
 CHECKS_FAULTS := $(CHECKS_ROOT)/tests/faults
 
 CHECKS := reset_x reset_x_netlist sram_select sram_select_netlist clock_gating clock_gating_placed ts_insertion \
-  utilization
-CHECKS_FAILS := reset_x-fails sram_select-fails clock_gating-fails ts_insertion-fails utilization-fails
+  utilization scan_flush
+CHECKS_FAILS := reset_x-fails sram_select-fails clock_gating-fails ts_insertion-fails utilization-fails \
+  scan_flush-fails
 
 .PHONY: checks checks-fails $(CHECKS) $(CHECKS_FAILS)
 
@@ -114,3 +115,17 @@ utilization-fails:
 	@$(CHECKS_SCRIPTS)/utilization.sh $(CHECKS_OUT)/utilization/fault/small_core.odb $(CHECKS_OUT)/utilization/fault \
 	  > $(CHECKS_OUT)/utilization/fault/check.log 2>&1; \
 	$(call expect_failure,$(CHECKS_OUT)/utilization/fault/check.log,^CHECK utilization FAIL [0-9],$@)
+
+# Scan shift through every chain, on the latest stitched database
+SCAN_DB ?= $(or $(wildcard $(CHECKS_FLOW)/final.odb),$(CHECKS_PLACED))
+SCAN_CHAINS ?= $(CHECKS_FLOW)/scan_chains.txt
+
+scan_flush:
+	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/scan_flush.py --db $(SCAN_DB) --chains $(SCAN_CHAINS) \
+	  --out $(CHECKS_OUT)/scan/flush
+
+scan_flush-fails:
+	@mkdir -p $(CHECKS_OUT)/scan/fault
+	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/scan_flush.py --db $(SCAN_DB) --chains $(SCAN_CHAINS) \
+	  --fault $(CHECKS_FAULTS)/scan_cut_link.py --out $(CHECKS_OUT)/scan/fault > $(CHECKS_OUT)/scan/fault/check.log 2>&1; \
+	$(call expect_failure,$(CHECKS_OUT)/scan/fault/check.log,^CHECK scan_flush FAIL 1 0,$@)
