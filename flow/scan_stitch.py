@@ -164,6 +164,7 @@ for index in range(chain_count):
 scan_enable = pad_term("u_pad_scan_en", "p2c").getNet()
 tie_high = db.findMaster("sg13g2_tiehi")
 latch_master = db.findMaster("sg13g2_dllrq_1")
+inverter_master = db.findMaster("sg13g2_inv_1")
 mux_master = db.findMaster("sg13g2_mux2_1")
 core_area = block.getCoreArea()
 
@@ -196,13 +197,24 @@ for index, chain in enumerate(chains):
         if previous is not None:
             data = output_net(previous, "Q", f"scan_q_{index}_{position}")
             if domain_of[previous.getName()][0] != domain_of[flop.getName()][0]:
-                # Lockup latch, open while the launching clock is low, so the next domain takes the data
+                # Lockup latch, open while the launching clock pin is low, so the next domain takes the data
                 # half a cycle late and the clock skew between the domains cannot race it
                 name = f"u_scan_lockup_{index}_{position}"
                 latch = odb.dbInst_create(block, latch_master, name)
                 tie = odb.dbInst_create(block, tie_high, f"{name}_tie")
                 latch.findITerm("D").connect(data)
-                latch.findITerm("GATE_N").connect(previous.findITerm("CLK").getNet())
+                launch_clock = previous.findITerm("CLK").getNet()
+                if domain_of[previous.getName()][1] == domain_of[flop.getName()][1]:
+                    latch.findITerm("GATE_N").connect(launch_clock)
+                else:
+                    # The capturing flop takes its edge half a cycle after the launch. A latch open on the
+                    # launching flop's falling pin would open right at that capture, so this one is open for
+                    # the half cycle after the launch instead, behind an inverter.
+                    inverter = odb.dbInst_create(block, inverter_master, f"{name}_clock_inv")
+                    inverter.findITerm("A").connect(launch_clock)
+                    inverter.findITerm("Y").connect(new_net(f"{name}_gate_n"))
+                    latch.findITerm("GATE_N").connect(inverter.findITerm("Y").getNet())
+                    place_near(inverter, *previous.getLocation())
                 tie.findITerm("L_HI").connect(new_net(f"{name}_reset_n"))
                 latch.findITerm("RESET_B").connect(tie.findITerm("L_HI").getNet())
                 data = new_net(f"{name}_q")
@@ -230,7 +242,11 @@ for index, chain in enumerate(chains):
     pad_input.connect(mux.findITerm("X").getNet())
     box = pad_input.getBBox()
     place_near(mux, box.xMin(), box.yMin())
-    report.append(f"chain {index} length {len(chain)} lockups {len(crossings)} {' '.join(crossings)}"
+    # A falling-edge flop right after a rising-edge one takes its data in the same shift cycle
+    half_stages = sum(1 for earlier, later in zip(chain, chain[1:])
+                      if domain_of[earlier.getName()][1] == "rise" and domain_of[later.getName()][1] == "fall")
+    report.append(f"chain {index} length {len(chain)} shift {len(chain) - half_stages} lockups {len(crossings)}"
+                  f" {' '.join(crossings)}"
                   f" first {plain(chain[0].getName())} last {plain(chain[-1].getName())}")
 
 with open(f"{out}/scan_chains.txt", "w") as summary:

@@ -36,14 +36,15 @@ def chain_list(path):
     for line in need(path, "chain list").read_text().splitlines():
         if not line.strip():
             continue
-        found = re.match(r"chain (\d+) length (\d+) lockups (\d+)", line)
+        found = re.match(r"chain (\d+) length (\d+) shift (\d+) lockups (\d+)", line)
         if found is None:
             raise CheckError(f"unexpected line in {path}: {line}")
-        chains[int(found.group(1))] = (int(found.group(2)), int(found.group(3)))
+        chains[int(found.group(1))] = (int(found.group(2)), int(found.group(4)), int(found.group(3)))
     if sorted(chains) != list(range(CHAIN_COUNT)):
         raise CheckError(f"{path} lists chains {sorted(chains)}, not 0 to {CHAIN_COUNT - 1}")
     lengths = [chains[index][0] for index in range(CHAIN_COUNT)]
-    return lengths, sum(chains[index][1] for index in range(CHAIN_COUNT))
+    shifts = [chains[index][2] for index in range(CHAIN_COUNT)]
+    return lengths, shifts, sum(chains[index][1] for index in range(CHAIN_COUNT))
 
 
 def stimulus(window):
@@ -65,7 +66,7 @@ def returned(sent, seen, delay):
 def check():
     out = Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
-    lengths, lockups = chain_list(options.chains)
+    lengths, shifts, lockups = chain_list(options.chains)
 
     # Netlist
     if options.db:
@@ -129,14 +130,14 @@ def check():
     for index in range(CHAIN_COUNT):
         seen = [None if sample in "xz" else (int(sample, 16) >> index) & 1 for sample in samples]
         found = [delay for delay in range(1, window + 1) if returned(sent[index], seen, delay)]
-        if found == [lengths[index]]:
+        if found == [shifts[index]]:
             print(f"SCAN_FLUSH chain {index}: {lengths[index]} flops listed, walking 1 and 0011 returned after "
-                  f"{found[0]} cycles")
+                  f"{found[0]} cycles as listed")
         elif found:
             problems.append(f"chain {index} returns the stimulus after {' or '.join(map(str, found))} cycles, "
-                            f"{lengths[index]} flops listed")
+                            f"{shifts[index]} listed")
         else:
-            problems.append(f"chain {index} returns no stimulus within {window} cycles, {lengths[index]} flops listed")
+            problems.append(f"chain {index} returns no stimulus within {window} cycles, {shifts[index]} listed")
         delays.append(found[0] if len(found) == 1 else None)
     if flops != sum(lengths):
         problems.append(f"{flops} scan flops in the netlist, {sum(lengths)} in the chains")
@@ -146,7 +147,7 @@ def check():
         problems.append(f"chains of {min(lengths)} to {max(lengths)} flops differ by more than {MAX_IMBALANCE}")
     for problem in problems:
         print(f"SCAN_FLUSH {problem}")
-    bad_chains = sum(1 for index in range(CHAIN_COUNT) if delays[index] != lengths[index])
+    bad_chains = sum(1 for index in range(CHAIN_COUNT) if delays[index] != shifts[index])
     figure = max(bad_chains, 1) if problems else 0
     return result(options.name, figure <= LIMIT, figure, LIMIT)
 
