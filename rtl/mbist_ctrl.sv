@@ -9,6 +9,7 @@
 module mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        mbist_enable,
   output logic        bist_hold,
   output logic        bist_enable,
@@ -68,8 +69,29 @@ module mbist_ctrl (
   assign element_end = (single_op | second_op) & address_end;
   assign march_end = element_end & (element == 3'd5);
 
-  // Sequencer
+  // Unit clock
+  // The gate opens on mbist_enable itself, so the start is not delayed, and stays open while
+  // the state is away from IDLE and for the edge that clears the results after it.
+  logic clock_on;
+  logic bist_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clock_on <= 1'b0;
+    end else begin
+      clock_on <= (state != IDLE) | mbist_enable;
+    end
+  end
+
+  clk_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (clock_on | mbist_enable),
+    .test_mode (test_mode),
+    .gated_clk (bist_clk)
+  );
+
+  // Sequencer
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       wait_count <= 4'd0;
@@ -162,7 +184,7 @@ module mbist_ctrl (
 
   assign issue = state == RUN;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_request <= 1'b0;
       bist_write <= 1'b0;
@@ -183,7 +205,7 @@ module mbist_ctrl (
 
   assign collecting = (state == RUN) | (state == DRAIN);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_failed_macros <= 12'd0;
       bist_done <= 1'b0;

@@ -11,6 +11,7 @@ module regfile #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Host access
   input  logic        host_read_request,
@@ -191,10 +192,13 @@ module regfile #(
   assign entry_present = {1'b0, host_address[3:0]} < 5'(PID_MAP_DEPTH);
   assign write_map = host_write_request & (host_address[7:5] == 3'b010) & entry_present;
 
+  // Single-bit registers run on control_clk, which is gated further down.
+  logic control_clk;
+
   // Plain configuration
   logic [31:8] irq_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_out_enable <= 1'b0;
       cfg_net_enable <= 1'b0;
@@ -275,7 +279,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       cue_pts[32] <= 1'b0;
     end else if (write_cue_pts_hi) begin
@@ -291,7 +295,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       cue_duration[32] <= 1'b0;
     end else if (write_cue_duration_hi) begin
@@ -299,7 +303,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       cue_out_of_network <= 1'b0;
       cue_duration_valid <= 1'b0;
@@ -310,7 +314,7 @@ module regfile #(
   end
 
   // Command pulses
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       cue_command <= 1'b0;
       cue_force <= 1'b0;
@@ -325,7 +329,7 @@ module regfile #(
   end
 
   // Self-clearing resets
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       core_reset_request <= 1'b0;
     end else if (core_reset_request & core_reset_ack) begin
@@ -335,7 +339,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       ts_reset_request <= 1'b0;
     end else if (ts_reset_request & ts_reset_ack) begin
@@ -346,7 +350,7 @@ module regfile #(
   end
 
   // Bank ready bits, the swap's clear wins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_net <= 1'b0;
     end else if (swap_done_net) begin
@@ -356,7 +360,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_ins <= 1'b0;
     end else if (swap_done_ins) begin
@@ -389,7 +393,7 @@ module regfile #(
     .q     (underrun_synced)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       underrun_seen <= 1'b0;
     end else begin
@@ -425,12 +429,12 @@ module regfile #(
       status_sticky <= '0;
     end else if (write_status) begin
       status_sticky <= (status_sticky & ~host_write_data[21:8]) | status_set;
-    end else begin
+    end else if (|status_set) begin
       status_sticky <= status_sticky | status_set;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       cue_irq <= 1'b0;
     end else begin
@@ -531,7 +535,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       index_read_request <= 1'b0;
     end else if (index_read_request & index_read_ack) begin
@@ -541,7 +545,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       index_refetch <= 1'b0;
     end else if (read_index & index_read_request) begin
@@ -551,7 +555,7 @@ module regfile #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       index_for_host <= 1'b0;
       index_high_half <= 1'b0;
@@ -562,6 +566,25 @@ module regfile #(
       index_for_host <= 1'b0;
     end
   end
+
+  // Control clock
+  // Open for a host access and while any single-bit register is about to change: a pulse to
+  // clear, a reset or fetch in progress, a swap, an underrun toggle or a new interrupt level.
+  logic irq_change;
+  logic control_update;
+
+  assign irq_change = (|(status_sticky & irq_enable[21:8])) ^ cue_irq;
+  assign control_update = host_write_request | host_read_request | core_reset_request | ts_reset_request
+                          | cue_command | cue_force | swap_request_net | swap_request_ins | swap_done_net
+                          | swap_done_ins | index_read_request | index_refetch | index_for_host | out_underrun
+                          | irq_change;
+
+  clk_gate u_control_gate (
+    .clk       (clk),
+    .enable    (control_update),
+    .test_mode (test_mode),
+    .gated_clk (control_clk)
+  );
 
   // Read mux
   logic [31:0] read_value;

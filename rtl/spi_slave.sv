@@ -109,12 +109,17 @@ module spi_slave (
   assign read_event = toggles_synced[0] ^ toggles_seen[0];
   assign write_event = toggles_synced[1] ^ toggles_seen[1];
 
+  // Loaded only on an event and in the cycle after, when the requests fall
+  logic request_update;
+
+  assign request_update = read_event | write_event | read_request | write_request;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggles_seen <= 2'b00;
       read_request <= 1'b0;
       write_request <= 1'b0;
-    end else begin
+    end else if (request_update) begin
       toggles_seen <= toggles_synced;
       read_request <= read_event;
       write_request <= write_event;

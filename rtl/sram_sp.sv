@@ -58,6 +58,18 @@ module sram_sp #(
   logic [BITS-1:0]         din_q;
   logic [BITS-1:0]         mask_q;
 
+  // Control flops load only around an access, a port change or a read in flight, which gives
+  // them one register-level gate. Outside that window each would reload its own value, except
+  // the expected bit, which is only used behind a BIST read.
+  logic read_pending;
+  logic check;
+  logic bist_change;
+  logic control_update;
+
+  assign bist_change = (bist_enable ^ bist_stage) | (bist_stage ^ bist_port_on);
+  assign control_update = function_go | bist_go | bist_change | men_q | bist_men_q | read_pending | read_valid
+                          | check | bist_error;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_stage <= 1'b0;
@@ -69,7 +81,7 @@ module sram_sp #(
       bist_wen_q <= 1'b0;
       bist_ren_q <= 1'b0;
       expect_q <= 1'b0;
-    end else begin
+    end else if (control_update) begin
       bist_stage <= bist_enable;
       bist_port_on <= bist_stage;
       men_q <= function_go;
@@ -175,11 +187,9 @@ module sram_sp #(
   end
 
   // Read pipeline
-  logic read_pending;
   logic function_pending;
   logic check_pending;
   logic expect_pending;
-  logic check;
   logic expect_value;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -192,7 +202,7 @@ module sram_sp #(
       check <= 1'b0;
       expect_value <= 1'b0;
       bist_error <= 1'b0;
-    end else begin
+    end else if (control_update) begin
       read_pending <= ren_q | bist_ren_q;
       function_pending <= ren_q;
       check_pending <= bist_ren_q;
@@ -225,6 +235,9 @@ module sram_sp #(
 
   a_bist_port_idle : assert property (@(posedge clk) disable iff (!rst_n)
     !(!bist_men_q && (bist_wen_q || bist_ren_q)));
+
+  a_port_follows_request : assert property (@(posedge clk) disable iff (!rst_n)
+    !((men_q != $past(function_go)) || (bist_men_q != $past(bist_go))));
 
   a_bist_switch_quiet : assert property (@(posedge clk) disable iff (!rst_n)
     !((bist_port_on != $past(bist_port_on)) && !(!men_q && !bist_men_q && $past(!men_q && !bist_men_q))));

@@ -179,6 +179,7 @@ module tss_core (
   mbist_ctrl u_mbist_ctrl (
     .clk                (core_clk),
     .rst_n              (rst_regs_n),
+    .test_mode          (test_mode),
     .mbist_enable       (mbist_enable),
     .bist_hold          (bist_hold),
     .bist_enable        (bist_enable),
@@ -306,6 +307,7 @@ module tss_core (
   ) u_regfile (
     .clk                     (core_clk),
     .rst_n                   (rst_regs_n),
+    .test_mode               (test_mode),
     .host_read_request       (host_read_request),
     .host_write_request      (host_write_request),
     .host_address            (host_address),
