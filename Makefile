@@ -18,16 +18,16 @@ bench:
 
 # Continuous integration
 ci-function:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 ci-flow: flow-ci
 
-ci-early: ci-flow
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(FLOW_OUT)/place.odb --out build/signoff/early
+ci-early:
+	signoff run $(CONFIG) -j 4 --early $(FLOW_OUT)/place.odb --out build/signoff/early
 
 ci:
-	@python3 scripts/ci_steps.py ci-function ci-flow ci-early
+	@python3 scripts/ci_steps.py ci-function ci-flow+ci-early
 
-# Full sign-off from a clean checkout
-signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES)
+# Full sign-off from a clean checkout: every stage to the GDS, then sign-off and the project's own checks
+signoff: final
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; $(MAKE) checks || status=1; exit $$status

@@ -1,18 +1,22 @@
 #!/usr/bin/env python3
-"""Run make targets in order, keep going after a failure, and print the plain tally."""
+"""Run groups of make targets side by side, each group in order, and print the plain tally."""
 import subprocess
 import sys
 
+# Each argument is a group: targets joined by '+' run in order, groups run at the same time.
+groups = [argument.split("+") for argument in sys.argv[1:]]
+script = "set -u; status=0; for target in \"$@\"; do make --no-print-directory \"$target\" || { status=1; break; }; done; exit $status"
+processes = [subprocess.Popen(["bash", "-c", script, "ci-group", *group]) for group in groups]
+
 passed = 0
 failed = []
-for target in sys.argv[1:]:
-    result = subprocess.run(["make", "--no-print-directory", target])
-    if result.returncode == 0:
-        passed += 1
+for group, process in zip(groups, processes):
+    if process.wait() == 0:
+        passed += len(group)
     else:
-        failed.append(target)
+        failed.append("+".join(group))
 
-for target in failed:
-    print(f"failed: {target}")
+for group in failed:
+    print(f"failed: {group}")
 print(f"{passed} passed, {len(failed)} failed")
 sys.exit(1 if failed else 0)
