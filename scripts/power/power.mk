@@ -1,0 +1,110 @@
+# Power of the three load states from the bench's activity: make -f scripts/power/power.mk -j3 power
+# With -j3 the three runs and analyses go side by side on one thread each, and the build takes four.
+
+POWER_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+POWER_DIR := $(POWER_ROOT)/scripts/power
+POWER_FLOW ?= $(or $(FLOW_OUT),$(POWER_ROOT)/build/flow)
+POWER_THREADS := 4
+POWER_TESTS := workload passthrough idle
+POWER_PERIOD_NS := 9.259
+POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+POWER_OPENROAD := openroad -threads 1 -no_splash -exit
+
+# Design: the flow's latest database from placement on, else the synthesized netlist without wires
+POWER_DATABASE ?= $(firstword $(wildcard $(addprefix $(POWER_FLOW)/,final.odb eco.odb route.odb cts.odb place.odb)))
+POWER_STAGE := $(basename $(notdir $(POWER_DATABASE)))
+POWER_SOURCE ?= $(if $(POWER_DATABASE),placed,$(if $(wildcard $(POWER_FLOW)/synth.v),synth,none))
+
+# Activity: the bench on that netlist, or with POWER_SIM=rtl on the RTL while no netlist simulation works
+POWER_SIM ?= netlist
+POWER_OUT ?= $(POWER_ROOT)/build/power$(if $(filter rtl,$(POWER_SIM)),/rtl_activity)
+
+POWER_KIT_MODELS := \
+	$(POWER_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+POWER_CELL_LIB := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_RTL = $(shell cd $(POWER_ROOT) && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+POWER_BENCH := $(POWER_ROOT)/tb/elbert_tss_tb.sv $(POWER_DIR)/power_top.sv
+
+# The pads' pad pins are inout in the kit's models, and the top drives them as inputs.
+POWER_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(POWER_THREADS) -O1 \
+	--x-initial unique --x-assign unique --trace-saif --trace-underscore \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-ASSIGNIN \
+	--top-module power_top -o Vpower_top
+
+.PHONY: power power-sim power-clean power-force
+.SECONDARY: $(foreach test,$(POWER_TESTS),$(POWER_OUT)/$(test).saif $(POWER_OUT)/$(test).activity)
+
+# Frozen copy of the design, so that a flow run in progress cannot change it between steps
+# The key holds the design file's time and size rather than a prerequisite on it, because a prerequisite
+# would let a make that includes the flow rebuild flow stages on its way to the power figures.
+POWER_DESIGN_FILE := $(if $(filter placed,$(POWER_SOURCE)),$(POWER_DATABASE),$(POWER_FLOW)/synth.v)
+
+$(POWER_OUT)/design.key: power-force
+	@mkdir -p $(@D)
+	@key="$(POWER_SOURCE) $(POWER_SIM) $(POWER_DESIGN_FILE) $$(stat -c %Y.%s $(POWER_DESIGN_FILE))"; \
+	  echo "$$key" | cmp -s - $@ || echo "$$key" > $@
+
+$(POWER_OUT)/design.stamp: $(POWER_OUT)/design.key
+	mkdir -p $(POWER_OUT)/logs
+	rm -f $(POWER_OUT)/design.odb $(POWER_OUT)/design_typ.spef $(POWER_OUT)/netlist.v
+ifeq ($(POWER_SOURCE),placed)
+	cp $(POWER_DATABASE) $(POWER_OUT)/design.odb
+	if [ $(notdir $(POWER_DATABASE)) = final.odb ] && [ -f $(POWER_FLOW)/final_typ.spef ]; then \
+	  cp $(POWER_FLOW)/final_typ.spef $(POWER_OUT)/design_typ.spef; fi
+	POWER_DATABASE=$(POWER_OUT)/design.odb POWER_NETLIST=$(POWER_OUT)/netlist.v \
+	  $(POWER_OPENROAD) $(POWER_DIR)/write_netlist.tcl > $(POWER_OUT)/logs/netlist.log
+else
+	cp $(POWER_DESIGN_FILE) $(POWER_OUT)/netlist.v
+endif
+	cp $< $@
+
+power-force:
+
+$(POWER_OUT)/cells.v: $(POWER_DIR)/cell_models.py $(POWER_CELL_LIB)
+	mkdir -p $(POWER_OUT)
+	python3 $< $(POWER_CELL_LIB) $@
+
+# Activity wrapper around the bench, on the netlist with Liberty cell models or on the RTL
+$(POWER_OUT)/sim/Vpower_top: $(POWER_OUT)/design.stamp $(POWER_OUT)/cells.v $(POWER_BENCH)
+	rm -rf $(POWER_OUT)/sim
+	mkdir -p $(POWER_OUT)/sim
+ifeq ($(POWER_SIM),rtl)
+	cd $(POWER_ROOT) && $(POWER_VERILATOR) --Mdir $(POWER_OUT)/sim $(POWER_OUT)/cells.v $(POWER_KIT_MODELS) \
+	  $(POWER_RTL) $(POWER_BENCH) > $(POWER_OUT)/logs/verilator.log 2>&1
+else
+	cd $(POWER_ROOT) && $(POWER_VERILATOR) --Mdir $(POWER_OUT)/sim $(POWER_OUT)/cells.v $(POWER_KIT_MODELS) \
+	  $(POWER_OUT)/netlist.v $(POWER_BENCH) > $(POWER_OUT)/logs/verilator.log 2>&1
+endif
+
+power-sim: $(POWER_OUT)/sim/Vpower_top
+
+# One bench run per load state, its SAIF over the window, and the pin activities
+$(POWER_OUT)/%.saif: $(POWER_OUT)/sim/Vpower_top $(POWER_DIR)/window.py
+	cd $(POWER_ROOT) && $< +test=$* +period_ns=$(POWER_PERIOD_NS) +saif=$@ \
+	  $$(python3 $(POWER_DIR)/window.py tests/cases/$*) > $(POWER_OUT)/$*.run.log 2>&1 || (rm -f $@; exit 1)
+	! grep -q 'BENCH FAIL' $(POWER_OUT)/$*.run.log || (rm -f $@; exit 1)
+
+$(POWER_OUT)/%.activity: $(POWER_OUT)/%.saif $(POWER_DIR)/saif_window.py
+	python3 $(POWER_DIR)/saif_window.py --log $(POWER_OUT)/$*.run.log --saif $< --scope power_top/bench/dut \
+	  --kind $(if $(filter rtl,$(POWER_SIM)),rtl,gate) --out $@ || (rm -f $@; exit 1)
+
+# Power of each state at the typical corner
+$(POWER_OUT)/%.power.json: $(POWER_OUT)/%.activity $(POWER_DIR)/state_power.tcl
+	FLOW_ROOT=$(POWER_ROOT) POWER_STATE=$* POWER_OUT=$(POWER_OUT) POWER_ACTIVITY=$< \
+	  POWER_DESIGN=$(if $(filter placed,$(POWER_SOURCE)),$(POWER_OUT)/design.odb,$(POWER_OUT)/netlist.v) \
+	  POWER_SPEF=$(POWER_OUT)/design_typ.spef POWER_STAGE=$(POWER_STAGE) \
+	  $(POWER_OPENROAD) $(POWER_DIR)/state_power.tcl > $(POWER_OUT)/$*.analysis.log 2>&1 \
+	  || (rm -f $@; tail -5 $(POWER_OUT)/$*.analysis.log; exit 1)
+
+# Figures and checks, printed on every call
+power: $(addprefix $(POWER_OUT)/,$(addsuffix .power.json,$(POWER_TESTS))) $(POWER_DIR)/power_summary.py
+	python3 $(POWER_DIR)/power_summary.py $(POWER_OUT) --design $(POWER_SOURCE) --sim $(POWER_SIM) \
+	  > $(POWER_OUT)/summary.txt; \
+	  status=$$?; cat $(POWER_OUT)/summary.txt; exit $$status
+
+power-clean:
+	rm -rf $(POWER_OUT)

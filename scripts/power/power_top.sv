@@ -1,0 +1,48 @@
+// Activity capture around the unchanged testbench
+
+`timescale 1ns / 1ps
+
+module power_top;
+
+  elbert_tss_tb bench ();
+
+  string saif_file;
+  longint from_tick;
+  longint to_tick;
+  realtime from_ns;
+
+  initial begin
+    if (!$value$plusargs("saif=%s", saif_file)) begin
+      saif_file = "activity.saif";
+    end
+    if (!$value$plusargs("from_tick=%d", from_tick)) begin
+      from_tick = 0;
+    end
+    if (!$value$plusargs("to_tick=%d", to_tick)) begin
+      to_tick = 0;
+    end
+
+    // window start
+    wait (bench.tick >= from_tick);
+    from_ns = $realtime;
+    $display("POWER window start tick %0d at %0.3f ns", bench.tick, from_ns);
+    $dumpfile(saif_file);
+    $dumpvars(0, bench.dut);
+
+    // window end; with no end tick the bench's own finish closes the window
+    if (to_tick > 0) begin
+      wait (bench.tick >= to_tick);
+      $display("POWER window end tick %0d at %0.3f ns, %0.3f ns long", bench.tick, $realtime,
+               $realtime - from_ns);
+      $finish;
+    end
+  end
+
+  final begin
+    if (to_tick == 0) begin
+      $display("POWER window end tick %0d at %0.3f ns, %0.3f ns long", bench.tick, $realtime,
+               $realtime - from_ns);
+    end
+  end
+
+endmodule

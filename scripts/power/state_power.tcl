@@ -1,0 +1,132 @@
+# Power of one load state at typ_1p20V_25C from its simulated activity
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set macros {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set state $::env(POWER_STATE)
+set out $::env(POWER_OUT)
+set design $::env(POWER_DESIGN)
+
+# Typical views
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+}
+
+# Placed or routed database, or the synthesized netlist without wires
+set routed 0
+if {[file extension $design] eq ".odb"} {
+  read_db $design
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+} else {
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
+  foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+  }
+  read_verilog $design
+  link_design elbert_tss
+}
+
+# Databases from clock tree synthesis on have their trees, so the clocks are propagated.
+set clock_tree_built [expr {[file extension $design] eq ".odb" && $::env(POWER_STAGE) ni {place ""}}]
+read_sdc $::env(FLOW_ROOT)/constraints/func.sdc
+
+# Parasitics: the flow's typical SPEF of the routed database, else extracted here, else from placement
+if {$routed && [file exists $::env(POWER_SPEF)]} {
+  read_spef $::env(POWER_SPEF)
+} elseif {$routed} {
+  set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  define_process_corner -ext_model_index 0 $rules
+  extract_parasitics -ext_model_file $rules
+} elseif {[file extension $design] eq ".odb"} {
+  source $::env(FLOW_ROOT)/flow/parasitics.tcl
+  estimate_parasitics -placement
+}
+
+# Pins that no run reaches keep OpenSTA's default, stated here so that the report can name it
+set_power_activity -input -activity 0.1 -duty 0.5
+
+# Every pin of every cell, macro and pad, and the ports
+set pin_of [dict create]
+foreach pin [get_pins -of_objects [get_cells *]] {
+  dict set pin_of [get_full_name $pin] $pin
+}
+foreach port [get_ports *] {
+  dict set pin_of [get_full_name $port] [sta::get_port_pin $port]
+}
+
+# Activity over the state's window
+# Gate-level rows name pins, RTL rows name nets, which pass their activity to every pin on them. Rows that
+# name nothing in the netlist (nets inside a cell model, RTL nets that synthesis removed) are counted.
+set net_of [dict create]
+foreach net [get_nets *] {
+  dict set net_of [get_full_name $net] $net
+}
+set table [open $::env(POWER_ACTIVITY)]
+set annotated [dict create]
+set skipped 0
+while {[gets $table line] >= 0} {
+  lassign [split $line " "] kind name density duty
+  set pins {}
+  if {$kind in {top pin} && [dict exists $pin_of $name]} {
+    set pins [list [dict get $pin_of $name]]
+  } elseif {$kind eq "net" && [dict exists $net_of $name]} {
+    set pins [get_pins -quiet -of_objects [dict get $net_of $name]]
+    if {[dict exists $pin_of $name]} {
+      lappend pins [dict get $pin_of $name]
+    }
+  } elseif {$kind eq "top"} {
+    continue
+  }
+  if {$pins eq ""} {
+    incr skipped
+    continue
+  }
+  foreach pin $pins {
+    sta::set_power_pin_activity $pin $density $duty
+    dict set annotated [get_full_name $pin] 1
+  }
+}
+close $table
+
+# Annotated share
+set covered 0
+set missing [open $out/$state.unannotated.txt w]
+dict for {name pin} $pin_of {
+  if {[dict exists $annotated $name]} {
+    incr covered
+  } else {
+    puts $missing $name
+  }
+}
+close $missing
+puts [format "ANNOTATION %s %d of %d pins (%.1f%%), %d rows without a pin" $state $covered [dict size $pin_of] \
+  [expr {100.0 * $covered / [dict size $pin_of]}] $skipped]
+
+# Totals and every instance
+report_power -digits 6 > $out/$state.power.txt
+report_power -digits 6 -format json > $out/$state.power.json
+set scene [sta::cmd_scene]
+set instances [open $out/$state.instances.tsv w]
+puts $instances "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+foreach inst [get_cells *] {
+  lassign [sta::instance_power $inst $scene] internal switching leakage total
+  puts $instances [join [list [get_full_name $inst] [get_property $inst ref_name] $internal $switching $leakage $total] "\t"]
+}
+close $instances
+
+# Static IR drop on the core rail and its ground, fed at the supply pads
+if {[file extension $design] eq ".odb"} {
+  set_pdnsim_net_voltage -net VDD -voltage 1.2
+  set_pdnsim_net_voltage -net VSS -voltage 0.0
+  foreach net {VDD VSS} {
+    analyze_power_grid -net $net -voltage_file $out/$state.$net.voltage.csv
+  }
+}
+puts [format "ANALYSIS %s %s" $state [expr {$routed ? "routed" : "estimate"}]]

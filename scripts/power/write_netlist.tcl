@@ -1,0 +1,13 @@
+# Netlist of the frozen design database for simulation
+read_db $::env(POWER_DATABASE)
+
+# Fill, decap and antenna cells have no function and no model.
+set physical {}
+foreach master [[ord::get_db] getLibs] {
+  foreach cell [$master getMasters] {
+    if {[regexp {^sg13g2_(fill|decap|antennanp)} [$cell getName]]} {
+      lappend physical [$cell getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(POWER_NETLIST)
