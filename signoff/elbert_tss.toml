@@ -3,10 +3,14 @@ include = "signoff/elbert_tss.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's output folder; a trial run in another folder is judged with -D flow_out=build/NAME
+[vars]
+flow_out = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow_out/synth.v"
+odb = "$flow_out/final.odb"
+gds = "$flow_out/final.gds"
 
 # Corners, with the pad ring's views
 [[corner]]
