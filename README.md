@@ -10,23 +10,30 @@ spliced stream on a third TS port. The core runs at 108 MHz with 12 SRAM macros 
 
 ![placed layout](doc/layout.png)
 
-The design is **not signed off**. The table below gives each target against the latest
-measured figure and the run that made it.
+The design is **not signed off**. The RTL is not frozen. The table gives each target
+against the latest measured figure and the run that made it (runs/runs.csv and the
+records beside it). Figures marked "estimate" come from a placed or clock-tree database
+without extracted parasitics, or rest on the SRAMs' Liberty power, which the analysis
+reads only through the macros' pin states.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | open | |
-| TS input / output budget | 24 ns against the pin | open | |
-| SPI budget | 18 ns against the pin | open | |
-| TS clock insertion from the pad | <= 3.5 ns | open | |
-| square core at 53% utilization | 53% | open | |
-| clock gating | >= 90% of flops | open | |
-| no SRAM selected without an access | 0 cycles | open | |
-| idle / full standard-cell power | <= 15% | open | |
-| partial / full core power | <= 55% | open | |
-| static IR drop at full load | <= 1.6% (2% at 1.25 x) | open | |
-| workload input rate | 100% of one byte per TS clock | open | |
-| scan | 4 chains balanced within one flop | open | |
+| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | +0.299 ns placed; +0.120 ns after the tree; -3.20 ns extracted after routing | synth-2, flow2-cts, flow2-route |
+| hold, slow and fast corners | >= 0 | +0.031 / +0.027 ns after the tree; -0.605 ns extracted at the slow corner | flow2-cts, flow2-route |
+| TS clock insertion from the pad | <= 3.5 ns | 2.692 ns | flow2-cts |
+| SRAM clock ahead of its wrapper flops | 0.6 to 1.0 ns | 0.605 to 0.991 ns, 54 hold buffers at macro pins | flow2-cts |
+| square core at 53% utilization | 53% | 53.7%, core 2570.40 um | synth-2 |
+| flops behind a clock gate | >= 90% | 95.4% | checks on synth-1 |
+| no SRAM selected without an access | 0 cycles | 0 in the workload, RTL and netlist | checks on synth-1 |
+| idle / full standard-cell power | <= 15% | 68.4% (34.8% with the gated RTL, no tree), estimate | power-cts, power-rtl |
+| partial / full core power | <= 55% | 90.0% (78.4% with the gated RTL, no tree), estimate | power-cts, power-rtl |
+| static IR drop at full load | <= 1.6% (2% at 1.25 x) | 0.44%, estimate | power-cts |
+| workload input rate | 100% of one byte per TS clock | 100% | bench v3 |
+| scan | 4 chains balanced within one flop | 2579, 2578, 2578, 2578 flops; flush passes | synth-2, scan-flush |
+| RTL coverage | 90% lines and branches | 98.3% lines, 98.2% branches | bench v3 |
+| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | bench v3 |
+
+Open items with their figures stand in `signoff/pending`.
 
 ## Layout of the repository
 
