@@ -9,7 +9,8 @@ high means the design would fail a target or not work, medium costs a unit or a 
 respin.
 
 The state column says how far the fix has been shown: "specified" (in the specification
-and the RTL), "tested" (a named testbench run passes on it), or "open".
+and the RTL), "tested" (the named testbench run or check passes on it, in bench run v3 or
+the named flow run), or "open" (measured and still missed).
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - Splice machinery reacts only to events. An idle front end is gated. ``A_WEN`` and
        ``A_REN`` are low when ``A_MEN`` is low. S is budgeted under 10% of full load.
      - per-state power on the placed and the final netlist
-     - open
+     - open: partial 78% and idle 35% of full (estimate, run power-rtl)
    * - R2
      - Two independent pacers at a splice: the decoder holds the network's tail plus a
        large insertion I-frame and overflows, though each model stays in bounds.
@@ -37,7 +38,7 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - One pacing engine with one buffer model for the spliced program, which carries the
        network's undecoded tail.
      - testbench run ``pacing``
-     - specified
+     - tested
    * - R3
      - SPI reset released by ``spi_sclk`` eats the first two bits of the first frame after
        reset. A fast ``spi_cs_n`` rise clears a frame before the core takes it.
@@ -45,14 +46,14 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - No synchronizer in the SPI domain; reset released at once by ``spi_cs_n`` falling,
        completed frame held until the core takes it.
      - testbench runs ``resets`` and ``spi``; recovery check in sign-off timing
-     - specified
+     - tested on the RTL; recovery not yet timed on a routed database
    * - R4
      - A core or TS reset alone clears one side of the output path, so the FIFO level is
        wrong for good and stale bytes leave as a short packet.
      - high
      - The output path is always reset as one unit.
      - testbench run ``resets``
-     - specified
+     - tested
    * - R5
      - SPI input budget counted from the falling edge leaves 2 ns before the next rising
        edge.
@@ -60,21 +61,21 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - ``spi_mosi`` and ``spi_cs_n`` are captured on the falling edge that ends the bit;
        ``spi_miso`` is launched on the rising edge. Both get a full period.
      - sign-off timing of the SPI ports; bench drives mode 0 edges
-     - specified
+     - tested in the early sign-off of synth-2; not yet on a routed database
    * - R6
      - A PTS or DTS straddling two 64-bit words: the carry of the new value is not known
        when the earlier word is substituted.
      - medium
      - ``out_fifo`` accepts a byte-lane correction of the word written one cycle earlier.
      - testbench run ``pes_layouts``
-     - specified
+     - tested
    * - R7
      - SRAM input hold at the slow corner would need about 3,000 delay cells with balanced
        clocks.
      - medium
      - Each macro is clocked 0.6 to 1.0 ns ahead of its wrapper flops.
      - clock tree run record
-     - open
+     - tested at the clock tree (flow2-cts: leads 0.605 to 0.991 ns, 54 hold buffers)
    * - R8
      - BIST entry and exit: an access next to an ``A_BIST_EN`` change, and slot state
        pointing at March data afterwards.
@@ -82,7 +83,7 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - ``mbist_en`` holds the datapath in reset until BIST has ended and the pin has fallen;
        ``sram_sp`` keeps its ports idle around each change.
      - testbench run ``bist``; assertion in ``sram_sp``; BIST on the final netlist
-     - specified
+     - tested on the RTL; BIST on the final netlist not yet run
    * - R9
      - A one-cycle ``CTRL.ts_reset`` pulse is missed by a slower domain, and a synchronous
        core reset misses gated flops.
@@ -90,14 +91,14 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - The bits enter the asynchronous input of each domain's ``rst_sync`` and clear
        themselves only on acknowledgement.
      - testbench run ``resets`` at several ``ts_clk`` phases
-     - specified
+     - tested
    * - R10
      - ``bist`` case analysis left ``test_mode`` free, so the reset bypass passed raw
        ``rst_n`` everywhere.
      - low
      - Every mode holds all three mode pins.
      - sign-off crossings and constraints in all modes
-     - specified
+     - constraints tested in the early sign-off of synth-2; crossings not yet run
    * - R11
      - A whole-bank map swap at the video out-point cuts audio mid-frame, because audio is
        muxed ahead of video.
@@ -105,7 +106,7 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - Each entry of the program is armed with the event PTS and switches at its own first
        access unit boundary at or after it.
      - testbench run ``pes_layouts``
-     - specified
+     - tested
    * - R12
      - The host programs the standby bank while a stream cue reaches its out-point, and the
        switch takes a half-written bank.
@@ -113,7 +114,7 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - Each bank has a ready bit set by the host; the switch takes only a ready bank,
        clears the bit, and standby writes are refused while an event is armed.
      - testbench run ``cue_register``
-     - specified
+     - tested
    * - S1
      - With PCR taken from the departure count and no offset outside a splice, a network
        PCR of 4,000,000,000 leaves as about 90,000, so a picture is due 12 hours late.
@@ -122,14 +123,14 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - Every PCR leaves as grant time plus the program's own measured offset, at all
        times. Network PTS and DTS pass unchanged, so they keep their relation to PCR.
      - testbench run ``passthrough`` (PCR against departure within 500 ns)
-     - specified
+     - tested
    * - S2
      - One offset per input cannot serve two network programs with different time bases.
      - high
      - Offsets are kept per program slot of each input, and each map entry names its
        program.
      - testbench run ``passthrough`` with two programs on different time bases
-     - specified
+     - tested
    * - S3
      - A buffer model that starts at the cue knows nothing of the data already in the
        decoder, and sends insertion data early.
@@ -137,7 +138,7 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - Access units are logged at all times and the fullness is kept at all times, so the
        network's tail is in the model when a break starts.
      - testbench run ``pacing`` with a cue shortly before the out-point
-     - specified
+     - tested
    * - S4
      - A TS reset in the middle of a read leaves the assembler writing the rest of a
        packet into the emptied FIFO.
@@ -145,7 +146,7 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - The output path reset also covers ``out_sched`` and ``assembler``; a grant in
        flight is cancelled and no grant is made until both sides have left reset.
      - testbench run ``resets`` with the reset inside the read window
-     - specified
+     - tested
    * - S5
      - Bank handover undefined while components switch at different times; a component
        that stops before the event PTS keeps the event armed for ever.
@@ -153,7 +154,7 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - The event stays armed until every armed entry has switched. A boundary at or after
        ``S + DEADLINE`` on the input forces the rest over; ``CTRL.cue_force`` ends it at once.
      - testbench run ``pes_layouts`` with a component that stops early
-     - specified
+     - tested
    * - S6
      - ``spi_cs_n`` rising right after the last falling edge clears the SPI state while the
        last bit is being stored.
@@ -161,7 +162,7 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - The clear is asserted only after ``spi_cs_n`` has been high for two ``core_clk``
        edges, at least 9 ns after the last edge.
      - testbench run ``spi`` with ``spi_cs_n`` rising at the last falling edge
-     - specified
+     - tested
    * - P1
      - The plan counts 50 signal pads and 14 on the south edge, but its own list has 13 south
        signals and 49 in all, so the 70-pad ring cannot be filled with the listed pads.
@@ -169,4 +170,5 @@ and the RTL), "tested" (a named testbench run passes on it), or "open".
      - The ring holds 49 signal pads, six ``VDD`` and six ``VSS`` pads and four I/O supply
        pairs (69 pads). The free site on the south edge is an I/O filler.
      - ``scripts/check_floorplan.py`` (pad count and sides)
-     - specified
+     - tested
+
