@@ -12,6 +12,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Loads and drive
+# Outputs other than TS drive a short board trace and one CMOS input, taken as 5 pF.
+set_load 10.0 [get_ports ts_out_*]
+set_load 5.0 [get_ports {spi_miso cue_irq scan_out*}]
+set_max_fanout 8 [current_design]
+set_input_transition 1.0 [all_inputs]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -44,7 +51,6 @@ set_input_delay -clock ts_clk -max 24.0 $ts_inputs
 set_input_delay -clock ts_clk -min 2.0 $ts_inputs
 set_output_delay -clock ts_clk -max 24.0 [get_ports ts_out_*]
 set_output_delay -clock ts_clk -min 0.0 [get_ports ts_out_*]
-set_load 10.0 [get_ports ts_out_*]
 
 # SPI
 # A mode 0 host changes spi_mosi and spi_cs_n on the falling edge of spi_sclk, and we capture them on the
@@ -67,20 +73,20 @@ set_input_delay -clock core_clk 0.0 [get_ports {rst_n mbist_en}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n mbist_en}]
 set_false_path -hold -from [get_ports {rst_n mbist_en}]
 
+# Ports timed against the core clock at its registers
+# The tester and the host see core_clk as it arrives at our registers, so these budgets count from the mean
+# arrival of the tree (a -reference_pin once the tree is built, the plain clock before).
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
 # Scan inputs
 # The tester drives scan_in against core_clk, half a period ahead of the edge. The budget holds in every mode,
 # because the scan data pins keep their setup check when scan_en is low.
-set_input_delay -clock core_clk -max [expr {$core_period / 2}] [get_ports scan_in*]
-set_input_delay -clock core_clk -min 0.0 [get_ports scan_in*]
+set_input_delay {*}$core_outside -max [expr {$core_period / 2}] [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
 
 # Interrupt
 # The host samples cue_irq with its own clock. One nanosecond outside leaves the rest of the core period
 # for the 4 mA pad into its load.
-set_output_delay -clock core_clk -max 1.0 [get_ports cue_irq]
-set_output_delay -clock core_clk -min 0.0 [get_ports cue_irq]
-
-# Electrical
-# Outputs other than TS drive a short board trace and one CMOS input, taken as 5 pF.
-set_load 5.0 [get_ports {spi_miso cue_irq scan_out*}]
-set_max_fanout 8 [current_design]
-set_input_transition 1.0 [all_inputs]
+set_output_delay {*}$core_outside -max 1.0 [get_ports cue_irq]
+set_output_delay {*}$core_outside -min 0.0 [get_ports cue_irq]

@@ -9,6 +9,9 @@ source [file join [file dirname [info script]] elbert_tss.sdc]
 source [file join [file dirname [info script]] scan_status.sdc]
 
 # Test pins
-# The tester sets scan_en and test_mode against core_clk like the scan inputs, half a period ahead of the edge.
-set_input_delay -clock core_clk -max [expr {$core_period / 2}] [get_ports {scan_en test_mode}]
-set_input_delay -clock core_clk -min 0.0 [get_ports {scan_en test_mode}]
+# scan_en and test_mode are static in every sign-off mode, which holds them by case analysis. Here they count
+# from the core clock edge with nothing outside, so that repair buffers their nets to every flop and gate.
+set_input_delay {*}$core_outside 0.0 [get_ports {scan_en test_mode}]
+
+# The scan_out muxes switch with scan_en only between shift and capture, never within a core period.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]

@@ -1,4 +1,4 @@
-# Chip flow from synthesis through placement
+# Chip flow from synthesis to the final GDS and its views
 # Each stage is rebuilt when the content of its inputs changes: a stage's key hashes its scripts, its files and
 # the key of the stage before it, and the key file is rewritten only when the key differs.
 
@@ -7,9 +7,14 @@ FLOW_DIR := $(FLOW_ROOT)/flow
 FLOW_OUT ?= $(FLOW_ROOT)/build/flow
 DESIGN_JSON ?= $(FLOW_ROOT)/design.json
 THREADS := 4
+ROUTE_THREADS := 8
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
+OPENROAD_ROUTE := openroad -threads $(ROUTE_THREADS) -no_splash -exit
 OPENROAD_PYTHON := openroad -python -no_splash -exit
 FLOW_ENV := FLOW_ROOT=$(FLOW_ROOT) FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(FLOW_OUT)
+KLAYOUT_ENV := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEALRING := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py
+VIEWS_OUT ?= $(FLOW_ROOT)/build/views
 
 SYNTH_FILES = $(addprefix $(FLOW_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(DESIGN_JSON)))
 TOOLS = $(eval TOOLS := $$(shell yosys -V; openroad -version))$(TOOLS)
@@ -23,16 +28,28 @@ KEY_scan = $(call hash,$(KEY_floorplan),$(FLOW_DIR)/scan_replace.py)
 KEY_pdn = $(call hash,$(KEY_scan),$(FLOW_DIR)/pdn.tcl)
 KEY_place = $(call hash,$(KEY_pdn),$(addprefix $(FLOW_DIR)/,constraints.tcl parasitics.tcl place_global.tcl scan_stitch.py \
   place_legal.tcl) $(wildcard $(FLOW_ROOT)/constraints/*.sdc))
+KEY_cts = $(call hash,$(KEY_place),$(FLOW_DIR)/cts.tcl)
+KEY_route = $(call hash,$(KEY_cts),$(FLOW_DIR)/route.tcl)
+KEY_eco = $(call hash,$(KEY_route),$(addprefix $(FLOW_DIR)/,extract.tcl eco.tcl rc.tcl))
+KEY_final = $(call hash,$(KEY_eco),$(addprefix $(FLOW_DIR)/,finish.tcl fill.json stream.py))
+KEY_views = $(call hash,$(KEY_final),$(addprefix $(FLOW_DIR)/,views.tcl view_liberty.tcl view_sdc.tcl))
 KEY_timing = $(call hash,$(KEY_place),$(FLOW_DIR)/report_timing.tcl)
 KEY_congestion = $(call hash,$(KEY_place),$(FLOW_DIR)/report_congestion.tcl $(FLOW_DIR)/routing.tcl)
 
-.PHONY: synth floorplan scan pdn place timing congestion image flow check-floorplan check-floorplan-fails flow-ci FORCE
+.PHONY: synth floorplan scan pdn place cts route eco final views timing congestion image flow gds check-floorplan \
+  check-floorplan-fails flow-ci FORCE
 CHECK_FLOORPLAN := openroad -python -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.py
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
 scan: $(FLOW_OUT)/scan.odb
 pdn: $(FLOW_OUT)/pdn.odb
 place: $(FLOW_OUT)/place.odb
+cts: $(FLOW_OUT)/cts.odb
+route: $(FLOW_OUT)/route.odb
+eco: $(FLOW_OUT)/eco.odb
+final: $(FLOW_OUT)/final.gds
+views: $(VIEWS_OUT)/views.key
+gds: final
 timing: $(FLOW_OUT)/reports/timing.txt
 congestion: $(FLOW_OUT)/reports/congestion.txt
 image: $(FLOW_ROOT)/doc/layout.png
@@ -79,6 +96,56 @@ $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.key | $(FLOW_OUT)/pdn.odb
 	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/place_legal.tcl >> $(FLOW_OUT)/logs/place.log
 	@grep '^SCAN\|GPL-0106\|RSZ-0038\|PSM-0040' $(FLOW_OUT)/logs/place.log
 	$(call took,place)
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.key | $(FLOW_OUT)/place.odb
+	$(call start,cts)
+	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/cts.tcl > $(FLOW_OUT)/logs/cts.log
+	@grep '^CTS' $(FLOW_OUT)/logs/cts.log
+	$(call took,cts)
+
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.key | $(FLOW_OUT)/cts.odb
+	$(call start,route)
+	$(FLOW_ENV) $(OPENROAD_ROUTE) $(FLOW_DIR)/route.tcl > $(FLOW_OUT)/logs/route.log
+	@grep '^ROUTE\|GRT-0018\|DRT-0199\|ANT-0002\|number of violations' $(FLOW_OUT)/logs/route.log | tail -8
+	$(call took,route)
+
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.key | $(FLOW_OUT)/route.odb
+	$(call start,eco)
+	$(FLOW_ENV) FLOW_EXTRACT_FROM=route $(OPENROAD) $(FLOW_DIR)/extract.tcl > $(FLOW_OUT)/logs/eco.log
+	$(FLOW_ENV) $(OPENROAD_ROUTE) $(FLOW_DIR)/eco.tcl >> $(FLOW_OUT)/logs/eco.log
+	@grep '^ECO' $(FLOW_OUT)/logs/eco.log
+	$(call took,eco)
+
+# Metal fill in the database, then the GDS with active fill and the seal ring
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.key | $(FLOW_OUT)/eco.odb
+	$(call start,final)
+	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/logs/final.log
+	$(PYTHON_EXE) $(FLOW_DIR)/stream.py $(FLOW_OUT)/final.def $(FLOW_OUT)/final_fill.gds >> $(FLOW_OUT)/logs/final.log
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000.0; exit}' $(FLOW_OUT)/final.def); \
+	$(KLAYOUT_ENV) klayout -n sg13g2 -zz -r $(SEALRING) -rd width=$$die -rd height=$$die \
+	  -rd input=$(FLOW_OUT)/final_fill.gds -rd output=$(FLOW_OUT)/final.gds.tmp >> $(FLOW_OUT)/logs/final.log 2>&1
+	mv $(FLOW_OUT)/final.gds.tmp $(FLOW_OUT)/final.gds
+	@grep '^STREAM' $(FLOW_OUT)/logs/final.log
+	$(call took,final)
+
+# Hand-off views: GDS, abstract, Liberty and SPEF by corner, netlist and constraints
+$(VIEWS_OUT)/views.key: $(FLOW_OUT)/views.key | $(FLOW_OUT)/final.gds
+	$(call start,views)
+	@mkdir -p $(VIEWS_OUT)
+	$(FLOW_ENV) FLOW_EXTRACT_FROM=final $(OPENROAD) $(FLOW_DIR)/extract.tcl > $(FLOW_OUT)/logs/views.log
+	$(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT) $(OPENROAD) $(FLOW_DIR)/views.tcl >> $(FLOW_OUT)/logs/views.log
+	for corner in slow typ fast; do \
+	  $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT) VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/view_liberty.tcl \
+	    >> $(FLOW_OUT)/logs/views.log || exit 1; \
+	done
+	for mode in func shift bist; do \
+	  $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT) VIEW_MODE=$$mode $(OPENROAD) $(FLOW_DIR)/view_sdc.tcl \
+	    >> $(FLOW_OUT)/logs/views.log || exit 1; \
+	done
+	cp $(FLOW_OUT)/final.gds $(VIEWS_OUT)/elbert_tss.gds
+	cp $(FLOW_OUT)/views.key $@
+	@ls $(VIEWS_OUT)
+	$(call took,views)
 
 $(FLOW_OUT)/reports/timing.txt: $(FLOW_OUT)/timing.key | $(FLOW_OUT)/place.odb
 	$(call start,timing)

@@ -1,3 +1,7 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cells,core_um,note
 synth-1,2cc41b7,placed,0.275,0.000,-0.657,0,,46417,2630.88,16-entry PID maps; ideal clocks; hold misses at SRAM inputs before CTS
 synth-2,bfa4f0f,placed,0.299,0.000,-0.660,0,,40519,2570.40,8-entry PID maps; ideal clocks; utilization 53.7%
+flow2-r2-cts,2cc41b7,cts,0.120,0.000,0.027,,,,2570.40,build/flow-r2; placement estimates from LEF wire values; 885+137 clock delay cells; SRAM lead 0.605 to 0.991 ns; 1130 hold buffers (54 at macro pins); ts_clk insertion 2.692 ns
+flow2-r2-route,2cc41b7,routed,-2.695,,-0.632,0,0,,2570.40,build/flow-r2; extracted with slow RC x1.11; global-route estimate was -0.327; 20 antenna nets after detailed route; route 23 min at 8 threads
+flow2-canonical,2cc41b7,routed+gds,-3.182,-269.8,-0.544,0,,54971,2570.40,build/flow; sign-off timing func slow with extracted RC; ECO stopped (DRT-0352) so the GDS is the routed database; 20 antenna nets; DRC not judged (sign-off run stopped by the out-of-memory killer); route 57 min at 8 threads under load
+flow3-cts,850764e,cts,0.000,0.000,0.023,,,40665,2570.40,build/flow-r3; balancing delay behind the clock gates and buf_4 tree; idle tree power 6.12 -> 2.02 mW; SRAM lead 0.641 to 0.859 ns; ts_clk insertion 2.800 ns; 905 hold buffers (16 at macro pins)

@@ -1,0 +1,477 @@
+# Clock trees, SRAM clock lead, repair at the slow and fast corners
+set corners {slow fast}
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/constraints.tcl
+read_db $::env(FLOW_OUT)/place.odb
+set_dont_use $dont_use
+read_constraints flow
+source $::env(FLOW_DIR)/parasitics.tcl
+set block [ord::get_db_block]
+
+# Nets between the ports and their pads are never buffered: a buffer there would stand outside the pad.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# SRAM clock pins leave the tree for now
+# The tree builder would balance them with the flops, but the SRAMs need their clock ahead of their pin flops.
+set memories {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  set clock_net [[$inst findITerm A_CLK] getNet]
+  foreach pin {A_CLK A_BIST_CLK} {
+    [$inst findITerm $pin] disconnect
+  }
+  lappend memories $inst $clock_net
+}
+
+# Trees
+# Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks, clock gates as well
+# as flops. The free trunk toggles on every edge, so it is kept short: buf_4 rather than buf_8, a buffer every
+# 500 um, and leaf clusters up to 100 um across for the few free flops scattered over the core.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+clock_tree_synthesis -buf_list {sg13g2_buf_4} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_4 \
+  -sink_clustering_buffer sg13g2_buf_4 \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 100 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 400 \
+  -distance_between_buffers 500 -apply_ndr none
+
+# Tree nets above the fanout limit
+# Where the tree builder drops the buffers of short H-tree segments, a branch buffer drives up to 16 others.
+# Its loads are split by position into groups of 8, each behind a buf_4 of its own.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads [list $term {*}[[$term getInst] getLocation]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set group [lrange $loads $first [expr {$first + 7}]]
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set name "clkbuf_split_$split"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    foreach load $group {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "CTS split buffers $split"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latest clock arrival of all corners, which is the slow corner's
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Free tree nets above a flop up to the clock pad, nearest first
+# Nets behind a clock gate are dropped, so an SRAM never takes its clock from a gated branch.
+proc tree_above {flop} {
+  set nets {}
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match sg13g2_IOPad* [$master getName]]} {
+      lappend nets $net
+      return $nets
+    }
+    if {[string match sg13g2_*gcp_* [$master getName]]} {
+      set nets {}
+      set net [[[$driver getInst] findITerm CLK] getNet]
+      continue
+    }
+    if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} {
+      return {}
+    }
+    lappend nets $net
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return {}
+}
+
+# Gated branches
+# The tree builder balances a gated branch against a free one coarsely: flops behind a unit gate and a register
+# gate came 1.3 ns after the free ones. Delay cells in each early group restore the balance, up to the 95th
+# percentile of the clock's arrivals. A group is the flops under a register gate, or under one leaf buffer of
+# the free or unit trees. Under a register gate the cells go between the gate's output and its tree, so they
+# toggle only while the gate is open. Ahead of the gate they would sit on the free trunk and toggle on every
+# edge. Under a leaf buffer they go in front of the buffer.
+proc gate_above {net} {
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*gcp_* $master] || [string match sg13g2_IOPad* $master]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc flops_only {net} {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ni $::scan_flops} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+set delay_cells {}
+foreach clock {core_clk ts_clk} {
+  # Gates with a gate below them hold branches, not groups
+  set parents {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] getName] ni $scan_flops} {
+      continue
+    }
+    set gate [gate_above [[$inst findITerm CLK] getNet]]
+    while {$gate ne "NULL" && ![string match sg13g2_IOPad* [[$gate getMaster] getName]]} {
+      set parent [gate_above [[$gate findITerm CLK] getNet]]
+      if {$parent ne "NULL"} {
+        dict set parents [$parent getName] 1
+      }
+      set gate $parent
+    }
+  }
+
+  # Groups and their mean arrival
+  set groups {}
+  set members {}
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] getName] ni $scan_flops} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set gate [gate_above $net]
+    if {$gate eq "NULL"} {
+      continue
+    }
+    set time [arrival $pin]
+    lappend arrivals $time
+    # A leaf net shared with gates gets its own buffer for the flops alone.
+    set driver [driver_of $net]
+    if {[string match sg13g2_*gcp_* [[$gate getMaster] getName]] && ![dict exists $parents [$gate getName]]} {
+      set point [list [$gate findITerm GCLK]]
+    } elseif {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] && [flops_only $net]} {
+      set point [list [[$driver getInst] findITerm A]]
+    } else {
+      set point [list $net]
+    }
+    dict lappend groups $point $time
+    dict lappend members $point [$inst findITerm CLK]
+  }
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {int(0.95 * [llength $arrivals])}]]
+
+  # Delay cells in front of each early group, the long cell first and the short one for the rest
+  set added 0
+  dict for {point times} $groups {
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set missing [expr {$target - $mean}]
+    set chain {}
+    while {$missing > 0.5} {
+      lappend chain sg13g2_dlygate4sd3_1
+      set missing [expr {$missing - 0.66}]
+    }
+    while {$missing > 0.15} {
+      lappend chain sg13g2_dlygate4sd1_1
+      set missing [expr {$missing - 0.28}]
+    }
+    if {[llength $chain] == 0} {
+      continue
+    }
+    set loads [lindex $point 0]
+    if {[string match *dbNet* $loads]} {
+      lappend chain sg13g2_buf_4
+      set net $loads
+      set loads [dict get $members $point]
+      set anchor [[lindex $loads 0] getInst]
+    } elseif {[$loads isOutputSignal]} {
+      set anchor [$loads getInst]
+      set net [$loads getNet]
+      set loads {}
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+          lappend loads $term
+        }
+      }
+    } else {
+      set net [$loads getNet]
+      set anchor [$loads getInst]
+    }
+    foreach load $loads {
+      $load disconnect
+    }
+    set location [$anchor getLocation]
+    foreach cell $chain {
+      set name "clock_delay_[llength $delay_cells]"
+      set delay [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+      [$delay findITerm A] connect $net
+      set net [odb::dbNet_create $block "${name}_net"]
+      $net setSigType CLOCK
+      [$delay findITerm X] connect $net
+      $delay setLocation {*}$location
+      $delay setPlacementStatus PLACED
+      lappend delay_cells $delay
+      incr added
+    }
+    foreach load $loads {
+      $load connect $net
+    }
+  }
+  puts [format "CTS %s groups %d, target %.3f ns, %d delay cells" $clock [dict size $groups] $target $added]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM clock lead
+# Each SRAM's clock pins hang on a tree net above its pin flops, through a buffer placed at the pins, so the
+# macro samples its inputs 0.6 to 1.0 ns before the flops launch new ones. That covers the macro's hold time
+# of about 0.9 ns without delay cells on every input, and the address and data pins have the setup to spare.
+# The tap is the lowest tree net that leads by enough, with 0.35 ns for the new buffer and its wire. Short delay
+# cells between tap and buffer then trim the lead into its window, and a lead that stays short moves the tap
+# one level up.
+set lead_low 0.6
+set lead_high 1.0
+set lead_aim 0.8
+set lead_buffer 0.35
+set lead_step 0.28
+set leads {}
+foreach {inst clock_net} $memories {
+  set macro [$inst getName]
+  set wrapper [string range $macro 0 [string last / $macro]]
+  set flops {}
+  set sum 0.0
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string first $wrapper $name] == 0 && [string match */CLK $name]} {
+      lappend flops [sta::sta_to_db_inst [$pin instance]]
+      set sum [expr {$sum + [arrival $pin]}]
+    }
+  }
+  if {[llength $flops] == 0} {
+    error "no flops in $wrapper for $macro"
+  }
+  set flop_mean [expr {$sum / [llength $flops]}]
+
+  # The tree above the first flop that sees the clock without a gate
+  set above {}
+  foreach flop $flops {
+    set above [tree_above $flop]
+    if {[llength $above] > 1} {
+      break
+    }
+  }
+  if {[llength $above] < 2} {
+    error "no ungated tree path to the flops of $wrapper"
+  }
+  set taps {}
+  foreach net $above {
+    set driver [driver_of $net]
+    if {[load_count $net] < 8} {
+      lappend taps [list $net [expr {$flop_mean - [arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]}]]
+    }
+  }
+  set choice [expr {[llength $taps] - 1}]
+  for {set index 0} {$index < [llength $taps]} {incr index} {
+    if {[lindex $taps $index 1] >= $lead_aim + $lead_buffer} {
+      set choice $index
+      break
+    }
+  }
+  dict set leads $macro [list $inst $taps $choice $flop_mean]
+}
+
+# Lead chain: tap, short delay cells, buffer, both clock pins
+proc lead_chain {buffer tap count} {
+  global block
+  set name [$buffer getName]
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  while {$net ne "NULL" && [set driver [driver_of $net]] ne "NULL" \
+         && [string match ${name}_delay_* [[$driver getInst] getName]]} {
+    set delay [$driver getInst]
+    set upstream [[$delay findITerm A] getNet]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  set net $tap
+  for {set index 0} {$index < $count} {incr index} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] ${name}_delay_$index]
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_delay_${index}_net]
+    $net setSigType CLOCK
+    [$delay findITerm X] connect $net
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+  }
+  $input connect $net
+}
+
+dict for {macro entry} $leads {
+  lassign $entry inst taps choice flop_mean
+  set wrapper [string range $macro 0 [string last / $macro]]
+  set box [[$inst findITerm A_CLK] getBBox]
+  set buffer_name "[string map {/ _ . _} $wrapper]clock_lead"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+  set lead_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $lead_net setSigType CLOCK
+  [$buffer findITerm X] connect $lead_net
+  foreach pin {A_CLK A_BIST_CLK} {
+    [$inst findITerm $pin] connect $lead_net
+  }
+  $buffer setLocation [expr {[$box xMin] - [[$buffer getMaster] getWidth]}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set count [expr {max(0, int(round(([lindex $taps $choice 1] - $lead_buffer - $lead_aim) / $lead_step)))}]
+  lead_chain $buffer [lindex $taps $choice 0] $count
+  dict set leads $macro [list $buffer $taps $choice $flop_mean $count]
+}
+
+for {set pass 0} {$pass < 8} {incr pass} {
+  estimate_parasitics -placement
+  set moved 0
+  dict for {macro entry} $leads {
+    lassign $entry buffer taps choice flop_mean count
+    set lead [expr {$flop_mean - [arrival $macro/A_CLK]}]
+    if {$lead > $lead_high} {
+      incr count [expr {max(1, int(round(($lead - $lead_aim) / $lead_step)))}]
+    } elseif {$lead < $lead_low && $count > 0} {
+      set count [expr {max(0, $count - max(1, int(round(($lead_aim - $lead) / $lead_step))))}]
+    } elseif {$lead < $lead_low && $choice + 1 < [llength $taps]} {
+      incr choice
+    } else {
+      continue
+    }
+    lead_chain $buffer [lindex $taps $choice 0] $count
+    dict set leads $macro [list $buffer $taps $choice $flop_mean $count]
+    incr moved
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+detailed_placement
+write_db $::env(FLOW_OUT)/cts_tree.odb
+
+# Timing from the built tree
+# The SDC is read again so that its port budgets see the propagated clocks.
+set ::clock_tree_built 1
+read_constraints flow
+estimate_parasitics -placement
+report_clock_skew > $::env(FLOW_OUT)/reports/cts_skew.txt
+
+# Repair at both corners
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+source $::env(FLOW_DIR)/supplies.tcl
+estimate_parasitics -placement
+
+# Figures for the run record
+dict for {macro entry} $leads {
+  lassign $entry buffer taps choice flop_mean count
+  set flop_mean 0.0
+  set flops 0
+  set wrapper [string range $macro 0 [string last / $macro]]
+  foreach pin [all_registers -clock_pins] {
+    if {[string first $wrapper [get_full_name $pin]] == 0 && [string match */CLK [get_full_name $pin]]} {
+      set flop_mean [expr {$flop_mean + [arrival $pin]}]
+      incr flops
+    }
+  }
+  set flop_mean [expr {$flop_mean / $flops}]
+  puts [format "CTS lead %-44s %6.3f ns (flops at %6.3f ns, tap %d, %d delay cells)" $macro \
+    [expr {$flop_mean - [arrival $macro/A_CLK]}] $flop_mean $choice $count]
+}
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} {
+    continue
+  }
+  foreach term [[[$inst findITerm X] getNet] getITerms] {
+    if {[[$term getInst] isBlock]} {
+      incr hold_buffers
+      break
+    }
+  }
+}
+puts "CTS hold buffers at macro pins $hold_buffers"
+set latest 0.0
+foreach pin [all_registers -clock ts_clk -clock_pins] {
+  set latest [expr {max($latest, [arrival $pin])}]
+}
+puts [format "CTS ts_clk insertion %.3f ns" $latest]
+foreach corner $corners {
+  puts [format "CTS %s setup %.3f ns, hold %.3f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
+
+check_constraints $::env(FLOW_OUT)/reports/check_setup_cts.txt
+write_db $::env(FLOW_OUT)/cts.odb

@@ -1,0 +1,101 @@
+# ECO on the routed chip: repair from extracted parasitics, then an incremental route
+set corners {slow fast}
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/constraints.tcl
+read_db $::env(FLOW_OUT)/route.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+
+# The SPEF goes in after the constraints, whose port loads it would otherwise time wrongly.
+read_constraints flow
+foreach corner $corners {
+  read_spef -corner $corner $::env(FLOW_OUT)/route_$corner.spef
+}
+source $::env(FLOW_DIR)/rc.tcl
+source $::env(FLOW_DIR)/routing.tcl
+
+proc slack_summary {step} {
+  set worst 0.0
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts [format "ECO %s %s setup %.3f ns, hold %.3f ns" $step $corner $setup $hold]
+    set worst [expr {min($worst, $setup, $hold)}]
+  }
+  return $worst
+}
+
+# Antennas that detailed routing made, and timing misses on extracted parasitics
+set antennas [check_antennas -report_file $::env(FLOW_OUT)/reports/eco_antennas_before.rpt]
+set worst [slack_summary routed]
+puts "ECO routed antenna nets $antennas"
+set block [ord::get_db_block]
+if {$worst < 0.0 || $antennas > 0} {
+  # Instances before repair, to find what the repair adds, resizes or moves
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  # Repair works on estimates with the correlated wire values, since the SPEF cannot follow the nets that
+  # repair changes. Repair with the loaded global routes active stopped on nets that detailed routing had
+  # moved (RSZ-0074, GRT-0703), so the incremental global route starts only after repair.
+  remove_fillers
+  estimate_parasitics -placement
+  slack_summary estimated
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 0.03
+  detailed_placement
+  estimate_parasitics -placement
+  slack_summary repaired
+
+  # Nets of new, resized or moved cells lose their wires and are routed again. The global router takes them up
+  # incrementally, beside the routes of every other net: a fresh global route would see the kept wires as
+  # obstructions and hand the detailed router congested guides (DRT-0352).
+  global_route -start_incremental
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] [list $net $term]
+      }
+    }
+  }
+  dict for {name entry} $touched {
+    lassign $entry net term
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    # Connecting a pin again marks the net for the incremental global route.
+    $term disconnect
+    $term connect $net
+  }
+  puts "ECO [dict size $touched] nets to route again"
+  global_route -end_incremental
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  source $::env(FLOW_DIR)/supplies.tcl
+
+  # A pin that the kept wires leave without access stops the router (DRT-1231). Every signal wire then goes,
+  # and the whole chip is routed again along the new guides.
+  if {[catch {detailed_route -output_drc $::env(FLOW_OUT)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "ECO incremental route stopped: $message"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $::env(FLOW_OUT)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  puts "ECO repaired antenna nets [check_antennas -report_file $::env(FLOW_OUT)/reports/eco_antennas.rpt]"
+}
+
+write_db $::env(FLOW_OUT)/eco.odb

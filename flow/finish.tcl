@@ -1,0 +1,13 @@
+# Metal fill and the final database, DEF and netlist
+source $::env(FLOW_DIR)/kit.tcl
+read_db $::env(FLOW_OUT)/eco.odb
+
+# Metal1 to TopMetal2 fill by the kit's filler rules, 70 um clear of the die edge for the seal ring
+set die [ord::get_die_area]
+set margin 70.0
+density_fill -rules $::env(FLOW_DIR)/fill.json -area [list [expr {[lindex $die 0] + $margin}] \
+  [expr {[lindex $die 1] + $margin}] [expr {[lindex $die 2] - $margin}] [expr {[lindex $die 3] - $margin}]]
+
+write_db $::env(FLOW_OUT)/final.odb
+write_def $::env(FLOW_OUT)/final.def
+write_verilog $::env(FLOW_OUT)/final.v

@@ -1,0 +1,73 @@
+# GDS of the routed chip: the DEF over the kit's cell layouts, with active and poly fill
+# $PYTHON_EXE flow/stream.py CHIP.def OUT.gds
+import os
+import sys
+
+import klayout.db as db
+
+def_file, gds_file = sys.argv[1:3]
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
+refs = os.path.join(kit, "libs.ref")
+macros = ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"]
+
+# DEF with every LEF named by its full path
+# The technology file would look for its LEFs beside the DEF, and a GDS streamed so loses its vias.
+options = db.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.map_file = os.path.join(kit, "libs.tech/klayout/tech/sg13g2.map")
+lefdef.lef_files = [os.path.join(refs, "sg13g2_stdcell/lef/sg13g2_tech.lef"),
+                    os.path.join(refs, "sg13g2_stdcell/lef/sg13g2_stdcell.lef"),
+                    os.path.join(refs, "sg13g2_io/lef/sg13g2_io.lef")] + \
+                   [os.path.join(refs, f"sg13g2_sram/lef/{macro}.lef") for macro in macros]
+lefdef.read_lef_with_def = False
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+print(f"STREAM top {top.name}, {top.child_instances()} instances")
+
+# Cell layouts from the kit replace the LEF abstracts; vias and the database's metal fill stay as read.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA") \
+            and not cell.name.endswith("_DEF_FILL"):
+        cell.clear()
+for gds in [os.path.join(refs, "sg13g2_stdcell/gds/sg13g2_stdcell.gds"), os.path.join(refs, "sg13g2_io/gds/sg13g2_io.gds")] + \
+        [os.path.join(refs, f"sg13g2_sram/gds/{macro}.gds") for macro in macros]:
+    layout.read(gds)
+# Library cells that the chip does not use are dropped.
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+empty = [layout.cell(cell).name for cell in top.each_child_cell() if layout.cell(cell).is_empty()]
+if empty:
+    print(f"STREAM ERROR cells without layout: {' '.join(sorted(empty))}")
+    sys.exit(1)
+
+
+def layer(number, datatype=0):
+    return layout.layer(number, datatype)
+
+
+dbu = layout.dbu
+die = top.bbox()
+# Fill stays 70 um inside the die edge, clear of the seal ring that is added afterwards.
+inside = db.Region(die.enlarged(-int(70 / dbu), -int(70 / dbu)))
+cells = db.Region()
+for instance in top.each_inst():
+    if not instance.cell.name.startswith("VIA") and not instance.cell.name.endswith("_DEF_FILL"):
+        cells.insert(instance.bbox())
+cells.merge()
+
+# Activ and GatPoly fill, only outside every cell, where no well, diffusion or gate needs a margin
+# The metal fill is the database's own. Here a row of Activ boxes alternates with a row of GatPoly boxes,
+# 1.1 um apart as GFil.d asks, and 1.1 um clear of every cell outline.
+free = (db.Region(die) - cells.sized(int(1.1 / dbu))) & inside
+pattern = layout.create_cell("FILL_ActivGatPoly")
+pattern.shapes(layer(1, 22)).insert(db.Box(0, 0, int(4.6 / dbu), int(3.4 / dbu)))
+pattern.shapes(layer(5, 22)).insert(db.Box(0, int(4.5 / dbu), int(4.6 / dbu), int(5.9 / dbu)))
+top.fill_region(free, pattern.cell_index(), db.Box(0, 0, int(4.6 / dbu), int(5.9 / dbu)),
+                db.Vector(int(6.2 / dbu), 0), db.Vector(0, int(7.0 / dbu)), die.p1)
+filled = db.Region(top.begin_shapes_rec(layer(1, 22))).area() * dbu * dbu / 1e6
+print(f"STREAM fill Activ {filled:.2f} mm2 in {free.area() * dbu * dbu / 1e6:.2f} mm2 free of cells")
+
+layout.write(gds_file)
+print(f"STREAM wrote {gds_file}")

@@ -18,22 +18,27 @@ reads only through the macros' pin states.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | +0.299 ns placed; +0.120 ns after the tree; -3.20 ns extracted after routing | synth-2, flow2-cts, flow2-route |
-| hold, slow and fast corners | >= 0 | +0.031 / +0.027 ns after the tree; -0.605 ns extracted at the slow corner | flow2-cts, flow2-route |
-| TS clock insertion from the pad | <= 3.5 ns | 2.692 ns | flow2-cts |
-| SRAM clock ahead of its wrapper flops | 0.6 to 1.0 ns | 0.605 to 0.991 ns, 54 hold buffers at macro pins | flow2-cts |
+| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | +0.299 ns placed; +0.120 ns after the tree; -3.182 ns in sign-off on the routed chip | synth-2, flow2-r2-cts, flow2-canonical |
+| hold, slow and fast corners | >= 0 | +0.031 / +0.027 ns after the tree; -0.544 / -0.161 ns in sign-off | flow2-r2-cts, flow2-canonical |
+| TS clock insertion from the pad | <= 3.5 ns | 2.800 ns | flow3-cts |
+| SRAM clock ahead of its wrapper flops | 0.6 to 1.0 ns | 0.641 to 0.859 ns, 16 hold buffers at macro pins | flow3-cts |
 | square core at 53% utilization | 53% | 53.7%, core 2570.40 um | synth-2 |
 | flops behind a clock gate | >= 90% | 95.4% | checks on synth-1 |
 | no SRAM selected without an access | 0 cycles | 0 in the workload, RTL and netlist | checks on synth-1 |
-| idle / full standard-cell power | <= 15% | 68.4% (34.8% with the gated RTL, no tree), estimate | power-cts, power-rtl |
-| partial / full core power | <= 55% | 90.0% (78.4% with the gated RTL, no tree), estimate | power-cts, power-rtl |
+| idle / full standard-cell power | <= 15% | 48.8%, estimate | flow3-cts |
+| partial / full core power | <= 55% | 83.3%, estimate | flow3-cts |
 | static IR drop at full load | <= 1.6% (2% at 1.25 x) | 0.44%, estimate | power-cts |
 | workload input rate | 100% of one byte per TS clock | 100% | bench v3 |
 | scan | 4 chains balanced within one flop | 2579, 2578, 2578, 2578 flops; flush passes | synth-2, scan-flush |
 | RTL coverage | 90% lines and branches | 98.3% lines, 98.2% branches | bench v3 |
-| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | bench v3 |
+| mutants | 85% of 30, 70% of 20 in control | 67% (20 of 30), 85% (17 of 20) | CI on 850764e |
 
-Open items with their figures stand in `signoff/pending`.
+Open items with their figures stand in `signoff/pending`. The routed chip and its sign-off
+run (flow2-canonical) are of the RTL at commit 2cc41b7 with the eight-entry maps; the
+power round (850764e) and the clock tree change (flow3-cts) came after it and have not
+been routed. The sign-off run judged 20 checks before it ran out of memory; drc, lvs,
+power, ir, gatesim and rtl were not judged on the routed chip (runs/flow2-signoff.rst).
+Antenna diodes are in place at the SRAM pins; no bond pads are drawn.
 
 ## Layout of the repository
 
