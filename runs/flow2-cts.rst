@@ -44,16 +44,20 @@ bidirectional pin (22 loops in ``check_setup``). The nets between ports and pads
    CTS slow setup 0.120 ns, hold 0.031 ns
    CTS fast setup 2.731 ns, hold 0.027 ns
 
-=====================================  =================  =================
+=====================================  =================  ==========================
 figure (slow corner unless named)      stock tree         balanced tree
-=====================================  =================  =================
-core_clk flops within 3.0 to 3.5 ns    about 2,900        9,359 of 9,767
+=====================================  =================  ==========================
+core_clk flops within 3.0 to 3.5 ns    not counted        9,359 of 9,767 (first run)
 core_clk skew (report_clock_skew)      2.63 ns            2.20 ns (gate pins)
-hold endpoints before repair           20,113             1,804
+hold endpoints before repair           20,113 (old SDC)   1,804
 hold buffers inserted                  not finished       1,130
 SRAM clock lead                        none               0.605 to 0.991 ns
 setup / hold after repair              not finished       +0.120 / +0.031 ns
-=====================================  =================  =================
+=====================================  =================  ==========================
+
+The canonical run in ``build/flow`` gave the same picture: 904 and 111 delay cells, SRAM leads
+of 0.789 to 0.960 ns, 1,268 hold buffers (48 at macro pins), ts_clk insertion 2.918 ns, and
++0.066 ns setup, +0.051 ns hold at the slow corner and +0.020 ns hold at the fast one.
 
 The remaining skew in ``report_clock_skew`` is between a register and a clock gate's own
 clock pin, which is early by design. About 220 flops on leaf nets shared with gates stayed

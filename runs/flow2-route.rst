@@ -1,5 +1,5 @@
 flow2-route: routing, wire estimates against extraction, and the ECO stage
-=========================================================================
+==========================================================================
 
 The balanced tree (see flow2-cts) was routed with SRAM antenna diodes placed first,
 repair on the global route, antenna repair, fill cells and then the detailed router. Global
@@ -56,8 +56,9 @@ On the trial copy it repaired to -0.272 ns setup and +0.007 ns fast hold (1,280 
 buffers), passed global routing and antenna repair without overflow, and then stopped the
 detailed router on three pins of unchanged cells beside moved ones (DRT-1231, for example
 ``u_core/u_la_ins_1/read_data[2]$_DFF_P_/SCD``). Its fallback, a detailed route of every
-signal net along the new guides, had not finished when this record was written. The next
-step is to drop the wires of the cells next to every new or moved cell as well.
+signal net along the new guides, reached its first optimization pass and was then stopped
+to leave the machine to sign-off. The next step is to drop the wires of the cells next to
+every new or moved cell as well.
 
 The lasting fix is to read ``flow/rc.tcl`` from placement on, so that placement, the tree and
 the route repair see the wires as extraction does. It was found too late in this round to
