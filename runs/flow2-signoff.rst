@@ -45,8 +45,9 @@ sdc            fail    scan and cue_irq budgets counted from the mean, judged at
 
 Not judged in that run: drc, lvs, routing, power, ir, gatesim, rtl, mutants, goals, faults
 and record. A second run with ``--only routing,power,ir,rtl,gatesim,goals`` in
-``build/signoff/full-rest`` passed routing (no marker, open or short, 1,282 s) and power
-(1,116 s); ir, rtl, gatesim and goals had not finished when this record was written. On the
+``build/signoff/full-rest`` passed routing (no marker, open or short, 1,282 s), power
+(1,116 s) and ir (1,617 s); rtl, gatesim and goals had not finished when this record was
+written. On the
 trial copy of the same flow (``build/flow-r2``, with the same finish stage), lvs passed 26 of
 26 items in 6,810 s, and routing, grid, macros and placement passed as here. Neither run
 reached a DRC verdict on this GDS.

@@ -37,8 +37,8 @@ Open items with their figures stand in `signoff/pending`. The routed chip and it
 run (flow2-canonical) are of the RTL at commit 2cc41b7 with the eight-entry maps; the
 power round (850764e) and the clock tree change (flow3-cts) came after it and have not
 been routed. The sign-off run judged 20 checks before it ran out of memory. A second run
-passed routing and power on the routed chip, and lvs passed on the trial routing of the
-same flow. drc, ir, gatesim and rtl have no verdict yet (runs/flow2-signoff.rst).
+passed routing, power and ir on the routed chip, and lvs passed on the trial routing of
+the same flow. drc, gatesim and rtl have no verdict yet (runs/flow2-signoff.rst).
 Antenna diodes are in place at the SRAM pins; no bond pads are drawn.
 
 ## Layout of the repository
