@@ -82,35 +82,42 @@ output_ns = [0.0, 18.0]
 name = ["spi_miso"]
 load_ff = 5000
 
-# The tester drives scan_in half a core period ahead of the edge, and in shift half the 40 ns period.
+# Scan, BIST status and interrupt pins
+# These budgets are the project's own, since the specification gives none. They count from the mean clock arrival at
+# the registers, as the SDC does, because none of these pins is timed against core_clk's pad: cue_irq is a level
+# interrupt that the host samples with its own clock, scan_out carries BIST done and fail outside shift, which are
+# static once a run ends, and the tester aligns its scan strobes to the chip's registers.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "bist"]
 input_ns = [0.0, 4.63]
+against = "mean"
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
+against = "mean"
 
-# scan_out carries BIST done and fail outside shift; the tester strobes it 1 ns before the next edge.
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "bist"]
 output_ns = [0.0, 1.0]
 load_ff = 5000
+against = "mean"
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 load_ff = 5000
+against = "mean"
 
-# The host samples cue_irq with its own clock and needs it settled 1 ns before our next edge.
 [[timing.port]]
 name = ["cue_irq"]
 output_ns = [0.0, 1.0]
 load_ff = 5000
+against = "mean"
 
 # Board loads on output pads
 [[timing.macro_pin]]
@@ -129,6 +136,65 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan replacement, lockup latches and chain muxes are added after synthesis"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_input[*].u_input_fifo.read_gray", "u_core.g_input[*].u_input_fifo.write_gray",
+  "u_core.g_input[*].u_input_fifo.write_pointer", "u_core.u_output_fifo.read_gray", "u_core.u_output_fifo.write_gray",
+  "u_core.u_output_fifo.write_pointer"]
+reason = "Gray-coded FIFO pointers, one sync_2ff each; synthesis merges a pointer's top bit with its Gray code's"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regfile.cfg_ins_enable", "u_core.u_regfile.cfg_net_enable", "u_core.u_regfile.cfg_out_enable",
+  "u_core.u_regfile.cfg_out_gap"]
+reason = "enables into the TS side through sync_2ff; OUT_GAP is written only while the output is disabled"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.read_toggle", "u_core.u_spi_slave.write_toggle", "u_core.u_ts_tx.underrun_toggle"]
+reason = "single-bit toggles, each through its own sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_rst_output_ts.stages", "u_core.u_ts_reset_seen.q"]
+reason = "the TS side's reset state, reported to the core clock through sync_2ff for the reset handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["spi_cs_n"]
+to = ["u_core.u_rst_spi_cs.stages"]
+reason = "spi_cs_n high clears the SPI frame logic after two core_clk edges (rst_sync)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_mbist_ctrl.bist_hold", "u_core.u_regfile.core_reset_request",
+  "u_core.u_regfile.ts_reset_request"]
+to = ["u_core.u_rst_*.stages"]
+reason = "chip reset, BIST hold and the register file's reset bits enter each domain through its rst_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_input[*].u_input_fifo.entries", "u_core.u_output_fifo.entries"]
+reason = "FIFO words, read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.data_held", "u_core.u_spi_slave.address_held"]
+reason = "held frame fields, taken by the core after the synchronized read or write toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_regfile.host_read_data"]
+to = ["u_core.u_spi_slave.spi_miso"]
+reason = "read data is loaded a few core cycles after the address byte's last edge and first launched 7.5 spi_sclk periods (300 ns) after that edge, and it holds until the next read"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_core.u_rst_spi_cs.stages"]
+to = ["u_core.u_spi_slave.*"]
+reason = "the SPI domain has no synchronizer because spi_sclk runs only inside frames; its resets change only while spi_sclk is still, and the release on spi_cs_n falling is timed as recovery"
 
 # Power from the full-load workload
 [power]
