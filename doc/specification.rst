@@ -342,6 +342,45 @@ Units that only react to events (pacer, splice controller, au_index, restamper o
 output scheduler and assembler between packets, an input front end with its input
 disabled) have their unit gate closed when idle. ``test_mode`` opens every clock gate.
 
+A closed unit gate still leaves the trunk above it toggling, with its buffers, the gates'
+own clock pins, the SRAM clock lead chains and the free-running flops of each unit. In idle
+that is most of the power, so one more gate, ``u_core_gate``, sits near the root of
+``core_clk`` and drives ``core_clk_active`` to every unit that can rest. Only the logic
+that notices new work stays on the free clock.
+
+=====================  ===========================================================================
+clock                  units
+=====================  ===========================================================================
+``core_clk_active``    both front ends, the twelve SRAM wrappers, splice controller, pacer,
+                       restamper, back end (output scheduler, assembler, output FIFO), BIST
+                       controller, ``core_clk`` side of the output FIFO
+``core_clk``           register file, system time, ``core_clk`` side of the SPI slave, reset
+                       synchronizers, every ``sync_2ff``, ``core_clk`` side of both input FIFOs,
+                       the core gate's enable logic
+=====================  ===========================================================================
+
+The core gate's enable is a flop beside the gate, set one cycle ahead like the unit gates'.
+It is high while any of the following holds, and for seven cycles after the last of them:
+
+* a unit gate enable behind the core gate (front ends, splice controller, pacer, restamper,
+  output scheduler, assembler, output FIFO, BIST controller)
+* ``out_enable``, ``net_enable`` or ``ins_enable`` in CTRL
+* a host request about to reach the register file or just handed to it, and an index record
+  fetch in progress
+* a core or TS reset request
+* a splice state other than IDLE, or the BIST hold on the datapath
+* a pacer head record waiting for its removal time
+* words in the output FIFO that the ``core_clk`` side has not yet seen read.
+
+With any CTRL enable set the gate is always open, so it only acts in idle and while the
+units drain after a disable. A unit that wakes on a free-clock input (a host write, for
+example) takes its first edge before its own enable reaches the core gate's flop, and the
+hold covers that edge. The synchronized ``mbist_en`` opens the gate directly, beside the
+flop, because the BIST controller starts on the first edge after it rises. Bytes left in
+an input FIFO after its input is disabled do not open the gate, because the front end only
+pops them once the input is enabled again. An assertion checks that no unit gate enable is
+high while the core gate is closed, outside ``test_mode``.
+
 Resets
 ------
 
@@ -492,10 +531,10 @@ idle       no traffic, output disabled, configuration loaded,    standard-cell p
 Partial over full is (S + I) / (S + 2I + X), where S is what runs in both states, I one
 input path and X the splice machinery. We meet it by keeping S small (output path gated
 per word and per packet), by gating a front end whose input is idle, and by letting the
-splice machinery react only to events, so it draws almost nothing outside a break. At
-least 90% of flops sit behind a clock gate. Each state is its own analysis case on the one
-core rail, at the typical corner, from the testbench run of that state on the final
-netlist.
+splice machinery react only to events, so it draws almost nothing outside a break. In
+idle the core gate stops the gated ``core_clk`` tree as a whole. At least 90% of flops sit
+behind a clock gate. Each state is its own analysis case on the one core rail, at the
+typical corner, from the testbench run of that state on the final netlist.
 
 Floorplan
 ---------

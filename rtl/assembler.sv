@@ -34,7 +34,8 @@ module assembler #(
   output logic [63:0] write_data,
   output logic        write_first,
   output logic        correct,
-  output logic [31:0] correct_data
+  output logic [31:0] correct_data,
+  output logic        gate_enable
 );
 
   localparam int ENTRY_BITS = $clog2(CC_ENTRIES);
@@ -103,6 +104,8 @@ module assembler #(
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );
+
+  assign gate_enable = clock_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -43,7 +43,8 @@ module back_end (
   input  logic [4:0]  out_cdc_level,
 
   output logic        out_packet,
-  output logic        null_packet
+  output logic        null_packet,
+  output logic        gate_enable
 );
 
   logic [63:0] head_word [2];
@@ -60,6 +61,7 @@ module back_end (
   logic        write_first;
   logic        correct;
   logic [31:0] correct_data;
+  logic [2:0]  unit_gate_enable;
 
   out_sched u_out_sched (
     .clk                  (clk),
@@ -96,7 +98,8 @@ module back_end (
     .byte_pushed          (out_push),
     .out_cdc_level        (out_cdc_level),
     .out_packet           (out_packet),
-    .null_packet          (null_packet)
+    .null_packet          (null_packet),
+    .gate_enable          (unit_gate_enable[0])
   );
 
   assembler u_assembler (
@@ -121,7 +124,8 @@ module back_end (
     .write_data      (write_data),
     .write_first     (write_first),
     .correct         (correct),
-    .correct_data    (correct_data)
+    .correct_data    (correct_data),
+    .gate_enable     (unit_gate_enable[1])
   );
 
   out_fifo u_out_fifo (
@@ -136,7 +140,10 @@ module back_end (
     .correct_data  (correct_data),
     .out_push      (out_push),
     .out_push_data (out_push_data),
-    .out_full      (out_full)
+    .out_full      (out_full),
+    .gate_enable   (unit_gate_enable[2])
   );
+
+  assign gate_enable = |unit_gate_enable;
 
 endmodule

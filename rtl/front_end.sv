@@ -89,7 +89,8 @@ module front_end #(
   output logic                             dropped,
   output logic                             sync_error,
   output logic                             cc_error,
-  output logic                             overflow
+  output logic                             overflow,
+  output logic                             gate_enable
 );
 
   localparam int INDEX_BITS = $clog2(PID_MAP_DEPTH);
@@ -169,6 +170,8 @@ module front_end #(
     .test_mode (test_mode),
     .gated_clk (unit_clk)
   );
+
+  assign gate_enable = clock_on;
 
   // Parser
   logic        start_allowed;

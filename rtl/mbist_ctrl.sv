@@ -20,7 +20,8 @@ module mbist_ctrl (
   input  logic [11:0] bist_error,
   output logic        bist_done,
   output logic        bist_fail,
-  output logic [11:0] bist_failed_macros
+  output logic [11:0] bist_failed_macros,
+  output logic        gate_enable
 );
 
   typedef enum logic [2:0] {
@@ -83,9 +84,11 @@ module mbist_ctrl (
     end
   end
 
+  assign gate_enable = clock_on | mbist_enable;
+
   clk_gate u_clock_gate (
     .clk       (clk),
-    .enable    (clock_on | mbist_enable),
+    .enable    (gate_enable),
     .test_mode (test_mode),
     .gated_clk (bist_clk)
   );

@@ -19,7 +19,8 @@ module out_fifo (
 
   output logic        out_push,
   output logic [8:0]  out_push_data,
-  input  logic        out_full
+  input  logic        out_full,
+  output logic        gate_enable
 );
 
   localparam int WORDS = 32;
@@ -41,6 +42,8 @@ module out_fifo (
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );
+
+  assign gate_enable = clock_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -50,7 +50,8 @@ module out_sched #(
   input  logic        byte_pushed,
   input  logic [4:0]  out_cdc_level,
   output logic        out_packet,
-  output logic        null_packet
+  output logic        null_packet,
+  output logic        gate_enable
 );
 
   localparam logic [8:0]  PACKET_BYTES = 9'd188;
@@ -71,6 +72,8 @@ module out_sched #(
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );
+
+  assign gate_enable = clock_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

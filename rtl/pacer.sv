@@ -31,7 +31,9 @@ module pacer (
   input  logic        paced_grant_input,
   output logic        hold_insertion_paced,
   output logic [12:0] fullness,
-  output logic        underflow
+  output logic        underflow,
+  output logic        gate_enable,
+  output logic        removal_pending
 );
 
   typedef enum logic [1:0] {
@@ -310,6 +312,11 @@ module pacer (
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );
+
+  assign gate_enable = clock_enable;
+
+  // A held head is removed on system time alone, with the unit gate closed.
+  assign removal_pending = head_valid[0] | head_valid[1];
 
   /* verilator lint_off SYNCASYNCNET */
   for (genvar input_index = 0; input_index < 2; input_index++) begin : g_check

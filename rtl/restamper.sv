@@ -38,7 +38,8 @@ module restamper (
   output logic [8:0]  pcr_out_ext,
   output logic [32:0] pts_delta,
   output logic [32:0] insertion_delta,
-  output logic [32:0] offset_base [2][4]
+  output logic [32:0] offset_base [2][4],
+  output logic        gate_enable
 );
 
   // One base unit is 300 ticks, so the 900-tick lead is three base units.
@@ -175,6 +176,8 @@ module restamper (
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );
+
+  assign gate_enable = clock_enable;
 
   // Offset table
   always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -18,7 +18,8 @@ module spi_slave (
   output logic        write_request,
   output logic [7:0]  address,
   output logic [31:0] write_data,
-  input  logic [31:0] read_data
+  input  logic [31:0] read_data,
+  output logic        request_next
 );
 
   localparam logic [5:0] WRITE_FLAG_BIT = 6'd0;
@@ -108,6 +109,7 @@ module spi_slave (
 
   assign read_event = toggles_synced[0] ^ toggles_seen[0];
   assign write_event = toggles_synced[1] ^ toggles_seen[1];
+  assign request_next = read_event | write_event;
 
   // Loaded only on an event and in the cycle after, when the requests fall
   logic request_update;

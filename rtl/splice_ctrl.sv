@@ -45,7 +45,8 @@ module splice_ctrl (
   output logic        break_started,
   output logic        break_ended,
   output logic        cue_dropped,
-  output logic        forced
+  output logic        forced,
+  output logic        gate_enable
 );
 
   typedef enum logic [1:0] {
@@ -268,6 +269,8 @@ module splice_ctrl (
     .test_mode (test_mode),
     .gated_clk (gated_clk)
   );
+
+  assign gate_enable = clock_enable;
 
   // Control flops
   always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -156,6 +156,9 @@ module tss_core (
     .q     (output_ts_ready)
   );
 
+  // Core clock below the root gate, which is placed at the end of this file
+  logic core_clk_active;
+
   // Mode pins and BIST
 
   logic        mbist_enable;
@@ -176,8 +179,10 @@ module tss_core (
     .q     (mbist_enable)
   );
 
+  logic bist_gate_enable;
+
   mbist_ctrl u_mbist_ctrl (
-    .clk                (core_clk),
+    .clk                (core_clk_active),
     .rst_n              (rst_regs_n),
     .test_mode          (test_mode),
     .mbist_enable       (mbist_enable),
@@ -190,7 +195,8 @@ module tss_core (
     .bist_error         (bist_error),
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
-    .bist_failed_macros (bist_failed_macros)
+    .bist_failed_macros (bist_failed_macros),
+    .gate_enable        (bist_gate_enable)
   );
 
   // BIST done and fail are low outside a BIST run, and the scan stage muxes the chain ends in.
@@ -221,6 +227,7 @@ module tss_core (
   logic [7:0]  host_address;
   logic [31:0] host_write_data;
   logic [31:0] host_read_data;
+  logic        host_request_next;
 
   spi_slave u_spi_slave (
     .spi_sclk      (spi_sclk),
@@ -234,7 +241,8 @@ module tss_core (
     .write_request (host_write_request),
     .address       (host_address),
     .write_data    (host_write_data),
-    .read_data     (host_read_data)
+    .read_data     (host_read_data),
+    .request_next  (host_request_next)
   );
 
   // Configuration
@@ -464,6 +472,8 @@ module tss_core (
   logic [31:0] stream_cue_event_id [2];
   // verilator lint_on UNUSEDSIGNAL
 
+  logic        front_end_gate_enable [2];
+
   for (genvar i = 0; i < 2; i++) begin : g_input
     ts_rx u_ts_rx (
       .clk       (ts_clk),
@@ -502,7 +512,7 @@ module tss_core (
       .IS_INSERTION  (i == INS),
       .PID_MAP_DEPTH (PID_MAP_DEPTH)
     ) u_front_end (
-      .clk                 (core_clk),
+      .clk                 (core_clk_active),
       .rst_n               (rst_datapath_n),
       .rst_config_n        (rst_regs_n),
       .test_mode           (test_mode),
@@ -573,7 +583,8 @@ module tss_core (
       .dropped             (dropped[i]),
       .sync_error          (sync_error[i]),
       .cc_error            (cc_error[i]),
-      .overflow            (overflow[i])
+      .overflow            (overflow[i]),
+      .gate_enable         (front_end_gate_enable[i])
     );
   end
 
@@ -581,7 +592,7 @@ module tss_core (
   // Every client writes whole words, so the wrappers leave out their mask flops.
 
   sram_sp #(.WORDS(1024), .BITS(64), .MASKED_WRITES(1'b0)) u_la_net_0 (
-    .clk (core_clk), .rst_n (rst_regs_n), .test_mode (test_mode),
+    .clk (core_clk_active), .rst_n (rst_regs_n), .test_mode (test_mode),
     .request (bank_request[NET][0]), .write (bank_write[NET][0]), .address (bank_address[NET][0]),
     .write_data (bank_write_data[NET]), .write_mask ({64{1'b1}}),
     .read_data (bank_read_data[NET][0]), .read_valid (bank_read_valid[NET][0]),
@@ -590,7 +601,7 @@ module tss_core (
   );
 
   sram_sp #(.WORDS(1024), .BITS(64), .MASKED_WRITES(1'b0)) u_la_net_1 (
-    .clk (core_clk), .rst_n (rst_regs_n), .test_mode (test_mode),
+    .clk (core_clk_active), .rst_n (rst_regs_n), .test_mode (test_mode),
     .request (bank_request[NET][1]), .write (bank_write[NET][1]), .address (bank_address[NET][1]),
     .write_data (bank_write_data[NET]), .write_mask ({64{1'b1}}),
     .read_data (bank_read_data[NET][1]), .read_valid (bank_read_valid[NET][1]),
@@ -599,7 +610,7 @@ module tss_core (
   );
 
   sram_sp #(.WORDS(1024), .BITS(64), .MASKED_WRITES(1'b0)) u_la_net_2 (
-    .clk (core_clk), .rst_n (rst_regs_n), .test_mode (test_mode),
+    .clk (core_clk_active), .rst_n (rst_regs_n), .test_mode (test_mode),
     .request (bank_request[NET][2]), .write (bank_write[NET][2]), .address (bank_address[NET][2]),
     .write_data (bank_write_data[NET]), .write_mask ({64{1'b1}}),
     .read_data (bank_read_data[NET][2]), .read_valid (bank_read_valid[NET][2]),
@@ -608,7 +619,7 @@ module tss_core (
   );
 
   sram_sp #(.WORDS(1024), .BITS(64), .MASKED_WRITES(1'b0)) u_la_net_3 (
-    .clk (core_clk), .rst_n (rst_regs_n), .test_mode (test_mode),
+    .clk (core_clk_active), .rst_n (rst_regs_n), .test_mode (test_mode),
     .request (bank_request[NET][3]), .write (bank_write[NET][3]), .address (bank_address[NET][3]),
     .write_data (bank_write_data[NET]), .write_mask ({64{1'b1}}),
     .read_data (bank_read_data[NET][3]), .read_valid (bank_read_valid[NET][3]),
@@ -617,7 +628,7 @@ module tss_core (
   );
 
   sram_sp #(.WORDS(1024), .BITS(64), .MASKED_WRITES(1'b0)) u_la_ins_0 (
-    .clk (core_clk), .rst_n (rst_regs_n), .test_mode (test_mode),
+    .clk (core_clk_active), .rst_n (rst_regs_n), .test_mode (test_mode),
     .request (bank_request[INS][0]), .write (bank_write[INS][0]), .address (bank_address[INS][0]),
     .write_data (bank_write_data[INS]), .write_mask ({64{1'b1}}),
     .read_data (bank_read_data[INS][0]), .read_valid (bank_read_valid[INS][0]),
@@ -626,7 +637,7 @@ module tss_core (
   );
 
   sram_sp #(.WORDS(1024), .BITS(64), .MASKED_WRITES(1'b0)) u_la_ins_1 (
-    .clk (core_clk), .rst_n (rst_regs_n), .test_mode (test_mode),
+    .clk (core_clk_active), .rst_n (rst_regs_n), .test_mode (test_mode),
     .request (bank_request[INS][1]), .write (bank_write[INS][1]), .address (bank_address[INS][1]),
     .write_data (bank_write_data[INS]), .write_mask ({64{1'b1}}),
     .read_data (bank_read_data[INS][1]), .read_valid (bank_read_valid[INS][1]),
@@ -635,7 +646,7 @@ module tss_core (
   );
 
   sram_sp #(.WORDS(1024), .BITS(64), .MASKED_WRITES(1'b0)) u_la_ins_2 (
-    .clk (core_clk), .rst_n (rst_regs_n), .test_mode (test_mode),
+    .clk (core_clk_active), .rst_n (rst_regs_n), .test_mode (test_mode),
     .request (bank_request[INS][2]), .write (bank_write[INS][2]), .address (bank_address[INS][2]),
     .write_data (bank_write_data[INS]), .write_mask ({64{1'b1}}),
     .read_data (bank_read_data[INS][2]), .read_valid (bank_read_valid[INS][2]),
@@ -644,7 +655,7 @@ module tss_core (
   );
 
   sram_sp #(.WORDS(1024), .BITS(64), .MASKED_WRITES(1'b0)) u_la_ins_3 (
-    .clk (core_clk), .rst_n (rst_regs_n), .test_mode (test_mode),
+    .clk (core_clk_active), .rst_n (rst_regs_n), .test_mode (test_mode),
     .request (bank_request[INS][3]), .write (bank_write[INS][3]), .address (bank_address[INS][3]),
     .write_data (bank_write_data[INS]), .write_mask ({64{1'b1}}),
     .read_data (bank_read_data[INS][3]), .read_valid (bank_read_valid[INS][3]),
@@ -653,7 +664,7 @@ module tss_core (
   );
 
   sram_sp #(.WORDS(512), .BITS(64), .MASKED_WRITES(1'b0)) u_idx_net (
-    .clk (core_clk), .rst_n (rst_regs_n), .test_mode (test_mode),
+    .clk (core_clk_active), .rst_n (rst_regs_n), .test_mode (test_mode),
     .request (index_request[NET]), .write (index_write[NET]), .address (index_address[NET]),
     .write_data (index_write_data[NET]), .write_mask ({64{1'b1}}),
     .read_data (index_read_data[NET]), .read_valid (index_read_valid[NET]),
@@ -662,7 +673,7 @@ module tss_core (
   );
 
   sram_sp #(.WORDS(512), .BITS(64), .MASKED_WRITES(1'b0)) u_idx_ins (
-    .clk (core_clk), .rst_n (rst_regs_n), .test_mode (test_mode),
+    .clk (core_clk_active), .rst_n (rst_regs_n), .test_mode (test_mode),
     .request (index_request[INS]), .write (index_write[INS]), .address (index_address[INS]),
     .write_data (index_write_data[INS]), .write_mask ({64{1'b1}}),
     .read_data (index_read_data[INS]), .read_valid (index_read_valid[INS]),
@@ -678,7 +689,7 @@ module tss_core (
   logic        trajectory_read_valid [2];
 
   sram_sp #(.WORDS(512), .BITS(32), .MASKED_WRITES(1'b0)) u_trj_net (
-    .clk (core_clk), .rst_n (rst_regs_n), .test_mode (test_mode),
+    .clk (core_clk_active), .rst_n (rst_regs_n), .test_mode (test_mode),
     .request (trajectory_request[NET]), .write (trajectory_write[NET]), .address (trajectory_address[NET]),
     .write_data (trajectory_write_data[NET]), .write_mask ({32{1'b1}}),
     .read_data (trajectory_read_data[NET]), .read_valid (trajectory_read_valid[NET]),
@@ -687,7 +698,7 @@ module tss_core (
   );
 
   sram_sp #(.WORDS(512), .BITS(32), .MASKED_WRITES(1'b0)) u_trj_ins (
-    .clk (core_clk), .rst_n (rst_regs_n), .test_mode (test_mode),
+    .clk (core_clk_active), .rst_n (rst_regs_n), .test_mode (test_mode),
     .request (trajectory_request[INS]), .write (trajectory_write[INS]), .address (trajectory_address[INS]),
     .write_data (trajectory_write_data[INS]), .write_mask ({32{1'b1}}),
     .read_data (trajectory_read_data[INS]), .read_valid (trajectory_read_valid[INS]),
@@ -710,9 +721,13 @@ module tss_core (
   logic [32:0] pcr_out_base;
   logic [8:0]  pcr_out_ext;
   logic [32:0] pts_delta;
+  logic        splice_gate_enable;
+  logic        pacer_gate_enable;
+  logic        removal_pending;
+  logic        restamper_gate_enable;
 
   splice_ctrl u_splice_ctrl (
-    .clk                    (core_clk),
+    .clk                    (core_clk_active),
     .rst_n                  (rst_datapath_n),
     .test_mode              (test_mode),
     .net_cue_valid          (stream_cue_valid[NET]),
@@ -749,11 +764,12 @@ module tss_core (
     .break_started          (break_started),
     .break_ended            (break_ended),
     .cue_dropped            (cue_dropped),
-    .forced                 (forced)
+    .forced                 (forced),
+    .gate_enable            (splice_gate_enable)
   );
 
   pacer u_pacer (
-    .clk                   (core_clk),
+    .clk                   (core_clk_active),
     .rst_n                 (rst_datapath_n),
     .test_mode             (test_mode),
     .time_base             (time_base),
@@ -776,11 +792,13 @@ module tss_core (
     .paced_grant_input     (paced_grant_input),
     .hold_insertion_paced  (hold_insertion_paced),
     .fullness              (pacer_fullness),
-    .underflow             (pacer_underflow)
+    .underflow             (pacer_underflow),
+    .gate_enable           (pacer_gate_enable),
+    .removal_pending       (removal_pending)
   );
 
   restamper u_restamper (
-    .clk              (core_clk),
+    .clk              (core_clk_active),
     .rst_n            (rst_datapath_n),
     .test_mode        (test_mode),
     .time_ticks       (time_ticks),
@@ -810,7 +828,8 @@ module tss_core (
     .pcr_out_ext      (pcr_out_ext),
     .pts_delta        (pts_delta),
     .insertion_delta  (insertion_delta),
-    .offset_base      (offset_base)
+    .offset_base      (offset_base),
+    .gate_enable      (restamper_gate_enable)
   );
 
   // Output
@@ -822,9 +841,10 @@ module tss_core (
   logic       out_pop;
   logic [8:0] out_head;
   logic       out_empty;
+  logic       back_end_gate_enable;
 
   back_end u_back_end (
-    .clk                  (core_clk),
+    .clk                  (core_clk_active),
     .rst_n                (rst_output_n),
     .rst_datapath_n       (rst_datapath_n),
     .test_mode            (test_mode),
@@ -857,7 +877,8 @@ module tss_core (
     .out_full             (out_full),
     .out_cdc_level        (out_cdc_level),
     .out_packet           (out_packet),
-    .null_packet          (null_packet)
+    .null_packet          (null_packet),
+    .gate_enable          (back_end_gate_enable)
   );
 
   // verilator lint_off PINCONNECTEMPTY
@@ -865,7 +886,7 @@ module tss_core (
     .WIDTH (9),
     .DEPTH (16)
   ) u_output_fifo (
-    .write_clk        (core_clk),
+    .write_clk        (core_clk_active),
     .write_rst_n      (rst_output_n),
     .push             (out_push),
     .write_data       (out_push_data),
@@ -894,5 +915,65 @@ module tss_core (
     .pad_start       (ts_out_start),
     .underrun_toggle (out_underrun_toggle)
   );
+
+  // Core clock gate
+  // In idle every unit gate is closed, and this gate stops the whole core_clk tree below it
+  // as well. Its enable is registered one cycle ahead on the free clock, from every unit gate
+  // enable and from anything that can wake a unit: the CTRL enables, a host request about to
+  // land, a reset request, BIST, a splice in progress, a decoder model head waiting on system
+  // time and words left in the output FIFO. A unit's first edge after a wake-up comes before
+  // its own enable reaches this flop, so the gate stays open CORE_HOLD cycles after the last
+  // reason.
+  localparam logic [2:0] CORE_HOLD = 3'd7;
+
+  logic       unit_gates_open;
+  logic       core_wake;
+  logic [2:0] core_hold;
+  logic       core_enable;
+  logic       core_gate_open;
+
+  assign unit_gates_open = front_end_gate_enable[NET] | front_end_gate_enable[INS] | splice_gate_enable
+                           | pacer_gate_enable | restamper_gate_enable | back_end_gate_enable | bist_gate_enable;
+
+  assign core_wake = unit_gates_open
+                     | cfg_out_enable | cfg_net_enable | cfg_ins_enable
+                     | host_request_next | host_read_request | host_write_request | index_read_request
+                     | core_reset_request | ts_reset_request
+                     | bist_hold
+                     | in_splice
+                     | removal_pending
+                     | (out_cdc_level != 5'd0);
+
+  always_ff @(posedge core_clk or negedge rst_regs_n) begin
+    if (!rst_regs_n) begin
+      core_hold <= CORE_HOLD;
+    end else if (core_wake) begin
+      core_hold <= CORE_HOLD;
+    end else if (core_hold != 3'd0) begin
+      core_hold <= core_hold - 3'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_regs_n) begin
+    if (!rst_regs_n) begin
+      core_enable <= 1'b1;
+    end else begin
+      core_enable <= core_wake | (core_hold != 3'd0);
+    end
+  end
+
+  // The BIST controller starts on the edge right after mbist_enable rises, so the
+  // synchronized pin opens the gate directly, as it does the controller's own gate.
+  assign core_gate_open = core_enable | mbist_enable;
+
+  clk_gate u_core_gate (
+    .clk       (core_clk),
+    .enable    (core_gate_open),
+    .test_mode (test_mode),
+    .gated_clk (core_clk_active)
+  );
+
+  a_unit_gates_under_core_gate : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
+    test_mode || !unit_gates_open || core_gate_open);
 
 endmodule
