@@ -26,8 +26,10 @@ POWER_KIT_MODELS := \
 	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
 POWER_CELL_LIB := $(POWER_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+POWER_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+POWER_MACRO_LIBS := $(foreach macro,$(POWER_MACROS),$(POWER_KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 POWER_RTL = $(shell cd $(POWER_ROOT) && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-POWER_BENCH := $(POWER_ROOT)/tb/elbert_tss_tb.sv $(POWER_DIR)/power_top.sv
+POWER_BENCH := $(POWER_ROOT)/tb/elbert_tss_tb.sv $(POWER_DIR)/sram_edge_count.sv $(POWER_DIR)/power_top.sv
 
 # The pads' pad pins are inout in the kit's models, and the top drives them as inputs.
 POWER_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(POWER_THREADS) -O1 \
@@ -35,7 +37,7 @@ POWER_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(POWER_TH
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-ASSIGNIN \
 	--top-module power_top -o Vpower_top
 
-.PHONY: power power-sim power-clean power-force
+.PHONY: power power-sim power-clean power-force power-macros-fails
 .SECONDARY: $(foreach test,$(POWER_TESTS),$(POWER_OUT)/$(test).saif $(POWER_OUT)/$(test).activity)
 
 # Frozen copy of the design, so that a flow run in progress cannot change it between steps
@@ -94,17 +96,42 @@ $(POWER_OUT)/%.activity: $(POWER_OUT)/%.saif $(POWER_DIR)/saif_window.py
 
 # Power of each state at the typical corner
 $(POWER_OUT)/%.power.json: $(POWER_OUT)/%.activity $(POWER_DIR)/state_power.tcl
-	FLOW_ROOT=$(POWER_ROOT) POWER_STATE=$* POWER_OUT=$(POWER_OUT) POWER_ACTIVITY=$< \
+	FLOW_ROOT=$(POWER_ROOT) FLOW_DIR=$(POWER_ROOT)/flow POWER_STATE=$* POWER_OUT=$(POWER_OUT) POWER_ACTIVITY=$< \
 	  POWER_DESIGN=$(if $(filter placed,$(POWER_SOURCE)),$(POWER_OUT)/design.odb,$(POWER_OUT)/netlist.v) \
 	  POWER_SPEF=$(POWER_OUT)/design_typ.spef POWER_STAGE=$(POWER_STAGE) \
 	  $(POWER_OPENROAD) $(POWER_DIR)/state_power.tcl > $(POWER_OUT)/$*.analysis.log 2>&1 \
 	  || (rm -f $@; tail -5 $(POWER_OUT)/$*.analysis.log; exit 1)
 
+# SRAM macros from the bench's edge counts
+power_macros = python3 $(POWER_DIR)/macro_power.py --state $(1) --log $(POWER_OUT)/$(1).run.log \
+	  --activity $(POWER_OUT)/$(1).activity --instances $(POWER_OUT)/$(1).instances.tsv
+
+$(POWER_OUT)/%.macros.json: $(POWER_OUT)/%.power.json $(POWER_DIR)/macro_power.py
+	$(call power_macros,$*) --out $@ $(POWER_MACRO_LIBS) || (rm -f $@; exit 1)
+
 # Figures and checks, printed on every call
-power: $(addprefix $(POWER_OUT)/,$(addsuffix .power.json,$(POWER_TESTS))) $(POWER_DIR)/power_summary.py
+power: $(addprefix $(POWER_OUT)/,$(addsuffix .power.json,$(POWER_TESTS)) $(addsuffix .macros.json,$(POWER_TESTS))) \
+	  $(POWER_DIR)/power_summary.py
 	python3 $(POWER_DIR)/power_summary.py $(POWER_OUT) --design $(POWER_SOURCE) --sim $(POWER_SIM) \
 	  > $(POWER_OUT)/summary.txt; \
 	  status=$$?; cat $(POWER_OUT)/summary.txt; exit $$status
+
+# Passes only when the macro figures fail on a Liberty copy whose first A_CLK `when` names no pin
+POWER_FAULT := $(POWER_OUT)/fault
+POWER_FAULT_LIB := $(POWER_FAULT)/$(notdir $(firstword $(POWER_MACRO_LIBS)))
+
+power-macros-fails: $(POWER_OUT)/workload.power.json
+	@mkdir -p $(POWER_FAULT)
+	@rm -f $(POWER_FAULT)/workload.macros.json
+	@sed '/pin *(A_CLK)/,/when/s/when *: *"[^"]*"/when : "!A_MEN \& A_WEM"/' $(firstword $(POWER_MACRO_LIBS)) \
+	  > $(POWER_FAULT_LIB)
+	@! cmp -s $(firstword $(POWER_MACRO_LIBS)) $(POWER_FAULT_LIB)
+	@$(call power_macros,workload) --out $(POWER_FAULT)/workload.macros.json $(POWER_FAULT_LIB) \
+	  $(wordlist 2,$(words $(POWER_MACRO_LIBS)),$(POWER_MACRO_LIBS)) > $(POWER_FAULT)/check.log 2>&1; \
+	status=$$?; cat $(POWER_FAULT)/check.log; \
+	if [ $$status -ne 0 ] && grep -q 'unparsed when .*A_WEM' $(POWER_FAULT)/check.log \
+	  && [ ! -f $(POWER_FAULT)/workload.macros.json ]; then echo "$@: failed as it must"; \
+	else echo "$@: did not fail as it must"; exit 1; fi
 
 power-clean:
 	rm -rf $(POWER_OUT)

@@ -59,7 +59,15 @@ def read_state(directory, test):
             fields = line.split()
             if fields[0] == "pin" and fields[1].endswith("/CLK"):
                 clock_density[fields[1][:-len("/CLK")]] = float(fields[2])
+    # SRAM macros from the counted clock edges, in place of OpenSTA's macro group
+    macros_file = "%s/%s.macros.json" % (directory, test)
+    try:
+        with open(macros_file) as report:
+            macros = json.load(report)["macros"]
+    except (OSError, ValueError, KeyError) as error:
+        sys.exit("power_summary: no SRAM macro figures in %s (%s)" % (macros_file, error))
     free_running = [0, 0, 0.0]
+    counted = set()
     gates = [0, 0.0]
     units = defaultdict(lambda: [0.0, 0.0])
     with open("%s/%s.instances.tsv" % (directory, test)) as table:
@@ -76,16 +84,26 @@ def read_state(directory, test):
                 gates[1] += float(total) * 1e3
             if cell.startswith("sg13g2_IOPad") or cell in ("sg13g2_Corner",) or cell.startswith("sg13g2_Filler"):
                 continue
-            column = 1 if cell.startswith("RM_IHPSG13") else 0
-            units[unit_of(name)][column] += float(total) * 1e3
+            if cell.startswith("RM_IHPSG13"):
+                if name not in macros:
+                    sys.exit("power_summary: %s has no edge-count figure in %s" % (name, macros_file))
+                counted.add(name)
+                units[unit_of(name)][1] += macros[name]["total_mw"]
+                continue
+            units[unit_of(name)][0] += float(total) * 1e3
+    if counted != set(macros):
+        sys.exit("power_summary: %s names macros the netlist does not hold" % macros_file)
+    macros_mw = sum(row["total_mw"] for row in macros.values())
     return {
         "cells_mw": milliwatts(groups, ("Sequential", "Combinational", "Clock")),
         "sequential_mw": milliwatts(groups, ("Sequential",)),
         "combinational_mw": milliwatts(groups, ("Combinational",)),
         "clock_mw": milliwatts(groups, ("Clock",)),
-        "macros_mw": milliwatts(groups, ("Macro",)),
+        "macros_mw": macros_mw,
+        "opensta_macros_mw": milliwatts(groups, ("Macro",)),
+        "macros": macros,
         "pads_mw": milliwatts(groups, ("Pad",)),
-        "total_mw": milliwatts(groups, ("Total",)),
+        "total_mw": milliwatts(groups, ("Total",)) - milliwatts(groups, ("Macro",)) + macros_mw,
         "annotated_pct": float(annotation.group(3)),
         "annotated": annotation.group(1),
         "pins": annotation.group(2),
@@ -118,6 +136,17 @@ def main():
               "(sequential %.3f, combinational %.3f, clock %.3f)%s"
               % (state, row["cells_mw"], row["macros_mw"], row["core_mw"], row["pads_mw"], row["total_mw"],
                  row["sequential_mw"], row["combinational_mw"], row["clock_mw"], note))
+    for state, test in STATES:
+        row = figures[state]
+        print("MACROS %s macros_mw %.3f from the edge counts, %.3f from OpenSTA" % (state, row["macros_mw"],
+                                                                                   row["opensta_macros_mw"]))
+    for state, test in STATES:
+        for name, macro in sorted(figures[state]["macros"].items()):
+            seconds = macro["window_ns"] * 1e-9
+            print("MACRO %s %s writes_per_s %.3g reads_per_s %.3g clock_mw %.3f pins_mw %.3f leakage_mw %.3f "
+                  "total_mw %.3f opensta_mw %.3f" % (state, name, macro["writes"] / seconds, macro["reads"] / seconds,
+                                                     macro["clock_mw"], macro["pins_mw"], macro["leakage_mw"],
+                                                     macro["total_mw"], macro["opensta_mw"]))
     for state, test in STATES:
         row = figures[state]
         print("ACTIVITY %s from the %s run on the %s: %s of %s pins annotated (%.1f%%)%s"
