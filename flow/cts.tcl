@@ -30,6 +30,27 @@ foreach inst [$block getInsts] {
   lappend memories $inst $clock_net
 }
 
+# Core gate at the clock pad
+# The core-level gate closes every unit that can rest in idle, so the free trunk should end right at it. The gate
+# and the flop that drives its enable go to the core's edge in front of the core_clk pad, where the tree starts.
+set core_gate [$block findInst u_core/u_core_gate/u_cell]
+if {$core_gate ne "NULL"} {
+  set pad_box [[$block findInst u_pad_core_clk] getBBox]
+  set core_box [$block getCoreArea]
+  set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+  set y [$core_box yMin]
+  $core_gate setLocation $x $y
+  $core_gate setPlacementStatus PLACED
+  foreach term [[[$core_gate findITerm GATE] getNet] getITerms] {
+    if {[$term isOutputSignal] && [string match sg13g2_sdf* [[[$term getInst] getMaster] getName]]} {
+      [$term getInst] setLocation [expr {$x + 10000}] $y
+      [$term getInst] setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  puts "CTS core gate at [$core_gate getLocation]"
+}
+
 # Trees
 # Liberty's fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks, clock gates as well
 # as flops. The free trunk toggles on every edge, so it is kept short: buf_4 rather than buf_8, a buffer every
@@ -112,7 +133,8 @@ proc load_count {net} {
 }
 
 # Free tree nets above a flop up to the clock pad, nearest first
-# Nets behind a clock gate are dropped, so an SRAM never takes its clock from a gated branch.
+# Nets behind a unit or register gate are dropped, so an SRAM never takes its clock from a gated branch. The core
+# gate is the exception: its branch is the SRAMs' own, which stops with them in idle.
 proc tree_above {flop} {
   set nets {}
   set net [[$flop findITerm CLK] getNet]
@@ -127,7 +149,9 @@ proc tree_above {flop} {
       return $nets
     }
     if {[string match sg13g2_*gcp_* [$master getName]]} {
-      set nets {}
+      if {[[$driver getInst] getName] ne "u_core/u_core_gate/u_cell"} {
+        set nets {}
+      }
       set net [[[$driver getInst] findITerm CLK] getNet]
       continue
     }
@@ -174,7 +198,7 @@ proc flops_only {net} {
 
 set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set delay_cells {}
-foreach clock {core_clk ts_clk} {
+foreach clock {core_clk ts_clk spi_sclk} {
   # Gates with a gate below them hold branches, not groups
   set parents {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -207,6 +231,10 @@ foreach clock {core_clk ts_clk} {
       continue
     }
     set time [arrival $pin]
+    if {$clock eq "spi_sclk"} {
+      # The SPI domain has flops on both edges: each counts from its own edge, half a period apart.
+      set time [expr {fmod($time, 20.0)}]
+    }
     lappend arrivals $time
     # A leaf net shared with gates gets its own buffer for the flops alone.
     set driver [driver_of $net]
@@ -221,7 +249,15 @@ foreach clock {core_clk ts_clk} {
     dict lappend members $point [$inst findITerm CLK]
   }
   set arrivals [lsort -real $arrivals]
-  set target [lindex $arrivals [expr {int(0.95 * [llength $arrivals])}]]
+  set count [llength $arrivals]
+  set target [lindex $arrivals [expr {int(0.95 * $count)}]]
+  puts [format "CTS %s arrivals min %.3f, median %.3f, 95th percentile %.3f, max %.3f ns" $clock [lindex $arrivals 0] \
+    [lindex $arrivals [expr {$count / 2}]] $target [lindex $arrivals end]]
+
+  # ts_clk must reach every register within 3.5 ns of its pad, so its balance stops well short of that.
+  if {$clock eq "ts_clk"} {
+    set target [expr {min($target, 3.0)}]
+  }
 
   # Delay cells in front of each early group, the long cell first and the short one for the rest
   set added 0

@@ -69,6 +69,53 @@ if {$worst < 0.0 || $antennas > 0} {
       }
     }
   }
+  # Wires of untouched nets next to a changed cell can leave its pins without an access point (DRT-1231), so the
+  # nets of every cell within a site or two of a changed cell, in its row and the rows above and below, are
+  # routed again as well.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {!([dict exists $before $name] && [dict get $before $name] eq \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]])} {
+      lappend changed [$inst getBBox]
+    }
+  }
+  set bucket 20000
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst isPad]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend cells [expr {[$box yMin] / 3780}],[expr {[$box xMin] / $bucket}] $inst
+  }
+  set margin 1000
+  set neighbours 0
+  foreach box $changed {
+    set row [expr {[$box yMin] / 3780}]
+    set column [expr {[$box xMin] / $bucket}]
+    foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+      foreach c [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+        if {![dict exists $cells $r,$c]} {
+          continue
+        }
+        foreach other [dict get $cells $r,$c] {
+          set near [$other getBBox]
+          if {[$near xMax] + $margin < [$box xMin] || [$near xMin] - $margin > [$box xMax]} {
+            continue
+          }
+          foreach term [$other getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+              dict set touched [$net getName] [list $net $term]
+              incr neighbours
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "ECO $neighbours nets of neighbouring cells"
   dict for {name entry} $touched {
     lassign $entry net term
     if {[$net getWire] ne "NULL"} {

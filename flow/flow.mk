@@ -26,8 +26,8 @@ KEY_synth = $(call hash,$(TOOLS),$(DESIGN_JSON) $(SYNTH_FILES) $(FLOW_DIR)/synth
 KEY_floorplan = $(call hash,$(KEY_synth),$(addprefix $(FLOW_DIR)/,kit.tcl floorplan.tcl pad_ring.py macros.py floorplan_rows.tcl supplies.tcl))
 KEY_scan = $(call hash,$(KEY_floorplan),$(FLOW_DIR)/scan_replace.py)
 KEY_pdn = $(call hash,$(KEY_scan),$(FLOW_DIR)/pdn.tcl)
-KEY_place = $(call hash,$(KEY_pdn),$(addprefix $(FLOW_DIR)/,constraints.tcl parasitics.tcl place_global.tcl scan_stitch.py \
-  place_legal.tcl) $(wildcard $(FLOW_ROOT)/constraints/*.sdc))
+KEY_place = $(call hash,$(KEY_pdn),$(addprefix $(FLOW_DIR)/,constraints.tcl parasitics.tcl rc.tcl place_global.tcl \
+  scan_stitch.py place_legal.tcl) $(wildcard $(FLOW_ROOT)/constraints/*.sdc))
 KEY_cts = $(call hash,$(KEY_place),$(FLOW_DIR)/cts.tcl)
 KEY_route = $(call hash,$(KEY_cts),$(FLOW_DIR)/route.tcl)
 KEY_eco = $(call hash,$(KEY_route),$(addprefix $(FLOW_DIR)/,extract.tcl eco.tcl rc.tcl))
