@@ -72,7 +72,8 @@
       "+test=resets",
       "+test=spi",
       "+test=bist",
-      "+test=errors"
+      "+test=errors",
+      "+test=timebase"
     ]
   },
   "spec": "doc/specification.rst",

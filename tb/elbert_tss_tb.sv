@@ -501,6 +501,7 @@ module elbert_tss_tb;
       longint pcr;
       longint reference;
       longint error;
+      longint expected_lead;
       pcr = read_pcr(packet[6], packet[7], packet[8], packet[9], packet[10], packet[11]);
       clock_valid[index] = 1'b1;
       clock_offset[index] = signed_modulo(pcr - packet_tick, PCR_MODULUS);
@@ -515,11 +516,12 @@ module elbert_tss_tb;
         pcr_valid = 1'b1;
         pcr_lead = error;
         pcr_reference_tick = packet_tick;
-        // the specification puts the PCR bytes about 75 ticks after the grant, a lead of 825 ticks
-        if (error + 6 > 825 - 300 * longint'(delay) + LEAD_TOLERANCE_TICKS
-            || error + 6 < 825 - 300 * longint'(delay) - LEAD_TOLERANCE_TICKS) begin
+        // the specification puts the PCR bytes about 75 ticks after the grant, a lead of 825 ticks.
+        // The OUT_GAP idle cycles before the packet also lie between grant and departure.
+        expected_lead = 825 - 300 * longint'(delay) - longint'(out_gap);
+        if (error + 6 > expected_lead + LEAD_TOLERANCE_TICKS || error + 6 < expected_lead - LEAD_TOLERANCE_TICKS) begin
           fail($sformatf("PID 0x%h: PCR of the packet sent at tick %0d differs from the input clock by %0d ticks at its PCR bytes, expected %0d within %0d",
-                         pid, packet_tick, error + 6, 825 - 300 * longint'(delay), LEAD_TOLERANCE_TICKS));
+                         pid, packet_tick, error + 6, expected_lead, LEAD_TOLERANCE_TICKS));
         end
       end
       error = error - pcr_lead;

@@ -19,8 +19,8 @@ from elbert_tss import (  # noqa: E402
 )
 from streams import Component, Mux  # noqa: E402
 from transport import (  # noqa: E402
-    NULL_PID, PACKET_SIZE, PCR_MODULUS, PTS_MODULUS, TICKS_PER_BASE, PacketInfo, build_packet,
-    splice_insert_section,
+    NULL_PID, PACKET_SIZE, PCR_MODULUS, PTS_MODULUS, TICKS_PER_BASE, PacketInfo, build_packet, pes_header,
+    picture_header, splice_insert_section,
 )
 
 CASES_DIRECTORY = HERE / "cases"
@@ -1201,6 +1201,47 @@ def bist(case):
     end_of_run(case, slot_tick(start, count + 2))
 
 
+# The insertion program's time base jumps at every packet of the break. Each packet carries its own
+# PCR, so its PTS must be moved with the offset of that same PCR even when no other grant or PCR
+# comes between the PCR and the packet's grant. DELAY 0 and a long OUT_GAP spread the grants out.
+TIMEBASE_JUMP = 7 * TICKS_PER_BASE
+
+
+def timed_packet(pid, continuity, tick, clock, decode_delay, stream_id, pcr):
+    pts = ((tick + decode_delay + clock) // TICKS_PER_BASE) % PTS_MODULUS
+    header = pes_header(stream_id, pts) + picture_header(1)
+    return build_packet(pid, continuity, header + bytes(range(1, 160)), pusi=True,
+                        pcr=(tick + clock) % PCR_MODULUS if pcr else None, random_access=True)
+
+
+def timebase(case):
+    net_words = [entry_word(NET_VIDEO, NET_VIDEO, VIDEO, splice=True, program=NET_PROGRAM)]
+    ins_words = [entry_word(INS_VIDEO, NET_VIDEO, VIDEO, splice=True, program=INS_PROGRAM)]
+    configure(case, net_words=net_words, ins_words=ins_words, gap=255, delay=0)
+    start = TRAFFIC_START
+    count = 110
+    decode_delay = 4000
+
+    net = []
+    for number, slot in enumerate(range(0, count, 4)):
+        tick = slot_tick(start, slot)
+        net.append((tick, timed_packet(NET_VIDEO, number, tick, NET_CLOCK, decode_delay, 0xE0, slot < 8)))
+    ins = []
+    for number, slot in enumerate(range(2, count, 5)):
+        tick = slot_tick(start, slot)
+        clock = INS_CLOCK + (TIMEBASE_JUMP if slot > 30 and number % 2 else 0)
+        ins.append((tick, timed_packet(INS_VIDEO, number, tick, clock, decode_delay, 0xE0, True)))
+    case.add_stream(NET, net)
+    case.add_stream(INS, ins)
+
+    splice = event_pts(slot_tick(start, 14) + decode_delay)
+    case.wait_until(slot_tick(start, 8))
+    register_cue(case, splice, True, note="out cue")
+    case.wait_until(slot_tick(start, 24))
+    case.read(model.STATUS, mask=0x3, exact=True, note="in the break")
+    end_of_run(case, slot_tick(start, count + 2))
+
+
 def null_packet(continuity):
     return build_packet(NULL_PID, continuity % 16, b"")
 
@@ -1304,6 +1345,7 @@ CASES = {
     "spi": (spi, 19),
     "bist": (bist, 20),
     "errors": (errors, 21),
+    "timebase": (timebase, 22),
 }
 
 
