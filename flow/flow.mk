@@ -22,7 +22,9 @@ hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 start = @date +%s > $(FLOW_OUT)/logs/$(1).start
 took = @echo "$(1): $$(( $$(date +%s) - $$(cat $(FLOW_OUT)/logs/$(1).start) )) s" | tee -a $(FLOW_OUT)/logs/times.txt
 
-KEY_synth = $(call hash,$(TOOLS),$(DESIGN_JSON) $(SYNTH_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_area.script)
+# Synthesis reads only the top, the file list and the include folders of design.json, so a bench edit keeps the key.
+SYNTH_DESIGN = $(shell python3 -c "import json, sys; d = json.load(open(sys.argv[1])); print(json.dumps([d['top'], d['files'], d['inc']]))" $(DESIGN_JSON))
+KEY_synth = $(call hash,$(TOOLS) $(SYNTH_DESIGN),$(SYNTH_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/abc_area.script)
 KEY_floorplan = $(call hash,$(KEY_synth),$(addprefix $(FLOW_DIR)/,kit.tcl floorplan.tcl pad_ring.py macros.py floorplan_rows.tcl supplies.tcl))
 KEY_scan = $(call hash,$(KEY_floorplan),$(FLOW_DIR)/scan_replace.py)
 KEY_pdn = $(call hash,$(KEY_scan),$(FLOW_DIR)/pdn.tcl)
