@@ -47,6 +47,23 @@ if {$core_gate ne "NULL"} {
       [$term getInst] setPlacementStatus PLACED
     }
   }
+
+  # Everything else on the pad's net moves behind a buffer of its own, so that the tree builder puts the free tree
+  # below that buffer and the core gate stays right at the pad.
+  set pad_net [[$core_gate findITerm CLK] getNet]
+  set free_root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] core_clk_free_root]
+  set free_net [odb::dbNet_create $block core_clk_free]
+  $free_net setSigType CLOCK
+  foreach term [$pad_net getITerms] {
+    if {[$term isInputSignal] && [[$term getInst] getName] ne [$core_gate getName]} {
+      $term disconnect
+      $term connect $free_net
+    }
+  }
+  [$free_root findITerm A] connect $pad_net
+  [$free_root findITerm X] connect $free_net
+  $free_root setLocation [expr {$x - 10000}] $y
+  $free_root setPlacementStatus PLACED
   detailed_placement
   puts "CTS core gate at [$core_gate getLocation]"
 }
@@ -198,6 +215,59 @@ proc flops_only {net} {
 
 set scan_flops {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
 set delay_cells {}
+
+# Shared delay of the free core_clk tree
+# The flops behind the core gate see their clock later than the free ones. A chain in front of each free group would
+# toggle on every edge in idle, so one chain between the pad and the free tree's root carries the common part, up to
+# the 90th percentile of the free arrivals, and the groups keep only their trims.
+proc under_core_gate {net} {
+  set gate [gate_above $net]
+  while {$gate ne "NULL" && ![string match sg13g2_IOPad* [[$gate getMaster] getName]]} {
+    if {[$gate getName] eq "u_core/u_core_gate/u_cell"} {
+      return 1
+    }
+    set gate [gate_above [[$gate findITerm CLK] getNet]]
+  }
+  return 0
+}
+if {$core_gate ne "NULL"} {
+  set free {}
+  set gated {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] getName] ni $scan_flops} {
+      continue
+    }
+    if {[under_core_gate [[$inst findITerm CLK] getNet]]} {
+      lappend gated [arrival $pin]
+    } else {
+      lappend free [arrival $pin]
+    }
+  }
+  set gated [lsort -real $gated]
+  set free [lsort -real $free]
+  set shared [expr {[lindex $gated [expr {int(0.95 * [llength $gated])}]] \
+    - [lindex $free [expr {int(0.9 * [llength $free])}]]}]
+  set net [[$free_root findITerm A] getNet]
+  [$free_root findITerm A] disconnect
+  set count 0
+  while {$shared > 0.5} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] core_clk_free_delay_$count]
+    [$delay findITerm A] connect $net
+    set net [odb::dbNet_create $block core_clk_free_delay_${count}_net]
+    $net setSigType CLOCK
+    [$delay findITerm X] connect $net
+    $delay setLocation {*}[$free_root getLocation]
+    $delay setPlacementStatus PLACED
+    set shared [expr {$shared - 0.66}]
+    incr count
+  }
+  [$free_root findITerm A] connect $net
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "CTS free core_clk tree: %d flops from %.3f to %.3f ns, gated %d flops from %.3f to %.3f ns, %d shared delay cells" \
+    [llength $free] [lindex $free 0] [lindex $free end] [llength $gated] [lindex $gated 0] [lindex $gated end] $count]
+}
 foreach clock {core_clk ts_clk spi_sclk} {
   # Gates with a gate below them hold branches, not groups
   set parents {}

@@ -4,9 +4,12 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHECKS_OUT := $(CHECKS_ROOT)/build/checks
 CHECKS_FLOW ?= $(or $(FLOW_OUT),$(CHECKS_ROOT)/build/flow)
-CHECKS_NETLIST ?= $(CHECKS_FLOW)/synth.v
+# Once the flow has a final database, the netlist checks and the TS insertion judge it, else synthesis and the tree.
+CHECKS_FINAL := $(wildcard $(CHECKS_FLOW)/final.odb)
+CHECKS_NETLIST ?= $(if $(CHECKS_FINAL),$(CHECKS_OUT)/final/netlist.v,$(CHECKS_FLOW)/synth.v)
 CHECKS_PLACED ?= $(CHECKS_FLOW)/place.odb
-CHECKS_CTS ?= $(CHECKS_FLOW)/cts.odb
+CHECKS_CTS ?= $(or $(CHECKS_FINAL),$(CHECKS_FLOW)/cts.odb)
+CHECKS_SPEF ?= $(if $(CHECKS_FINAL),$(wildcard $(CHECKS_FLOW)/final_slow.spef))
 CHECKS_OPENROAD := openroad -threads 4 -no_splash -exit
 CHECKS_OPENROAD_PYTHON := openroad -python -no_splash -exit
 CHECKS_SCRIPTS := $(CHECKS_ROOT)/scripts
@@ -16,6 +19,12 @@ CHECKS := reset_x reset_x_netlist sram_select sram_select_netlist clock_gating c
   utilization scan_flush
 CHECKS_FAILS := reset_x-fails sram_select-fails clock_gating-fails ts_insertion-fails utilization-fails \
   scan_flush-fails
+
+# Netlist of the final database, without fill and antenna cells
+$(CHECKS_OUT)/final/netlist.v: $(CHECKS_FINAL) $(CHECKS_ROOT)/scripts/power/write_netlist.tcl
+	@mkdir -p $(@D)
+	POWER_DATABASE=$< POWER_NETLIST=$@ $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/power/write_netlist.tcl \
+	  > $(@D)/netlist.log 2>&1 || (cat $(@D)/netlist.log; exit 1)
 
 .PHONY: checks checks-fails $(CHECKS) $(CHECKS_FAILS)
 
@@ -41,7 +50,7 @@ endef
 reset_x:
 	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/reset_x.py --rtl --out $(CHECKS_OUT)/reset_x/rtl
 
-reset_x_netlist:
+reset_x_netlist: $(filter $(CHECKS_OUT)/%,$(CHECKS_NETLIST))
 	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/reset_x.py --netlist $(CHECKS_NETLIST) --name reset_x_netlist \
 	  --out $(CHECKS_OUT)/reset_x/netlist
 
@@ -55,7 +64,7 @@ reset_x-fails:
 sram_select:
 	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/sram_select.py --rtl --out $(CHECKS_OUT)/sram_select/rtl
 
-sram_select_netlist:
+sram_select_netlist: $(filter $(CHECKS_OUT)/%,$(CHECKS_NETLIST))
 	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/sram_select.py --netlist $(CHECKS_NETLIST) \
 	  --name sram_select_netlist --out $(CHECKS_OUT)/sram_select/netlist
 
@@ -67,7 +76,7 @@ sram_select-fails:
 	$(call expect_failure,$(CHECKS_OUT)/sram_select/fault/check.log,^CHECK sram_select FAIL [1-9],$@)
 
 # Flops behind clock gates
-clock_gating:
+clock_gating: $(filter $(CHECKS_OUT)/%,$(CHECKS_NETLIST))
 	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/clock_gating.py $(CHECKS_NETLIST) \
 	  --out $(CHECKS_OUT)/clock_gating/synth
 
@@ -90,7 +99,7 @@ clock_gating-fails:
 # ts_clk insertion after clock tree synthesis
 ts_insertion:
 	@mkdir -p $(CHECKS_OUT)/ts_insertion/cts
-	@cd $(CHECKS_ROOT) && CHECK_ODB=$(CHECKS_CTS) CHECK_OUT=$(CHECKS_OUT)/ts_insertion/cts \
+	@cd $(CHECKS_ROOT) && CHECK_ODB=$(CHECKS_CTS) CHECK_SPEF=$(CHECKS_SPEF) CHECK_OUT=$(CHECKS_OUT)/ts_insertion/cts \
 	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/ts_insertion.tcl > $(CHECKS_OUT)/ts_insertion/cts/check.log 2>&1; \
 	status=$$?; grep '^TS_INSERTION\|^ts_insertion:\|^CHECK' $(CHECKS_OUT)/ts_insertion/cts/check.log; \
 	$(call crashed,$(CHECKS_OUT)/ts_insertion/cts/check.log,ts_insertion,3.5); exit $$status
