@@ -70,8 +70,8 @@ if {$worst < 0.0 || $antennas > 0} {
     }
   }
   # Wires of untouched nets next to a changed cell can leave its pins without an access point (DRT-1231), so the
-  # nets of every cell within a site or two of a changed cell, in its row and the rows above and below, are
-  # routed again as well.
+  # nets of every cell within a few microns of a changed cell, in its row and the rows above and below, are routed
+  # again as well.
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -89,33 +89,37 @@ if {$worst < 0.0 || $antennas > 0} {
     set box [$inst getBBox]
     dict lappend cells [expr {[$box yMin] / 3780}],[expr {[$box xMin] / $bucket}] $inst
   }
-  set margin 1000
-  set neighbours 0
-  foreach box $changed {
-    set row [expr {[$box yMin] / 3780}]
-    set column [expr {[$box xMin] / $bucket}]
-    foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-      foreach c [list [expr {$column - 1}] $column [expr {$column + 1}]] {
-        if {![dict exists $cells $r,$c]} {
-          continue
-        }
-        foreach other [dict get $cells $r,$c] {
-          set near [$other getBBox]
-          if {[$near xMax] + $margin < [$box xMin] || [$near xMin] - $margin > [$box xMax]} {
+  proc neighbour_nets {margin} {
+    global changed cells bucket touched
+    set found {}
+    foreach box $changed {
+      set row [expr {[$box yMin] / 3780}]
+      set column [expr {[$box xMin] / $bucket}]
+      foreach r [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        foreach c [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+          if {![dict exists $cells $r,$c]} {
             continue
           }
-          foreach term [$other getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-              dict set touched [$net getName] [list $net $term]
-              incr neighbours
+          foreach other [dict get $cells $r,$c] {
+            set near [$other getBBox]
+            if {[$near xMax] + $margin < [$box xMin] || [$near xMin] - $margin > [$box xMax]} {
+              continue
+            }
+            foreach term [$other getITerms] {
+              set net [$term getNet]
+              if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+                dict set found [$net getName] [list $net $term]
+              }
             }
           }
         }
       }
     }
+    return $found
   }
-  puts "ECO $neighbours nets of neighbouring cells"
+  set neighbours [neighbour_nets 5000]
+  puts "ECO [dict size $neighbours] nets of neighbouring cells"
+  set touched [dict merge $touched $neighbours]
   dict for {name entry} $touched {
     lassign $entry net term
     if {[$net getWire] ne "NULL"} {
@@ -131,16 +135,30 @@ if {$worst < 0.0 || $antennas > 0} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   source $::env(FLOW_DIR)/supplies.tcl
 
-  # A pin that the kept wires leave without access stops the router (DRT-1231). Every signal wire then goes,
-  # and the whole chip is routed again along the new guides.
-  if {[catch {detailed_route -output_drc $::env(FLOW_OUT)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  # A pin that the kept wires leave without access stops the router (DRT-1231). The nets of cells within 20 um
+  # then lose their wires too, and after a second stop every signal wire goes and the whole chip is routed again
+  # along its guides.
+  set drc_report $::env(FLOW_OUT)/reports/eco_drc.rpt
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
     puts "ECO incremental route stopped: $message"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set wider [neighbour_nets 20000]
+    dict for {name entry} $wider {
+      set net [lindex $entry 0]
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    detailed_route -output_drc $::env(FLOW_OUT)/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set touched [dict merge $touched $wider]
+    puts "ECO [dict size $touched] nets to route again"
+    if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} {
+      puts "ECO incremental route stopped again: $message"
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+    }
   }
   puts "ECO repaired antenna nets [check_antennas -report_file $::env(FLOW_OUT)/reports/eco_antennas.rpt]"
 }
