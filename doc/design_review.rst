@@ -163,6 +163,32 @@ the named flow run), or "open" (measured and still missed).
        edges, at least 9 ns after the last edge.
      - testbench run ``spi`` with ``spi_cs_n`` rising at the last falling edge
      - tested
+   * - S7
+     - The specification does not say when the program offsets behind the PTS delta are
+       sampled. The reference model applies them at arrival and the RTL at grant, so an
+       insertion packet that waits in the lookahead across a time-base jump would leave with
+       a different PTS in each.
+     - medium
+     - None yet. The specification must fix the sampling point (grant, as the RTL does),
+       and the model must follow it. The ``timebase`` run avoids the case (DELAY 0, packets
+       five slots apart) rather than testing it.
+     - testbench run ``timebase`` (offset change between grants only)
+     - open
+   * - R13
+     - Idle power with every unit gate closed. The free ``core_clk`` trunk to the 428 clock
+       gates, its balancing delay cells, the gates' own clock pins, the SRAM clock lead chains
+       and 97 free-running flops drew 48.8% of full-load standard-cell power (estimate, run
+       flow3-cts), against 15%.
+     - high
+     - A core-level gate (``u_core_gate``) at the ``core_clk`` pad stops the whole gated tree
+       in idle. Its enable is the OR of every unit gate enable behind it and of each event
+       that can wake a unit, held for seven cycles. Weaknesses: the hold length is a margin,
+       not derived for every path; the SRAM wrappers' own gate enables are not in the OR and
+       rest on the requesting unit and the hold; a pacer record or output FIFO words waiting
+       after a disable keep the gate open.
+     - every testbench run (pins and unit handshakes equal cycle by cycle to the design
+       without the gate); assertion in ``tss_core``; per-state power
+     - open: idle 29.3% of full (estimate on the clock-tree database of flow4)
    * - P1
      - The plan counts 50 signal pads and 14 on the south edge, but its own list has 13 south
        signals and 49 in all, so the 70-pad ring cannot be filled with the listed pads.
