@@ -28,6 +28,11 @@ ci-early:
 ci:
 	@python3 scripts/ci_steps.py ci-function ci-flow+ci-early
 
-# Full sign-off from a clean checkout: every stage to the GDS, then sign-off and the project's own checks
-signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; $(MAKE) checks || status=1; exit $$status
+# Full sign-off from a clean checkout: every stage to the GDS and its views, then sign-off, the project's own
+# checks and the power of each load state on the final netlist
+signoff: final views
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	$(MAKE) checks outline || status=1; \
+	$(MAKE) -j3 power || status=1; \
+	$(MAKE) checks-fails power-macros-fails power-ir-fails || status=1; \
+	exit $$status

@@ -138,3 +138,8 @@ scan_flush-fails:
 	@cd $(CHECKS_ROOT) && python3 $(CHECKS_SCRIPTS)/scan_flush.py --db $(SCAN_DB) --chains $(SCAN_CHAINS) \
 	  --fault $(CHECKS_FAULTS)/scan_cut_link.py --out $(CHECKS_OUT)/scan/fault > $(CHECKS_OUT)/scan/fault/check.log 2>&1; \
 	$(call expect_failure,$(CHECKS_OUT)/scan/fault/check.log,^CHECK scan_flush FAIL 1 0,$@)
+
+# Routed area and the square outline at 53% utilization (a figure, not a check)
+.PHONY: outline
+outline:
+	@$(CHECKS_OPENROAD_PYTHON) $(CHECKS_SCRIPTS)/outline.py $(or $(CHECKS_FINAL),$(CHECKS_PLACED)) 2>&1 | grep '^OUTLINE'

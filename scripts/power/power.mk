@@ -37,7 +37,7 @@ POWER_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(POWER_TH
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-ASSIGNIN \
 	--top-module power_top -o Vpower_top
 
-.PHONY: power power-sim power-clean power-force power-macros-fails
+.PHONY: power power-sim power-clean power-force power-macros-fails power-ir-fails
 .SECONDARY: $(foreach test,$(POWER_TESTS),$(POWER_OUT)/$(test).saif $(POWER_OUT)/$(test).activity)
 
 # Frozen copy of the design, so that a flow run in progress cannot change it between steps
@@ -132,6 +132,25 @@ power-macros-fails: $(POWER_OUT)/workload.power.json
 	if [ $$status -ne 0 ] && grep -q 'unparsed when .*A_WEM' $(POWER_FAULT)/check.log \
 	  && [ ! -f $(POWER_FAULT)/workload.macros.json ]; then echo "$@: failed as it must"; \
 	else echo "$@: did not fail as it must"; exit 1; fi
+
+# Passes only when the IR check fails on a copy of the figures whose full-load VDD drop is 30 mV (2.5%)
+POWER_IR_FAULT := $(POWER_OUT)/fault_ir
+
+power-ir-fails: $(addprefix $(POWER_OUT)/,$(addsuffix .power.json,$(POWER_TESTS)) $(addsuffix .macros.json,$(POWER_TESTS)))
+	@rm -rf $(POWER_IR_FAULT)
+	@mkdir -p $(POWER_IR_FAULT)
+	@for test in $(POWER_TESTS); do \
+	  ln -s $(POWER_OUT)/$$test.activity $(POWER_OUT)/$$test.power.json $(POWER_OUT)/$$test.macros.json \
+	    $(POWER_OUT)/$$test.instances.tsv $(POWER_IR_FAULT)/; \
+	  cp $(POWER_OUT)/$$test.analysis.log $(POWER_IR_FAULT)/; \
+	done
+	@perl -0pi -e 's/(^Net\s+: VDD$$[^#]*?^Worstcase IR drop: )\S+ V/$${1}0.030 V/m' $(POWER_IR_FAULT)/workload.analysis.log
+	@! cmp -s $(POWER_OUT)/workload.analysis.log $(POWER_IR_FAULT)/workload.analysis.log
+	@python3 $(POWER_DIR)/power_summary.py $(POWER_IR_FAULT) --design $(POWER_SOURCE) --sim $(POWER_SIM) \
+	  > $(POWER_IR_FAULT)/summary.txt; \
+	status=$$?; grep '^CHECK ir_drop_full' $(POWER_IR_FAULT)/summary.txt; \
+	if [ $$status -ne 0 ] && grep -q '^CHECK ir_drop_full FAIL 2.500 ' $(POWER_IR_FAULT)/summary.txt; then \
+	  echo "$@: failed as it must"; else echo "$@: did not fail as it must"; exit 1; fi
 
 power-clean:
 	rm -rf $(POWER_OUT)

@@ -1,0 +1,34 @@
+# Routed cell and macro area, and the square core and die that 53% utilization gives: outline.py DATABASE
+import math
+import sys
+
+import odb
+
+UTILIZATION = 0.53
+STEP = 30.24
+CORE_OFFSET = 362.88
+
+db = odb.dbDatabase.create()
+odb.read_db(db, sys.argv[1])
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def area(inst):
+    master = inst.getMaster()
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+# Fill cells are left out, antenna diodes and every buffer of the tree and the repairs count.
+cells = [inst for inst in block.getInsts() if inst.getMaster().isCore() and not inst.getMaster().isFiller()]
+macros = [inst for inst in block.getInsts() if inst.isBlock()]
+cell_area = sum(area(inst) for inst in cells)
+macro_area = sum(area(inst) for inst in macros)
+exact = math.sqrt((cell_area + macro_area) / UTILIZATION)
+core = math.ceil(exact / STEP) * STEP
+die = core + 2 * CORE_OFFSET
+print(f"OUTLINE cells {len(cells)} {cell_area:.0f} um2, macros {len(macros)} {macro_area:.0f} um2")
+print(f"OUTLINE core at {100 * UTILIZATION:.0f}%: side {exact:.2f} um exact, {core:.2f} um on the {STEP} um step "
+      f"({core * core:.0f} um2), die {die:.2f} um ({die * die:.0f} um2)")
+box = block.getCoreArea()
+print(f"OUTLINE present core {box.dx() / dbu:.2f} um, utilization {100 * (cell_area + macro_area) / (box.dx() * box.dy() / dbu / dbu):.1f}%")
