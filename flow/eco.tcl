@@ -160,6 +160,21 @@ if {$worst < 0.0 || $antennas > 0} {
       detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
     }
   }
+
+  # Rerouted long nets can break the antenna rule again, so each gets a diode and the router runs once more, up to
+  # three times. Fill cells leave the diodes no room, so they go first and come back after.
+  for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas -report_file $::env(FLOW_OUT)/reports/eco_antennas_$round.rpt]
+    puts "ECO antenna round $round: $antennas nets"
+    if {$antennas == 0} {
+      break
+    }
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    source $::env(FLOW_DIR)/supplies.tcl
+    detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  }
   puts "ECO repaired antenna nets [check_antennas -report_file $::env(FLOW_OUT)/reports/eco_antennas.rpt]"
 }
 
