@@ -5,3 +5,6 @@ flow2-r2-cts,2cc41b7,cts,0.120,0.000,0.027,,,,2570.40,build/flow-r2; placement e
 flow2-r2-route,2cc41b7,routed,-2.695,,-0.632,0,0,,2570.40,build/flow-r2; extracted with slow RC x1.11; global-route estimate was -0.327; 20 antenna nets after detailed route; route 23 min at 8 threads
 flow2-canonical,2cc41b7,routed+gds,-3.182,-269.8,-0.544,0,,54971,2570.40,build/flow; sign-off timing func slow with extracted RC; ECO stopped (DRT-0352) so the GDS is the routed database; 20 antenna nets; DRC not judged (sign-off run stopped by the out-of-memory killer); route 57 min at 8 threads under load
 flow3-cts,850764e,cts,0.000,0.000,0.023,,,40665,2570.40,build/flow-r3; balancing delay behind the clock gates and buf_4 tree; idle tree power 6.12 -> 2.02 mW; SRAM lead 0.641 to 0.859 ns; ts_clk insertion 2.800 ns; 905 hold buffers (16 at macro pins)
+power-pg,5da9dff,cts,,,,,,,2570.40,load-state power estimate on flow4's clock-tree database; idle 29.3% and partial 83.6% of full; IR drop 0.398% (runs/flow4-flow5.rst)
+flow4,5da9dff,eco,-0.298,,0.044,0,0,40481,2570.40,core clock gate; ECO repair estimate after extracted -1.003/-0.261 ns; whole-chip reroute after DRT-1231 left 8 antenna nets; database lost before the final stage
+flow5,5da9dff,eco,0.000,,0.044,0,0,40481,2570.40,free core_clk tree on its own root (825 delay cells); ECO repair estimate after extracted -0.484/-0.328 ns; ts_clk insertion 3.553 ns; database lost during the ECO route
