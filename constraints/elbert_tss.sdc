@@ -73,11 +73,9 @@ set_input_delay -clock core_clk 0.0 [get_ports {rst_n mbist_en}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n mbist_en}]
 set_false_path -hold -from [get_ports {rst_n mbist_en}]
 
-# Ports timed against the core clock at its registers
-# The tester and the host see core_clk as it arrives at our registers, so these budgets count from the mean
-# arrival of the tree (a -reference_pin once the tree is built, the plain clock before).
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
+# Ports timed against the core clock at its pin
+# Like the TS and SPI budgets, these count from the edge at the core_clk pad, so the tree is part of them.
+set core_outside {-clock core_clk}
 
 # Scan inputs
 # The tester drives scan_in against core_clk, half a period ahead of the edge. The budget holds in every mode,

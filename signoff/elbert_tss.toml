@@ -83,41 +83,34 @@ name = ["spi_miso"]
 load_ff = 5000
 
 # Scan, BIST status and interrupt pins
-# These budgets are the project's own, since the specification gives none. They count from the mean clock arrival at
-# the registers, as the SDC does, because none of these pins is timed against core_clk's pad: cue_irq is a level
-# interrupt that the host samples with its own clock, scan_out carries BIST done and fail outside shift, which are
-# static once a run ends, and the tester aligns its scan strobes to the chip's registers.
+# These budgets are the project's own, since the specification gives none. They count from the core_clk pad, as
+# every pad budget does.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "bist"]
 input_ns = [0.0, 4.63]
-against = "mean"
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
-against = "mean"
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "bist"]
 output_ns = [0.0, 1.0]
 load_ff = 5000
-against = "mean"
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 load_ff = 5000
-against = "mean"
 
 [[timing.port]]
 name = ["cue_irq"]
 output_ns = [0.0, 1.0]
 load_ff = 5000
-against = "mean"
 
 # Board loads on output pads
 [[timing.macro_pin]]
