@@ -158,6 +158,17 @@ for index in range(chain_count):
             break
     if is_synchronizer(chain[-1]):
         fail(f"chain {index} can only end on a synchronizer")
+    # Nor does a domain's run end on one, since the lockup latch behind it would load its first stage
+    for position in range(len(chain) - 1):
+        clock = domain_of[chain[position].getName()][0]
+        if domain_of[chain[position + 1].getName()][0] == clock or not is_synchronizer(chain[position]):
+            continue
+        earlier = position - 1
+        while earlier >= 0 and domain_of[chain[earlier].getName()][0] == clock and is_synchronizer(chain[earlier]):
+            earlier -= 1
+        if earlier < 0 or domain_of[chain[earlier].getName()][0] != clock:
+            fail(f"chain {index} has only synchronizers ahead of its {clock} lockup latch at {position}")
+        chain[earlier], chain[position] = chain[position], chain[earlier]
     chains.append(chain)
 
 # Stitching
