@@ -31,7 +31,7 @@ ci:
 # Full sign-off from a clean checkout: every stage to the GDS and its views, then sign-off, the project's own
 # checks and the power of each load state on the final netlist
 signoff: final views
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --record; status=$$?; \
 	$(MAKE) checks outline || status=1; \
 	$(MAKE) -j3 power || status=1; \
 	$(MAKE) checks-fails power-macros-fails power-ir-fails || status=1; \
