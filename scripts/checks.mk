@@ -99,7 +99,7 @@ clock_gating-fails:
 # ts_clk insertion after clock tree synthesis
 ts_insertion:
 	@mkdir -p $(CHECKS_OUT)/ts_insertion/cts
-	@cd $(CHECKS_ROOT) && CHECK_ODB=$(CHECKS_CTS) CHECK_SPEF=$(CHECKS_SPEF) CHECK_OUT=$(CHECKS_OUT)/ts_insertion/cts \
+	@cd $(CHECKS_ROOT) && FLOW_ROOT=$(CHECKS_ROOT) FLOW_DIR=$(CHECKS_ROOT)/flow CHECK_ODB=$(CHECKS_CTS) CHECK_SPEF=$(CHECKS_SPEF) CHECK_OUT=$(CHECKS_OUT)/ts_insertion/cts \
 	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/ts_insertion.tcl > $(CHECKS_OUT)/ts_insertion/cts/check.log 2>&1; \
 	status=$$?; grep '^TS_INSERTION\|^ts_insertion:\|^CHECK' $(CHECKS_OUT)/ts_insertion/cts/check.log; \
 	$(call crashed,$(CHECKS_OUT)/ts_insertion/cts/check.log,ts_insertion,3.5); exit $$status
@@ -107,7 +107,7 @@ ts_insertion:
 # A placed database without a clock tree stands in for a broken tree.
 ts_insertion-fails:
 	@mkdir -p $(CHECKS_OUT)/ts_insertion/fault
-	@cd $(CHECKS_ROOT) && CHECK_ODB=$(CHECKS_PLACED) CHECK_OUT=$(CHECKS_OUT)/ts_insertion/fault \
+	@cd $(CHECKS_ROOT) && FLOW_ROOT=$(CHECKS_ROOT) FLOW_DIR=$(CHECKS_ROOT)/flow CHECK_ODB=$(CHECKS_PLACED) CHECK_OUT=$(CHECKS_OUT)/ts_insertion/fault \
 	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/ts_insertion.tcl > $(CHECKS_OUT)/ts_insertion/fault/check.log 2>&1; \
 	$(call expect_failure,$(CHECKS_OUT)/ts_insertion/fault/check.log,^TS_INSERTION no clock tree,$@)
 

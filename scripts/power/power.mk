@@ -144,7 +144,7 @@ power-ir-fails: $(addprefix $(POWER_OUT)/,$(addsuffix .power.json,$(POWER_TESTS)
 	    $(POWER_OUT)/$$test.instances.tsv $(POWER_IR_FAULT)/; \
 	  cp $(POWER_OUT)/$$test.analysis.log $(POWER_IR_FAULT)/; \
 	done
-	@perl -0pi -e 's/(^Net\s+: VDD$$[^#]*?^Worstcase IR drop: )\S+ V/$${1}0.030 V/m' $(POWER_IR_FAULT)/workload.analysis.log
+	@perl -0pi -e 's/(^Net\s+: VDD\n[^#]*?^Worstcase IR drop: )\S+ V/$${1}0.030 V/m' $(POWER_IR_FAULT)/workload.analysis.log
 	@! cmp -s $(POWER_OUT)/workload.analysis.log $(POWER_IR_FAULT)/workload.analysis.log
 	@python3 $(POWER_DIR)/power_summary.py $(POWER_IR_FAULT) --design $(POWER_SOURCE) --sim $(POWER_SIM) \
 	  > $(POWER_IR_FAULT)/summary.txt; \

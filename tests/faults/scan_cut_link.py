@@ -19,10 +19,13 @@ for found in instance.finditer(text):
     master, name = found.group(1), found.group(2)
     pins = dict(pin.findall(found.group(3).strip()))
     cells[name] = (master, pins, found)
+    output = None
     if re.match(r"sg13g2_(sdfrbpq?|dllrq)_\d+$", master):
-        drivers[pins["Q"]] = name
+        output = pins.get("Q")
     elif re.match(r"sg13g2_(buf|dlygate\w+)_\d+$", master):
-        drivers[pins["X"]] = name
+        output = pins.get("X")
+    if output:
+        drivers[output] = name
 
 # Chain, walked back from its scan_out mux
 mux = cells.get(f"u_scan_out_mux_{chain}")
