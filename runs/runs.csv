@@ -8,3 +8,5 @@ flow3-cts,850764e,cts,0.000,0.000,0.023,,,40665,2570.40,build/flow-r3; balancing
 power-pg,5da9dff,cts,,,,,,,2570.40,load-state power estimate on flow4's clock-tree database; idle 29.3% and partial 83.6% of full; IR drop 0.398% (runs/flow4-flow5.rst)
 flow4,5da9dff,eco,-0.298,,0.044,0,0,40481,2570.40,core clock gate; ECO repair estimate after extracted -1.003/-0.261 ns; whole-chip reroute after DRT-1231 left 8 antenna nets; database lost before the final stage
 flow5,5da9dff,eco,0.000,,0.044,0,0,40481,2570.40,free core_clk tree on its own root (825 delay cells); ECO repair estimate after extracted -0.484/-0.328 ns; ts_clk insertion 3.553 ns; database lost during the ECO route
+flow6,71eaf93,routed+gds,-0.223,-0.855,-0.270,0,44 opens; density,59533,2570.40,first complete sign-off run (SIGNOFF FAIL, 18 passed); hold -0.117 typ and -0.044 fast; 44 open ECO nets; ts_clk insertion 3.413 ns extracted (runs/flow6.rst)
+power-flow6,71eaf93,routed,,,,,,,2570.40,load-state power on the final netlist of flow6: partial 83.0%, idle 25.8%, own IR 2.017% on VSS (sign-off ir 0.23%)
