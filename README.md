@@ -8,7 +8,7 @@ timeline, paces the inserted video to keep the decoder buffer in bounds, and sen
 spliced stream on a third TS port. The core runs at 108 MHz with 12 SRAM macros inside a
 70-site pad ring, and is controlled over SPI.
 
-![placed layout](doc/layout.png)
+![placed layout of run flow6: pads, the twelve SRAMs and the cell density](doc/layout.png)
 
 The design is **not signed off**. The latest complete sign-off run (flow6) was made on the
 routed GDS with seal ring and fill of commit 71eaf93 and ended in SIGNOFF FAIL with 18
