@@ -122,6 +122,42 @@ foreach inst [$block getInsts] {
   }
 }
 puts "CTS split buffers $split"
+
+# ts_tx trunk from the ts_clk pad
+# The tree builder roots ts_clk near the core centre, 1.35 mm from its pad, and reaches the ts_tx unit gate over
+# a 2 mm branch net, so the pad data flops behind it came 55 ps past the 3.5 ns insertion limit. The gate now
+# takes its clock from the pad through buf_8 cells at most 450 um apart, up the channel above the pad and across
+# to the gate, which brings its clock pin about 0.6 ns earlier. Its branch is balanced with the others below.
+# The trunk is legalised only with the shared core_clk chain: legalising here moves the tree buffers before the
+# free arrivals are read, which cost a shared delay cell and 87 ps of slow setup in a trial.
+set tx_gate [$block findInst u_core/u_ts_tx/u_gate/u_cell]
+set ts_pad [$block findInst u_pad_ts_clk]
+set pad_box [$ts_pad getBBox]
+set x0 [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+set y0 [[$block getCoreArea] yMin]
+lassign [$tx_gate getLocation] x1 y1
+set rise [expr {abs($y1 - $y0)}]
+set length [expr {$rise + abs($x1 - $x0)}]
+set stages [expr {int(ceil($length / 450000.0))}]
+set net [[$ts_pad findITerm p2c] getNet]
+[$tx_gate findITerm CLK] disconnect
+for {set stage 0} {$stage < $stages} {incr stage} {
+  set along [expr {$stage * $length / $stages}]
+  if {$along <= $rise} {
+    set location [list $x0 [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]]
+  } else {
+    set location [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}] $y1]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ts_clk_tx_trunk_$stage]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block ts_clk_tx_trunk_${stage}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
+[$tx_gate findITerm CLK] connect $net
+puts "CTS ts_tx trunk $stages buffers over [expr {$length / 1000}] um"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
