@@ -47,10 +47,12 @@ in 2,571,214 um2. A square core at 53% would be 2645.89 um on a side, 2661.12 um
 30.24 um row step (7,081,560 um2), in a die of 3386.88 um (11,470,956 um2), against the
 present core of 2570.40 um (`make outline`, run flow6).
 
-Three changes came after flow6 and have not been through a layout: the scan and
+Four changes came after flow6 and have not been through routing: the scan and
 interrupt budgets count from the core_clk pad (the lock fixes pin timing at pads), the
-scan stitch ends no domain's run on a synchronizer, and `make signoff` records its
-figures in `runs/signoff.csv`, which the sign-off command asks for. The project's own IR
+scan stitch ends no domain's run on a synchronizer, `make signoff` records its
+figures in `runs/signoff.csv`, which the sign-off command asks for, and a buffered trunk from
+the ts_clk pad to the `ts_tx` unit gate takes the tree's TS insertion from 3.553 to 3.430 ns
+at the clock tree stage (runs/cts-ts.rst). The project's own IR
 analysis and the sign-off command's disagree on VSS, and the cause is not yet known.
 Antenna diodes are in place at the SRAM pins; no bond pads are drawn.
 
