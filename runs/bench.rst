@@ -23,3 +23,53 @@ Every survivor was run against the unmutated design, run by run, and none change
 Their analysis stands in ``signoff/pending``. The BIST drain mutant needs a failing
 macro, which a top-level testbench cannot inject. Not run after v3: the mutants on the
 RTL of commit 850764e, whose power changes came later (CI runs them).
+
+bench v4: TS resets at the last byte of a packet (run mut-1)
+============================================================
+
+Before v4 nothing in the bench showed mutant 23, which takes the reset off the second
+flop of the network input FIFO's write pointer synchronizer. We ran every survivor of
+run mut-base through all twelve runs with ``+verbose``. Only the parser busy mutant (102)
+changed anything we print, and that was a PCR lead one tick lower throughout.
+
+Mutant 23 leaves the stale write pointer standing for one core cycle after a TS reset. In
+that cycle the parser, which the TS reset does not clear, sees the FIFO as not empty and
+takes the stale entry 0 as its next byte. Mostly that byte goes into a packet that is
+discarded anyway. But suppose the reset lands while the parser holds 187 bytes and waits for
+a last byte that the reset has lost. Then the stale byte completes the packet, and it leaves
+with a byte that never came in on the pins. The specification requires such a packet to be
+discarded.
+
+The resets case now issues two more TS resets after the chip reset. Each is set so that the
+register write lands 1.5 and 2.25 ticks after the last byte of a network video packet
+reaches the pins. We found these offsets by stepping a quarter tick at a time from -2 to +6
+ticks. The window is narrow because the front end's clock gate must already be open in the
+cycle of the reset. The model's timing corners put that packet on either side of the reset,
+so it is optional. The real RTL discards it, and the mutant sends it corrupted:
+
+.. code-block:: text
+
+   BENCH FAIL resets: PID 0x00000100: packet 64 is more than the model's 63 (tick 37165, 1376617000)
+
+The case now has 148 expected packets, 84 of them optional (121 and 27 before), because
+every corner recovers differently from the two resets. The RTL still sends most of them,
+with 28 optional packets absent against 27 before, and every packet that arrives is
+compared. The testbench itself is unchanged.
+
+=========================  ==================  ==================
+figure                     mut-base            mut-1
+=========================  ==================  ==================
+bench                      pass, 17 of 17      pass, 17 of 17
+lines / branches           98.3% / 98.2%       98.3% / 98.2%
+mutants over all modules   21 of 30 (70.0%)    22 of 30 (73.3%)
+mutants in control logic   17 of 20 (85.0%)    17 of 20 (85.0%)
+resets run, cpu            1.6 s               2.4 s
+all twelve runs            57 s wall (bench)   54 s wall (bench)
+=========================  ==================  ==================
+
+The target of 26 of 30 is not met. The eight survivors over all modules and the reasons we
+leave them are in ``signoff/pending``. Four need two events in one core cycle that the
+specification leaves free (17, 29) or are never read (8, 32). Three are covered by other
+logic (7, 24, 31), and one needs a failing macro (3). The lock check was left out of mut-1,
+because mut-base failed it on the ``against`` keys of ``signoff/elbert_tss.toml``, which
+is not locked.

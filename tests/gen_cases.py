@@ -984,6 +984,11 @@ def pes_layouts_check(case):
             raise CaseError("corner %s: the random timestamps are not all inside the break" % timing.name)
 
 
+# A TS reset that lands a tick or two after the last byte of a packet at the pins catches the parser
+# waiting for that byte, which the reset loses. The packet must be discarded, not completed.
+LAST_BYTE_RESETS = ((170, 1.5), (185, 2.25))
+
+
 def resets(case):
     configure(case)
     start = TRAFFIC_START
@@ -997,8 +1002,8 @@ def resets(case):
     cut_slot = 102
     quiet = [slot_tick(start, slot) for slot in list(range(cut_slot - 4, cut_slot)) + list(range(cut_slot + 2, cut_slot + 7))]
     claims = {slot_tick(start, cut_slot): "video", slot_tick(start, cut_slot + 1): "video"}
-    traffic(case, net, ins, start, count, net_forced={tick: null_packet(index) for index, tick in enumerate(quiet)},
-            net_claims=claims)
+    streams = traffic(case, net, ins, start, count,
+                      net_forced={tick: null_packet(index) for index, tick in enumerate(quiet)}, net_claims=claims)
     disturb = model.FLAG_STRICT | model.FLAG_DISTURB
 
     # core datapath reset, then the next frame straight after it
@@ -1053,6 +1058,15 @@ def resets(case):
     case.read(model.IRQ_ENABLE, exact=True, note="read back")
     case.read(model.DELAY, exact=True, note="defaults again")
     configure(case)
+
+    # TS resets while the network parser waits for the last byte of a video packet
+    for slot, offset in LAST_BYTE_RESETS:
+        last = [tick + PACKET_SIZE - 1 for tick, data in streams[NET]
+                if tick > slot_tick(start, slot) and PacketInfo(data).pid == NET_VIDEO][0]
+        begin = last + offset - model.FRAME_TO_WRITE
+        case.wait_until(int(begin))
+        case.write(model.CTRL, ENABLES | model.TS_RESET, flags=disturb, at=int(begin),
+                   phase=int(round((begin % 1) * 16)), note="ts reset %.2f ticks after the last byte of a packet" % offset)
     end_of_run(case, slot_tick(start, count + 2),
                status_mask=(STATUS_STICKY | 3) & ~(3 << model.SYNC_ERROR[0]))
 

@@ -39,7 +39,7 @@ the last setup and hold paths) or the testbench's (mutant survivors).
 | scan | 4 chains balanced within one flop | 2579, 2579, 2579, 2578 flops; flush passes on the final netlist | flow6 checks |
 | no control output unknown after reset | 0 | 0 on the RTL and the final netlist | flow6 checks |
 | RTL coverage | 90% lines and branches | 98.3% lines, 98.2% branches | flow6 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | flow6 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 73% (22 of 30), 85% (17 of 20) | mut-1 (70%, 21 of 30, in flow6 sign-off) |
 | DRC, LVS | clean | metal density (M2.j, M2Fil.h, M3Fil.h); 44 open nets | flow6 sign-off |
 
 The routed chip holds 59,533 standard cells in 1,139,189 um2 (fill left out) and 12 macros
