@@ -85,6 +85,6 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
 
 # Interrupt
 # The host samples cue_irq with its own clock. One nanosecond outside leaves the rest of the core period
-# for the 4 mA pad into its load.
+# for the 16 mA pad into its load.
 set_output_delay {*}$core_outside -max 1.0 [get_ports cue_irq]
 set_output_delay {*}$core_outside -min 0.0 [get_ports cue_irq]

@@ -25,13 +25,17 @@
       "non-opc": {
         "datatype": 22,
         "width": [
-          5.0
-        ],
-        "height": [
+          5.0,
+          3.0,
           2.0
         ],
-        "space_to_fill": 1.2,
-        "space_to_non_fill": 1.0
+        "height": [
+          2.0,
+          2.0,
+          2.0
+        ],
+        "space_to_fill": 0.7,
+        "space_to_non_fill": 0.6
       }
     },
     "Metal3": {
@@ -42,13 +46,17 @@
       "non-opc": {
         "datatype": 22,
         "width": [
+          2.0,
+          2.0,
           2.0
         ],
         "height": [
-          5.0
+          5.0,
+          3.0,
+          2.0
         ],
-        "space_to_fill": 1.2,
-        "space_to_non_fill": 1.0
+        "space_to_fill": 0.7,
+        "space_to_non_fill": 0.6
       }
     },
     "Metal4": {

@@ -3,6 +3,8 @@ source $::env(FLOW_DIR)/kit.tcl
 read_db $::env(FLOW_OUT)/eco.odb
 
 # Metal1 to TopMetal2 fill by the kit's filler rules, 70 um clear of the die edge for the seal ring
+# Metal2 and Metal3 take shapes down to 2 x 2 um, 0.7 um apart and 0.6 um from other metal (the kit asks 0.6 and
+# 0.42), since 5 x 2 um shapes 1.2 um apart left both layers below their density rules in run flow6.
 set die [ord::get_die_area]
 set margin 70.0
 density_fill -rules $::env(FLOW_DIR)/fill.json -area [list [expr {[lindex $die 0] + $margin}] \

@@ -94,17 +94,19 @@ module elbert_tss (
   sg13g2_IOPadIn u_pad_scan_in_1 (.pad(scan_in[1]), .p2c(scan_in_core[1]));
   sg13g2_IOPadIn u_pad_scan_in_2 (.pad(scan_in[2]), .p2c(scan_in_core[2]));
   sg13g2_IOPadIn u_pad_scan_in_3 (.pad(scan_in[3]), .p2c(scan_in_core[3]));
-  sg13g2_IOPadOut4mA u_pad_scan_out_0 (.pad(scan_out[0]), .c2p(scan_out_core[0]));
-  sg13g2_IOPadOut4mA u_pad_scan_out_1 (.pad(scan_out[1]), .c2p(scan_out_core[1]));
-  sg13g2_IOPadOut4mA u_pad_scan_out_2 (.pad(scan_out[2]), .c2p(scan_out_core[2]));
-  sg13g2_IOPadOut4mA u_pad_scan_out_3 (.pad(scan_out[3]), .c2p(scan_out_core[3]));
+  // scan_out and cue_irq are timed against core_clk at 108 MHz with 1 ns outside. Into 5 pF the 4 mA pad alone
+  // takes 5.6 ns at the slow corner and the 16 mA pad 3.3 ns, so both use the 16 mA pad.
+  sg13g2_IOPadOut16mA u_pad_scan_out_0 (.pad(scan_out[0]), .c2p(scan_out_core[0]));
+  sg13g2_IOPadOut16mA u_pad_scan_out_1 (.pad(scan_out[1]), .c2p(scan_out_core[1]));
+  sg13g2_IOPadOut16mA u_pad_scan_out_2 (.pad(scan_out[2]), .c2p(scan_out_core[2]));
+  sg13g2_IOPadOut16mA u_pad_scan_out_3 (.pad(scan_out[3]), .c2p(scan_out_core[3]));
 
   // North edge, host interface and reset
   sg13g2_IOPadIn u_pad_spi_sclk (.pad(spi_sclk), .p2c(spi_sclk_core));
   sg13g2_IOPadIn u_pad_spi_cs_n (.pad(spi_cs_n), .p2c(spi_cs_n_core));
   sg13g2_IOPadIn u_pad_spi_mosi (.pad(spi_mosi), .p2c(spi_mosi_core));
   sg13g2_IOPadOut4mA u_pad_spi_miso (.pad(spi_miso), .c2p(spi_miso_core));
-  sg13g2_IOPadOut4mA u_pad_cue_irq (.pad(cue_irq), .c2p(cue_irq_core));
+  sg13g2_IOPadOut16mA u_pad_cue_irq (.pad(cue_irq), .c2p(cue_irq_core));
   sg13g2_IOPadIn u_pad_rst_n (.pad(rst_n), .p2c(rst_n_core));
 
   // Core supply pads

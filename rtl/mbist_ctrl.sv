@@ -208,23 +208,26 @@ module mbist_ctrl (
 
   assign collecting = (state == RUN) | (state == DRAIN);
 
+  // bist_fail is a register of its own, equal to the OR of bist_failed_macros in every cycle, so that scan_out[1]
+  // comes straight from a flop: its pad path is timed at 108 MHz with 1 ns outside.
   always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_failed_macros <= 12'd0;
+      bist_fail <= 1'b0;
       bist_done <= 1'b0;
     end else if (state == IDLE) begin
       bist_failed_macros <= 12'd0;
+      bist_fail <= 1'b0;
       bist_done <= 1'b0;
     end else begin
       if (collecting) begin
         bist_failed_macros <= bist_failed_macros | bist_error;
+        bist_fail <= bist_fail | (|bist_error);
       end
       if (state == EXIT && wait_count == EXIT_LAST) begin
         bist_done <= completed;
       end
     end
   end
-
-  assign bist_fail = |bist_failed_macros;
 
 endmodule
