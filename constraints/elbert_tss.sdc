@@ -84,7 +84,11 @@ set_input_delay {*}$core_outside -max [expr {$core_period / 2}] [get_ports scan_
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in*]
 
 # Interrupt
-# The host samples cue_irq with its own clock. One nanosecond outside leaves the rest of the core period
-# for the 16 mA pad into its load.
+# The host samples cue_irq with its own clock, one nanosecond outside.
 set_output_delay {*}$core_outside -max 1.0 [get_ports cue_irq]
 set_output_delay {*}$core_outside -min 0.0 [get_ports cue_irq]
+# cue_irq keeps each level for two core cycles or more (the register file waits a cycle after each change, and
+# the bench asserts it at every core edge), so its pad path takes two core periods: from the tree's 5 ns the 16 mA
+# pad alone takes 3.9 ns into 5 pF at the slow corner.
+set_multicycle_path 2 -setup -to [get_ports cue_irq]
+set_multicycle_path 1 -hold -to [get_ports cue_irq]

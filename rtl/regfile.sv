@@ -434,11 +434,21 @@ module regfile #(
     end
   end
 
+  // cue_irq keeps each level for at least two core cycles, so that its pad path may take two core periods:
+  // after a change it waits one control clock edge before it may change again. The control clock stays open
+  // while the level differs from cue_irq (irq_change), so a held change is taken one edge later.
+  logic irq_settled;
+  logic irq_change;
+
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       cue_irq <= 1'b0;
-    end else begin
+      irq_settled <= 1'b1;
+    end else if (irq_settled) begin
       cue_irq <= |(status_sticky & irq_enable[21:8]);
+      irq_settled <= ~irq_change;
+    end else begin
+      irq_settled <= 1'b1;
     end
   end
 
@@ -570,7 +580,6 @@ module regfile #(
   // Control clock
   // Open for a host access and while any single-bit register is about to change: a pulse to
   // clear, a reset or fetch in progress, a swap, an underrun toggle or a new interrupt level.
-  logic irq_change;
   logic control_update;
 
   assign irq_change = (|(status_sticky & irq_enable[21:8])) ^ cue_irq;

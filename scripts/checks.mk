@@ -18,7 +18,7 @@ CHECKS_FAULTS := $(CHECKS_ROOT)/tests/faults
 CHECKS := reset_x reset_x_netlist sram_select sram_select_netlist clock_gating clock_gating_placed ts_insertion \
   utilization scan_flush
 CHECKS_FAILS := reset_x-fails sram_select-fails clock_gating-fails ts_insertion-fails utilization-fails \
-  scan_flush-fails
+  scan_flush-fails two_cycle_levels-fails
 
 # Netlist of the final database, without fill and antenna cells
 $(CHECKS_OUT)/final/netlist.v: $(CHECKS_FINAL) $(CHECKS_ROOT)/scripts/power/write_netlist.tcl
@@ -143,3 +143,14 @@ scan_flush-fails:
 .PHONY: outline
 outline:
 	@$(CHECKS_OPENROAD_PYTHON) $(CHECKS_SCRIPTS)/outline.py $(or $(CHECKS_FINAL),$(CHECKS_PLACED)) 2>&1 | grep '^OUTLINE'
+
+# Two-cycle output levels: the bench's assertion behind the multicycle paths of cue_irq and scan_out[1:0] must
+# stop a bench whose cue_irq toggles every core cycle.
+TWO_CYCLE_OUT := $(CHECKS_OUT)/two_cycle/fault
+two_cycle_levels-fails:
+	@rm -rf $(TWO_CYCLE_OUT) && mkdir -p $(TWO_CYCLE_OUT)
+	@cp -r $(CHECKS_ROOT)/rtl $(TWO_CYCLE_OUT)/rtl
+	@patch -s -p1 -d $(TWO_CYCLE_OUT) < $(CHECKS_FAULTS)/two_cycle_irq_toggle.patch
+	@cd $(CHECKS_ROOT) && $(MAKE) -s -f tb/Makefile run TEST=cue_stream BUILD=$(TWO_CYCLE_OUT)/bench \
+	  RTL="$$(ls $(TWO_CYCLE_OUT)/rtl/*.sv | tr '\n' ' ')" > $(TWO_CYCLE_OUT)/check.log 2>&1; \
+	$(call expect_failure,$(TWO_CYCLE_OUT)/bench/cue_stream.log,cue_irq held a level for 1 core cycle,$@)

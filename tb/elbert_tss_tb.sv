@@ -174,6 +174,30 @@ module elbert_tss_tb;
     end
   endtask
 
+  // Two-period outputs
+  // cue_irq, and BIST done and fail on scan_out[1:0] outside shift, are timed to their pads over two core
+  // periods (a multicycle path in the constraints), so each of their levels must last two core cycles or more.
+  logic [2:0] held_value;
+  int held_cycles[3];
+
+  always @(posedge core_clk) begin
+    automatic logic [2:0] value = {cue_irq, scan_out[1:0]};
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      if (scan_en || $isunknown(value[bit_index]) || $isunknown(held_value[bit_index])) begin
+        held_cycles[bit_index] = 2;
+      end else if (value[bit_index] !== held_value[bit_index]) begin
+        if (held_cycles[bit_index] < 2) begin
+          fail($sformatf("%s held a level for %0d core cycle", bit_index == 2 ? "cue_irq" :
+            $sformatf("scan_out[%0d]", bit_index), held_cycles[bit_index]));
+        end
+        held_cycles[bit_index] = 1;
+      end else if (held_cycles[bit_index] < 2) begin
+        held_cycles[bit_index]++;
+      end
+      held_value[bit_index] = value[bit_index];
+    end
+  end
+
   // Bench state used by several processes
   int expect_pointer [MAX_PIDS];
   bit cc_valid [MAX_PIDS];
