@@ -32,7 +32,8 @@ KEY_place = $(call hash,$(KEY_pdn),$(addprefix $(FLOW_DIR)/,constraints.tcl para
   scan_stitch.py place_legal.tcl) $(wildcard $(FLOW_ROOT)/constraints/*.sdc))
 KEY_cts = $(call hash,$(KEY_place),$(FLOW_DIR)/cts.tcl)
 KEY_route = $(call hash,$(KEY_cts),$(FLOW_DIR)/route.tcl)
-KEY_eco = $(call hash,$(KEY_route),$(addprefix $(FLOW_DIR)/,extract.tcl eco.tcl rc.tcl))
+KEY_eco_placed = $(call hash,$(KEY_route),$(addprefix $(FLOW_DIR)/,extract.tcl eco.tcl rc.tcl))
+KEY_eco = $(call hash,$(KEY_eco_placed),$(addprefix $(FLOW_DIR)/,eco_route.tcl rc.tcl routing.tcl supplies.tcl))
 KEY_final = $(call hash,$(KEY_eco),$(addprefix $(FLOW_DIR)/,finish.tcl fill.json stream.py))
 KEY_views = $(call hash,$(KEY_final),$(addprefix $(FLOW_DIR)/,views.tcl view_liberty.tcl view_sdc.tcl))
 KEY_timing = $(call hash,$(KEY_place),$(FLOW_DIR)/report_timing.tcl)
@@ -111,10 +112,16 @@ $(FLOW_OUT)/route.odb: $(FLOW_OUT)/route.key | $(FLOW_OUT)/cts.odb
 	@grep '^ROUTE\|GRT-0018\|DRT-0199\|ANT-0002\|number of violations' $(FLOW_OUT)/logs/route.log | tail -8
 	$(call took,route)
 
-$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.key | $(FLOW_OUT)/route.odb
+$(FLOW_OUT)/eco_placed.odb: $(FLOW_OUT)/eco_placed.key | $(FLOW_OUT)/route.odb
+	$(call start,eco_placed)
+	$(FLOW_ENV) FLOW_EXTRACT_FROM=route $(OPENROAD) $(FLOW_DIR)/extract.tcl > $(FLOW_OUT)/logs/eco_placed.log
+	$(FLOW_ENV) $(OPENROAD_ROUTE) $(FLOW_DIR)/eco.tcl >> $(FLOW_OUT)/logs/eco_placed.log
+	@grep '^ECO' $(FLOW_OUT)/logs/eco_placed.log
+	$(call took,eco_placed)
+
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.key | $(FLOW_OUT)/eco_placed.odb
 	$(call start,eco)
-	$(FLOW_ENV) FLOW_EXTRACT_FROM=route $(OPENROAD) $(FLOW_DIR)/extract.tcl > $(FLOW_OUT)/logs/eco.log
-	$(FLOW_ENV) $(OPENROAD_ROUTE) $(FLOW_DIR)/eco.tcl >> $(FLOW_OUT)/logs/eco.log
+	$(FLOW_ENV) $(OPENROAD_ROUTE) $(FLOW_DIR)/eco_route.tcl > $(FLOW_OUT)/logs/eco.log
 	@grep '^ECO' $(FLOW_OUT)/logs/eco.log
 	$(call took,eco)
 
