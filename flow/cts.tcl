@@ -123,6 +123,72 @@ foreach inst [$block getInsts] {
 }
 puts "CTS split buffers $split"
 
+# Leaf nets spread over the core
+# The tree builder leaves a clock net with few sinks unbuffered, however far apart they lie. A register gate
+# whose flops lay 900 um apart then gave 498 ps of clock slew at typical (run flow7, limit 150 ps). Sinks of such
+# a net are grouped within 100 um, and each group far from the driver gets a buf_4 of its own.
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set driver "NULL"
+  set sinks {}
+  set leaf 1
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    } elseif {[$term isInputSignal]} {
+      set master [[$term getInst] getMaster]
+      if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_dly* [$master getName]] || [$master isBlock]} {
+        set leaf 0
+      }
+      lappend sinks [list $term {*}[[$term getInst] getLocation]]
+    }
+  }
+  if {$driver eq "NULL" || !$leaf || [llength $sinks] == 0 || [[$driver getInst] isPad]} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] dx dy
+  set groups {}
+  foreach sink $sinks {
+    lassign $sink term x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] gx gy members
+      if {abs($gx - $x) + abs($gy - $y) <= 100000} {
+        lappend members $term
+        lset groups $index [list $gx $gy $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $term]]
+    }
+  }
+  foreach group $groups {
+    lassign $group gx gy members
+    if {abs($gx - $dx) + abs($gy - $dy) <= 200000} {
+      continue
+    }
+    set name "clkbuf_leaf_group_$leaf_buffers"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set branch [odb::dbNet_create $block "${name}_net"]
+    $branch setSigType CLOCK
+    foreach term $members {
+      $term disconnect
+      $term connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation $gx $gy
+    $buffer setPlacementStatus PLACED
+    incr leaf_buffers
+  }
+}
+puts "CTS leaf group buffers $leaf_buffers"
+
 # ts_tx trunk from the ts_clk pad
 # The tree builder roots ts_clk near the core centre, 1.35 mm from its pad, and reaches the ts_tx unit gate over
 # a 2 mm branch net, so the pad data flops behind it came 55 ps past the 3.5 ns insertion limit. The gate now
@@ -567,7 +633,9 @@ estimate_parasitics -placement
 report_clock_skew > $::env(FLOW_OUT)/reports/cts_skew.txt
 
 # Repair at both corners
-repair_design
+# Wires over 400 um get buffers whatever their estimate: in run flow7, buf_1 cells that drove 800 um of wire read
+# up to 434 fF extracted, against a limit of 300 fF.
+repair_design -max_wire_length 400
 repair_timing -setup -repair_tns 100 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
 detailed_placement

@@ -44,7 +44,8 @@ if {$worst < 0.0} {
   # repair sees the routed skew. Repair on placement estimates in run flow6 met setup and hold there and missed
   # both by 0.22 and 0.27 ns once extracted. A net that repair changes loses its SPEF parasitics (EST-0027), and
   # the margins allow for that.
-  repair_design
+  # Wires over 400 um get buffers, since a net that repair changes has no parasitics here.
+  repair_design -max_wire_length 400
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
   repair_timing -hold -hold_margin 0.08
   slack_summary repaired
