@@ -28,7 +28,8 @@ $(CHECKS_OUT)/final/netlist.v: $(CHECKS_FINAL) $(CHECKS_ROOT)/scripts/power/writ
 
 .PHONY: checks checks-fails $(CHECKS) $(CHECKS_FAILS)
 
-checks:
+# The netlist comes first: the checks run side by side, and each would otherwise write it while another reads it.
+checks: $(filter $(CHECKS_OUT)/%,$(CHECKS_NETLIST))
 	@cd $(CHECKS_ROOT) && python3 scripts/ci_steps.py $(CHECKS)
 
 checks-fails:

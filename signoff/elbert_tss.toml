@@ -84,11 +84,11 @@ load_ff = 5000
 
 # Scan, BIST status and interrupt pins
 # These budgets are the project's own, since the specification gives none. They count from the core_clk pad, as
-# every pad budget does.
+# every pad budget does. Outside shift, scan_in arrives half a core period (4.6295 ns) after the edge.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 4.63]
+input_ns = [0.0, 4.629]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -177,13 +177,14 @@ module elbert_tss_tb;
   // Two-period outputs
   // cue_irq, and BIST done and fail on scan_out[1:0] outside shift, are timed to their pads over two core
   // periods (a multicycle path in the constraints), so each of their levels must last two core cycles or more.
+  // The chip reset clears them at once, so the count starts again after it.
   logic [2:0] held_value;
-  int held_cycles[3];
+  int held_cycles[3] = '{2, 2, 2};
 
   always @(posedge core_clk) begin
     automatic logic [2:0] value = {cue_irq, scan_out[1:0]};
     for (int bit_index = 0; bit_index < 3; bit_index++) begin
-      if (scan_en || $isunknown(value[bit_index]) || $isunknown(held_value[bit_index])) begin
+      if (rst_n !== 1'b1 || scan_en || $isunknown(value[bit_index]) || $isunknown(held_value[bit_index])) begin
         held_cycles[bit_index] = 2;
       end else if (value[bit_index] !== held_value[bit_index]) begin
         if (held_cycles[bit_index] < 2) begin
