@@ -30,8 +30,8 @@ the named flow run), or "open" (measured and still missed).
      - Splice machinery reacts only to events. An idle front end is gated. ``A_WEN`` and
        ``A_REN`` are low when ``A_MEN`` is low. S is budgeted under 10% of full load.
      - per-state power on the placed and the final netlist
-     - open: partial 83.0% and idle 25.8% of full on the final netlist (estimate, run
-       power-flow6), after three attempts
+     - open: partial 82.8% and idle 27.3% of full on the final netlist (estimate, run
+       power-flow7), after three attempts
    * - R2
      - Two independent pacers at a splice: the decoder holds the network's tail plus a
        large insertion I-frame and overflows, though each model stays in bounds.
@@ -47,8 +47,7 @@ the named flow run), or "open" (measured and still missed).
      - No synchronizer in the SPI domain; reset released at once by ``spi_cs_n`` falling,
        completed frame held until the core takes it.
      - testbench runs ``resets`` and ``spi``; recovery check in sign-off timing
-     - tested; recovery and removal met on the routed chip (flow6 sign-off, +3.531 ns
-       and +0.111 ns at slow)
+     - tested; recovery and removal met on the routed chip (flow6 and flow7 sign-off)
    * - R4
      - A core or TS reset alone clears one side of the output path, so the FIFO level is
        wrong for good and stale bytes leave as a short packet.
@@ -63,7 +62,8 @@ the named flow run), or "open" (measured and still missed).
      - ``spi_mosi`` and ``spi_cs_n`` are captured on the falling edge that ends the bit;
        ``spi_miso`` is launched on the rising edge. Both get a full period.
      - sign-off timing of the SPI ports; bench drives mode 0 edges
-     - tested; the SPI port budgets met on the routed chip in every mode (flow6 sign-off)
+     - tested; the SPI port budgets met on the routed chip in every mode (flow6 and flow7
+       sign-off)
    * - R6
      - A PTS or DTS straddling two 64-bit words: the carry of the new value is not known
        when the earlier word is substituted.
@@ -77,8 +77,9 @@ the named flow run), or "open" (measured and still missed).
      - medium
      - Each macro is clocked 0.6 to 1.0 ns ahead of its wrapper flops.
      - clock tree run record
-     - tested at the clock tree (flow6: leads 0.804 to 0.985 ns, 16 hold buffers at macro
-       pins); hold on the routed chip still misses elsewhere
+     - tested at the clock tree (flow7: leads 0.778 to 0.992 ns, 48 hold buffers at macro
+       pins); hold on the routed chip still misses at four endpoints elsewhere (flow7
+       sign-off)
    * - R8
      - BIST entry and exit: an access next to an ``A_BIST_EN`` change, and slot state
        pointing at March data afterwards.
@@ -86,7 +87,9 @@ the named flow run), or "open" (measured and still missed).
      - ``mbist_en`` holds the datapath in reset until BIST has ended and the pin has fallen;
        ``sram_sp`` keeps its ports idle around each change.
      - testbench run ``bist``; assertion in ``sram_sp``; BIST on the final netlist
-     - tested; the ``bist`` run passes on the final netlist (flow6 sign-off, gatesim)
+     - tested; the ``bist`` run passes on the final netlist (flow6 sign-off, gatesim), and
+       BIST done and fail reach ``scan_out`` from registers that hold each level for two
+       core cycles (bench assertion, flow7)
    * - R9
      - A one-cycle ``CTRL.ts_reset`` pulse is missed by a slower domain, and a synchronous
        core reset misses gated flops.
@@ -101,8 +104,8 @@ the named flow run), or "open" (measured and still missed).
      - low
      - Every mode holds all three mode pins.
      - sign-off crossings and constraints in all modes
-     - tested; constraints and crossings judged in every mode on the routed chip (flow6
-       sign-off), where the one crossing miss is a scan chain order
+     - tested; constraints and crossings judged in every mode on the routed chip, and the
+       crossings pass (flow7 sign-off)
    * - R11
      - A whole-bank map swap at the video out-point cuts audio mid-frame, because audio is
        muxed ahead of video.
@@ -192,7 +195,7 @@ the named flow run), or "open" (measured and still missed).
        after a disable keep the gate open.
      - every testbench run (pins and unit handshakes equal cycle by cycle to the design
        without the gate); assertion in ``tss_core``; per-state power
-     - open: idle 25.8% of full on the final netlist (estimate, run power-flow6)
+     - open: idle 27.3% of full on the final netlist (estimate, run power-flow7)
    * - P1
      - The plan counts 50 signal pads and 14 on the south edge, but its own list has 13 south
        signals and 49 in all, so the 70-pad ring cannot be filled with the listed pads.

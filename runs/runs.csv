@@ -10,3 +10,6 @@ flow4,5da9dff,eco,-0.298,,0.044,0,0,40481,2570.40,core clock gate; ECO repair es
 flow5,5da9dff,eco,0.000,,0.044,0,0,40481,2570.40,free core_clk tree on its own root (825 delay cells); ECO repair estimate after extracted -0.484/-0.328 ns; ts_clk insertion 3.553 ns; database lost during the ECO route
 flow6,71eaf93,routed+gds,-0.223,-0.855,-0.270,0,44 opens; density,59533,2570.40,first complete sign-off run (SIGNOFF FAIL, 18 passed); hold -0.117 typ and -0.044 fast; 44 open ECO nets; ts_clk insertion 3.413 ns extracted (runs/flow6.rst)
 power-flow6,71eaf93,routed,,,,,,,2570.40,load-state power on the final netlist of flow6: partial 83.0%, idle 25.8%, own IR 2.017% on VSS (sign-off ir 0.23%)
+flow7,9b23a1d,routed+gds,-0.040,-0.217,-0.122,0,M2 density,61983,2570.40,second complete sign-off run (SIGNOFF FAIL, 18 passed); pads at pin timing; ECO on extracted parasitics then a whole-chip reroute; hold -0.030 typ; no open net; ts_clk insertion 3.210 ns extracted (runs/flow7.rst)
+power-flow7,9b23a1d,routed,,,,,,,2570.40,load-state power on the final netlist of flow7: partial 82.8%, idle 27.3%, own IR 2.108% on VSS (sign-off ir passes)
+flow8,trial,routed+gds,-0.550,-0.550,-0.079,0,,,2570.40,trial from flow7's placement: leaf group buffers, 400 um wire limit, regrouped SRAM lead taps (leads down to 0.461 ns, taken out); clock check passes; slew 4 and capacitance 26 pins (runs/flow7.rst)
