@@ -104,7 +104,7 @@ The clock gating check on the final netlist first failed because the checks ran 
 and one read the netlist while another wrote it; it passed when run again, and ``make
 checks`` now writes the netlist first. The failure cases, with the new one for the bench's
 two-cycle assertion (``two_cycle_levels-fails``, a ``cue_irq`` that toggles every core
-cycle), FAILS_RESULT.
+cycle), each failed as it must (``make checks-fails power-macros-fails power-ir-fails``).
 
 The load-state power (run power-flow7, typical corner, final netlist with its extracted
 SPEF, SRAMs from their clock-edge counts):
@@ -153,4 +153,4 @@ The leaf groups and the wire limit are kept. The third change moved two SRAM lea
 that shared a tap behind a buffer of their own, which cleared the fanout but put five leads
 under 0.6 ns, so it was taken out. A rule that passes a chain one level up from a full tap
 (tree stage flow9) gave leads up to 1.38 ns and was not kept either. Not judged on flow8:
-DRC, LVS and the rest of sign-off. Not run: the stricter antenna deck.
+DRC, LVS and the rest of sign-off. CI (``.ci/run``) passed on a clean clone of commit ded86f1 in 5.5 minutes. Not run: the stricter antenna deck.
