@@ -13,3 +13,4 @@ power-flow6,71eaf93,routed,,,,,,,2570.40,load-state power on the final netlist o
 flow7,9b23a1d,routed+gds,-0.040,-0.217,-0.122,0,M2 density,61983,2570.40,second complete sign-off run (SIGNOFF FAIL, 18 passed); pads at pin timing; ECO on extracted parasitics then a whole-chip reroute; hold -0.030 typ; no open net; ts_clk insertion 3.210 ns extracted (runs/flow7.rst)
 power-flow7,9b23a1d,routed,,,,,,,2570.40,load-state power on the final netlist of flow7: partial 82.8%, idle 27.3%, own IR 2.108% on VSS (sign-off ir passes)
 flow8,trial,routed+gds,-0.550,-0.550,-0.079,0,,,2570.40,trial from flow7's placement: leaf group buffers, 400 um wire limit, regrouped SRAM lead taps (leads down to 0.461 ns, taken out); clock check passes; slew 4 and capacitance 26 pins (runs/flow7.rst)
+flow10,trial,eco route,,,,,,,2570.40,flow7's repaired database routed again with clock wires kept: detailed route stopped on DRT-1231 at the pins of the incremental trial (runs/flow7.rst)
