@@ -153,4 +153,14 @@ The leaf groups and the wire limit are kept. The third change moved two SRAM lea
 that shared a tap behind a buffer of their own, which cleared the fanout but put five leads
 under 0.6 ns, so it was taken out. A rule that passes a chain one level up from a full tap
 (tree stage flow9) gave leads up to 1.38 ns and was not kept either. Not judged on flow8:
-DRC, LVS and the rest of sign-off. CI (``.ci/run``) passed on a clean clone of commit ded86f1 in 5.5 minutes. Not run: the stricter antenna deck.
+DRC, LVS and the rest of sign-off.
+
+A last trial (flow10) routed flow7's repaired database again with the clock nets' wires kept,
+so that the repair's extracted skew would hold. Its detailed route stopped on DRT-1231 at
+the same pins as the incremental route (``u_map/_3646_/A1``, the scan inputs of
+``u_regfile/cue_pts[30]`` and ``out_packets[8]``, and others). Kept clock wires are
+therefore the likely cause of the missing access points, and an incremental ECO route
+should free the clock leaf nets around such pins as well. The change was not kept.
+
+CI (``.ci/run``) passed on a clean clone of commit ded86f1 in 5.5 minutes. Not run: the
+stricter antenna deck.
