@@ -304,6 +304,7 @@ class Chip:
         self.maybe_status = 0
         self.last_removal = 0
         self.maybe_fullness = False
+        self.unsure_fullness_reads = set()
         self.mbist = False
         self.pacing = True
         # a pacer that starts counting at the cue, to show that a case needs the network's tail in F
@@ -900,6 +901,8 @@ class Chip:
         self.state = IDLE
         self.event = None
         self.fullness = 0
+        # F restarts from zero, so a doubt about its earlier value no longer applies
+        self.maybe_fullness = False
         self.datapath_epoch += 1
 
     def do_chip_reset(self, tick, op):
@@ -939,6 +942,8 @@ class Chip:
         else:
             value = self.read(op.address)
             values = [value]
+            if op.address == PACER_FULLNESS and self.maybe_fullness:
+                self.unsure_fullness_reads.add(id(op))
         op.observed.append(values)
 
     # Results

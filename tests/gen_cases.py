@@ -334,9 +334,10 @@ def check_index_reads(case, results):
 
 def merge_reads(case, observations, results):
     maybe = 0
-    maybe_fullness = any(chip.maybe_fullness for _, chip, _ in results)
+    unsure_fullness = set()
     for _, chip, _ in results:
         maybe |= chip.maybe_status
+        unsure_fullness |= chip.unsure_fullness_reads
     for operation in case.ops:
         if operation.code not in (model.OP_READ, model.OP_READ_RANGE, model.OP_CHECK_PIN,
                                   model.OP_OUT_COUNT, model.OP_POLL):
@@ -373,7 +374,7 @@ def merge_reads(case, observations, results):
         mask = rule.mask
         if operation.address == model.STATUS:
             mask &= ~maybe
-        if operation.address == model.PACER_FULLNESS and maybe_fullness:
+        if id(operation) in unsure_fullness:
             mask = 0
         primary = [value_set[0] for value_set in values]
         differing = 0
@@ -987,6 +988,7 @@ def pes_layouts_check(case):
 # A TS reset that lands a tick or two after the last byte of a packet at the pins catches the parser
 # waiting for that byte, which the reset loses. The packet must be discarded, not completed.
 LAST_BYTE_RESETS = ((170, 1.5), (185, 2.25))
+SECOND_CORE_RESET_SLOT = 163
 
 
 def resets(case):
@@ -1046,6 +1048,11 @@ def resets(case):
                note="spi_cs_n raised at the last falling edge")
     case.read(model.VBV_SIZE, exact=True, note="fast release write stored")
 
+    # access unit records written since the core reset, which the chip reset below leaves in the index
+    case.wait_until(slot_tick(start, 125))
+    case.records_before_chip_reset = case.read(model.INDEX_WRITE, mask=0x1FF, exact=True,
+                                               note="network index write address before the chip reset")
+
     # chip reset in the middle of a frame, which it must discard
     case.wait_until(slot_tick(start, 128))
     case.op(model.OP_RESET_IN_FRAME, model.IRQ_ENABLE, data=0x00123400, param=4, note="rst_n during a frame")
@@ -1058,6 +1065,14 @@ def resets(case):
     case.read(model.IRQ_ENABLE, exact=True, note="read back")
     case.read(model.DELAY, exact=True, note="defaults again")
     configure(case)
+
+    # Core reset with fewer records written since the chip reset than before it. The index restarts at
+    # record 0, and the older records above the write address must not reach the pacer.
+    case.wait_until(slot_tick(start, SECOND_CORE_RESET_SLOT))
+    case.records_before_core_reset = case.read(model.INDEX_WRITE, mask=0x1FF, exact=True,
+                                               note="network index write address before the core reset")
+    case.write(model.CTRL, ENABLES | model.CORE_RESET, flags=disturb, note="core reset above older records")
+    case.read(model.INDEX_WRITE, exact=True, note="index write addresses restart")
 
     # TS resets while the network parser waits for the last byte of a video packet
     for slot, offset in LAST_BYTE_RESETS:
@@ -1271,6 +1286,13 @@ def resets_check(case):
         if not any(key == second for _, key in chip.requeued):
             raise CaseError("corner %s: the reset aligned on packet %s did not send %s back" % (timing.name, first, second))
     case.notes.append("reset in the read window sends packet %s back" % (second,))
+    newer = case.records_before_core_reset.data
+    older = case.records_before_chip_reset.data
+    if not 0 < newer < older:
+        raise CaseError("the second core reset follows %d network records, which leaves none of the %d older ones"
+                        " above the write address" % (newer, older))
+    case.notes.append("second core reset leaves network records %d to %d from before the chip reset"
+                      % (newer, older - 1))
 
 
 def corrupt(stream, index, kind, rng):
