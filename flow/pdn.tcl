@@ -18,8 +18,11 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 # SRAM grid
 # The macros' supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4, VDD! only along the bottom 38 um.
 # Metal5 straps every 15 um over each macro cross all of them and meet the TopMetal1 straps above.
+# pdngen drops every core via stack that touches a macro grid's halo. The rows stop 40 um from a macro, but off
+# the row grid the last rail reached 0.04 um into a 40 um halo and lost 28 of its 43 stacks (VSS drop 2.1% in
+# run flow7), so the halo stays just inside the rows' clearance.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
-  RM_IHPSG13_1P_512x32_c2_bm_bist} -grid_over_boundary
+  RM_IHPSG13_1P_512x32_c2_bm_bist} -grid_over_boundary -halo 39.5
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 15.0 -offset 6.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

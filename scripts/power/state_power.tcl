@@ -122,7 +122,24 @@ foreach inst [get_cells *] {
 close $instances
 
 # Static IR drop on the core rail and its ground, fed at the supply pads
+# The flow's wire estimates store their set_layer_rc values in the database, Metal1 at ten times the kit's
+# sheet resistance and the vias at a tenth, and the grid analysis would read those. The layers take the
+# technology LEF's values again first.
 if {[file extension $design] eq ".odb"} {
+  set tech [ord::get_db_tech]
+  set lef [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
+  set layer NULL
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+      set layer [$tech findLayer $name]
+    } elseif {$layer ne "NULL" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)} $line -> value]} {
+      $layer setResistance $value
+      set layer NULL
+    } elseif {[regexp {^END\s} $line]} {
+      set layer NULL
+    }
+  }
+  close $lef
   set_pdnsim_net_voltage -net VDD -voltage 1.2
   set_pdnsim_net_voltage -net VSS -voltage 0.0
   foreach net {VDD VSS} {
