@@ -622,6 +622,87 @@ for {set pass 0} {$pass < 8} {incr pass} {
     break
   }
 }
+
+# Taps above the fanout limit
+# Two SRAMs side by side can take the same tap, which then drives 9 loads (run flow7). The buffer of one then
+# hangs on the other's chain, the one whose delay count is nearest, so the tap keeps a single lead load.
+set shared 0
+set sharers {}
+dict for {macro entry} $leads {
+  lassign $entry buffer taps choice flop_mean count
+  set tap [lindex $taps $choice 0]
+  if {[load_count $tap] <= 8} {
+    continue
+  }
+  set partner {}
+  set distance 99
+  dict for {other other_entry} $leads {
+    lassign $other_entry other_buffer other_taps other_choice other_mean other_count
+    set other_tap [[$other_buffer findITerm A] getNet]
+    if {$other ne $macro && [lindex $other_taps $other_choice 0] eq $tap && $other_count > 0 && $other_tap ne $tap \
+        && abs($other_count - $count) < $distance} {
+      set partner $other
+      set distance [expr {abs($other_count - $count)}]
+    }
+  }
+  if {$partner eq {}} {
+    continue
+  }
+  lassign [dict get $leads $partner] partner_buffer
+  lead_chain $buffer [[$partner_buffer findITerm A] getNet] 0
+  dict set leads $macro [list $buffer $taps $choice $flop_mean [lindex [dict get $leads $partner] 4]]
+  puts "CTS lead of $macro shares the chain of $partner"
+  dict lappend sharers $partner $macro
+  incr shared
+}
+puts "CTS lead chains shared $shared"
+
+# A shared chain drives two buffers, which shortens both leads. Its delay count is set again from the pair's
+# shortest and longest lead, and a step is taken only if it keeps the other end inside the window.
+if {$shared > 0} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics -placement
+    set moved 0
+    dict for {owner macros} $sharers {
+      lassign [dict get $leads $owner] buffer taps choice flop_mean count
+      set group_leads {}
+      foreach macro [concat $owner $macros] {
+        set mean [lindex [dict get $leads $macro] 3]
+        lappend group_leads [expr {$mean - [arrival $macro/A_CLK]}]
+      }
+      set shortest [tcl::mathfunc::min {*}$group_leads]
+      set longest [tcl::mathfunc::max {*}$group_leads]
+      if {$shortest < $lead_low && $count > 0 && $longest + $lead_step <= $lead_high} {
+        incr count -1
+      } elseif {$longest > $lead_high && $shortest - $lead_step >= $lead_low} {
+        incr count
+      } else {
+        continue
+      }
+      lead_chain $buffer [lindex $taps $choice 0] $count
+      foreach macro $macros {
+        set sharer [lindex [dict get $leads $macro] 0]
+        if {[[$sharer findITerm A] getNet] ne "NULL"} {
+          [$sharer findITerm A] disconnect
+        }
+        [$sharer findITerm A] connect [[$buffer findITerm A] getNet]
+        dict set leads $macro [lreplace [dict get $leads $macro] 4 4 $count]
+      }
+      dict set leads $owner [list $buffer $taps $choice $flop_mean $count]
+      incr moved
+    }
+    if {$moved == 0} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  dict for {owner macros} $sharers {
+    foreach macro [concat $owner $macros] {
+      set mean [lindex [dict get $leads $macro] 3]
+      puts [format "CTS shared lead %-44s %6.3f ns before repair" $macro [expr {$mean - [arrival $macro/A_CLK]}]]
+    }
+  }
+}
 detailed_placement
 write_db $::env(FLOW_OUT)/cts_tree.odb
 
@@ -659,6 +740,13 @@ dict for {macro entry} $leads {
   puts [format "CTS lead %-44s %6.3f ns (flops at %6.3f ns, tap %d, %d delay cells)" $macro \
     [expr {$flop_mean - [arrival $macro/A_CLK]}] $flop_mean $choice $count]
 }
+set over_limit {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [load_count $net] > 8} {
+    lappend over_limit "[$net getName] [load_count $net]"
+  }
+}
+puts "CTS clock nets over 8 loads [llength $over_limit] [lrange $over_limit 0 5]"
 set hold_buffers 0
 foreach inst [$block getInsts] {
   if {![string match hold* [$inst getName]]} {

@@ -15,17 +15,7 @@ foreach corner $corners {
 source $::env(FLOW_DIR)/rc.tcl
 source $::env(FLOW_DIR)/routing.tcl
 
-proc slack_summary {step} {
-  set worst 0.0
-  foreach corner $::corners {
-    set scene [sta::find_scene $corner]
-    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    puts [format "ECO %s %s setup %.3f ns, hold %.3f ns" $step $corner $setup $hold]
-    set worst [expr {min($worst, $setup, $hold)}]
-  }
-  return $worst
-}
+source $::env(FLOW_DIR)/eco_common.tcl
 
 # Antennas that detailed routing made, and timing misses on extracted parasitics
 set antennas [check_antennas -report_file $::env(FLOW_OUT)/reports/eco_antennas_before.rpt]
@@ -34,11 +24,7 @@ puts "ECO routed antenna nets $antennas"
 set block [ord::get_db_block]
 remove_fillers
 if {$worst < 0.0} {
-  # Instances before repair, to find what the repair adds, resizes or moves
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
+  set before [placement_snapshot]
 
   # Repair reads the extracted parasitics of every net it leaves alone, the clock tree's among them, so that hold
   # repair sees the routed skew. Repair on placement estimates in run flow6 met setup and hold there and missed
@@ -50,21 +36,7 @@ if {$worst < 0.0} {
   repair_timing -hold -hold_margin 0.08
   slack_summary repaired
 
-  # Only new and resized cells move in legalization: every unchanged cell is locked around it.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq \
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  puts "ECO [llength $locked] cells held in legalization"
+  legalize_changes $before
 }
 
 write_db $::env(FLOW_OUT)/eco_placed.odb

@@ -3,6 +3,7 @@
 # points), twice in run flow6 and again after the nets around those pins had lost their wires. A fresh session
 # analyses pin access for every cell, as the route stage does, so the chip is routed again in full.
 source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 read_db $::env(FLOW_OUT)/eco_placed.odb
 source $::env(FLOW_DIR)/rc.tcl
 source $::env(FLOW_DIR)/routing.tcl
@@ -40,36 +41,8 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 source $::env(FLOW_DIR)/supplies.tcl
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-# Rerouted long nets can break the antenna rule again, so each gets a diode and the router runs once more, up to
-# three times. Fill cells leave the diodes no room, so they go first and come back after.
-for {set round 1} {$round <= 3} {incr round} {
-  set antennas [check_antennas -report_file $reports/eco_antennas_$round.rpt]
-  puts "ECO antenna round $round: $antennas nets"
-  if {$antennas == 0} {
-    break
-  }
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  source $::env(FLOW_DIR)/supplies.tcl
-  detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
-puts "ECO antenna nets [check_antennas -report_file $reports/eco_antennas.rpt]"
-
-# A signal net with two or more pins and no wire is open, and the stage stops on it.
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-puts "ECO unrouted nets [llength $unrouted] [lrange $unrouted 0 9]"
-if {$unrouted ne {}} {
-  error "ECO left [llength $unrouted] nets without wires"
-}
+antenna_rounds {detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1}
+check_unrouted
 
 foreach net $pad_nets {
   $net clearSpecial

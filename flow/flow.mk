@@ -32,14 +32,15 @@ KEY_place = $(call hash,$(KEY_pdn),$(addprefix $(FLOW_DIR)/,constraints.tcl para
   scan_stitch.py place_legal.tcl) $(wildcard $(FLOW_ROOT)/constraints/*.sdc))
 KEY_cts = $(call hash,$(KEY_place),$(FLOW_DIR)/cts.tcl)
 KEY_route = $(call hash,$(KEY_cts),$(FLOW_DIR)/route.tcl)
-KEY_eco_placed = $(call hash,$(KEY_route),$(addprefix $(FLOW_DIR)/,extract.tcl eco.tcl rc.tcl))
-KEY_eco = $(call hash,$(KEY_eco_placed),$(addprefix $(FLOW_DIR)/,eco_route.tcl rc.tcl routing.tcl supplies.tcl))
-KEY_final = $(call hash,$(KEY_eco),$(addprefix $(FLOW_DIR)/,finish.tcl fill.json stream.py))
+KEY_eco_placed = $(call hash,$(KEY_route),$(addprefix $(FLOW_DIR)/,extract.tcl eco.tcl eco_common.tcl rc.tcl))
+KEY_eco = $(call hash,$(KEY_eco_placed),$(addprefix $(FLOW_DIR)/,eco_route.tcl eco_common.tcl rc.tcl routing.tcl supplies.tcl))
+KEY_eco2 = $(call hash,$(KEY_eco),$(addprefix $(FLOW_DIR)/,extract.tcl eco2.tcl eco_common.tcl rc.tcl routing.tcl supplies.tcl))
+KEY_final = $(call hash,$(KEY_eco2),$(addprefix $(FLOW_DIR)/,finish.tcl fill.json stream.py))
 KEY_views = $(call hash,$(KEY_final),$(addprefix $(FLOW_DIR)/,views.tcl view_liberty.tcl view_sdc.tcl))
 KEY_timing = $(call hash,$(KEY_place),$(FLOW_DIR)/report_timing.tcl)
 KEY_congestion = $(call hash,$(KEY_place),$(FLOW_DIR)/report_congestion.tcl $(FLOW_DIR)/routing.tcl)
 
-.PHONY: synth floorplan scan pdn place cts route eco final views timing congestion image flow gds check-floorplan \
+.PHONY: synth floorplan scan pdn place cts route eco eco2 final views timing congestion image flow gds check-floorplan \
   check-floorplan-fails flow-ci FORCE
 CHECK_FLOORPLAN := openroad -python -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.py
 synth: $(FLOW_OUT)/synth.v
@@ -50,6 +51,7 @@ place: $(FLOW_OUT)/place.odb
 cts: $(FLOW_OUT)/cts.odb
 route: $(FLOW_OUT)/route.odb
 eco: $(FLOW_OUT)/eco.odb
+eco2: $(FLOW_OUT)/eco2.odb
 final: $(FLOW_OUT)/final.gds
 views: $(VIEWS_OUT)/views.key
 gds: final
@@ -125,8 +127,23 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.key | $(FLOW_OUT)/eco_placed.odb
 	@grep '^ECO' $(FLOW_OUT)/logs/eco.log
 	$(call took,eco)
 
+# Up to three more ECO rounds, each on the parasitics of the one before and routed incrementally, until one
+# finds nothing to repair
+ECO_ROUNDS := 3
+$(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.key | $(FLOW_OUT)/eco.odb
+	$(call start,eco2)
+	rm -f $(FLOW_OUT)/logs/eco2.log $(FLOW_OUT)/eco2_*.odb
+	from=eco; for round in $$(seq $(ECO_ROUNDS)); do \
+	  $(FLOW_ENV) FLOW_EXTRACT_FROM=$$from $(OPENROAD) $(FLOW_DIR)/extract.tcl >> $(FLOW_OUT)/logs/eco2.log || exit 1; \
+	  $(FLOW_ENV) ECO_FROM=$$from ECO_ROUND=$$round $(OPENROAD_ROUTE) $(FLOW_DIR)/eco2.tcl >> $(FLOW_OUT)/logs/eco2.log || exit 1; \
+	  from=eco2_$$round; \
+	  if grep -q "^ECO round $$round met" $(FLOW_OUT)/logs/eco2.log; then break; fi; \
+	done; cp $(FLOW_OUT)/$$from.odb $(FLOW_OUT)/eco2.odb
+	@grep '^ECO' $(FLOW_OUT)/logs/eco2.log
+	$(call took,eco2)
+
 # Metal fill in the database, then the GDS with active fill and the seal ring
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.key | $(FLOW_OUT)/eco.odb
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.key | $(FLOW_OUT)/eco2.odb
 	$(call start,final)
 	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/logs/final.log
 	$(PYTHON_EXE) $(FLOW_DIR)/stream.py $(FLOW_OUT)/final.def $(FLOW_OUT)/final_fill.gds >> $(FLOW_OUT)/logs/final.log

@@ -69,5 +69,33 @@ top.fill_region(free, pattern.cell_index(), db.Box(0, 0, int(4.6 / dbu), int(5.9
 filled = db.Region(top.begin_shapes_rec(layer(1, 22))).area() * dbu * dbu / 1e6
 print(f"STREAM fill Activ {filled:.2f} mm2 in {free.area() * dbu * dbu / 1e6:.2f} mm2 free of cells")
 
+# Metal2 fill inside the pad cells
+# The signal pads hold 10% Metal2, which left the die's Metal2 below its global density and three 800 um windows
+# at the pad ring below theirs (run flow7). Their free Metal2 area takes 2 um squares 0.6 um apart and 0.6 um
+# clear of every Metal2 shape, outside the seal ring margin.
+pads = db.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")):
+        pads.insert(instance.bbox())
+pads.merge()
+metal2 = db.Region()
+for datatype in (0, 2, 22, 23):
+    metal2.insert(db.RecursiveShapeIterator(layout, top, layer(10, datatype), pads))
+transistors = db.Region(db.RecursiveShapeIterator(layout, top, layer(26, 0), pads))
+free = (pads & inside) - metal2.sized(int(0.6 / dbu)) - transistors.sized(int(1.0 / dbu))
+
+
+def pad_fill():
+    return db.Region(db.RecursiveShapeIterator(layout, top, layer(10, 22), pads)).area()
+
+
+before = pad_fill()
+pattern = layout.create_cell("FILL_Metal2Pad")
+pattern.shapes(layer(10, 22)).insert(db.Box(0, 0, int(2.0 / dbu), int(2.0 / dbu)))
+top.fill_region(free, pattern.cell_index(), db.Box(0, 0, int(2.0 / dbu), int(2.0 / dbu)),
+                db.Vector(int(2.6 / dbu), 0), db.Vector(0, int(2.6 / dbu)), die.p1)
+filled = (pad_fill() - before) * dbu * dbu / 1e6
+print(f"STREAM fill Metal2 {filled:.2f} mm2 over the pads in {free.area() * dbu * dbu / 1e6:.2f} mm2 free")
+
 layout.write(gds_file)
 print(f"STREAM wrote {gds_file}")

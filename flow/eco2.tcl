@@ -1,0 +1,154 @@
+# Later ECO rounds: repair from the rerouted chip's own extraction, then an incremental route
+# Each round reads the database and parasitics of the one before and writes eco2_ROUND.odb.
+set corners {slow typ fast}
+set round $::env(ECO_ROUND)
+set from $::env(ECO_FROM)
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+read_db $::env(FLOW_OUT)/$from.odb
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints flow
+foreach corner $corners {
+  read_spef -corner $corner $::env(FLOW_OUT)/${from}_$corner.spef
+}
+source $::env(FLOW_DIR)/rc.tcl
+source $::env(FLOW_DIR)/routing.tcl
+set reports $::env(FLOW_OUT)/reports
+set block [ord::get_db_block]
+
+proc free_wire {net} {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+
+# Clock nets by the box of their pins
+# A kept clock wire beside a moved or new cell left pins of unchanged cells there without an access point
+# (DRT-1231, runs flow6 and flow10), so the clock nets around each change lose their wires as well.
+set clock_boxes {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$xs ne {}} {
+    lappend clock_boxes [list $net [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  }
+}
+
+# Instances in bins of 20 um
+set bin 20000
+set bins {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [$inst isPad]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+}
+
+# Nets to reroute around a point: the nets of every cell within 5 um and the clock nets whose pins span it
+proc free_around {x y} {
+  global bins bin clock_boxes
+  set margin 5000
+  set freed 0
+  for {set bx [expr {($x - $margin) / $bin}]} {$bx <= ($x + $margin) / $bin} {incr bx} {
+    for {set by [expr {($y - $margin) / $bin}]} {$by <= ($y + $margin) / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} {
+        continue
+      }
+      foreach inst [dict get $bins $bx,$by] {
+        lassign [$inst getLocation] ix iy
+        if {abs($ix - $x) <= $margin && abs($iy - $y) <= $margin} {
+          foreach term [$inst getITerms] {
+            if {[$term getNet] ne "NULL"} {
+              incr freed [free_wire [$term getNet]]
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach entry $clock_boxes {
+    lassign $entry net x0 y0 x1 y1
+    if {$x >= $x0 - $margin && $x <= $x1 + $margin && $y >= $y0 - $margin && $y <= $y1 + $margin} {
+      incr freed [free_wire $net]
+    }
+  }
+  return $freed
+}
+
+set worst [slack_summary "round $round routed"]
+set slew_pins [sta::max_slew_violation_count]
+set cap_pins [sta::max_capacitance_violation_count]
+puts "ECO round $round routed: slew $slew_pins pins, capacitance $cap_pins pins, antenna nets\
+  [check_antennas -report_file $reports/eco2_${round}_antennas_before.rpt]"
+if {$worst >= 0.0 && $slew_pins == 0 && $cap_pins == 0} {
+  puts "ECO round $round met"
+} else {
+  remove_fillers
+  global_route -start_incremental
+  set before [placement_snapshot]
+
+  # A net that repair adds or changes is timed on estimates until the next extraction, and new buffers on long
+  # wires came out up to 18% over their capacitance limit and 0.13 ns slower once routed (run flow11). Repair
+  # therefore aims at 80% of the slew and capacitance limits and keeps a setup margin of 0.1 ns.
+  repair_design -max_wire_length 400 -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05
+  slack_summary "round $round repaired"
+  legalize_changes $before
+
+  set changed 0
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {![unchanged $before $inst] && ![$inst isBlock] && ![$inst isPad]} {
+      incr changed
+      lassign [$inst getLocation] x y
+      incr freed [free_around $x $y]
+    }
+  }
+  puts "ECO $changed cells changed, $freed nets lose their wires"
+  global_route -end_incremental -congestion_report_file $reports/eco2_${round}_congestion.rpt
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  source $::env(FLOW_DIR)/supplies.tcl
+
+  # Detailed route, again after each DRT-1231 with the nets around the named pins freed too
+  proc route_changes {} {
+    detailed_route -output_drc $::env(FLOW_OUT)/reports/eco2_${::round}_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    if {![catch {tee -variable route_log route_changes} message]} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {$pins eq {} || $attempt == 4} {
+      error "ECO detailed route failed: $message"
+    }
+    set freed 0
+    foreach {match pin} $pins {
+      set pin [string map {\\ {}} $pin]
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      lassign [$inst getLocation] x y
+      incr freed [free_around $x $y]
+    }
+    puts "ECO round $round route attempt $attempt: [expr {[llength $pins] / 2}] pins without access, $freed more nets lose their wires"
+  }
+  unset route_log
+  antenna_rounds route_changes
+  check_unrouted
+}
+
+write_db $::env(FLOW_OUT)/eco2_$round.odb
