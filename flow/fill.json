@@ -67,13 +67,17 @@
       "non-opc": {
         "datatype": 22,
         "width": [
-          5.0
-        ],
-        "height": [
+          5.0,
+          3.0,
           2.0
         ],
-        "space_to_fill": 1.2,
-        "space_to_non_fill": 1.0
+        "height": [
+          2.0,
+          2.0,
+          2.0
+        ],
+        "space_to_fill": 0.7,
+        "space_to_non_fill": 0.6
       }
     },
     "Metal5": {
