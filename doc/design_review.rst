@@ -30,8 +30,8 @@ the named flow run), or "open" (measured and still missed).
      - Splice machinery reacts only to events. An idle front end is gated. ``A_WEN`` and
        ``A_REN`` are low when ``A_MEN`` is low. S is budgeted under 10% of full load.
      - per-state power on the placed and the final netlist
-     - open: partial 82.8% and idle 27.3% of full on the final netlist (estimate, run
-       power-flow7), after three attempts
+     - open: partial 83.3% and idle 27.6% of full on the final netlist (estimate, run
+       power-flow12), after three attempts
    * - R2
      - Two independent pacers at a splice: the decoder holds the network's tail plus a
        large insertion I-frame and overflows, though each model stays in bounds.
@@ -47,7 +47,7 @@ the named flow run), or "open" (measured and still missed).
      - No synchronizer in the SPI domain; reset released at once by ``spi_cs_n`` falling,
        completed frame held until the core takes it.
      - testbench runs ``resets`` and ``spi``; recovery check in sign-off timing
-     - tested; recovery and removal met on the routed chip (flow6 and flow7 sign-off)
+     - tested; recovery and removal met on the routed chip (flow6, flow7 and flow12 sign-off)
    * - R4
      - A core or TS reset alone clears one side of the output path, so the FIFO level is
        wrong for good and stale bytes leave as a short packet.
@@ -62,8 +62,8 @@ the named flow run), or "open" (measured and still missed).
      - ``spi_mosi`` and ``spi_cs_n`` are captured on the falling edge that ends the bit;
        ``spi_miso`` is launched on the rising edge. Both get a full period.
      - sign-off timing of the SPI ports; bench drives mode 0 edges
-     - tested; the SPI port budgets met on the routed chip in every mode (flow6 and flow7
-       sign-off)
+     - tested; the SPI port budgets met on the routed chip in every mode (flow6, flow7 and
+       flow12 sign-off)
    * - R6
      - A PTS or DTS straddling two 64-bit words: the carry of the new value is not known
        when the earlier word is substituted.
@@ -77,9 +77,9 @@ the named flow run), or "open" (measured and still missed).
      - medium
      - Each macro is clocked 0.6 to 1.0 ns ahead of its wrapper flops.
      - clock tree run record
-     - tested at the clock tree (flow7: leads 0.778 to 0.992 ns, 48 hold buffers at macro
-       pins); hold on the routed chip still misses at four endpoints elsewhere (flow7
-       sign-off)
+     - tested at the clock tree (flow12: leads 0.600 to 0.991 ns, four pairs of SRAMs on
+       shared lead chains, 59 hold buffers at macro pins); no SRAM input misses hold on the
+       routed chip, where one scan link elsewhere still does (flow12 sign-off)
    * - R8
      - BIST entry and exit: an access next to an ``A_BIST_EN`` change, and slot state
        pointing at March data afterwards.
@@ -195,7 +195,7 @@ the named flow run), or "open" (measured and still missed).
        after a disable keep the gate open.
      - every testbench run (pins and unit handshakes equal cycle by cycle to the design
        without the gate); assertion in ``tss_core``; per-state power
-     - open: idle 27.3% of full on the final netlist (estimate, run power-flow7)
+     - open: idle 27.6% of full on the final netlist (estimate, run power-flow12)
    * - P1
      - The plan counts 50 signal pads and 14 on the south edge, but its own list has 13 south
        signals and 49 in all, so the 70-pad ring cannot be filled with the listed pads.

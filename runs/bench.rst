@@ -73,3 +73,40 @@ specification leaves free (17, 29) or are never read (8, 32). Three are covered 
 logic (7, 24, 31), and one needs a failing macro (3). The lock check was left out of mut-1,
 because mut-base failed it on the ``against`` keys of ``signoff/elbert_tss.toml``, which
 is not locked.
+
+bench v5: a second core reset under old index records (run mut-2)
+=================================================================
+
+Mutant 91 takes the reset off the pacer's index read pointer. After a core reset the
+access-unit index is written again from address 0, so a pointer that kept its old value
+would read records from before the reset. Nothing in the cases reached that state, since
+every core reset came before the index had wrapped past its first records.
+
+The resets case now gives a second core reset at slot 163. By then fewer index records have
+been written since the chip reset than before it, so older on-air records lie above the
+write address, and the pacer must ignore them. Two INDEX_WRITE reads set this up, and the
+case generator stops with an error if the condition no longer holds. A third read checks
+that the write address restarts at 0. The reference model used to keep its "fullness
+unknown" flag across a datapath reset, which masked every PACER_FULLNESS read in the case;
+it now drops the flag at each reset, and the final read is checked exactly (7). With the
+mutant it reads 13.
+
+=========================  ==================  ==================
+figure                     mut-1               mut-2
+=========================  ==================  ==================
+bench                      pass, 17 of 17      pass, 17 of 17
+lines / branches           98.3% / 98.2%       98.3% / 98.2%
+mutants over all modules   22 of 30 (73.3%)    23 of 30 (76.7%)
+mutants in control logic   17 of 20 (85.0%)    17 of 20 (85.0%)
+all twelve runs            54 s wall (bench)   12.6 s simulated cpu
+=========================  ==================  ==================
+
+In mut-2 the assembler's back-end gate term (24) was proved equivalent and replaced by a
+mutant that the ``timebase`` run catches, so one of the eight survivors of mut-1 left by
+proof rather than by a test. Where that proof does not finish it comes back as a survivor.
+The other seven survivors over all modules were compared pin by pin (``ts_out``,
+``spi_miso``, ``cue_irq``, ``scan_out``) in every core cycle of the twelve runs, and none
+changed a pin. Mutants 3 and 92 in the BIST controller show only with a failing macro. A
+trial outside the repository forced one read bit of one lookahead macro: the design
+reported BIST_STATUS 0x13 and both mutants missed it. The sign-off bench may not reach
+into the design, so the project has no test that injects it.

@@ -46,3 +46,29 @@ pass-through state the network front end, the back end and the FIFOs run as they
 full load. Next: move the tree's balancing delay behind the gates, and run the estimate
 again on a routed database. Not run: the estimate on a routed database, and a check of the
 SRAM energy against the access counts.
+
+Run power-flow12: the final netlist of flow12
+=============================================
+
+The three load states ran on the final netlist of flow12 with its typical-corner SPEF.
+Between flow7 and flow12 the SRAM grid got back the via stacks of two VSS rails, and the IR
+analysis now reads the technology LEF's layer resistances rather than the values that the
+flow's wire estimates store in the database.
+
+=====================  ===============  ===============
+figure                 power-flow7      power-flow12
+=====================  ===============  ===============
+full, core             8.746 mW         9.466 mW
+partial, core          7.241 mW         7.885 mW
+idle, standard cells   2.198 mW         2.417 mW
+partial / full         82.8%            83.3%
+idle / full (cells)    27.3%            27.6%
+clock network, full    4.933 mW         5.542 mW
+IR drop, full, VDD     0.403%           0.135%
+IR drop, full, VSS     2.108%           0.101%
+=====================  ===============  ===============
+
+The IR drop now meets 1.6% with a wide margin. Full-load power rose by 0.7 mW, most of it in
+the clock network, where the tree stage added leaf buffers for far sinks and the ECO rounds
+buffered every wire over 400 um. The two ratios still miss and stay listed in
+``signoff/pending``. Not run: the partial and idle states on the trial eco3 database.

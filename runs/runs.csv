@@ -14,3 +14,8 @@ flow7,9b23a1d,routed+gds,-0.040,-0.217,-0.122,0,M2 density,61983,2570.40,second 
 power-flow7,9b23a1d,routed,,,,,,,2570.40,load-state power on the final netlist of flow7: partial 82.8%, idle 27.3%, own IR 2.108% on VSS (sign-off ir passes)
 flow8,trial,routed+gds,-0.550,-0.550,-0.079,0,,,2570.40,trial from flow7's placement: leaf group buffers, 400 um wire limit, regrouped SRAM lead taps (leads down to 0.461 ns, taken out); clock check passes; slew 4 and capacitance 26 pins (runs/flow7.rst)
 flow10,trial,eco route,,,,,,,2570.40,flow7's repaired database routed again with clock wires kept: detailed route stopped on DRT-1231 at the pins of the incremental trial (runs/flow7.rst)
+mut-2,ac9c2ad,bench,,,,,,,,mutants on the RTL with the new resets case: 23 of 30 over all modules and 17 of 20 in control (runs/bench.rst)
+flow11,trial,routed+gds,-0.075,-0.075,0.000,0,M4 window,,2570.40,old grid; incremental ECO round after the whole-chip route: hold met at every corner, clock check passes, capacitance 13 pins, 2 antenna nets; pad Metal2 fill gives 41.3% (runs/flow12.rst)
+flow12,088db8c,routed+gds,-0.470,-0.470,-0.101,0,M2 window,66360,2570.40,third complete sign-off run (SIGNOFF FAIL, 25 passed); grid via stacks restored, shared SRAM lead chains, one incremental ECO round; capacitance 2 pins; ts_clk insertion 3.446 ns extracted (runs/flow12.rst)
+eco3,trial,routed+gds,-0.940,-0.940,-0.068,0,,,2570.40,a further incremental ECO round on flow12: 317 cells changed, setup worse at the scan_in[2] path, capacitance 4 pins; taken out (runs/flow12.rst)
+power-flow12,088db8c,routed,,,,,,,2570.40,load-state power on the final netlist of flow12: partial 83.3%, idle 27.6%, own IR 0.135% on VDD and 0.101% on VSS
