@@ -11,10 +11,10 @@ spliced stream on a third TS port. The core runs at 108 MHz with 12 SRAM macros 
 ![placed layout of run flow12: pads, the twelve SRAMs and the cell density](doc/layout.png)
 
 The design is **not signed off**. The latest complete sign-off run (flow12) was made on the
-routed GDS with seal ring and fill of the flow at commit 088db8c and ended in SIGNOFF FAIL: 25 checks passed, drc failed on one Metal2 window
-(since listed), and mutants, slack and electrical stayed open.
-Each miss stands in `signoff/pending` with its figure and cause, and the record of the run is
-`runs/flow12.rst`. Figures marked "estimate" rest on the SRAMs' Liberty power.
+routed GDS with seal ring and fill of the flow at commit 088db8c and ended in SIGNOFF FAIL.
+25 checks passed, drc failed on one Metal2 window (listed since), and mutants, slack and
+electrical stayed open. Each miss stands in `signoff/pending` with its figure and cause, and
+the record of the run is `runs/flow12.rst`. Figures marked "estimate" rest on the SRAMs' Liberty power.
 
 The RTL was frozen at commit 5da9dff. Two changes followed, each for a timing report of
 the flow7 tree stage: `scan_out` and `cue_irq` moved to the 16 mA output pad, whose 3.9 ns
