@@ -136,5 +136,5 @@ Not run or not checked
 The trial flow11 was judged for parasitics, slack, electrical, clocks, antenna, routing and
 DRC only, and the trial eco3 for parasitics, slack, electrical, clocks and antenna only. The
 SRAM leads are the tree stage's estimates and were not measured on the extracted chip. The
-stricter antenna deck was not run. CI passed on a clean clone of commit ee4e513 in 6.6
-minutes; the later flow changes touch only stages after placement, which CI does not run.
+stricter antenna deck was not run. CI passed on clean clones of commit ee4e513 (6.6
+minutes) and of commit 8310711 (5.3 minutes).
