@@ -7,7 +7,9 @@ source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
 read_db $::env(FLOW_OUT)/$from.odb
-set_dont_use $dont_use
+# No buf_1 in ECO repair: a buf_1 that repair put on a long wire drove 0.295 pF with 1.36 ns of delay once routed,
+# in the assembler's worst path of release run 2.
+set_dont_use [concat $dont_use sg13g2_buf_1]
 set ::clock_tree_built 1
 read_constraints flow
 foreach corner $corners {
@@ -26,36 +28,37 @@ proc free_wire {net} {
   return 0
 }
 
-# Clock nets by the box of their pins
+# Clock nets by the box of their pins, and instances in bins of 20 um, read once the changes are placed
 # A kept clock wire beside a moved or new cell left pins of unchanged cells there without an access point
 # (DRT-1231, runs flow6 and flow10), so the clock nets around each change lose their wires as well.
-set clock_boxes {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach term [$net getITerms] {
-    lassign [[$term getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  if {$xs ne {}} {
-    lappend clock_boxes [list $net [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-      [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-  }
-}
-
-# Instances in bins of 20 um
 set bin 20000
-set bins {}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock] || [$inst isPad]} {
-    continue
+proc index_placement {} {
+  global block bins bin clock_boxes
+  set clock_boxes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {$xs ne {}} {
+      lappend clock_boxes [list $net [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
   }
-  lassign [$inst getLocation] x y
-  dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+  set bins {}
+  foreach inst [$block getInsts] {
+    if {[$inst isBlock] || [$inst isPad]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    dict lappend bins "[expr {$x / $bin}],[expr {$y / $bin}]" $inst
+  }
 }
 
 # Nets to reroute around a point: the nets of every cell within the margin and the clock nets whose pins span it
@@ -104,8 +107,12 @@ proc electrical_misses {check} {
 set worst [slack_summary "round $round routed"]
 set slew_pins [electrical_misses -max_slew]
 set cap_pins [electrical_misses -max_capacitance]
+# Delay chains, slow clock pins and early port registers are mended in the first ECO, ahead of its full route;
+# here they are only counted.
 puts "ECO round $round routed: slew $slew_pins pins, capacitance $cap_pins pins, antenna nets\
-  [check_antennas -report_file $reports/eco2_${round}_antennas_before.rpt]"
+  [check_antennas -report_file $reports/eco2_${round}_antennas_before.rpt], delay chains\
+  [llength [delay_chains]], clock nets over 0.25 ns [llength [slow_clock_nets]], early port registers\
+  [llength [early_port_registers "round $round"]]"
 if {$worst >= 0.0 && $slew_pins == 0 && $cap_pins == 0} {
   puts "ECO round $round met"
 } else {
@@ -115,14 +122,17 @@ if {$worst >= 0.0 && $slew_pins == 0 && $cap_pins == 0} {
 
   # A net that repair adds or changes is timed on estimates until the next extraction, and new buffers on long
   # wires came out up to 18% over their capacitance limit and 0.13 ns slower once routed (run flow11). Repair
-  # therefore aims at 70% of the slew and capacitance limits and keeps a setup margin of 0.1 ns. Hold repaired
+  # therefore aims at 70% of the slew and capacitance limits and keeps a setup margin of 0.5 ns: a second round
+  # with 0.5 ns and no buf_1 took the routed worst slack from -1.71 to -0.80 ns (trial eco3b), and most of what
+  # was left lay in a delay chain, which the first ECO now takes out. Hold repaired
   # to +0.05 ns came out at -0.10 ns on a scan link once rerouted (run flow12), so hold keeps 0.15 ns.
   repair_design -max_wire_length 400 -slew_margin 30 -cap_margin 30
-  repair_timing -setup -setup_margin 0.1 -repair_tns 100
+  repair_timing -setup -setup_margin 0.5 -repair_tns 100
   repair_timing -hold -hold_margin 0.15
   slack_summary "round $round repaired"
   legalize_changes $before
 
+  index_placement
   set changed 0
   set freed 0
   foreach inst [$block getInsts] {

@@ -128,9 +128,9 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.key | $(FLOW_OUT)/eco_placed.odb
 	$(call took,eco)
 
 # More ECO rounds, each on the parasitics of the one before and routed incrementally, until one finds nothing to
-# repair. One round is run: in run flow12 the route of a round with more changes stopped on DRT-1231 at pins of
-# unchanged cells, where one round had routed clean in trial run flow11.
-ECO_ROUNDS := 1
+# repair. Two rounds are run: the second mends what the first one's route brought back (trial eco3b routed a second
+# round clean; in run flow12 the route of a round with more changes had stopped on DRT-1231 at unchanged pins).
+ECO_ROUNDS := 2
 $(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.key | $(FLOW_OUT)/eco.odb
 	$(call start,eco2)
 	rm -f $(FLOW_OUT)/logs/eco2.log $(FLOW_OUT)/eco2_*.odb

@@ -97,5 +97,34 @@ top.fill_region(free, pattern.cell_index(), db.Box(0, 0, int(2.0 / dbu), int(2.0
 filled = (pad_fill() - before) * dbu * dbu / 1e6
 print(f"STREAM fill Metal2 {filled:.2f} mm2 over the pads in {free.area() * dbu * dbu / 1e6:.2f} mm2 free")
 
+# Metal1 fill in the rows of fill cells
+# A row of fill cells holds only its two supply rails on Metal1, and the strips of rows that the logic leaves empty
+# at 53% utilization put three 800 um windows at the die corners at 23.0 to 23.7% (release run 2, limit 25%).
+# The database's Metal1 fill (2 x 5 um) fits no row. Between the rails of each run of fill cells go 2 um squares,
+# 0.6 um apart and 0.6 um clear of every Metal1 shape of the cell layouts, the rails and the routes.
+fillers = db.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith("sg13g2_fill_"):
+        fillers.insert(instance.bbox())
+fillers.merge()
+metal1 = db.Region()
+for datatype in (0, 2, 22, 23):
+    metal1.insert(db.RecursiveShapeIterator(layout, top, layer(8, datatype), fillers.sized(int(1.0 / dbu))))
+free = (fillers & inside) - metal1.sized(int(0.6 / dbu))
+
+
+def row_fill():
+    return db.Region(top.begin_shapes_rec(layer(8, 22))).area()
+
+
+before = row_fill()
+pattern = layout.create_cell("FILL_Metal1Row")
+pattern.shapes(layer(8, 22)).insert(db.Box(0, 0, int(2.0 / dbu), int(2.0 / dbu)))
+# Without an origin each strip takes its own grid, so the squares sit between the rails of every row.
+top.fill_region(free, pattern.cell_index(), db.Box(0, 0, int(2.0 / dbu), int(2.0 / dbu)),
+                db.Vector(int(2.6 / dbu), 0), db.Vector(0, int(2.6 / dbu)), None)
+filled = (row_fill() - before) * dbu * dbu / 1e6
+print(f"STREAM fill Metal1 {filled:.2f} mm2 in rows of fill cells, {free.area() * dbu * dbu / 1e6:.2f} mm2 free")
+
 layout.write(gds_file)
 print(f"STREAM wrote {gds_file}")
