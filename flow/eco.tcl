@@ -9,12 +9,15 @@ read_db $::env(FLOW_OUT)/route.odb
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set ::clock_tree_built 1
 
-# The SPEF goes in after the constraints, whose port loads it would otherwise time wrongly.
+# The SPEF goes in after the constraints, whose port loads it would otherwise time wrongly. Placement estimates
+# go in ahead of it, so that a net that repair changes is estimated again from its pins instead of losing its wire
+# (EST-0027): a buffer that repair put on a routed net was timed with no wire at all without them.
 read_constraints flow
+source $::env(FLOW_DIR)/rc.tcl
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $::env(FLOW_OUT)/route_$corner.spef
 }
-source $::env(FLOW_DIR)/rc.tcl
 source $::env(FLOW_DIR)/routing.tcl
 
 source $::env(FLOW_DIR)/eco_common.tcl
@@ -35,13 +38,11 @@ if {$worst < 0.0 || $chains ne {} || $clock_nets ne {} || $early ne {}} {
   mend_chains_and_clocks $chains $clock_nets $early
 
   # Repair reads the extracted parasitics of every net it leaves alone, the clock tree's among them, so that hold
-  # repair sees the routed skew. Repair on placement estimates in run flow6 met setup and hold there and missed
-  # both by 0.22 and 0.27 ns once extracted. A net that repair changes loses its SPEF parasitics (EST-0027), and
-  # the margins allow for that.
-  # Wires over 400 um get buffers, since a net that repair changes has no parasitics here.
-  # Setup keeps 0.5 ns, since the nets that repair adds have no wire here: with 0.1 ns the worst path came back
-  # 1.5 to 1.8 ns short once routed (release run 2). Any delay chain that the setup repair strings is taken out
-  # again before the hold repair.
+  # repair sees the routed skew. Repair on placement estimates alone in run flow6 met setup and hold there and
+  # missed both by 0.22 and 0.27 ns once extracted.
+  # Setup keeps 0.5 ns for the detours that the route gives the changed nets: with 0.1 ns and no wire on them the
+  # worst path came back 1.5 to 1.8 ns short once routed (release run 2). Any delay chain that the setup repair
+  # strings is taken out again before the hold repair.
   repair_design -max_wire_length 400
   repair_timing -setup -setup_margin 0.5 -repair_tns 100
   set chains [delay_chains]

@@ -11,11 +11,13 @@ read_db $::env(FLOW_OUT)/$from.odb
 # in the assembler's worst path of release run 2.
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set ::clock_tree_built 1
+# Placement estimates ahead of the SPEF, for the nets that repair changes
 read_constraints flow
+source $::env(FLOW_DIR)/rc.tcl
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $::env(FLOW_OUT)/${from}_$corner.spef
 }
-source $::env(FLOW_DIR)/rc.tcl
 source $::env(FLOW_DIR)/routing.tcl
 set reports $::env(FLOW_OUT)/reports
 set block [ord::get_db_block]
@@ -120,12 +122,12 @@ if {$worst >= 0.0 && $slew_pins == 0 && $cap_pins == 0} {
   global_route -start_incremental
   set before [placement_snapshot]
 
-  # A net that repair adds or changes is timed on estimates until the next extraction, and new buffers on long
-  # wires came out up to 18% over their capacitance limit and 0.13 ns slower once routed (run flow11). Repair
-  # therefore aims at 70% of the slew and capacitance limits and keeps a setup margin of 0.5 ns: a second round
-  # with 0.5 ns and no buf_1 took the routed worst slack from -1.71 to -0.80 ns (trial eco3b), and most of what
-  # was left lay in a delay chain, which the first ECO now takes out. Hold repaired
-  # to +0.05 ns came out at -0.10 ns on a scan link once rerouted (run flow12), so hold keeps 0.15 ns.
+  # A net that repair adds or changes is timed on placement estimates until the next extraction, and new buffers
+  # on long wires came out up to 18% over their capacitance limit and 0.13 ns slower once routed (run flow11).
+  # Repair therefore aims at 70% of the slew and capacitance limits and keeps a setup margin of 0.5 ns: a second
+  # round with 0.5 ns and no buf_1 took the routed worst slack from -1.71 to -0.80 ns (trial eco3b), and most of
+  # what was left lay in a delay chain, which the first ECO now takes out. Hold repaired to +0.05 ns came out at
+  # -0.10 ns on a scan link once rerouted (run flow12), so hold keeps 0.15 ns.
   repair_design -max_wire_length 400 -slew_margin 30 -cap_margin 30
   repair_timing -setup -setup_margin 0.5 -repair_tns 100
   repair_timing -hold -hold_margin 0.15

@@ -212,8 +212,10 @@ proc repair_clock_net {net index} {
 # core_clk port registers too early
 # Sign-off holds the clock arrivals of the registers at a clock's ports within 0.5 ns of their mean. The BIST
 # status registers, on the short tree of the BIST clock gate, came 0.503 ns early at the slow corner in release
-# run 2 and 0.25 ns early on this flow's parasitics. A port register more than 0.1 ns before the mean here takes a
-# delay cell in front of its clock pin.
+# run 2 and 0.25 ns early on this flow's parasitics, and sign-off's own extraction reads them about 0.25 ns
+# earlier than this flow's. A port register more than 0.1 ns before the mean here takes a chain of dlygate4sd1_1
+# cells in front of its clock pin, about 0.21 ns each at the slow corner, enough to bring it 0.1 ns past the
+# mean: one cell left bist_done 0.26 ns early once routed (release run 3).
 proc clock_pin_of {cell} {
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin lib_pin_name] eq "CLK"} {
@@ -249,8 +251,10 @@ proc early_port_registers {label} {
   set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   set early {}
   dict for {name arrival} $arrivals {
+    puts [format "ECO %s: port register %s clock at %.3f ns" $label $name $arrival]
     if {$arrival < $mean - 0.1} {
-      lappend early [sta::sta_to_db_inst [dict get $ports $name]]
+      set count [expr {int(ceil(($mean - $arrival + 0.1) / 0.21))}]
+      lappend early [list [sta::sta_to_db_inst [dict get $ports $name]] $count]
     }
   }
   puts [format "ECO %s: %d core_clk port registers, mean clock arrival %.3f ns, %d more than 0.1 ns early" \
@@ -258,19 +262,22 @@ proc early_port_registers {label} {
   return $early
 }
 
-proc delay_clock_pin {inst index} {
+proc delay_clock_pin {inst count index} {
   set block [ord::get_db_block]
   set term [$inst findITerm CLK]
   set net [$term getNet]
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] clock_eco_delay_$index]
-  set branch [odb::dbNet_create $block clock_eco_delay_${index}_net]
-  $branch setSigType CLOCK
   $term disconnect
-  $term connect $branch
-  [$delay findITerm A] connect $net
-  [$delay findITerm X] connect $branch
-  $delay setLocation {*}[$inst getLocation]
-  $delay setPlacementStatus PLACED
+  for {set step 0} {$step < $count} {incr step} {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] clock_eco_delay_${index}_$step]
+    set branch [odb::dbNet_create $block clock_eco_delay_${index}_${step}_net]
+    $branch setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $branch
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    set net $branch
+  }
+  $term connect $net
 }
 
 # Delay chains out, clock pins mended, ahead of the repair that times the result. Returns the cells whose nets
@@ -301,10 +308,11 @@ proc mend_chains_and_clocks {chains clock_nets early} {
     lappend touched [[driver_term $net] getInst]
     incr index
   }
-  foreach inst $early {
-    delay_clock_pin $inst $index
+  foreach entry $early {
+    lassign $entry inst count
+    delay_clock_pin $inst $count $index
     lappend touched $inst
-    puts "ECO port register [$inst getName] takes clock_eco_delay_$index"
+    puts "ECO port register [$inst getName] takes $count delay cells, clock_eco_delay_${index}_*"
     incr index
   }
 

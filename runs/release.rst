@@ -135,3 +135,47 @@ SRAM selects, floorplan and pins), and every ``-fails`` target failed as it must
 gate-level BIST and scan cases (run gls-release2) pass at slow and fast, and are listed in
 ``doc/integration.rst``. The ten worst paths of each mode are in
 ``runs/worst-paths-release2.txt``.
+
+Release run 3: the ECO with delay chains, clock nets and port registers mended
+==============================================================================
+
+Release run 3 built commit 1c01f5c from a clean clone, reusing release run 2's stages up to
+the route by their keys, and stopped in the second ECO round when the machine was shut
+down. Its figures are the flow's own, read from the stage logs during the run, and nothing
+of it was judged by sign-off.
+
+The first ECO found two delay chains of 22 ``rebuffer`` cells each in the assembler, which
+the route stage's repair had strung, and took them out. It mended three clock nets whose
+register pins saw more than 0.25 ns of slew (one far load of the ``side_hold`` net behind a
+``buf_8`` of its own, one driver resized to ``buf_8``), and gave ``cue_irq``, ``bist_fail``
+and ``bist_done`` one ``dlygate4sd1_1`` each in front of their clock pins.
+
+==================================  ===========  ==========
+stage (slow corner)                 setup        hold
+==================================  ===========  ==========
+first ECO, repaired, estimate       0.000        0.086
+first ECO, routed and extracted     -0.893       -0.192
+second ECO round 1, extracted       -0.826       0.048
+==================================  ===========  ==========
+
+The setup miss after the first ECO's route is half of release run 2's at the same point
+(-1.770 ns). The worst path ran from ``head_word[25]`` to ``write_data[33]`` in the
+assembler. Its launching flop saw its clock at 5.52 ns and the capturing one at 4.41 ns, and
+one net on it, driven by a ``buf_2``, carried 0.301 pF once routed (about 1.27 ns). The
+first round of the second ECO repaired 605 cells, and its route was in progress at the
+stop.
+
+The port registers' clocks came at 5.30 (``cue_irq``), 4.96 (``bist_fail``) and 4.84 ns
+(``bist_done``) against a mean of 5.10 ns on the flow's parasitics, so one delay cell was
+not enough for ``bist_done``. The ECO now sizes the chain to the register's distance from
+the mean.
+
+Repair on extracted parasitics leaves every net that it changes without a wire (EST-0027),
+so a resized driver or a new buffer on a long net is timed as if the net had no length.
+That is why each ECO repaired the worst path to zero and the route brought most of it back.
+The ECO stages now make placement estimates for every net before they read the SPEF, so a
+changed net is estimated again from its pins. On the route of release run 4, a ``buf_4``
+put halfway along a routed net of 0.056 pF left the driver's part of it with no wire
+without the estimates and with 0.031 pF of estimated wire with them. Nets that no repair
+touches keep their extracted values either way (worst setup -1.462 ns and hold -0.457 ns
+at the slow corner on both).
