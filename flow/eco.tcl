@@ -9,18 +9,12 @@ read_db $::env(FLOW_OUT)/route.odb
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set ::clock_tree_built 1
 
-# The SPEF goes in after the constraints, whose port loads it would otherwise time wrongly. Placement estimates
-# go in ahead of it, so that a net that repair changes is estimated again from its pins instead of losing its wire
-# (EST-0027): a buffer that repair put on a routed net was timed with no wire at all without them.
-read_constraints flow
-source $::env(FLOW_DIR)/rc.tcl
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $::env(FLOW_OUT)/route_$corner.spef
-}
-source $::env(FLOW_DIR)/routing.tcl
-
+# The SPEF goes in after the constraints, whose port loads it would otherwise time wrongly.
 source $::env(FLOW_DIR)/eco_common.tcl
+read_constraints flow
+set parasitics_from route
+read_parasitics $parasitics_from
+source $::env(FLOW_DIR)/routing.tcl
 
 # Antennas that detailed routing made, and timing misses on extracted parasitics
 set antennas [check_antennas -report_file $::env(FLOW_OUT)/reports/eco_antennas_before.rpt]

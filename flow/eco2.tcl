@@ -11,13 +11,9 @@ read_db $::env(FLOW_OUT)/$from.odb
 # in the assembler's worst path of release run 2.
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set ::clock_tree_built 1
-# Placement estimates ahead of the SPEF, for the nets that repair changes
 read_constraints flow
-source $::env(FLOW_DIR)/rc.tcl
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $::env(FLOW_OUT)/${from}_$corner.spef
-}
+set parasitics_from $from
+read_parasitics $parasitics_from
 source $::env(FLOW_DIR)/routing.tcl
 set reports $::env(FLOW_OUT)/reports
 set block [ord::get_db_block]

@@ -1,5 +1,16 @@
 # Shared steps of the ECO rounds
 
+# Placement estimates for every net, then the extracted parasitics over them. A net that repair changes is
+# estimated again from its pins instead of losing its wire (EST-0027): a buffer that repair put on a routed net
+# was timed with no wire at all without the estimates.
+proc read_parasitics {from} {
+  source $::env(FLOW_DIR)/rc.tcl
+  estimate_parasitics -placement
+  foreach corner $::corners {
+    read_spef -corner $corner $::env(FLOW_OUT)/${from}_$corner.spef
+  }
+}
+
 proc slack_summary {step} {
   set worst 0.0
   foreach corner $::corners {
@@ -298,10 +309,6 @@ proc mend_chains_and_clocks {chains clock_nets early} {
     }
     puts "ECO delay chain of [llength $chain] from [lindex $chain 0] removed"
   }
-  set names [concat {*}$chains]
-  if {$names ne {}} {
-    remove_buffers {*}$names
-  }
   set index 0
   foreach net $clock_nets {
     puts "ECO clock net [$net getName]: [repair_clock_net $net $index]"
@@ -316,5 +323,14 @@ proc mend_chains_and_clocks {chains clock_nets early} {
     incr index
   }
 
+  # The estimator follows every database edit, and repair stops on a net that an edit outside it left without an
+  # estimate (EST-0104), so the parasitics are read again after the edits above.
+  if {$clock_nets ne {} || $early ne {}} {
+    read_parasitics $::parasitics_from
+  }
+  set names [concat {*}$chains]
+  if {$names ne {}} {
+    remove_buffers {*}$names
+  }
   return $touched
 }
