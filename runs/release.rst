@@ -179,3 +179,35 @@ put halfway along a routed net of 0.056 pF left the driver's part of it with no 
 without the estimates and with 0.031 pF of estimated wire with them. Nets that no repair
 touches keep their extracted values either way (worst setup -1.462 ns and hold -0.457 ns
 at the slow corner on both).
+
+Trial aon-1: the always-on group in front of the core_clk pad
+-------------------------------------------------------------
+
+The free ``core_clk`` trunk draws 0.668 mW in every load state because the always-on group
+is spread over the core. Trial aon-1 held that group in a box during global placement. The
+group was traced from the pad's net, stopping at the four side gates and following the
+register gates to their flops (571 flops and 24 register gates, 37,000 um2). The box lay
+in the row band in front of the pad, at 1278 to 1958 um by 741 to 877 um, and was removed
+before legalization, since with it in place 211 cells found no site (DPL-0036). The
+placer's first timing-driven repair had to wait for an overflow of 0.5, because at 0.64 it
+stopped on RSZ-2008 at the crowded box. A control run with that setting alone matched the
+baseline, which was release run 4 at the tree stage.
+
+=========================================  ==============  ==============
+tree stage                                 release run 4   aon-1
+=========================================  ==============  ==============
+free tree cells                            34              29
+free tree length (HPWL)                    9,620 um        3,464 um
+free tree power, clock activity, typical   0.532 mW        0.310 mW
+slow setup WNS / TNS                       0.000 / 0.000   -3.495 / -56.8
+placed wirelength                          3.52 M um       4.80 M um
+long-wire buffers                          2,470           5,009
+=========================================  ==============  ==============
+
+The box took the middle of the channel between the insertion lookahead macros, so their
+wrapper cells moved out of it. The worst path then ended at a lookahead clock gate's
+enable, the gated flops saw their clock up to 8.6 ns after the pad, and the register
+file's nets grew by about 300,000 um. The 0.22 mW saved on the free tree would bring idle
+to about 15.0% of full, which is not enough to justify a 3.5 ns setup loss, so the trial
+stays out of the flow. Smaller variants were not tried, such as holding only the 49 flops
+and 24 gates that the free tree drives directly, or a box beside the pad column.

@@ -30,3 +30,5 @@ eco3b,trial,routed,-0.800,-24.340,0.154,0,,,2691.36,a second ECO round on releas
 release-2,ea4b785,routed+gds,-1.537,-68.620,-0.037,0,M1 windows,70340,2691.36,release 1.0: side-level clock gates, 53% outline, balance cap 5.4 ns; make signoff at commit a784eb2; setup in the assembler, hold at 3 endpoints at slow, clock port skew and slew open (runs/release.rst)
 power-release2,ea4b785,routed,,,,,,,2691.36,load-state power on the final netlist of release run 2: partial 74.0% (bound 67.1%), idle 17.4% (bound 12.0%), IR 0.119% VDD and 0.115% VSS at full load (runs/release.rst)
 gls-release2,a784eb2,routed,,,,,,,2691.36,gate-level BIST (all 12 macros, and a stuck bit in la_ins_2) and scan shift at slow and fast with routed SDF: all six cases pass (doc/integration.rst)
+release-3,1c01f5c,eco,-0.826,,0.048,0,,,2691.36,clean clone stopped in the second ECO round by a machine shutdown: delay chains out and clock nets mended before the first ECO; first ECO routed -0.893 ns (release 2: -1.770) (runs/release.rst)
+aon-1,trial,cts,-3.495,-56.800,-0.047,,,,2691.36,always-on group held beside the core_clk pad in global placement: free tree 0.532 to 0.310 mW (clock activity, typical) but setup -3.495 ns and 36% more wirelength; not in the flow (runs/release.rst)
