@@ -114,7 +114,10 @@ puts "ECO round $round routed: slew $slew_pins pins, capacitance $cap_pins pins,
 if {$worst >= 0.0 && $slew_pins == 0 && $cap_pins == 0} {
   puts "ECO round $round met"
 } else {
+  # Removing the fill cells edits the database under the estimates, and repair would stop on it (EST-0104), so the
+  # parasitics are read again after it.
   remove_fillers
+  read_parasitics $parasitics_from
   global_route -start_incremental
   set before [placement_snapshot]
 
