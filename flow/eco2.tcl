@@ -128,7 +128,9 @@ if {$worst >= 0.0 && $slew_pins == 0 && $cap_pins == 0} {
   # what was left lay in a delay chain, which the first ECO now takes out. Hold repaired to +0.05 ns came out at
   # -0.10 ns on a scan link once rerouted (run flow12), so hold keeps 0.15 ns.
   repair_design -max_wire_length 400 -slew_margin 30 -cap_margin 30
-  repair_timing -setup -setup_margin 0.5 -repair_tns 100
+  # Buffer removal inside the incremental route stopped on GRT-0703 (release run 4), as remove_buffers did, so
+  # setup repair here only sizes, swaps, buffers and clones.
+  repair_timing -setup -setup_margin 0.5 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.15
   slack_summary "round $round repaired"
   legalize_changes $before

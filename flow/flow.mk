@@ -128,9 +128,9 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.key | $(FLOW_OUT)/eco_placed.odb
 	$(call took,eco)
 
 # More ECO rounds, each on the parasitics of the one before and routed incrementally, until one finds nothing to
-# repair. Two rounds are run: the second mends what the first one's route brought back (trial eco3b routed a second
-# round clean; in run flow12 the route of a round with more changes had stopped on DRT-1231 at unchanged pins).
-ECO_ROUNDS := 2
+# repair. One round is run: with the changed nets estimated, the first ECO's route left 0.225 ns of setup and
+# 0.232 ns of hold at the slow corner (release run 4), and a round takes about 30 minutes.
+ECO_ROUNDS := 1
 $(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.key | $(FLOW_OUT)/eco.odb
 	$(call start,eco2)
 	rm -f $(FLOW_OUT)/logs/eco2.log $(FLOW_OUT)/eco2_*.odb
