@@ -211,3 +211,45 @@ file's nets grew by about 300,000 um. The 0.22 mW saved on the free tree would b
 to about 15.0% of full, which is not enough to justify a 3.5 ns setup loss, so the trial
 stays out of the flow. Smaller variants were not tried, such as holding only the 49 flops
 and 24 gates that the free tree drives directly, or a box beside the pad column.
+
+Release run 4: estimated nets in the ECO
+=========================================
+
+Release run 4 built the flow from a clean clone with an empty build folder, first at
+commit 1c01f5c up to the route, then through the ECO stages at the commits that mended
+them, and last at commit 6f08b76 through the GDS and its views. Later commits change the
+ECO scripts only where the record says, so every stage was built by the scripts of
+6f08b76. Stage times (8 routing threads, 4 for the rest):
+
+.. code-block:: text
+
+   synth: 78 s   place: 330 s   cts: 344 s   route: 1999 s   eco_placed: 544 s
+   eco: 2481 s   eco2: 3934 s   final: 179 s   views: 253 s
+
+The first attempts at the ECO stopped twice on EST-0104. Once placement estimates lie
+under the SPEF, the estimator follows every database edit, and a repair that finds a net
+edited outside it stops. The ECO now reads its parasitics again after its own clock and
+port register edits, and the ECO round after it removes the fill cells. A third stop came
+from GRT-0703 when setup repair removed a buffer inside the incremental route, so the
+round's setup repair keeps its buffers. The round count went from two to one to fit the
+session.
+
+==================================  ===========  ==========
+stage (slow corner, flow's own)     setup        hold
+==================================  ===========  ==========
+first route, extracted              -1.462       -0.457
+first ECO, repaired, estimate       0.000        0.086
+first ECO, routed and extracted     -0.225       -0.232
+ECO round, repaired, estimate       0.000        0.154
+==================================  ===========  ==========
+
+The first ECO took out two delay chains of 22 cells, mended eight slow clock nets (three
+far loads behind a ``buf_8`` of their own, one driver resized) and gave ``cue_irq``,
+``bist_fail`` and ``bist_done`` two, three and three delay cells. After its route the
+seven port registers saw their clock between 5.13 and 5.47 ns. The ECO round changed 4,575
+cells, and its incremental route freed 24,767 nets and needed three antenna rounds (39, 1
+and 0 nets).
+
+Metal density on the final GDS, read in 800 um windows stepped by 400 um (the project's
+own reading, not the deck): Metal1 44.15% of the die, lowest window 40.34%; Metal2 45.98%,
+lowest window 28.34%.
