@@ -26,10 +26,10 @@ needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | -1.537 ns at 80 endpoints (assembler `head_word` to `write_data`) | release run 2 sign-off |
-| hold, slow / typical / fast | >= 0 | -0.037 ns at 3 endpoints / met / met | release run 2 sign-off |
-| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | port skew 0.503 ns at one register, slew 196.7 ps at 4 pins | release run 2 sign-off |
-| capacitance, slew, fanout of signal nets | kit limits | pass | release run 2 sign-off |
+| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | -0.225 ns at 29 endpoints, TNS -2.41 ns (assembler `head_word` to `write_data`) | release run 4 sign-off |
+| hold, slow / typical / fast | >= 0 | -0.032 ns at 1 endpoint / met / met | release run 4 sign-off |
+| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | met | release run 4 sign-off |
+| capacitance, slew, fanout of signal nets | kit limits | slew 2.76 ns against 2.507 at 2 pins of one detoured net; capacitance and fanout met | release run 4 sign-off |
 | TS clock insertion from the pad, slow | <= 3.5 ns | 3.268 ns extracted | release run 2 checks |
 | SRAM clock ahead of its wrapper flops | 0.6 to 1.0 ns | 0.642 to 0.984 ns at the tree stage | release run 2 tree |
 | square core at 53% utilization | 53% | 53.5% routed, core 2691.36 um, die 3417.12 um (11,676,709 um2) | release run 2 checks |
