@@ -35,9 +35,9 @@ needs a reason from a report, a review or a failing test.
 | square core at 53% utilization | 53% | 53.5% routed, core 2691.36 um, die 3417.12 um (11,676,709 um2) | release run 2 checks |
 | flops behind a clock gate | >= 90% | 98.2% of 10,335 on the final netlist | release run 2 checks |
 | no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | release run 2 checks |
-| idle / full standard-cell power | <= 15% | 17.4% (1.580 of 9.080 mW), estimate | power-release2 |
-| partial / full core power | <= 55% | 74.0% (7.227 of 9.773 mW), estimate | power-release2 |
-| static IR drop, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.149% VDD, 0.144% VSS at full load (0.119% and 0.115% at 1.0 x) | power-release2 |
+| idle / full standard-cell power | <= 15% | 17.2% (1.590 of 9.230 mW), estimate | power-release4 |
+| partial / full core power | <= 55% | 73.9% (7.333 of 9.923 mW), estimate | power-release4 |
+| static IR drop, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.153% VDD, 0.143% VSS at full load (0.122% and 0.114% at 1.0 x) | power-release4 |
 | workload input rate | 100% of one byte per TS clock | 100% | release run 2 sign-off |
 | scan | 4 chains balanced within one flop | 2584, 2584, 2584, 2583 flops; flush passes on the final netlist | release run 2 checks |
 | no control output unknown after reset | 0 | 0 on the RTL and the final netlist | release run 2 checks |
