@@ -8,21 +8,20 @@ timeline, paces the inserted video to keep the decoder buffer in bounds, and sen
 spliced stream on a third TS port. The core runs at 108 MHz with 12 SRAM macros inside a
 70-pad ring, and is controlled over SPI.
 
-![routed chip of release run 2: pads, the twelve SRAMs and the routing on Metal2 to TopMetal2](doc/layout.png)
+![routed chip: pads, the twelve SRAMs and the routing on Metal2 to TopMetal2](doc/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the chip of release run 2: the RTL frozen at commit c804fbf (the side-level
-clock gates of commit ccab4c8 and the 70th pad), built from a clean clone at commit ea4b785
-through the GDS with seal ring and fill, and judged by `make signoff` at commit a784eb2 (`runs/release.rst`). The chip is
-**not signed off**. The sign-off run ended in SIGNOFF FAIL, with 25 checks passed, drc
-and clocks failed, and mutants and slack open. The drc and clocks misses were found by this
-run and listed in `signoff/pending` after it, so every miss now stands there with its
-figure, its cause and the attempts made. The project's own checks (scan flush, four-state
-reset on the RTL and the netlist, TS insertion, utilization, clock gating share, SRAM
-selects, floorplan and pins) pass on the final database, and each fails on its broken
-input. Figures marked "estimate" rest on the SRAMs' Liberty power. A later RTL change
-needs a reason from a report, a review or a failing test.
+Release 1.1 is the chip of release run 4: the RTL frozen at commit c804fbf (the side-level
+clock gates of commit ccab4c8 and the 70th pad), built from a clean clone with an empty
+build folder through the GDS with seal ring and fill by the flow of commit 6f08b76, and
+judged by `make signoff` there (`runs/release.rst`). The chip is **not signed off**. The
+sign-off run ended in SIGNOFF FAIL. Slack and mutants are open, the electrical check fails
+on two slew pins that this run found, and the clocks check meets every item but failed on
+its pending row, which the run showed to be stale and which was removed after it. Every
+miss now stands in `signoff/pending` with its figure, its cause and the attempts made.
+Figures marked "estimate" rest on the SRAMs' Liberty power. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,6 +54,18 @@ in a die of 3447.36 um (11,884,291 um2) (`make outline`, release run 2).
 
 ### Release notes
 
+What changed for release 1.1 (release run 4), each for a measured reason:
+
+- ECO: the nets that repair changes are timed on placement estimates under the extracted
+  parasitics, where they had no wire before. The first ECO's route then left -0.225 ns of
+  setup instead of -1.770 ns (release runs 4 and 2). Delay chains of `rebuffer` cells are
+  taken out, no `buf_1` goes in, and setup keeps a 0.5 ns margin. One ECO round follows.
+- Clocks: slow clock nets get a `buf_8` driver or a buffer of their own for their far
+  loads, and early `core_clk` port registers get delay cells in front of their clock pins.
+  The clocks check now meets every item (release run 4).
+- Metal1 fill between the rails of fill-cell rows: the lowest 800 um Metal1 window went
+  from 22.97% to 40.34% (release runs 2 and 4, the project's own reading).
+
 What changed for release 1.0, each for a measured reason:
 
 - Clocking: four side-level gates at the `core_clk` root (network input, insertion input,
@@ -83,31 +94,29 @@ What changed for release 1.0, each for a measured reason:
 
 Each row of `signoff/pending` gives the figure, the cause and the attempts. In short:
 
-- Setup, -1.537 ns at 80 endpoints, worst -1.570 ns in release run 1. The assembler's
-  `head_word` to `write_data` paths have about 25 logic levels, and the `head_word` flops
-  sit between the lookahead SRAMs that load them and the assembler, behind a `buf_1` wire
-  buffer of 1.36 ns once routed. Each ECO round repairs them on estimates and the route
-  brings them back. A second round without `buf_1` and with a 0.5 ns setup margin took the
-  flow's own figure to -0.800 ns (trial eco3b), and is not yet a stage of the flow.
-- Hold, -0.037 ns at 3 endpoints at the slow corner, after the ECO round's 0.15 ns margin.
-- Clocks: port skew 0.503 ns against 0.5 at `bist_done`, and 196.7 ps of clock slew at the
-  side gates' hold flops beside the pad. The tree's median flop sees its edge 4.35 ns after
-  the pad, but the front ends' deepest groups come at up to 6.7 ns, so the goal of a tree
-  under 5 ns is not met either.
-- Partial power 74.0% against 55%. Its bound with every idle unit at zero is 67.1%, set by
-  the pass-through path (network front end, output FIFO, network lookahead SRAMs, the free
-  trunk), so only a narrower pass-through path can meet it.
-- Idle power 17.4% against 15%, bound 12.0%. The free `core_clk` trunk (0.668 mW) reaches
-  the always-on group spread over the core, and placing that group near the pad has not
-  been made.
-- DRC: three 800 um Metal1 windows at the die corners at 22.97 to 23.68% against 25%. Each
-  holds a pad ring corner and a corner of a strip that has no logic at 53%. Metal1 fill in
-  those rows or in the pads has not been run.
-- Mutants 21 of 30 against 26. Nine survivors change no pin, two of them the new side and
+- Setup, -0.225 ns at 29 endpoints (TNS -2.41 ns) in release run 4, from -1.537 ns in
+  release run 2. The assembler's `head_word` to `write_data` paths have 25 to 30 logic
+  levels, and the launching flops see their clock up to 1.1 ns after the capturing ones.
+  The ECO now times the nets that it changes on placement estimates instead of no wire, and
+  one ECO round on top of that was run. A second round, `head_word` placed beside the
+  assembler, or a pipeline stage have not been tried.
+- Hold, -0.032 ns at one endpoint at the slow corner (`sys_time` into the insertion
+  parser's arrival stamp), moved by the ECO round's own route.
+- Slew, 2.76 ns against 2.507 at two pins of one out_sched net that the ECO round's route
+  took on a detour (0.425 pF). The path has 2.6 ns of setup slack.
+- Partial power 73.9% against 55%. Its bound with every idle unit at zero is 67.1%
+  (release run 2), set by the pass-through path (network front end, output FIFO, network
+  lookahead SRAMs, the free trunk), so only a narrower pass-through path can meet it.
+- Idle power 17.2% against 15%, bound 12.0% (release run 2). The free `core_clk` trunk
+  reaches the always-on group spread over the core. Holding the group beside the pad in
+  global placement (trial aon-1) saved 0.22 mW of the trunk at the tree stage but cost
+  3.5 ns of setup, and is not in the flow.
+- Mutants 21 of 30 against 26. Nine survivors change no pin, two of them the side and
   port gate hold counters, which change power only.
-- Not met either: a tree under 5 ns (above), the always-on group near the pad, and fixed
-  arrival-stamp and stream-cue latencies (review finding S8, which the specification leaves
-  free). Review finding C13 (whether a core reset counts a sync error) is not decided.
+- Not met either: a tree under 5 ns (the front ends' deepest gated groups come at up to
+  6.7 ns), and fixed arrival-stamp and stream-cue latencies (review finding S8, which the
+  specification leaves free). Review finding C13 (whether a core reset counts a sync
+  error) is not decided.
 
 ## Hand-off views
 
