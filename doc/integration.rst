@@ -8,9 +8,11 @@ gives what the card needs: pads, supplies, clocks, resets, the SPI and cue seque
 test procedures, the loads we assumed and the power. Behaviour is in the Elbert-TSS
 specification and the registers in the Elbert-TSS interface description.
 
-Figures come from release run 2 (the routed chip of release 1.0), run power-release2
-(load-state power and IR drop on its final netlist) and run gls-release2 (gate-level
-simulation of its final netlist with routed delays).
+Figures come from release run 4 (the routed chip of release 1.1) and run power-release4
+(load-state power and IR drop on its final netlist), except where a section names release
+run 2 (release 1.0) or run gls-release2 (gate-level simulation of release run 2's final
+netlist with routed delays). Release run 4 changed only the ECO stages and the Metal1
+fill, and the gate-level runs were not repeated on it.
 
 Pads
 ----
@@ -291,8 +293,8 @@ heavier trace needs the timing rerun.
 Power and IR drop
 -----------------
 
-Run power-release2 analysed the three load states of the specification at the typical
-corner from the testbench runs on the final netlist of release run 2 with its SPEF. The
+Run power-release4 analysed the three load states of the specification at the typical
+corner from the testbench runs on the final netlist of release run 4 with its SPEF. The
 SRAM figures come from the macros' Liberty tables and access counts only, so every figure
 that includes them is an estimate. The IR drop is static, on the routed grid, and the
 1.25 x rows scale it to 1.25 times each state's power, against 2%.
@@ -300,15 +302,15 @@ that includes them is an estimate. The IR drop is static, on the routed grid, an
 ==========================  ==============  ==============  ==============
 figure                      full            partial         idle
 ==========================  ==============  ==============  ==============
-standard cells              9.080 mW        6.770 mW        1.580 mW
+standard cells              9.230 mW        6.876 mW        1.590 mW
 SRAMs (estimate)            0.692 mW        0.457 mW        0.009 mW
-core (estimate)             9.773 mW        7.227 mW        1.588 mW
-pads                        5.477 mW        3.633 mW        0.065 mW
-total (estimate)            15.249 mW       10.860 mW       1.654 mW
-IR drop VDD                 0.119%          0.097%          0.032%
-IR drop VSS                 0.115%          0.072%          0.031%
-IR drop at 1.25 x, VDD      0.149%          0.121%          0.040%
-IR drop at 1.25 x, VSS      0.144%          0.090%          0.039%
+core (estimate)             9.923 mW        7.333 mW        1.599 mW
+pads                        5.475 mW        3.632 mW        0.064 mW
+total (estimate)            15.397 mW       10.965 mW       1.663 mW
+IR drop VDD                 0.122%          0.099%          0.034%
+IR drop VSS                 0.114%          0.077%          0.031%
+IR drop at 1.25 x, VDD      0.153%          0.124%          0.043%
+IR drop at 1.25 x, VSS      0.143%          0.096%          0.039%
 ==========================  ==============  ==============  ==============
 
 Full load is both inputs at full rate through a splice, partial is the network alone
@@ -318,24 +320,20 @@ passing through, and idle has no traffic with the output disabled. The static IR
 Open items
 ----------
 
-The chip is not signed off. These items are open at release run 2, with their figures, and
+The chip is not signed off. These items are open at release run 4, with their figures, and
 ``signoff/pending`` gives each cause and the attempts made.
 
 ==========================  ====================================================================
 item                        state
 ==========================  ====================================================================
-setup, slow corner          -1.537 ns at 80 endpoints in func and bist, in the assembler's
-                            ``head_word`` to ``write_data`` paths. A further ECO round took the
-                            flow's own figure to -0.800 ns in a trial outside the flow
-hold, slow corner           -0.037 ns at 3 endpoints, ``u_idx_ins`` read data into the pacer
-clocks                      ``core_clk`` port skew 0.503 ns (0.5 allowed) at ``bist_done``, and
-                            196.7 ps of clock slew (150 allowed) at 4 pins at the typical corner
-partial / full core power   74.0% against 55% (estimate), bound 67.1% by the pass-through path
-idle / full cell power      17.4% against 15%, bound 12.0%, most of the rest in the free
+setup, slow corner          -0.225 ns at 29 endpoints in func and bist, in the assembler's
+                            ``head_word`` to ``write_data`` paths (-1.537 ns in release run 2)
+hold, slow corner           -0.032 ns at 1 endpoint, ``sys_time`` into the insertion parser
+slew                        2.76 ns (2.507 allowed) at 2 pins of one detoured ``out_sched`` net
+partial / full core power   73.9% against 55% (estimate), bound 67.1% by the pass-through path
+idle / full cell power      17.2% against 15%, bound 12.0%, most of the rest in the free
                             ``core_clk`` trunk
 mutants                     21 of 30 caught (26 needed), 17 of 20 in control logic
-DRC                         three 800 um Metal1 windows at the die corners at 22.97, 23.29 and
-                            23.68% against 25% (M1Fil.h)
 gate-level timing checks    Icarus evaluates no setup or hold checks, and each case spends
                             about 40 minutes annotating, because Icarus finds every SDF cell by
                             a linear search of the flat top scope
