@@ -253,3 +253,8 @@ and 0 nets).
 Metal density on the final GDS, read in 800 um windows stepped by 400 um (the project's
 own reading, not the deck): Metal1 44.15% of the die, lowest window 40.34%; Metal2 45.98%,
 lowest window 28.34%.
+
+CI (``.ci/run``, with an empty ``HOME``) passed on a clean clone of commit 5ff62b4 in 13.8
+minutes, run at a lower priority beside the first ECO of this run: 3 groups passed, the
+front-end sign-off open only on mutants, the floorplan check and its failing case, and the
+early sign-off of the placed database.
