@@ -258,3 +258,18 @@ CI (``.ci/run``, with an empty ``HOME``) passed on a clean clone of commit 5ff62
 minutes, run at a lower priority beside the first ECO of this run: 3 groups passed, the
 front-end sign-off open only on mutants, the floorplan check and its failing case, and the
 early sign-off of the placed database.
+
+Sign-off of release run 4
+-------------------------
+
+``make signoff`` ran in the release clone at commit 6f08b76, with ``make power`` beside it.
+When this record was written, 25 checks had reported: every one passed except electrical
+(two slew pins, listed after the run), clocks (every item met, failed only on its stale
+pending row, which was removed after the run), slack (open, setup -0.225 ns at 29
+endpoints, hold -0.032 ns at one) and mutants (open, 21 of 30). LVS passed 26 of 26,
+gatesim 24 of 24. The drc check had not ended: nine of its ten decks, the density deck
+among them, had reported no item, and deck extra0 was still running after about 150
+minutes. Its pending row was removed on the density deck's result. The project's own
+checks and the ``-fails`` targets, which ``make signoff`` runs after the sign-off command,
+had not yet run, so they were not judged on this chip. The verdict is SIGNOFF FAIL in any
+case, because electrical failed with no pending row.

@@ -16,7 +16,7 @@ Release 1.1 is the chip of release run 4: the RTL frozen at commit c804fbf (the 
 clock gates of commit ccab4c8 and the 70th pad), built from a clean clone with an empty
 build folder through the GDS with seal ring and fill by the flow of commit 6f08b76, and
 judged by `make signoff` there (`runs/release.rst`). The chip is **not signed off**. The
-sign-off run ended in SIGNOFF FAIL. Slack and mutants are open, the electrical check fails
+sign-off run had not ended when this record was written: its drc check was still running one of its ten decks (extra0) after 150 minutes, and nine decks, the density deck among them, had reported no item. It ends in SIGNOFF FAIL whatever drc gives. Slack and mutants are open, the electrical check fails
 on two slew pins that this run found, and the clocks check meets every item but failed on
 its pending row, which the run showed to be stale and which was removed after it. Every
 miss now stands in `signoff/pending` with its figure, its cause and the attempts made.
@@ -42,7 +42,7 @@ reason from a report, a review or a failing test.
 | no control output unknown after reset | 0 | 0 on the RTL and the final netlist | release run 2 checks |
 | RTL coverage | 90% lines and branches | 98.4% lines, 98.2% branches | release run 2 sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | release run 2 sign-off |
-| DRC, LVS | clean | LVS clean, no open net; three 800 um Metal1 windows at the die corners at 22.97 to 23.68% against 25% (M1Fil.h); the Metal2 window of flow12 passes | release run 2 sign-off |
+| DRC, LVS | clean | LVS clean (26 of 26); DRC not finished: nine of ten decks with no item, the density deck included (lowest Metal1 window 40.34%, Metal2 28.34% on the project's own reading), deck extra0 still running | release run 4 sign-off |
 | memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles, `BIST_STATUS` 0x1, at slow and fast; a stuck bit in `la_ins_2` raises fail and names it | gls-release2 |
 | scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | every chain returns its walking 1 and 0011 after 2584, 2584, 2584 and 2582 edges, at slow and fast | gls-release2 |
 
