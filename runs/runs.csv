@@ -33,3 +33,4 @@ gls-release2,a784eb2,routed,,,,,,,2691.36,gate-level BIST (all 12 macros, and a 
 release-3,1c01f5c,eco,-0.826,,0.048,0,,,2691.36,clean clone stopped in the second ECO round by a machine shutdown: delay chains out and clock nets mended before the first ECO; first ECO routed -0.893 ns (release 2: -1.770) (runs/release.rst)
 aon-1,trial,cts,-3.495,-56.800,-0.047,,,,2691.36,always-on group held beside the core_clk pad in global placement: free tree 0.532 to 0.310 mW (clock activity, typical) but setup -3.495 ns and 36% more wirelength; not in the flow (runs/release.rst)
 power-release4,6f08b76,routed,,,,,,,2691.36,load-state power on the final netlist of release run 4: partial 73.9% (7.333 of 9.923 mW), idle 17.2% (1.590 of 9.230 mW), IR 0.122% VDD and 0.114% VSS at full load
+release-4,6f08b76,routed+gds,-0.225,-2.409,-0.032,0,,,2691.36,release 1.1: placement estimates under the SPEF in the ECO and one ECO round; make signoff: electrical 2 slew pins and a stale clocks row failed, slack and mutants open, drc unfinished at the record (runs/release.rst)
