@@ -1,6 +1,6 @@
 # Metal fill and the final database, DEF and netlist
 source $::env(FLOW_DIR)/kit.tcl
-read_db $::env(FLOW_OUT)/eco2.odb
+read_db $::env(FLOW_OUT)/close.odb
 
 # Metal1 to TopMetal2 fill by the kit's filler rules, 70 um clear of the die edge for the seal ring
 # Metal2, Metal3 and Metal4 take shapes down to 2 x 2 um, 0.7 um apart and 0.6 um from other metal (the kit asks

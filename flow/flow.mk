@@ -35,12 +35,14 @@ KEY_route = $(call hash,$(KEY_cts),$(FLOW_DIR)/route.tcl)
 KEY_eco_placed = $(call hash,$(KEY_route),$(addprefix $(FLOW_DIR)/,extract.tcl eco.tcl eco_common.tcl rc.tcl))
 KEY_eco = $(call hash,$(KEY_eco_placed),$(addprefix $(FLOW_DIR)/,eco_route.tcl eco_common.tcl rc.tcl routing.tcl supplies.tcl))
 KEY_eco2 = $(call hash,$(KEY_eco),$(addprefix $(FLOW_DIR)/,extract.tcl eco2.tcl eco_common.tcl rc.tcl routing.tcl supplies.tcl))
-KEY_final = $(call hash,$(KEY_eco2),$(addprefix $(FLOW_DIR)/,finish.tcl fill.json stream.py))
+KEY_close = $(call hash,$(KEY_eco2) $(CLOSE_ROUNDS),$(addprefix $(FLOW_DIR)/,extract.tcl eco_close.tcl eco_free.tcl \
+  eco_common.tcl rc.tcl routing.tcl supplies.tcl))
+KEY_final = $(call hash,$(KEY_close),$(addprefix $(FLOW_DIR)/,finish.tcl fill.json stream.py))
 KEY_views = $(call hash,$(KEY_final),$(addprefix $(FLOW_DIR)/,views.tcl view_liberty.tcl view_sdc.tcl))
 KEY_timing = $(call hash,$(KEY_place),$(FLOW_DIR)/report_timing.tcl)
 KEY_congestion = $(call hash,$(KEY_place),$(FLOW_DIR)/report_congestion.tcl $(FLOW_DIR)/routing.tcl)
 
-.PHONY: synth floorplan scan pdn place cts route eco eco2 final views timing congestion image flow gds check-floorplan \
+.PHONY: synth floorplan scan pdn place cts route eco eco2 close final views timing congestion image flow gds check-floorplan \
   check-floorplan-fails flow-ci FORCE
 CHECK_FLOORPLAN := openroad -python -no_splash -exit $(FLOW_ROOT)/scripts/check_floorplan.py
 synth: $(FLOW_OUT)/synth.v
@@ -52,6 +54,7 @@ cts: $(FLOW_OUT)/cts.odb
 route: $(FLOW_OUT)/route.odb
 eco: $(FLOW_OUT)/eco.odb
 eco2: $(FLOW_OUT)/eco2.odb
+close: $(FLOW_OUT)/close.odb
 final: $(FLOW_OUT)/final.gds
 views: $(VIEWS_OUT)/views.key
 gds: final
@@ -143,8 +146,25 @@ $(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.key | $(FLOW_OUT)/eco.odb
 	@grep '^ECO' $(FLOW_OUT)/logs/eco2.log
 	$(call took,eco2)
 
+# Closing ECO: only the cells on the remaining misses change, mostly sized in place, so that the route and its
+# extraction stay as they were. Up to two rounds, each on the extraction of the one before; a round that finds
+# nothing to mend ends the stage.
+CLOSE_ROUNDS := 2
+$(FLOW_OUT)/close.odb: $(FLOW_OUT)/close.key | $(FLOW_OUT)/eco2.odb
+	$(call start,close)
+	rm -f $(FLOW_OUT)/logs/close.log $(FLOW_OUT)/close_*.odb
+	from=eco2; for round in $$(seq $(CLOSE_ROUNDS)); do \
+	  $(FLOW_ENV) FLOW_EXTRACT_FROM=$$from $(OPENROAD) $(FLOW_DIR)/extract.tcl >> $(FLOW_OUT)/logs/close.log || exit 1; \
+	  $(FLOW_ENV) ECO_FROM=$$from ECO_ROUND=$$round $(OPENROAD_ROUTE) $(FLOW_DIR)/eco_close.tcl \
+	    >> $(FLOW_OUT)/logs/close.log || exit 1; \
+	  from=close_$$round; \
+	  if grep -q "^ECO close round $$round met" $(FLOW_OUT)/logs/close.log; then break; fi; \
+	done; cp $(FLOW_OUT)/$$from.odb $(FLOW_OUT)/close.odb
+	@grep '^ECO close' $(FLOW_OUT)/logs/close.log
+	$(call took,close)
+
 # Metal fill in the database, then the GDS with active fill and the seal ring
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.key | $(FLOW_OUT)/eco2.odb
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.key | $(FLOW_OUT)/close.odb
 	$(call start,final)
 	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(FLOW_OUT)/logs/final.log
 	$(PYTHON_EXE) $(FLOW_DIR)/stream.py $(FLOW_OUT)/final.def $(FLOW_OUT)/final_fill.gds >> $(FLOW_OUT)/logs/final.log

@@ -1,0 +1,124 @@
+# Closing ECO: the last setup, hold, slew and capacitance misses of the routed chip, mended on its own extraction
+# with as few changes as will do, then an incremental route
+# The ECO rounds before it repair the whole chip with wide margins and reroute tens of thousands of nets, and each
+# such route brings new misses of a few hundred picoseconds. Here the routed database is changed only where a
+# check misses, mostly by sizing cells in place, so that the nets keep their routes and their extraction.
+# Each round reads the database and parasitics of the one before and writes close_ROUND.odb.
+set corners {slow typ fast}
+set round $::env(ECO_ROUND)
+set from $::env(ECO_FROM)
+source $::env(FLOW_DIR)/kit.tcl
+source $::env(FLOW_DIR)/constraints.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+source $::env(FLOW_DIR)/eco_free.tcl
+read_db $::env(FLOW_OUT)/$from.odb
+set_dont_use [concat $dont_use sg13g2_buf_1]
+set ::clock_tree_built 1
+read_constraints flow
+set parasitics_from $from
+read_parasitics $parasitics_from
+source $::env(FLOW_DIR)/routing.tcl
+set reports $::env(FLOW_OUT)/reports
+set block [ord::get_db_block]
+
+# Drivers of the nets whose pins break the slew or capacitance limit, without the pad pins that face the board
+proc electrical_drivers {} {
+  global block
+  set drivers [dict create]
+  foreach check {-max_slew -max_capacitance} {
+    tee -variable report -quiet [list report_check_types $check -violators]
+    foreach line [split $report "\n"] {
+      if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin] || [string first / $pin] < 0 \
+          || [string match u_pad_* $pin]} {
+        continue
+      }
+      set slash [string last / $pin]
+      set name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" && [set cell [get_cells -quiet $name]] ne ""} {
+        set inst [sta::sta_to_db_inst $cell]
+      }
+      if {$inst eq "NULL"} {
+        error "ECO close: no instance for the pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      set driver [driver_term $net]
+      if {$driver eq "NULL"} {
+        error "ECO close: the net of $pin has no driving cell"
+      }
+      dict set drivers [[$driver getInst] getName] $pin
+    }
+  }
+  return $drivers
+}
+
+# A driver over its limit takes the strongest cell of its kind up to drive 8: the misses here are buffers from
+# placement whose nets the ECO rounds lengthened, 0.34 to 0.43 pF on a buf_1 whose limit is 0.3 pF (release run 4).
+proc upsize {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_([0-9]+)$} $master -> kind drive]} {
+    return ""
+  }
+  foreach size {8 4 2} {
+    if {$size > $drive && [set stronger [[ord::get_db] findMaster ${kind}_$size]] ne "NULL"} {
+      $inst swapMaster $stronger
+      return ${kind}_$size
+    }
+  }
+  return ""
+}
+
+set worst [slack_summary "close round $round routed"]
+set drivers [electrical_drivers]
+puts "ECO close round $round routed: [dict size $drivers] drivers over the slew or capacitance limit"
+if {$worst >= 0.0 && [dict size $drivers] == 0} {
+  puts "ECO close round $round met"
+} else {
+  remove_fillers
+  set before [placement_snapshot]
+  dict for {name pin} $drivers {
+    set inst [$block findInst $name]
+    set was [[$inst getMaster] getName]
+    set now [upsize $inst]
+    puts "ECO close: driver $name of $pin, $was to [expr {$now eq {} ? {no stronger cell} : $now}]"
+  }
+  # The edits above change the database under the estimates, and repair would stop on it (EST-0104).
+  read_parasitics $parasitics_from
+  global_route -start_incremental
+
+  # Setup first by sizing and pin swaps alone, which keep every net and its route; only what that leaves is
+  # buffered. The margins are small, since the changed nets keep their extraction: on release run 4's routed
+  # chip, 16 cells sized up took setup from -0.440 to 0 ns with 0.1 ns of margin, and 14 hold buffers took hold
+  # from -0.111 to +0.083 ns (trial close-probe).
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -sequence "sizeup,swap"
+  slack_summary "close round $round sized"
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.08
+  set worst [slack_summary "close round $round repaired"]
+  legalize_changes $before
+
+  index_placement
+  set changed 0
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {![unchanged $before $inst] && ![$inst isBlock] && ![$inst isPad]} {
+      incr changed
+      lassign [$inst getLocation] x y
+      incr freed [free_around $x $y 5000]
+    }
+  }
+  puts "ECO close round $round: $changed cells changed, $freed nets lose their wires"
+  global_route -end_incremental -congestion_report_file $reports/close_${round}_congestion.rpt
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  source $::env(FLOW_DIR)/supplies.tcl
+
+  proc route_changes {} {
+    detailed_route -output_drc $::env(FLOW_OUT)/reports/close_${::round}_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  route_changes
+  antenna_rounds route_changes
+  antenna_rounds route_changes
+  check_unrouted
+}
+
+write_db $::env(FLOW_OUT)/close_$round.odb
