@@ -263,13 +263,14 @@ Sign-off of release run 4
 -------------------------
 
 ``make signoff`` ran in the release clone at commit 6f08b76, with ``make power`` beside it.
-When this record was written, 25 checks had reported: every one passed except electrical
-(two slew pins, listed after the run), clocks (every item met, failed only on its stale
-pending row, which was removed after the run), slack (open, setup -0.225 ns at 29
-endpoints, hold -0.032 ns at one) and mutants (open, 21 of 30). LVS passed 26 of 26,
-gatesim 24 of 24. The drc check had not ended: nine of its ten decks, the density deck
-among them, had reported no item, and deck extra0 was still running after about 150
-minutes. Its pending row was removed on the density deck's result. The project's own
-checks and the ``-fails`` targets, which ``make signoff`` runs after the sign-off command,
-had not yet run, so they were not judged on this chip. The verdict is SIGNOFF FAIL in any
-case, because electrical failed with no pending row.
+The sign-off command ended after 10,461 s in SIGNOFF FAIL: 24 checks passed, electrical
+failed (two slew pins and four capacitance pins of buf_1 drivers from placement, on nets
+that the ECO round lengthened), slack and mutants were open (setup -0.225 ns at 29
+endpoints, hold -0.032 ns at one; 21 of 30 mutants), and clocks and drc failed only on
+their pending rows: every clock item was met, and all ten DRC decks, extra0 among them,
+reported no item, so both rows were stale and were removed. LVS passed 26 of 26, gatesim
+24 of 24. Of the project's own checks that ``make signoff`` runs afterwards, clock gating
+(placed and final, 98.2%), reset (RTL and final netlist), scan chain lengths and
+utilization (53.7% routed) passed; the session ended during the remaining own checks, so
+the SRAM select, scan flush, insertion delay, power and ``-fails`` targets were not run on
+this chip.
