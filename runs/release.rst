@@ -274,3 +274,47 @@ reported no item, so both rows were stale and were removed. LVS passed 26 of 26,
 utilization (53.7% routed) passed; the session ended during the remaining own checks, so
 the SRAM select, scan flush, insertion delay, power and ``-fails`` targets were not run on
 this chip.
+
+Release run 5: closing ECO
+==========================
+
+Release run 5 starts from release run 4's build folder, whose stages up to the ECO round
+were built from a clean clone by the flow of commit 6f08b76. Commit 029823e leaves every
+key up to the ECO round unchanged (the keys of a fresh clone matched the copied ones, so
+nothing before the new stage ran again) and adds the closing ECO (``make close``,
+``flow/eco_close.tcl``) between the ECO round and the fill. The final GDS, its views and
+``make signoff`` were then built at commit 323fb9b, which changes no flow file.
+
+The ECO round before it repairs the whole chip with wide margins and reroutes tens of
+thousands of nets, and each such route left new misses of a few hundred picoseconds. The
+closing ECO changes the routed chip only where a check misses, on its own extraction:
+drivers over the slew or capacitance limit take a stronger cell of their kind, setup is
+repaired first by sizing and pin swaps alone, which keep every net and its route, then by
+buffering what is left, and hold by delay buffers. The margins are 0.1 ns for setup and
+0.08 ns for hold. A scratch session on release run 4's ECO round (trial close-probe, the
+same commands without the route) had shown that 16 resized cells and 14 hold buffers
+would do.
+
+.. code-block:: text
+
+   ECO close round 1 routed slow setup -0.440 ns, hold -0.111 ns
+   ECO close round 1 routed: 4 drivers over the slew or capacitance limit
+   ECO close: driver u_core/u_back_end/u_out_sched/place15050 ..., sg13g2_buf_1 to sg13g2_buf_8
+   ECO close: driver place15542, place15554, place15540 ..., sg13g2_buf_1 to sg13g2_buf_8
+   ECO close round 1 sized slow setup 0.000 ns, hold -0.111 ns
+   ECO close round 1 repaired slow setup 0.000 ns, hold 0.083 ns
+   ECO close round 1: 36 cells changed, 558 nets lose their wires
+   ECO antenna round 1: 0 nets
+   ECO close round 2 routed slow setup 0.000 ns, hold 0.063 ns
+   ECO close round 2 routed: 0 drivers over the slew or capacitance limit
+   ECO close round 2 met
+
+Setup repair resized 16 cells and buffered two endpoints, hold repair added 14 buffers.
+The incremental route ended with no violation and no antenna net, and the stage took
+1,277 s (two extractions, one route); the final stage took 215 s and the views 208 s. The
+flow's own reading is the more pessimistic one: on release run 4's chip it read -0.440 ns
+of setup and -0.111 ns of hold where sign-off read -0.225 and -0.032 ns. A sign-off run of
+slack and electrical alone on the final GDS (run release5-quick, ``--only slack,electrical``)
+met every setup, hold, slew and capacitance item in func, shift and bist at all three
+corners, with setup slack 0 and hold slack +0.121 ns in its figures, and failed only on the
+four pending rows that this made stale; they were removed.
