@@ -11,7 +11,7 @@ POWER_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 POWER_OPENROAD := openroad -threads 1 -no_splash -exit
 
 # Design: the flow's latest database from placement on, else the synthesized netlist without wires
-POWER_DATABASE ?= $(firstword $(wildcard $(addprefix $(POWER_FLOW)/,final.odb eco2.odb eco.odb route.odb cts.odb place.odb)))
+POWER_DATABASE ?= $(firstword $(wildcard $(addprefix $(POWER_FLOW)/,final.odb close.odb eco2.odb eco.odb route.odb cts.odb place.odb)))
 POWER_STAGE := $(basename $(notdir $(POWER_DATABASE)))
 POWER_SOURCE ?= $(if $(POWER_DATABASE),placed,$(if $(wildcard $(POWER_FLOW)/synth.v),synth,none))
 
