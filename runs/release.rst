@@ -318,3 +318,8 @@ slack and electrical alone on the final GDS (run release5-quick, ``--only slack,
 met every setup, hold, slew and capacitance item in func, shift and bist at all three
 corners, with setup slack 0 and hold slack +0.121 ns in its figures, and failed only on the
 four pending rows that this made stale; they were removed.
+
+CI (``.ci/run``, with an empty ``HOME``) passed on a clean clone of commit 6ec46ef in 13.5
+minutes, run at a lower priority beside the sign-off of release run 5: 3 groups passed,
+the front-end sign-off open only on mutants (21 of 30, its pending row), the floorplan
+check and its failing case, and the early sign-off of the placed database.
