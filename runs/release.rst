@@ -323,3 +323,30 @@ CI (``.ci/run``, with an empty ``HOME``) passed on a clean clone of commit 6ec46
 minutes, run at a lower priority beside the sign-off of release run 5: 3 groups passed,
 the front-end sign-off open only on mutants (21 of 30, its pending row), the floorplan
 check and its failing case, and the early sign-off of the placed database.
+
+Sign-off of release run 5
+-------------------------
+
+``make signoff`` ran in the release clone at commit 323fb9b (10 sign-off jobs) and ended
+in **SIGNOFF OPEN**: 28 checks passed, mutants was open on its pending row (21 of 30
+caught, 2 more proved equivalent, 1 set aside; 17 of 20 in control logic), and frozen,
+rebuilt, levels, faults and record did not apply. The drc check took 9,476 s and every
+deck reported no item; LVS passed 26 of 26, gatesim 24 of 24, slack 57 of 57, electrical
+28 of 28 and clocks 33 of 33. Figures of the run: setup slack 0 ns (the scan lockup
+latches, which borrow time; the worst flop or macro endpoint is +0.304 ns at the slow
+corner, ``runs/worst-paths-release5.txt``), hold slack +0.121 ns (fast corner), cell area
+1,321,141 um2, wirelength 4.736 m, 84,228 timed endpoints, RTL coverage 98.4% of lines and
+98.2% of branches.
+
+The project's own checks that ``make signoff`` runs afterwards: 9 of 9 passed (reset on
+the RTL and the final netlist, SRAM selects on both, clock gating placed and final at
+98.2%, TS insertion 3.151 ns against 3.5, utilization 53.7%, scan flush of all four
+chains), and every ``-fails`` target failed on its broken input as it must. The power
+targets (run power-release5, started beside the sign-off command and then repeated by
+``make signoff``) give partial 73.9% and idle 17.3% of full, which fail their checks and
+stand in ``signoff/pending``, and 0.122% of IR drop at full load, which passes. The run's
+make therefore ends with status 1, on the power ratios alone.
+
+Gate-level runs on release run 5's final netlist with routed SDF (run gls-release5,
+``make gls`` in the release clone): BIST done after 10,273 cycles at slow and 10,272 at
+fast with ``BIST_STATUS`` 0x1, and the stuck bit in ``la_ins_2`` raises fail and names it.

@@ -34,3 +34,7 @@ release-3,1c01f5c,eco,-0.826,,0.048,0,,,2691.36,clean clone stopped in the secon
 aon-1,trial,cts,-3.495,-56.800,-0.047,,,,2691.36,always-on group held beside the core_clk pad in global placement: free tree 0.532 to 0.310 mW (clock activity, typical) but setup -3.495 ns and 36% more wirelength; not in the flow (runs/release.rst)
 power-release4,6f08b76,routed,,,,,,,2691.36,load-state power on the final netlist of release run 4: partial 73.9% (7.333 of 9.923 mW), idle 17.2% (1.590 of 9.230 mW), IR 0.122% VDD and 0.114% VSS at full load
 release-4,6f08b76,routed+gds,-0.225,-2.409,-0.032,0,,,2691.36,release 1.1: placement estimates under the SPEF in the ECO and one ECO round; make signoff: electrical 2 slew pins and a stale clocks row failed, slack and mutants open, drc unfinished at the record (runs/release.rst)
+close-probe,trial,eco,0.000,0.000,0.083,,,,2691.36,scratch session on release run 4's ECO round: 16 cells sized and 2 buffers took the flow's slow setup from -0.440 to >= 0 ns with 0.1 ns margin and 14 hold buffers took hold from -0.111 to +0.083 ns; no route (runs/release.rst)
+release5-quick,323fb9b,routed+gds,0.000,,0.121,0,,,2691.36,signoff --only slack and electrical on release run 5's GDS: every item met; the four slack and electrical pending rows were stale and removed
+power-release5,323fb9b,routed,,,,,,,2691.36,load-state power on the final netlist of release run 5: partial 73.9% (7.326 of 9.914 mW), idle 17.3% (1.592 of 9.221 mW), IR 0.122% VDD and 0.114% VSS at full load
+release-5,323fb9b,routed+gds,0.000,0.000,0.121,0,0,70376,2691.36,release 1.2: closing ECO after the ECO round (36 cells); make signoff: SIGNOFF OPEN, 28 passed, mutants open (21 of 30); own checks 9 of 9; power ratios miss (runs/release.rst)
