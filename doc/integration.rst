@@ -8,11 +8,12 @@ gives what the card needs: pads, supplies, clocks, resets, the SPI and cue seque
 test procedures, the loads we assumed and the power. Behaviour is in the Elbert-TSS
 specification and the registers in the Elbert-TSS interface description.
 
-Figures come from release run 4 (the routed chip of release 1.1) and run power-release4
+Figures come from release run 5 (the routed chip of release 1.2) and run power-release5
 (load-state power and IR drop on its final netlist), except where a section names release
 run 2 (release 1.0) or run gls-release2 (gate-level simulation of release run 2's final
-netlist with routed delays). Release run 4 changed only the ECO stages and the Metal1
-fill, and the gate-level runs were not repeated on it.
+netlist with routed delays). Release run 5 differs from release run 2 only in its ECO
+stages, the closing ECO and the Metal1 fill. Run gls-release5 repeated the gate-level
+cases on release run 5's final netlist; their failing cases were not repeated.
 
 Pads
 ----
@@ -242,23 +243,26 @@ case                      run
 ``gls-*-fast``            the same cases with the fast corner's SDF
 ========================  ============================================================
 
-Run gls-release2 ran every case on the final netlist of release run 2. Each took about
-40 minutes, nearly all of it in the SDF annotation (see Open items).
+Run gls-release5 ran every case on the final netlist of release run 5, three side by side
+at a lower priority beside the sign-off run. Each took about 60 to 85 minutes, nearly all of it in
+the SDF annotation (see Open items); the scan cases' simulation took 5,011 and 5,059 s in
+all. The failing cases were run on release run 2's netlist (run gls-release2) and not
+repeated.
 
 ==========================  ======  =======================================================
 case                        result  figures
 ==========================  ======  =======================================================
 ``gls-bist-slow``           PASS    done 10,273 core cycles after ``mbist_en``, fail low,
-                                    ``BIST_STATUS`` 0x00000001 (2635 s)
-``gls-bist-fast``           PASS    the same (2581 s)
-``gls-bist-stuck-slow``     PASS    fail rose after 3,093 cycles, done after 10,273,
-                                    ``BIST_STATUS`` 0x00000403 naming ``la_ins_2`` (2569 s)
-``gls-bist-stuck-fast``     PASS    fail rose after 3,092 cycles, the same status (2467 s)
+                                    ``BIST_STATUS`` 0x00000001
+``gls-bist-fast``           PASS    done after 10,272 cycles, the same status
+``gls-bist-stuck-slow``     PASS    fail rose after 3,093 cycles, ``BIST_STATUS``
+                                    0x00000403 naming ``la_ins_2``
+``gls-bist-stuck-fast``     PASS    fail rose after 3,092 cycles, the same status
 ``gls-scan-slow``           PASS    every chain returned its walking 1 and 0011 after 2584,
-                                    2584, 2584 and 2582 shift edges (2518 s)
-``gls-scan-fast``           PASS    the same (2367 s)
-``gls-bist-stuck-fails``    passes  ``CHECK gls_bist_slow FAIL la_ins_2 none``
-``gls-scan-fails``          passes  ``CHECK gls_scan_slow FAIL 1 0``
+                                    2584, 2584 and 2582 shift edges
+``gls-scan-fast``           PASS    the same
+``gls-bist-stuck-fails``    passes  ``CHECK gls_bist_slow FAIL la_ins_2 none`` (gls-release2)
+``gls-scan-fails``          passes  ``CHECK gls_scan_slow FAIL 1 0`` (gls-release2)
 ==========================  ======  =======================================================
 
 Every BIST run read ``ID`` as 0x45545353 over SPI, and ``spi_miso`` changed 8.945 ns
@@ -270,7 +274,7 @@ Icarus has no timing checks, so a setup or hold miss shows only as a wrong value
 runs. Its SDF reader also needs the netlist and SDF in a form of their own, which
 ``scripts/gls/plain_names.py`` produces. Escaped instance names become plain identifiers
 and the per-bit SRAM output delays become one bus delay. Wires onto the SRAM data pins are
-left out, the longest being 0.015 ns in release run 2.
+left out, the longest being 0.017 ns in release run 5.
 
 Board loads
 -----------
@@ -293,8 +297,8 @@ heavier trace needs the timing rerun.
 Power and IR drop
 -----------------
 
-Run power-release4 analysed the three load states of the specification at the typical
-corner from the testbench runs on the final netlist of release run 4 with its SPEF. The
+Run power-release5 analysed the three load states of the specification at the typical
+corner from the testbench runs on the final netlist of release run 5 with its SPEF. The
 SRAM figures come from the macros' Liberty tables and access counts only, so every figure
 that includes them is an estimate. The IR drop is static, on the routed grid, and the
 1.25 x rows scale it to 1.25 times each state's power, against 2%.
@@ -302,11 +306,11 @@ that includes them is an estimate. The IR drop is static, on the routed grid, an
 ==========================  ==============  ==============  ==============
 figure                      full            partial         idle
 ==========================  ==============  ==============  ==============
-standard cells              9.230 mW        6.876 mW        1.590 mW
+standard cells              9.221 mW        6.868 mW        1.592 mW
 SRAMs (estimate)            0.692 mW        0.457 mW        0.009 mW
-core (estimate)             9.923 mW        7.333 mW        1.599 mW
-pads                        5.475 mW        3.632 mW        0.064 mW
-total (estimate)            15.397 mW       10.965 mW       1.663 mW
+core (estimate)             9.914 mW        7.326 mW        1.601 mW
+pads                        5.476 mW        3.632 mW        0.064 mW
+total (estimate)            15.388 mW       10.957 mW       1.665 mW
 IR drop VDD                 0.122%          0.099%          0.034%
 IR drop VSS                 0.114%          0.077%          0.031%
 IR drop at 1.25 x, VDD      0.153%          0.124%          0.043%
@@ -320,18 +324,15 @@ passing through, and idle has no traffic with the output disabled. The static IR
 Open items
 ----------
 
-The chip is not signed off. These items are open at release run 4, with their figures, and
-``signoff/pending`` gives each cause and the attempts made.
+The chip is not signed off. These items are open at release run 5, with their figures, and
+``signoff/pending`` gives each cause and the attempts made. Setup, hold, slew, capacitance,
+clocks, DRC and LVS are met at every mode and corner.
 
 ==========================  ====================================================================
 item                        state
 ==========================  ====================================================================
-setup, slow corner          -0.225 ns at 29 endpoints in func and bist, in the assembler's
-                            ``head_word`` to ``write_data`` paths (-1.537 ns in release run 2)
-hold, slow corner           -0.032 ns at 1 endpoint, ``sys_time`` into the insertion parser
-slew                        2.76 ns (2.507 allowed) at 2 pins of one detoured ``out_sched`` net
 partial / full core power   73.9% against 55% (estimate), bound 67.1% by the pass-through path
-idle / full cell power      17.2% against 15%, bound 12.0%, most of the rest in the free
+idle / full cell power      17.3% against 15%, bound 12.0%, most of the rest in the free
                             ``core_clk`` trunk
 mutants                     21 of 30 caught (26 needed), 17 of 20 in control logic
 gate-level timing checks    Icarus evaluates no setup or hold checks, and each case spends

@@ -349,4 +349,7 @@ make therefore ends with status 1, on the power ratios alone.
 
 Gate-level runs on release run 5's final netlist with routed SDF (run gls-release5,
 ``make gls`` in the release clone): BIST done after 10,273 cycles at slow and 10,272 at
-fast with ``BIST_STATUS`` 0x1, and the stuck bit in ``la_ins_2`` raises fail and names it.
+fast with ``BIST_STATUS`` 0x1, the stuck bit in ``la_ins_2`` raises fail and names it at
+both corners, and every scan chain returns its walking 1 and 0011 after 2584, 2584, 2584
+and 2582 shift edges at both corners. The failing cases (``make gls-fails``) were not
+repeated on this netlist.

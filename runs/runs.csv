@@ -38,3 +38,4 @@ close-probe,trial,eco,0.000,0.000,0.083,,,,2691.36,scratch session on release ru
 release5-quick,323fb9b,routed+gds,0.000,,0.121,0,,,2691.36,signoff --only slack and electrical on release run 5's GDS: every item met; the four slack and electrical pending rows were stale and removed
 power-release5,323fb9b,routed,,,,,,,2691.36,load-state power on the final netlist of release run 5: partial 73.9% (7.326 of 9.914 mW), idle 17.3% (1.592 of 9.221 mW), IR 0.122% VDD and 0.114% VSS at full load
 release-5,323fb9b,routed+gds,0.000,0.000,0.121,0,0,70376,2691.36,release 1.2: closing ECO after the ECO round (36 cells); make signoff: SIGNOFF OPEN, 28 passed, mutants open (21 of 30); own checks 9 of 9; power ratios miss (runs/release.rst)
+gls-release5,323fb9b,routed,,,,,,,2691.36,gate-level BIST and scan shift on release run 5's final netlist with routed SDF at slow and fast: all six cases pass; failing cases not repeated

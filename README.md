@@ -10,49 +10,62 @@ spliced stream on a third TS port. The core runs at 108 MHz with 12 SRAM macros 
 
 ![routed chip: pads, the twelve SRAMs and the routing on Metal2 to TopMetal2](doc/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the chip of release run 4: the RTL frozen at commit c804fbf (the side-level
-clock gates of commit ccab4c8 and the 70th pad), built from a clean clone with an empty
-build folder through the GDS with seal ring and fill by the flow of commit 6f08b76, and
-judged by `make signoff` there (`runs/release.rst`). The chip is **not signed off**. The
-sign-off run had not ended when this record was written: its drc check was still running one of its ten decks (extra0) after 150 minutes, and nine decks, the density deck among them, had reported no item. It ends in SIGNOFF FAIL whatever drc gives. Slack and mutants are open, the electrical check fails
-on two slew pins that this run found, and the clocks check meets every item but failed on
-its pending row, which the run showed to be stale and which was removed after it. Every
-miss now stands in `signoff/pending` with its figure, its cause and the attempts made.
-Figures marked "estimate" rest on the SRAMs' Liberty power. A later RTL change needs a
-reason from a report, a review or a failing test.
+Release 1.2 is the chip of release run 5: the RTL frozen at commit c804fbf (the side-level
+clock gates of commit ccab4c8 and the 70th pad), placed, routed and taken through the ECO
+round from a clean clone with an empty build folder by the flow of commit 6f08b76 (release
+run 4), then through the closing ECO, the GDS with seal ring and fill and the views by the
+flow of commit 029823e, and judged by `make signoff` at commit 323fb9b, which changes no
+flow file (`runs/release.rst`). The sign-off command gives **SIGNOFF OPEN (28 checks passed; open: mutants), so the chip is not signed off**. Every timing,
+electrical, clock, DRC and LVS item passes at every mode and corner. The one open check is mutants (21 of 30
+caught, 26 needed). Two of the project's own checks miss as well, the load-state power
+ratios (partial 73.9% of full against 55%, idle 17.3% against 15%, run power-release5);
+every other own check passes. Each miss stands in `signoff/pending` with its figure, its
+cause and the attempts made. Figures
+marked "estimate" rest on the SRAMs' Liberty power. A later RTL change needs a reason from
+a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | -0.225 ns at 29 endpoints, TNS -2.41 ns (assembler `head_word` to `write_data`) | release run 4 sign-off |
-| hold, slow / typical / fast | >= 0 | -0.032 ns at 1 endpoint / met / met | release run 4 sign-off |
-| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | met | release run 4 sign-off |
-| capacitance, slew, fanout of signal nets | kit limits | slew 2.76 ns against 2.507 at 2 pins of one detoured net; capacitance and fanout met | release run 4 sign-off |
-| TS clock insertion from the pad, slow | <= 3.5 ns | 3.268 ns extracted | release run 2 checks |
+| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners; worst flop or macro endpoint +0.304 ns (slow), the scan lockup latches at 0 by time borrowing | release run 5 sign-off |
+| hold, slow / typical / fast | >= 0 | +0.131 / +0.150 / +0.121 ns | release run 5 sign-off |
+| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | met | release run 5 sign-off |
+| capacitance, slew, fanout of signal nets | kit limits | met | release run 5 sign-off |
+| TS clock insertion from the pad, slow | <= 3.5 ns | 3.151 ns extracted, over 485 registers | release run 5 checks |
 | SRAM clock ahead of its wrapper flops | 0.6 to 1.0 ns | 0.642 to 0.984 ns at the tree stage | release run 2 tree |
-| square core at 53% utilization | 53% | 53.5% routed, core 2691.36 um, die 3417.12 um (11,676,709 um2) | release run 2 checks |
-| flops behind a clock gate | >= 90% | 98.2% of 10,335 on the final netlist | release run 2 checks |
-| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | release run 2 checks |
-| idle / full standard-cell power | <= 15% | 17.2% (1.590 of 9.230 mW), estimate | power-release4 |
-| partial / full core power | <= 55% | 73.9% (7.333 of 9.923 mW), estimate | power-release4 |
-| static IR drop, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.153% VDD, 0.143% VSS at full load (0.122% and 0.114% at 1.0 x) | power-release4 |
-| workload input rate | 100% of one byte per TS clock | 100% | release run 2 sign-off |
-| scan | 4 chains balanced within one flop | 2584, 2584, 2584, 2583 flops; flush passes on the final netlist | release run 2 checks |
-| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | release run 2 checks |
-| RTL coverage | 90% lines and branches | 98.4% lines, 98.2% branches | release run 2 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | release run 2 sign-off |
-| DRC, LVS | clean | LVS clean (26 of 26); DRC not finished: nine of ten decks with no item, the density deck included (lowest Metal1 window 40.34%, Metal2 28.34% on the project's own reading), deck extra0 still running | release run 4 sign-off |
-| memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles, `BIST_STATUS` 0x1, at slow and fast; a stuck bit in `la_ins_2` raises fail and names it | gls-release2 |
-| scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | every chain returns its walking 1 and 0011 after 2584, 2584, 2584 and 2582 edges, at slow and fast | gls-release2 |
+| square core at 53% utilization | 53% | 53.7% routed, core 2691.36 um, die 3417.12 um (11,676,709 um2) | release run 5 checks |
+| flops behind a clock gate | >= 90% | 98.2% of 10,335 on the final netlist | release run 5 checks |
+| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | release run 5 checks |
+| idle / full standard-cell power | <= 15% | 17.3% (1.592 of 9.221 mW), estimate | power-release5 |
+| partial / full core power | <= 55% | 73.9% (7.326 of 9.914 mW), estimate | power-release5 |
+| static IR drop, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.153% VDD, 0.143% VSS at full load (0.122% and 0.114% at 1.0 x) | power-release5 |
+| workload input rate | 100% of one byte per TS clock | 100% | release run 5 sign-off |
+| scan | 4 chains balanced within one flop | 2584, 2584, 2584, 2583 flops; flush passes on the final netlist | release run 5 checks |
+| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | release run 5 checks |
+| RTL coverage | 90% lines and branches | 98.4% lines (2029 of 2063), 98.2% branches (939 of 956) | release run 5 sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | release run 5 sign-off |
+| DRC, LVS | clean | DRC clean (every deck, 0 items), LVS clean (26 of 26) | release run 5 sign-off |
+| memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles at slow and 10,272 at fast, `BIST_STATUS` 0x1; a stuck bit in `la_ins_2` raises fail and names it | gls-release5 |
+| scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | every chain returns its walking 1 and 0011 after 2584, 2584, 2584 and 2582 edges, at slow and fast | gls-release5 |
 
-The routed chip holds 70,340 standard cells in 1,306,823 um2 (fill left out) and the 12
-macros in 2,571,214 um2, 53.5% of the 2691.36 um core in a die of 3417.12 um
-(11,676,709 um2, the outline of the locked goal). The routed cell area grew by more than a
-row since flow12, so a square core at exactly 53% would now be 2721.60 um on the row step,
-in a die of 3447.36 um (11,884,291 um2) (`make outline`, release run 2).
+The routed chip holds 70,376 standard cells in 1,321,141 um2 (fill left out) and the 12
+macros in 2,571,214 um2, 53.7% of the 2691.36 um core in a die of 3417.12 um
+(11,676,709 um2, the outline of the locked goal). The routed cell area is more than a row
+above flow12's, so a square core at exactly 53% would now be 2721.60 um on the row step,
+in a die of 3447.36 um (11,884,291 um2) (`make outline`, release run 5).
 
 ### Release notes
+
+What changed for release 1.2 (release run 5), each for a measured reason:
+
+- Closing ECO (`make close`, `flow/eco_close.tcl`): after the ECO round, only the cells on
+  the remaining misses change, on the routed chip's own extraction. Drivers over the slew
+  or capacitance limit take a stronger cell of their kind (four `buf_1` to `buf_8`), setup
+  is repaired by sizing in place first (16 cells, then 2 buffers) and hold by delay buffers
+  (14), and the 36 changed cells are routed incrementally. Setup went from -0.225 ns at 29 endpoints to
+  met, hold from -0.032 ns to +0.121 ns, and the slew and capacitance misses were cleared
+  (release runs 4 and 5). The stage took 21 minutes.
 
 What changed for release 1.1 (release run 4), each for a measured reason:
 
@@ -94,29 +107,25 @@ What changed for release 1.0, each for a measured reason:
 
 Each row of `signoff/pending` gives the figure, the cause and the attempts. In short:
 
-- Setup, -0.225 ns at 29 endpoints (TNS -2.41 ns) in release run 4, from -1.537 ns in
-  release run 2. The assembler's `head_word` to `write_data` paths have 25 to 30 logic
-  levels, and the launching flops see their clock up to 1.1 ns after the capturing ones.
-  The ECO now times the nets that it changes on placement estimates instead of no wire, and
-  one ECO round on top of that was run. A second round, `head_word` placed beside the
-  assembler, or a pipeline stage have not been tried.
-- Hold, -0.032 ns at one endpoint at the slow corner (`sys_time` into the insertion
-  parser's arrival stamp), moved by the ECO round's own route.
-- Slew, 2.76 ns against 2.507 at two pins of one out_sched net that the ECO round's route
-  took on a detour (0.425 pF). The path has 2.6 ns of setup slack.
-- Partial power 73.9% against 55%. Its bound with every idle unit at zero is 67.1%
-  (release run 2), set by the pass-through path (network front end, output FIFO, network
-  lookahead SRAMs, the free trunk), so only a narrower pass-through path can meet it.
-- Idle power 17.2% against 15%, bound 12.0% (release run 2). The free `core_clk` trunk
-  reaches the always-on group spread over the core. Holding the group beside the pad in
-  global placement (trial aon-1) saved 0.22 mW of the trunk at the tree stage but cost
-  3.5 ns of setup, and is not in the flow.
+- Partial power 73.9% against 55% (power-release5). Its bound with every idle unit at zero
+  is 67.1% (release run 2), set by the pass-through path (network front end, output FIFO,
+  network lookahead SRAMs, the free trunk), so only a narrower pass-through path can meet
+  it, which is an RTL change that has not been made.
+- Idle power 17.3% against 15% (power-release5), bound 12.0% (release run 2). The free
+  `core_clk` trunk reaches the always-on group spread over the core. Holding the group
+  beside the pad in global placement (trial aon-1) saved 0.22 mW of the trunk at the tree
+  stage but cost 3.5 ns of setup, and is not in the flow.
 - Mutants 21 of 30 against 26. Nine survivors change no pin, two of them the side and
   port gate hold counters, which change power only.
 - Not met either: a tree under 5 ns (the front ends' deepest gated groups come at up to
   6.7 ns), and fixed arrival-stamp and stream-cue latencies (review finding S8, which the
-  specification leaves free). Review finding C13 (whether a core reset counts a sync
-  error) is not decided.
+  specification leaves free, since the stamp varies by a core cycle with the previous
+  packet's handling). Review finding C13 (whether a core reset counts a sync error) is not
+  decided.
+- Flow: `flow/eco2.tcl` keeps its own copy of the wire-freeing procedures that
+  `flow/eco_free.tcl` now holds, so that the ECO round's key, and with it release run 5's
+  routed stages, stayed as they were. The next change to `flow/eco2.tcl` should source the
+  shared file.
 
 ## Hand-off views
 
