@@ -17,14 +17,14 @@ clock gates of commit ccab4c8 and the 70th pad), placed, routed and taken throug
 round from a clean clone with an empty build folder by the flow of commit 6f08b76 (release
 run 4), then through the closing ECO, the GDS with seal ring and fill and the views by the
 flow of commit 029823e, and judged by `make signoff` at commit 323fb9b, which changes no
-flow file (`runs/release.rst`). The sign-off command gives **SIGNOFF OPEN (28 checks passed; open: mutants), so the chip is not signed off**. Every timing,
-electrical, clock, DRC and LVS item passes at every mode and corner. The one open check is mutants (21 of 30
+flow file (`runs/release.rst`). The sign-off command gives **SIGNOFF OPEN (28 checks
+passed; open: mutants), so the chip is not signed off**. Every timing, electrical, clock,
+DRC and LVS item passes at every mode and corner. The one open check is mutants (21 of 30
 caught, 26 needed). Two of the project's own checks miss as well, the load-state power
 ratios (partial 73.9% of full against 55%, idle 17.3% against 15%, run power-release5);
 every other own check passes. Each miss stands in `signoff/pending` with its figure, its
-cause and the attempts made. Figures
-marked "estimate" rest on the SRAMs' Liberty power. A later RTL change needs a reason from
-a report, a review or a failing test.
+cause and the attempts made. Figures marked "estimate" rest on the SRAMs' Liberty power. A
+later RTL change needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
