@@ -468,8 +468,21 @@ reports its reset asserted, so each lasts at least two cycles of the slower cloc
 While a reset is held the ports behave as follows.
 
 * An input whose parser or ``ts_rx`` is in reset accepts nothing. After release it drops
-  bytes until the next packet start. An input whose enable bit is clear is treated the same
-  way, without counting errors.
+  bytes until the next packet start, and takes the packet that this start begins. An input
+  whose enable bit is clear is treated the same way, without counting errors.
+* A core reset, the BIST hold and ``rst_n`` put the parser back between packets, so they
+  never count a sync error. A TS reset clears ``ts_rx`` and the input FIFO but not the
+  parser. If the parser has taken the sync byte of a packet and not yet its last byte, the
+  rest of that packet is lost and the parser is still inside it at the next packet start,
+  which counts one sync error on that input (a start flag inside a packet, see Packets). A
+  TS reset between two packets, or on a disabled input, counts none. For example, a TS
+  reset that lands on byte 60 of a network packet, with packets sent back to back, sets the
+  network sync error bit 128 ``ts_clk`` cycles later, when the next packet starts, and that
+  packet is taken.
+* The parser takes a byte a few ``ts_clk`` cycles after it is at the pins, and a sync byte
+  later still while the previous packet is being closed (see Timestamps). Whether a TS reset
+  that lands within a few cycles after a sync byte or a last byte at the pins cuts that
+  packet is therefore left open, and a check must accept either outcome there.
 * The output stops at once (the packet in flight is cut, ``ts_out_valid`` low) and
   restarts with a whole packet. Packets already read into the output FIFO (the one
   leaving and at most one behind it) are lost. A packet whose read was cut short by the

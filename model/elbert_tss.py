@@ -517,13 +517,13 @@ class Chip:
                 for number in (NET, INS):
                     enabled = bool(op.data & (NET_ENABLE << number))
                     if enabled and disabled_since[number] is not None:
-                        self.blocked[number].append((disabled_since[number], effect))
+                        self.blocked[number].append((disabled_since[number], effect, False))
                         disabled_since[number] = None
                     elif not enabled and disabled_since[number] is None:
                         disabled_since[number] = effect
         for number in (NET, INS):
             if disabled_since[number] is not None:
-                self.blocked[number].append((disabled_since[number], float("inf")))
+                self.blocked[number].append((disabled_since[number], float("inf"), False))
         for op in ops:
             start = op.tick + op.phase / 16.0
             if op.code == OP_WRITE and op.flags & FLAG_ALIGN:
@@ -537,8 +537,10 @@ class Chip:
                 effect = start + timing.write + max(0, op.param - 56) * 1.08
                 self.schedule(effect, 1, self.do_write, op)
                 if op.address == CTRL and op.data & (CORE_RESET | TS_RESET):
+                    keeps_parser = not op.data & CORE_RESET
                     for number in (NET, INS):
-                        self.blocked[number].append((effect, effect + timing.reset_hold + timing.reset_recovery))
+                        self.blocked[number].append((effect, effect + timing.reset_hold + timing.reset_recovery,
+                                                     keeps_parser))
             elif op.code in (OP_READ, OP_READ_RANGE, OP_POLL):
                 self.schedule(start + timing.read, 1, self.do_read, op)
             elif op.code in (OP_CHECK_PIN, OP_OUT_COUNT):
@@ -549,22 +551,24 @@ class Chip:
                 end = begin + op.param * 40 / 37.037
                 self.schedule(begin, 0, self.do_chip_reset, op)
                 for number in (NET, INS):
-                    self.blocked[number].append((begin, end + timing.reset_recovery))
+                    self.blocked[number].append((begin, end + timing.reset_recovery, False))
             elif op.code == OP_RESET:
                 end = start + op.param
                 self.schedule(start, 0, self.do_chip_reset, op)
                 for number in (NET, INS):
-                    self.blocked[number].append((start, end + timing.reset_recovery))
+                    self.blocked[number].append((start, end + timing.reset_recovery, False))
             elif op.code == OP_MBIST:
                 self.schedule(start + 1, 0, self.do_bist, op, bool(op.data))
                 if op.data:
                     mbist_start = start
                 else:
                     for number in (NET, INS):
-                        self.blocked[number].append((mbist_start, start + timing.reset_recovery))
+                        self.blocked[number].append((mbist_start, start + timing.reset_recovery, False))
 
-    def is_blocked(self, windows, tick):
-        return any(begin <= tick <= end for begin, end in windows)
+    def blocking(self, windows, tick):
+        """None where the input takes bytes, else whether every window over tick leaves the parser alone"""
+        found = [keeps_parser for begin, end, keeps_parser in windows if begin <= tick <= end]
+        return all(found) if found else None
 
     # Input parsing, as the parser aligns packets
 
@@ -573,20 +577,30 @@ class Chip:
             packet = None
             count = 0
             last_tick = None
+            cut_in_parser = False
             for segment in segments[number]:
                 for offset, byte in enumerate(segment.data):
                     tick = segment.tick + offset
                     start = segment.start and offset == 0
-                    if self.is_blocked(self.blocked[number], tick):
+                    keeps_parser = self.blocking(self.blocked[number], tick)
+                    if keeps_parser is not None:
                         if packet is not None:
                             self.packet_spans[number].append((packet[0], last_tick))
+                            cut_in_parser = keeps_parser
+                        elif not keeps_parser:
+                            cut_in_parser = False
                         packet = None
                         continue
                     last_tick = tick
+
+                    # A TS reset leaves the parser inside the packet it cut, so the next start it sees
+                    # counts a sync error like any start inside a packet.
                     if start:
-                        if packet is not None:
+                        if packet is not None or cut_in_parser:
                             self.schedule(tick, 2, self.do_sync_error, number)
+                        if packet is not None:
                             self.packet_spans[number].append((packet[0], tick - 1))
+                        cut_in_parser = False
                         packet = None
                         if byte == SYNC_BYTE:
                             packet = (tick, bytearray([byte]))

@@ -117,6 +117,18 @@ class MapTest(unittest.TestCase):
                        (3, body_packet(0x50, 3))], [], ops)
         self.assertTrue(chip.status & (1 << model.CC_ERROR[NET]))
 
+    def test_sync_error_after_reset(self):
+        # only a TS reset that cuts a packet leaves the parser inside it; slot 4 carries no packet
+        packets = [(slot, body_packet(0x50, slot)) for slot in (0, 1, 2, 3, 5, 6, 7)]
+        enables = model.OUT_ENABLE | model.NET_ENABLE | model.INS_ENABLE
+        for request, slot, expected in ((model.TS_RESET, 3, True), (model.CORE_RESET, 3, False),
+                                        (model.TS_RESET, 4, False)):
+            ops = configure([entry_word(0x50, 0x60, DATA)], [])
+            landing = 2000 + 188 * slot + 60 - NOMINAL.write
+            ops.append(Op(int(landing), model.OP_WRITE, model.CTRL, enables | request))
+            chip, _ = run(packets, [], ops)
+            self.assertEqual(bool(chip.status & (1 << model.SYNC_ERROR[NET])), expected, (request, slot))
+
     def test_standby_write_refused_while_armed(self):
         ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True)], [])
         ops.append(Op(3000, model.OP_WRITE, model.CUE_CMD, 1))
