@@ -324,13 +324,20 @@ the named flow run), or "open" (measured and still missed).
      - ``idle`` run
      - specified
    * - C13
-     - A core reset request while the network input carries traffic sets the network sync
-       error bit in STATUS. The specification says that an input drops bytes until the next
-       packet start after a reset, and that a disabled input does so without counting
-       errors, but not whether a reset release counts one. Found by the ``port_reset`` case.
+     - The network sync error bit in STATUS was found set after a core reset in the
+       ``port_reset`` case, while the network input carried traffic. The specification said
+       that an input drops bytes until the next packet start after a reset, and that a
+       disabled input does so without counting errors, but not whether a reset release counts
+       one.
      - low
-     - None yet. The specification must say which, and the model must predict it. The
-       ``resets`` and ``port_reset`` cases leave the network sync bit out of their checks
-       after a core reset.
-     - ``resets``, ``port_reset`` (bit left out)
-     - open
+     - The bit came from the TS reset before the core reset. A TS reset clears ``ts_rx`` and
+       the input FIFO but not the parser, so a packet that the parser had begun is still open
+       at the next packet start, which counts a sync error. A core reset, the BIST hold and
+       ``rst_n`` put the parser back between packets and count none. Both rules are in the
+       specification (Resets) and in the model. A model that counts no error at a TS reset fails
+       ``resets`` (op 85) and ``port_reset`` (op 22), and one that counts an error for every cut
+       packet fails ``resets`` (op 23) and ``port_reset`` (op 27).
+     - ``resets`` (no sync error after the first core reset, both sync bits at the end) and
+       ``port_reset`` (the network bit after the TS reset, cleared, and still clear after the
+       core reset), all exact, and the model test ``test_sync_error_after_reset``
+     - tested

@@ -214,7 +214,7 @@ def end_of_run(case, last_tick, status_mask=STATUS_STICKY | 3, extra=None, event
     case.write(model.CTRL, model.NET_ENABLE | model.INS_ENABLE, flags=0, note="output off")
     case.wait_until(case.tick + 800)
     case.op(model.OP_OUT_COUNT, flags=0, note="out and null packet counters")
-    case.read(model.STATUS, mask=status_mask, flags=0, note="status")
+    case.read(model.STATUS, mask=status_mask, exact=True, flags=0, note="status")
     case.read_range(model.NET_PACKETS, flags=0, note="net packets")
     case.read_range(model.INS_PACKETS, flags=0, note="ins packets")
     case.read(model.DROPS, flags=0, note="drops")
@@ -1070,6 +1070,8 @@ def resets(case):
     case.write(model.OUT_GAP, 2, flags=disturb, note="first write after the core reset")
     case.read(model.OUT_GAP, exact=True, note="read back")
     case.read(model.CTRL, exact=True, note="core_reset cleared itself")
+    case.read(model.STATUS, mask=(3 << model.SYNC_ERROR[0]) | 3, exact=True,
+              note="no sync error after the core reset")
 
     # TS reset at several phases of ts_clk
     for number, phase in enumerate((0, 5, 11, 14)):
@@ -1138,8 +1140,7 @@ def resets(case):
         case.wait_until(int(begin))
         case.write(model.CTRL, ENABLES | model.TS_RESET, flags=disturb, at=int(begin),
                    phase=int(round((begin % 1) * 16)), note="ts reset %.2f ticks after the last byte of a packet" % offset)
-    end_of_run(case, slot_tick(start, count + 2),
-               status_mask=(STATUS_STICKY | 3) & ~(3 << model.SYNC_ERROR[0]))
+    end_of_run(case, slot_tick(start, count + 2))
 
 
 RW_REGISTERS = [
@@ -1536,15 +1537,17 @@ def port_reset(case):
     case.read(model.CTRL, exact=True, note="ts_reset cleared itself")
     case.read(model.STATUS, mask=STATUS_STICKY | 3, exact=True, note="status after the ts reset")
 
+    # The TS reset cut a network packet that the parser had begun, so the next start counts a sync error.
+    case.wait_until(slot_tick(start, 43))
+    case.read(model.STATUS, mask=STATUS_STICKY | 3, exact=True, note="network sync error after the next start")
+    case.write(model.STATUS, 1 << model.SYNC_ERROR[NET], note="clear the network sync error")
+
+    # The core reset cuts a network packet too, but restarts the parser between packets.
     case.wait_until(slot_tick(start, 70))
     case.write(model.CTRL, PARTIAL | model.CORE_RESET, flags=disturb, note="core reset, insertion side closed")
     case.read(model.CTRL, exact=True, note="core_reset cleared itself")
     case.read(model.INDEX_WRITE, exact=True, note="index write addresses restart")
-
-    # The core reset cuts the network packet in progress, and the model does not say whether the parser
-    # counts that as a sync error, so the network's bit is left out of the reads that follow.
-    after_core_reset = (STATUS_STICKY | 3) & ~(1 << model.SYNC_ERROR[NET])
-    case.read(model.STATUS, mask=after_core_reset, exact=True, note="status after the core reset")
+    case.read(model.STATUS, mask=STATUS_STICKY | 3, exact=True, note="status after the core reset")
 
     # out cue and force while the insertion input is still off, so its entries are on air before it starts
     cue_tick = slot_tick(start, 100)
@@ -1563,7 +1566,7 @@ def port_reset(case):
     case.read(model.STATUS, mask=(1 << model.SYNC_ERROR[INS]) | (1 << model.CC_ERROR[INS]) | 3, exact=True,
               note="no insertion sync error after the enable")
     case.read_range(model.INS_PACKETS, note="insertion packets taken")
-    end_of_run(case, slot_tick(start, count + 2), status_mask=after_core_reset,
+    end_of_run(case, slot_tick(start, count + 2),
                extra=lambda case: read_index_records(case, ((INS, 0), (INS, 1))))
 
 
