@@ -1,6 +1,4 @@
-# Wire freeing and electrical counts of the closing ECO
-# The same procedures stand in eco2.tcl, which keeps its own copy so that the ECO rounds' key, and with it the
-# routed stages of a release run, stay as they were; the next change to eco2.tcl should source this file instead.
+# Wire freeing and electrical counts of the ECO rounds and the closing ECO
 
 proc free_wire {net} {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

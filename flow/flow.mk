@@ -30,11 +30,12 @@ KEY_scan = $(call hash,$(KEY_floorplan),$(FLOW_DIR)/scan_replace.py)
 KEY_pdn = $(call hash,$(KEY_scan),$(FLOW_DIR)/pdn.tcl)
 KEY_place = $(call hash,$(KEY_pdn),$(addprefix $(FLOW_DIR)/,constraints.tcl parasitics.tcl rc.tcl place_global.tcl \
   scan_stitch.py place_legal.tcl) $(wildcard $(FLOW_ROOT)/constraints/*.sdc))
-KEY_cts = $(call hash,$(KEY_place),$(FLOW_DIR)/cts.tcl)
+KEY_cts = $(call hash,$(KEY_place),$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_balance.tcl)
 KEY_route = $(call hash,$(KEY_cts),$(FLOW_DIR)/route.tcl)
 KEY_eco_placed = $(call hash,$(KEY_route),$(addprefix $(FLOW_DIR)/,extract.tcl eco.tcl eco_common.tcl rc.tcl))
 KEY_eco = $(call hash,$(KEY_eco_placed),$(addprefix $(FLOW_DIR)/,eco_route.tcl eco_common.tcl rc.tcl routing.tcl supplies.tcl))
-KEY_eco2 = $(call hash,$(KEY_eco),$(addprefix $(FLOW_DIR)/,extract.tcl eco2.tcl eco_common.tcl rc.tcl routing.tcl supplies.tcl))
+KEY_eco2 = $(call hash,$(KEY_eco) $(ECO_ROUNDS),$(addprefix $(FLOW_DIR)/,extract.tcl eco2.tcl eco_common.tcl eco_free.tcl \
+  rc.tcl routing.tcl supplies.tcl))
 KEY_close = $(call hash,$(KEY_eco2) $(CLOSE_ROUNDS),$(addprefix $(FLOW_DIR)/,extract.tcl eco_close.tcl eco_free.tcl \
   eco_common.tcl rc.tcl routing.tcl supplies.tcl))
 KEY_final = $(call hash,$(KEY_close),$(addprefix $(FLOW_DIR)/,finish.tcl fill.json stream.py))
@@ -108,6 +109,7 @@ $(FLOW_OUT)/place.odb: $(FLOW_OUT)/place.key | $(FLOW_OUT)/pdn.odb
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.key | $(FLOW_OUT)/place.odb
 	$(call start,cts)
 	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/cts.tcl > $(FLOW_OUT)/logs/cts.log
+	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/cts_balance.tcl >> $(FLOW_OUT)/logs/cts.log
 	@grep '^CTS' $(FLOW_OUT)/logs/cts.log
 	$(call took,cts)
 
