@@ -49,3 +49,6 @@ cts-drive,trial,cts,-0.530,,-0.046,,,,2691.36,a buf_8 beside each root gate afte
 release-6,bf0ef79,routed+gds,,,,0,,,2691.36,clean rebuild with the side gates held at the pad and the free tree on small buffers; ECO round and closing ECO (two rounds); flow's own slow setup -0.232 ns before the last repair (runs/release.rst)
 quick6,e4edecd,routed+gds,,,,,,,2691.36,signoff --only (every check but the front end drc and record) on release run 6: slack 57 of 57; electrical fails on the network side gate's output (439.5 fF) and 3 tree buffer inputs; clocks fails on 4 free-tree clock pins (175.7 ps at typical); lvs, gatesim, rtl, ir and goals stopped unfinished
 power-release6,e4edecd,routed,,,,,,,2691.36,load-state power on the final netlist of release run 6: partial 71.7% (6.903 of 9.634 mW), idle 13.9% (1.245 of 8.942 mW), IR 0.124% VDD and 0.112% VSS at full load (runs/power-units-release6.txt)
+cts-gatebuf,trial,cts,0.000,,-0.078,,,,2691.36,a buf_8 beside each root gate before the tree build (place.odb of release run 6): network side gate slew 1.860 to 0.084 ns at slow; its buffer's net still 1.14 ns to the subtree's first buffers; 1277 balancing delay cells against 921
+cts-size-probe,trial,cts,,,,,,,2691.36,free tree sizing probed on cts-gatebuf's tree: replace_cell dropped the estimate of the nets into each resized cell, so the sizing read 0.034 ns at clock pins whose net gave 0.56 ns on a fresh estimate (u_core/side_hold[8]); release run 6's free tree was sized on those readings
+cts-level,trial,cts,0.000,,-3.450,,,,2691.36,free tree sized level by level on a fresh estimate (19 buf_2 and 1 buf_4): free flops 2.20 to 3.51 ns at slow; one hold pass stopped with RSZ-0064 at -3.450 ns on the scan_in ports; a second pass on its database reached +0.030 ns with 507 buffers
