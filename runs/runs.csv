@@ -54,3 +54,4 @@ cts-size-probe,trial,cts,,,,,,,2691.36,free tree sizing probed on cts-gatebuf's 
 cts-level,trial,cts,0.000,,-3.450,,,,2691.36,free tree sized level by level on a fresh estimate (19 buf_2 and 1 buf_4): free flops 2.20 to 3.51 ns at slow; one hold pass stopped with RSZ-0064 at -3.450 ns on the scan_in ports; a second pass on its database reached +0.030 ns with 507 buffers
 power-cts7,151a1e9,cts,,,,,,,2691.36,tree stage of release run 7 (estimate): partial 71.5%, idle 13.5% (1.227 of 9.069 mW cells); free core_clk trunk 0.489 mW; bounds 63.7% and 10.0%
 fn4,787a32e,bench,,,,,,,,front-end sign-off with the sync error checks of resets and port_reset: lock design bench coverage pass (98.4% lines and 98.2% branches); mutants 21 of 30 and 17 of 20 in control as in fn3
+drc6,e4edecd,routed+gds,,,,,0,,2691.36,signoff --only drc on release run 6's GDS (3 jobs): every deck 0 items (drc 3 of 3) in 10604 s; release run 7 changes the tree stage onward, so its own GDS needs the check again
