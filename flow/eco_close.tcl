@@ -68,7 +68,28 @@ proc upsize {inst} {
   return ""
 }
 
+# Balancing delay cells that drive a long wire
+# The tree stage sizes each group's delay chain for 0.28 to 0.66 ns a cell, but a chain's last cell can end up
+# driving its subtree over a long wire. In release run 7 the assembler's head_word group hung behind a
+# dlygate4sd1_1 with 225 fF of load, 1.42 ns of output slew and 1.17 ns of delay, and its paths into the
+# write_data group missed setup by 0.384 ns at sign-off. Such a cell gets a buf_8 beside it for the wire.
+proc overloaded_delay_cells {} {
+  set cells {}
+  foreach cell [get_cells -quiet clock_delay_*] {
+    set pin [get_pins [get_full_name $cell]/X]
+    if {[get_property $pin slew_max] > 1.0} {
+      lappend cells [sta::sta_to_db_inst $cell]
+    }
+  }
+  return $cells
+}
+
 set worst [slack_summary "close round $round routed"]
+set slow_delays [overloaded_delay_cells]
+puts "ECO close round $round routed: [llength $slow_delays] delay cells over 1.0 ns of output slew"
+if {[llength $slow_delays] > 0} {
+  set worst -1.0
+}
 set drivers [electrical_drivers]
 puts "ECO close round $round routed: [dict size $drivers] drivers over the slew or capacitance limit"
 if {$worst >= 0.0 && [dict size $drivers] == 0} {
@@ -81,6 +102,24 @@ if {$worst >= 0.0 && [dict size $drivers] == 0} {
     set was [[$inst getMaster] getName]
     set now [upsize $inst]
     puts "ECO close: driver $name of $pin, $was to [expr {$now eq {} ? {no stronger cell} : $now}]"
+  }
+  foreach delay $slow_delays {
+    set name "[$delay getName]_drive"
+    set output [[$delay findITerm X] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    foreach term [$output getITerms] {
+      if {[$term isInputSignal]} {
+        $term disconnect
+        $term connect $net
+      }
+    }
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$delay getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "ECO close: delay cell [$delay getName] drives its subtree through $name"
   }
   # The edits above change the database under the estimates, and repair would stop on it (EST-0104).
   read_parasitics $parasitics_from
