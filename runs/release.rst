@@ -458,3 +458,112 @@ setup at the tree stage, so it is not in the flow. The next run needs the root g
 first tree buffer placed at the gate before balancing, and a tighter slew bound (about
 0.11 ns at slow) for the small free buffers. Both misses stand in ``signoff/pending``.
 Release run 5 stays the last chip that met every timing, electrical and clock item.
+
+Release run 7: root gate drive and the free tree sizing
+========================================================
+
+Release run 7 takes the chip of release run 6 from the tree stage on, with the flow of
+commit 151a1e9. Synthesis and placement are release run 6's, whose keys the new commits
+leave unchanged. It was run to clear the two misses of release run 6, the network side
+gate's load and the four slow clock pins of the free tree.
+
+The gate's load came from the tree builder, which puts the first buffers of a gated
+subtree at the subtree's centre, about 1.2 mm from the gate at the pad. ``flow/cts.tcl``
+now places a ``buf_8`` beside each root gate before the tree is built and hangs the
+subtree on it, so that the tree builder balances below the buffer. At the tree stage the
+network side gate's output slew went from 1.860 to 0.084 ns at slow (trial cts-gatebuf).
+
+The slow clock pins came from the sizing of the free tree. Reading the sizing pass step by
+step showed that ``replace_cell`` drops the placement estimate of the nets that feed the
+resized cell, and a net without an estimate has no wire. Since the buffers were sized from
+the leaves up, each buffer was judged on such a net. The buffer above
+``u_core/side_hold[8]`` read 0.034 ns at its clock pins with ``buf_2``, and a fresh estimate
+of the same net, whose far load lies 700 um away, gave 0.56 ns (trial cts-size-probe). The
+free flops' arrivals of 1.12 to 2.35 ns in release run 6's table above were read the same
+way. ``flow/cts_balance.tcl``, the second half of the tree stage, now sizes one level of
+the free tree at a time and takes the estimate again after each change. The bound at clock
+pins is 0.11 ns at slow. 19 buffers took ``buf_2`` and one ``buf_4``, against 28 and one
+before, and the free flops see their clock from 2.20 to 3.51 ns.
+
+With the free flops' real arrivals, the first hold pass stopped with RSZ-0064 and left the
+``scan_in`` ports 3.45 ns short into the first flops of their chains (trial cts-level). A
+second pass on a fresh estimate mended every endpoint with 507 more buffers, and the flow
+now runs it after the first.
+
+===================================  ===============  ===============
+tree stage                           release run 6    release run 7
+===================================  ===============  ===============
+network side gate output slew, slow  1.860 ns         0.084 ns
+worst free-tree clock pin slew, slow 0.559 ns         0.154 ns
+free tree buffers on buf_2 / buf_4   28 / 1           19 / 1
+balancing delay cells                921              1287
+hold buffers                         2,645            3,393
+slow setup / hold after repair (ns)  0.000 / -0.078   0.000 / +0.032
+idle / partial (estimate)            13.4% / 71.5%    13.5% / 71.5%
+===================================  ===============  ===============
+
+The slews come from the project's own reading of each tree-stage database on a fresh
+placement estimate, and the power from runs power-clk and power-cts7. The earlier gated
+subtrees take more balancing delay cells, which toggle only while their side is open.
+Two SRAM leads left their window in repair at the tree stage, ``la_ins_1`` at 0.471 ns and
+``la_net_2`` at 0.559 ns against 0.6 to 1.0 ns (``la_ins_1`` was at 0.397 ns in release run
+6). Hold at their pins is met by hold buffers, and the lead is not checked after the tree
+stage.
+
+The rest of the flow ran unchanged: route 2,609 s, ECO 827 s and 2,270 s, ECO round
+3,947 s, closing ECO 2,665 s (two rounds), final 233 s, views 340 s. The ECO round started from -0.218 ns of slow
+setup on its own extraction, against -0.480 ns in release run 6, but the closing ECO could
+not repair its last misses:
+
+.. code-block:: text
+
+   ECO close round 1 routed slow setup -0.864 ns, hold 0.074 ns
+   ECO close round 2 routed slow setup -0.614 ns, hold 0.038 ns
+   ECO close round 2 repaired slow setup -0.305 ns, hold 0.085 ns
+
+Sign-off without the front-end checks and drc (run quick7, ``signoff run --only`` with 6
+jobs, in the release clone at commit 56305b1, which changes no flow file) found the
+electrical and clock items of release run 6 met: electrical 28 of 28 and clocks 33 of 33.
+Size, structure, placement, antenna, grid, crossings, equiv, parasitics, corners, macros,
+routing, constrained, exceptions, sdc and power passed too. Slack fails in func and bist
+at the slow corner:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.38438 ns (at least 0), u_core/u_back_end/u_assembler/head_word[3]$_DFF_PN0_/Q
+        to u_core/u_back_end/u_assembler/write_data[29]$_DFF_PN0_/D; 50 of 22777 endpoints miss, by 7.044 ns in all
+
+Every failing path runs from the assembler's ``head_word`` group to its ``write_data``
+group. The ``head_word`` flops see their clock at 6.02 ns and the ``write_data`` flops at
+4.73 ns, because the last balancing delay cell of the ``head_word`` group
+(``clock_delay_471``, ``sg13g2_dlygate4sd1_1``) drives the group's subtree over about a
+millimetre: 225 fF, 1.42 ns of output slew and 1.17 ns of delay, where the tree stage
+counts 0.28 ns for it. No other delay cell of the chip comes above 0.83 ns of output slew
+on the routed extraction. Hold is met with +0.112 ns at the fast corner
+(``runs/worst-paths-release7.txt``). LVS, gatesim, rtl, ir and goals were still running
+when this record was written.
+
+The project's own checks on the final netlist (``make checks outline``) all passed: clock
+gating 98.2%, reset and SRAM selects on the RTL and the final netlist, TS insertion
+3.367 ns against 3.5, utilization 54.0%, scan flush of chains of 2584, 2584, 2584 and 2583
+flops. The routed chip holds 71,688 cells in 1,342,605 um2. Power of the final netlist
+with its typical SPEF (run power-release7):
+
+.. code-block:: text
+
+   POWER full cells_mw 9.356 macros_mw 0.692 core_mw 10.048 (clock 6.069)
+   POWER partial cells_mw 6.737 macros_mw 0.457 core_mw 7.194 (clock 4.440)
+   POWER idle cells_mw 1.243 macros_mw 0.010 core_mw 1.252 (clock 0.760)
+   CHECK power_partial_ratio FAIL 71.6 55
+   CHECK power_idle_ratio PASS 13.3 15
+   CHECK ir_drop_full PASS 0.139 1.6
+
+Idle stays met (13.3%) and partial at 71.6%. Full load rose by 0.41 mW over release run
+6, and 0.36 mW of that is in the balancing delay cells, 1,264 against 903, which the
+earlier gated subtrees need (0.23 mW more in partial load). They toggle only while their
+side is open (``runs/power-units-release7.txt``).
+
+The closing ECO now gives a balancing delay cell with more than 1.0 ns of output slew a
+``buf_8`` beside it for its wire (commit 2119d8d). That brings the ``head_word`` group back
+towards the balance that the tree stage aimed at, about 5.4 ns. It reruns the closing ECO
+from release run 7's ECO round, and its result is not part of this record.

@@ -55,3 +55,7 @@ cts-level,trial,cts,0.000,,-3.450,,,,2691.36,free tree sized level by level on a
 power-cts7,151a1e9,cts,,,,,,,2691.36,tree stage of release run 7 (estimate): partial 71.5%, idle 13.5% (1.227 of 9.069 mW cells); free core_clk trunk 0.489 mW; bounds 63.7% and 10.0%
 fn4,787a32e,bench,,,,,,,,front-end sign-off with the sync error checks of resets and port_reset: lock design bench coverage pass (98.4% lines and 98.2% branches); mutants 21 of 30 and 17 of 20 in control as in fn3
 drc6,e4edecd,routed+gds,,,,,0,,2691.36,signoff --only drc on release run 6's GDS (3 jobs): every deck 0 items (drc 3 of 3) in 10604 s; release run 7 changes the tree stage onward, so its own GDS needs the check again
+release-7,151a1e9,routed+gds,-0.384,-7.044,0.112,0,,71688,2691.36,tree stage onward on release run 6's placement: buf_8 beside each root gate and the free tree sized level by level; closing ECO left -0.305 ns of slow setup on its own reading (runs/release.rst)
+quick7,56305b1,routed+gds,-0.384,-7.044,0.112,,,,2691.36,signoff --only (all but the front end and drc) on release run 7: electrical 28 of 28 and clocks 33 of 33 now met; slack fails at slow in func and bist on 50 endpoints from the assembler head_word group (a delay cell driving 225 fF); lvs gatesim rtl ir goals running at the time of the record
+power-release7,56305b1,routed,,,,,,,2691.36,load-state power on the final netlist of release run 7: partial 71.6% (7.194 of 10.048 mW), idle 13.3% (1.243 of 9.356 mW), IR 0.139% (runs/power-units-release7.txt)
+checks-release7,56305b1,routed,,,,,,71688,2691.36,own checks on release run 7: all pass; TS insertion 3.367 ns, utilization 54.0%, clock gating 98.2%, scan flush of 2584 2584 2584 2583
