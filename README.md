@@ -55,24 +55,28 @@ macros in 2,571,214 um2, 53.7% of the 2691.36 um core in a die of 3417.12 um
 above flow12's, so a square core at exactly 53% would now be 2721.60 um on the row step,
 in a die of 3447.36 um (11,884,291 um2) (`make outline`, release run 5).
 
-### Release run 6, after release 1.2
+### Release runs 6 and 7, after release 1.2
 
 Release run 6 (`runs/release.rst`) rebuilt the chip from a clean clone with the flow of
 commit bf0ef79, which holds the four side gates at the `core_clk` pad while the tree is
 built and puts the free `core_clk` tree on `buf_2` and `buf_4` where slew allows. The
-power analysis now takes every clock at its simulated rate, so `spi_sclk` counts only
-inside SPI frames, and the idle window holds no register access. On its final netlist idle
-is 13.9% of full (1.245 of 8.942 mW) and meets its target, and partial is 71.7% (6.903 of
-9.634 mW) (run power-release6). Every own check passes, and their failing cases fail as
-they must. Sign-off without drc and the front-end checks (run quick6) met all 57 slack
-items, but two checks fail on this run's clock changes: the network side gate drives 439.5
-fF from the pad against 300 fF, with 2.81 ns of slew at three tree buffer inputs, and four
-free-tree clock pins see up to 175.7 ps of slew at typical against 150 ps. Of the rest,
-structure, crossings, equivalence, placement, macros, grid, routing, antenna, power,
-parasitics, corners, sdc, constrained and exceptions passed; LVS, gate-level simulation,
-rtl, ir and goals were stopped unfinished at the end of the session, and drc was not
-started. Release 1.2 therefore stays the current release, and both misses stand in
-`signoff/pending`.
+power analysis takes every clock at its simulated rate, and the idle window holds no
+register access. Idle met its target on the final netlist for the first time (13.9%, run
+power-release6), but the network side gate drove 439.5 fF against 300 fF and four free-tree
+clock pins saw up to 175.7 ps at typical against 150 ps (run quick6). Its drc, run later on
+the same GDS, passed every deck (run drc6).
+
+Release run 7 takes release run 6's placement through the tree stage of commit 151a1e9. A
+`buf_8` beside each root gate drives the gate's subtree, and the free tree is sized one
+level at a time on a fresh estimate, since `replace_cell` had dropped the wires of the nets
+that the earlier sizing read. Sign-off without the front-end checks and drc (run quick7)
+now meets electrical (28 of 28) and clocks (33 of 33) with every other check that finished,
+but slack fails by 0.384 ns at slow on 50 paths of the assembler. The last balancing delay
+cell of its `head_word` group drives the group's subtree over a millimetre (225 fF, 1.17
+ns). Idle is 13.3% and partial 71.6% of full (run power-release7), and every own check
+passes. The closing ECO of commit 2119d8d gives such a delay cell a `buf_8` for its wire,
+and its rerun from release run 7's ECO round has no result yet. Release 1.2 therefore stays
+the current release, and the slack miss stands in `signoff/pending`.
 
 ### Release notes
 
@@ -126,23 +130,23 @@ What changed for release 1.0, each for a measured reason:
 
 Each row of `signoff/pending` gives the figure, the cause and the attempts. In short:
 
-- Partial power 71.7% against 55% (power-release6, 73.9% in power-release5). Its bound with
-  every idle unit at zero is 64.5%, set by the pass-through path (network front end, output
-  FIFO, network lookahead SRAMs, the free trunk), so only a narrower pass-through path can
-  meet it, which is an RTL change that has not been made.
-- Idle power is met in release run 6 (13.9%, power-release6), but that run misses the
-  electrical and clock slew items above. Release 1.2 has 17.3%.
-- Mutants 21 of 30 against 26. Nine survivors change no pin, two of them the side and
-  port gate hold counters, which change power only.
+- Partial power 71.6% against 55% (power-release7). Its bound with every idle unit at zero
+  is 63.6%, set by the pass-through path (network front end, output FIFO, network
+  lookahead SRAMs, the free trunk). A saving there counts in full load too, so 55% needs
+  about 3.6 mW off a path that the bound keeps at 6.2 mW in partial load, which is an RTL
+  change that has not been made.
+- Slack of release run 7, above. Idle power is met in release runs 6 and 7 (13.9% and
+  13.3%); release 1.2 has 17.3%.
+- Mutants 21 of 30 against 26 (run fn4). Nine survivors change no pin. Tests at the ports
+  were tried for the output FIFO take (7) and the host swap term (29), and neither can be
+  seen there.
+- Two SRAM clock leads leave the 0.6 to 1.0 ns window in the tree stage's repair of
+  release run 7 (`la_ins_1` 0.471 ns, `la_net_2` 0.559 ns). Their hold is met by buffers
+  at the pins, and no check reads the lead after the tree stage.
 - Not met either: a tree under 5 ns (the front ends' deepest gated groups come at up to
   6.7 ns), and fixed arrival-stamp and stream-cue latencies (review finding S8, which the
   specification leaves free, since the stamp varies by a core cycle with the previous
-  packet's handling). Review finding C13 (whether a core reset counts a sync error) is not
-  decided.
-- Flow: `flow/eco2.tcl` keeps its own copy of the wire-freeing procedures that
-  `flow/eco_free.tcl` now holds, so that the ECO round's key, and with it release run 5's
-  routed stages, stayed as they were. The next change to `flow/eco2.tcl` should source the
-  shared file.
+  packet's handling).
 
 ## Hand-off views
 
