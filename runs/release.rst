@@ -567,3 +567,58 @@ The closing ECO now gives a balancing delay cell with more than 1.0 ns of output
 ``buf_8`` beside it for its wire (commit 2119d8d). That brings the ``head_word`` group back
 towards the balance that the tree stage aimed at, about 5.4 ns. It reruns the closing ECO
 from release run 7's ECO round, and its result is not part of this record.
+
+Release run 7b: the closing ECO of commit 2119d8d
+=================================================
+
+Release run 7b takes release run 7's database after the ECO round through the closing ECO
+of commit 2119d8d, then the GDS and the views, in a clone at that commit whose build
+folder holds release run 7's stage files up to the ECO round. Its closing ECO took
+1,999 s, final 205 s and views 317 s:
+
+.. code-block:: text
+
+   ECO close round 1 routed slow setup -0.864 ns, hold 0.074 ns
+   ECO close round 1 routed: 1 delay cells over 1.0 ns of output slew
+   ECO close round 1 routed: 3 drivers over the slew or capacitance limit
+   ECO close: delay cell clock_delay_471 drives its subtree through clock_delay_471_drive
+   ECO close round 1 sized slow setup -0.277 ns, hold 0.084 ns
+   ECO close round 1 repaired slow setup -0.132 ns, hold 0.084 ns
+   ECO close round 1: 202 cells changed, 1878 nets lose their wires
+   ECO close round 2 routed slow setup 0.000 ns, hold 0.089 ns
+   ECO close round 2 routed fast setup 0.000 ns, hold 0.003 ns
+   ECO close round 2 routed: 0 delay cells over 1.0 ns of output slew
+   ECO close round 2 met
+
+The buffer beside ``clock_delay_471`` alone took the slow setup from -0.864 to -0.277 ns
+on the routed extraction, and sizing and repair of the data paths did the rest; the second
+round, after routing, met on the flow's own reading with no delay cell over 1.0 ns of slew.
+
+Sign-off without the front-end checks and drc (run quick7b, ``signoff run --only`` with 6
+jobs, in the clone at commit 2119d8d) passed 22 checks: size, structure, antenna,
+placement, crossings, equiv, grid, parasitics, electrical (28 of 28), slack (57 of 57),
+corners, exceptions, clocks (33 of 33), constrained, sdc, power, routing, macros, ir, lvs
+(26 of 26), rtl and gatesim (24 of 24). Goals stopped with an error, as it must in such a
+run, since ``bench_input_rate_pct`` is measured only by the bench, which was not run. The
+worst flop or macro endpoint has +0.221 ns of setup at slow (the scan lockup latches are at
+0 by time borrowing) and hold is +0.091 ns at fast (``runs/worst-paths-release7b.txt``).
+The routed chip holds 71,621 cells in 1,340,934 um2.
+
+The project's own checks on its final netlist (``make checks outline``) passed 9 of 9: TS
+insertion 3.271 ns against 3.5, utilization 54.0%, clock gating 98.2%, reset and SRAM
+selects on the RTL and the final netlist, scan flush of chains of 2584, 2584, 2584 and 2583
+flops. Power of the final netlist with its typical SPEF (run power-release7b,
+``runs/power-units-release7b.txt``):
+
+.. code-block:: text
+
+   POWER full cells_mw 9.352 macros_mw 0.692 core_mw 10.044 (clock 6.064)
+   POWER partial cells_mw 6.734 macros_mw 0.457 core_mw 7.191 (clock 4.436)
+   POWER idle cells_mw 1.242 macros_mw 0.010 core_mw 1.252 (clock 0.760)
+   CHECK power_partial_ratio FAIL 71.6 55
+   CHECK power_idle_ratio PASS 13.3 15
+   CHECK ir_drop_full PASS 0.139 1.6
+
+Release run 7's GDS passed drc on every deck in a run of its own (run drc7, 3 jobs,
+11,935 s). Release run 7b's closing ECO changes that GDS, so the complete ``make signoff``
+of release run 7b runs drc again.

@@ -59,3 +59,8 @@ release-7,151a1e9,routed+gds,-0.384,-7.044,0.112,0,,71688,2691.36,tree stage onw
 quick7,56305b1,routed+gds,-0.384,-7.044,0.112,,,,2691.36,signoff --only (all but the front end and drc) on release run 7: electrical 28 of 28 and clocks 33 of 33 now met; slack fails at slow in func and bist on 50 endpoints from the assembler head_word group (a delay cell driving 225 fF); lvs gatesim rtl ir goals running at the time of the record
 power-release7,56305b1,routed,,,,,,,2691.36,load-state power on the final netlist of release run 7: partial 71.6% (7.194 of 10.048 mW), idle 13.3% (1.243 of 9.356 mW), IR 0.139% (runs/power-units-release7.txt)
 checks-release7,56305b1,routed,,,,,,71688,2691.36,own checks on release run 7: all pass; TS insertion 3.367 ns, utilization 54.0%, clock gating 98.2%, scan flush of 2584 2584 2584 2583
+drc7,56305b1,routed+gds,,,,,0,,2691.36,signoff --only drc on release run 7's GDS (3 jobs): every deck 0 items (drc 3 of 3) in 11935 s; release run 7b changes the GDS in its closing ECO
+release-7b,2119d8d,routed+gds,0.000,0.000,0.091,0,,71621,2691.36,closing ECO of commit 2119d8d from release run 7's ECO round: clock_delay_471 gets a buf_8 for its wire and 3 drivers are upsized (202 cells); round 2 met on the flow's reading (runs/release.rst)
+quick7b,2119d8d,routed+gds,0.000,0.000,0.091,,,71621,2691.36,signoff --only (all but the front end and drc) on release run 7b: 22 checks pass with slack 57 of 57 and electrical 28 of 28 and clocks 33 of 33 and lvs 26 of 26 and gatesim 24 of 24; goals errs on bench_input_rate_pct which only the bench measures; worst flop setup +0.221 ns slow
+power-release7b,2119d8d,routed,,,,,,,2691.36,load-state power on the final netlist of release run 7b: partial 71.6% (7.191 of 10.044 mW); idle 13.3% (1.242 of 9.352 mW); IR 0.139% (runs/power-units-release7b.txt)
+checks-release7b,2119d8d,routed,,,,,,71621,2691.36,own checks on release run 7b: 9 of 9 pass; TS insertion 3.271 ns; utilization 54.0%; clock gating 98.2%; scan flush of 2584 2584 2584 2583

@@ -74,9 +74,16 @@ now meets electrical (28 of 28) and clocks (33 of 33) with every other check tha
 but slack fails by 0.384 ns at slow on 50 paths of the assembler. The last balancing delay
 cell of its `head_word` group drives the group's subtree over a millimetre (225 fF, 1.17
 ns). Idle is 13.3% and partial 71.6% of full (run power-release7), and every own check
-passes. The closing ECO of commit 2119d8d gives such a delay cell a `buf_8` for its wire,
-and its rerun from release run 7's ECO round has no result yet. Release 1.2 therefore stays
-the current release, and the slack miss stands in `signoff/pending`.
+passes. The closing ECO of commit 2119d8d gives such a delay cell a `buf_8` for its wire.
+
+Release run 7b reran that closing ECO from release run 7's ECO round: the buffer took the
+slow setup from -0.864 to -0.277 ns on the routed extraction, and a second round met. Sign-off
+without the front-end checks and drc (run quick7b) passed 22 checks, among them slack 57 of
+57 (worst flop or macro endpoint +0.221 ns at slow, hold +0.091 ns at fast), electrical 28
+of 28, clocks 33 of 33, lvs 26 of 26 and gatesim 24 of 24. Idle is 13.3% and partial 71.6%
+of full (run power-release7b), and the own checks pass 9 of 9 (TS insertion 3.271 ns,
+utilization 54.0%). Release 1.2 stays the current release until a complete `make signoff`
+of release run 7b, drc included, has run.
 
 ### Release notes
 
@@ -130,18 +137,18 @@ What changed for release 1.0, each for a measured reason:
 
 Each row of `signoff/pending` gives the figure, the cause and the attempts. In short:
 
-- Partial power 71.6% against 55% (power-release7). Its bound with every idle unit at zero
-  is 63.6%, set by the pass-through path (network front end, output FIFO, network
+- Partial power 71.6% against 55% (power-release7b). Its bound with every idle unit at
+  zero is 63.6%, set by the pass-through path (network front end, output FIFO, network
   lookahead SRAMs, the free trunk). A saving there counts in full load too, so 55% needs
-  about 3.6 mW off a path that the bound keeps at 6.2 mW in partial load, which is an RTL
+  about 3.7 mW off a path that the bound keeps at 6.4 mW in partial load, which is an RTL
   change that has not been made.
-- Slack of release run 7, above. Idle power is met in release runs 6 and 7 (13.9% and
-  13.3%); release 1.2 has 17.3%.
+- Idle power is met in release runs 6, 7 and 7b (13.9%, 13.3% and 13.3%); release 1.2 has
+  17.3%.
 - Mutants 21 of 30 against 26 (run fn4). Nine survivors change no pin. Tests at the ports
   were tried for the output FIFO take (7) and the host swap term (29), and neither can be
   seen there.
 - Two SRAM clock leads leave the 0.6 to 1.0 ns window in the tree stage's repair of
-  release run 7 (`la_ins_1` 0.471 ns, `la_net_2` 0.559 ns). Their hold is met by buffers
+  release runs 7 and 7b (`la_ins_1` 0.471 ns, `la_net_2` 0.559 ns). Their hold is met by buffers
   at the pins, and no check reads the lead after the tree stage.
 - Not met either: a tree under 5 ns (the front ends' deepest gated groups come at up to
   6.7 ns), and fixed arrival-stamp and stream-cue latencies (review finding S8, which the
