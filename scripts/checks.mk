@@ -16,8 +16,8 @@ CHECKS_SCRIPTS := $(CHECKS_ROOT)/scripts
 CHECKS_FAULTS := $(CHECKS_ROOT)/tests/faults
 
 CHECKS := reset_x reset_x_netlist sram_select sram_select_netlist clock_gating clock_gating_placed ts_insertion \
-  utilization scan_flush
-CHECKS_FAILS := reset_x-fails sram_select-fails clock_gating-fails ts_insertion-fails utilization-fails \
+  sram_lead utilization scan_flush
+CHECKS_FAILS := reset_x-fails sram_select-fails clock_gating-fails ts_insertion-fails sram_lead-fails utilization-fails \
   scan_flush-fails two_cycle_levels-fails
 
 # Netlist of the final database, without fill and antenna cells
@@ -111,6 +111,26 @@ ts_insertion-fails:
 	@cd $(CHECKS_ROOT) && FLOW_ROOT=$(CHECKS_ROOT) FLOW_DIR=$(CHECKS_ROOT)/flow CHECK_ODB=$(CHECKS_PLACED) CHECK_OUT=$(CHECKS_OUT)/ts_insertion/fault \
 	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/ts_insertion.tcl > $(CHECKS_OUT)/ts_insertion/fault/check.log 2>&1; \
 	$(call expect_failure,$(CHECKS_OUT)/ts_insertion/fault/check.log,^TS_INSERTION no clock tree,$@)
+
+# SRAM clock lead over the wrapper flops at the slow corner, on the final database with its extraction (else the
+# tree stage's database on a placement estimate); the fast corner's leads go to the log beside it
+sram_lead:
+	@mkdir -p $(CHECKS_OUT)/sram_lead/cts
+	@cd $(CHECKS_ROOT) && FLOW_ROOT=$(CHECKS_ROOT) FLOW_DIR=$(CHECKS_ROOT)/flow CHECK_ODB=$(CHECKS_CTS) \
+	  CHECK_CORNER=fast CHECK_SPEF=$(if $(CHECKS_FINAL),$(wildcard $(CHECKS_FLOW)/final_fast.spef)) \
+	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/sram_lead.tcl > $(CHECKS_OUT)/sram_lead/cts/fast.log 2>&1; \
+	grep '^SRAM_LEAD fast\|^sram_lead:' $(CHECKS_OUT)/sram_lead/cts/fast.log; \
+	cd $(CHECKS_ROOT) && FLOW_ROOT=$(CHECKS_ROOT) FLOW_DIR=$(CHECKS_ROOT)/flow CHECK_ODB=$(CHECKS_CTS) CHECK_SPEF=$(CHECKS_SPEF) \
+	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/sram_lead.tcl > $(CHECKS_OUT)/sram_lead/cts/check.log 2>&1; \
+	status=$$?; grep '^SRAM_LEAD\|^sram_lead:\|^CHECK' $(CHECKS_OUT)/sram_lead/cts/check.log; \
+	$(call crashed,$(CHECKS_OUT)/sram_lead/cts/check.log,sram_lead,0.6..1.0); exit $$status
+
+# A placed database without a clock tree stands in for a tree without leads.
+sram_lead-fails:
+	@mkdir -p $(CHECKS_OUT)/sram_lead/fault
+	@cd $(CHECKS_ROOT) && FLOW_ROOT=$(CHECKS_ROOT) FLOW_DIR=$(CHECKS_ROOT)/flow CHECK_ODB=$(CHECKS_PLACED) CHECK_OUT=$(CHECKS_OUT)/sram_lead/fault \
+	  $(CHECKS_OPENROAD) $(CHECKS_SCRIPTS)/sram_lead.tcl > $(CHECKS_OUT)/sram_lead/fault/check.log 2>&1; \
+	$(call expect_failure,$(CHECKS_OUT)/sram_lead/fault/check.log,^SRAM_LEAD slow corner: .* [1-9][0-9]* of 12 macros outside,$@)
 
 # Core utilization of the routed chip, judged by the floorplan check
 CHECKS_ROUTED ?= $(or $(CHECKS_FINAL),$(CHECKS_PLACED))
