@@ -79,9 +79,11 @@ the named flow run), or "open" (measured and still missed).
      - medium
      - Each macro is clocked 0.6 to 1.0 ns ahead of its wrapper flops.
      - clock tree run record
-     - tested at the clock tree (flow12: leads 0.600 to 0.991 ns, four pairs of SRAMs on
-       shared lead chains, 59 hold buffers at macro pins); no SRAM input misses hold on the
-       routed chip, where one scan link elsewhere still does (flow12 sign-off)
+     - open: tested at the clock tree (flow12: leads 0.600 to 0.991 ns, four pairs of SRAMs
+       on shared lead chains, 59 hold buffers at macro pins); on the final database of
+       release run 7b the own check ``sram_lead`` reads 0.447 to 0.990 ns at slow, with
+       ``la_ins_1`` (0.447 ns) and ``la_net_2`` (0.517 ns) under the window, while every
+       SRAM input meets hold at every corner (run quick7b)
    * - R8
      - BIST entry and exit: an access next to an ``A_BIST_EN`` change, and slot state
        pointing at March data afterwards.
