@@ -10,7 +10,10 @@
 # simulation netlist leaves out (antenna diodes) and the zero-length wires between a top-level port and its pad
 # pin, which Icarus does not find because the pad pin is an inout. A port wire with a delay stops the pass.
 # It leaves out the wires onto the SRAM data pins, where Icarus cannot add a delay to a net that drives both the
-# functional and the BIST data pin of a macro, and prints the longest of them. It merges the SRAM's per-bit
+# functional and the BIST data pin of a macro, and prints the longest of them. On the other pins that a net drives
+# together with their BIST twin (address, enables), Icarus adds the delay only when the functional pin's wire
+# comes first ("Could not insert intermodpath" otherwise, seen once in release run 7b's SDF), so the wires onto
+# A_BIST_ pins are written at the end of their block. It merges the SRAM's per-bit
 # clock-to-output delays into one bus delay (earliest minimum, latest maximum), because the reader stops at a bit
 # index in an IOPATH. And it drops the timing checks, which Icarus does not support.
 import argparse
@@ -21,6 +24,7 @@ from pathlib import Path
 INSTANCE = re.compile(r"^(\s*[A-Za-z_][\w$]*\s+)\\(\S+)(\s+\()", re.M)
 CELL = re.compile(r"^\s*[A-Za-z_][\w$]*\s+([A-Za-z_][\w$]*)\s+\(", re.M)
 MACRO_DATA_PIN = re.compile(r"\.A_(?:BIST_)?DIN\[\d+\]$")
+MACRO_BIST_PIN = re.compile(r"\.A_BIST_\w+(?:\[\d+\])?$")
 BIT_IOPATH = re.compile(r"^(\s*)\(IOPATH (\S+) (\w+)\[\d+\] ((?:\([-0-9.:]*\)\s*)+)\)\s*$")
 VALUE = re.compile(r"\(([-0-9.]*):([-0-9.]*):([-0-9.]*)\)")
 ZERO_DELAYS = re.compile(r"^(\s*\(0\.000::0\.000\))+\)\s*$")
@@ -96,6 +100,8 @@ def sdf(source, target, simulated):
     depth = 0
     skipping = False
     bits = []
+    deferred = []
+    bist_wires = 0
     with source.open() as reader, target.open("w") as writer:
         for line in reader:
             # Timing checks, by their parentheses
@@ -114,6 +120,9 @@ def sdf(source, target, simulated):
             if bits:
                 writer.writelines(merged(bits))
                 bits = []
+            if deferred and "(INTERCONNECT " not in line:
+                writer.writelines(deferred)
+                deferred = []
             if "(INSTANCE " in line:
                 line = SDF_INSTANCE.sub(lambda match: f"(INSTANCE {sdf_instance(match.group(1))})", line)
                 cells += 1
@@ -134,6 +143,10 @@ def sdf(source, target, simulated):
                         data_longest = max(data_longest, float(high or 0), float(low or 0))
                     continue
                 line = line[:found.start()] + f"(INTERCONNECT {ends[0][1]} {ends[1][1]} " + line[found.end():]
+                if MACRO_BIST_PIN.search(ends[1][1]):
+                    deferred.append(line)
+                    bist_wires += 1
+                    continue
             if "\\" in line or "[" in line and "IOPATH" in line and "INTERCONNECT" not in line:
                 sys.exit(f"plain_names: line the Icarus reader would reject in {source}: {line.strip()}")
             writer.write(line)
@@ -141,6 +154,9 @@ def sdf(source, target, simulated):
           f"and {removed} wires to cells without a model")
     print(f"plain_names: {data_wires} wires onto SRAM data pins left out, the longest {data_longest:.3f} ns, "
           f"and {merged_bits} per-bit SRAM output delays merged into bus delays")
+    print(f"plain_names: {bist_wires} wires onto SRAM BIST pins written after the functional pins' wires")
+    if deferred:
+        sys.exit(f"plain_names: {len(deferred)} wires onto SRAM BIST pins left at the end of {source}")
 
 
 def need(path):
