@@ -297,8 +297,8 @@ heavier trace needs the timing rerun.
 Power and IR drop
 -----------------
 
-Run power-release5 analysed the three load states of the specification at the typical
-corner from the testbench runs on the final netlist of release run 5 with its SPEF. The
+Run power-release7b analysed the three load states of the specification at the typical
+corner from the testbench runs on the final netlist of release run 7b with its SPEF. The
 SRAM figures come from the macros' Liberty tables and access counts only, so every figure
 that includes them is an estimate. The IR drop is static, on the routed grid, and the
 1.25 x rows scale it to 1.25 times each state's power, against 2%.
@@ -306,15 +306,15 @@ that includes them is an estimate. The IR drop is static, on the routed grid, an
 ==========================  ==============  ==============  ==============
 figure                      full            partial         idle
 ==========================  ==============  ==============  ==============
-standard cells              9.221 mW        6.868 mW        1.592 mW
-SRAMs (estimate)            0.692 mW        0.457 mW        0.009 mW
-core (estimate)             9.914 mW        7.326 mW        1.601 mW
-pads                        5.476 mW        3.632 mW        0.064 mW
-total (estimate)            15.388 mW       10.957 mW       1.665 mW
-IR drop VDD                 0.122%          0.099%          0.034%
-IR drop VSS                 0.114%          0.077%          0.031%
-IR drop at 1.25 x, VDD      0.153%          0.124%          0.043%
-IR drop at 1.25 x, VSS      0.143%          0.096%          0.039%
+standard cells              9.352 mW        6.734 mW        1.242 mW
+SRAMs (estimate)            0.692 mW        0.457 mW        0.010 mW
+core (estimate)             10.044 mW       7.191 mW        1.252 mW
+pads                        5.459 mW        3.615 mW        0.041 mW
+total (estimate)            15.503 mW       10.806 mW       1.293 mW
+IR drop VDD                 0.139%          0.111%          0.027%
+IR drop VSS                 0.119%          0.081%          0.025%
+IR drop at 1.25 x, VDD      0.174%          0.139%          0.034%
+IR drop at 1.25 x, VSS      0.149%          0.101%          0.031%
 ==========================  ==============  ==============  ==============
 
 Full load is both inputs at full rate through a splice, partial is the network alone
