@@ -8,12 +8,10 @@ gives what the card needs: pads, supplies, clocks, resets, the SPI and cue seque
 test procedures, the loads we assumed and the power. Behaviour is in the Elbert-TSS
 specification and the registers in the Elbert-TSS interface description.
 
-Figures come from release run 5 (the routed chip of release 1.2) and run power-release5
-(load-state power and IR drop on its final netlist), except where a section names release
-run 2 (release 1.0) or run gls-release2 (gate-level simulation of release run 2's final
-netlist with routed delays). Release run 5 differs from release run 2 only in its ECO
-stages, the closing ECO and the Metal1 fill. Run gls-release5 repeated the gate-level
-cases on release run 5's final netlist; their failing cases were not repeated.
+Figures come from release run 7b (the routed chip of release 1.3, judged by run
+signoff-7b), run power-release7b (load-state power and IR drop on its final netlist) and
+run gls-release7b (gate-level simulation of its final netlist with routed delays), except
+where a section names another run.
 
 Pads
 ----
@@ -186,7 +184,7 @@ pin                 shift
 ``rst_n``           1
 ==================  ===================================================================
 
-The four chains hold 2584, 2584, 2584 and 2583 flops (release run 2). Each starts at the
+The four chains hold 2584, 2584, 2584 and 2583 flops (release run 7b). Each starts at the
 flop nearest its ``scan_in`` pad and ends at the one nearest its ``scan_out`` pad. Chain 3
 crosses clock domains through three lockup latches and returns a bit after 2582 shift edges,
 the others after as many edges as they have flops. ``build/flow/scan_chains.txt`` lists the
@@ -230,7 +228,9 @@ corner and mode is written by OpenROAD from the final database, that corner's Li
 extracted SPEF and the mode's constraints. The slow corner takes the late value of each
 delay and the fast corner the early one. Each case has its own target, and
 ``make gls-fails`` shows that the BIST check fails on a run with a stuck macro bit when it
-expects a pass, and that the scan check fails on a corrupted expected pattern.
+expects a pass, and that the scan check fails on a corrupted expected pattern. A case also
+fails on any SDF annotation message, so a delay that Icarus could not place never passes
+unseen.
 
 ========================  ============================================================
 case                      run
@@ -243,11 +243,10 @@ case                      run
 ``gls-*-fast``            the same cases with the fast corner's SDF
 ========================  ============================================================
 
-Run gls-release5 ran every case on the final netlist of release run 5, three side by side
-at a lower priority beside the sign-off run. Each took about 60 to 85 minutes, nearly all of it in
-the SDF annotation (see Open items); the scan cases' simulation took 5,011 and 5,059 s in
-all. The failing cases were run on release run 2's netlist (run gls-release2) and not
-repeated.
+Run gls-release7b ran every case on the final netlist of release run 7b, three side by
+side at a lower priority beside other runs. Each took about 90 minutes, nearly all of it in
+the SDF annotation (see Open items). The failing cases were run on release run 2's netlist
+(run gls-release2) and not repeated.
 
 ==========================  ======  =======================================================
 case                        result  figures
@@ -265,7 +264,7 @@ case                        result  figures
 ``gls-scan-fails``          passes  ``CHECK gls_scan_slow FAIL 1 0`` (gls-release2)
 ==========================  ======  =======================================================
 
-Every BIST run read ``ID`` as 0x45545353 over SPI, and ``spi_miso`` changed 8.945 ns
+Every BIST run read ``ID`` as 0x45545353 over SPI, and ``spi_miso`` changed 8.946 ns
 (slow) and 3.698 ns (fast) after the rising ``spi_sclk``, which shows that the pad and tree
 delays were annotated. The scan runs shift four preamble cycles before the pattern, which
 the check does not judge (see Scan).
@@ -274,7 +273,9 @@ Icarus has no timing checks, so a setup or hold miss shows only as a wrong value
 runs. Its SDF reader also needs the netlist and SDF in a form of their own, which
 ``scripts/gls/plain_names.py`` produces. Escaped instance names become plain identifiers
 and the per-bit SRAM output delays become one bus delay. Wires onto the SRAM data pins are
-left out, the longest being 0.017 ns in release run 5.
+left out, the longest being 0.018 ns in release run 7b. Wires onto the macros' BIST pins
+are written after those onto their functional twins, since Icarus adds a delay to a net
+that drives both only in that order.
 
 Board loads
 -----------
@@ -324,17 +325,17 @@ passing through, and idle has no traffic with the output disabled. The static IR
 Open items
 ----------
 
-The chip is not signed off. These items are open at release run 5, with their figures, and
+The chip is not signed off. These items are open at release run 7b, with their figures, and
 ``signoff/pending`` gives each cause and the attempts made. Setup, hold, slew, capacitance,
 clocks, DRC and LVS are met at every mode and corner.
 
 ==========================  ====================================================================
 item                        state
 ==========================  ====================================================================
-partial / full core power   73.9% against 55% (estimate), bound 67.1% by the pass-through path
-idle / full cell power      17.3% against 15%, bound 12.0%, most of the rest in the free
-                            ``core_clk`` trunk
+partial / full core power   71.6% against 55% (estimate), bound 63.6% by the pass-through path
 mutants                     21 of 30 caught (26 needed), 17 of 20 in control logic
+SRAM clock lead             0.447 to 0.990 ns at slow against 0.6 to 1.0 ns: ``la_ins_1`` and
+                            ``la_net_2`` under the window, their hold met by buffers
 gate-level timing checks    Icarus evaluates no setup or hold checks, and each case spends
                             about 40 minutes annotating, because Icarus finds every SDF cell by
                             a linear search of the flat top scope

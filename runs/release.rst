@@ -622,3 +622,45 @@ flops. Power of the final netlist with its typical SPEF (run power-release7b,
 Release run 7's GDS passed drc on every deck in a run of its own (run drc7, 3 jobs,
 11,935 s). Release run 7b's closing ECO changes that GDS, so the complete ``make signoff``
 of release run 7b runs drc again.
+
+Sign-off of release run 7b (release 1.3)
+----------------------------------------
+
+``make signoff SIGNOFF_CORES=10`` ran in the clone of release run 7b at commit e0f0d22,
+which changes no flow file since commit 2119d8d. Every stage key of the build folder
+equalled the key of its committed inputs, so make ran no stage again and went straight to
+the sign-off command. It ended in **SIGNOFF OPEN** (run signoff-7b): 28 checks passed,
+mutants was open on its pending row (21 of 30 caught, 2 more proved equivalent, 1 set
+aside; 17 of 20 in control logic), and frozen, rebuilt, levels, faults and record did not
+apply. The drc check took 12,853 s and passed all three of its items; LVS passed 26 of 26,
+gatesim 24 of 24, slack 57 of 57, electrical 28 of 28, clocks 33 of 33, goals 3 of 3
+(input rate 100%, the die inside the locked outline). Figures of the run: setup slack 0 ns
+(the scan lockup latches, which borrow time; the worst flop or macro endpoint is +0.221 ns
+at the slow corner), hold slack +0.091 ns (fast corner), cell area 1,340,934 um2,
+wirelength 4.700 m, 84,228 timed endpoints, RTL coverage 98.4% of lines and 98.2% of
+branches (``runs/signoff.csv``; ``runs/worst-paths-release7b.txt`` now comes from this
+run's timing reports, and its paths equal those of run quick7b).
+
+The project's own checks that ``make signoff`` runs afterwards passed 9 of 9 (the same
+figures as run checks-release7b), and every ``-fails`` target failed on its broken input
+as it must. The power targets gave partial 71.6% and idle 13.3% of full and 0.139% of IR
+drop at full load, the figures of run power-release7b; the partial ratio fails its check,
+so the run's make ends with status 1, on that ratio alone.
+
+The SRAM clock lead check (``make sram_lead``, commit 5c5aa4d, run lead-release7b) was written after this
+sign-off run began and is not part of it. Run on release run 7b's final database with its
+extraction, it gives 0.447 to 0.990 ns at slow, with ``la_ins_1`` at 0.447 ns and
+``la_net_2`` at 0.517 ns under the 0.6 ns floor, and fails; at the fast corner the leads are
+0.269 to 0.458 ns, printed and not judged. ``sram_lead-fails`` fails on the placed
+database as it must.
+
+Gate-level runs on release run 7b's final netlist with routed SDF. The first (run
+gls-release7b-a, in the release clone) failed both BIST cases on an SDF annotation message,
+``Could not insert intermodpath``, at one wire of the netlist: ``la_ins_3``'s
+``address_q[5]`` onto the macro's ``A_ADDR[5]``. The simulations themselves ended with done
+after 10,273 cycles at slow and 10,272 at fast and ``BIST_STATUS`` 0x1. That wire was the
+only one of 1,633 pairs of functional and BIST pins on one net whose BIST wire came first in
+the SDF, and Icarus adds the delay only when the functional wire comes first.
+``scripts/gls/plain_names.py`` now writes the wires onto ``A_BIST_`` pins at the end of
+their block (commit 17b73d3; the SDF keeps the same lines in another order), and the cases
+ran again at that commit on release run 7b's final database (run gls-release7b):

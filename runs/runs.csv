@@ -64,3 +64,7 @@ release-7b,2119d8d,routed+gds,0.000,0.000,0.091,0,,71621,2691.36,closing ECO of 
 quick7b,2119d8d,routed+gds,0.000,0.000,0.091,,,71621,2691.36,signoff --only (all but the front end and drc) on release run 7b: 22 checks pass with slack 57 of 57 and electrical 28 of 28 and clocks 33 of 33 and lvs 26 of 26 and gatesim 24 of 24; goals errs on bench_input_rate_pct which only the bench measures; worst flop setup +0.221 ns slow
 power-release7b,2119d8d,routed,,,,,,,2691.36,load-state power on the final netlist of release run 7b: partial 71.6% (7.191 of 10.044 mW); idle 13.3% (1.242 of 9.352 mW); IR 0.139% (runs/power-units-release7b.txt)
 checks-release7b,2119d8d,routed,,,,,,71621,2691.36,own checks on release run 7b: 9 of 9 pass; TS insertion 3.271 ns; utilization 54.0%; clock gating 98.2%; scan flush of 2584 2584 2584 2583
+signoff-7b,e0f0d22,routed+gds,0.000,0.000,0.091,0,0,71621,2691.36,release 1.3: make signoff on release run 7b's build (every stage key equal to its committed inputs): SIGNOFF OPEN with 28 passed and mutants open (21 of 30); drc 12853 s; own checks 9 of 9; partial power ratio fails (71.6%); every -fails target failed as it must
+lead-release7b,5c5aa4d,routed,,,,,,71621,2691.36,own check sram_lead on release run 7b's final database and slow extraction: leads 0.447 to 0.990 ns; la_ins_1 0.447 and la_net_2 0.517 under the 0.6 ns floor (FAIL); fast corner 0.269 to 0.458 ns not judged; sram_lead-fails on the placed database failed as it must
+gls-release7b-a,e0f0d22,routed,,,,,,71621,2691.36,gate-level BIST cases on release run 7b's netlist: FAIL on one SDF annotation message (la_ins_3 A_ADDR[5] whose BIST twin's wire came first); the simulations ended done with BIST_STATUS 0x1 (10273 cycles slow and 10272 fast); stopped before the scan cases ended
+ci-7,432c124,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 17.8 minutes beside release run 7b's sign-off and gate-level runs

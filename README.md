@@ -10,82 +10,73 @@ spliced stream on a third TS port. The core runs at 108 MHz with 12 SRAM macros 
 
 ![routed chip: pads, the twelve SRAMs and the routing on Metal2 to TopMetal2](doc/layout.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the chip of release run 5: the RTL frozen at commit c804fbf (the side-level
-clock gates of commit ccab4c8 and the 70th pad), placed, routed and taken through the ECO
-round from a clean clone with an empty build folder by the flow of commit 6f08b76 (release
-run 4), then through the closing ECO, the GDS with seal ring and fill and the views by the
-flow of commit 029823e, and judged by `make signoff` at commit 323fb9b, which changes no
-flow file (`runs/release.rst`). The sign-off command gives **SIGNOFF OPEN (28 checks
-passed; open: mutants), so the chip is not signed off**. Every timing, electrical, clock,
-DRC and LVS item passes at every mode and corner. The one open check is mutants (21 of 30
-caught, 26 needed). Two of the project's own checks miss as well, the load-state power
-ratios (partial 73.9% of full against 55%, idle 17.3% against 15%, run power-release5);
-every other own check passes. Each miss stands in `signoff/pending` with its figure, its
-cause and the attempts made. Figures marked "estimate" rest on the SRAMs' Liberty power. A
-later RTL change needs a reason from a report, a review or a failing test.
+Release 1.3 is the chip of release run 7b: the RTL frozen at commit c804fbf (the side-level
+clock gates of commit ccab4c8 and the 70th pad), synthesised, placed and taken to the
+placed database from a clean clone with an empty build folder by the flow of commit
+bf0ef79 (release run 6), through the tree stage, routing and the ECO rounds by the flow of
+commit 151a1e9 (release run 7), and through the closing ECO, the GDS with seal ring and
+fill and the views by the flow of commit 2119d8d (release run 7b). `make signoff` at commit
+e0f0d22, which changes no flow file, found every stage's key equal to its committed inputs
+and judged that build (run signoff-7b, `runs/release.rst`). The sign-off command gives
+**SIGNOFF OPEN (28 checks passed; open: mutants), so the chip is not signed off**. Every
+timing, electrical, clock, DRC and LVS item passes at every mode and corner. The one open
+check is mutants (21 of 30 caught, 26 needed). Of the project's own checks, the partial
+load power ratio misses (71.6% of full against 55%), and the SRAM clock lead check, added
+after the sign-off run, finds two of twelve leads under their window; every other own check
+passes. Each miss stands in `signoff/pending` with its figure, its cause and the attempts
+made. Figures marked "estimate" rest on the SRAMs' Liberty power. A later RTL change needs
+a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners; worst flop or macro endpoint +0.304 ns (slow), the scan lockup latches at 0 by time borrowing | release run 5 sign-off |
-| hold, slow / typical / fast | >= 0 | +0.131 / +0.150 / +0.121 ns | release run 5 sign-off |
-| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | met | release run 5 sign-off |
-| capacitance, slew, fanout of signal nets | kit limits | met | release run 5 sign-off |
-| TS clock insertion from the pad, slow | <= 3.5 ns | 3.151 ns extracted, over 485 registers | release run 5 checks |
-| SRAM clock ahead of its wrapper flops | 0.6 to 1.0 ns | 0.642 to 0.984 ns at the tree stage | release run 2 tree |
-| square core at 53% utilization | 53% | 53.7% routed, core 2691.36 um, die 3417.12 um (11,676,709 um2) | release run 5 checks |
-| flops behind a clock gate | >= 90% | 98.2% of 10,335 on the final netlist | release run 5 checks |
-| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | release run 5 checks |
-| idle / full standard-cell power | <= 15% | 17.3% (1.592 of 9.221 mW), estimate | power-release5 |
-| partial / full core power | <= 55% | 73.9% (7.326 of 9.914 mW), estimate | power-release5 |
-| static IR drop, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.153% VDD, 0.143% VSS at full load (0.122% and 0.114% at 1.0 x) | power-release5 |
-| workload input rate | 100% of one byte per TS clock | 100% | release run 5 sign-off |
-| scan | 4 chains balanced within one flop | 2584, 2584, 2584, 2583 flops; flush passes on the final netlist | release run 5 checks |
-| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | release run 5 checks |
-| RTL coverage | 90% lines and branches | 98.4% lines (2029 of 2063), 98.2% branches (939 of 956) | release run 5 sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | release run 5 sign-off |
-| DRC, LVS | clean | DRC clean (every deck, 0 items), LVS clean (26 of 26) | release run 5 sign-off |
-| memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles at slow and 10,272 at fast, `BIST_STATUS` 0x1; a stuck bit in `la_ins_2` raises fail and names it | gls-release5 |
-| scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | every chain returns its walking 1 and 0011 after 2584, 2584, 2584 and 2582 edges, at slow and fast | gls-release5 |
+| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners; worst flop or macro endpoint +0.221 ns (slow), the scan lockup latches at 0 by time borrowing | signoff-7b |
+| hold, slow / typical / fast | >= 0 | worst +0.091 ns (fast) | signoff-7b |
+| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | met (clocks 33 of 33) | signoff-7b |
+| capacitance, slew, fanout of signal nets | kit limits | met (electrical 28 of 28) | signoff-7b |
+| TS clock insertion from the pad, slow | <= 3.5 ns | 3.271 ns extracted, over 485 registers | signoff-7b own checks |
+| SRAM clock ahead of its wrapper flops, slow | 0.6 to 1.0 ns | 0.447 to 0.990 ns extracted; `la_ins_1` 0.447 ns and `la_net_2` 0.517 ns under the window, hold met at their pins | lead-release7b (`make sram_lead`) |
+| square core at 53% utilization | 53% | 54.0% routed, core 2691.36 um, die 3417.12 um (11,676,709 um2) | signoff-7b own checks |
+| flops behind a clock gate | >= 90% | 98.2% of 10,335 on the final netlist | signoff-7b own checks |
+| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | signoff-7b own checks |
+| idle / full standard-cell power | <= 15% | 13.3% (1.242 of 9.352 mW), estimate | power-release7b |
+| partial / full core power | <= 55% | 71.6% (7.191 of 10.044 mW), estimate | power-release7b |
+| static IR drop, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.174% VDD, 0.149% VSS at full load (0.139% and 0.119% at 1.0 x) | power-release7b |
+| workload input rate | 100% of one byte per TS clock | 100% | signoff-7b |
+| scan | 4 chains balanced within one flop | 2584, 2584, 2584, 2583 flops; flush passes on the final netlist | signoff-7b own checks |
+| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | signoff-7b own checks |
+| RTL coverage | 90% lines and branches | 98.4% lines (2029 of 2063), 98.2% branches (939 of 956) | signoff-7b |
+| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | signoff-7b |
+| DRC, LVS | clean | DRC clean (every deck, 0 items), LVS clean (26 of 26) | signoff-7b |
+| memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles at slow and 10,272 at fast, `BIST_STATUS` 0x1; a stuck bit in `la_ins_2` raises fail and names it | gls-release7b |
+| scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | not finished at the time of this record; release run 5 passed at slow and fast (gls-release5) | gls-release7b |
 
-The routed chip holds 70,376 standard cells in 1,321,141 um2 (fill left out) and the 12
-macros in 2,571,214 um2, 53.7% of the 2691.36 um core in a die of 3417.12 um
+The routed chip holds 71,621 standard cells in 1,340,934 um2 (fill left out) and the 12
+macros in 2,571,214 um2, 54.0% of the 2691.36 um core in a die of 3417.12 um
 (11,676,709 um2, the outline of the locked goal). The routed cell area is more than a row
 above flow12's, so a square core at exactly 53% would now be 2721.60 um on the row step,
-in a die of 3447.36 um (11,884,291 um2) (`make outline`, release run 5).
-
-### Release runs 6 and 7, after release 1.2
-
-Release run 6 (`runs/release.rst`) rebuilt the chip from a clean clone with the flow of
-commit bf0ef79, which holds the four side gates at the `core_clk` pad while the tree is
-built and puts the free `core_clk` tree on `buf_2` and `buf_4` where slew allows. The
-power analysis takes every clock at its simulated rate, and the idle window holds no
-register access. Idle met its target on the final netlist for the first time (13.9%, run
-power-release6), but the network side gate drove 439.5 fF against 300 fF and four free-tree
-clock pins saw up to 175.7 ps at typical against 150 ps (run quick6). Its drc, run later on
-the same GDS, passed every deck (run drc6).
-
-Release run 7 takes release run 6's placement through the tree stage of commit 151a1e9. A
-`buf_8` beside each root gate drives the gate's subtree, and the free tree is sized one
-level at a time on a fresh estimate, since `replace_cell` had dropped the wires of the nets
-that the earlier sizing read. Sign-off without the front-end checks and drc (run quick7)
-now meets electrical (28 of 28) and clocks (33 of 33) with every other check that finished,
-but slack fails by 0.384 ns at slow on 50 paths of the assembler. The last balancing delay
-cell of its `head_word` group drives the group's subtree over a millimetre (225 fF, 1.17
-ns). Idle is 13.3% and partial 71.6% of full (run power-release7), and every own check
-passes. The closing ECO of commit 2119d8d gives such a delay cell a `buf_8` for its wire.
-
-Release run 7b reran that closing ECO from release run 7's ECO round: the buffer took the
-slow setup from -0.864 to -0.277 ns on the routed extraction, and a second round met. Sign-off
-without the front-end checks and drc (run quick7b) passed 22 checks, among them slack 57 of
-57 (worst flop or macro endpoint +0.221 ns at slow, hold +0.091 ns at fast), electrical 28
-of 28, clocks 33 of 33, lvs 26 of 26 and gatesim 24 of 24. Idle is 13.3% and partial 71.6%
-of full (run power-release7b), and the own checks pass 9 of 9 (TS insertion 3.271 ns,
-utilization 54.0%). Release 1.2 stays the current release until a complete `make signoff`
-of release run 7b, drc included, has run.
+in a die of 3447.36 um (11,884,291 um2) (`make outline`, release run 7b).
 
 ### Release notes
+
+What changed for release 1.3 (release runs 6, 7 and 7b), each for a measured reason:
+
+- Clock tree (commit bf0ef79, release run 6): the four side gates are held at the
+  `core_clk` pad while the tree is built, and the free `core_clk` tree takes `buf_2` and
+  `buf_4` where slew allows. Idle went from 17.3% to 13.9% of full (runs power-release5 and
+  power-release6), and meets its target since.
+- Tree stage (commit 151a1e9, release run 7): a `buf_8` beside each root gate drives the
+  gate's subtree (the network side gate had driven 439.5 fF against 300 fF), and the free
+  tree is sized one level at a time on a fresh estimate, since `replace_cell` had dropped
+  the wires of the nets that the earlier sizing read (0.034 ns read for 0.56 ns). A second
+  hold pass mends what the first leaves (RSZ-0064). Electrical and clocks went from failing
+  to 28 of 28 and 33 of 33 (runs quick6 and quick7).
+- Closing ECO (commit 2119d8d, release run 7b): a balancing delay cell with more than 1.0 ns
+  of output slew gets a `buf_8` beside it for its wire. The assembler's `head_word` group's
+  cell drove 225 fF with 1.17 ns of delay and left -0.384 ns of setup in release run 7;
+  the buffer took the routed slow setup from -0.864 to -0.277 ns and the round met
+  (run quick7b, then signoff-7b).
 
 What changed for release 1.2 (release run 5), each for a measured reason:
 
@@ -142,14 +133,12 @@ Each row of `signoff/pending` gives the figure, the cause and the attempts. In s
   lookahead SRAMs, the free trunk). A saving there counts in full load too, so 55% needs
   about 3.7 mW off a path that the bound keeps at 6.4 mW in partial load, which is an RTL
   change that has not been made.
-- Idle power is met in release runs 6, 7 and 7b (13.9%, 13.3% and 13.3%); release 1.2 has
-  17.3%.
-- Mutants 21 of 30 against 26 (run fn4). Nine survivors change no pin. Tests at the ports
-  were tried for the output FIFO take (7) and the host swap term (29), and neither can be
-  seen there.
-- Two SRAM clock leads leave the 0.6 to 1.0 ns window in the tree stage's repair of
-  release runs 7 and 7b (`la_ins_1` 0.471 ns, `la_net_2` 0.559 ns). Their hold is met by buffers
-  at the pins, and no check reads the lead after the tree stage.
+- Mutants 21 of 30 against 26 (run signoff-7b). Nine survivors change no pin. Tests at the
+  ports were tried for the output FIFO take (7) and the host swap term (29), and neither can
+  be seen there.
+- Two SRAM clock leads lie under the 0.6 to 1.0 ns window on the final database
+  (`la_ins_1` 0.447 ns, `la_net_2` 0.517 ns at slow, `make sram_lead`); they had left it
+  in the tree stage's repair (0.471 and 0.559 ns). Their hold is met by buffers at the pins.
 - Not met either: a tree under 5 ns (the front ends' deepest gated groups come at up to
   6.7 ns), and fixed arrival-stamp and stream-cue latencies (review finding S8, which the
   specification leaves free, since the stamp varies by a core cycle with the previous
