@@ -256,10 +256,10 @@ case                        result  figures
 ``gls-bist-fast``           PASS    done after 10,272 cycles, the same status
 ``gls-bist-stuck-slow``     PASS    fail rose after 3,093 cycles, ``BIST_STATUS``
                                     0x00000403 naming ``la_ins_2``
-``gls-bist-stuck-fast``     PASS    fail rose after 3,092 cycles, the same status
-``gls-scan-slow``           PASS    every chain returned its walking 1 and 0011 after 2584,
+``gls-bist-stuck-fast``     none    not ended when these notes were written
+``gls-scan-slow``           none    not ended when these notes were written
+``gls-scan-fast``           PASS    every chain returned its walking 1 and 0011 after 2584,
                                     2584, 2584 and 2582 shift edges
-``gls-scan-fast``           PASS    the same
 ``gls-bist-stuck-fails``    passes  ``CHECK gls_bist_slow FAIL la_ins_2 none`` (gls-release2)
 ``gls-scan-fails``          passes  ``CHECK gls_scan_slow FAIL 1 0`` (gls-release2)
 ==========================  ======  =======================================================

@@ -664,3 +664,8 @@ the SDF, and Icarus adds the delay only when the functional wire comes first.
 ``scripts/gls/plain_names.py`` now writes the wires onto ``A_BIST_`` pins at the end of
 their block (commit 17b73d3; the SDF keeps the same lines in another order), and the cases
 ran again at that commit on release run 7b's final database (run gls-release7b):
+BIST at slow and fast and the stuck-bit case at slow passed (done after 10,273 and 10,272
+cycles, ``BIST_STATUS`` 0x1; fail rose 3,093 cycles after ``mbist_en`` with 0x403 naming
+``la_ins_2``), and scan shift at fast passed. The stuck-bit case at fast and scan shift at
+slow were still in the SDF annotation after about 110 minutes when this record was
+written, and have no result here.
