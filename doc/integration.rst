@@ -244,7 +244,7 @@ case                      run
 ========================  ============================================================
 
 Run gls-release7b ran every case on the final netlist of release run 7b, three side by
-side at a lower priority beside other runs. Each took about 90 minutes, nearly all of it in
+side at a lower priority beside other runs. Each took 108 to 120 minutes of simulation, nearly all of it in
 the SDF annotation (see Open items). The failing cases were run on release run 2's netlist
 (run gls-release2) and not repeated.
 
@@ -256,8 +256,10 @@ case                        result  figures
 ``gls-bist-fast``           PASS    done after 10,272 cycles, the same status
 ``gls-bist-stuck-slow``     PASS    fail rose after 3,093 cycles, ``BIST_STATUS``
                                     0x00000403 naming ``la_ins_2``
-``gls-bist-stuck-fast``     none    not ended when these notes were written
-``gls-scan-slow``           none    not ended when these notes were written
+``gls-bist-stuck-fast``     PASS    fail rose after 3,092 cycles, done after 10,272,
+                                    ``BIST_STATUS`` 0x00000403 naming ``la_ins_2``
+``gls-scan-slow``           PASS    every chain returned its walking 1 and 0011 after 2584,
+                                    2584, 2584 and 2582 shift edges
 ``gls-scan-fast``           PASS    every chain returned its walking 1 and 0011 after 2584,
                                     2584, 2584 and 2582 shift edges
 ``gls-bist-stuck-fails``    passes  ``CHECK gls_bist_slow FAIL la_ins_2 none`` (gls-release2)

@@ -667,5 +667,8 @@ ran again at that commit on release run 7b's final database (run gls-release7b):
 BIST at slow and fast and the stuck-bit case at slow passed (done after 10,273 and 10,272
 cycles, ``BIST_STATUS`` 0x1; fail rose 3,093 cycles after ``mbist_en`` with 0x403 naming
 ``la_ins_2``), and scan shift at fast passed. The stuck-bit case at fast and scan shift at
-slow were still in the SDF annotation after about 110 minutes when this record was
-written, and have no result here.
+slow ended after the first record was written (commit 081282b) and passed: fail rose
+3,092 cycles after ``mbist_en`` with ``BIST_STATUS`` 0x403 naming ``la_ins_2``, and every
+chain returned its walking 1 and 0011 after 2584, 2584, 2584 and 2582 shift edges. All six
+cases pass; each took 6,497 to 7,196 s of simulation (``GLS_BIST simulation`` and
+``SCAN_GLS simulation`` lines of the log).

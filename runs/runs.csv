@@ -68,4 +68,4 @@ signoff-7b,e0f0d22,routed+gds,0.000,0.000,0.091,0,0,71621,2691.36,release 1.3: m
 lead-release7b,5c5aa4d,routed,,,,,,71621,2691.36,own check sram_lead on release run 7b's final database and slow extraction: leads 0.447 to 0.990 ns; la_ins_1 0.447 and la_net_2 0.517 under the 0.6 ns floor (FAIL); fast corner 0.269 to 0.458 ns not judged; sram_lead-fails on the placed database failed as it must
 gls-release7b-a,e0f0d22,routed,,,,,,71621,2691.36,gate-level BIST cases on release run 7b's netlist: FAIL on one SDF annotation message (la_ins_3 A_ADDR[5] whose BIST twin's wire came first); the simulations ended done with BIST_STATUS 0x1 (10273 cycles slow and 10272 fast); stopped before the scan cases ended
 ci-7,432c124,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 17.8 minutes beside release run 7b's sign-off and gate-level runs
-gls-release7b,17b73d3,routed,,,,,,71621,2691.36,gate-level cases on release run 7b's netlist with the BIST pin wires reordered: bist slow and fast and bist stuck slow PASS; scan fast PASS; bist stuck fast and scan slow not ended when recorded (runs/release.rst)
+gls-release7b,17b73d3,routed,,,,,,71621,2691.36,gate-level cases on release run 7b's netlist with the BIST pin wires reordered: all six pass (bist slow and fast; bist stuck slow and fast naming la_ins_2; scan slow and fast); 6497 to 7196 s each (runs/release.rst)

@@ -49,8 +49,8 @@ a reason from a report, a review or a failing test.
 | RTL coverage | 90% lines and branches | 98.4% lines (2029 of 2063), 98.2% branches (939 of 956) | signoff-7b |
 | mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | signoff-7b |
 | DRC, LVS | clean | DRC clean (every deck, 0 items), LVS clean (26 of 26) | signoff-7b |
-| memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles at slow and 10,272 at fast, `BIST_STATUS` 0x1; a stuck bit in `la_ins_2` raises fail and names it at slow (the fast stuck case had not ended) | gls-release7b |
-| scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | passes at fast; the slow case had not ended when this record was written (release run 5 passed at both, gls-release5) | gls-release7b |
+| memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles at slow and 10,272 at fast, `BIST_STATUS` 0x1; a stuck bit in `la_ins_2` raises fail and names it at slow and fast | gls-release7b |
+| scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | passes at slow and fast: every chain returns after 2584, 2584, 2584 and 2582 shift edges | gls-release7b |
 
 The routed chip holds 71,621 standard cells in 1,340,934 um2 (fill left out) and the 12
 macros in 2,571,214 um2, 54.0% of the 2691.36 um core in a die of 3417.12 um
