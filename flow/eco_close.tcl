@@ -3,7 +3,8 @@
 # The ECO rounds before it repair the whole chip with wide margins and reroute tens of thousands of nets, and each
 # such route brings new misses of a few hundred picoseconds. Here the routed database is changed only where a
 # check misses, mostly by sizing cells in place, so that the nets keep their routes and their extraction.
-# Each round reads the database and parasitics of the one before and writes close_ROUND.odb.
+# Each round reads the database and parasitics of the one before and writes close_ROUND.odb. A round also brings
+# each SRAM's clock lead back into its window (flow/eco_lead.tcl).
 set corners {slow typ fast}
 set round $::env(ECO_ROUND)
 set from $::env(ECO_FROM)
@@ -11,6 +12,7 @@ source $::env(FLOW_DIR)/kit.tcl
 source $::env(FLOW_DIR)/constraints.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
 source $::env(FLOW_DIR)/eco_free.tcl
+source $::env(FLOW_DIR)/eco_lead.tcl
 read_db $::env(FLOW_OUT)/$from.odb
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set ::clock_tree_built 1
@@ -92,7 +94,9 @@ if {[llength $slow_delays] > 0} {
 }
 set drivers [electrical_drivers]
 puts "ECO close round $round routed: [dict size $drivers] drivers over the slew or capacitance limit"
-if {$worst >= 0.0 && [dict size $drivers] == 0} {
+set lead_out [lead_misses [sram_leads] "close round $round routed"]
+puts "ECO close round $round routed: [dict size $lead_out] SRAM clock leads outside $lead_low to $lead_high ns"
+if {$worst >= 0.0 && [dict size $drivers] == 0 && [dict size $lead_out] == 0} {
   puts "ECO close round $round met"
 } else {
   remove_fillers
@@ -121,6 +125,7 @@ if {$worst >= 0.0 && [dict size $drivers] == 0} {
     $buffer setPlacementStatus PLACED
     puts "ECO close: delay cell [$delay getName] drives its subtree through $name"
   }
+  set lead_nets [lead_trim $lead_out]
   # The edits above change the database under the estimates, and repair would stop on it (EST-0104).
   read_parasitics $parasitics_from
   global_route -start_incremental
@@ -134,6 +139,7 @@ if {$worst >= 0.0 && [dict size $drivers] == 0} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
   repair_timing -hold -hold_margin 0.08
   set worst [slack_summary "close round $round repaired"]
+  lead_misses [sram_leads] "close round $round repaired"
   legalize_changes $before
 
   index_placement
@@ -145,6 +151,9 @@ if {$worst >= 0.0 && [dict size $drivers] == 0} {
       lassign [$inst getLocation] x y
       incr freed [free_around $x $y 5000]
     }
+  }
+  foreach net $lead_nets {
+    incr freed [free_wire $net]
   }
   puts "ECO close round $round: $changed cells changed, $freed nets lose their wires"
   global_route -end_incremental -congestion_report_file $reports/close_${round}_congestion.rpt

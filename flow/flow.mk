@@ -36,7 +36,7 @@ KEY_eco_placed = $(call hash,$(KEY_route),$(addprefix $(FLOW_DIR)/,extract.tcl e
 KEY_eco = $(call hash,$(KEY_eco_placed),$(addprefix $(FLOW_DIR)/,eco_route.tcl eco_common.tcl rc.tcl routing.tcl supplies.tcl))
 KEY_eco2 = $(call hash,$(KEY_eco) $(ECO_ROUNDS),$(addprefix $(FLOW_DIR)/,extract.tcl eco2.tcl eco_common.tcl eco_free.tcl \
   rc.tcl routing.tcl supplies.tcl))
-KEY_close = $(call hash,$(KEY_eco2) $(CLOSE_ROUNDS),$(addprefix $(FLOW_DIR)/,extract.tcl eco_close.tcl eco_free.tcl \
+KEY_close = $(call hash,$(KEY_eco2) $(CLOSE_ROUNDS),$(addprefix $(FLOW_DIR)/,extract.tcl eco_close.tcl eco_free.tcl eco_lead.tcl \
   eco_common.tcl rc.tcl routing.tcl supplies.tcl))
 KEY_final = $(call hash,$(KEY_close),$(addprefix $(FLOW_DIR)/,finish.tcl fill.json stream.py))
 KEY_views = $(call hash,$(KEY_final),$(addprefix $(FLOW_DIR)/,views.tcl view_liberty.tcl view_sdc.tcl))
