@@ -78,12 +78,13 @@ the named flow run), or "open" (measured and still missed).
        clocks.
      - medium
      - Each macro is clocked 0.6 to 1.0 ns ahead of its wrapper flops.
-     - clock tree run record
-     - open: tested at the clock tree (flow12: leads 0.600 to 0.991 ns, four pairs of SRAMs
-       on shared lead chains, 59 hold buffers at macro pins); on the final database of
-       release run 7b the own check ``sram_lead`` reads 0.447 to 0.990 ns at slow, with
-       ``la_ins_1`` (0.447 ns) and ``la_net_2`` (0.517 ns) under the window, while every
-       SRAM input meets hold at every corner (run quick7b)
+     - clock tree run record; own check ``sram_lead`` on the final database
+     - tested: the tree stage builds each lead inside the window on its placement estimate
+       (flow12: 0.600 to 0.991 ns), and the closing ECO measures the leads again on the
+       routed extraction and moves one outside the window by a delay cell
+       (``flow/eco_lead.tcl``). On the final database of release run 7c, ``sram_lead``
+       reads 0.613 to 0.911 ns at slow (run checks-release7c); release run 7b, before that
+       step, had ``la_ins_1`` at 0.447 ns and ``la_net_2`` at 0.517 ns (run lead-release7b)
    * - R8
      - BIST entry and exit: an access next to an ``A_BIST_EN`` change, and slot state
        pointing at March data afterwards.

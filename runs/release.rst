@@ -672,3 +672,58 @@ slow ended after the first record was written (commit 081282b) and passed: fail 
 chain returned its walking 1 and 0011 after 2584, 2584, 2584 and 2582 shift edges. All six
 cases pass; each took 6,497 to 7,196 s of simulation (``GLS_BIST simulation`` and
 ``SCAN_GLS simulation`` lines of the log).
+
+Release run 7c: the SRAM clock lead trimmed in the closing ECO
+==============================================================
+
+Release run 7c takes the database after the ECO round that release run 7b started from
+(release run 7's stage files, copied into the build folder of a clone at commit f0c8ba4) through the closing ECO of that
+commit, then the GDS and the views. Every stage key up to the ECO round equalled its
+committed inputs, so make ran only the closing ECO (3,881 s, two rounds), final (263 s) and
+views (402 s). The closing ECO now also measures each SRAM's clock lead on the routed
+extraction and moves a lead outside 0.6 to 1.0 ns by one delay cell of about 0.28 ns
+beside its lead buffer (``flow/eco_lead.tcl``):
+
+.. code-block:: text
+
+   ECO close round 1 routed slow setup -0.864 ns, hold 0.074 ns
+   ECO close round 1 routed lead u_core/u_la_ins_1/g_1024x64.u_macro   0.421 ns OUTSIDE
+   ECO close round 1 routed lead u_core/u_la_net_2/g_1024x64.u_macro   0.525 ns OUTSIDE
+   ECO close lead: u_core/u_la_ins_1/g_1024x64.u_macro loses u_core_u_la_ins_1_clock_lead_delay_11
+   ECO close lead: u_core/u_la_net_2/g_1024x64.u_macro loses u_core_u_la_net_2_clock_lead_delay_7
+   ECO close round 1 repaired slow setup -0.132 ns, hold 0.084 ns
+   ECO close round 1 repaired lead u_core/u_la_ins_1/g_1024x64.u_macro 0.689 ns
+   ECO close round 1 repaired lead u_core/u_la_net_2/g_1024x64.u_macro 0.827 ns
+   ECO close round 1: 202 cells changed, 1880 nets lose their wires
+   ECO close round 2 routed slow setup -0.028 ns, hold 0.085 ns
+   ECO close round 2 routed fast setup 0.000 ns, hold 0.002 ns
+   ECO close round 2 routed lead u_core/u_la_net_0/g_1024x64.u_macro   1.001 ns OUTSIDE
+   ECO close lead: u_core/u_la_net_0/g_1024x64.u_macro gains u_core_u_la_net_0_clock_lead_delay_close2_0
+   ECO close round 2 repaired slow setup 0.000 ns, hold 0.080 ns
+   ECO close round 2: 16 cells changed, 288 nets lose their wires
+
+Round 1 read the leads of ``la_ins_1`` and ``la_net_2`` at 0.421 and 0.525 ns on the extraction
+of the ECO round and took one delay cell out of each chain; its other changes
+are those of release run 7b's round 1. Round 2 then missed by 0.028 ns of setup at slow and
+found ``la_net_0`` at 1.001 ns, just over the window, so it did not meet: it gave that chain
+one delay cell, sized 5 cells, swapped the pins of 3 and mended 11 hold endpoints at fast,
+and routed them. The stage has two rounds, so nothing in the flow measures round 2's route;
+the sign-off and the lead check below do.
+
+On the final database with its own extraction, the lead check (``make sram_lead``, run
+checks-release7c) reads every lead inside the window at slow, 0.613 to 0.911 ns:
+
+.. code-block:: text
+
+   SRAM_LEAD u_core/u_la_ins_1/g_1024x64.u_macro      A_CLK 4.756 ns, 155 flops 5.372 to 5.476 ns (mean 5.439), lead 0.684 ns inside
+   SRAM_LEAD u_core/u_la_net_0/g_1024x64.u_macro      A_CLK 4.701 ns, 155 flops 5.444 to 5.513 ns (mean 5.480), lead 0.779 ns inside
+   SRAM_LEAD u_core/u_la_net_2/g_1024x64.u_macro      A_CLK 4.723 ns, 155 flops 5.445 to 5.550 ns (mean 5.522), lead 0.799 ns inside
+   SRAM_LEAD u_core/u_trj_net/g_512x32.u_macro        A_CLK 4.591 ns, 90 flops 5.145 to 5.377 ns (mean 5.204), lead 0.613 ns inside
+   SRAM_LEAD slow corner: leads 0.613 to 0.911 ns, 0 of 12 macros outside 0.6 to 1.0 ns
+   CHECK sram_lead PASS 0.613..0.911 0.6..1.0
+
+At the fast corner the leads are 0.330 to 0.434 ns, printed and not judged. The other own
+checks (``make checks outline``, run checks-release7c) passed as well: TS insertion 3.352 ns
+against 3.5, utilization 54.0%, clock gating 98.2%, reset and SRAM selects on the RTL and
+the final netlist, scan flush of chains of 2584, 2584, 2584 and 2583 flops. The routed chip
+holds 71,630 cells in 1,341,099 um2.

@@ -69,3 +69,5 @@ lead-release7b,5c5aa4d,routed,,,,,,71621,2691.36,own check sram_lead on release 
 gls-release7b-a,e0f0d22,routed,,,,,,71621,2691.36,gate-level BIST cases on release run 7b's netlist: FAIL on one SDF annotation message (la_ins_3 A_ADDR[5] whose BIST twin's wire came first); the simulations ended done with BIST_STATUS 0x1 (10273 cycles slow and 10272 fast); stopped before the scan cases ended
 ci-7,432c124,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 17.8 minutes beside release run 7b's sign-off and gate-level runs
 gls-release7b,17b73d3,routed,,,,,,71621,2691.36,gate-level cases on release run 7b's netlist with the BIST pin wires reordered: all six pass (bist slow and fast; bist stuck slow and fast naming la_ins_2; scan slow and fast); 6497 to 7196 s each (runs/release.rst)
+release-7c,f0c8ba4,routed+gds,0.000,0.000,0.094,0,,71630,2691.36,closing ECO of commit f0c8ba4 from the ECO round of release run 7: it also trims SRAM clock leads on the routed extraction (la_ins_1 and la_net_2 lose a delay cell in round 1; la_net_0 gains one in round 2); round 2 did not meet on the flow's reading (slow setup -0.028 ns and one lead at 1.001 ns) and was repaired and routed; figures from run signoff-7c (runs/release.rst)
+checks-release7c,f0c8ba4,routed,,,,,,71630,2691.36,own checks on release run 7c: all pass; SRAM lead 0.613 to 0.911 ns at slow (sram_lead PASS); TS insertion 3.352 ns; utilization 54.0%; clock gating 98.2%; scan flush of 2584 2584 2584 2583
