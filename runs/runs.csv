@@ -72,3 +72,4 @@ gls-release7b,17b73d3,routed,,,,,,71621,2691.36,gate-level cases on release run 
 release-7c,f0c8ba4,routed+gds,0.000,0.000,0.094,0,,71630,2691.36,closing ECO of commit f0c8ba4 from the ECO round of release run 7: it also trims SRAM clock leads on the routed extraction (la_ins_1 and la_net_2 lose a delay cell in round 1; la_net_0 gains one in round 2); round 2 did not meet on the flow's reading (slow setup -0.028 ns and one lead at 1.001 ns) and was repaired and routed; figures from run signoff-7c (runs/release.rst)
 checks-release7c,f0c8ba4,routed,,,,,,71630,2691.36,own checks on release run 7c: all pass; SRAM lead 0.613 to 0.911 ns at slow (sram_lead PASS); TS insertion 3.352 ns; utilization 54.0%; clock gating 98.2%; scan flush of 2584 2584 2584 2583
 power-release7c,f0c8ba4,routed,,,,,,,2691.36,load-state power on the final netlist of release run 7c: partial 71.6% (7.187 of 10.037 mW); idle 13.3% (1.243 of 9.345 mW); IR 0.139% (runs/power-units-release7c.txt); bound for partial 63.6%
+ci-8,9d8ae36,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 1005 s (16.8 minutes) beside release run 7c's sign-off and gate-level runs
