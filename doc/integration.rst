@@ -8,10 +8,10 @@ gives what the card needs: pads, supplies, clocks, resets, the SPI and cue seque
 test procedures, the loads we assumed and the power. Behaviour is in the Elbert-TSS
 specification and the registers in the Elbert-TSS interface description.
 
-Figures come from release run 7b (the routed chip of release 1.3, judged by run
-signoff-7b), run power-release7b (load-state power and IR drop on its final netlist) and
-run gls-release7b (gate-level simulation of its final netlist with routed delays), except
-where a section names another run.
+Figures come from release run 7c (the routed chip of release 1.4, judged by run
+signoff-7c), run power-release7c (load-state power and IR drop on its final netlist) and
+runs gls-release7c and gls-release7b (gate-level simulation of the final netlists of
+release runs 7c and 7b with routed delays), except where a section names another run.
 
 Pads
 ----
@@ -184,7 +184,7 @@ pin                 shift
 ``rst_n``           1
 ==================  ===================================================================
 
-The four chains hold 2584, 2584, 2584 and 2583 flops (release run 7b). Each starts at the
+The four chains hold 2584, 2584, 2584 and 2583 flops (release run 7c). Each starts at the
 flop nearest its ``scan_in`` pad and ends at the one nearest its ``scan_out`` pad. Chain 3
 crosses clock domains through three lockup latches and returns a bit after 2582 shift edges,
 the others after as many edges as they have flops. ``build/flow/scan_chains.txt`` lists the
@@ -243,10 +243,11 @@ case                      run
 ``gls-*-fast``            the same cases with the fast corner's SDF
 ========================  ============================================================
 
-Run gls-release7b ran every case on the final netlist of release run 7b, three side by
-side at a lower priority beside other runs. Each took 108 to 120 minutes of simulation, nearly all of it in
-the SDF annotation (see Open items). The failing cases were run on release run 2's netlist
-(run gls-release2) and not repeated.
+Run gls-release7c ran every case on the final netlist of release run 7c, up to four side
+by side beside the sign-off run. Each took 5,487 to 7,066 s of simulation, nearly all of it
+in the SDF annotation (see Open items). Run gls-release7b had passed the same six cases on
+release run 7b's netlist. The failing cases were run on release run 2's netlist (run
+gls-release2) and not repeated.
 
 ==========================  ======  =======================================================
 case                        result  figures
@@ -260,8 +261,7 @@ case                        result  figures
                                     ``BIST_STATUS`` 0x00000403 naming ``la_ins_2``
 ``gls-scan-slow``           PASS    every chain returned its walking 1 and 0011 after 2584,
                                     2584, 2584 and 2582 shift edges
-``gls-scan-fast``           PASS    every chain returned its walking 1 and 0011 after 2584,
-                                    2584, 2584 and 2582 shift edges
+``gls-scan-fast``           PASS    the same
 ``gls-bist-stuck-fails``    passes  ``CHECK gls_bist_slow FAIL la_ins_2 none`` (gls-release2)
 ``gls-scan-fails``          passes  ``CHECK gls_scan_slow FAIL 1 0`` (gls-release2)
 ==========================  ======  =======================================================
@@ -275,7 +275,7 @@ Icarus has no timing checks, so a setup or hold miss shows only as a wrong value
 runs. Its SDF reader also needs the netlist and SDF in a form of their own, which
 ``scripts/gls/plain_names.py`` produces. Escaped instance names become plain identifiers
 and the per-bit SRAM output delays become one bus delay. Wires onto the SRAM data pins are
-left out, the longest being 0.018 ns in release run 7b. Wires onto the macros' BIST pins
+left out, the longest being 0.018 ns in release run 7c. Wires onto the macros' BIST pins
 are written after those onto their functional twins, since Icarus adds a delay to a net
 that drives both only in that order.
 
@@ -300,8 +300,8 @@ heavier trace needs the timing rerun.
 Power and IR drop
 -----------------
 
-Run power-release7b analysed the three load states of the specification at the typical
-corner from the testbench runs on the final netlist of release run 7b with its SPEF. The
+Run power-release7c analysed the three load states of the specification at the typical
+corner from the testbench runs on the final netlist of release run 7c with its SPEF. The
 SRAM figures come from the macros' Liberty tables and access counts only, so every figure
 that includes them is an estimate. The IR drop is static, on the routed grid, and the
 1.25 x rows scale it to 1.25 times each state's power, against 2%.
@@ -309,11 +309,11 @@ that includes them is an estimate. The IR drop is static, on the routed grid, an
 ==========================  ==============  ==============  ==============
 figure                      full            partial         idle
 ==========================  ==============  ==============  ==============
-standard cells              9.352 mW        6.734 mW        1.242 mW
+standard cells              9.345 mW        6.730 mW        1.243 mW
 SRAMs (estimate)            0.692 mW        0.457 mW        0.010 mW
-core (estimate)             10.044 mW       7.191 mW        1.252 mW
+core (estimate)             10.037 mW       7.187 mW        1.253 mW
 pads                        5.459 mW        3.615 mW        0.041 mW
-total (estimate)            15.503 mW       10.806 mW       1.293 mW
+total (estimate)            15.496 mW       10.802 mW       1.294 mW
 IR drop VDD                 0.139%          0.111%          0.027%
 IR drop VSS                 0.119%          0.081%          0.025%
 IR drop at 1.25 x, VDD      0.174%          0.139%          0.034%
@@ -327,7 +327,7 @@ passing through, and idle has no traffic with the output disabled. The static IR
 Open items
 ----------
 
-The chip is not signed off. These items are open at release run 7b, with their figures, and
+The chip is not signed off. These items are open at release run 7c, with their figures, and
 ``signoff/pending`` gives each cause and the attempts made. Setup, hold, slew, capacitance,
 clocks, DRC and LVS are met at every mode and corner.
 
@@ -336,8 +336,6 @@ item                        state
 ==========================  ====================================================================
 partial / full core power   71.6% against 55% (estimate), bound 63.6% by the pass-through path
 mutants                     21 of 30 caught (26 needed), 17 of 20 in control logic
-SRAM clock lead             0.447 to 0.990 ns at slow against 0.6 to 1.0 ns: ``la_ins_1`` and
-                            ``la_net_2`` under the window, their hold met by buffers
 gate-level timing checks    Icarus evaluates no setup or hold checks, and each case spends
                             about 40 minutes annotating, because Icarus finds every SDF cell by
                             a linear search of the flat top scope

@@ -727,3 +727,13 @@ checks (``make checks outline``, run checks-release7c) passed as well: TS insert
 against 3.5, utilization 54.0%, clock gating 98.2%, reset and SRAM selects on the RTL and
 the final netlist, scan flush of chains of 2584, 2584, 2584 and 2583 flops. The routed chip
 holds 71,630 cells in 1,341,099 um2.
+
+Gate-level runs on release run 7c's final netlist with routed SDF (run gls-release7c,
+``make gls-*`` in the release clone at commit f0c8ba4, beside its sign-off run, with
+``GLS_TIMEOUT=10800`` since release run 7b's cases took up to 7,196 s against the default
+7,200 s): all six cases passed. BIST done after 10,273 cycles at slow and 10,272 at fast
+with ``BIST_STATUS`` 0x1; with the stuck bit, fail rose 3,093 (slow) and 3,092 (fast) cycles
+after ``mbist_en`` with 0x403 naming ``la_ins_2``; every scan chain returned its walking 1
+and 0011 after 2584, 2584, 2584 and 2582 shift edges at both corners. The simulations took
+5,487 to 7,066 s each. The SRAM clock leads that the closing ECO moved are inside these
+netlists' SDF, and the BIST cases write and read every macro through them.

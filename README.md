@@ -49,8 +49,8 @@ a reason from a report, a review or a failing test.
 | RTL coverage | 90% lines and branches | 98.4% lines (2029 of 2063), 98.2% branches (939 of 956) | signoff-7b |
 | mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | signoff-7b |
 | DRC, LVS | clean | DRC clean (every deck, 0 items), LVS clean (26 of 26) | signoff-7b |
-| memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles at slow and 10,272 at fast, `BIST_STATUS` 0x1; a stuck bit in `la_ins_2` raises fail and names it at slow and fast | gls-release7b |
-| scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | passes at slow and fast: every chain returns after 2584, 2584, 2584 and 2582 shift edges | gls-release7b |
+| memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles at slow and 10,272 at fast, `BIST_STATUS` 0x1; a stuck bit in `la_ins_2` raises fail and names it at slow and fast | gls-release7c |
+| scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | passes at slow and fast: every chain returns after 2584, 2584, 2584 and 2582 shift edges | gls-release7c |
 
 The routed chip holds 71,621 standard cells in 1,340,934 um2 (fill left out) and the 12
 macros in 2,571,214 um2, 54.0% of the 2691.36 um core in a die of 3417.12 um
@@ -194,6 +194,6 @@ layout picture) and Python 3, and the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 | `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff`, the own checks, load-state power and the checks' failure cases |
 | `make outline` | routed area and the square outline at 53% utilization |
 | `make views` | the hand-off views of the final chip into `build/views/` |
-| `make gls` | gate-level BIST and scan shift on the final netlist with routed SDF, slow and fast (about 80 minutes); `make gls-fails` shows both checks failing on broken inputs |
+| `make gls` | gate-level BIST and scan shift on the final netlist with routed SDF, slow and fast (each case about 90 to 120 minutes, three side by side, runs gls-release7b and gls-release7c); `make gls-fails` shows both checks failing on broken inputs |
 | `make power` | load-state power and IR drop on the final netlist; `make power-units` gives the table per unit and clock branch, `make power-ir-map` the IR map |
 | `make image` | the layout picture of the routed chip |
