@@ -737,3 +737,25 @@ after ``mbist_en`` with 0x403 naming ``la_ins_2``; every scan chain returned its
 and 0011 after 2584, 2584, 2584 and 2582 shift edges at both corners. The simulations took
 5,487 to 7,066 s each. The SRAM clock leads that the closing ECO moved are inside these
 netlists' SDF, and the BIST cases write and read every macro through them.
+
+Sign-off of release run 7c (release 1.4)
+----------------------------------------
+
+``make signoff SIGNOFF_CORES=10`` ran in the clone of release run 7c at commit f0c8ba4.
+Every stage key of the build folder equalled the key of its committed inputs, so make ran no
+stage again and went straight to the sign-off command. It ended in **SIGNOFF OPEN** (run
+signoff-7c): 28 checks passed, mutants was open on its pending row (21 of 30 caught, 2 more
+proved equivalent, 1 set aside; 17 of 20 in control logic), and frozen, rebuilt, levels,
+faults and record did not apply. The drc check took 13,850 s and passed all three of its
+items; LVS passed 26 of 26, gatesim 24 of 24, slack 57 of 57, electrical 28 of 28, clocks
+33 of 33, goals 3 of 3 (input rate 100%, the die inside the locked outline). Figures of the
+run: setup slack 0 ns (the scan lockup latches, which borrow time; the worst flop or macro
+endpoint is +0.214 ns at the slow corner), hold slack +0.094 ns (fast corner), cell area
+1,341,100 um2, wirelength 4.700 m, 84,228 timed endpoints, RTL coverage 98.4% of lines and
+98.2% of branches (``runs/signoff.csv``, ``runs/worst-paths-release7c.txt``).
+
+The project's own checks and the power runs had run in the same build beforehand (runs
+checks-release7c and power-release7c); ``make signoff`` runs them again after the sign-off
+command, and then the checks' failure cases. Those steps had not ended when this record was
+written, so their figures here are those of the earlier runs: every own check passes but
+the partial load power ratio (71.6% against 55%).

@@ -10,55 +10,64 @@ spliced stream on a third TS port. The core runs at 108 MHz with 12 SRAM macros 
 
 ![routed chip: pads, the twelve SRAMs and the routing on Metal2 to TopMetal2](doc/layout.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the chip of release run 7b: the RTL frozen at commit c804fbf (the side-level
+Release 1.4 is the chip of release run 7c: the RTL frozen at commit c804fbf (the side-level
 clock gates of commit ccab4c8 and the 70th pad), synthesised, placed and taken to the
 placed database from a clean clone with an empty build folder by the flow of commit
 bf0ef79 (release run 6), through the tree stage, routing and the ECO rounds by the flow of
 commit 151a1e9 (release run 7), and through the closing ECO, the GDS with seal ring and
-fill and the views by the flow of commit 2119d8d (release run 7b). `make signoff` at commit
-e0f0d22, which changes no flow file, found every stage's key equal to its committed inputs
-and judged that build (run signoff-7b, `runs/release.rst`). The sign-off command gives
-**SIGNOFF OPEN (28 checks passed; open: mutants), so the chip is not signed off**. Every
-timing, electrical, clock, DRC and LVS item passes at every mode and corner. The one open
-check is mutants (21 of 30 caught, 26 needed). Of the project's own checks, the partial
-load power ratio misses (71.6% of full against 55%), and the SRAM clock lead check, added
-after the sign-off run, finds two of twelve leads under their window; every other own check
-passes. Each miss stands in `signoff/pending` with its figure, its cause and the attempts
-made. Figures marked "estimate" rest on the SRAMs' Liberty power. A later RTL change needs
-a reason from a report, a review or a failing test.
+fill and the views by the flow of commit f0c8ba4 (release run 7c), whose closing ECO also
+brings each SRAM's clock lead into its window on the routed extraction. `make signoff` at
+commit f0c8ba4 found every stage's key equal to its committed inputs and judged that build
+(run signoff-7c, `runs/release.rst`). The sign-off command gives **SIGNOFF OPEN (28 checks
+passed; open: mutants), so the chip is not signed off**. Every timing, electrical, clock,
+DRC and LVS item passes at every mode and corner. The one open check is mutants (21 of 30
+caught, 26 needed). Of the project's own checks, the partial load power ratio misses (71.6%
+of full against 55%); every other own check passes, the SRAM clock lead check among them.
+Each miss stands in `signoff/pending` with its figure, its cause and the attempts made.
+Figures marked "estimate" rest on the SRAMs' Liberty power. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners; worst flop or macro endpoint +0.221 ns (slow), the scan lockup latches at 0 by time borrowing | signoff-7b |
-| hold, slow / typical / fast | >= 0 | worst +0.091 ns (fast) | signoff-7b |
-| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | met (clocks 33 of 33) | signoff-7b |
-| capacitance, slew, fanout of signal nets | kit limits | met (electrical 28 of 28) | signoff-7b |
-| TS clock insertion from the pad, slow | <= 3.5 ns | 3.271 ns extracted, over 485 registers | signoff-7b own checks |
-| SRAM clock ahead of its wrapper flops, slow | 0.6 to 1.0 ns | 0.447 to 0.990 ns extracted; `la_ins_1` 0.447 ns and `la_net_2` 0.517 ns under the window, hold met at their pins | lead-release7b (`make sram_lead`) |
-| square core at 53% utilization | 53% | 54.0% routed, core 2691.36 um, die 3417.12 um (11,676,709 um2) | signoff-7b own checks |
-| flops behind a clock gate | >= 90% | 98.2% of 10,335 on the final netlist | signoff-7b own checks |
-| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | signoff-7b own checks |
-| idle / full standard-cell power | <= 15% | 13.3% (1.242 of 9.352 mW), estimate | power-release7b |
-| partial / full core power | <= 55% | 71.6% (7.191 of 10.044 mW), estimate | power-release7b |
-| static IR drop, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.174% VDD, 0.149% VSS at full load (0.139% and 0.119% at 1.0 x) | power-release7b |
-| workload input rate | 100% of one byte per TS clock | 100% | signoff-7b |
-| scan | 4 chains balanced within one flop | 2584, 2584, 2584, 2583 flops; flush passes on the final netlist | signoff-7b own checks |
-| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | signoff-7b own checks |
-| RTL coverage | 90% lines and branches | 98.4% lines (2029 of 2063), 98.2% branches (939 of 956) | signoff-7b |
-| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | signoff-7b |
-| DRC, LVS | clean | DRC clean (every deck, 0 items), LVS clean (26 of 26) | signoff-7b |
+| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners; worst flop or macro endpoint +0.214 ns (slow), the scan lockup latches at 0 by time borrowing | signoff-7c |
+| hold, slow / typical / fast | >= 0 | worst +0.094 ns (fast) | signoff-7c |
+| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | met (clocks 33 of 33) | signoff-7c |
+| capacitance, slew, fanout of signal nets | kit limits | met (electrical 28 of 28) | signoff-7c |
+| TS clock insertion from the pad, slow | <= 3.5 ns | 3.352 ns extracted, over 485 registers | checks-release7c |
+| SRAM clock ahead of its wrapper flops, slow | 0.6 to 1.0 ns | 0.613 to 0.911 ns extracted, all 12 macros inside | checks-release7c (`make sram_lead`) |
+| square core at 53% utilization | 53% | 54.0% routed, core 2691.36 um, die 3417.12 um (11,676,709 um2) | checks-release7c |
+| flops behind a clock gate | >= 90% | 98.2% of 10,335 on the final netlist | checks-release7c |
+| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | checks-release7c |
+| idle / full standard-cell power | <= 15% | 13.3% (1.243 of 9.345 mW), estimate | power-release7c |
+| partial / full core power | <= 55% | 71.6% (7.187 of 10.037 mW), estimate | power-release7c |
+| static IR drop, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.174% VDD, 0.149% VSS at full load (0.139% and 0.119% at 1.0 x) | power-release7c |
+| workload input rate | 100% of one byte per TS clock | 100% | signoff-7c |
+| scan | 4 chains balanced within one flop | 2584, 2584, 2584, 2583 flops; flush passes on the final netlist | checks-release7c |
+| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | checks-release7c |
+| RTL coverage | 90% lines and branches | 98.4% lines (2029 of 2063), 98.2% branches (939 of 956) | signoff-7c |
+| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | signoff-7c |
+| DRC, LVS | clean | DRC clean (every deck, 0 items), LVS clean (26 of 26) | signoff-7c |
 | memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles at slow and 10,272 at fast, `BIST_STATUS` 0x1; a stuck bit in `la_ins_2` raises fail and names it at slow and fast | gls-release7c |
 | scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | passes at slow and fast: every chain returns after 2584, 2584, 2584 and 2582 shift edges | gls-release7c |
 
-The routed chip holds 71,621 standard cells in 1,340,934 um2 (fill left out) and the 12
+The routed chip holds 71,630 standard cells in 1,341,099 um2 (fill left out) and the 12
 macros in 2,571,214 um2, 54.0% of the 2691.36 um core in a die of 3417.12 um
 (11,676,709 um2, the outline of the locked goal). The routed cell area is more than a row
 above flow12's, so a square core at exactly 53% would now be 2721.60 um on the row step,
-in a die of 3447.36 um (11,884,291 um2) (`make outline`, release run 7b).
+in a die of 3447.36 um (11,884,291 um2) (`make outline`, release run 7c).
 
 ### Release notes
+
+What changed for release 1.4 (release run 7c), for a measured reason:
+
+- Closing ECO (commit f0c8ba4, release run 7c): each round measures every SRAM's clock lead
+  on the routed extraction, and a lead outside 0.6 to 1.0 ns at slow loses or gains a delay
+  cell beside its lead buffer (`flow/eco_lead.tcl`). Round 1 took one cell out of the chains
+  of `la_ins_1` and `la_net_2` (0.421 and 0.525 ns routed), round 2 gave `la_net_0` one
+  (1.001 ns). The final database reads 0.613 to 0.911 ns, where release run 7b had 0.447 to
+  0.990 ns with two leads under the window (runs checks-release7c and lead-release7b).
 
 What changed for release 1.3 (release runs 6, 7 and 7b), each for a measured reason:
 
@@ -128,17 +137,14 @@ What changed for release 1.0, each for a measured reason:
 
 Each row of `signoff/pending` gives the figure, the cause and the attempts. In short:
 
-- Partial power 71.6% against 55% (power-release7b). Its bound with every idle unit at
+- Partial power 71.6% against 55% (power-release7c). Its bound with every idle unit at
   zero is 63.6%, set by the pass-through path (network front end, output FIFO, network
   lookahead SRAMs, the free trunk). A saving there counts in full load too, so 55% needs
   about 3.7 mW off a path that the bound keeps at 6.4 mW in partial load, which is an RTL
   change that has not been made.
-- Mutants 21 of 30 against 26 (run signoff-7b). Nine survivors change no pin. Tests at the
+- Mutants 21 of 30 against 26 (run signoff-7c). Nine survivors change no pin. Tests at the
   ports were tried for the output FIFO take (7) and the host swap term (29), and neither can
   be seen there.
-- Two SRAM clock leads lie under the 0.6 to 1.0 ns window on the final database
-  (`la_ins_1` 0.447 ns, `la_net_2` 0.517 ns at slow, `make sram_lead`); they had left it
-  in the tree stage's repair (0.471 and 0.559 ns). Their hold is met by buffers at the pins.
 - Not met either: a tree under 5 ns (the front ends' deepest gated groups come at up to
   6.7 ns), and fixed arrival-stamp and stream-cue latencies (review finding S8, which the
   specification leaves free, since the stamp varies by a core cycle with the previous
