@@ -755,7 +755,10 @@ endpoint is +0.214 ns at the slow corner), hold slack +0.094 ns (fast corner), c
 98.2% of branches (``runs/signoff.csv``, ``runs/worst-paths-release7c.txt``).
 
 The project's own checks and the power runs had run in the same build beforehand (runs
-checks-release7c and power-release7c); ``make signoff`` runs them again after the sign-off
-command, and then the checks' failure cases. Those steps had not ended when this record was
-written, so their figures here are those of the earlier runs: every own check passes but
-the partial load power ratio (71.6% against 55%).
+checks-release7c and power-release7c); ``make signoff`` ran them again after the sign-off
+command with the same figures: every own check passes (``sram_lead`` 0.613 to 0.911 ns, TS
+insertion 3.352 ns, scan flush, reset, SRAM selects, utilization 54.0%, clock gating 98.2%)
+but the partial load power ratio (71.6% against 55%; idle 13.3%, IR 0.139%). Every
+``-fails`` target then failed on its broken input as it must (``sram_lead-fails`` read 1.374
+to 2.595 ns on the placed database), and the run's make ended with status 1, on the partial
+ratio alone.

@@ -74,4 +74,4 @@ checks-release7c,f0c8ba4,routed,,,,,,71630,2691.36,own checks on release run 7c:
 power-release7c,f0c8ba4,routed,,,,,,,2691.36,load-state power on the final netlist of release run 7c: partial 71.6% (7.187 of 10.037 mW); idle 13.3% (1.243 of 9.345 mW); IR 0.139% (runs/power-units-release7c.txt); bound for partial 63.6%
 ci-8,9d8ae36,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 1005 s (16.8 minutes) beside release run 7c's sign-off and gate-level runs
 gls-release7c,f0c8ba4,routed,,,,,,71630,2691.36,gate-level cases on release run 7c's netlist with routed SDF: all six pass (bist slow and fast done with BIST_STATUS 0x1; bist stuck slow and fast naming la_ins_2; scan slow and fast); 5487 to 7066 s each (runs/release.rst)
-signoff-7c,f0c8ba4,routed+gds,0.000,0.000,0.094,0,0,71630,2691.36,release 1.4: make signoff on release run 7c's build (every stage key equal to its committed inputs): SIGNOFF OPEN with 28 passed and mutants open (21 of 30); drc 13850 s; worst flop setup +0.214 ns slow; hold +0.094 ns fast
+signoff-7c,f0c8ba4,routed+gds,0.000,0.000,0.094,0,0,71630,2691.36,release 1.4: make signoff on release run 7c's build (every stage key equal to its committed inputs): SIGNOFF OPEN with 28 passed and mutants open (21 of 30); drc 13850 s; worst flop setup +0.214 ns slow; hold +0.094 ns fast; own checks all pass but the partial power ratio (71.6%); every -fails target failed as it must
