@@ -35,7 +35,8 @@ module au_index #(
   input  logic [8:0]               host_read_address,
   output logic                     host_read_ack,
 
-  output logic                     busy
+  output logic                     busy,
+  output logic                     record_wake
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
@@ -55,6 +56,7 @@ module au_index #(
 
   assign logged_packet = decide_valid && decide_logged;
   assign record_write = logged_packet && au_boundary && unit_open;
+  assign record_wake = record_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

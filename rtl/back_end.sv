@@ -27,6 +27,7 @@ module back_end (
   input  logic        hold_insertion_paced,
   output logic        paced_grant,
   output logic        paced_grant_input,
+  output logic        paced_grant_wake,
 
   output logic        grant,
   output logic        grant_input,
@@ -83,6 +84,7 @@ module back_end (
     .hold_insertion_paced (hold_insertion_paced),
     .paced_grant          (paced_grant),
     .paced_grant_input    (paced_grant_input),
+    .paced_grant_wake     (paced_grant_wake),
     .grant                (grant),
     .grant_input          (grant_input),
     .grant_program        (grant_program),

@@ -33,6 +33,7 @@ module front_end #(
   output logic [31:0]                      map_read_data,
   input  logic                             swap_request,
   output logic                             swap_done,
+  output logic                             swap_wake,
   output logic                             active_bank,
 
   input  logic                             event_arm,
@@ -53,6 +54,7 @@ module front_end #(
   output logic [8:0]                       arrival_ext,
 
   output logic                             cue_valid,
+  output logic                             cue_wake,
   output logic                             cue_out_of_network,
   output logic [32:0]                      cue_pts,
   output logic                             cue_duration_valid,
@@ -77,6 +79,7 @@ module front_end #(
   input  logic [63:0]                      index_read_data,
   input  logic                             index_read_valid,
   output logic [8:0]                       index_write_pointer,
+  output logic                             record_wake,
   input  logic                             pacer_read_request,
   input  logic [8:0]                       pacer_read_address,
   output logic                             pacer_read_ack,
@@ -239,6 +242,7 @@ module front_end #(
     .arrival_base       (arrival_base),
     .arrival_ext        (arrival_ext),
     .cue_valid          (cue_valid),
+    .cue_wake           (cue_wake),
     .cue_out_of_network (cue_out_of_network),
     .cue_pts            (cue_pts),
     .cue_duration_valid (cue_duration_valid),
@@ -283,6 +287,7 @@ module front_end #(
     .event_deadline   (event_deadline_held),
     .event_force      (event_force_seen),
     .swap_done        (swap_done),
+    .swap_wake        (swap_wake),
     .active_bank      (active_bank),
     .armed_any        (map_armed_any),
     .entry_switched   (entry_switched),
@@ -382,7 +387,8 @@ module front_end #(
     .host_read_request   (host_read_request),
     .host_read_address   (host_read_address),
     .host_read_ack       (host_read_ack),
-    .busy                (index_busy)
+    .busy                (index_busy),
+    .record_wake         (record_wake)
   );
 
   // Index read data is held in the SRAM wrapper's capture flops until the next read.

@@ -32,6 +32,7 @@ module out_sched #(
   input  logic        hold_insertion_paced,
   output logic        paced_grant,
   output logic        paced_grant_input,
+  output logic        paced_grant_wake,
 
   output logic        grant,
   output logic        grant_input,
@@ -167,6 +168,7 @@ module out_sched #(
   logic       last_word;
 
   assign last_word = active && phase == LAST_WORD;
+  assign paced_grant_wake = last_word && packet_paced;
 
   for (genvar i = 0; i < 2; i++) begin : g_reading
     // Reading lasts up to the slot_free cycle, because the head moves only after it.

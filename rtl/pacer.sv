@@ -317,8 +317,17 @@ module pacer (
 
   assign gate_enable = clock_enable;
 
-  // A held head is removed on system time alone, with the unit gate closed.
-  assign removal_pending = head_valid[0] | head_valid[1];
+  // A held head is removed on system time alone, with the unit gate closed. The side gate
+  // opens from one time base unit before the removal, so that head_reached_q, on the side's
+  // clock, sees every edge from the one at which system time reaches the removal time.
+  logic [1:0] head_near;
+
+  for (genvar input_index = 0; input_index < 2; input_index++) begin : g_near
+    assign head_near[input_index] = head_valid[input_index]
+        && (!head_lateness[input_index][19] || head_lateness[input_index] == 20'hFFFFF);
+  end
+
+  assign removal_pending = |head_near;
 
   /* verilator lint_off SYNCASYNCNET */
   for (genvar input_index = 0; input_index < 2; input_index++) begin : g_check

@@ -27,6 +27,7 @@ module pid_map #(
   input  logic [32:0]              event_deadline,
   input  logic                     event_force,
   output logic                     swap_done,
+  output logic                     swap_wake,
   output logic                     active_bank,
   output logic                     armed_any,
   output logic                     entry_switched,
@@ -116,6 +117,7 @@ module pid_map #(
   logic force_now;
 
   assign swap_now = (host_swap_pending || arm_swap_pending) && !packet_open;
+  assign swap_wake = swap_now;
   assign arm_now = arm_pending && !arm_swap_pending && !host_swap_pending && !packet_open;
   assign force_now = force_pending && !arm_pending && !decide_step;
   assign actions_pending = host_swap_pending || arm_pending;

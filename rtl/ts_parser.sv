@@ -54,6 +54,7 @@ module ts_parser #(
   output logic [8:0]  arrival_ext,
 
   output logic        cue_valid,
+  output logic        cue_wake,
   output logic        cue_out_of_network,
   output logic [32:0] cue_pts,
   output logic        cue_duration_valid,
@@ -508,6 +509,7 @@ module ts_parser #(
     logic cue_fire;
 
     assign cue_fire = packet_end && packet_good && cue_ok && cue_complete;
+    assign cue_wake = cue_fire;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -526,6 +528,7 @@ module ts_parser #(
     assign cue_duration_valid = 1'b0;
     assign cue_event_id = 32'd0;
     assign cue_valid = 1'b0;
+    assign cue_wake = 1'b0;
     assign cue_pts = 33'd0;
   end
 

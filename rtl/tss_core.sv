@@ -473,6 +473,9 @@ module tss_core (
   // Stream cues, used from the network input only
   // verilator lint_off UNUSEDSIGNAL
   logic        stream_cue_valid [2];
+  logic        stream_cue_wake [2];
+  logic        record_wake [2];
+  logic        swap_wake [2];
   logic        stream_cue_out_of_network [2];
   logic [32:0] stream_cue_pts [2];
   logic        stream_cue_duration_valid [2];
@@ -543,6 +546,7 @@ module tss_core (
       .map_read_data       (map_read_data[i]),
       .swap_request        (swap_request[i]),
       .swap_done           (swap_done[i]),
+      .swap_wake           (swap_wake[i]),
       .active_bank         (active_bank[i]),
       .event_arm           (event_arm[i]),
       .event_swap          (event_swap[i]),
@@ -560,6 +564,7 @@ module tss_core (
       .arrival_base        (arrival_base[i]),
       .arrival_ext         (arrival_ext[i]),
       .cue_valid           (stream_cue_valid[i]),
+      .cue_wake            (stream_cue_wake[i]),
       .cue_out_of_network  (stream_cue_out_of_network[i]),
       .cue_pts             (stream_cue_pts[i]),
       .cue_duration_valid  (stream_cue_duration_valid[i]),
@@ -582,6 +587,7 @@ module tss_core (
       .index_read_data     (index_read_data[i]),
       .index_read_valid    (index_read_valid[i]),
       .index_write_pointer (index_write_pointer[i]),
+      .record_wake         (record_wake[i]),
       .pacer_read_request  (pacer_read_request[i]),
       .pacer_read_address  (pacer_read_address[i]),
       .pacer_read_ack      (pacer_read_ack[i]),
@@ -724,6 +730,7 @@ module tss_core (
   logic        hold_insertion_paced;
   logic        paced_grant;
   logic        paced_grant_input;
+  logic        paced_grant_wake;
   logic        grant;
   logic        grant_input;
   logic [1:0]  grant_program;
@@ -877,6 +884,7 @@ module tss_core (
     .hold_insertion_paced (hold_insertion_paced),
     .paced_grant          (paced_grant),
     .paced_grant_input    (paced_grant_input),
+    .paced_grant_wake     (paced_grant_wake),
     .grant                (grant),
     .grant_input          (grant_input),
     .grant_program        (grant_program),
@@ -959,11 +967,16 @@ module tss_core (
   end
 
   // Splice machinery
-  // Either front end can send a cue report, a swap done, an index record or a pacer read
-  // acknowledge, and the back end sends paced grants.
+  // The side runs only for the events that reach it, so that a pass-through input does not
+  // hold it open. Outside a splice those are a stream cue, an index record of either input, a
+  // paced grant, a host's map swap and a held head's removal. Each but the last wakes the side
+  // in the cycle before the edge that sends it, and the side flop opens the gate for the next
+  // edge, at which the splice side first samples it. Forced entries and the arming flags arise
+  // only with an event armed, while in_splice holds the side open; a pacer read acknowledge
+  // arises only while the pacer's own gate is open.
   assign side_wake[SPLICE] = splice_gate_enable | pacer_gate_enable | in_splice | removal_pending
-                             | front_end_gate_enable[NET] | front_end_gate_enable[INS]
-                             | back_end_gate_enable
+                             | stream_cue_wake[NET] | record_wake[NET] | record_wake[INS]
+                             | swap_wake[NET] | swap_wake[INS] | paced_grant_wake
                              | host_active | reset_or_bist;
 
   // Output
