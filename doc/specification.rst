@@ -398,7 +398,9 @@ input       its enable in CTRL, its front end's unit gate, a lookahead slot of t
             not yet freed while the back end's gate is open, the splice controller's gate, a splice
             state other than IDLE, an index record of this input that the pacer has not yet read
 splice      the splice controller's and pacer's gates, a splice state other than IDLE, a pacer head
-            record waiting for its removal time, either front end's gate, the back end's gate
+            record from one time base unit before its removal time until it is removed, and in the
+            cycle before it is sent, a network stream cue, an index record or map swap completion of
+            either input and a paced grant
 output      ``out_enable``, the back end's, restamper's and BIST controller's gates, words in the
             output FIFO that the ``core_clk`` side has not yet seen read, either front end's gate, the
             splice controller's or pacer's gate
@@ -407,11 +409,19 @@ output      ``out_enable``, the back end's, restamper's and BIST controller's ga
 Requests and reports between sides leave a unit's gated flops, and a unit gate enable is
 registered one cycle before the edge that changes them. A sending unit's gate, taken as a
 reason of the receiving side, therefore opens the receiver in time for the edge that samples
-the pulse. The front
-ends send cue reports, swap completions, index records and pacer read acknowledgements to
-the splice side, and the back end sends paced grants, so either one keeps the splice side
-open. An input side follows only the pacer's reads of that input and not the pacer's gate,
-because the pacer reads network records all the time in the partial state.
+the pulse. The splice side is the exception, because in the partial state the network
+front end and the back end are busy nearly all the time and the splice machinery has
+little to do. Its reasons are the reports themselves, each taken from the sending unit's
+logic one cycle before the edge that sends it (the parser's cue, the index logger's record
+write, the PID map's bank swap and the scheduler's last word of a paced packet), so the
+side opens for exactly the edge that samples the report. A pacer head wakes the side one
+time base unit (1200 cycles) before its removal time, so the registered compare sees every
+edge from the one at which system time reaches it. Swap completions after an armed event,
+forced entries and arming flags arise only in a splice state other than IDLE, and pacer
+read acknowledgements only while the pacer's own gate is open. In the pass-through testbench
+run the splice side is open in 7% of the cycles (run wake8). An input side follows only the pacer's
+reads of that input and not the pacer's gate, because the pacer reads network records all
+the time in the partial state.
 
 With ``ins_enable`` clear, no insertion slot held, no unread insertion record and no splice,
 the insertion side stops with its front end, its five SRAM wrappers and their lead chains.
