@@ -398,7 +398,7 @@ input       its enable in CTRL, its front end's unit gate, a lookahead slot of t
             not yet freed while the back end's gate is open, the splice controller's gate, a splice
             state other than IDLE, an index record of this input that the pacer has not yet read
 splice      the splice controller's and pacer's gates, a splice state other than IDLE, a pacer head
-            record from one time base unit before its removal time until it is removed, and in the
+            record from the last tick before its removal time until it is removed, and in the
             cycle before it is sent, a network stream cue, an index record or map swap completion of
             either input and a paced grant
 output      ``out_enable``, the back end's, restamper's and BIST controller's gates, words in the
@@ -414,12 +414,12 @@ front end and the back end are busy nearly all the time and the splice machinery
 little to do. Its reasons are the reports themselves, each taken from the sending unit's
 logic one cycle before the edge that sends it (the parser's cue, the index logger's record
 write, the PID map's bank swap and the scheduler's last word of a paced packet), so the
-side opens for exactly the edge that samples the report. A pacer head wakes the side one
-time base unit (1200 cycles) before its removal time, so the registered compare sees every
-edge from the one at which system time reaches it. Swap completions after an armed event,
+side opens for exactly the edge that samples the report. A pacer head wakes the side in the
+last system time tick (four cycles) before the time base reaches its removal time, so the
+registered compare sees every edge from the one at which system time reaches it. Swap completions after an armed event,
 forced entries and arming flags arise only in a splice state other than IDLE, and pacer
 read acknowledgements only while the pacer's own gate is open. In the pass-through testbench
-run the splice side is open in 7% of the cycles (run wake8). An input side follows only the pacer's
+run the splice side is open in 0.9% of the cycles (run wake8). An input side follows only the pacer's
 reads of that input and not the pacer's gate, because the pacer reads network records all
 the time in the partial state.
 

@@ -12,6 +12,7 @@ module pacer (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic [32:0] time_base,
+  input  logic        time_base_steps,
   input  logic [15:0] delay,
   input  logic [11:0] vbv_size,
   input  logic        in_splice,
@@ -34,6 +35,7 @@ module pacer (
   output logic        underflow,
   output logic        gate_enable,
   output logic        removal_pending,
+  output logic        removal_changing,
   output logic        record_pending [2]
 );
 
@@ -318,16 +320,17 @@ module pacer (
   assign gate_enable = clock_enable;
 
   // A held head is removed on system time alone, with the unit gate closed. The side gate
-  // opens from one time base unit before the removal, so that head_reached_q, on the side's
-  // clock, sees every edge from the one at which system time reaches the removal time.
+  // opens in the last tick before system time reaches the removal time, so that
+  // head_reached_q, on the side's clock, sees every edge from the one at which it is reached.
   logic [1:0] head_near;
 
   for (genvar input_index = 0; input_index < 2; input_index++) begin : g_near
     assign head_near[input_index] = head_valid[input_index]
-        && (!head_lateness[input_index][19] || head_lateness[input_index] == 20'hFFFFF);
+        && (!head_lateness[input_index][19] || (head_lateness[input_index] == 20'hFFFFF && time_base_steps));
   end
 
   assign removal_pending = |head_near;
+  assign removal_changing = (head_reached[0] != head_reached_q[0]) || (head_reached[1] != head_reached_q[1]);
 
   /* verilator lint_off SYNCASYNCNET */
   for (genvar input_index = 0; input_index < 2; input_index++) begin : g_check

@@ -742,6 +742,7 @@ module tss_core (
   logic        splice_gate_enable;
   logic        pacer_gate_enable;
   logic        removal_pending;
+  logic        removal_changing;
   logic        restamper_gate_enable;
   logic        record_pending [2];
 
@@ -792,6 +793,7 @@ module tss_core (
     .rst_n                 (rst_datapath_n),
     .test_mode             (test_mode),
     .time_base             (time_base),
+    .time_base_steps       (time_ext == 9'd299),
     .delay                 (cfg_delay),
     .vbv_size              (cfg_vbv_size),
     .in_splice             (in_splice),
@@ -814,6 +816,7 @@ module tss_core (
     .underflow             (pacer_underflow),
     .gate_enable           (pacer_gate_enable),
     .removal_pending       (removal_pending),
+    .removal_changing      (removal_changing),
     .record_pending        (record_pending)
   );
 
@@ -1076,6 +1079,9 @@ module tss_core (
 
   a_cues_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
     test_mode || !(stream_cue_valid[NET] || cue_command || cue_force) || side_gate_open[SPLICE]);
+
+  a_removal_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
+    test_mode || !removal_changing || side_gate_open[SPLICE]);
 
   a_paced_grant_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
     test_mode || !paced_grant || side_gate_open[SPLICE]);
