@@ -5,7 +5,10 @@ The plan was read against the requirements before any design work, by working co
 cases through it. Each finding below was shown with a failing case, and the plan was fixed
 before the RTL was written. A second set of cases (S1 to S6) came from a later reading of
 the plan; each was settled in the specification before the RTL was written. P1 was found while the pad ring was built. C1 to C12 came from working cases through the
-changed clocking plan (side-level gates at the ``core_clk`` root) before its RTL was written. Severity:
+changed clocking plan (side-level gates at the ``core_clk`` root) before its RTL was written. W1 to W4
+came from working the same kind of cases through the splice side's event wake (Clock gating in the
+specification) after its first RTL, against the requirements and the changed plan, with a monitor that
+checked every free-running splice side flop at every closed edge of the twelve testbench runs. Severity:
 high means the design would fail a target or not work, medium costs a unit or a floorplan
 respin.
 
@@ -344,3 +347,37 @@ the named flow run), or "open" (measured and still missed).
        ``port_reset`` (the network bit after the TS reset, cleared, and still clear after the
        core reset), all exact, and the model test ``test_sync_error_after_reset``
      - tested
+   * - W1
+     - A pacer head whose removal falls while the splice side is closed. The first wake opened
+       the side for a whole time base unit (1,200 cycles) before each removal, which in the
+       pass-through run was 8,400 of the 9,560 cycles in which the side was open.
+     - low
+     - The wake waits for the last system time tick before the time base reaches the removal
+       time (``time_ext`` at 299), four cycles.
+     - pin traces of all twelve runs equal to the release RTL's (run wake8), splice side open
+       in 1,240 of 135,873 pass-through cycles
+     - tested
+   * - W2
+     - The specification still named either front end's gate and the back end's gate as
+       reasons of the splice side.
+     - low
+     - The side's reasons are given again in the specification (Clock gating).
+     - none (document)
+     - specified
+   * - W3
+     - No check covered the one reason that rests on timing rather than on a pulse: the
+       registered removal compare must change only at an open splice side edge.
+     - low
+     - Assertion ``a_removal_clocked`` in ``tss_core``. A design whose wake omits the last tick
+       before the removal fails it in the ``passthrough`` and ``pacing`` runs (run wake8).
+     - every testbench run
+     - tested
+   * - W4
+     - The new wake terms come from logic one or two gates after flops in the network front end,
+       about 2.9 mm from the side enable flops at the ``core_clk`` pad, and from the scheduler
+       in the east strip. About 2.5 ns of slack was estimated on the worst of them.
+     - low
+     - Checked on the tree-stage netlist: the paths into ``u_core/side_enable[2]`` and
+       ``u_core/side_hold[2]``.
+     - tree-stage timing of run flow8
+     - open

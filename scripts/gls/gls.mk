@@ -9,8 +9,8 @@ GLS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GLS_OPENROAD := openroad -threads 1 -no_splash -exit
 GLS_JOBS := 3
 # Icarus looks up every SDF cell by a linear search of the flat top scope, so annotating one case takes about
-# 40 minutes of the run on the netlist of flow12.
-GLS_TIMEOUT := 7200
+# 40 minutes of the run on the netlist of flow12. Release run 7b's cases took up to 7,196 s.
+GLS_TIMEOUT := 10800
 GLS_STUCK ?= la_ins_2
 
 GLS_MODELS := \
