@@ -61,9 +61,13 @@ proc free_tree_levels {} {
     foreach net $nets {
       foreach term [$net getITerms] {
         set inst [$term getInst]
+        if {![$term isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          continue
+        }
+
         # A dummy load of the tree builder drives nothing.
         set output [[$inst findITerm X] getNet]
-        if {[$term isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL"} {
+        if {$output ne "NULL"} {
           lappend level $inst
           lappend next $output
         }
