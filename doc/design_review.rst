@@ -377,7 +377,12 @@ the named flow run), or "open" (measured and still missed).
        about 2.9 mm from the side enable flops at the ``core_clk`` pad, and from the scheduler
        in the east strip. About 2.5 ns of slack was estimated on the worst of them.
      - low
-     - Checked on the tree-stage netlist: the paths into ``u_core/side_enable[2]`` and
-       ``u_core/side_hold[2]``.
-     - tree-stage timing of run flow8
+     - On the tree-stage netlist of the first form (run flow8-cts), the removal wake missed by
+       0.046 ns at slow, from ``head_removal`` through the 20-bit lateness to
+       ``side_enable[2]``, launched from the gated tree at 5.1 ns and captured at 2.1 ns. The
+       wake now compares the head for equality with the next time value, and a head already
+       reached holds the side through its registered compare. Pins are equal in all twelve
+       runs (run wake8).
+     - timing of the paths into ``u_core/side_enable[2]`` and ``u_core/side_hold[2]`` in release
+       run 8
      - open

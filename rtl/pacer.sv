@@ -322,11 +322,16 @@ module pacer (
   // A held head is removed on system time alone, with the unit gate closed. The side gate
   // opens in the last tick before system time reaches the removal time, so that
   // head_reached_q, on the side's clock, sees every edge from the one at which it is reached.
-  logic [1:0] head_near;
+  // The wake compares for equality with the next time value rather than taking the lateness,
+  // because it runs from the gated tree's late flops to the side flop at the clock pad.
+  logic [1:0]  head_near;
+  logic [19:0] time_base_ahead;
+
+  assign time_base_ahead = time_base[19:0] + 20'd1;
 
   for (genvar input_index = 0; input_index < 2; input_index++) begin : g_near
     assign head_near[input_index] = head_valid[input_index]
-        && (!head_lateness[input_index][19] || (head_lateness[input_index] == 20'hFFFFF && time_base_steps));
+        && (head_reached_q[input_index] || (time_base_steps && head_removal[input_index] == time_base_ahead));
   end
 
   assign removal_pending = |head_near;
