@@ -308,4 +308,23 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 }
 [$tx_gate findITerm CLK] connect $net
 puts "CTS ts_tx trunk $stages buffers over [expr {$length / 1000}] um"
+
+# The gate drives its subtree through a buf_8 beside it, as the root gates do. Driven straight from the gate, the
+# subtree's first net took 0.83 ns at slow behind sg13g2_slgcp_1's 0.81 ns slew, and the ts_tx counters came
+# 3.995 ns after the pad at the tree stage (release run 8, first build).
+set tx_drive [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ts_clk_tx_root]
+set tx_subtree [odb::dbNet_create $block ts_clk_tx_subtree]
+$tx_subtree setSigType CLOCK
+set tx_gated [[$tx_gate findITerm GCLK] getNet]
+foreach term [$tx_gated getITerms] {
+  if {[$term isInputSignal]} {
+    $term disconnect
+    $term connect $tx_subtree
+  }
+}
+[$tx_drive findITerm A] connect $tx_gated
+[$tx_drive findITerm X] connect $tx_subtree
+lassign [$tx_gate getLocation] gx gy
+$tx_drive setLocation [expr {$gx + [[$tx_gate getMaster] getWidth] + 480}] $gy
+$tx_drive setPlacementStatus PLACED
 write_db $::env(FLOW_OUT)/cts_built.odb
