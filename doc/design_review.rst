@@ -382,7 +382,8 @@ the named flow run), or "open" (measured and still missed).
        ``side_enable[2]``, launched from the gated tree at 5.1 ns and captured at 2.1 ns. The
        wake now compares the head for equality with the next time value, and a head already
        reached holds the side through its registered compare. Pins are equal in all twelve
-       runs (run wake8).
-     - timing of the paths into ``u_core/side_enable[2]`` and ``u_core/side_hold[2]`` in release
-       run 8
+       runs (run wake8). At release run 8's tree stage the equality form read -0.332 ns into
+       ``side_enable[2]``, of which 1.96 ns was a chain of 17 ``rebuffer`` cells that repair had
+       strung on ``time_base[0]`` (run release-8-cts). The ECO stages remove such chains.
+     - timing of the paths into the side flops at the end of release run 8
      - open

@@ -614,13 +614,14 @@ per word and per packet), by stopping the insertion side as a whole when its inp
 idle, and by letting the splice machinery react only to events. In idle every side gate
 and both input port gates are closed.
 
-The target cannot be met by gating alone. On the final netlist of run flow12, with the
-insertion side and the splice machinery set to zero in partial, partial is still 73.5% of
-full, because the network input and the output run at full rate in both states. The
-pass-through path sets that bound: the clock tree above the unit gates (1.70 mW), the
-network front end (1.35 mW), its lookahead SRAMs (0.70 mW) and the output FIFO (0.75 mW)
-(``runs/power-units-flow12.txt``). The same analysis bounds idle at 14.7% of full, with
-only the always-on group and its clock left running. At least 90% of flops sit
+The target cannot be met by gating alone. With the splice side stopped outside its events,
+the tree-stage netlist of release run 8 gives 65.9% against a bound of 65.3%, in which the
+insertion side and the splice machinery draw nothing in partial, because the network input
+and the output run at full rate in both states. The pass-through path sets that bound: the
+network front end (1.46 mW), its lookahead SRAMs (0.76 mW), the output FIFO (0.73 mW), the
+output crossing FIFO (0.53 mW), the free trunk (0.50 mW) and the tree above the side gates
+(run power-cts8, ``runs/power-units-cts8.txt``). The same analysis bounds idle at 10.2% of
+full, with only the always-on group and its clock left running. At least 90% of flops sit
 behind a clock gate. Each state is its own analysis case on the one core rail, at the
 typical corner, from the testbench run of that state on the final netlist. Every net takes
 its activity from the simulation, clock nets too, so ``spi_sclk`` counts only where the

@@ -75,3 +75,10 @@ power-release7c,f0c8ba4,routed,,,,,,,2691.36,load-state power on the final netli
 ci-8,9d8ae36,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 1005 s (16.8 minutes) beside release run 7c's sign-off and gate-level runs
 gls-release7c,f0c8ba4,routed,,,,,,71630,2691.36,gate-level cases on release run 7c's netlist with routed SDF: all six pass (bist slow and fast done with BIST_STATUS 0x1; bist stuck slow and fast naming la_ins_2; scan slow and fast); 5487 to 7066 s each (runs/release.rst)
 signoff-7c,f0c8ba4,routed+gds,0.000,0.000,0.094,0,0,71630,2691.36,release 1.4: make signoff on release run 7c's build (every stage key equal to its committed inputs): SIGNOFF OPEN with 28 passed and mutants open (21 of 30); drc 13850 s; worst flop setup +0.214 ns slow; hold +0.094 ns fast; own checks all pass but the partial power ratio (71.6%); every -fails target failed as it must
+wake8,69d201d,bench,,,,,,,,pin traces of the twelve testbench runs (scripts/trace): release 1.4 RTL and the splice side's event wake equal in every core cycle; splice side open 1240 of 135873 pass-through cycles against 125835; the form without the swap wake differs in bist and cue_register (assertion) as the comparison must show
+fn8,69d201d,bench,,,,,,,,front-end sign-off on the splice side's event wake: lock design bench coverage pass; mutants 21 of 30 and 17 of 20 in control with the draw and survivors of release 1.4
+flow8-cts,bcaa4a1,cts,-0.156,,0.020,,,,2691.36,trial of the splice side's event wake to the tree stage (lateness form of the removal wake): removal wake path to side_enable[2] -0.046 ns at slow; partial 65.5% and idle 14.3% estimate (run power-flow8-cts)
+ci-9,69d201d,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 731 s
+release-8-cts1,69d201d,cts,-0.358,,0.026,,,,2691.36,first build of release run 8 from a clean clone: ts_clk insertion 3.995 ns at the tree stage (ts_tx gate driving 128 fF); stopped in routing
+power-cts8,1eaaed1,cts,,,,,,,2691.36,tree stage of release run 8 (estimate): partial 65.9% (6.427 of 9.752 mW), idle 13.5% (1.223 of 9.060 mW cells); splice side 0.006 mW in partial; bounds 65.3% and 10.2% (runs/power-units-cts8.txt)
+release-8-cts,1eaaed1,cts,-0.358,,0.026,,,,2691.36,tree stage of release run 8 with the ts_tx gate's buf_8: ts_clk insertion 3.467 ns; worst slow setup on the removal wake into the side flops through a 17-cell rebuffer chain

@@ -1,0 +1,106 @@
+Release run 8: the splice side's event wake
+============================================
+
+Release 1.4 kept the splice side open in the partial load state for the whole pass-through
+window. Its wake took in the network front end's and the back end's unit gate enables, and
+with the network input passing through both are high nearly all the time. The unit table of
+release run 7c put 0.672 mW of clock and 0.06 mW of cells on the splice side in partial load
+(``runs/power-units-release7c.txt``), while its unit gates below were closed. The splice
+machinery only has work at a stream cue, an access unit record, a map swap, a paced grant or
+a head's removal, so the side now wakes on those events alone (commits 1992233 to 69d201d,
+the RTL frozen at 69d201d).
+
+Each new reason is the next-state term of the report that it announces, taken in the cycle
+before the edge that sends it, so the side flop opens the gate for exactly the edge at which
+the splice side samples the report:
+
+==========================  =====================================  ==============================
+report to the splice side   wake, one cycle ahead                   unit
+==========================  =====================================  ==============================
+stream cue                  ``cue_fire``                            network parser
+index record                ``record_write``                        ``au_index``, either input
+map bank swap done          ``swap_now``                            ``pid_map``, either input
+paced grant                 last word of a paced packet             ``out_sched``
+head removal                equality with the next time value in    ``pacer``
+                            the last tick, then the registered
+                            compare
+==========================  =====================================  ==============================
+
+The first form missed the map swap that a host write asks for. It completes at the next
+packet boundary, after the host hold has run out, and ``a_reports_to_splice_clocked`` fired
+in ``cue_register`` and ``bist``. The removal wake first opened the side for a whole time
+base unit, 1,200 cycles, before each removal, which was 8,400 of the 9,560 open cycles of the
+pass-through run. It now waits for the last tick.
+
+Verification
+------------
+
+``scripts/trace/traces.sh`` records ``ts_out``, ``cue_irq``, ``spi_miso`` and ``scan_out`` in
+every core cycle of the twelve testbench runs, and ``scripts/trace/compare.sh`` compares two
+such folders (run wake8). The RTL of release 1.4 and commit 69d201d give equal traces in all
+twelve runs, and every run passes with its assertions. The comparison failed as it must on
+the form without the swap wake (``bist+bist_busy`` and ``cue_register+output_hold`` differ,
+each cut short by the assertion), and the new assertion ``a_removal_clocked`` fired in
+``passthrough`` and ``pacing`` on a copy whose removal wake left out the last tick.
+
+====================  =================  =================  =================
+splice side open      release 1.4        first form         69d201d
+====================  =================  =================  =================
+passthrough           125,835 / 135,873  9,560              1,240 (0.9%)
+workload              301,547 / 306,089  282,801            282,801
+pacing+partial_cue    1,028,996          878,241            282,610
+====================  =================  =================  =================
+
+A review of the change worked the cases of design review findings W1 to W4 through the RTL
+with a monitor on every free-running splice side flop, which changed at none of the
+1,567,735 closed edges of the twelve runs. The front-end sign-off at commit 69d201d (run fn8)
+passed lock, design, bench and coverage, and mutants gave the same draw and verdicts as
+release 1.4: 21 of 30 and 17 of 20 in control logic, the survivors unchanged. CI passed on a
+clean clone of that commit in 731 s (run ci-9).
+
+Tree stage
+----------
+
+The first build in the release clone brought the ``ts_tx`` counters 3.995 ns after the
+``ts_clk`` pad at the tree stage, against 3.418 ns in release run 7. The ``ts_tx`` unit gate
+(``sg13g2_slgcp_1``) drove 128 fF at 0.81 ns of slew and took 0.83 ns, and a deeper leaf group
+below the ``ts_tx`` register gate added the rest. The gate now drives its subtree through a
+``buf_8`` beside it, as the root gates do (commit 1eaaed1), and the latest ``ts_clk`` flop
+came at 3.467 ns. The route was stopped and the flow restarted from the tree stage.
+
+Power at the tree stage, estimated the same way in both runs (runs power-cts7 and
+power-cts8, ``runs/power-units-cts8.txt``):
+
+=============================  ==================  ==================
+tree stage, estimate           release run 7       release run 8
+=============================  ==================  ==================
+full core                      not recorded        9.752 mW
+partial core                   not recorded        6.427 mW
+partial / full                 71.5%               65.9%
+idle / full cells              13.5%               13.5% (1.223 of 9.060 mW)
+splice side, partial           0.672 mW (7c)       0.006 mW
+bound of partial / full        63.7%               65.3%
+=============================  ==================  ==================
+
+The partial state now sits 0.6 points above its bound, which leaves the insertion side and
+the splice machinery at zero. What remains runs in both states: the network front end
+(1.456 mW), the network lookahead SRAMs (0.755 mW), the output FIFO (0.729 mW), the output
+crossing FIFO (0.529 mW), the network input FIFO (0.411 mW), the free trunk (0.495 mW) and
+the shared tree above the side gates. Reaching 55% takes (6.427 - 0.55 x 9.752) / 0.45 =
+2.36 mW off that path, in both states. A saving on the input paths helps only where it
+exceeds the same saving on the insertion input, which is the same hardware, so the shared
+output path and the always-on group have to give it.
+
+The tree stage read -0.358 ns of slow setup after repair. The worst paths end at the side
+enable and hold flops at the ``core_clk`` pad (``side_enable[2]`` -0.332 ns, ``side_hold[5]``
+-0.350 ns), from ``time_base[0]`` through the removal compare in the pacer and a chain of
+17 ``rebuffer`` cells in series that repair strung there, 1.96 ns of the path. The launch is
+a gated flop clocked 5.24 ns after the pad and the capture a free flop at 1.85 ns. The ECO
+stages remove such chains before they repair.
+
+Open at the time of this record
+-------------------------------
+
+Routing, the ECO stages, the closing ECO, the GDS and the views of release run 8 were
+running in the release clone at commit 1eaaed1. Its final power, timing and sign-off figures
+are not recorded here, and release 1.4 stays the signed-off state.

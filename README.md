@@ -150,6 +150,23 @@ Each row of `signoff/pending` gives the figure, the cause and the attempts. In s
   specification leaves free, since the stamp varies by a core cycle with the previous
   packet's handling).
 
+## After release 1.4
+
+The RTL is frozen again at commit 69d201d. The splice side of the core clock now opens only
+for its own events (a stream cue, an access unit record, a map swap, a paced grant and a
+head's removal, each one cycle ahead), where release 1.4 kept it open whenever the network
+front end or the back end ran. In the pass-through testbench run the side is open in 0.9% of
+the cycles instead of 93%, and every output pin is equal to release 1.4's in every core cycle
+of all twelve testbench runs (run wake8, `scripts/trace`). Design review findings W1 to W4
+cover the change. At the tree stage, partial load power is 65.9% of full and idle 13.5%,
+both estimates (run power-cts8), against 71.5% and 13.5% at release run 7's tree stage. The
+flow of commit 1eaaed1 also drives the `ts_tx` clock gate's subtree through a buffer, after
+the first build put the `ts_tx` counters 3.995 ns after the `ts_clk` pad.
+
+Release run 8 builds this RTL from a clean clone (`runs/release8.rst`). Its routing, ECO
+stages and closing ECO were still running when this was written, so none of its final
+figures and no sign-off of it is recorded yet, and the table above stays release 1.4's.
+
 ## Hand-off views
 
 `make views` builds them from a clean checkout into `build/views/`. Nothing built is
@@ -196,6 +213,7 @@ layout picture) and Python 3, and the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 | `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants; the flow through global placement with the floorplan check; the early sign-off of the placed database |
 | `make bench` | every testbench run on the RTL |
 | `make flow` | synthesis through placement and the placed timing report |
+| `scripts/trace/traces.sh OUT` | pin traces of every testbench run, and `scripts/trace/compare.sh A B` to compare two such folders cycle by cycle |
 | `make checks` | the project's own checks, each printing `CHECK name PASS/FAIL` |
 | `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff`, the own checks, load-state power and the checks' failure cases |
 | `make outline` | routed area and the square outline at 53% utilization |
