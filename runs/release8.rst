@@ -98,6 +98,19 @@ enable and hold flops at the ``core_clk`` pad (``side_enable[2]`` -0.332 ns, ``s
 a gated flop clocked 5.24 ns after the pad and the capture a free flop at 1.85 ns. The ECO
 stages remove such chains before they repair.
 
+A next saving, measured on a branch
+-----------------------------------
+
+The output FIFO held its unit gate open whenever a word was held, which in streaming is
+always, although its 64 half-word register gates only act on writes. On branch
+``study/out-fifo-read-side`` (commit ed9d0cd, not in the RTL of release run 8) the read side's
+flops take the output side clock, where their own register gates act on each move, and the
+unit gate opens only for the assembler's writes. Pins are equal to release 1.4's in all
+twelve testbench runs. Taken to the tree stage in a trial build (run study9, its own
+placement, so the figures carry the placement's noise), the output FIFO drew 0.509 mW
+against 0.729 mW in partial load, and the ratio came to 65.1% (6.176 of 9.482 mW) against
+65.9%, idle 13.6%. That is about a ninth of the 2.36 mW still needed.
+
 Open at the time of this record
 -------------------------------
 
