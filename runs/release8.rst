@@ -111,9 +111,32 @@ placement, so the figures carry the placement's noise), the output FIFO drew 0.5
 against 0.729 mW in partial load, and the ratio came to 65.1% (6.176 of 9.482 mW) against
 65.9%, idle 13.6%. That is about a ninth of the 2.36 mW still needed.
 
+Routing, ECO stages and the closing ECO
+---------------------------------------
+
+The rest of the flow ran unchanged from the tree stage in the release clone at commit
+1eaaed1: route 2,012 s, ECO 721 s and 2,388 s, ECO round 3,554 s, closing ECO 3,108 s (two
+rounds), final 191 s and views 261 s. The ECO stage took the repair's rebuffer chains off
+the removal compare (chains of 17, 16, 12 and 8 cells among seven) before it repaired. On the
+flow's own reading, the ECO round's route left -0.374 ns of slow setup, which it repaired to
+-0.003 ns. The closing ECO's first round read -0.099 ns on its route, 22 drivers over the slew
+or capacitance limit and four SRAM leads outside their window, and the second round -0.036
+ns with every driver and lead met and -0.166 ns of slow hold, which it repaired to -0.035 ns
+of setup and +0.080 ns of hold at fast before its last route. That route was not measured by
+the flow.
+
+.. code-block:: text
+
+   ECO close round 2 routed slow setup -0.036 ns, hold -0.166 ns
+   ECO close round 2 routed: 0 drivers over the slew or capacitance limit
+   ECO close round 2 routed: 0 SRAM clock leads outside 0.6 to 1.0 ns
+   ECO close round 2 repaired slow setup -0.035 ns, hold 0.105 ns
+
 Open at the time of this record
 -------------------------------
 
-Routing, the ECO stages, the closing ECO, the GDS and the views of release run 8 were
-running in the release clone at commit 1eaaed1. Its final power, timing and sign-off figures
-are not recorded here, and release 1.4 stays the signed-off state.
+The final database, GDS and views of release run 8 were built at about 07:50 UTC. The
+project's own checks and the power runs on the final netlist were started and had not ended
+when this record was written, and the gate-level runs and ``make signoff`` were not started,
+since sign-off takes about 3.8 hours. None of release run 8's final figures is recorded, and
+release 1.4 stays the signed-off state.

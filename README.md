@@ -163,9 +163,10 @@ both estimates (run power-cts8), against 71.5% and 13.5% at release run 7's tree
 flow of commit 1eaaed1 also drives the `ts_tx` clock gate's subtree through a buffer, after
 the first build put the `ts_tx` counters 3.995 ns after the `ts_clk` pad.
 
-Release run 8 builds this RTL from a clean clone (`runs/release8.rst`). Its routing, ECO
-stages and closing ECO were still running when this was written, so none of its final
-figures and no sign-off of it is recorded yet, and the table above stays release 1.4's.
+Release run 8 builds this RTL from a clean clone (`runs/release8.rst`). Its flow ran to the
+GDS and the views, and its closing ECO left -0.035 ns of slow setup on the flow's own reading
+before the last route. Its own checks, power and sign-off have not been run yet, so none of
+its final figures is recorded, and the table above stays release 1.4's.
 
 ## Hand-off views
 
