@@ -136,7 +136,10 @@ Open at the time of this record
 -------------------------------
 
 The final database, GDS and views of release run 8 were built at about 07:50 UTC. The
-project's own checks and the power runs on the final netlist were started and had not ended
-when this record was written, and the gate-level runs and ``make signoff`` were not started,
+project's own checks (``make checks``, run checks-release8) then passed on it: TS insertion
+3.174 ns against 3.5, every SRAM lead 0.693 to 0.985 ns at slow, utilization 54.1%, clock
+gating 98.2%, reset and SRAM selects on the RTL and the final netlist, scan flush of chains
+of 2584, 2584, 2584 and 2583 flops. The power runs on the final netlist had not ended when
+this record was written, and the gate-level runs and ``make signoff`` were not started,
 since sign-off takes about 3.8 hours. None of release run 8's final figures is recorded, and
 release 1.4 stays the signed-off state.

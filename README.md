@@ -165,8 +165,9 @@ the first build put the `ts_tx` counters 3.995 ns after the `ts_clk` pad.
 
 Release run 8 builds this RTL from a clean clone (`runs/release8.rst`). Its flow ran to the
 GDS and the views, and its closing ECO left -0.035 ns of slow setup on the flow's own reading
-before the last route. Its own checks, power and sign-off have not been run yet, so none of
-its final figures is recorded, and the table above stays release 1.4's.
+before the last route. Its own checks pass (run checks-release8: TS insertion 3.174 ns,
+SRAM leads 0.693 to 0.985 ns, utilization 54.1%). Its final power, gate-level runs and
+sign-off have not been run yet, so the table above stays release 1.4's.
 
 ## Hand-off views
 
