@@ -132,6 +132,33 @@ the flow.
    ECO close round 2 routed: 0 SRAM clock leads outside 0.6 to 1.0 ns
    ECO close round 2 repaired slow setup -0.035 ns, hold 0.105 ns
 
+Power on the final netlist
+--------------------------
+
+``make -f scripts/power/power.mk -j3 power`` on release run 8's final netlist, with the
+typical-corner SPEF and each load state's activity from its own testbench run on that
+netlist (run power-release8, ``runs/power-units-release8.txt``). The first attempt was
+stopped by the end of a session during the full-load IR analysis; the full-load case was
+run again from its activity.
+
+=============================  ==================  ==================
+final netlist                  release run 7c      release run 8
+=============================  ==================  ==================
+full core                      10.037 mW           10.010 mW
+partial core                   7.187 mW            6.575 mW
+partial / full (limit 55%)     71.6%               65.7%
+idle / full cells (limit 15%)  13.3%               13.2% (1.230 of 9.318 mW)
+bound of partial / full        63.6%               65.0%
+bound of idle / full cells     not recorded        10.0%
+static IR drop, full load      0.139%              0.129% (VDD), 0.118% (VSS)
+=============================  ==================  ==================
+
+The splice side drew 0.006 mW in partial load (its gated tree 0.002 mW, ``splice_ctrl``
+0.004 mW, ``pacer`` 0.003 mW). The idle analysis found no toggle on the 4,964 nets below
+the closed gates, and every SRAM's figure equals its access counts times the Liberty energy
+per access (ratio 1.0000). Reaching 55% now takes (6.575 - 0.55 x 10.010) / 0.45 = 2.38 mW
+off the path that runs in both states.
+
 Open at the time of this record
 -------------------------------
 

@@ -85,3 +85,4 @@ release-8-cts,1eaaed1,cts,-0.358,,0.026,,,,2691.36,tree stage of release run 8 w
 study9,ed9d0cd,cts,-0.487,,-0.420,,,,2691.36,trial on branch study/out-fifo-read-side: out_fifo read side on the output side clock and its unit gate open for writes only; pins equal in all twelve runs; tree stage partial 65.1% (6.176 of 9.482 mW) and idle 13.6% estimate; out_fifo 0.509 against 0.729 mW in partial
 release-8,1eaaed1,routed+gds,-0.035,,0.080,0,,,2691.36,release run 8 (the splice side's event wake) from a clean clone through GDS and views; closing ECO round 2 read -0.036 ns slow setup on its route and repaired to -0.035 ns before the last route, which the flow did not measure; own checks power and sign-off not run at the time of the record (runs/release8.rst)
 checks-release8,1eaaed1,routed,,,,,,,2691.36,own checks on release run 8's final database: all pass; TS insertion 3.174 ns; SRAM lead 0.693 to 0.985 ns at slow; utilization 54.1%; clock gating 98.2%; scan flush of 2584 2584 2584 2583
+power-release8,1eaaed1,routed,,,,,,,2691.36,load-state power on the final netlist of release run 8: partial 65.7% (6.575 of 10.010 mW); idle 13.2% (1.230 of 9.318 mW cells); IR 0.129% full load; bounds 65.0% and 10.0% (runs/power-units-release8.txt)
