@@ -384,6 +384,8 @@ the named flow run), or "open" (measured and still missed).
        reached holds the side through its registered compare. Pins are equal in all twelve
        runs (run wake8). At release run 8's tree stage the equality form read -0.332 ns into
        ``side_enable[2]``, of which 1.96 ns was a chain of 17 ``rebuffer`` cells that repair had
-       strung on ``time_base[0]`` (run release-8-cts). The ECO stages remove such chains.
-     - timing of the paths into the side flops at the end of release run 8
-     - open
+       strung on ``time_base[0]`` (run release-8-cts). The ECO stages remove such chains,
+       and on the routed chip the worst slow setup is +0.104 ns from ``time_base[0]`` into
+       ``side_hold[5]`` and +0.140 ns into ``side_enable[2]`` (run signoff-8).
+     - sign-off timing of release run 8 (run signoff-8, ``runs/worst-paths-release8.txt``)
+     - tested

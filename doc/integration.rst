@@ -8,10 +8,10 @@ gives what the card needs: pads, supplies, clocks, resets, the SPI and cue seque
 test procedures, the loads we assumed and the power. Behaviour is in the Elbert-TSS
 specification and the registers in the Elbert-TSS interface description.
 
-Figures come from release run 7c (the routed chip of release 1.4, judged by run
-signoff-7c), run power-release7c (load-state power and IR drop on its final netlist) and
-runs gls-release7c and gls-release7b (gate-level simulation of the final netlists of
-release runs 7c and 7b with routed delays), except where a section names another run.
+Figures come from release run 8 (the routed chip of release 1.5, judged by run
+signoff-8), run power-release8 (load-state power and IR drop on its final netlist) and
+run gls-release8 (gate-level simulation of its final netlist with routed delays), except
+where a section names another run.
 
 Pads
 ----
@@ -184,7 +184,7 @@ pin                 shift
 ``rst_n``           1
 ==================  ===================================================================
 
-The four chains hold 2584, 2584, 2584 and 2583 flops (release run 7c). Each starts at the
+The four chains hold 2584, 2584, 2584 and 2583 flops (release run 8). Each starts at the
 flop nearest its ``scan_in`` pad and ends at the one nearest its ``scan_out`` pad. Chain 3
 crosses clock domains through three lockup latches and returns a bit after 2582 shift edges,
 the others after as many edges as they have flops. ``build/flow/scan_chains.txt`` lists the
@@ -243,11 +243,10 @@ case                      run
 ``gls-*-fast``            the same cases with the fast corner's SDF
 ========================  ============================================================
 
-Run gls-release7c ran every case on the final netlist of release run 7c, up to four side
-by side beside the sign-off run. Each took 5,487 to 7,066 s of simulation, nearly all of it
-in the SDF annotation (see Open items). Run gls-release7b had passed the same six cases on
-release run 7b's netlist. The failing cases were run on release run 2's netlist (run
-gls-release2) and not repeated.
+Run gls-release8 ran every case on the final netlist of release run 8, three side by side
+beside the sign-off run. Each took 5,065 to 6,295 s of simulation, nearly all of it in the
+SDF annotation (see Open items). Runs gls-release7c and gls-release7b had passed the same
+six cases on the netlists of release runs 7c and 7b. ``make gls-fails`` ran on release run 8's netlist too, and both checks failed as they must.
 
 ==========================  ======  =======================================================
 case                        result  figures
@@ -262,12 +261,12 @@ case                        result  figures
 ``gls-scan-slow``           PASS    every chain returned its walking 1 and 0011 after 2584,
                                     2584, 2584 and 2582 shift edges
 ``gls-scan-fast``           PASS    the same
-``gls-bist-stuck-fails``    passes  ``CHECK gls_bist_slow FAIL la_ins_2 none`` (gls-release2)
-``gls-scan-fails``          passes  ``CHECK gls_scan_slow FAIL 1 0`` (gls-release2)
+``gls-bist-stuck-fails``    passes  ``CHECK gls_bist_slow FAIL la_ins_2 none`` (gls-release8)
+``gls-scan-fails``          passes  ``CHECK gls_scan_slow FAIL 1 0`` (gls-release8)
 ==========================  ======  =======================================================
 
-Every BIST run read ``ID`` as 0x45545353 over SPI, and ``spi_miso`` changed 8.946 ns
-(slow) and 3.698 ns (fast) after the rising ``spi_sclk``, which shows that the pad and tree
+Every BIST run read ``ID`` as 0x45545353 over SPI, and ``spi_miso`` changed 9.270 ns
+(slow) and 3.825 ns (fast) after the rising ``spi_sclk``, which shows that the pad and tree
 delays were annotated. The scan runs shift four preamble cycles before the pattern, which
 the check does not judge (see Scan).
 
@@ -275,7 +274,7 @@ Icarus has no timing checks, so a setup or hold miss shows only as a wrong value
 runs. Its SDF reader also needs the netlist and SDF in a form of their own, which
 ``scripts/gls/plain_names.py`` produces. Escaped instance names become plain identifiers
 and the per-bit SRAM output delays become one bus delay. Wires onto the SRAM data pins are
-left out, the longest being 0.018 ns in release run 7c. Wires onto the macros' BIST pins
+left out, the longest being 0.023 ns in release run 8. Wires onto the macros' BIST pins
 are written after those onto their functional twins, since Icarus adds a delay to a net
 that drives both only in that order.
 
@@ -300,8 +299,8 @@ heavier trace needs the timing rerun.
 Power and IR drop
 -----------------
 
-Run power-release7c analysed the three load states of the specification at the typical
-corner from the testbench runs on the final netlist of release run 7c with its SPEF. The
+Run power-release8 analysed the three load states of the specification at the typical
+corner from the testbench runs on the final netlist of release run 8 with its SPEF. The
 SRAM figures come from the macros' Liberty tables and access counts only, so every figure
 that includes them is an estimate. The IR drop is static, on the routed grid, and the
 1.25 x rows scale it to 1.25 times each state's power, against 2%.
@@ -309,15 +308,15 @@ that includes them is an estimate. The IR drop is static, on the routed grid, an
 ==========================  ==============  ==============  ==============
 figure                      full            partial         idle
 ==========================  ==============  ==============  ==============
-standard cells              9.345 mW        6.730 mW        1.243 mW
+standard cells              9.318 mW        6.117 mW        1.230 mW
 SRAMs (estimate)            0.692 mW        0.457 mW        0.010 mW
-core (estimate)             10.037 mW       7.187 mW        1.253 mW
-pads                        5.459 mW        3.615 mW        0.041 mW
-total (estimate)            15.496 mW       10.802 mW       1.294 mW
-IR drop VDD                 0.139%          0.111%          0.027%
-IR drop VSS                 0.119%          0.081%          0.025%
-IR drop at 1.25 x, VDD      0.174%          0.139%          0.034%
-IR drop at 1.25 x, VSS      0.149%          0.101%          0.031%
+core (estimate)             10.010 mW       6.575 mW        1.239 mW
+pads                        5.458 mW        3.613 mW        0.039 mW
+total (estimate)            15.467 mW       10.188 mW       1.278 mW
+IR drop VDD                 0.129%          0.095%          0.031%
+IR drop VSS                 0.118%          0.083%          0.045%
+IR drop at 1.25 x, VDD      0.161%          0.119%          0.039%
+IR drop at 1.25 x, VSS      0.148%          0.104%          0.056%
 ==========================  ==============  ==============  ==============
 
 Full load is both inputs at full rate through a splice, partial is the network alone
@@ -327,15 +326,15 @@ passing through, and idle has no traffic with the output disabled. The static IR
 Open items
 ----------
 
-The chip is not signed off. These items are open at release run 7c, with their figures, and
+The chip is not signed off. These items are open at release run 8, with their figures, and
 ``signoff/pending`` gives each cause and the attempts made. Setup, hold, slew, capacitance,
 clocks, DRC and LVS are met at every mode and corner.
 
 ==========================  ====================================================================
 item                        state
 ==========================  ====================================================================
-partial / full core power   71.6% against 55% (estimate), bound 63.6% by the pass-through path
-mutants                     21 of 30 caught (26 needed), 17 of 20 in control logic
+partial / full core power   65.7% against 55% (estimate), bound 65.0% by the pass-through path
+mutants                     21 of 30 caught (26 needed), 16 of 20 in control logic
 gate-level timing checks    Icarus evaluates no setup or hold checks, and each case spends
                             about 40 minutes annotating, because Icarus finds every SDF cell by
                             a linear search of the flat top scope

@@ -615,13 +615,13 @@ idle, and by letting the splice machinery react only to events. In idle every si
 and both input port gates are closed.
 
 The target cannot be met by gating alone. With the splice side stopped outside its events,
-the tree-stage netlist of release run 8 gives 65.9% against a bound of 65.3%, in which the
+the final netlist of release run 8 gives 65.7% against a bound of 65.0%, in which the
 insertion side and the splice machinery draw nothing in partial, because the network input
 and the output run at full rate in both states. The pass-through path sets that bound: the
-network front end (1.46 mW), its lookahead SRAMs (0.76 mW), the output FIFO (0.73 mW), the
-output crossing FIFO (0.53 mW), the free trunk (0.50 mW) and the tree above the side gates
-(run power-cts8, ``runs/power-units-cts8.txt``). The same analysis bounds idle at 10.2% of
-full, with only the always-on group and its clock left running. At least 90% of flops sit
+network front end (1.47 mW), its lookahead SRAMs (0.76 mW), the output FIFO (0.73 mW), the
+output crossing FIFO (0.56 mW), the free trunk (0.50 mW) and the tree above the side gates
+(run power-release8, ``runs/power-units-release8.txt``). The same analysis bounds idle at
+10.0% of full, with only the always-on group and its clock left running. At least 90% of flops sit
 behind a clock gate. Each state is its own analysis case on the one core rail, at the
 typical corner, from the testbench run of that state on the final netlist. Every net takes
 its activity from the simulation, clock nets too, so ``spi_sclk`` counts only where the

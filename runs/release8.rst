@@ -123,7 +123,7 @@ flow's own reading, the ECO round's route left -0.374 ns of slow setup, which it
 or capacitance limit and four SRAM leads outside their window, and the second round -0.036
 ns with every driver and lead met and -0.166 ns of slow hold, which it repaired to -0.035 ns
 of setup and +0.080 ns of hold at fast before its last route. That route was not measured by
-the flow.
+the flow. Sign-off measured it (below): every setup and hold item passes.
 
 .. code-block:: text
 
@@ -159,14 +159,51 @@ the closed gates, and every SRAM's figure equals its access counts times the Lib
 per access (ratio 1.0000). Reaching 55% now takes (6.575 - 0.55 x 10.010) / 0.45 = 2.38 mW
 off the path that runs in both states.
 
-Open at the time of this record
--------------------------------
+Sign-off (run signoff-8)
+------------------------
 
-The final database, GDS and views of release run 8 were built at about 07:50 UTC. The
-project's own checks (``make checks``, run checks-release8) then passed on it: TS insertion
-3.174 ns against 3.5, every SRAM lead 0.693 to 0.985 ns at slow, utilization 54.1%, clock
-gating 98.2%, reset and SRAM selects on the RTL and the final netlist, scan flush of chains
-of 2584, 2584, 2584 and 2583 flops. The power runs on the final netlist had not ended when
-this record was written, and the gate-level runs and ``make signoff`` were not started,
-since sign-off takes about 3.8 hours. None of release run 8's final figures is recorded, and
-release 1.4 stays the signed-off state.
+``make signoff SIGNOFF_CORES=10`` ran in the release clone at commit 1eaaed1 after the power
+runs. Every stage key equalled its committed inputs, so only the sign-off command, the
+project's own checks, the power summary and the ``-fails`` targets ran; the gate-level cases
+ran beside it (``make gls``, three at a time, then ``make gls-fails``).
+
+.. code-block:: text
+
+   SIGNOFF OPEN elbert_tss (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  slack        57 of 57 items passed
+   PASS  clocks       33 of 33 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  lvs          26 of 26 items passed
+   PASS  drc          3 of 3 items passed, 12746 s
+   OPEN  mutants      1 of 2 items passed
+         fail all: 70 % (at least 85), 21 of 30 caught (2 others proved equivalent, 1 set aside)
+
+Every timing, clock, electrical, grid, IR, DRC and LVS item passes at every mode and corner.
+The worst flop setup is +0.104 ns at slow, on the removal wake from ``time_base[0]`` into
+``side_hold[5]`` (+0.140 ns into ``side_enable[2]``), which closes design review finding W4;
+the scan lockup latch ``u_scan_lockup_3_1009`` reads 0 by time borrowing, as in release 1.4.
+The worst hold is +0.100 ns at fast (``runs/worst-paths-release8.txt``). RTL coverage is
+98.4% of lines (2029 of 2063) and 98.2% of branches (939 of 956).
+
+Mutants: 21 of 30 over all modules (26 needed) with the nine survivors of release 1.4, and
+16 of 20 in control logic (14 needed, passes). The control draw differs from run fn8 on the
+same RTL in one mutant: 108 (``bist_stage ^ bist_port_on`` stuck at 1 in a lookahead
+wrapper's BIST change term) was proved equivalent in fn8, where the proof took 8.8 s, and was
+then replaced by a caught mutant (17 of 20). In signoff-8 its proof left an empty log under
+the command's CPU limit of 23 s, with the gate-level cases running beside it, and the
+command counts an unproved mutant as a survivor. CI runs ci-9 and ci-10 show the same.
+
+Own checks (``make checks outline``): all pass. TS insertion 3.174 ns over 485 registers,
+SRAM leads 0.693 to 0.985 ns at slow, utilization 54.1% of the 2691.36 um core (72,083
+cells in 1,345,267 um2, macros 2,571,214 um2), clock gating 98.2% of 10,335 flops, no SRAM
+selected without an access and no control output unknown after reset on the RTL and the
+final netlist, scan flush of chains of 2584, 2584, 2584 and 2583 flops. A square core at
+exactly 53% would now be 2721.60 um on the row step, in a die of 3447.36 um
+(``make outline``). Of the power checks, the partial ratio fails (65.7% against 55%) and
+idle (13.2%) and IR (0.129%) pass. Each ``-fails`` target failed as it must.
+
+Gate-level cases with routed SDF (run gls-release8): all six pass. BIST is done after 10,273
+core cycles at slow and 10,272 at fast with ``BIST_STATUS`` 0x1; with a stuck bit in
+``la_ins_2`` fail rises after 3,093 (slow) and 3,092 (fast) cycles and names that macro;
+every scan chain returns its pattern after 2584, 2584, 2584 and 2582 shift edges at slow and
+fast. The cases took 5,065 to 6,295 s each.

@@ -86,3 +86,6 @@ study9,ed9d0cd,cts,-0.487,,-0.420,,,,2691.36,trial on branch study/out-fifo-read
 release-8,1eaaed1,routed+gds,-0.035,,0.080,0,,,2691.36,release run 8 (the splice side's event wake) from a clean clone through GDS and views; closing ECO round 2 read -0.036 ns slow setup on its route and repaired to -0.035 ns before the last route, which the flow did not measure; own checks power and sign-off not run at the time of the record (runs/release8.rst)
 checks-release8,1eaaed1,routed,,,,,,,2691.36,own checks on release run 8's final database: all pass; TS insertion 3.174 ns; SRAM lead 0.693 to 0.985 ns at slow; utilization 54.1%; clock gating 98.2%; scan flush of 2584 2584 2584 2583
 power-release8,1eaaed1,routed,,,,,,,2691.36,load-state power on the final netlist of release run 8: partial 65.7% (6.575 of 10.010 mW); idle 13.2% (1.230 of 9.318 mW cells); IR 0.129% full load; bounds 65.0% and 10.0% (runs/power-units-release8.txt)
+ci-10,2cd1db4,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 833 s beside release run 8's sign-off and gate-level runs
+signoff-8,1eaaed1,routed+gds,0.000,0.000,0.100,0,0,72083,2691.36,release 1.5: make signoff on release run 8's build (every stage key equal to its committed inputs): SIGNOFF OPEN with 28 passed and mutants open (21 of 30; 16 of 20 in control since the equivalence proof of mutant 108 stopped at the command's CPU limit); drc 12746 s; worst flop setup +0.104 ns slow; hold +0.100 ns fast; own checks all pass but the partial power ratio (65.7%); every -fails target failed as it must (runs/release8.rst)
+gls-release8,1eaaed1,routed,,,,,,72083,2691.36,gate-level cases on release run 8's netlist with routed SDF: all six pass (bist slow and fast done after 10273 and 10272 cycles with BIST_STATUS 0x1; bist stuck slow and fast naming la_ins_2; scan slow and fast with chains returning after 2584 2584 2584 2582 edges); 5065 to 6295 s each; gls-fails failed as it must

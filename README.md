@@ -10,57 +10,68 @@ spliced stream on a third TS port. The core runs at 108 MHz with 12 SRAM macros 
 
 ![routed chip: pads, the twelve SRAMs and the routing on Metal2 to TopMetal2](doc/layout.png)
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is the chip of release run 7c: the RTL frozen at commit c804fbf (the side-level
-clock gates of commit ccab4c8 and the 70th pad), synthesised, placed and taken to the
-placed database from a clean clone with an empty build folder by the flow of commit
-bf0ef79 (release run 6), through the tree stage, routing and the ECO rounds by the flow of
-commit 151a1e9 (release run 7), and through the closing ECO, the GDS with seal ring and
-fill and the views by the flow of commit f0c8ba4 (release run 7c), whose closing ECO also
-brings each SRAM's clock lead into its window on the routed extraction. `make signoff` at
-commit f0c8ba4 found every stage's key equal to its committed inputs and judged that build
-(run signoff-7c, `runs/release.rst`). The sign-off command gives **SIGNOFF OPEN (28 checks
-passed; open: mutants), so the chip is not signed off**. Every timing, electrical, clock,
-DRC and LVS item passes at every mode and corner. The one open check is mutants (21 of 30
-caught, 26 needed). Of the project's own checks, the partial load power ratio misses (71.6%
-of full against 55%); every other own check passes, the SRAM clock lead check among them.
-Each miss stands in `signoff/pending` with its figure, its cause and the attempts made.
-Figures marked "estimate" rest on the SRAMs' Liberty power. A later RTL change needs a
-reason from a report, a review or a failing test.
+Release 1.5 is the chip of release run 8: the RTL frozen at commit 69d201d (the splice side
+of the core clock opens only for its own events), built from a clean clone with an empty
+build folder by the flow of commit 1eaaed1 through every stage, the GDS with seal ring and
+fill and the views. `make signoff` at commit 1eaaed1 in that clone found every stage's key
+equal to its committed inputs and judged that build (run signoff-8, `runs/release8.rst`).
+The sign-off command gives **SIGNOFF OPEN (28 checks passed; open: mutants), so the chip is
+not signed off**. Every timing, electrical, clock, DRC and LVS item passes at every mode
+and corner. The one open check is mutants (21 of 30 caught, 26 needed). Of the project's
+own checks, the partial load power ratio misses (65.7% of full against 55%); every other
+own check passes. Each miss stands in `signoff/pending` with its figure, its cause and the
+attempts made. Figures marked "estimate" rest on the SRAMs' Liberty power. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners; worst flop or macro endpoint +0.214 ns (slow), the scan lockup latches at 0 by time borrowing | signoff-7c |
-| hold, slow / typical / fast | >= 0 | worst +0.094 ns (fast) | signoff-7c |
-| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | met (clocks 33 of 33) | signoff-7c |
-| capacitance, slew, fanout of signal nets | kit limits | met (electrical 28 of 28) | signoff-7c |
-| TS clock insertion from the pad, slow | <= 3.5 ns | 3.352 ns extracted, over 485 registers | checks-release7c |
-| SRAM clock ahead of its wrapper flops, slow | 0.6 to 1.0 ns | 0.613 to 0.911 ns extracted, all 12 macros inside | checks-release7c (`make sram_lead`) |
-| square core at 53% utilization | 53% | 54.0% routed, core 2691.36 um, die 3417.12 um (11,676,709 um2) | checks-release7c |
-| flops behind a clock gate | >= 90% | 98.2% of 10,335 on the final netlist | checks-release7c |
-| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | checks-release7c |
-| idle / full standard-cell power | <= 15% | 13.3% (1.243 of 9.345 mW), estimate | power-release7c |
-| partial / full core power | <= 55% | 71.6% (7.187 of 10.037 mW), estimate | power-release7c |
-| static IR drop, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.174% VDD, 0.149% VSS at full load (0.139% and 0.119% at 1.0 x) | power-release7c |
-| workload input rate | 100% of one byte per TS clock | 100% | signoff-7c |
-| scan | 4 chains balanced within one flop | 2584, 2584, 2584, 2583 flops; flush passes on the final netlist | checks-release7c |
-| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | checks-release7c |
-| RTL coverage | 90% lines and branches | 98.4% lines (2029 of 2063), 98.2% branches (939 of 956) | signoff-7c |
-| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | signoff-7c |
-| DRC, LVS | clean | DRC clean (every deck, 0 items), LVS clean (26 of 26) | signoff-7c |
-| memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles at slow and 10,272 at fast, `BIST_STATUS` 0x1; a stuck bit in `la_ins_2` raises fail and names it at slow and fast | gls-release7c |
-| scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | passes at slow and fast: every chain returns after 2584, 2584, 2584 and 2582 shift edges | gls-release7c |
+| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners; worst flop or macro endpoint +0.104 ns (slow), the scan lockup latches at 0 by time borrowing | signoff-8 |
+| hold, slow / typical / fast | >= 0 | worst +0.100 ns (fast) | signoff-8 |
+| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | met (clocks 33 of 33) | signoff-8 |
+| capacitance, slew, fanout of signal nets | kit limits | met (electrical 28 of 28) | signoff-8 |
+| TS clock insertion from the pad, slow | <= 3.5 ns | 3.174 ns extracted, over 485 registers | signoff-8 (`make checks`) |
+| SRAM clock ahead of its wrapper flops, slow | 0.6 to 1.0 ns | 0.693 to 0.985 ns extracted, all 12 macros inside | signoff-8 (`make sram_lead`) |
+| square core at 53% utilization | 53% | 54.1% routed, core 2691.36 um, die 3417.12 um (11,676,709 um2) | signoff-8 (`make checks`) |
+| flops behind a clock gate | >= 90% | 98.2% of 10,335 on the final netlist | signoff-8 (`make checks`) |
+| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | signoff-8 (`make checks`) |
+| idle / full standard-cell power | <= 15% | 13.2% (1.230 of 9.318 mW), estimate | power-release8 |
+| partial / full core power | <= 55% | 65.7% (6.575 of 10.010 mW), estimate | power-release8 |
+| static IR drop, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.161% VDD, 0.148% VSS at full load (0.129% and 0.118% at 1.0 x) | power-release8 |
+| workload input rate | 100% of one byte per TS clock | 100% | signoff-8 |
+| scan | 4 chains balanced within one flop | 2584, 2584, 2584, 2583 flops; flush passes on the final netlist | signoff-8 (`make checks`) |
+| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | signoff-8 (`make checks`) |
+| RTL coverage | 90% lines and branches | 98.4% lines (2029 of 2063), 98.2% branches (939 of 956) | signoff-8 |
+| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 80% (16 of 20) | signoff-8 |
+| DRC, LVS | clean | DRC clean (863 KLayout rules and the density deck pass; the GDS holds every shape and cell of the database), LVS clean (26 of 26) | signoff-8 |
+| memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles at slow and 10,272 at fast, `BIST_STATUS` 0x1; a stuck bit in `la_ins_2` raises fail and names it at slow and fast | gls-release8 |
+| scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | passes at slow and fast: every chain returns after 2584, 2584, 2584 and 2582 shift edges | gls-release8 |
 
-The routed chip holds 71,630 standard cells in 1,341,099 um2 (fill left out) and the 12
-macros in 2,571,214 um2, 54.0% of the 2691.36 um core in a die of 3417.12 um
+The routed chip holds 72,083 standard cells in 1,345,267 um2 (fill left out) and the 12
+macros in 2,571,214 um2, 54.1% of the 2691.36 um core in a die of 3417.12 um
 (11,676,709 um2, the outline of the locked goal). The routed cell area is more than a row
 above flow12's, so a square core at exactly 53% would now be 2721.60 um on the row step,
-in a die of 3447.36 um (11,884,291 um2) (`make outline`, release run 7c).
+in a die of 3447.36 um (11,884,291 um2) (`make outline`, run signoff-8).
 
 ### Release notes
 
-What changed for release 1.4 (release run 7c), for a measured reason:
+What changed for release 1.5 (release run 8), each for a measured reason:
+
+- RTL (commits 1992233 to 69d201d): the splice side of the core clock wakes one cycle ahead
+  of each report that it samples (a stream cue, an access unit record, a map swap, a paced
+  grant, and a head's removal in the last tick before it is due) instead of whenever the
+  network front end or the back end runs. In the pass-through testbench run the side is
+  open in 0.9% of the cycles instead of 93%, and every output pin is equal to release
+  1.4's in every core cycle of all twelve testbench runs (run wake8, `scripts/trace`).
+  Partial load went from 71.6% to 65.7% of full (runs power-release7c and power-release8).
+  Design review findings W1 to W4 cover the change.
+- Tree stage (commit 1eaaed1): the `ts_tx` clock gate drives its subtree through a `buf_8`
+  beside it. Without it the first build put the `ts_tx` counters 3.995 ns after the
+  `ts_clk` pad at the tree stage; with it, 3.467 ns there and 3.174 ns on the routed chip
+  (runs release-8-cts and signoff-8).
+
+What changed for release 1.4 (release run 7c, judged SIGNOFF OPEN with mutants open in run signoff-7c), for a measured reason:
 
 - Closing ECO (commit f0c8ba4, release run 7c): each round measures every SRAM's clock lead
   on the routed extraction, and a lead outside 0.6 to 1.0 ns at slow loses or gains a delay
@@ -137,37 +148,22 @@ What changed for release 1.0, each for a measured reason:
 
 Each row of `signoff/pending` gives the figure, the cause and the attempts. In short:
 
-- Partial power 71.6% against 55% (power-release7c). Its bound with every idle unit at
-  zero is 63.6%, set by the pass-through path (network front end, output FIFO, network
-  lookahead SRAMs, the free trunk). A saving there counts in full load too, so 55% needs
-  about 3.7 mW off a path that the bound keeps at 6.4 mW in partial load, which is an RTL
-  change that has not been made.
-- Mutants 21 of 30 against 26 (run signoff-7c). Nine survivors change no pin. Tests at the
+- Partial power 65.7% against 55% (power-release8). Its bound with every idle unit at
+  zero is 65.0%, set by the pass-through path (network front end, network lookahead SRAMs,
+  output FIFO, output crossing FIFO, the free trunk). A saving there counts in full load
+  too, so 55% needs about 2.4 mW off a path that the bound keeps at 6.5 mW in partial load,
+  which is an RTL change that has not been made. A next, smaller saving is measured on
+  branch `study/out-fifo-read-side` (the output FIFO's read side on the output side clock:
+  65.1% against 65.9% at the tree stage, run study9) and is not in release 1.5.
+- Mutants 21 of 30 against 26 (run signoff-8). Nine survivors change no pin. Tests at the
   ports were tried for the output FIFO take (7) and the host swap term (29), and neither can
-  be seen there.
+  be seen there. In control logic 16 of 20 pass the 14 needed; mutant 108 counts as a
+  survivor because its equivalence proof, which finished in run fn8, stopped at the
+  command's CPU limit in signoff-8.
 - Not met either: a tree under 5 ns (the front ends' deepest gated groups come at up to
-  6.7 ns), and fixed arrival-stamp and stream-cue latencies (review finding S8, which the
-  specification leaves free, since the stamp varies by a core cycle with the previous
-  packet's handling).
-
-## After release 1.4
-
-The RTL is frozen again at commit 69d201d. The splice side of the core clock now opens only
-for its own events (a stream cue, an access unit record, a map swap, a paced grant and a
-head's removal, each one cycle ahead), where release 1.4 kept it open whenever the network
-front end or the back end ran. In the pass-through testbench run the side is open in 0.9% of
-the cycles instead of 93%, and every output pin is equal to release 1.4's in every core cycle
-of all twelve testbench runs (run wake8, `scripts/trace`). Design review findings W1 to W4
-cover the change. At the tree stage, partial load power is 65.9% of full and idle 13.5%,
-both estimates (run power-cts8), against 71.5% and 13.5% at release run 7's tree stage. The
-flow of commit 1eaaed1 also drives the `ts_tx` clock gate's subtree through a buffer, after
-the first build put the `ts_tx` counters 3.995 ns after the `ts_clk` pad.
-
-Release run 8 builds this RTL from a clean clone (`runs/release8.rst`). Its flow ran to the
-GDS and the views, and its closing ECO left -0.035 ns of slow setup on the flow's own reading
-before the last route. Its own checks pass (run checks-release8: TS insertion 3.174 ns,
-SRAM leads 0.693 to 0.985 ns, utilization 54.1%). Its final power, gate-level runs and
-sign-off have not been run yet, so the table above stays release 1.4's.
+  6.4 ns at the tree stage of release run 8, run release-8-cts), and fixed arrival-stamp and
+  stream-cue latencies (review finding S8, which the specification leaves free, since the
+  stamp varies by a core cycle with the previous packet's handling).
 
 ## Hand-off views
 
@@ -220,6 +216,6 @@ layout picture) and Python 3, and the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 | `make signoff` | every stage from a clean checkout to GDS and the views, then `signoff`, the own checks, load-state power and the checks' failure cases |
 | `make outline` | routed area and the square outline at 53% utilization |
 | `make views` | the hand-off views of the final chip into `build/views/` |
-| `make gls` | gate-level BIST and scan shift on the final netlist with routed SDF, slow and fast (each case about 90 to 120 minutes, three side by side, runs gls-release7b and gls-release7c); `make gls-fails` shows both checks failing on broken inputs |
+| `make gls` | gate-level BIST and scan shift on the final netlist with routed SDF, slow and fast (each case about 90 to 120 minutes, three side by side, runs gls-release7b, gls-release7c and gls-release8); `make gls-fails` shows both checks failing on broken inputs |
 | `make power` | load-state power and IR drop on the final netlist; `make power-units` gives the table per unit and clock branch, `make power-ir-map` the IR map |
 | `make image` | the layout picture of the routed chip |
