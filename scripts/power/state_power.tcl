@@ -143,7 +143,9 @@ puts [format "ANNOTATION %s %d of %d pins (%.1f%%), %d rows without a pin" $stat
 
 # Totals and every instance
 report_power -digits 6 > $out/$state.power.txt
-report_power -digits 6 -format json > $out/$state.power.json
+# The totals land under their make target's name only once the IR analysis below has ended, so that a run
+# stopped part way leaves no target that make would take as built.
+report_power -digits 6 -format json > $out/$state.power.json.partial
 set scene [sta::cmd_scene]
 set instances [open $out/$state.instances.tsv w]
 puts $instances "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
@@ -178,4 +180,5 @@ if {[file extension $design] eq ".odb"} {
     analyze_power_grid -net $net -voltage_file $out/$state.$net.voltage.csv
   }
 }
+file rename -force $out/$state.power.json.partial $out/$state.power.json
 puts [format "ANALYSIS %s %s" $state [expr {$routed ? "routed" : "estimate"}]]
