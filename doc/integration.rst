@@ -99,8 +99,8 @@ reaches has seen it, which takes at least two cycles of the slower clock. The ho
 reset              register bit   resets
 =================  =============  ======================================================
 core datapath      ``CTRL[4]``    parsers, map on-air and armed bits, lookahead writers,
-                                  index, splice controller, pacer, restamper offsets and
-                                  the output path
+                                  index, splice controller and ``CUE_EVENT_ID``, pacer,
+                                  restamper offsets and the output path
 TS ports           ``CTRL[5]``    both TS receivers, both input FIFOs and the output path
 =================  =============  ======================================================
 
@@ -112,8 +112,9 @@ SPI access
 
 A frame is 56 bits, most significant bit first, with ``spi_cs_n`` low for the whole frame
 and high for at least 40 ns between frames. The host changes ``spi_mosi`` on the falling
-edge of ``spi_sclk``, and the chip samples it on the next falling edge. ``spi_miso`` is
-launched on the rising edge and is valid 18 ns after it.
+edge of ``spi_sclk``, and the chip samples it on the next falling edge. The chip launches
+each ``spi_miso`` bit on a rising edge and drives it valid no later than 21 ns after it, and
+the host samples it on the next rising edge (bit 31 is launched on the 24th).
 
 ===========  ================================================================
 bits         content
@@ -291,8 +292,9 @@ pins                                        assumed
 every input                                 1.0 ns transition
 ==========================================  ========================================
 
-The TS outputs are valid 24 ns after the rising ``ts_clk`` edge at the pin into 10 pF, and
-the TS inputs must be valid from 24 ns after one edge until 2 ns after the next. These
+The chip drives the TS outputs valid no later than 12.1 ns after the rising ``ts_clk`` edge
+at the pin into 10 pF, which leaves the modulator 24 ns of the period, and the TS inputs must
+be valid from 24 ns after one edge until 2 ns after the next. These
 loads are above the pads' Liberty capacitance limits but inside their delay tables. A
 heavier trace needs the timing rerun.
 

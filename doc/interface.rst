@@ -34,11 +34,14 @@ pin                    dir    clock      function
 ``scan_out[3:0]``      out    core_clk   scan chain outputs; ``[0]`` BIST done and ``[1]`` BIST fail in bist mode
 =====================  =====  =========  =========================================================
 
-TS port timing is taken at the pins against the rising edge of ``ts_clk``: inputs are valid
-from 24 ns after one edge until 2 ns after the next, and outputs are valid from 24 ns after
-an edge, into 10 pF. SPI inputs are valid from 18 ns after the falling edge that launches
-them until that same edge one period later, and ``spi_miso`` is valid 18 ns after the rising
-edge.
+TS port timing is taken at the pins against the rising edge of ``ts_clk``. Inputs must be
+valid from 24 ns after one edge until 2 ns after the next. The chip drives ``ts_out_*``
+valid no later than 12.1 ns after the rising edge, into 10 pF, which leaves the receiver the
+24 ns it needs of the 37.037 ns period after 0.9 ns of clock uncertainty. SPI inputs must be
+valid from 18 ns after the falling edge that launches them until that same edge one period
+later. The chip drives ``spi_miso`` valid no later than 21 ns after the rising edge of
+``spi_sclk`` (40 ns less the host's 18 ns and 1 ns of uncertainty). Each output holds its
+value until the next rising edge of its clock.
 
 The output sends one byte every ``ts_clk`` cycle while it is enabled, with ``OUT_GAP`` idle
 cycles after each packet. Null packets fill the slots in which nothing is due.
@@ -48,7 +51,9 @@ SPI frames
 
 A frame is 56 bits, most significant bit first, in SPI mode 0 (``spi_sclk`` idle low,
 ``spi_mosi`` changed on the falling edge and sampled by the chip on the falling edge that
-ends the bit, ``spi_miso`` launched on the rising edge).
+ends the bit). The host samples ``spi_miso`` on the rising edge that begins each bit, and
+the chip launches each bit on the rising edge before that one (bit 31 on the 24th rising
+edge).
 
 =========  ==============================================================
 bits       content
@@ -99,7 +104,8 @@ address  name                access  content
 0x0B     CUE_PTS_HI          RW      [0] event PTS bit 32
 0x0C     CUE_DURATION_LO     RW      [31:0] break duration bits 31 to 0
 0x0D     CUE_DURATION_HI     RW      [0] break duration bit 32
-0x0E     CUE_CMD             W       [0] out of network, [1] duration valid; any write issues the cue
+0x0E     CUE_CMD             W       [0] out of network, [1] duration valid; any write issues the cue.
+                                     Reads 0
 0x0F     OUT_GAP             RW      [7:0] idle ``ts_clk`` cycles after each output packet
 0x10     NET_PACKETS         R/W     packets written to the network lookahead (drops not counted)
 0x11     INS_PACKETS         R/W     packets written to the insertion lookahead (drops not counted)
@@ -124,14 +130,18 @@ address  name                access  content
 Counters (0x10 to 0x14) wrap, and a write sets them to the written value.
 
 Sticky status bits are set as follows: ``cue_received`` by an accepted cue only,
-``forced`` by the deadline or by ``CTRL.cue_force`` switching at least one armed entry,
-``pacer_underflow`` by a removal that takes the pacer's ``F`` below zero. ``BIST_STATUS``
+``break_started`` when the splice state leaves OUT_ARMED (to BREAK or to RETURN_ARMED),
+``break_ended`` when it leaves RETURN_ARMED, ``forced`` whenever a boundary at or after
+``S + DEADLINE`` switches an armed entry (its own entry included) or ``CTRL.cue_force``
+switches at least one, ``pacer_underflow`` by a removal that takes the pacer's ``F`` below
+zero. ``BIST_STATUS``
 holds done and fail from the end of a BIST run until ``mbist_en`` falls.
 
 A map entry is packed as ``[31:19] in_pid``, ``[18:6] out_pid``, ``[5:4] class``,
 ``[3] keep``, ``[2] splice``, ``[1:0] program``.
 
-``CUE_PID`` packets are parsed only on the network input. The index record layout and the
+``CUE_PID`` packets are parsed only on the network input, whether or not a map entry forwards
+that PID. The index record layout and the
 rules for cues, banks, deadlines and pacing are in the specification.
 
 Requests that meet
@@ -161,5 +171,10 @@ Reset during a packet on an input                           The packet is discar
 Reset during a packet on the output                         The packet is cut; the output restarts with a whole
                                                             packet.
 ``CTRL.swap_*`` while an event is armed                     Ignored.
+A second swap pulse while a swap of that input waits for    The same swap. It happens once, at the end of the
+its packet to end                                           packet.
+Ready bit written 0 while a swap waits                      The swap is not cancelled.
+Write to an entry at or above ``PID_MAP_DEPTH`` while an    Ignored, as at any other time. ``standby_refused`` is
+event is armed                                              not set.
 ``CUE_CMD`` in the same frame as a ``CUE_PTS`` write        Not possible: one register per frame.
 ==========================================================  =========================================================

@@ -40,6 +40,7 @@ A packet starts with a byte for which ``ts_X_start`` and ``ts_X_valid`` are high
 value is 0x47, and has 188 bytes. Bytes are counted only in cycles with ``ts_X_valid``
 high, so a source can pause between any two bytes.
 
+Valid bytes without a start flag outside a packet are dropped and count no error.
 Alignment errors are handled as follows.
 
 * A start flag inside a packet ends that packet, which is discarded, and counts a sync
@@ -141,7 +142,9 @@ arrive in the same cycle, the register cue is taken and the stream cue is discar
 
 On an out cue the controller first swaps the insertion map if its standby bank is ready,
 and then arms every entry with ``splice`` set on both inputs. On a return cue it swaps the
-network map if its standby bank is ready, and then arms the same way. While an event is
+network map if its standby bank is ready, and then arms the same way. The automatic return
+at ``S + duration`` swaps the network map as a return cue does, so a ready bit set while an
+event is armed acts at the next event. While an event is
 armed, host writes to either standby bank are refused and flagged in
 ``STATUS.standby_refused``. The refusal starts in the core cycle after the cue is accepted,
 one cycle before the state changes. A register cue reaches the splice controller one core
@@ -265,9 +268,11 @@ index field       bits   meaning
 ================  =====  ===============================================================
 
 The pacer reads each new record. For on-air records it writes a trajectory record to its
-input's trajectory SRAM (512 words, circular): removal time in 90 kHz units in bits [31:12]
-(20 bits, modulo 2^20) and size in packets in bits [11:0]. It reads the oldest trajectory
-record back when its removal time is reached and takes its size off ``F``.
+input's trajectory SRAM (512 words, circular, holding at most 511 waiting records): removal
+time in 90 kHz units in bits [31:12] (20 bits, modulo 2^20) and size in packets in bits
+[11:0]. It reads the oldest trajectory record back when its removal time is reached and
+takes its size off ``F``. A removal time is reached when (system time base - removal time)
+mod 2^20 is below 2^19. The 512th record to wait is dropped.
 
 Lookahead
 ---------
@@ -317,7 +322,8 @@ The output continuity counter is regenerated per output PID, in a table of 32 ou
 (null packets included). A new output PID takes the lowest free entry, and once all 32 are
 in use, entries are replaced in turn from entry 0. The first packet
 with a payload on an output PID leaves with 0, each later one with the last value plus one,
-and a packet without a payload repeats the last value. Each output PID is therefore
+and a packet without a payload repeats the last value. Until an output PID has had a payload
+packet, its packets without payload carry 15. Each output PID is therefore
 continuous across splices.
 
 A PCR is replaced only when the adaptation field is present, its length is at least 7 and
@@ -455,8 +461,9 @@ reset              source                                 what it resets
 =================  =====================================  =====================================================
 chip               ``rst_n`` pad                          every register of every domain
 core datapath      ``CTRL.core_reset``                    parsers, map on-air and armed bits, writers,
-                                                          au_index, splice controller, pacer, restamper
-                                                          offsets, and the whole output path
+                                                          au_index, splice controller and
+                                                          ``CUE_EVENT_ID``, pacer, restamper offsets,
+                                                          and the whole output path
 TS ports           ``CTRL.ts_reset``                      both ``ts_rx``, both input FIFOs, and the whole
                                                           output path
 SPI frame          ``spi_cs_n`` high                      SPI shift register, bit count and frame decode
@@ -466,7 +473,8 @@ BIST hold          rising ``mbist_en``                    as core datapath, unti
 
 The **output path** is ``out_sched``, ``assembler``, ``out_fifo``, the output FIFO and
 ``ts_tx``. It is always reset as one unit, so that the written and sent byte counts restart
-together. A grant in flight is cancelled, and no grant is made until both clock sides of
+together. A core or TS reset clears the table of 32 output PIDs, so every output PID starts
+again at 0. A grant in flight is cancelled, and no grant is made until both clock sides of
 the output path have left reset.
 
 Each reset enters the asynchronous input of the ``rst_sync`` of every domain it reaches,
@@ -522,7 +530,9 @@ datapath in reset and starts one March C- pass on all 12 macros in parallel at 1
 Each ``sram_sp`` keeps both of its ports idle for one cycle before and one cycle after
 every change of ``A_BIST_EN``. BIST done and fail stay on ``scan_out[1:0]`` and in
 ``BIST_STATUS`` until ``mbist_en`` falls, and the datapath leaves reset only then, so no
-slot state points at March data.
+slot state points at March data. ``mbist_en`` falling before done ends the run, and the
+datapath leaves its hold with done low. ``rst_n`` also ends a run, and a new run starts after
+release while ``mbist_en`` is high.
 
 SRAM use
 --------
