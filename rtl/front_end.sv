@@ -1,7 +1,8 @@
 // Front end of one TS input: parser, PID map, lookahead writer and access unit index
 // behind one unit clock gate. Requests that arrive while the gate is closed are caught in a
 // few flops on the free-running clock and open the gate for the next cycle, so the unit
-// runs only while bytes, requests or its own work are pending.
+// runs only while bytes, requests or its own work are pending. The insertion copy also puts
+// its boundaries on the network's timeline for the switch rules.
 
 module front_end #(
   parameter bit IS_INSERTION = 1'b0,
@@ -42,9 +43,20 @@ module front_end #(
   input  logic [32:0]                      event_pts,
   input  logic [32:0]                      event_deadline,
   input  logic                             event_force,
+  // Only the insertion copy moves its boundaries onto the network's timeline.
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [1:0]                       ins_program,
+  input  logic [32:0]                      net_offset_base,
+  input  logic [8:0]                       net_offset_ext,
+  input  logic                             net_offset_known,
+  input  logic [32:0]                      ins_offset_base,
+  input  logic [8:0]                       ins_offset_ext,
+  input  logic                             ins_offset_known,
+  // verilator lint_on UNUSEDSIGNAL
   output logic                             armed_any,
   output logic                             entry_switched,
   output logic                             entry_forced,
+  output logic                             inpoint_mark,
 
   output logic                             pcr_valid,
   output logic [1:0]                       pcr_program,
@@ -264,6 +276,9 @@ module front_end #(
   logic                  decide_forward;
   logic                  decide_logged;
   logic                  map_armed_any;
+  logic [32:0]           timeline_event_pts;
+  logic [32:0]           timeline_deadline;
+  logic                  timeline_known;
 
   pid_map #(
     .IS_INSERTION (IS_INSERTION),
@@ -283,8 +298,9 @@ module front_end #(
     .event_arm        (event_arm_seen),
     .event_swap       (event_swap_held),
     .event_return     (event_return_held),
-    .event_pts        (event_pts_held),
-    .event_deadline   (event_deadline_held),
+    .event_pts        (timeline_event_pts),
+    .event_deadline   (timeline_deadline),
+    .timeline_known   (timeline_known),
     .event_force      (event_force_seen),
     .swap_done        (swap_done),
     .swap_wake        (swap_wake),
@@ -311,6 +327,7 @@ module front_end #(
     .decide_hit       (decide_hit),
     .decide_forward   (decide_forward),
     .decide_logged    (decide_logged),
+    .inpoint_mark     (inpoint_mark),
     .cc_error         (cc_error),
     .busy             (map_busy)
   );
@@ -320,6 +337,68 @@ module front_end #(
 
   assign pcr_valid = decide_hit && pcr_present;
   assign pcr_program = entry_program;
+
+  // Boundaries on the network's timeline
+  // We compare the PTS with the event PTS less delta, which keeps the add off the packet-end
+  // path. The restamper has a PCR in its offsets only four cycles after the end of its packet,
+  // too late for that packet's own decision, so a PCR in the boundary packet is turned into an
+  // offset here from the same fields. Delta loads at the pop of the last byte, so the offsets
+  // are taken as they stand then.
+  if (IS_INSERTION) begin : g_timeline
+    logic [9:0]  packet_ext_difference;
+    logic        packet_borrow;
+    logic [32:0] packet_offset_base;
+    logic [8:0]  packet_offset_ext;
+    logic        packet_offset_used;
+    logic [32:0] own_offset_base;
+    logic [8:0]  own_offset_ext;
+    logic [32:0] delta;
+    logic        delta_known;
+
+    assign packet_ext_difference = {1'b0, pcr_ext} - {1'b0, arrival_ext};
+    assign packet_borrow = packet_ext_difference[9];
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        packet_offset_base <= '0;
+        packet_offset_ext <= '0;
+      end else begin
+        packet_offset_base <= pcr_base - arrival_base - {32'd0, packet_borrow};
+        packet_offset_ext <= packet_borrow ? 9'(packet_ext_difference + 10'd300) : packet_ext_difference[8:0];
+      end
+    end
+
+    assign packet_offset_used = pcr_present && entry_program == ins_program;
+    assign own_offset_base = packet_offset_used ? packet_offset_base : ins_offset_base;
+    assign own_offset_ext = packet_offset_used ? packet_offset_ext : ins_offset_ext;
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delta <= '0;
+        delta_known <= 1'b0;
+        timeline_event_pts <= '0;
+        timeline_deadline <= '0;
+        timeline_known <= 1'b0;
+      end else begin
+        delta <= net_offset_base - own_offset_base - {32'd0, net_offset_ext < own_offset_ext};
+        delta_known <= net_offset_known && (packet_offset_used || ins_offset_known);
+        timeline_event_pts <= event_pts_held - delta;
+        timeline_deadline <= event_deadline_held - delta;
+        timeline_known <= delta_known;
+      end
+    end
+
+    // The packet's own PCR has been through all three stages by its decision.
+    a_own_offset_settled : assert property (@(posedge unit_clk) disable iff (!rst_n)
+      !(packet_end && packet_good)
+      || (pcr_present == $past(pcr_present, 3) && pcr_base == $past(pcr_base, 3)
+          && pcr_ext == $past(pcr_ext, 3) && arrival_base == $past(arrival_base, 3)
+          && arrival_ext == $past(arrival_ext, 3) && entry_program == $past(entry_program, 3)));
+  end else begin : g_network_timeline
+    assign timeline_event_pts = event_pts_held;
+    assign timeline_deadline = event_deadline_held;
+    assign timeline_known = 1'b1;
+  end
 
   // Lookahead writer
   logic [7:0] write_slot;

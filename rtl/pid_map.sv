@@ -1,7 +1,9 @@
 // PID map of one input with an active and a standby bank, the on-air and armed bits of the
 // active entries and the continuity check. The lookup runs on the TS header, and the
-// forwarding decision with the switch rules runs at the end of the packet. Bank swaps and
-// arming wait for a packet boundary, and a force acts in the next cycle without a decision.
+// forwarding decision with the switch rules runs at the end of the packet. A payload packet
+// that repeats its entry's continuity counter is a duplicate, and the lookup treats it as a
+// miss. Bank swaps and arming wait for a packet boundary, and a force acts in the next cycle
+// without a decision.
 
 module pid_map #(
   parameter bit IS_INSERTION = 1'b0,
@@ -25,6 +27,7 @@ module pid_map #(
   input  logic                     event_return,
   input  logic [32:0]              event_pts,
   input  logic [32:0]              event_deadline,
+  input  logic                     timeline_known,
   input  logic                     event_force,
   output logic                     swap_done,
   output logic                     swap_wake,
@@ -54,6 +57,7 @@ module pid_map #(
   output logic                     decide_hit,
   output logic                     decide_forward,
   output logic                     decide_logged,
+  output logic                     inpoint_mark,
   output logic                     cc_error,
   output logic                     busy
 );
@@ -144,6 +148,10 @@ module pid_map #(
     end
   end
 
+  // Continuity state, kept per entry by the decisions below
+  logic [3:0]       continuity_last [DEPTH];
+  logic [DEPTH-1:0] continuity_seen;
+
   // Lookup
   logic [DEPTH-1:0]      match;
   logic                  match_valid;
@@ -151,8 +159,12 @@ module pid_map #(
   logic                  lookup_hit;
   logic [1:0]            entry_class;
   logic [INDEX_BITS-1:0] match_index;
+  logic                  duplicate;
 
   assign match_index = lowest_index(match);
+
+  // The previous packet's decision has updated the counters before this header is looked up.
+  assign duplicate = has_payload && continuity_seen[match_index] && continuity == continuity_last[match_index];
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -179,7 +191,7 @@ module pid_map #(
       paced <= 1'b0;
     end else if (match_valid) begin
       lookup_done <= 1'b1;
-      lookup_hit <= |match;
+      lookup_hit <= |match && !duplicate;
       entry_index <= match_index;
       out_pid <= active_entries[match_index][18:6];
       entry_class <= active_entries[match_index][5:4];
@@ -207,8 +219,8 @@ module pid_map #(
     end else begin
       decide_step <= packet_end;
       if (packet_end) begin
-        after_event <= at_or_after(pts, event_pts);
-        after_deadline <= at_or_after(pts, event_deadline);
+        after_event <= timeline_known && at_or_after(pts, event_pts);
+        after_deadline <= timeline_known && at_or_after(pts, event_deadline);
       end
     end
   end
@@ -297,11 +309,39 @@ module pid_map #(
   end
 
   assign armed_any = |armed || arm_pending;
+
+  // In-point of the coming input
+  // A boundary switch forwards its own packet, which is the in-point. A force has no packet,
+  // so its mark waits for the next forwarded one, and a mark still waiting at the next arm
+  // request is dropped.
+  logic on_air_switched;
+  logic inpoint_waiting;
+  logic inpoint_given;
+  logic first_on_air_switch;
+  logic inpoint_now;
+
+  assign first_on_air_switch = |switch_mask && switch_on_air && !on_air_switched;
+  assign inpoint_now = packet_hit && |(on_air_after & entry_select) && (inpoint_waiting || first_on_air_switch);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      on_air_switched <= 1'b0;
+      inpoint_waiting <= 1'b0;
+      inpoint_given <= 1'b0;
+    end else if (event_arm) begin
+      on_air_switched <= 1'b0;
+      inpoint_waiting <= 1'b0;
+      inpoint_given <= 1'b0;
+    end else begin
+      on_air_switched <= on_air_switched || first_on_air_switch;
+      inpoint_waiting <= (inpoint_waiting || first_on_air_switch) && !inpoint_now;
+      inpoint_given <= inpoint_given || inpoint_now;
+    end
+  end
+
   assign write_needed = !lookup_done || (lookup_hit && |((on_air | armed) & entry_select));
 
   // Continuity check
-  logic [3:0]       continuity_last [DEPTH];
-  logic [DEPTH-1:0] continuity_seen;
   logic             continuity_check;
   logic [3:0]       continuity_expected;
   logic [3:0]       continuity_previous;
@@ -337,6 +377,7 @@ module pid_map #(
       decide_hit <= 1'b0;
       decide_forward <= 1'b0;
       decide_logged <= 1'b0;
+      inpoint_mark <= 1'b0;
       cc_error <= 1'b0;
       swap_done <= 1'b0;
       entry_switched <= 1'b0;
@@ -346,6 +387,7 @@ module pid_map #(
       decide_hit <= packet_hit;
       decide_forward <= packet_hit && |(on_air_after & entry_select);
       decide_logged <= packet_hit && logged_present && entry_index == logged_index;
+      inpoint_mark <= inpoint_now;
       cc_error <= continuity_check && continuity_seen[entry_index]
                && continuity != continuity_expected && continuity != continuity_previous;
       swap_done <= swap_now;
@@ -357,6 +399,14 @@ module pid_map #(
   // Map state changes never overlap a packet decision
   a_control_between_packets : assert property (@(posedge unit_clk) disable iff (!rst_n)
     !(swap_now || arm_now) || (!decide_step && !match_valid));
+
+  // One in-point per event, on the input that comes on air
+  a_inpoint_once : assert property (@(posedge unit_clk) disable iff (!rst_n)
+    !inpoint_now || (!inpoint_given && switch_on_air));
+
+  // No repeated counter reaches a decision, because the lookup has already missed it
+  a_duplicate_missed : assert property (@(posedge unit_clk) disable iff (!rst_n)
+    !continuity_check || !continuity_seen[entry_index] || continuity != continuity_previous);
 
   assign busy = match_valid || decide_step || decide_valid || cc_error || swap_done || entry_switched
              || entry_forced || force_pending || (actions_pending && !packet_open);

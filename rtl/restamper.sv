@@ -38,7 +38,10 @@ module restamper (
   output logic [8:0]  pcr_out_ext,
   output logic [32:0] pts_delta,
   output logic [32:0] insertion_delta,
+  output logic        delta_valid,
   output logic [32:0] offset_base [2][4],
+  output logic [8:0]  offset_ext [2][4],
+  output logic [3:0]  offset_known [2],
   output logic        gate_enable
 );
 
@@ -180,6 +183,9 @@ module restamper (
   assign gate_enable = clock_enable;
 
   // Offset table
+  // An offset is known once its program has had a PCR since the reset that cleared it.
+  logic [3:0] offset_known_q [2];
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < 4; slot++) begin
@@ -188,21 +194,27 @@ module restamper (
         offset_base_q[1][slot] <= '0;
         offset_ext_q[1][slot] <= '0;
       end
+      offset_known_q[0] <= '0;
+      offset_known_q[1] <= '0;
     end else begin
       for (int slot = 0; slot < 4; slot++) begin
         if (net_capture_pending && net_capture_program == 2'(slot)) begin
           offset_base_q[0][slot] <= net_capture_base;
           offset_ext_q[0][slot] <= net_capture_ext;
+          offset_known_q[0][slot] <= 1'b1;
         end
         if (ins_capture_pending && ins_capture_program == 2'(slot)) begin
           offset_base_q[1][slot] <= ins_capture_base;
           offset_ext_q[1][slot] <= ins_capture_ext;
+          offset_known_q[1][slot] <= 1'b1;
         end
       end
     end
   end
 
   assign offset_base = offset_base_q;
+  assign offset_ext = offset_ext_q;
+  assign offset_known = offset_known_q;
 
   // Insertion delta, recomputed after each offset write
   logic        offset_written;
@@ -231,10 +243,12 @@ module restamper (
       net_program_used <= '0;
       ins_program_used <= '0;
       insertion_delta <= '0;
+      delta_valid <= 1'b0;
     end else if (delta_update) begin
       net_program_used <= net_program;
       ins_program_used <= ins_program;
       insertion_delta <= net_splice_base - ins_splice_base - {32'd0, net_splice_ext < ins_splice_ext};
+      delta_valid <= offset_known_q[0][net_program] && offset_known_q[1][ins_program];
     end
   end
 

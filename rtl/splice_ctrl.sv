@@ -2,10 +2,12 @@
 //
 // A cue is judged in the cycle it arrives, against the state and any cue still in flight, and
 // an accepted one is held in capture flops until the gated logic takes it. The gated logic
-// moves the state, puts the event PTS onto each input's own timeline, adds the deadline, and
-// then arms both front ends (with a bank swap when the standby map is ready). An armed event
-// ends when neither front end reports an armed entry, and an out event with a duration then
-// arms its own return. The unit gate is open only while something is about to change.
+// moves the state, adds the deadline to the event PTS, and then arms both front ends (with a
+// bank swap when the standby map is ready). Both front ends get the event PTS and deadline on
+// the network's timeline, and the insertion front end moves its own boundaries onto it. An
+// armed event ends when neither front end reports an armed entry, and an out event with a
+// duration then arms its own return. The unit gate is open only while something is about to
+// change.
 
 module splice_ctrl (
   input  logic        clk,
@@ -24,14 +26,13 @@ module splice_ctrl (
   input  logic [32:0] cue_duration,
   input  logic        cue_force,
   input  logic [23:0] deadline,
-  input  logic [32:0] insertion_delta,
   input  logic        ready_net,
   input  logic        ready_ins,
   output logic [1:0]  event_arm,
   output logic [1:0]  event_swap,
   output logic        event_return,
-  output logic [32:0] event_pts [2],
-  output logic [32:0] event_deadline [2],
+  output logic [32:0] event_pts,
+  output logic [32:0] event_deadline,
   output logic [1:0]  event_force,
   input  logic [1:0]  armed_any,
   input  logic [1:0]  entry_switched,
@@ -309,37 +310,30 @@ module splice_ctrl (
     end
   end
 
-  // Event PTS and deadlines
-  logic [32:0] launch_pts;
+  // Event PTS and deadline
   logic [32:0] return_pts;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      launch_pts <= '0;
+      event_pts <= '0;
     end else if (launch_next) begin
-      launch_pts <= launch_from_return_next ? return_pts : cue_pending_pts;
+      event_pts <= launch_from_return_next ? return_pts : cue_pending_pts;
     end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_pts[0] <= '0;
-      event_pts[1] <= '0;
       return_pts <= '0;
     end else if (launch) begin
-      event_pts[0] <= launch_pts;
-      event_pts[1] <= launch_pts - insertion_delta;
-      return_pts <= launch_pts + cue_pending_duration;
+      return_pts <= event_pts + cue_pending_duration;
     end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_deadline[0] <= '0;
-      event_deadline[1] <= '0;
+      event_deadline <= '0;
     end else if (pts_ready) begin
-      event_deadline[0] <= event_pts[0] + {9'd0, deadline};
-      event_deadline[1] <= event_pts[1] + {9'd0, deadline};
+      event_deadline <= event_pts + {9'd0, deadline};
     end
   end
 

@@ -455,12 +455,18 @@ module tss_core (
   logic [1:0]  event_arm;
   logic [1:0]  event_swap;
   logic        event_return;
-  logic [32:0] event_pts [2];
-  logic [32:0] event_deadline [2];
+  logic [32:0] event_pts;
+  logic [32:0] event_deadline;
   logic [1:0]  event_force;
   logic [1:0]  armed_any;
   logic [1:0]  entry_switched;
   logic [1:0]  entry_forced;
+  logic [1:0]  inpoint_mark;
+
+  // Program offsets
+  logic [32:0] offset_base [2][4];
+  logic [8:0]  offset_ext [2][4];
+  logic [3:0]  offset_known [2];
 
   // PCR offsets
   logic        pcr_valid [2];
@@ -551,12 +557,20 @@ module tss_core (
       .event_arm           (event_arm[i]),
       .event_swap          (event_swap[i]),
       .event_return        (event_return),
-      .event_pts           (event_pts[i]),
-      .event_deadline      (event_deadline[i]),
+      .event_pts           (event_pts),
+      .event_deadline      (event_deadline),
       .event_force         (event_force[i]),
+      .ins_program         (cfg_ins_program),
+      .net_offset_base     (offset_base[NET][cfg_net_program]),
+      .net_offset_ext      (offset_ext[NET][cfg_net_program]),
+      .net_offset_known    (offset_known[NET][cfg_net_program]),
+      .ins_offset_base     (offset_base[INS][cfg_ins_program]),
+      .ins_offset_ext      (offset_ext[INS][cfg_ins_program]),
+      .ins_offset_known    (offset_known[INS][cfg_ins_program]),
       .armed_any           (armed_any[i]),
       .entry_switched      (entry_switched[i]),
       .entry_forced        (entry_forced[i]),
+      .inpoint_mark        (inpoint_mark[i]),
       .pcr_valid           (pcr_valid[i]),
       .pcr_program         (pcr_program[i]),
       .pcr_base            (pcr_base[i]),
@@ -725,8 +739,7 @@ module tss_core (
 
   // Splice control, pacing and restamping
 
-  logic [32:0] insertion_delta;
-  logic [32:0] offset_base [2][4];
+  logic        delta_valid;
   logic        hold_insertion_paced;
   logic        paced_grant;
   logic        paced_grant_input;
@@ -763,7 +776,6 @@ module tss_core (
     .cue_duration           (cue_duration),
     .cue_force              (cue_force),
     .deadline               (cfg_deadline),
-    .insertion_delta        (insertion_delta),
     .ready_net              (ready_net),
     .ready_ins              (ready_ins),
     .event_arm              (event_arm),
@@ -820,6 +832,7 @@ module tss_core (
     .record_pending        (record_pending)
   );
 
+  // verilator lint_off PINCONNECTEMPTY
   restamper u_restamper (
     .clk              (core_clk_out),
     .rst_n            (rst_datapath_n),
@@ -850,10 +863,14 @@ module tss_core (
     .pcr_out_base     (pcr_out_base),
     .pcr_out_ext      (pcr_out_ext),
     .pts_delta        (pts_delta),
-    .insertion_delta  (insertion_delta),
+    .insertion_delta  (),
+    .delta_valid      (delta_valid),
     .offset_base      (offset_base),
+    .offset_ext       (offset_ext),
+    .offset_known     (offset_known),
     .gate_enable      (restamper_gate_enable)
   );
+  // verilator lint_on PINCONNECTEMPTY
 
   // Output
 
@@ -1074,8 +1091,15 @@ module tss_core (
       || side_gate_open[SPLICE]);
 
     a_reports_to_output_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
-      test_mode || !(slot_commit[i] || pcr_valid[i] || (|bank_read_valid[i])) || side_gate_open[OUT]);
+      test_mode || !(slot_commit[i] || pcr_valid[i] || inpoint_mark[i] || (|bank_read_valid[i]))
+      || side_gate_open[OUT]);
   end
+
+  // An insertion boundary switches only on known offsets. A PCR in the boundary packet itself
+  // counts, and reaches delta_valid three cycles after the switch report.
+  a_insertion_switch_on_known_offsets : assert property (@(posedge core_clk) disable iff (!rst_datapath_n)
+    !$past(entry_switched[INS] && !entry_forced[INS], 3) || delta_valid
+    || !($past(rst_datapath_n, 1) && $past(rst_datapath_n, 2) && $past(rst_datapath_n, 3)));
 
   a_cues_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
     test_mode || !(stream_cue_valid[NET] || cue_command || cue_force) || side_gate_open[SPLICE]);
