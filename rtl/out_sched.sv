@@ -20,6 +20,7 @@ module out_sched #(
   input  logic [8:0]  time_ext,
   input  logic        out_enable,
   input  logic [15:0] delay,
+  input  logic [7:0]  out_gap,
   input  logic        output_ts_ready,
 
   input  logic [1:0]  slot_commit,
@@ -39,6 +40,7 @@ module out_sched #(
   output logic [1:0]  grant_program,
   output logic [32:0] grant_base,
   output logic [8:0]  grant_ext,
+  output logic [7:0]  gap_applied,
 
   output logic        grant_next,
   output logic        packet_start,
@@ -316,6 +318,7 @@ module out_sched #(
       grant_program <= 2'd0;
       grant_base <= 33'd0;
       grant_ext <= 9'd0;
+      gap_applied <= 8'd0;
     end else if (grant_next) begin
       packet_null <= !pick_packet;
       packet_input <= pick_insertion;
@@ -326,6 +329,7 @@ module out_sched #(
       grant_program <= head_program[pick_insertion];
       grant_base <= time_base;
       grant_ext <= time_ext;
+      gap_applied <= out_gap;
     end
   end
 
@@ -409,5 +413,10 @@ module out_sched #(
 
   a_level_bound : assert property (@(posedge clk) disable iff (!rst_n)
     reserved <= PACKET_BYTES + 9'(THRESHOLD));
+
+  // ts_tx takes gap_applied at the end of the packet ahead, so a packet is granted only with
+  // enough of that packet left for the value to settle on the ts_clk side.
+  a_packet_grant_level : assert property (@(posedge gated_clk) disable iff (!rst_n)
+    !(grant_next && pick_packet) || level >= 10'(THRESHOLD - LOW_MARGIN - 2));
 
 endmodule

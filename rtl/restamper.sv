@@ -3,7 +3,8 @@
 // We keep one PCR-form offset (PCR minus arrival time) per input and program slot, written
 // whenever a front end reports a PCR, and derive from them the PTS delta that takes insertion
 // timestamps onto the network timeline. At each grant the output PCR is the grant time plus
-// the network offset of the packet's program, plus the lead to the pins, less the fixed delay.
+// the gap applied to that grant and the network offset of the packet's program, plus the lead
+// to the pins, less the fixed delay.
 // Capture flops sit on the free-running clock with enables, everything else behind the unit
 // gate, which opens only for a PCR, a grant or a change of the splice program slots.
 
@@ -34,6 +35,7 @@ module restamper (
   input  logic [1:0]  grant_program,
   input  logic [32:0] grant_base,
   input  logic [8:0]  grant_ext,
+  input  logic [7:0]  grant_gap,
   output logic [32:0] pcr_out_base,
   output logic [8:0]  pcr_out_ext,
   output logic [32:0] pts_delta,
@@ -122,14 +124,18 @@ module restamper (
   logic [8:0]  offset_ext_q [2][4];
   logic [1:0]  grant_offset_program;
   logic [9:0]  grant_ext_sum;
+  logic [1:0]  grant_ext_wraps;
   logic        grant_pending;
   logic        grant_from_insertion;
   logic [32:0] grant_sum_base;
   logic [8:0]  grant_sum_ext;
-  logic        grant_ext_carry;
+  logic [1:0]  grant_ext_carry;
 
+  // The gap is below 256 ticks, so the extensions sum to less than 900 and carry up to two base
+  // units into the second stage.
   assign grant_offset_program = grant_input ? net_program : grant_program;
-  assign grant_ext_sum = {1'b0, grant_ext} + {1'b0, offset_ext_q[0][grant_offset_program]};
+  assign grant_ext_sum = {1'b0, grant_ext} + {1'b0, offset_ext_q[0][grant_offset_program]} + {2'd0, grant_gap};
+  assign grant_ext_wraps = grant_ext_sum >= 10'd600 ? 2'd2 : grant_ext_sum >= EXT_MODULUS ? 2'd1 : 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,12 +150,16 @@ module restamper (
       grant_from_insertion <= 1'b0;
       grant_sum_base <= '0;
       grant_sum_ext <= '0;
-      grant_ext_carry <= 1'b0;
+      grant_ext_carry <= 2'd0;
     end else if (grant) begin
       grant_from_insertion <= grant_input;
       grant_sum_base <= grant_base + offset_base_q[0][grant_offset_program];
-      grant_ext_carry <= grant_ext_sum >= EXT_MODULUS;
-      grant_sum_ext <= (grant_ext_sum >= EXT_MODULUS) ? 9'(grant_ext_sum - EXT_MODULUS) : grant_ext_sum[8:0];
+      grant_ext_carry <= grant_ext_wraps;
+      case (grant_ext_wraps)
+        2'd2: grant_sum_ext <= 9'(grant_ext_sum - 10'd600);
+        2'd1: grant_sum_ext <= 9'(grant_ext_sum - EXT_MODULUS);
+        default: grant_sum_ext <= grant_ext_sum[8:0];
+      endcase
     end
   end
 
@@ -240,12 +250,12 @@ module restamper (
 
   // Grant, second stage
   // PCR_LEAD less DELAY is 3 + ~delay + 1, so we add ~delay and fold 4 and the extension
-  // carry into one small operand instead of subtracting in series.
+  // carries into one small operand instead of subtracting in series.
   logic [32:0] inverted_delay;
   logic [32:0] lead_and_carry;
 
   assign inverted_delay = ~{17'd0, delay};
-  assign lead_and_carry = PCR_LEAD_BASE + 33'd1 + {32'd0, grant_ext_carry};
+  assign lead_and_carry = PCR_LEAD_BASE + 33'd1 + {31'd0, grant_ext_carry};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,16 +1,16 @@
 // TS output port: output FIFO read, packet framing and pad drive
 //
-// Packets are sent one byte a ts_clk cycle from the output FIFO, each followed by the
-// programmed number of idle cycles. A packet that has started is always sent to its end,
-// with valid dropped in any cycle in which the FIFO runs empty, and each such cycle flips
-// underrun_toggle for the core side. While the output is disabled no packet is started and
-// whatever reaches the FIFO is dropped, so the output restarts with fresh packets.
+// Packets are sent one byte a ts_clk cycle from the output FIFO. The idle cycles after a
+// packet are the gap that the scheduler applied to the next grant. A packet that has started
+// is always sent to its end, with valid dropped in any cycle in which the FIFO runs empty, and
+// each such cycle flips underrun_toggle for the core side. Every packet in the FIFO was
+// granted, and the scheduler stops granting while the output is disabled, so the port needs
+// no enable of its own.
 
 module ts_tx (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       test_mode,
-  input  logic       enable,
   input  logic [7:0] gap_cycles,
   output logic       pop,
   input  logic [8:0] pop_data,
@@ -23,18 +23,10 @@ module ts_tx (
 
   localparam logic [7:0] LAST_BYTE = 8'd187;
 
-  // Configuration from the core
-  logic enabled;
-
-  sync_2ff u_enable_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (enable),
-    .q     (enabled)
-  );
-
-  // Every bit of the gap length is synchronized on its own, and a value is taken only once it
-  // has been the same for two cycles, so a host write never gives a mix of old and new bits.
+  // Gap from the core
+  // Every bit is synchronized on its own, and a value is taken only once it has been the same
+  // for two cycles, so a change at a grant never gives a mix of old and new bits. The value
+  // changes only at grants and is loaded at the end of the packet ahead, some 50 bytes later.
   logic [7:0] gap_synced;
   logic [7:0] gap_previous;
   logic [7:0] gap_length;
@@ -93,7 +85,7 @@ module ts_tx (
 
   assign pop = running & ~empty & (in_packet | ~gap_active);
   assign packet_start = ~in_packet & pop_data[8];
-  assign send = pop & (in_packet | (packet_start & enabled));
+  assign send = pop & (in_packet | packet_start);
 
   // Framing
   always_ff @(posedge tx_clk or negedge rst_n) begin

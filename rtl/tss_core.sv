@@ -736,6 +736,7 @@ module tss_core (
   logic [1:0]  grant_program;
   logic [32:0] grant_base;
   logic [8:0]  grant_ext;
+  logic [7:0]  gap_applied;
   logic [32:0] pcr_out_base;
   logic [8:0]  pcr_out_ext;
   logic [32:0] pts_delta;
@@ -847,6 +848,7 @@ module tss_core (
     .grant_program    (grant_program),
     .grant_base       (grant_base),
     .grant_ext        (grant_ext),
+    .grant_gap        (gap_applied),
     .pcr_out_base     (pcr_out_base),
     .pcr_out_ext      (pcr_out_ext),
     .pts_delta        (pts_delta),
@@ -876,6 +878,7 @@ module tss_core (
     .time_ext             (time_ext),
     .out_enable           (cfg_out_enable),
     .delay                (cfg_delay),
+    .out_gap              (cfg_out_gap),
     .output_ts_ready      (output_ts_ready),
     .slot_commit          (slot_commit),
     .slot_free            (slot_free),
@@ -893,6 +896,7 @@ module tss_core (
     .grant_program        (grant_program),
     .grant_base           (grant_base),
     .grant_ext            (grant_ext),
+    .gap_applied          (gap_applied),
     .pcr_out_base         (pcr_out_base),
     .pcr_out_ext          (pcr_out_ext),
     .pts_delta            (pts_delta),
@@ -929,8 +933,7 @@ module tss_core (
     .clk             (ts_clk),
     .rst_n           (rst_output_ts_n),
     .test_mode       (test_mode),
-    .enable          (cfg_out_enable),
-    .gap_cycles      (cfg_out_gap),
+    .gap_cycles      (gap_applied),
     .pop             (out_pop),
     .pop_data        (out_head),
     .empty           (out_empty),
