@@ -19,6 +19,8 @@ module back_end (
 
   input  logic [1:0]  slot_commit,
   output logic [1:0]  slot_free,
+  input  logic [1:0]  armed_any,
+  input  logic [1:0]  inpoint_mark,
   output logic [1:0]  read_request,
   output logic [1:0]  read_bank [2],
   output logic [9:0]  read_address [2],
@@ -80,6 +82,8 @@ module back_end (
     .output_ts_ready      (output_ts_ready),
     .slot_commit          (slot_commit),
     .slot_free            (slot_free),
+    .armed_any            (armed_any),
+    .inpoint_mark         (inpoint_mark),
     .read_request         (read_request),
     .read_bank            (read_bank),
     .read_address         (read_address),

@@ -2,6 +2,8 @@
 // each head slot with a one-word read, and grant one packet per output slot once the output
 // level is at or below the threshold: the due head with the older stamp (the network's on a
 // tie), or a null packet. A granted slot is read as 24 words on consecutive cycles from edge 0.
+// At a splice the first packet of the input coming on air is held at its queue head until the
+// other input's armed entries have all switched and its packets from before that have left.
 
 module out_sched #(
   parameter int SLOTS = 168,
@@ -25,6 +27,8 @@ module out_sched #(
 
   input  logic [1:0]  slot_commit,
   output logic [1:0]  slot_free,
+  input  logic [1:0]  armed_any,
+  input  logic [1:0]  inpoint_mark,
   output logic [1:0]  read_request,
   output logic [1:0]  read_bank [2],
   output logic [9:0]  read_address [2],
@@ -106,14 +110,16 @@ module out_sched #(
   logic [5:0] head_row [2];
   logic [9:0] head_base [2];
 
+  logic [7:0] count_next [2];
+
   for (genvar i = 0; i < 2; i++) begin : g_queue
+    assign count_next[i] = count[i] + {7'd0, slot_commit[i]} - {7'd0, slot_free[i]};
+
     always_ff @(posedge clk or negedge rst_datapath_n) begin
       if (!rst_datapath_n) begin
         count[i] <= 8'd0;
-      end else if (slot_commit[i] && !slot_free[i]) begin
-        count[i] <= count[i] + 8'd1;
-      end else if (slot_free[i] && !slot_commit[i]) begin
-        count[i] <= count[i] - 8'd1;
+      end else begin
+        count[i] <= count_next[i];
       end
     end
 
@@ -131,6 +137,92 @@ module out_sched #(
 
     assign head_row[i] = head[i][7:2];
     assign head_base[i] = {head_row[i], 4'd0} + {1'b0, head_row[i], 3'd0};
+  end
+
+  // In-point holds
+  // A hold takes the other input's tail only at the first armed fall after its mark. Taken again
+  // at a later event, the tail could include that input's own held in-point after a quick
+  // return, and the two holds would wait on each other. Like the queues, this state is on the
+  // side clock, and the due flags take it up from the second edge after the gate opens.
+  logic [1:0] armed_seen;
+  logic [1:0] armed_fall;
+  logic [7:0] before_fall [2];
+  logic [7:0] before_fall_next [2];
+  logic [1:0] mark_waiting;
+  logic [1:0] inpoint_queued;
+  logic [1:0] hold_open;
+  logic [1:0] hold_start;
+  logic [1:0] fall_seen;
+  logic [1:0] released;
+  logic [7:0] tail [2];
+  logic [7:0] ahead [2];
+  logic [1:0] inpoint_held;
+
+  // Packets of each input committed up to its last armed fall and not yet granted
+  for (genvar i = 0; i < 2; i++) begin : g_fall
+    assign armed_fall[i] = armed_seen[i] && !armed_any[i];
+    assign before_fall_next[i] = armed_fall[i] ? count_next[i]
+                                 : before_fall[i] - {7'd0, slot_free[i] && before_fall[i] != 8'd0};
+
+    always_ff @(posedge clk or negedge rst_datapath_n) begin
+      if (!rst_datapath_n) begin
+        armed_seen[i] <= 1'b0;
+        before_fall[i] <= 8'd0;
+      end else begin
+        armed_seen[i] <= armed_any[i];
+        before_fall[i] <= before_fall_next[i];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_hold
+    localparam int OTHER = 1 - b;
+
+    assign hold_open[b] = mark_waiting[b] || inpoint_queued[b];
+    assign hold_start[b] = inpoint_mark[b] && !hold_open[b];
+    assign released[b] = hold_open[b] && fall_seen[b] && tail[b] == 8'd0;
+    assign inpoint_held[b] = inpoint_queued[b] && ahead[b] == 8'd0;
+
+    // Tail of the other input
+    always_ff @(posedge clk or negedge rst_datapath_n) begin
+      if (!rst_datapath_n) begin
+        fall_seen[b] <= 1'b0;
+        tail[b] <= 8'd0;
+      end else if (hold_start[b]) begin
+        fall_seen[b] <= !armed_any[OTHER];
+        tail[b] <= before_fall_next[OTHER];
+      end else if (hold_open[b] && !fall_seen[b] && armed_fall[OTHER]) begin
+        fall_seen[b] <= 1'b1;
+        tail[b] <= before_fall_next[OTHER];
+      end else if (fall_seen[b] && slot_free[OTHER] && tail[b] != 8'd0) begin
+        tail[b] <= tail[b] - 8'd1;
+      end
+    end
+
+    // The marked packet is the next one committed after the mark, and its place in the queue
+    // counts down to the head.
+    always_ff @(posedge clk or negedge rst_datapath_n) begin
+      if (!rst_datapath_n) begin
+        mark_waiting[b] <= 1'b0;
+        inpoint_queued[b] <= 1'b0;
+        ahead[b] <= 8'd0;
+      end else if (released[b]) begin
+        mark_waiting[b] <= 1'b0;
+        inpoint_queued[b] <= 1'b0;
+      end else if (hold_start[b]) begin
+        mark_waiting[b] <= 1'b1;
+      end else if (mark_waiting[b] && slot_commit[b]) begin
+        mark_waiting[b] <= 1'b0;
+        inpoint_queued[b] <= 1'b1;
+        ahead[b] <= count[b] - {7'd0, slot_free[b]};
+      end else if (inpoint_queued[b] && slot_free[b]) begin
+        if (ahead[b] == 8'd0) begin
+          inpoint_queued[b] <= 1'b0;
+        end else begin
+          ahead[b] <= ahead[b] - 8'd1;
+        end
+      end
+    end
   end
 
   // Output level in bytes
@@ -247,8 +339,8 @@ module out_sched #(
   logic        network_first;
   logic [1:0]  held;
 
-  assign held[0] = 1'b0;
-  assign held[1] = head_paced[1] && hold_insertion_paced;
+  assign held[0] = inpoint_held[0];
+  assign held[1] = inpoint_held[1] || (head_paced[1] && hold_insertion_paced);
   assign stamp_order = head_arrival[1] - head_arrival[0];
 
   // One base unit is 300 ticks.
@@ -418,5 +510,20 @@ module out_sched #(
   // enough of that packet left for the value to settle on the ts_clk side.
   a_packet_grant_level : assert property (@(posedge gated_clk) disable iff (!rst_n)
     !(grant_next && pick_packet) || level >= 10'(THRESHOLD - LOW_MARGIN - 2));
+
+  for (genvar b = 0; b < 2; b++) begin : g_hold_checks
+    // No packet of b from its in-point on leaves while the other input's tail is queued.
+    a_inpoint_order : assert property (@(posedge gated_clk) disable iff (!rst_n || !rst_datapath_n)
+      !(start_read[b] && inpoint_held[b]));
+
+    a_tail_queued : assert property (@(posedge clk) disable iff (!rst_datapath_n)
+      !(hold_open[b] && fall_seen[b]) || tail[b] <= count[1 - b]);
+
+    a_before_fall_queued : assert property (@(posedge clk) disable iff (!rst_datapath_n)
+      before_fall[b] <= count[b]);
+
+    a_inpoint_behind_queue : assert property (@(posedge clk) disable iff (!rst_datapath_n)
+      !inpoint_queued[b] || ahead[b] < count[b]);
+  end
 
 endmodule

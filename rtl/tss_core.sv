@@ -459,8 +459,11 @@ module tss_core (
   logic [32:0] event_deadline [2];
   logic [1:0]  event_force;
   logic [1:0]  armed_any;
+  logic [1:0]  inpoint_mark;
   logic [1:0]  entry_switched;
   logic [1:0]  entry_forced;
+
+  assign inpoint_mark = 2'b00;
 
   // PCR offsets
   logic        pcr_valid [2];
@@ -882,6 +885,8 @@ module tss_core (
     .output_ts_ready      (output_ts_ready),
     .slot_commit          (slot_commit),
     .slot_free            (slot_free),
+    .armed_any            (armed_any),
+    .inpoint_mark         (inpoint_mark),
     .read_request         (la_read_request),
     .read_bank            (la_read_bank),
     .read_address         (la_read_address),
@@ -1077,7 +1082,8 @@ module tss_core (
       || side_gate_open[SPLICE]);
 
     a_reports_to_output_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
-      test_mode || !(slot_commit[i] || pcr_valid[i] || (|bank_read_valid[i])) || side_gate_open[OUT]);
+      test_mode || !(slot_commit[i] || inpoint_mark[i] || armed_any[i] != $past(armed_any[i]) || pcr_valid[i]
+                     || (|bank_read_valid[i])) || side_gate_open[OUT]);
   end
 
   a_cues_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
