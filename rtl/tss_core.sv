@@ -459,9 +459,9 @@ module tss_core (
   logic [32:0] event_deadline;
   logic [1:0]  event_force;
   logic [1:0]  armed_any;
+  logic [1:0]  inpoint_mark;
   logic [1:0]  entry_switched;
   logic [1:0]  entry_forced;
-  logic [1:0]  inpoint_mark;
 
   // Program offsets
   logic [32:0] offset_base [2][4];
@@ -749,6 +749,7 @@ module tss_core (
   logic [1:0]  grant_program;
   logic [32:0] grant_base;
   logic [8:0]  grant_ext;
+  logic [7:0]  gap_applied;
   logic [32:0] pcr_out_base;
   logic [8:0]  pcr_out_ext;
   logic [32:0] pts_delta;
@@ -860,6 +861,7 @@ module tss_core (
     .grant_program    (grant_program),
     .grant_base       (grant_base),
     .grant_ext        (grant_ext),
+    .grant_gap        (gap_applied),
     .pcr_out_base     (pcr_out_base),
     .pcr_out_ext      (pcr_out_ext),
     .pts_delta        (pts_delta),
@@ -893,9 +895,12 @@ module tss_core (
     .time_ext             (time_ext),
     .out_enable           (cfg_out_enable),
     .delay                (cfg_delay),
+    .out_gap              (cfg_out_gap),
     .output_ts_ready      (output_ts_ready),
     .slot_commit          (slot_commit),
     .slot_free            (slot_free),
+    .armed_any            (armed_any),
+    .inpoint_mark         (inpoint_mark),
     .read_request         (la_read_request),
     .read_bank            (la_read_bank),
     .read_address         (la_read_address),
@@ -910,6 +915,7 @@ module tss_core (
     .grant_program        (grant_program),
     .grant_base           (grant_base),
     .grant_ext            (grant_ext),
+    .gap_applied          (gap_applied),
     .pcr_out_base         (pcr_out_base),
     .pcr_out_ext          (pcr_out_ext),
     .pts_delta            (pts_delta),
@@ -946,8 +952,7 @@ module tss_core (
     .clk             (ts_clk),
     .rst_n           (rst_output_ts_n),
     .test_mode       (test_mode),
-    .enable          (cfg_out_enable),
-    .gap_cycles      (cfg_out_gap),
+    .gap_cycles      (gap_applied),
     .pop             (out_pop),
     .pop_data        (out_head),
     .empty           (out_empty),
@@ -1091,8 +1096,8 @@ module tss_core (
       || side_gate_open[SPLICE]);
 
     a_reports_to_output_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
-      test_mode || !(slot_commit[i] || pcr_valid[i] || inpoint_mark[i] || (|bank_read_valid[i]))
-      || side_gate_open[OUT]);
+      test_mode || !(slot_commit[i] || inpoint_mark[i] || armed_any[i] != $past(armed_any[i]) || pcr_valid[i]
+                     || (|bank_read_valid[i])) || side_gate_open[OUT]);
   end
 
   // An insertion boundary switches only on known offsets. A PCR in the boundary packet itself
