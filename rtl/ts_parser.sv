@@ -2,7 +2,8 @@
 // their bytes, at most one a cycle, to a field stage that decodes header, adaptation field,
 // PCR, PES timestamps, picture coding type and SCTE-35 splice_insert by position. A new
 // packet is taken only after the map and the writer have closed the previous one, so the
-// fields of a packet stay valid until its decision has been made.
+// fields of a packet stay valid until its decision has been made. While the input is
+// disabled every byte that reaches the FIFO head is dropped without a count.
 
 module ts_parser #(
   parameter bit IS_INSERTION = 1'b0
@@ -68,6 +69,7 @@ module ts_parser #(
 
   localparam logic [7:0] SYNC_BYTE = 8'h47;
   localparam logic [7:0] LAST_POSITION = 8'd187;
+  localparam logic [7:0] PCR_TIME_POSITION = 8'd10;
 
   typedef enum logic [1:0] {
     ALIGN_HUNT,
@@ -114,19 +116,44 @@ module ts_parser #(
   logic         found_sync_error;
   logic         found_overflow;
   logic         enable_seen;
+  logic         discard;
+  logic         take_discard;
 
   // The writer needs room for a word before the byte that completes it is taken.
   assign word_stall = pop_position[2:0] == 3'd3 && pop_position[7:3] != 5'd0 && !word_space;
+
+  // Flush after a disable
+  // ts_rx goes on writing for up to four ts_clk cycles after the enable falls, and the FIFO's
+  // pointer crossing adds up to three core cycles. We keep dropping for FLUSH_CYCLES after the
+  // fall, even if the enable returns meanwhile, so that no byte written before ts_rx saw the
+  // disable is left in the FIFO to be taken for the start of a packet later.
+  localparam logic [5:0] FLUSH_CYCLES = 6'd32;
+
+  logic [5:0] flush_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_count <= 6'd0;
+    end else if (enable_seen && !enable) begin
+      flush_count <= FLUSH_CYCLES;
+    end else if (flush_count != 6'd0) begin
+      flush_count <= flush_count - 6'd1;
+    end
+  end
+
+  assign discard = !enable || flush_count != 6'd0;
 
   always_comb begin
     take_byte = 1'b0;
     take_start = 1'b0;
     take_abort = 1'b0;
+    take_discard = 1'b0;
     found_sync_error = 1'b0;
     found_overflow = 1'b0;
     align_state_next = align_state;
-    if (!enable) begin
+    if (discard) begin
       take_abort = align_state == ALIGN_PACKET;
+      take_discard = head_present;
       align_state_next = ALIGN_HUNT;
     end else if (head_present) begin
       if (align_state == ALIGN_PACKET) begin
@@ -162,7 +189,7 @@ module ts_parser #(
     end
   end
 
-  assign fifo_pop = take_byte;
+  assign fifo_pop = take_byte || take_discard;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,14 +217,27 @@ module ts_parser #(
     end
   end
 
-  // Arrival time at the sync byte
+  // Arrival stamp at the sync byte
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival_ticks <= 24'd0;
-      arrival_base <= 33'd0;
-      arrival_ext <= 9'd0;
     end else if (take_start) begin
       arrival_ticks <= time_ticks;
+    end
+  end
+
+  // PCR time at byte 10
+  // The PCR offset takes the time of the byte that holds the last bit of the PCR base, so a
+  // source pause between the sync byte and that byte does not enter the offset.
+  logic take_pcr_time;
+
+  assign take_pcr_time = take_byte && align_state == ALIGN_PACKET && pop_position == PCR_TIME_POSITION;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrival_base <= 33'd0;
+      arrival_ext <= 9'd0;
+    end else if (take_pcr_time) begin
       arrival_base <= time_base;
       arrival_ext <= time_ext;
     end
@@ -674,9 +714,31 @@ module ts_parser #(
   a_pop_from_data : assert property (@(posedge clk) disable iff (!rst_n)
     !fifo_pop || !fifo_empty);
 
+  // Dropped bytes count nothing and start nothing
+  a_discard_silent : assert property (@(posedge clk) disable iff (!rst_n)
+    !discard || !(take_byte || found_sync_error || found_overflow));
+
+  // The PCR time is always that of the packet whose PCR is reported.
+  logic pcr_time_current;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pcr_time_current <= 1'b0;
+    end else if (packet_first) begin
+      pcr_time_current <= 1'b0;
+    end else if (take_pcr_time) begin
+      pcr_time_current <= 1'b1;
+    end
+  end
+
+  a_pcr_time_current : assert property (@(posedge clk) disable iff (!rst_n)
+    !pcr_present || pcr_time_current);
+
   // A byte is taken and decoded on the two edges that its FIFO entry already opens, so only
-  // the decode steps that leave work for a later edge keep the unit clock running.
+  // the decode steps that leave work for a later edge keep the unit clock running. The flush
+  // after a disable keeps it running, because the bytes it drops may not be visible yet.
   assign busy = at_header_3 || packet_last || token_abort || header_valid || packet_end || cue_valid
-             || sync_error || overflow || enable != enable_seen;
+             || sync_error || overflow || enable != enable_seen || flush_count != 6'd0
+             || (discard && !fifo_empty);
 
 endmodule

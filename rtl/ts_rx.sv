@@ -74,9 +74,10 @@ module ts_rx (
   end
 
   // FIFO write
-  // A disabled input pushes nothing, so its FIFO holds no stale bytes and never overflows.
-  // After reset or enable, bytes are dropped up to the first start, so a parser that was not
-  // reset sees the new packet's start and drops the packet it was in.
+  // A disabled input pushes nothing, so its FIFO never overflows. The bytes written before the
+  // disable reached this side are dropped by the parser. After reset or enable, bytes are
+  // dropped up to the first start, so a parser that was not reset sees the new packet's start
+  // and drops the packet it was in.
   logic aligned;
   logic gap_pending;
   logic accept;
