@@ -1,7 +1,9 @@
 // Access unit logger of one input and owner of its index SRAM port. The unit of the logged
 // entry is counted packet by packet and its record is written when the next boundary of that
-// entry closes it. Reads for the pacer and the host share the port with one read in flight,
-// take turns when both wait, and a record write always goes first.
+// entry closes it. The program offset as it stood after the boundary packet travels with the
+// unit and is held beside the last record for the pacer. Reads for the pacer and the host
+// share the port with one read in flight, take turns when both wait, and a record write
+// always goes first.
 
 module au_index #(
   parameter int DEPTH = 16
@@ -20,6 +22,8 @@ module au_index #(
   input  logic [$clog2(DEPTH)-1:0] entry_index,
   input  logic [1:0]               entry_program,
   input  logic                     swap_done,
+  input  logic [19:0]              offset_base [4],
+  output logic [19:0]              record_offset_base,
 
   output logic                     index_request,
   output logic                     index_write,
@@ -92,6 +96,36 @@ module au_index #(
   assign index_write_data = {unit_decode_time, unit_size, unit_slot, 5'(unit_entry), unit_program,
                              unit_on_air, unit_key, 2'b00};
 
+  // Offset of the open unit
+  // A PCR in the boundary packet reaches the restamper's table two cycles after the decision,
+  // so the offset is taken then. The next boundary is a whole packet later.
+  logic [1:0]  offset_wait;
+  logic [19:0] unit_offset_base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset_wait <= 2'b00;
+    end else begin
+      offset_wait <= {offset_wait[0], logged_packet && au_boundary};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unit_offset_base <= 20'd0;
+    end else if (offset_wait[1]) begin
+      unit_offset_base <= offset_base[unit_program];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_offset_base <= 20'd0;
+    end else if (record_write) begin
+      record_offset_base <= unit_offset_base;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index_write_pointer <= 9'd0;
@@ -141,6 +175,13 @@ module au_index #(
   assign pacer_read_ack = read_stage[2] && index_read_valid && !read_for_host;
   assign host_read_ack = read_stage[2] && index_read_valid && read_for_host;
 
-  assign busy = read_busy;
+  assign busy = read_busy || offset_wait != 2'b00;
+
+  // Only the last record's offset is kept, so the pacer must have read every earlier record.
+  a_record_offset_read : assert property (@(posedge clk) disable iff (!rst_n)
+    !record_write || pacer_read_address == index_write_pointer);
+
+  a_unit_offset_taken : assert property (@(posedge clk) disable iff (!rst_n)
+    !record_write || offset_wait == 2'b00);
 
 endmodule

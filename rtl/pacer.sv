@@ -16,7 +16,7 @@ module pacer (
   input  logic [15:0] delay,
   input  logic [11:0] vbv_size,
   input  logic        in_splice,
-  input  logic [32:0] offset_base [2][4],
+  input  logic [19:0] record_offset_base [2],
   input  logic [8:0]  index_write_pointer [2],
   output logic        pacer_read_request [2],
   output logic [8:0]  pacer_read_address [2],
@@ -88,7 +88,7 @@ module pacer (
   logic        head_reached [2];
   logic        head_reached_q [2];
   logic [19:0] head_lateness [2];
-  logic [1:0]  record_program [2];
+  logic [19:0] record_offset [2];
   logic [19:0] record_decode_time [2];
   logic [11:0] record_size [2];
   logic [19:0] record_removal [2];
@@ -197,13 +197,15 @@ module pacer (
     assign pacer_read_address[input_index] = index_read_pointer[input_index];
 
     // Record fields, held while the trajectory write is in flight
+    // The offset comes from the index logger beside the record, as it stood after the unit's
+    // own boundary packet, so a time base jump at the next boundary does not move this unit.
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        record_program[input_index] <= '0;
+        record_offset[input_index] <= '0;
         record_decode_time[input_index] <= '0;
         record_size[input_index] <= '0;
       end else if (fetch_state[input_index] == INDEX_WAIT && pacer_read_ack[input_index]) begin
-        record_program[input_index] <= pacer_read_data[input_index][5:4];
+        record_offset[input_index] <= record_offset_base[input_index];
         record_decode_time[input_index] <= pacer_read_data[input_index][50:31];
         record_size[input_index] <= pacer_read_data[input_index][30:19];
       end
@@ -211,7 +213,7 @@ module pacer (
 
     // Removal time in system time: decode time less the program's offset base, plus DELAY
     assign record_removal[input_index] = record_decode_time[input_index]
-        - offset_base[input_index][record_program[input_index]][19:0] + {4'd0, delay};
+        - record_offset[input_index] + {4'd0, delay};
     assign trajectory_write_data[input_index] = {record_removal[input_index], record_size[input_index]};
 
     always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -450,6 +450,7 @@ module tss_core (
   logic [8:0]  pacer_read_address [2];
   logic        pacer_read_ack [2];
   logic [63:0] pacer_read_data [2];
+  logic [19:0] record_offset_base [2];
 
   // Splice events
   logic [1:0]  event_arm;
@@ -469,6 +470,7 @@ module tss_core (
   logic [8:0]  pcr_ext [2];
   logic [32:0] arrival_base [2];
   logic [8:0]  arrival_ext [2];
+  logic [19:0] program_offset_base [2][4];
 
   // Stream cues, used from the network input only
   // verilator lint_off UNUSEDSIGNAL
@@ -592,6 +594,8 @@ module tss_core (
       .pacer_read_address  (pacer_read_address[i]),
       .pacer_read_ack      (pacer_read_ack[i]),
       .pacer_read_data     (pacer_read_data[i]),
+      .offset_base         (program_offset_base[i]),
+      .record_offset_base  (record_offset_base[i]),
       .host_read_request   (index_read_request & (index_read_input == 1'(i))),
       .host_read_address   (index_read_address),
       .host_read_ack       (host_index_ack[i]),
@@ -746,6 +750,13 @@ module tss_core (
   logic        restamper_gate_enable;
   logic        record_pending [2];
 
+  // Removal times wrap at 2^20, so the index loggers take only the low bits of the offsets.
+  for (genvar i = 0; i < 2; i++) begin : g_program_offset
+    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+      assign program_offset_base[i][slot] = offset_base[i][slot][19:0];
+    end
+  end
+
   splice_ctrl u_splice_ctrl (
     .clk                    (core_clk_splice),
     .rst_n                  (rst_datapath_n),
@@ -797,7 +808,7 @@ module tss_core (
     .delay                 (cfg_delay),
     .vbv_size              (cfg_vbv_size),
     .in_splice             (in_splice),
-    .offset_base           (offset_base),
+    .record_offset_base    (record_offset_base),
     .index_write_pointer   (index_write_pointer),
     .pacer_read_request    (pacer_read_request),
     .pacer_read_address    (pacer_read_address),
