@@ -43,6 +43,7 @@ module front_end #(
   input  logic [32:0]                      event_pts,
   input  logic [32:0]                      event_deadline,
   input  logic                             event_force,
+  input  logic                             event_cut,
   // Only the insertion copy moves its boundaries onto the network's timeline.
   // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0]                       ins_program,
@@ -56,6 +57,8 @@ module front_end #(
   output logic                             armed_any,
   output logic                             entry_switched,
   output logic                             entry_forced,
+  output logic                             entry_cut,
+  output logic                             on_air_first,
   output logic                             inpoint_mark,
 
   output logic                             pcr_valid,
@@ -96,6 +99,8 @@ module front_end #(
   input  logic [8:0]                       pacer_read_address,
   output logic                             pacer_read_ack,
   output logic [63:0]                      pacer_read_data,
+  input  logic [19:0]                      offset_base [4],
+  output logic [19:0]                      record_offset_base,
   input  logic                             host_read_request,
   input  logic [8:0]                       host_read_address,
   output logic                             host_read_ack,
@@ -115,6 +120,7 @@ module front_end #(
   logic        swap_request_seen;
   logic        event_arm_seen;
   logic        event_force_seen;
+  logic        event_cut_seen;
   logic        slot_free_seen;
   logic        event_swap_held;
   logic        event_return_held;
@@ -126,11 +132,13 @@ module front_end #(
       swap_request_seen <= 1'b0;
       event_arm_seen <= 1'b0;
       event_force_seen <= 1'b0;
+      event_cut_seen <= 1'b0;
       slot_free_seen <= 1'b0;
     end else begin
       swap_request_seen <= swap_request;
       event_arm_seen <= event_arm;
       event_force_seen <= event_force;
+      event_cut_seen <= event_cut;
       slot_free_seen <= slot_free;
     end
   end
@@ -158,9 +166,9 @@ module front_end #(
   logic writer_busy;
   logic index_busy;
 
-  assign wake = (enable && !fifo_empty) || swap_request || event_arm || event_force || slot_free
+  assign wake = (enable && !fifo_empty) || swap_request || event_arm || event_force || event_cut || slot_free
              || pacer_read_request || host_read_request
-             || swap_request_seen || event_arm_seen || event_force_seen || slot_free_seen
+             || swap_request_seen || event_arm_seen || event_force_seen || event_cut_seen || slot_free_seen
              || parser_busy || map_busy || writer_busy || index_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -174,7 +182,7 @@ module front_end #(
 
   // A caught request is acted on in the cycle after it arrives, so the gate must be open then.
   a_requests_clocked : assert property (@(posedge clk) disable iff (!rst_n)
-    !(swap_request_seen || event_arm_seen || event_force_seen || slot_free_seen) || clock_on);
+    !(swap_request_seen || event_arm_seen || event_force_seen || event_cut_seen || slot_free_seen) || clock_on);
 
   // Nothing leaves the unit while its clock is stopped.
   a_outputs_clocked : assert property (@(posedge clk) disable iff (!rst_n)
@@ -302,12 +310,15 @@ module front_end #(
     .event_deadline   (timeline_deadline),
     .timeline_known   (timeline_known),
     .event_force      (event_force_seen),
+    .event_cut        (event_cut_seen),
     .swap_done        (swap_done),
     .swap_wake        (swap_wake),
     .active_bank      (active_bank),
     .armed_any        (map_armed_any),
     .entry_switched   (entry_switched),
     .entry_forced     (entry_forced),
+    .entry_cut        (entry_cut),
+    .on_air_first     (on_air_first),
     .actions_pending  (actions_pending),
     .packet_open      (packet_open),
     .header_valid     (header_valid),
@@ -454,6 +465,8 @@ module front_end #(
     .entry_index         (entry_index),
     .entry_program       (entry_program),
     .swap_done           (swap_done),
+    .offset_base         (offset_base),
+    .record_offset_base  (record_offset_base),
     .index_request       (index_request),
     .index_write         (index_write),
     .index_address       (index_address),

@@ -3,7 +3,8 @@
 // forwarding decision with the switch rules runs at the end of the packet. A payload packet
 // that repeats its entry's continuity counter is a duplicate, and the lookup treats it as a
 // miss. Bank swaps and arming wait for a packet boundary, and a force acts in the next cycle
-// without a decision.
+// without a decision. At a return the network's first switch on air cuts the insertion's
+// armed entries in the same way, so that no insertion component can hold the network back.
 
 module pid_map #(
   parameter bit IS_INSERTION = 1'b0,
@@ -29,12 +30,15 @@ module pid_map #(
   input  logic [32:0]              event_deadline,
   input  logic                     timeline_known,
   input  logic                     event_force,
+  input  logic                     event_cut,
   output logic                     swap_done,
   output logic                     swap_wake,
   output logic                     active_bank,
   output logic                     armed_any,
   output logic                     entry_switched,
   output logic                     entry_forced,
+  output logic                     entry_cut,
+  output logic                     on_air_first,
   output logic                     actions_pending,
 
   input  logic                     packet_open,
@@ -115,6 +119,8 @@ module pid_map #(
   logic arm_pending;
   logic arm_swap_pending;
   logic force_pending;
+  logic cut_pending;
+  logic cut_now;
   logic decide_step;
   logic swap_now;
   logic arm_now;
@@ -124,6 +130,7 @@ module pid_map #(
   assign swap_wake = swap_now;
   assign arm_now = arm_pending && !arm_swap_pending && !host_swap_pending && !packet_open;
   assign force_now = force_pending && !arm_pending && !decide_step;
+  assign cut_now = cut_pending && !arm_pending && !decide_step;
   assign actions_pending = host_swap_pending || arm_pending;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -132,11 +139,13 @@ module pid_map #(
       arm_pending <= 1'b0;
       arm_swap_pending <= 1'b0;
       force_pending <= 1'b0;
+      cut_pending <= 1'b0;
     end else begin
       host_swap_pending <= (host_swap_pending && !swap_now) || swap_request;
       arm_pending <= (arm_pending && !arm_now) || event_arm;
       arm_swap_pending <= (arm_swap_pending && !swap_now) || (event_arm && event_swap);
       force_pending <= (force_pending && !force_now) || event_force;
+      cut_pending <= (cut_pending && !cut_now) || event_cut;
     end
   end
 
@@ -260,7 +269,7 @@ module pid_map #(
 
   always_comb begin
     switch_mask = '0;
-    if (deadline_switch || force_now) begin
+    if (deadline_switch || force_now || cut_now) begin
       switch_mask = armed;
     end else if (event_switch) begin
       switch_mask = entry_select;
@@ -382,6 +391,8 @@ module pid_map #(
       swap_done <= 1'b0;
       entry_switched <= 1'b0;
       entry_forced <= 1'b0;
+      entry_cut <= 1'b0;
+      on_air_first <= 1'b0;
     end else begin
       decide_valid <= decide_step;
       decide_hit <= packet_hit;
@@ -393,6 +404,8 @@ module pid_map #(
       swap_done <= swap_now;
       entry_switched <= |switch_mask;
       entry_forced <= (deadline_switch || force_now) && |switch_mask;
+      entry_cut <= cut_now && !deadline_switch && !force_now && |switch_mask;
+      on_air_first <= first_on_air_switch;
     end
   end
 
@@ -409,6 +422,7 @@ module pid_map #(
     !continuity_check || !continuity_seen[entry_index] || continuity != continuity_previous);
 
   assign busy = match_valid || decide_step || decide_valid || cc_error || swap_done || entry_switched
-             || entry_forced || force_pending || (actions_pending && !packet_open);
+             || entry_forced || entry_cut || on_air_first || force_pending || cut_pending
+             || (actions_pending && !packet_open);
 
 endmodule

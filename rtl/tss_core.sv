@@ -463,6 +463,14 @@ module tss_core (
   logic [1:0]  inpoint_mark;
   logic [1:0]  entry_switched;
   logic [1:0]  entry_forced;
+  logic [1:0]  entry_cut;
+  logic [1:0]  on_air_first;
+  logic [1:0]  event_cut;
+
+  // Only the network comes on air at a return, and its first switch cuts what the insertion
+  // still has armed.
+  assign event_cut[NET] = 1'b0;
+  assign event_cut[INS] = on_air_first[NET];
 
   // Program offsets
   logic [32:0] offset_base [2][4];
@@ -562,6 +570,7 @@ module tss_core (
       .event_pts           (event_pts),
       .event_deadline      (event_deadline),
       .event_force         (event_force[i]),
+      .event_cut           (event_cut[i]),
       .ins_program         (cfg_ins_program),
       .net_offset_base     (offset_base[NET][cfg_net_program]),
       .net_offset_ext      (offset_ext[NET][cfg_net_program]),
@@ -572,6 +581,8 @@ module tss_core (
       .armed_any           (armed_any[i]),
       .entry_switched      (entry_switched[i]),
       .entry_forced        (entry_forced[i]),
+      .entry_cut           (entry_cut[i]),
+      .on_air_first        (on_air_first[i]),
       .inpoint_mark        (inpoint_mark[i]),
       .pcr_valid           (pcr_valid[i]),
       .pcr_program         (pcr_program[i]),
@@ -1091,7 +1102,7 @@ module tss_core (
   // Each check is made at the edge that samples the signal, with the gate enable seen there.
   for (genvar i = 0; i < 2; i++) begin : g_input_checks
     a_splice_requests_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
-      test_mode || !(event_arm[i] || event_force[i] || pacer_read_request[i]) || side_gate_open[i]);
+      test_mode || !(event_arm[i] || event_force[i] || event_cut[i] || pacer_read_request[i]) || side_gate_open[i]);
 
     a_output_requests_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
       test_mode || !(slot_free[i] || la_read_request[i]) || side_gate_open[i]);
@@ -1114,7 +1125,7 @@ module tss_core (
   // An insertion boundary switches only on known offsets. A PCR in the boundary packet itself
   // counts, and reaches delta_valid three cycles after the switch report.
   a_insertion_switch_on_known_offsets : assert property (@(posedge core_clk) disable iff (!rst_datapath_n)
-    !$past(entry_switched[INS] && !entry_forced[INS], 3) || delta_valid
+    !$past(entry_switched[INS] && !entry_forced[INS] && !entry_cut[INS], 3) || delta_valid
     || !($past(rst_datapath_n, 1) && $past(rst_datapath_n, 2) && $past(rst_datapath_n, 3)));
 
   a_cues_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
