@@ -55,6 +55,7 @@ module front_end #(
   input  logic                             ins_offset_known,
   // verilator lint_on UNUSEDSIGNAL
   output logic                             armed_any,
+  output logic                             armed_tail,
   output logic                             entry_switched,
   output logic                             entry_forced,
   output logic                             entry_cut,
@@ -284,6 +285,7 @@ module front_end #(
   logic                  decide_forward;
   logic                  decide_logged;
   logic                  map_armed_any;
+  logic                  writer_commit_due;
   logic [32:0]           timeline_event_pts;
   logic [32:0]           timeline_deadline;
   logic                  timeline_known;
@@ -345,6 +347,10 @@ module front_end #(
 
   // The arm request counts as armed from the cycle after event_arm.
   assign armed_any = map_armed_any || event_arm_seen;
+
+  // The scheduler counts this input's tail from the fall of this report, so it also waits for
+  // every packet decided before the last switch to be committed.
+  assign armed_tail = armed_any || writer_commit_due;
 
   assign pcr_valid = decide_hit && pcr_present;
   assign pcr_program = entry_program;
@@ -445,6 +451,7 @@ module front_end #(
     .slots_held      (slots_held),
     .forwarded       (forwarded),
     .dropped         (dropped),
+    .commit_due      (writer_commit_due),
     .busy            (writer_busy)
   );
 

@@ -38,6 +38,7 @@ module la_writer #(
 
   output logic        forwarded,
   output logic        dropped,
+  output logic        commit_due,
   output logic        busy
 );
 
@@ -225,6 +226,10 @@ module la_writer #(
   end
 
   assign slots_held = reserved != 8'd0;
+
+  // A packet decided for forwarding and not yet committed
+  assign commit_due = word0_pending || (buffer_count != 2'd0 && buffer_commit[0])
+                   || (buffer_count == 2'd2 && buffer_commit[1]);
 
   assign busy = word_push || buffer_count != 2'd0 || word0_pending || packet_close || dropped || slot_commit
              || slot_free;

@@ -460,6 +460,7 @@ module tss_core (
   logic [32:0] event_deadline;
   logic [1:0]  event_force;
   logic [1:0]  armed_any;
+  logic [1:0]  armed_tail;
   logic [1:0]  inpoint_mark;
   logic [1:0]  entry_switched;
   logic [1:0]  entry_forced;
@@ -579,6 +580,7 @@ module tss_core (
       .ins_offset_ext      (offset_ext[INS][cfg_ins_program]),
       .ins_offset_known    (offset_known[INS][cfg_ins_program]),
       .armed_any           (armed_any[i]),
+      .armed_tail          (armed_tail[i]),
       .entry_switched      (entry_switched[i]),
       .entry_forced        (entry_forced[i]),
       .entry_cut           (entry_cut[i]),
@@ -921,7 +923,7 @@ module tss_core (
     .output_ts_ready      (output_ts_ready),
     .slot_commit          (slot_commit),
     .slot_free            (slot_free),
-    .armed_any            (armed_any),
+    .armed_any            (armed_tail),
     .inpoint_mark         (inpoint_mark),
     .read_request         (la_read_request),
     .read_bank            (la_read_bank),
@@ -1118,7 +1120,7 @@ module tss_core (
       || side_gate_open[SPLICE]);
 
     a_reports_to_output_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
-      test_mode || !(slot_commit[i] || inpoint_mark[i] || armed_any[i] != $past(armed_any[i]) || pcr_valid[i]
+      test_mode || !(slot_commit[i] || inpoint_mark[i] || armed_tail[i] != $past(armed_tail[i]) || pcr_valid[i]
                      || (|bank_read_valid[i])) || side_gate_open[OUT]);
   end
 
