@@ -44,7 +44,7 @@ later. The chip drives ``spi_miso`` valid no later than 21 ns after the rising e
 value until the next rising edge of its clock.
 
 The output sends one byte every ``ts_clk`` cycle while it is enabled, with ``OUT_GAP`` idle
-cycles after each packet. Null packets fill the slots in which nothing is due.
+cycles before each packet, taken at its grant. Null packets fill the slots in which nothing is due.
 
 SPI frames
 ----------
@@ -106,7 +106,7 @@ address  name                access  content
 0x0D     CUE_DURATION_HI     RW      [0] break duration bit 32
 0x0E     CUE_CMD             W       [0] out of network, [1] duration valid; any write issues the cue.
                                      Reads 0
-0x0F     OUT_GAP             RW      [7:0] idle ``ts_clk`` cycles after each output packet
+0x0F     OUT_GAP             RW      [7:0] idle ``ts_clk`` cycles before each output packet, taken at its grant
 0x10     NET_PACKETS         R/W     packets written to the network lookahead (drops not counted)
 0x11     INS_PACKETS         R/W     packets written to the insertion lookahead (drops not counted)
 0x12     OUT_PACKETS         R/W     packets granted, null packets included

@@ -67,6 +67,13 @@ Continuity is checked per map entry on packets with a payload. A counter that is
 last one plus one (modulo 16), and not a repeat of it, counts a continuity error. The
 packet is still forwarded, because the output counter is regenerated.
 
+A payload packet whose counter repeats the last one of its entry is a duplicate
+(ISO/IEC 13818-1, 2.4.3.3). It carries no new data, so it is dropped as though its PID had
+no map entry. It counts no error, its PCR is not taken, and it is neither a boundary for the
+switch rules, the deadline or the access unit records nor part of a unit's size. The first
+payload packet of an entry after a reset or a bank swap has no last counter and is never a
+duplicate.
+
 PID map
 -------
 
@@ -152,8 +159,17 @@ cycle after its ``CUE_CMD`` write reaches the register file, while a standby wri
 in the cycle it reaches the register file.
 
 An armed entry switches at its first access unit boundary whose PTS is at or after the
-event PTS. The PTS of an insertion packet is first taken onto the network timeline (see
-Timestamps). The boundary packet itself belongs to the new state, so
+event PTS. Every compare of the switch rules is made on the network's timeline, with ``S``
+and ``S + DEADLINE`` as given. A network boundary's PTS is used as it is. An insertion
+boundary's PTS is first moved by ``delta`` (see Timestamps), with the offsets as they stand
+when the parser takes the boundary packet's last byte, so a PCR in the boundary packet
+itself counts, and a time base jump of the insertion program after the cue moves its
+in-point with it. A network PCR counts when the parser took the last byte of its packet at
+least six ``core_clk`` cycles earlier. An offset is known once its program on its input has
+had a PCR since the last reset that clears the offsets (see Resets). Until the offsets of
+both ``SPLICE.net_program`` and ``SPLICE.ins_program`` are known, an insertion boundary is
+treated as before ``S``: it switches no entry and does not trigger the deadline. The
+boundary packet itself belongs to the new state, so
 
 * at an out event a network entry goes off air and the boundary packet is dropped, and an
   insertion entry goes on air and the boundary packet is forwarded,
@@ -171,6 +187,29 @@ input that is still armed switches at once and ``STATUS.forced`` is set. The hos
 PTS comparisons are modulo 2^33: ``a`` is at or after ``b`` when ``(a - b) mod 2^33`` is
 below 2^32.
 
+On an output PID that both inputs use, the packets of the input that goes off air must all
+leave before those of the input that comes on. The two inputs reach their boundaries at
+different times (an insertion server typically sends several units ahead of the network),
+so the coming input's first packets can be in its lookahead while the going input still
+sends units before ``S``. The first packet that the coming input forwards after its first
+switch on air in the event is therefore its **in-point**, and the in-point is not due until
+
+* every entry of the going input that was armed in the event has switched, and
+* every packet that the going input forwarded before that has been granted.
+
+The packets behind the in-point wait with it, since each input's packets leave in arrival
+order, and packets ahead of it are not held. A hold belongs to the event in which its
+in-point was decided, so the in-points of a quick return cannot wait on each other.
+
+At an out event the insertion's in-point waits until every armed network entry has switched,
+at its boundary, at the deadline or by ``CTRL.cue_force``. A network component that stops
+before ``S`` therefore holds the insertion until the deadline. At a return the network must
+not wait for an insertion component that has stopped, so the decision in which the network's
+first entry switches on air also switches off every insertion entry that is still armed,
+without setting ``STATUS.forced``. An insertion packet decided after it is dropped, and the
+network's in-point waits only for insertion packets forwarded before it (typically those
+that the pacer holds). An insertion unit still arriving then is cut, as at a force.
+
 Only one network program is spliced at a time. Its program slot is ``SPLICE.net_program``,
 and the insertion program that replaces it is ``SPLICE.ins_program``.
 
@@ -182,23 +221,31 @@ It is kept twice: as a 32-bit tick count, and in PCR form (33-bit base at 90 kHz
 9-bit extension modulo 300). Both are cleared by the chip reset only.
 
 When a packet with a PCR arrives, the restamper records the offset of that entry's program
-on that input as ``off[input][program] = PCR - t_arrival`` in PCR form, where
-``t_arrival`` is the system time at which the parser saw the packet's sync byte.
-The parser takes a sync byte only once the previous packet of its input has been closed in
-the lookahead, which can take a core cycle longer after one packet than after another. The time
-from the pins to ``t_arrival`` is therefore not fixed, and a stamp, with every PCR that rests
-on it, can move by one tick (37 ns).
+on that input as ``off[input][program] = PCR - t_pcr`` in PCR form, where ``t_pcr`` is the
+system time at which the parser took byte 10 of the packet (the sync byte is byte 0), the
+byte that holds the last bit of ``program_clock_reference_base``. A pause of the source
+before that byte therefore does not enter the offset. The parser takes byte 10 about 70 ns
+after it is at the pins (one ``ts_clk`` cycle into the input FIFO and two or three
+``core_clk`` cycles for its pointer), and the time is truncated to the tick.
+
+The lookahead's arrival stamp, on which a packet's due time rests, is taken at the sync
+byte instead. The parser takes a sync byte only once the previous packet of its input has
+been closed in the lookahead, which can take a core cycle longer after one packet than after
+another, so an arrival stamp can move by one tick (37 ns). PCRs do not move with it,
+because bytes 1 to 10 are taken as they arrive.
 
 Every forwarded packet that carries a PCR leaves with
 
-``PCR_out = t_grant + off_net[p] + PCR_LEAD - DELAY``
+``PCR_out = t_grant + g + off_net[p] + PCR_LEAD - DELAY``
 
-where ``t_grant`` is the system time at which the packet was granted, ``p`` is the
-packet's own program for network packets and ``SPLICE.net_program`` for insertion packets,
-``DELAY`` is the fixed delay register (in 90 kHz units), and ``PCR_LEAD`` is the design
-constant of 900 ticks (three base units). The real time from grant to the PCR bytes at the
-pins is about 60 ticks (measured in the testbench). We keep the lead in whole base units
-so that the sum needs no extension carry, and the difference is a constant: every output
+where ``t_grant`` is the system time at which the packet was granted, ``g`` is the gap
+taken at that grant (see Departure and pacing) in ticks, one per ``ts_clk`` cycle, ``p`` is
+the packet's own program for network packets and ``SPLICE.net_program`` for insertion
+packets, ``DELAY`` is the fixed delay register (in 90 kHz units), and ``PCR_LEAD`` is the
+design constant of 900 ticks (three base units). The gap is added to the extension with its
+carry into the base. Apart from the gap, the real time from grant to byte 10 at the pins is
+about 60 ticks (measured in the testbench). We keep the lead in whole base units, and the
+difference is a constant: every output
 program's clock runs about 840 ticks (31 us) ahead of the input's timing, which costs the
 decoder 31 us of its buffer delay and is the same for every packet. What matters for the 500 ns limit of ISO/IEC
 13818-1 is that the PCR follows the time each packet actually leaves. A network packet's
@@ -230,8 +277,17 @@ packet with the older stamp, the network's on a tie, and a null packet (PID 0x1F
 of 0xFF bytes) when no packet is due. The PCR of a packet assumes that it leaves behind 60
 bytes, so while the FIFO holds fewer than 52 bytes (after the output starts, or when it has
 run dry) the grant is a null packet whatever is due. Each input's packets leave in arrival
-order, so a held packet also holds the packets of its input behind it. While ``CTRL.out_enable`` is clear nothing is granted
-and nothing leaves. Each input keeps at most 168 packets. A forwarded packet that finds no
+order, so a held packet also holds the packets of its input behind it.
+
+Each grant, null grants included, takes the gap from ``OUT_GAP`` as it stands at the grant,
+and the port leaves exactly that many idle ``ts_clk`` cycles between the packet ahead and the
+packet granted. A write of ``OUT_GAP`` thus takes effect from the next grant, and every PCR
+follows it. Only a null packet granted when the output FIFO was nearly empty can follow the
+previous gap.
+
+Clearing ``CTRL.out_enable`` stops the grants. Every packet granted before the scheduler saw
+the bit clear leaves whole, right after the packet ahead and with its PCR as for any packet,
+and nothing else leaves until the bit is set again. Each input keeps at most 168 packets. A forwarded packet that finds no
 free slot is dropped and counted in ``DROPS``.
 
 The pacing engine keeps one decoder buffer model for the video of the spliced program, in
@@ -239,12 +295,16 @@ units of whole packets. ``F`` rises by one for each granted packet whose stamp w
 as paced (a forwarded packet of an entry with ``splice`` set and class video), on either
 input. It falls by the size of each on-air video access unit of those entries when that
 unit's removal time is reached. The removal time in system time is the unit's decode time
-less the base of its input's program offset plus ``DELAY``. ``F`` is kept at all times, so
+less the base of its input's program offset as it stood at the end of the unit's own
+boundary packet (a PCR in that packet counts), plus ``DELAY``. The index logger takes the
+offset when the boundary is decided and keeps it with the unit, so a unit decoded on the
+old time base keeps it across a flagged discontinuity at the next boundary, in either
+direction. ``F`` is kept at all times, so
 the network's undecoded tail is in the model when a break starts. ``F`` is a 13-bit two's
 complement count without saturation. A removal that takes ``F`` below zero sets
 ``STATUS.pacer_underflow``. A trajectory record that finds its SRAM full is dropped. While the controller is
 in OUT_ARMED, BREAK or RETURN_ARMED, an insertion paced packet is due only while
-``F < VBV_SIZE``. Network packets are never held.
+``F < VBV_SIZE``. Network packets are held only by an in-point (see Splicing).
 
 Access unit records
 -------------------
@@ -343,7 +403,10 @@ clock          func and bist        shift                   setup / hold uncerta
 =============  ===================  ======================  =========================  ======================================
 
 The three clocks are asynchronous. Every crossing is a ``sync_2ff`` on a single bit or a
-Gray pointer, or data held stable and qualified by such a bit. The three sign-off modes
+Gray pointer, or data held stable and qualified by such a bit. The gap of the last grant
+crosses into ``ts_clk`` bit by bit and is taken once two samples agree. It changes only at a
+grant, at least 128 byte times apart, and ``ts_tx`` uses it at the end of the packet ahead,
+at least 49 byte times after the change, so it has settled. The three sign-off modes
 are ``func``, ``shift`` (scan shift, every clock at 25 MHz) and ``bist`` (memory BIST at
 speed on ``core_clk``). Every mode holds all three mode pins by case analysis.
 
@@ -435,9 +498,9 @@ With every CTRL enable clear, all four sides close seven cycles after the last r
 unit that wakes on a free-clock input (a host write, for example) takes its first edge
 before its own enable reaches its side's flop, and the hold covers that edge. The
 synchronized ``mbist_en`` opens every side directly, beside the flops, because the BIST
-controller starts on the first edge after it rises. Bytes left in an input FIFO after its
-input is disabled do not open the side, because the front end only pops them once the input
-is enabled again.
+controller starts on the first edge after it rises. After its input is disabled, the front end
+runs until 32 cycles have passed and its input FIFO is empty, dropping the bytes, and the
+side then closes.
 
 Assertions check, outside ``test_mode``, that no unit gate enable is high while its side is
 closed, and that every request, report and pulse sent from one side to another, every
@@ -486,8 +549,12 @@ reports its reset asserted, so each lasts at least two cycles of the slower cloc
 While a reset is held the ports behave as follows.
 
 * An input whose parser or ``ts_rx`` is in reset accepts nothing. After release it drops
-  bytes until the next packet start, and takes the packet that this start begins. An input
-  whose enable bit is clear is treated the same way, without counting errors.
+  bytes until the next packet start, and takes the packet that this start begins.
+* An input whose enable bit is clear drops every byte that reaches its parser from the
+  input FIFO, counts nothing and holds no packet open. The parser goes on dropping for 32
+  ``core_clk`` cycles after the bit clears, so that the bytes the port wrote before it saw
+  the disable are not left in the FIFO. After the bit is set, the parser begins at the next
+  byte flagged as a start, and bytes before it are dropped without an error.
 * A core reset, the BIST hold and ``rst_n`` put the parser back between packets, so they
   never count a sync error. A TS reset clears ``ts_rx`` and the input FIFO but not the
   parser. If the parser has taken the sync byte of a packet and not yet its last byte, the
@@ -506,7 +573,7 @@ While a reset is held the ports behave as follows.
   leaving and at most one behind it) are lost. A packet whose read was cut short by the
   reset stays at the head of its queue and is sent whole later, because the slot state
   belongs to the datapath reset.
-  Clearing ``CTRL.out_enable`` lets the packet in flight finish.
+  Clearing ``CTRL.out_enable`` lets every granted packet finish.
 * SPI frames are ignored while ``rst_n`` is low.
 
 The SPI domain has no synchronizer, because ``spi_sclk`` runs only inside frames. Its

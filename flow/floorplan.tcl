@@ -35,14 +35,23 @@ foreach inst [[ord::get_db_block] getInsts] {
 set routed_growth 1.337
 # The core side is a whole number of 30.24 um steps, so it holds whole sites (0.48) and rows (3.78).
 set step 30.24
-set core_side [expr {ceil(sqrt(($cell_area * $routed_growth + $macro_area) / $utilization) / $step) * $step}]
+set square_side [expr {ceil(sqrt(($cell_area * $routed_growth + $macro_area) / $utilization) / $step) * $step}]
+
+# The die area limit fixes the outline at the 53% square of the RTL frozen for release 1.0 (core 2691.36 um).
+# A later netlist keeps it while its routed estimate stays within the floorplan check's 2.5 points of 53%.
+set core_side 2691.36
+set estimate [expr {($cell_area * $routed_growth + $macro_area) / ($core_side * $core_side)}]
+if {abs($estimate - $utilization) > 0.025} {
+  error [format "routed estimate %.1f%% in the fixed core of %.2f um (a 53%% square would be %.2f um)" \
+    [expr {100.0 * $estimate}] $core_side $square_side]
+}
 
 # Ring from the die edge inwards: 140 um for seal ring and bond pads, 180 um of pads, 30 um for the core ring.
 # The core origin is rounded up to the same 30.24 um step, because rows start at multiples of 3.78 um from the die origin.
 set core_offset [expr {ceil((140.0 + 180.0 + 30.0) / $step) * $step}]
 set die_side [expr {$core_side + 2 * $core_offset}]
-puts [format "FLOOR cells %.0f um2 (%.0f um2 routed), macros %.0f um2, core %.2f um, die %.2f um" $cell_area \
-  [expr {$cell_area * $routed_growth}] $macro_area $core_side $die_side]
+puts [format "FLOOR cells %.0f um2 (%.0f um2 routed), macros %.0f um2, core %.2f um (%.1f%% estimated, 53%% square %.2f um), die %.2f um" \
+  $cell_area [expr {$cell_area * $routed_growth}] $macro_area $core_side [expr {100.0 * $estimate}] $square_side $die_side]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_side $die_side] \

@@ -140,9 +140,13 @@ reason = "Gray-coded FIFO pointers, one sync_2ff each; synthesis merges a pointe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_regfile.cfg_ins_enable", "u_core.u_regfile.cfg_net_enable", "u_core.u_regfile.cfg_out_enable",
-  "u_core.u_regfile.cfg_out_gap"]
-reason = "enables into the TS side through sync_2ff; OUT_GAP is written only while the output is disabled"
+from = ["u_core.u_regfile.cfg_ins_enable", "u_core.u_regfile.cfg_net_enable"]
+reason = "input enables into the TS side through sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_back_end.u_out_sched.gap_applied"]
+reason = "gap of the last grant, one sync_2ff per bit, taken in ts_tx only after two equal samples; it changes only at a grant, at least 128 byte times apart, and ts_tx loads it at the end of the packet ahead, at least 49 byte times after the change"
 
 [[crossing]]
 scheme = "synchroniser"
