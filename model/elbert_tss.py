@@ -193,12 +193,15 @@ class Segment:
 
 
 class InputPacket:
-    def __init__(self, source, index, tick, data):
+    """tick is the sync byte's tick at the pins, pcr_tick that of byte 10, the last byte of the PCR base"""
+
+    def __init__(self, source, index, tick, data, pcr_tick=None):
         self.source = source
         self.index = index
         self.tick = tick
         self.data = data
         self.info = PacketInfo(data)
+        self.pcr_tick = tick + 10 if pcr_tick is None else pcr_tick
 
 
 class Forwarded:
@@ -211,6 +214,12 @@ class Forwarded:
         self.stamp = packet.tick
         self.grant = None
         self.lost = False
+        self.hold = None
+        self.inpoint = False
+        self.held = False
+        self.gap = None
+        self.departure = None
+        self.pcr_out = None
 
     @property
     def key(self):
@@ -218,13 +227,33 @@ class Forwarded:
 
 
 class Unit:
-    def __init__(self, entry_index, program, decode_time, on_air, key):
+    """offset is the program offset as it stood at the end of the boundary packet, None if not yet known"""
+
+    def __init__(self, entry_index, program, decode_time, on_air, key, offset=None):
         self.entry_index = entry_index
         self.program = program
         self.decode_time = decode_time
         self.size = 1
         self.on_air = on_air
         self.key = key
+        self.offset = offset
+
+
+class InPoint:
+    """hold of a coming input's first packet after its first switch on air in an event
+
+    The packet waits until the going input has no entry left armed in that event and every packet
+    that input forwarded before its last entry switched has been granted.
+    """
+
+    def __init__(self, event, going):
+        self.event = event
+        self.going = going
+
+    def waiting(self):
+        if self.going in self.event.armed_inputs and self.going not in self.event.tails:
+            return True
+        return any(item.grant is None and not item.lost for item in self.event.tails.get(self.going, ()))
 
 
 class InputState:
@@ -241,6 +270,7 @@ class InputState:
         self.last_cc = [None] * ENTRIES
         self.pending_swap = False
         self.pending_arm = None
+        self.inpoint = None
         self.offsets = {}
         self.lookahead = []
         self.unit = None
@@ -570,6 +600,10 @@ class Chip:
         found = [keeps_parser for begin, end, keeps_parser in windows if begin <= tick <= end]
         return all(found) if found else None
 
+    def parser_cleared(self, windows, previous, tick):
+        """whether a disable or a reset of the parser lies wholly in the pause between two bytes"""
+        return any(previous < begin and end < tick for begin, end, keeps_parser in windows if not keeps_parser)
+
     # Input parsing, as the parser aligns packets
 
     def parse_inputs(self, segments):
@@ -577,11 +611,23 @@ class Chip:
             packet = None
             count = 0
             last_tick = None
+            previous = None
             cut_in_parser = False
             for segment in segments[number]:
                 for offset, byte in enumerate(segment.data):
                     tick = segment.tick + offset
                     start = segment.start and offset == 0
+
+                    # The parser holds no packet open while its input is disabled or reset, even when
+                    # no byte arrives in that time.
+                    if (packet is not None or cut_in_parser) and previous is not None and tick > previous + 1 \
+                            and self.parser_cleared(self.blocked[number], previous, tick):
+                        if packet is not None:
+                            self.packet_spans[number].append((packet[0], last_tick))
+                        packet = None
+                        cut_in_parser = False
+                    previous = tick
+
                     keeps_parser = self.blocking(self.blocked[number], tick)
                     if keeps_parser is not None:
                         if packet is not None:
@@ -603,17 +649,19 @@ class Chip:
                         cut_in_parser = False
                         packet = None
                         if byte == SYNC_BYTE:
-                            packet = (tick, bytearray([byte]))
+                            packet = [tick, bytearray([byte]), None]
                         else:
                             self.schedule(tick, 2, self.do_sync_error, number)
                         continue
                     if packet is None:
                         continue
                     packet[1].append(byte)
+                    if len(packet[1]) == 11:
+                        packet[2] = tick
                     if len(packet[1]) == PACKET_SIZE:
                         self.packet_spans[number].append((packet[0], tick))
                         data = bytes(packet[1])
-                        item = InputPacket(number, count, packet[0], data)
+                        item = InputPacket(number, count, packet[0], data, packet[2])
                         count += 1
                         if item.info.tei:
                             self.schedule(tick, 2, self.do_sync_error, number)
@@ -650,22 +698,26 @@ class Chip:
 
         if info.has_payload:
             last = state.last_cc[index]
-            if last is not None and info.continuity not in (last, (last + 1) % 16):
+            if last == info.continuity:
+                # a duplicate carries nothing new, so it goes as a packet without a map entry would
+                self.log.append((tick, "duplicate", number, packet.index))
+                return
+            if last is not None and info.continuity != (last + 1) % 16:
                 self.set_status(CC_ERROR[number])
             elif last is None and info.continuity not in (0, 1):
                 self.maybe_status |= 1 << CC_ERROR[number]
             state.last_cc[index] = info.continuity
 
         if info.pcr is not None:
-            state.offsets[entry.program] = (info.pcr - packet.tick) % PCR_MODULUS
+            state.offsets[entry.program] = (info.pcr - packet.pcr_tick) % PCR_MODULUS
 
+        # An insertion boundary is placed on the network timeline with the offsets as they stand after
+        # its own PCR, and before both splice programs have an offset it counts as before S.
         delta = None
         if number == INS:
             delta = self.delta()
         boundary = entry.timed and info.access_unit_boundary
-        if boundary and entry.splice and any(state.armed):
-            if delta is None and number == INS:
-                raise ModelError("insertion boundary before both program offsets are known")
+        if boundary and entry.splice and any(state.armed) and (number == NET or delta is not None):
             pts = info.pts if delta is None else (info.pts + delta) % PTS_MODULUS
             own = False
             if state.armed[index] and pts_at_or_after(pts, self.event.pts):
@@ -692,7 +744,8 @@ class Chip:
                 if state.unit is not None:
                     self.close_unit(tick, state)
                 key = 1 in info.picture_types
-                state.unit = Unit(index, entry.program, info.decode_time, forwarded, key)
+                state.unit = Unit(index, entry.program, info.decode_time, forwarded, key,
+                                  state.offsets.get(entry.program))
             elif state.unit is not None:
                 state.unit.size += 1
                 if 1 in info.picture_types:
@@ -712,6 +765,11 @@ class Chip:
         if number == INS and delta is None:
             raise ModelError("insertion packet forwarded before both program offsets are known")
         item = Forwarded(packet, entry, None, entry.splice and entry.klass == VIDEO, delta)
+        if state.inpoint is not None:
+            item.hold = state.inpoint
+            item.inpoint = True
+            state.inpoint = None
+            self.log.append((tick, "in-point", number, packet.index))
         self.restamp(item)
         item.due = packet.tick + self.delay * TICKS_PER_BASE
         state.lookahead.append(item)
@@ -736,6 +794,16 @@ class Chip:
         item.delta = delta
         item.pcr_checked = info.pcr is None or reference is not None
 
+    def pcr_out(self, item):
+        """the PCR the chip writes into a granted packet, in ticks; the gap ahead of the packet counts"""
+        if item.packet.info.pcr is None:
+            return None
+        program = item.entry.program if item.packet.source == NET else self.splice & 3
+        offset = self.inputs[NET].offsets.get(program)
+        if offset is None:
+            return None
+        return (item.grant + item.gap + offset + PCR_LEAD - self.delay * TICKS_PER_BASE) % PCR_MODULUS
+
     def count_written(self, tick, number, epoch):
         if epoch == self.datapath_epoch:
             self.counters[NET_PACKETS + number] += 1
@@ -752,14 +820,15 @@ class Chip:
         record = ((unit.decode_time % PTS_MODULUS) << 31) | ((unit.size & 0xFFF) << 19) \
             | (unit.entry_index << 6) | (unit.program << 4) | (int(unit.on_air) << 3) | (int(unit.key) << 2)
         state.records.append(record)
-        if unit.on_air and unit.program not in state.offsets:
+        if unit.on_air and unit.offset is None:
             # no PCR of the program since the last reset, so the removal time is not defined
             self.maybe_fullness = True
         elif unit.on_air:
-            offset = state.offsets[unit.program]
+            offset = unit.offset
             removal = unit.decode_time * TICKS_PER_BASE - offset + self.delay * TICKS_PER_BASE
             removal = tick + signed_modulo(removal - tick, PCR_MODULUS)
             self.last_removal = max(self.last_removal, removal)
+            self.log.append((tick, "removal", state.number, unit.decode_time, unit.size, removal))
             self.schedule(max(removal, tick), 3, self.do_removal, unit.size, self.datapath_epoch)
         state.unit = None
 
@@ -834,11 +903,25 @@ class Chip:
     def arm(self, state):
         for index in range(ENTRIES):
             state.armed[index] = state.entry(index).splice
+        if any(state.armed):
+            self.event.armed_inputs.add(state.number)
 
     def switch(self, state, index):
         state.armed[index] = False
         state.on_air[index] = (state.number == NET) != self.event.out
         self.log.append((self.now, "switch", state.number, index, state.on_air[index]))
+
+        # in-point mark of the coming input
+        coming = INS if self.event.out else NET
+        if state.number == coming and state.on_air[index] and not self.event.marked:
+            self.event.marked = True
+            state.inpoint = InPoint(self.event, coming ^ 1)
+
+        # the going input's tail, at the fall of its last armed entry
+        if not any(state.armed) and state.number in self.event.armed_inputs \
+                and state.number not in self.event.tails:
+            self.event.tails[state.number] = list(state.lookahead)
+            self.log.append((self.now, "fall", state.number, len(state.lookahead)))
 
     def check_event(self, tick):
         if self.state not in (OUT_ARMED, RETURN_ARMED):
@@ -884,6 +967,9 @@ class Chip:
                 if self.pacing and item.paced and item.packet.source == INS and self.state != IDLE \
                         and self.fullness >= self.vbv_size:
                     break
+                if item.hold is not None and item.hold.waiting():
+                    item.held = True
+                    break
                 candidates.append(item)
                 break
         self.counters[OUT_PACKETS] += 1
@@ -891,8 +977,11 @@ class Chip:
             item = min(candidates, key=lambda item: (item.stamp, item.packet.source))
             self.inputs[item.packet.source].lookahead.remove(item)
             item.grant = tick
+            item.gap = self.out_gap
+            item.departure = tick + self.timing.grant_latency + item.gap
             if self.sample_at_grant:
                 self.restamp(item)
+            item.pcr_out = self.pcr_out(item)
             for op in self.aligned:
                 if id(op) not in self.alignments and item.entry.out_pid == op.mask >> 16 \
                         and tick + self.timing.grant_latency >= op.tick:
@@ -914,11 +1003,14 @@ class Chip:
         """packets already in the output FIFO are lost; with requeue, one whose read was cut goes back"""
         for item in list(self.output):
             if not item.lost and item.grant is not None \
-                    and item.grant + self.timing.grant_latency + PACKET_SIZE > tick:
+                    and item.departure + PACKET_SIZE > tick:
                 if requeue and tick < item.grant + self.timing.read_window:
                     self.requeued.append((tick, item.key))
                     self.output.remove(item)
                     item.grant = None
+                    item.gap = None
+                    item.departure = None
+                    item.pcr_out = None
                     if item.paced:
                         # whether the pacer counts the second grant again is not specified
                         self.maybe_fullness = True
@@ -1014,6 +1106,9 @@ class CueEvent:
         self.out = out
         self.pts = pts
         self.duration = duration
+        self.armed_inputs = set()
+        self.tails = {}
+        self.marked = False
 
 
 def simulate(segments, ops, timing, pacing=True, forget_at_cue=False, sample_at_grant=True):
@@ -1041,7 +1136,7 @@ def decoder_buffer(chip, streams, pid):
     for item in streams.get(pid, []):
         if item.grant is None or item.lost:
             continue
-        departure = item.grant + chip.timing.grant_latency
+        departure = item.departure
         info = PacketInfo(item.data)
         removal = None
         if info.access_unit_boundary:

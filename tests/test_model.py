@@ -168,6 +168,8 @@ class SpliceTest(unittest.TestCase):
 
     def test_offsets_sampled_at_grant(self):
         # the insertion clock jumps 7 base units at slot 8, while slot 6 still waits for its grant
+        self.ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True, program=0)],
+                             [entry_word(0x400, 0x100, VIDEO, splice=True, program=2)])
         net_clock, ins_clock, jump = 500_000 * 300, 499_000 * 300 - 150, 7 * 300
         net, ins = [], []
         for slot in range(12):
@@ -241,7 +243,8 @@ class OutputTest(unittest.TestCase):
         ops = configure([entry_word(0x100, 0x100, VIDEO)], [])
         chip, streams = run([(0, pes_packet(0x100, 0, 5000, pcr=3_000_000))], [], ops)
         item = streams[0x100][0]
-        self.assertEqual(PacketInfo(item.data).pcr, 3_000_000)
+        # the offset rests on byte 10, which arrives 10 ticks after the sync byte
+        self.assertEqual(PacketInfo(item.data).pcr, 3_000_000 - 10)
         self.assertGreater(chip.counters[model.NULL_PACKETS], 0)
         self.assertGreater(item.grant, chip.grants[0])
 
@@ -261,6 +264,182 @@ class OutputTest(unittest.TestCase):
         self.assertEqual([item.packet.source for item in granted], [NET])
         held = [item for item in chip.output if item.packet.source == INS and item.grant is None]
         self.assertEqual(len(held), 3)
+
+
+NET_CLOCK = 500_000 * 300
+INS_CLOCK = 499_000 * 300 - 150
+ENABLES = model.OUT_ENABLE | model.NET_ENABLE | model.INS_ENABLE
+
+
+def data_packet(pid, continuity):
+    return build_packet(pid, continuity, b"\x33" * 184)
+
+
+def granted(streams):
+    return [item for items in streams.values() for item in items if item.grant is not None]
+
+
+class InPointTest(unittest.TestCase):
+    """network video and audio, insertion video, S = 660 on the network timeline"""
+
+    def setUp(self):
+        self.ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True), entry_word(0x101, 0x101, AUDIO, splice=True)],
+                             [entry_word(0x400, 0x100, VIDEO, splice=True, program=2)])
+        self.ops.append(Op(1500, model.OP_WRITE, model.CUE_PTS_LO, 660))
+
+    def streams(self, return_pts=None):
+        net = [(0, pes_packet(0x100, 0, 600, pcr=2000 + NET_CLOCK)), (1, pes_packet(0x100, 1, 660)),
+               (3, pes_packet(0x101, 0, 650)), (4, body_packet(0x101, 1)), (5, pes_packet(0x101, 2, 670))]
+        ins = [(0, pes_packet(0x400, 0, 600 - 1000, pcr=2047 + INS_CLOCK)), (2, pes_packet(0x400, 1, 665 - 1000)),
+               (3, body_packet(0x400, 2))]
+        if return_pts is not None:
+            net += [(7, pes_packet(0x100, 2, return_pts + 5)), (8, pes_packet(0x101, 3, return_pts + 8))]
+            ins += [(6, pes_packet(0x400, 3, return_pts + 2 - 1000)), (9, body_packet(0x400, 4))]
+        return net, ins
+
+    def test_insertion_waits_for_the_network_tail(self):
+        self.ops.append(Op(1600, model.OP_WRITE, model.CUE_CMD, 1))
+        net, ins = self.streams()
+        chip, streams = run(net, ins, self.ops)
+        self.assertEqual(chip.state, model.BREAK)
+        items = {item.key: item for item in granted(streams)}
+        network = [item for key, item in items.items() if key[0] == NET]
+        self.assertEqual(sorted(item.packet.index for item in network), [0, 2, 3])
+        self.assertGreater(items[(INS, 1)].grant, max(item.grant for item in network))
+        self.assertGreater(items[(INS, 2)].grant, items[(INS, 1)].grant)
+        self.assertEqual([item.key for item in chip.forwarded_items if item.inpoint], [(INS, 1)])
+        self.assertTrue(items[(INS, 1)].held)
+
+    def test_hold_stays_with_its_event(self):
+        # the return is armed when the network's last entry switches, while the insertion in-point still waits
+        self.ops.append(Op(1600, model.OP_WRITE, model.CUE_DURATION_LO, 40))
+        self.ops.append(Op(1664, model.OP_WRITE, model.CUE_CMD, 3))
+        net, ins = self.streams(return_pts=700)
+        chip, streams = run(net, ins, self.ops)
+        self.assertEqual(chip.state, model.IDLE)
+        items = {item.key: item for item in chip.forwarded_items}
+        self.assertTrue(all(item.grant is not None for item in items.values()))
+        out_tail = [items[(NET, index)] for index in (0, 2, 3)]
+        self.assertGreater(items[(INS, 1)].grant, max(item.grant for item in out_tail))
+        insertion = [item for key, item in items.items() if key[0] == INS]
+        self.assertGreater(items[(NET, 5)].grant, max(item.grant for item in insertion))
+        inpoints = sorted(key for key, item in items.items() if item.inpoint)
+        self.assertEqual(inpoints, [(NET, 5), (INS, 1)])
+
+
+class TimelineTest(unittest.TestCase):
+    def test_insertion_boundary_waits_for_both_offsets(self):
+        ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True)],
+                        [entry_word(0x400, 0x100, VIDEO, splice=True, program=2)])
+        ops.append(Op(1400, model.OP_WRITE, model.DEADLINE, 20))
+        ops.append(Op(1500, model.OP_WRITE, model.CUE_PTS_LO, 660))
+        ops.append(Op(1600, model.OP_WRITE, model.CUE_CMD, 1))
+        net = [(0, pes_packet(0x100, 0, 600, pcr=2000 + NET_CLOCK)), (1, pes_packet(0x100, 1, 660))]
+        # without an insertion offset the first boundary counts as before S, though its PTS lies far past the deadline
+        ins = [(1, pes_packet(0x400, 0, 5000)), (3, pes_packet(0x400, 1, 665 - 1000, pcr=2047 + 3 * 188 + INS_CLOCK))]
+        chip, streams = run(net, ins, ops)
+        inserted = [item for item in granted(streams) if item.packet.source == INS]
+        self.assertEqual([item.packet.index for item in inserted], [1])
+        self.assertTrue(inserted[0].inpoint)
+        self.assertEqual(PacketInfo(inserted[0].data).pts, 665)
+        self.assertFalse(chip.status & (1 << model.FORCED))
+        self.assertEqual(chip.state, model.BREAK)
+
+    def test_offset_at_byte_10(self):
+        ops = configure([entry_word(0x100, 0x100, VIDEO)], [])
+        packet = pes_packet(0x100, 0, 5000, pcr=3_000_000)
+        # a pause of 40 ticks after byte 4 moves byte 10 but not the arrival stamp
+        segments = {NET: [Segment(2000, packet[:5]), Segment(2045, packet[5:], start=False)], INS: []}
+        chip, streams = model.simulate(segments, ops, NOMINAL)
+        item = streams[0x100][0]
+        self.assertEqual(chip.inputs[NET].offsets[0], 3_000_000 - 2050)
+        self.assertEqual(PacketInfo(item.data).pcr, 3_000_000 - 50)
+        self.assertEqual(item.due, 2000 + 9 * 300)
+        self.assertEqual(item.packet.pcr_tick, 2050)
+
+    def test_removal_with_the_offset_of_the_unit_boundary(self):
+        ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True)], [])
+        ops.append(Op(10000, model.OP_READ, model.PACER_FULLNESS))
+        decode = (2000 + NET_CLOCK) // 300 + 40
+        # the next boundary jumps the time base 100 base units ahead
+        net = [(0, pes_packet(0x100, 0, decode, pcr=2000 + NET_CLOCK)), (1, body_packet(0x100, 1)),
+               (3, pes_packet(0x100, 2, decode + 30, pcr=2564 + NET_CLOCK + 30000))]
+        chip, _ = run(net, [], ops)
+        self.assertEqual(ops[-1].observed, [[3]])
+        self.assertFalse(chip.status & (1 << model.PACER_UNDERFLOW))
+        removal = [entry for entry in chip.log if entry[1] == "removal"][0]
+        self.assertEqual(removal[4], 2)
+        self.assertEqual(removal[5], decode * 300 - (NET_CLOCK - 10) + 9 * 300)
+
+
+class DuplicateTest(unittest.TestCase):
+    def test_duplicate_goes_as_unmapped(self):
+        ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True)], [])
+        first = pes_packet(0x100, 0, 600, pcr=2000 + NET_CLOCK)
+        net = [(0, first), (1, first), (2, body_packet(0x100, 1)), (3, pes_packet(0x100, 2, 610))]
+        chip, streams = run(net, [], ops)
+        self.assertEqual([item.packet.index for item in streams[0x100]], [0, 2, 3])
+        self.assertFalse(chip.status & (1 << model.CC_ERROR[NET]))
+        records = chip.inputs[NET].records
+        self.assertEqual(len(records), 1)
+        self.assertEqual((records[0] >> 19) & 0xFFF, 2)
+
+
+class DepartureTest(unittest.TestCase):
+    def test_gap_taken_at_each_grant(self):
+        ops = configure([entry_word(0x100, 0x100, VIDEO)], [])
+        ops.append(Op(5000, model.OP_WRITE, model.OUT_GAP, 40))
+        net = [(0, pes_packet(0x100, 0, 5000, pcr=2000 + NET_CLOCK)), (3, pes_packet(0x100, 1, 5010, pcr=2564 + NET_CLOCK))]
+        chip, streams = run(net, [], ops)
+        first, second = streams[0x100]
+        self.assertEqual((first.gap, second.gap), (0, 40))
+        written = 5000 + NOMINAL.write
+        spacing = [(grant, later - grant) for grant, later in zip(chip.grants, chip.grants[1:])]
+        self.assertTrue(all(step == (188 if grant < written else 228) for grant, step in spacing))
+        self.assertEqual(second.departure - second.grant, first.departure - first.grant + 40)
+        self.assertEqual(first.pcr_out - first.departure, second.pcr_out - second.departure)
+
+    def test_granted_packet_leaves_after_out_enable_falls(self):
+        ops = configure([entry_word(0x100, 0x100, VIDEO)], [])
+        net = [(0, pes_packet(0x100, 0, 5000, pcr=2000 + NET_CLOCK)), (1, body_packet(0x100, 1))]
+        chip, streams = run(net, [], ops)
+        first_grant = streams[0x100][0].grant
+        ops.append(Op(int(first_grant + 20 - NOMINAL.write), model.OP_WRITE, model.CTRL,
+                      model.NET_ENABLE | model.INS_ENABLE))
+        ops.append(Op(9000, model.OP_WRITE, model.CTRL, ENABLES))
+        chip, streams = run(net, [], ops)
+        first, second = streams[0x100]
+        self.assertEqual(first.grant, first_grant)
+        self.assertFalse(first.lost)
+        self.assertFalse([grant for grant in chip.grants if first_grant < grant < 9000 + NOMINAL.write])
+        self.assertGreater(second.grant, 9000)
+
+
+class EnableTest(unittest.TestCase):
+    def setUp(self):
+        self.ops = configure([entry_word(0x50, 0x60, DATA), entry_word(0x51, 0x61, DATA)], [])
+        self.off = model.OUT_ENABLE | model.INS_ENABLE
+
+    def test_disable_in_a_source_pause_drops_the_open_packet(self):
+        cut = data_packet(0x51, 0)
+        segments = {NET: [Segment(2000, data_packet(0x50, 0)), Segment(2188, cut[:100]),
+                          Segment(2700, cut[100:], start=False), Segment(2900, data_packet(0x50, 1))], INS: []}
+        self.ops.append(Op(2300, model.OP_WRITE, model.CTRL, self.off))
+        self.ops.append(Op(2450, model.OP_WRITE, model.CTRL, ENABLES))
+        chip, streams = model.simulate(segments, self.ops, NOMINAL)
+        self.assertEqual(sorted(streams), [0x60])
+        self.assertEqual(len(streams[0x60]), 2)
+        self.assertFalse(chip.status & (1 << model.SYNC_ERROR[NET]))
+
+    def test_disable_after_a_cut_packet_counts_no_sync_error(self):
+        # the TS reset cuts a packet at byte 30, and the input is off and on again before the next start
+        segments = {NET: [Segment(2000, data_packet(0x50, 0)[:60]), Segment(2700, data_packet(0x50, 1))], INS: []}
+        self.ops.append(Op(int(2030 - NOMINAL.write), model.OP_WRITE, model.CTRL, ENABLES | model.TS_RESET))
+        self.ops.append(Op(2240, model.OP_WRITE, model.CTRL, self.off))
+        self.ops.append(Op(2440, model.OP_WRITE, model.CTRL, ENABLES))
+        chip, streams = model.simulate(segments, self.ops, NOMINAL)
+        self.assertFalse(chip.status & (1 << model.SYNC_ERROR[NET]))
+        self.assertEqual(len(streams[0x60]), 1)
 
 
 class RegisterTest(unittest.TestCase):
