@@ -917,6 +917,17 @@ class Chip:
             self.event.marked = True
             state.inpoint = InPoint(self.event, coming ^ 1)
 
+        # At a return the network's first switch on air ends every insertion entry still armed, as a
+        # force does but without STATUS.forced, so an insertion component that stopped before S cannot
+        # hold the network's in-point.
+        if not self.event.out and state.number == NET and state.on_air[index]:
+            insertion = self.inputs[INS]
+            ended = [other for other in range(ENTRIES) if insertion.armed[other]]
+            if ended:
+                self.log.append((self.now, "cut off", INS, ended))
+            for other in ended:
+                self.switch(insertion, other)
+
         # the going input's tail, at the fall of its last armed entry
         if not any(state.armed) and state.number in self.event.armed_inputs \
                 and state.number not in self.event.tails:

@@ -326,6 +326,43 @@ class InPointTest(unittest.TestCase):
         inpoints = sorted(key for key, item in items.items() if item.inpoint)
         self.assertEqual(inpoints, [(NET, 5), (INS, 1)])
 
+    def test_return_ends_a_stopped_insertion_component(self):
+        # insertion audio sends its last boundary before the return's S = 700
+        self.ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True),
+                              entry_word(0x101, 0x101, AUDIO, splice=True)],
+                             [entry_word(0x400, 0x100, VIDEO, splice=True, program=2),
+                              entry_word(0x401, 0x101, AUDIO, splice=True, program=2)])
+        self.ops.append(Op(1500, model.OP_WRITE, model.CUE_PTS_LO, 660))
+        self.ops.append(Op(1600, model.OP_WRITE, model.CUE_DURATION_LO, 40))
+        self.ops.append(Op(1664, model.OP_WRITE, model.CUE_CMD, 3))
+        net = [(0, pes_packet(0x100, 0, 600, pcr=2000 + NET_CLOCK)), (1, pes_packet(0x100, 1, 660)),
+               (2, pes_packet(0x101, 0, 650)), (3, pes_packet(0x101, 1, 670)),
+               (7, pes_packet(0x100, 2, 705)), (8, pes_packet(0x101, 2, 708)), (9, body_packet(0x100, 3)),
+               (10, body_packet(0x101, 3))]
+        ins = [(0, pes_packet(0x400, 0, 600 - 1000, pcr=2047 + INS_CLOCK)), (1, pes_packet(0x401, 0, 662 - 1000)),
+               (2, pes_packet(0x400, 1, 665 - 1000)), (3, body_packet(0x401, 1)), (6, pes_packet(0x400, 2, 702 - 1000)),
+               (9, body_packet(0x401, 2))]
+        chip, streams = run(net, ins, self.ops)
+        self.assertEqual(chip.state, model.IDLE)
+        self.assertFalse(chip.status & (1 << model.FORCED))
+
+        # the insertion's audio falls with the network's first switch on air, and its late packet is dropped
+        items = {item.key: item for item in chip.forwarded_items}
+        inpoint = items[(NET, 4)]
+        self.assertTrue(inpoint.inpoint)
+        self.assertFalse(inpoint.hold.event.out)
+        falls = [entry[0] for entry in chip.log if entry[1] == "fall" and entry[2] == INS]
+        switches = [entry[0] for entry in chip.log if entry[1] == "switch" and entry[2] == NET and entry[4]]
+        self.assertEqual(falls[-1], switches[0])
+        self.assertNotIn((INS, 5), items)
+
+        # the network comes back whole, right behind the insertion's queued tail
+        self.assertTrue(all(item.grant is not None for item in items.values()))
+        tail = [items[(INS, index)] for index in (1, 2, 3)]
+        self.assertGreater(inpoint.grant, max(item.grant for item in tail))
+        self.assertLessEqual(inpoint.grant, max([inpoint.due] + [item.grant for item in tail]) + 188)
+        self.assertEqual([item.packet.source for item in streams[0x101]], [NET, INS, INS, NET, NET])
+
 
 class TimelineTest(unittest.TestCase):
     def test_insertion_boundary_waits_for_both_offsets(self):
