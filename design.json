@@ -64,16 +64,16 @@
     "plusargs": [
       "+test=workload",
       "+test=passthrough",
-      "+test=idle",
+      "+test=idle +next=pcr_pauses,gap_change,output_stop",
       "+test=cue_stream",
       "+test=cue_register +next=output_hold",
       "+test=pacing +next=partial_cue",
-      "+test=pes_layouts",
+      "+test=pes_layouts +next=splice_order",
       "+test=resets +next=port_reset",
-      "+test=spi",
+      "+test=spi +next=input_reenable,duplicates",
       "+test=bist +next=bist_busy",
       "+test=errors +next=enable_toggle",
-      "+test=timebase"
+      "+test=timebase +next=insertion_timebase,pacer_discontinuity"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,9 +4,10 @@ PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD := $(PROJECT)/build/bench
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 THREADS := 4
-# a run named first+second plays the second case after the first in one simulation (+next)
-TESTS := workload passthrough idle cue_stream cue_register+output_hold pacing+partial_cue pes_layouts \
-	resets+port_reset spi bist+bist_busy errors+enable_toggle timebase
+# a run named first+second+third plays the later cases after the first in one simulation (+next)
+TESTS := workload passthrough idle+pcr_pauses+gap_change+output_stop cue_stream cue_register+output_hold \
+	pacing+partial_cue pes_layouts+splice_order resets+port_reset spi+input_reenable+duplicates bist+bist_busy \
+	errors+enable_toggle timebase+insertion_timebase+pacer_discontinuity
 PERIOD_NS := 9.259
 
 KIT_MODELS := \
@@ -36,7 +37,7 @@ $(BUILD)/Velbert_tss_tb: $(RTL) $(BENCH)
 run: bench
 	@cd $(PROJECT) && status=0; for test in $(or $(TEST),$(TESTS)); do \
 		plusargs="+test=$${test%%+*}"; \
-		case $$test in *+*) plusargs="$$plusargs +next=$${test#*+}";; esac; \
+		case $$test in *+*) plusargs="$$plusargs +next=$$(echo $${test#*+} | tr + ,)";; esac; \
 		$(BUILD)/Velbert_tss_tb $$plusargs +period_ns=$(PERIOD_NS) > $(BUILD)/$$test.log 2>&1; \
 		seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(BUILD)/$$test.log); \
 		if grep -q '^BENCH PASS$$' $(BUILD)/$$test.log && ! grep -q 'BENCH FAIL\|%Error' $(BUILD)/$$test.log; then \

@@ -14,8 +14,9 @@ module elbert_tss_tb;
   localparam longint PCR_MODULUS = 64'd2576980377600;
   localparam real SPI_HALF_NS = 20.0;
   localparam int DISTURB_TICKS = 3000;
-  localparam int LEAD_TOLERANCE_TICKS = 27;
   localparam int CC_TABLE_PIDS = 32;
+  localparam logic [7:0] TAG_NET = 8'h4E;
+  localparam logic [7:0] TAG_INS = 8'h49;
 
   // Operation codes, as written by tests/gen_cases.py
   localparam logic [7:0] OP_WRITE = 8'h01;
@@ -33,6 +34,7 @@ module elbert_tss_tb;
   localparam logic [7:0] OP_END = 8'h0D;
   localparam logic [7:0] OP_RESET_IN_FRAME = 8'h0E;
   localparam logic [7:0] OP_CALIBRATE_READ = 8'h0F;
+  localparam logic [7:0] OP_FULLNESS = 8'h10;
 
   localparam logic [7:0] FLAG_STRICT = 8'h01;
   localparam logic [7:0] FLAG_DISTURB = 8'h02;
@@ -47,6 +49,7 @@ module elbert_tss_tb;
   localparam logic [7:0] ADDRESS_OUT_GAP = 8'h0F;
   localparam logic [7:0] ADDRESS_OUT_PACKETS = 8'h12;
   localparam logic [7:0] ADDRESS_NULL_PACKETS = 8'h13;
+  localparam logic [7:0] ADDRESS_PACER_FULLNESS = 8'h1A;
 
   // Pins
   logic [7:0] ts_net_data;
@@ -122,6 +125,8 @@ module elbert_tss_tb;
   int vbv_pid;
   int vbv_size;
   bit rate_figure;
+  bit tags_enabled;
+  int tag_changes_allowed;
 
   // Clocks
   // Both clocks step from one quarter-period loop so that ts_clk is exactly four core
@@ -199,6 +204,7 @@ module elbert_tss_tb;
   bit finished;
   bit verbose;
   int pcr_tolerance_ticks;
+  int lead_tolerance_ticks;
 
   task automatic fail(input string message);
     if (!failed && !finished) begin
@@ -244,6 +250,13 @@ module elbert_tss_tb;
   logic [3:0] null_cc_last;
   bit clock_valid [MAX_PIDS];
   longint clock_offset [MAX_PIDS];
+  bit departure_valid [MAX_PIDS];
+  longint departure_reference [MAX_PIDS];
+  longint departure_worst;
+  bit digest_valid [MAX_PIDS];
+  longint digest_last [MAX_PIDS];
+  logic [7:0] tag_last [MAX_PIDS];
+  int tag_changes [MAX_PIDS];
   bit pcr_valid;
   longint pcr_lead;
   longint pcr_reference_tick;
@@ -264,6 +277,8 @@ module elbert_tss_tb;
   bit output_enabled;
   longint output_disabled_at;
   int out_gap;
+  int gap_before;
+  longint gap_changed_at;
   bit mbist_level;
   longint mbist_low_since;
   longint window_start;
@@ -443,6 +458,24 @@ module elbert_tss_tb;
     return -1;
   endfunction
 
+  function automatic string stream_name(input logic [7:0] tag);
+    return tag == TAG_NET ? "network" : "insertion";
+  endfunction
+
+  // Content of a packet less its continuity counter and PCR, which the chip rewrites
+  function automatic longint packet_digest();
+    longint digest;
+    bit has_pcr;
+    has_pcr = packet[3][5] && packet[4] >= 8'd7 && packet[5][4];
+    digest = 64'hCBF29CE484222325;
+    for (int position = 1; position < PACKET_BYTES; position++) begin
+      if (!(has_pcr && position >= 6 && position <= 11)) begin
+        digest = (digest ^ longint'(position == 3 ? {packet[3][7:4], 4'd0} : packet[position])) * 64'h100000001B3;
+      end
+    end
+    return digest;
+  endfunction
+
   task automatic check_packet();
     int pid;
     int index;
@@ -451,6 +484,7 @@ module elbert_tss_tb;
     int first_mismatch_position;
     int first_expected;
     bit has_payload;
+    longint digest;
     pid = {packet[1][4:0], packet[2]};
     seen_packets++;
     if (pid == 13'h1FFF) begin
@@ -479,6 +513,39 @@ module elbert_tss_tb;
     if (index < 0) begin
       fail($sformatf("packet on PID 0x%h, which the model never sends", pid));
       return;
+    end
+
+    // The packets of the two inputs on one PID change over once at each splice, never back and forth
+    if (tags_enabled && packet[3][4]) begin
+      if (packet[187] !== TAG_NET && packet[187] !== TAG_INS) begin
+        fail($sformatf("PID 0x%h: packet sent at tick %0d has no stream tag (last byte %h)", pid, packet_tick,
+                       packet[187]));
+        return;
+      end
+      if (tag_last[index] != 8'd0 && packet[187] != tag_last[index]) begin
+        tag_changes[index]++;
+        if (tag_changes[index] > tag_changes_allowed) begin
+          fail($sformatf("PID 0x%h: %s packet sent at tick %0d after %s packets, change of input %0d where the case has %0d splices",
+                         pid, stream_name(packet[187]), packet_tick, stream_name(tag_last[index]), tag_changes[index],
+                         tag_changes_allowed));
+          return;
+        end
+      end
+      tag_last[index] = packet[187];
+    end
+
+    // A copy of the packet before on the PID must not leave as new data under the next counter value
+    has_payload = packet[3][4];
+    digest = packet_digest();
+    if (has_payload && digest_valid[index] && digest == digest_last[index] && cc_valid[index]
+        && packet[3][3:0] != cc_last[index]) begin
+      fail($sformatf("PID 0x%h: packet sent at tick %0d repeats the one before it with continuity counter %0d after %0d",
+                     pid, packet_tick, packet[3][3:0], cc_last[index]));
+      return;
+    end
+    if (has_payload) begin
+      digest_valid[index] = 1'b1;
+      digest_last[index] = digest;
     end
 
     // Sequence against the model, skipping packets that a reset may have lost
@@ -535,7 +602,6 @@ module elbert_tss_tb;
     end
 
     // Continuity counter, regenerated per output PID
-    has_payload = packet[3][4];
     table_lookup(pid);
     if (cc_valid[index]) begin
       if (has_payload && packet[3][3:0] != cc_last[index] + 4'd1) begin
@@ -562,6 +628,25 @@ module elbert_tss_tb;
       longint error;
       longint expected_lead;
       pcr = read_pcr(packet[6], packet[7], packet[8], packet[9], packet[10], packet[11]);
+
+      // Departure of byte 10 against the PID's first PCR, taken again at a flagged discontinuity. DELAY
+      // moves every PCR by design.
+      error = signed_modulo(pcr - (packet_tick + 10) + 300 * longint'(delay), PCR_MODULUS);
+      if (!departure_valid[index] || packet[5][7]) begin
+        departure_valid[index] = 1'b1;
+        departure_reference[index] = error;
+      end
+      error = signed_modulo(error - departure_reference[index], PCR_MODULUS);
+      if (error < 0) begin
+        error = -error;
+      end
+      if (error > departure_worst) begin
+        departure_worst = error;
+      end
+      if (error > pcr_tolerance_ticks) begin
+        fail($sformatf("PID 0x%h: PCR of the packet sent at tick %0d is %0d ticks off the departure of its byte 10, against the first PCR on the PID (%0d allowed)",
+                       pid, packet_tick, error, pcr_tolerance_ticks));
+      end
       clock_valid[index] = 1'b1;
       clock_offset[index] = signed_modulo(pcr - packet_tick, PCR_MODULUS);
       reference = read_pcr(expect_bytes[expected * PACKET_BYTES + 6], expect_bytes[expected * PACKET_BYTES + 7],
@@ -576,11 +661,11 @@ module elbert_tss_tb;
         pcr_lead = error;
         pcr_reference_tick = packet_tick;
         // the specification puts the PCR bytes about 75 ticks after the grant, a lead of 825 ticks.
-        // The OUT_GAP idle cycles before the packet also lie between grant and departure.
-        expected_lead = 825 - 300 * longint'(delay) - longint'(out_gap);
-        if (error + 6 > expected_lead + LEAD_TOLERANCE_TICKS || error + 6 < expected_lead - LEAD_TOLERANCE_TICKS) begin
+        // The OUT_GAP idle cycles before the packet are in the PCR as well as in the departure.
+        expected_lead = 825 - 300 * longint'(delay);
+        if (error + 6 > expected_lead + lead_tolerance_ticks || error + 6 < expected_lead - lead_tolerance_ticks) begin
           fail($sformatf("PID 0x%h: PCR of the packet sent at tick %0d differs from the input clock by %0d ticks at its PCR bytes, expected %0d within %0d",
-                         pid, packet_tick, error + 6, expected_lead, LEAD_TOLERANCE_TICKS));
+                         pid, packet_tick, error + 6, expected_lead, lead_tolerance_ticks));
         end
       end
       error = error - pcr_lead;
@@ -654,6 +739,19 @@ module elbert_tss_tb;
     end
   endtask
 
+  // packets of the units that the decoder took out in the last window ticks
+  function automatic int recently_removed(input longint window);
+    int packets;
+    packets = 0;
+    for (int unit = unit_head - 1; unit >= 0 && unit >= unit_tail - MAX_UNITS; unit--) begin
+      if (unit_removal[unit % MAX_UNITS] <= tick - window) begin
+        break;
+      end
+      packets += unit_packets[unit % MAX_UNITS];
+    end
+    return packets;
+  endfunction
+
   task automatic decoder_removals();
     while (unit_tail > unit_head && unit_removal[unit_head % MAX_UNITS] <= tick) begin
       decoder_level -= unit_packets[unit_head % MAX_UNITS];
@@ -708,7 +806,9 @@ module elbert_tss_tb;
         fail($sformatf("output packet starts with %h", ts_out_data));
         return;
       end
-      if (gap_valid && !disturbed() && gap_count != out_gap) begin
+      // a packet granted before an OUT_GAP write still has the old gap ahead of it
+      if (gap_valid && !disturbed() && gap_count != out_gap
+          && !(gap_count == gap_before && tick < gap_changed_at + 2 * (PACKET_BYTES + 256))) begin
         fail($sformatf("%0d idle cycles between output packets, OUT_GAP is %0d", gap_count, out_gap));
         return;
       end
@@ -949,12 +1049,14 @@ module elbert_tss_tb;
           delay = int'(data[15:0]);
         end
         if (address == ADDRESS_OUT_GAP) begin
+          gap_before = out_gap;
+          gap_changed_at = tick;
           out_gap = int'(data[7:0]);
         end
+        // a packet granted before the disable still follows the one ahead of it after OUT_GAP cycles
         if (address == ADDRESS_CTRL && output_enabled && !data[0]) begin
           output_enabled = 1'b0;
           output_disabled_at = tick;
-          gap_valid = 1'b0;
         end
       end
       OP_READ: begin
@@ -972,7 +1074,12 @@ module elbert_tss_tb;
         if (verbose) begin
           $display("bench: tick %0d %s: register 0x%h reads %0d", tick, label, address, value);
         end
-        if (value < data || value > mask) begin
+        if (address == ADDRESS_PACER_FULLNESS) begin
+          if (int'(signed'(value[12:0])) < int'(data) || int'(signed'(value[12:0])) > int'(mask)) begin
+            fail($sformatf("%s: PACER_FULLNESS reads %0d, expected %0d to %0d", label, int'(signed'(value[12:0])),
+                           int'(data), int'(mask)));
+          end
+        end else if (value < data || value > mask) begin
           fail($sformatf("%s: register 0x%h reads %0d, expected %0d to %0d", label, address, value, data,
                          mask));
         end
@@ -1104,6 +1211,35 @@ module elbert_tss_tb;
                    value === data ? "stream" : "register", calibration_try, calibration_low, calibration_high);
         end
       end
+      // The pacer counts a packet at its grant, some 60 ticks before the decoder buffer, and takes a unit
+      // off F when the time base reaches its removal time, which the output clock's lead puts about 840
+      // ticks after the decoder's. F may therefore exceed the buffer by data packets and by the units
+      // that the decoder took out in the last param ticks, and never falls below it.
+      OP_FULLNESS: begin
+        int low;
+        int high;
+        int fullness;
+        low = decoder_level;
+        high = decoder_level + recently_removed(longint'(param));
+        spi_read(ADDRESS_PACER_FULLNESS, value);
+        fullness = int'(signed'(value[12:0]));
+        if (decoder_level < low) begin
+          low = decoder_level;
+        end
+        if (decoder_level + recently_removed(longint'(param)) > high) begin
+          high = decoder_level + recently_removed(longint'(param));
+        end
+        if (verbose) begin
+          $display("bench: tick %0d %s: PACER_FULLNESS %0d, decoder buffer %0d to %0d", tick, label, fullness, low,
+                   high);
+        end
+        if (!vbv_enabled) begin
+          fail($sformatf("%s: the case names no PID for the decoder buffer", label));
+        end else if (fullness < low || fullness > high + int'(data)) begin
+          fail($sformatf("%s: PACER_FULLNESS reads %0d, the decoder buffer of PID 0x%h holds %0d to %0d packets (%0d more allowed)",
+                         label, fullness, vbv_pid, low, high, data));
+        end
+      end
       OP_END: begin
         finish_run();
       end
@@ -1122,7 +1258,8 @@ module elbert_tss_tb;
     end
     $display("bench: %0d packets matched the model on %0d PIDs, %0d optional packets absent, %0d cut",
              matched_packets, pid_count, skipped_optional, cut_packets);
-    $display("bench: worst PCR departure error %0d ticks", pcr_worst);
+    $display("bench: worst PCR departure error %0d ticks against the model, %0d ticks against byte 10", pcr_worst,
+             departure_worst);
     if (vbv_enabled) begin
       $display("bench: decoder buffer of PID 0x%h peaked at %0d packets (VBV_SIZE %0d)", vbv_pid,
                decoder_worst, vbv_size);
@@ -1194,6 +1331,9 @@ module elbert_tss_tb;
     in_packet = 1'b0;
     gap_valid = 1'b0;
     gap_count = 0;
+    gap_before = 0;
+    gap_changed_at = 0;
+    departure_worst = 0;
     unit_head = 0;
     unit_tail = 0;
     unit_open = 1'b0;
@@ -1224,6 +1364,12 @@ module elbert_tss_tb;
       cc_last[index] = '0;
       clock_valid[index] = 1'b0;
       clock_offset[index] = 0;
+      departure_valid[index] = 1'b0;
+      departure_reference[index] = 0;
+      digest_valid[index] = 1'b0;
+      digest_last[index] = 0;
+      tag_last[index] = 8'd0;
+      tag_changes[index] = 0;
     end
   endtask
 
@@ -1251,6 +1397,8 @@ module elbert_tss_tb;
     vbv_pid = int'(config_words[6][12:0]);
     vbv_size = int'(config_words[7]);
     rate_figure = config_words[8][0];
+    tags_enabled = config_words[9][0];
+    tag_changes_allowed = int'(config_words[10]);
     for (int index = 0; index < MAX_OPS; index++) begin
       ops[index] = '0;
     end
@@ -1274,23 +1422,33 @@ module elbert_tss_tb;
   endtask
 
   // Main sequence
-  // A run takes +test and optionally +next, a second case played after the first in the same
-  // simulation. Between the two the chip is reset through rst_n and the tick count starts again,
-  // so the second case sees the same clock phases and reset as in a run of its own.
+  // A run takes +test and optionally +next, a comma-separated list of cases played after the first in
+  // the same simulation. Between two cases the chip is reset through rst_n and the tick count starts
+  // again, so each case sees the same clock phases and reset as in a run of its own.
   initial begin
     string name;
+    int first;
     core_cycles = 0;
     verbose = $test$plusargs("verbose");
     // 500 ns of ISO/IEC 13818-1 is 13.5 ticks of 27 MHz
     if (!$value$plusargs("pcr_tolerance_ticks=%d", pcr_tolerance_ticks)) begin
       pcr_tolerance_ticks = 13;
     end
+    if (!$value$plusargs("lead_tolerance_ticks=%d", lead_tolerance_ticks)) begin
+      lead_tolerance_ticks = 27;
+    end
     if (!$value$plusargs("test=%s", name)) begin
       name = "workload";
     end
     case_names.push_back(name);
     if ($value$plusargs("next=%s", name)) begin
-      case_names.push_back(name);
+      first = 0;
+      for (int position = 0; position <= name.len(); position++) begin
+        if (position == name.len() || name[position] == ",") begin
+          case_names.push_back(name.substr(first, position - 1));
+          first = position + 1;
+        end
+      end
     end
 
     for (case_number = 0; case_number < case_names.size(); case_number++) begin

@@ -7,8 +7,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 
 from transport import (  # noqa: E402
-    NULL_PID, PACKET_SIZE, PTS_MODULUS, TICKS_PER_BASE,
-    build_packet, payload_room, pes_header, picture_header,
+    NULL_PID, PACKET_SIZE, PCR_MODULUS, PTS_MODULUS, TICKS_PER_BASE,
+    PacketInfo, build_packet, encode_pcr, payload_room, pes_header, picture_header,
 )
 
 VIDEO_PATTERN = [("I", 10), ("P", 4), ("B", 2), ("B", 2), ("P", 4), ("B", 2), ("B", 2)]
@@ -208,3 +208,155 @@ def build_data(component, rng):
                 component.continuity = (component.continuity + 1) % 16
         output.append((tick, data))
     return output
+
+
+class SlotGrid:
+    """one input at one byte per ts_clk: packets on a grid of 188-tick slots, null packets in the free ones"""
+
+    def __init__(self, first_tick, count):
+        self.first_tick = first_tick
+        self.count = count
+        self.slots = {}
+        self.pauses = {}
+        self.silent = set()
+        self.null_continuity = 0
+
+    def tick(self, slot):
+        return self.first_tick + slot * PACKET_SIZE
+
+    def free_slot(self, tick):
+        slot = max(0, -(-(tick - self.first_tick) // PACKET_SIZE))
+        while slot in self.slots or slot in self.silent:
+            slot += 1
+        if slot >= self.count:
+            raise ValueError("no free slot at or after tick %d" % tick)
+        return slot
+
+    def place(self, slot, data):
+        if slot in self.slots:
+            raise ValueError("slot %d is taken" % slot)
+        self.slots[slot] = data
+
+    def pause(self, slot, position, length):
+        """a pause of length ticks ahead of byte position of the packet in slot, which the next slot
+        makes room for by sending nothing"""
+        if slot + 1 in self.slots or length >= PACKET_SIZE:
+            raise ValueError("no room for a pause after slot %d" % slot)
+        self.pauses[slot] = [(position, length)]
+        self.silent.add(slot + 1)
+
+    def packets(self):
+        """(tick, bytes) for every slot that sends, and the pauses by packet number"""
+        stream = []
+        pauses = {}
+        for slot in range(self.count):
+            if slot in self.silent:
+                continue
+            data = self.slots.get(slot)
+            if data is None:
+                data = build_packet(NULL_PID, self.null_continuity, b"")
+                self.null_continuity = (self.null_continuity + 1) % 16
+            if slot in self.pauses:
+                pauses[len(stream)] = self.pauses[slot]
+            stream.append((self.tick(slot), data))
+        return stream, pauses
+
+
+class Clock:
+    """a program clock, PCR = tick + clock, that may jump to a new time base at given ticks"""
+
+    def __init__(self, clock, jumps=()):
+        self.steps = sorted([(float("-inf"), clock)] + list(jumps))
+
+    def at(self, tick):
+        value = self.steps[0][1]
+        for begin, clock in self.steps:
+            if tick >= begin:
+                value = clock
+        return value
+
+
+class UnitStream:
+    """access units of one PES stream at a fixed PTS interval, each in consecutive free slots
+
+    Unit k is presented interval x k base units after the first, on the clock in force when its
+    first packet arrives, decode_delay ticks after that arrival. With pcr set, the first packet of
+    every unit carries the program clock. A clock jump sets discontinuity_indicator on the first PCR
+    of the new time base.
+    """
+
+    def __init__(self, pid, kind, stream_id, clock, decode_delay, interval, sizes, tag=None, pcr=False,
+                 continuity=0, key_every=4):
+        self.pid = pid
+        self.kind = kind
+        self.stream_id = stream_id
+        self.clock = clock
+        self.decode_delay = decode_delay
+        self.interval = interval
+        self.sizes = sizes
+        self.tag = tag
+        self.pcr = pcr
+        self.continuity = continuity
+        self.key_every = key_every
+        self.units = []
+
+    def place(self, grid, rng, first_tick, count, pauses=None, repeats=()):
+        """pauses maps a unit number to (byte position, ticks) of a pause ahead of that byte of its first
+        packet; repeats lists (unit, packet) to send twice in a row"""
+        pauses = pauses or {}
+        clock_base = None
+        for number in range(count):
+            nominal = first_tick + number * self.interval * TICKS_PER_BASE
+            slot = grid.free_slot(nominal)
+            tick = grid.tick(slot)
+            clock = self.clock.at(tick)
+            if clock_base is None or clock != clock_base[0]:
+                # PTS restart from the new time base, on the same grid of intervals
+                clock_base = (clock, (nominal + self.decode_delay + clock) // TICKS_PER_BASE - number * self.interval)
+                discontinuity = number > 0
+            else:
+                discontinuity = False
+            pts = (clock_base[1] + number * self.interval) % PTS_MODULUS
+            size = self.sizes[number % len(self.sizes)]
+            self.units.append((tick, pts, size))
+            for position in range(size):
+                if position > 0:
+                    slot = grid.free_slot(grid.tick(slot) + 1)
+                tick = grid.tick(slot)
+                pause = pauses.get(number) if position == 0 else None
+                data = self.packet(rng, number, position, tick, pts, clock, discontinuity, pause)
+                grid.place(slot, data)
+                if pause is not None:
+                    grid.pause(slot, *pause)
+                if (number, position) in repeats:
+                    # a duplicate repeats every byte but a PCR, which gives its own time (ISO/IEC 13818-1, 2.4.3.3)
+                    slot = grid.free_slot(tick + 1)
+                    repeat = bytearray(data)
+                    if PacketInfo(data).pcr is not None:
+                        repeat[6:12] = encode_pcr(grid.tick(slot) + clock)
+                    grid.place(slot, bytes(repeat))
+        return self
+
+    def packet(self, rng, number, position, tick, pts, clock, discontinuity, pause):
+        pcr = None
+        if self.pcr and position == 0:
+            # the PCR gives the clock at byte 10, which a pause ahead of it makes later
+            delay = pause[1] if pause is not None and pause[0] <= 10 else 0
+            pcr = (tick + clock + delay) % PCR_MODULUS
+        room = payload_room(None, pcr)
+        payload = b""
+        if position == 0:
+            payload = pes_header(self.stream_id, pts)
+            if self.kind == "video":
+                picture = "I" if number % self.key_every == 0 else "P"
+                payload += picture_header(PICTURE_TYPES[picture], number % 1024)
+        payload += filler(rng, room - len(payload))
+        if self.tag is not None:
+            payload = payload[:room - 1] + bytes([self.tag])
+        data = bytearray(build_packet(self.pid, self.continuity, payload, pusi=position == 0, pcr=pcr,
+                                      random_access=position == 0 and self.kind == "video"
+                                      and number % self.key_every == 0))
+        if discontinuity and pcr is not None:
+            data[5] |= 0x80
+        self.continuity = (self.continuity + 1) % 16
+        return bytes(data)
