@@ -37,7 +37,7 @@ $(BUILD)/Velbert_tss_tb: $(RTL) $(BENCH)
 run: bench
 	@cd $(PROJECT) && status=0; for test in $(or $(TEST),$(TESTS)); do \
 		plusargs="+test=$${test%%+*}"; \
-		case $$test in *+*) plusargs="$$plusargs +next=$$(echo $${test#*+} | tr + ,)";; esac; \
+		case $$test in *+*) plusargs="$$plusargs +next=$${test#*+}";; esac; \
 		$(BUILD)/Velbert_tss_tb $$plusargs +period_ns=$(PERIOD_NS) > $(BUILD)/$$test.log 2>&1; \
 		seconds=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $(BUILD)/$$test.log); \
 		if grep -q '^BENCH PASS$$' $(BUILD)/$$test.log && ! grep -q 'BENCH FAIL\|%Error' $(BUILD)/$$test.log; then \

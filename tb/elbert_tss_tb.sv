@@ -1422,8 +1422,8 @@ module elbert_tss_tb;
   endtask
 
   // Main sequence
-  // A run takes +test and optionally +next, a comma-separated list of cases played after the first in
-  // the same simulation. Between two cases the chip is reset through rst_n and the tick count starts
+  // A run takes +test and optionally +next, a list of cases (separated by commas or plus signs) played
+  // after the first in the same simulation. Between two cases the chip is reset through rst_n and the tick count starts
   // again, so each case sees the same clock phases and reset as in a run of its own.
   initial begin
     string name;
@@ -1444,7 +1444,7 @@ module elbert_tss_tb;
     if ($value$plusargs("next=%s", name)) begin
       first = 0;
       for (int position = 0; position <= name.len(); position++) begin
-        if (position == name.len() || name[position] == ",") begin
+        if (position == name.len() || name[position] == "," || name[position] == "+") begin
           case_names.push_back(name.substr(first, position - 1));
           first = position + 1;
         end
