@@ -4,8 +4,9 @@
 set -u
 out=$1
 shift
-runs=${*:-workload passthrough idle cue_stream cue_register+output_hold pacing+partial_cue pes_layouts \
-  resets+port_reset spi bist+bist_busy errors+enable_toggle timebase}
+runs=${*:-workload passthrough idle+pcr_pauses+gap_change+output_stop cue_stream cue_register+output_hold \
+  pacing+partial_cue pes_layouts+splice_order resets+port_reset spi+input_reenable+duplicates bist+bist_busy \
+  errors+enable_toggle timebase+insertion_timebase+pacer_discontinuity}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 mkdir -p "$out"
 
