@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""SRAM macro power of one load state from the bench's clock-edge counts and the macros' typical Liberty."""
+"""SRAM macro power of one load state from the bench's clock-edge counts and the macros' Liberty of the corner."""
 
 import argparse
 import itertools

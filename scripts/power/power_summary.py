@@ -11,7 +11,7 @@ STATES = (("full", "workload"), ("partial", "passthrough"), ("idle", "idle"))
 PARTIAL_LIMIT_PCT = 55.0
 IDLE_LIMIT_PCT = 15.0
 IR_LIMIT_PCT = 1.6
-SUPPLY_V = 1.2
+SUPPLY_V = {"slow": 1.08, "typ": 1.2}
 # transitions per second of a flop clock pin on every edge of core_clk, less 1%
 FREE_RUNNING_DENSITY = 0.99 * 2 / 9.259e-9
 UNITS_SHOWN = 8
@@ -37,7 +37,7 @@ def family_of(unit):
     return re.sub(r"_(net|ins)(_\d+)?$", "_*", family)
 
 
-def read_state(directory, test):
+def read_state(directory, test, corner):
     with open("%s/%s.power.json" % (directory, test)) as report:
         groups = json.load(report)
     for name in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
@@ -46,9 +46,11 @@ def read_state(directory, test):
     with open("%s/%s.analysis.log" % (directory, test)) as analysis_log:
         log = analysis_log.read()
     annotation = re.search(r"^ANNOTATION \S+ (\d+) of (\d+) pins \(([\d.]+)%\), (\d+) rows without a pin", log, re.M)
-    analysis = re.search(r"^ANALYSIS \S+ (routed|estimate)", log, re.M)
+    analysis = re.search(r"^ANALYSIS \S+ (routed|estimate) (\S+)$", log, re.M)
     if not annotation or not analysis:
         sys.exit("power_summary: %s.analysis.log has no ANNOTATION or ANALYSIS line" % test)
+    if analysis.group(2) != corner:
+        sys.exit("power_summary: %s.analysis.log is at %s, not %s" % (test, analysis.group(2), corner))
     drops = {}
     for net, worst in re.findall(r"^Net\s+: (\S+)$[^#]*?^Worstcase IR drop: (\S+) V", log, re.M):
         drops[net] = float(worst)
@@ -120,16 +122,19 @@ def main():
     parser.add_argument("directory")
     parser.add_argument("--design", required=True, choices=("placed", "synth"), help="what was analysed")
     parser.add_argument("--sim", required=True, choices=("netlist", "rtl"), help="what the bench ran on")
+    parser.add_argument("--corner", required=True, choices=("slow", "typ"),
+                        help="the targets are judged at slow; typical figures are printed without checks")
     args = parser.parse_args()
+    supply = SUPPLY_V[args.corner]
 
     figures = {}
     for state, test in STATES:
-        figures[state] = read_state(args.directory, test)
+        figures[state] = read_state(args.directory, test, args.corner)
         figures[state]["core_mw"] = figures[state]["cells_mw"] + figures[state]["macros_mw"]
 
     estimate = args.design != "placed" or args.sim != "netlist" or not all(figures[state]["routed"]
                                                                                for state, _ in STATES)
-    note = " estimate" if estimate else ""
+    note = (" estimate" if estimate else "") + " at %s" % args.corner
     for state, test in STATES:
         row = figures[state]
         print("POWER %s cells_mw %.3f macros_mw %.3f core_mw %.3f pads_mw %.3f total_mw %.3f "
@@ -162,7 +167,7 @@ def main():
               % (state, free, flops, free_mw, gates, gates_mw))
     for state, test in STATES:
         for net, drop in sorted(figures[state]["drops"].items()):
-            print("IR %s %s worst_mv %.3f pct %.3f" % (state, net, drop * 1e3, 100.0 * drop / SUPPLY_V))
+            print("IR %s %s worst_mv %.3f pct %.3f of %g V" % (state, net, drop * 1e3, 100.0 * drop / supply, supply))
 
     full = figures["full"]
     partial_pct = 100.0 * figures["partial"]["core_mw"] / full["core_mw"]
@@ -173,7 +178,7 @@ def main():
     )
     rails = figures["full"]["drops"]
     if set(rails) == {"VDD", "VSS"}:
-        checks += (("ir_drop_full", 100.0 * max(rails.values()) / SUPPLY_V, IR_LIMIT_PCT),)
+        checks += (("ir_drop_full", 100.0 * max(rails.values()) / supply, IR_LIMIT_PCT),)
     else:
         checks += (("ir_drop_full", None, IR_LIMIT_PCT),)
     failed = set()
@@ -184,7 +189,9 @@ def main():
                   % (name, limit, "no placed database" if args.design != "placed" else "see the analysis logs"))
             continue
         verdict = "PASS" if value <= limit else "FAIL"
-        if verdict == "FAIL":
+        if args.corner != "slow":
+            verdict = "INFO"
+        elif verdict == "FAIL":
             failed.add(name)
         print("CHECK %s %s %s %s%s" % (name, verdict, "%.3f" % value if value < 10 else "%.1f" % value,
                                       "%g" % limit, note))

@@ -1,15 +1,31 @@
-# Power of one load state at typ_1p20V_25C from its simulated activity
+# Power and static IR drop of one load state at one corner from its simulated activity
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set macros {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 set state $::env(POWER_STATE)
 set out $::env(POWER_OUT)
 set design $::env(POWER_DESIGN)
+set corner $::env(POWER_CORNER)
 
-# Typical views
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+# Views of the corner
+switch $corner {
+  slow {
+    set cells slow_1p08V_125C
+    set pads slow_1p08V_3p0V_125C
+    set supply 1.08
+  }
+  typ {
+    set cells typ_1p20V_25C
+    set pads typ_1p2V_3p3V_25C
+    set supply 1.2
+  }
+  default {
+    error "no views for corner $corner"
+  }
+}
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
+read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pads.lib
 foreach macro $macros {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
+  read_liberty $kit/sg13g2_sram/lib/${macro}_$cells.lib
 }
 
 # Placed or routed database, or the synthesized netlist without wires
@@ -37,13 +53,17 @@ if {[file extension $design] eq ".odb"} {
 set clock_tree_built [expr {[file extension $design] eq ".odb" && $::env(POWER_STAGE) ni {place ""}}]
 read_sdc $::env(FLOW_ROOT)/constraints/func.sdc
 
-# Parasitics: the flow's typical SPEF of the routed database, else extracted here, else from placement
+# Parasitics: the flow's SPEF of the corner for the routed database, else extracted here, else from placement
 if {$routed && [file exists $::env(POWER_SPEF)]} {
   read_spef $::env(POWER_SPEF)
 } elseif {$routed} {
   set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   define_process_corner -ext_model_index 0 $rules
   extract_parasitics -ext_model_file $rules
+  # as the flow's extraction, which writes the slow SPEF with 12% more capacitance
+  if {$corner eq "slow"} {
+    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  }
 } elseif {[file extension $design] eq ".odb"} {
   source $::env(FLOW_ROOT)/flow/parasitics.tcl
   estimate_parasitics -placement
@@ -174,11 +194,11 @@ if {[file extension $design] eq ".odb"} {
     }
   }
   close $lef
-  set_pdnsim_net_voltage -net VDD -voltage 1.2
+  set_pdnsim_net_voltage -net VDD -voltage $supply
   set_pdnsim_net_voltage -net VSS -voltage 0.0
   foreach net {VDD VSS} {
     analyze_power_grid -net $net -voltage_file $out/$state.$net.voltage.csv
   }
 }
 file rename -force $out/$state.power.json.partial $out/$state.power.json
-puts [format "ANALYSIS %s %s" $state [expr {$routed ? "routed" : "estimate"}]]
+puts [format "ANALYSIS %s %s %s" $state [expr {$routed ? "routed" : "estimate"}] $corner]

@@ -21,9 +21,11 @@ PERIOD_NS = {"core_clk": 9.259, "ts_clk": 37.037, "spi_sclk": 40.0}
 CLOCK_PORTS = ("core_clk", "ts_clk", "spi_sclk")
 SCOPE = ["power_top", "bench", "dut"]
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/nonexistent"), "ihp-sg13g2", "libs.ref")
-CELL_LIB = KIT + "/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-IO_LIB = KIT + "/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"
-MACRO_LIB = KIT + "/sg13g2_sram/lib/%s_typ_1p20V_25C.lib"
+CORNERS = {"slow": ("slow_1p08V_125C", "slow_1p08V_3p0V_125C"), "typ": ("typ_1p20V_25C", "typ_1p2V_3p3V_25C")}
+CELL_LIB = KIT + "/sg13g2_stdcell/lib/sg13g2_stdcell_%s.lib"
+IO_LIB = KIT + "/sg13g2_io/lib/sg13g2_io_%s.lib"
+MACRO_LIB = KIT + "/sg13g2_sram/lib/%s_%s.lib"
+CORNER = "slow"
 MACRO_TOLERANCE = 0.01
 
 # Units in table order: name, instance prefixes below u_core/, side
@@ -151,11 +153,11 @@ def unit_of(instance):
 
 class Design:
     def __init__(self, directory):
-        outputs = output_pins(CELL_LIB)
-        outputs.update(output_pins(IO_LIB))
+        outputs = output_pins(CELL_LIB % CORNERS[CORNER][0])
+        outputs.update(output_pins(IO_LIB % CORNERS[CORNER][1]))
         for macro in ("RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist",
                       "RM_IHPSG13_1P_512x32_c2_bm_bist"):
-            outputs.update(output_pins(MACRO_LIB % macro))
+            outputs.update(output_pins(MACRO_LIB % (macro, CORNERS[CORNER][0])))
         self.cells, self.connections = read_netlist(os.path.join(directory, "netlist.v"))
         self.driver = {}
         self.loads = defaultdict(list)
@@ -570,8 +572,8 @@ def check_gated_nets(design, directory, lines):
 
 
 def access_energy(cell):
-    """Read and write energy per A_CLK edge in pJ from the typical Liberty, by its `when` groups."""
-    path = MACRO_LIB % cell
+    """Read and write energy per A_CLK edge in pJ from the corner's Liberty, by its `when` groups."""
+    path = MACRO_LIB % (cell, CORNERS[CORNER][0])
     with open(path) as liberty:
         text = liberty.read()
     found = re.search(r"pin\s*\(\s*A_CLK\s*\)\s*\{(.*?)\n\s*pin\s*\(", text, re.S)
@@ -591,7 +593,7 @@ def access_energy(cell):
 
 
 def check_macros(directory, lines):
-    lines.append("Check B, SRAM macro power against access counts times the typical Liberty energy")
+    lines.append("Check B, SRAM macro power against access counts times the %s Liberty energy" % CORNER)
     lines.append("  %-7s %-36s %10s %10s %9s %9s %9s %7s" % ("state", "macro", "reads/s", "writes/s", "access",
                                                             "reported", "total", "ratio"))
     problems = []
@@ -715,7 +717,7 @@ def unit_table(design, directory, lines):
             if found and found.group(1) in summary:
                 summary[found.group(1)]["printed"] = float(found.group(2))
 
-    lines.append("Units (mW, typical corner). Cells are the unit's own cells and the repair buffers on its nets,")
+    lines.append("Units (mW, " + CORNER + " corner). Cells are the unit's own cells and the repair buffers on its nets,")
     lines.append("flops included with their clock pins. Clock is the tree cells and gates whose sinks all lie in the")
     lines.append("unit. Macros are the SRAM figures from the edge counts.")
     header = "%-40s %6s %5s" % ("unit", "cells", "clock") + "".join(
@@ -1013,8 +1015,11 @@ def main():
     parser.add_argument("--dir", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "../../build/power"))
     parser.add_argument("--out")
     parser.add_argument("--fault", choices=("saif", "macros", "summary"))
+    parser.add_argument("--corner", choices=tuple(CORNERS), default="slow")
     parser.add_argument("--run", help="name of the power run, else taken from design.key")
     args = parser.parse_args()
+    global CORNER
+    CORNER = args.corner
     directory = os.path.abspath(args.dir)
 
     if args.fault:
