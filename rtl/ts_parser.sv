@@ -470,6 +470,28 @@ module ts_parser #(
     logic        cue_candidate;
     logic        cue_complete;
     logic [32:0] pts_adjustment;
+    logic [3:0]  cue_continuity;
+    logic [12:0] cue_continuity_pid;
+    logic        cue_continuity_seen;
+    logic        cue_repeat;
+
+    // Continuity of the cue PID
+    // A payload packet that repeats the cue PID's last counter is a duplicate, which carries
+    // no new section, so its cue is not taken a second time.
+    assign cue_repeat = cue_continuity_seen && cue_continuity_pid == pid && byte_data[4]
+                        && byte_data[3:0] == cue_continuity;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cue_continuity <= 4'd0;
+        cue_continuity_pid <= 13'd0;
+        cue_continuity_seen <= 1'b0;
+      end else if (packet_end && packet_good && has_payload && cue_pid_enable && pid == cue_pid) begin
+        cue_continuity <= continuity;
+        cue_continuity_pid <= pid;
+        cue_continuity_seen <= 1'b1;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -486,7 +508,7 @@ module ts_parser #(
         cue_complete <= 1'b0;
       end else begin
         if (at_header_3) begin
-          cue_candidate <= cue_pid_enable && pusi && pid == cue_pid;
+          cue_candidate <= cue_pid_enable && pusi && pid == cue_pid && !cue_repeat;
         end
         if (payload_at(8'd0)) begin
           cue_ok <= cue_candidate && byte_data == 8'h00;
