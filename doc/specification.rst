@@ -129,7 +129,8 @@ cue may also give a break duration. Cues come from two places.
   ``S`` is ``pts_time`` plus ``pts_adjustment``. ``out_of_network_indicator`` gives the
   direction, and ``break_duration`` gives the duration when ``duration_flag`` is set.
   ``splice_event_cancel_indicator`` set, or any other command, is ignored. The CRC is
-  not checked.
+  not checked. A payload packet on the cue PID that repeats that PID's last counter is a
+  duplicate, as on a mapped PID (see Packets), and its section is not taken again.
 * A write of ``CUE_CMD`` after ``CUE_PTS`` and ``CUE_DURATION``.
 
 The splice controller has four states.
@@ -168,8 +169,11 @@ in-point with it. A network PCR counts when the parser took the last byte of its
 least six ``core_clk`` cycles earlier. An offset is known once its program on its input has
 had a PCR since the last reset that clears the offsets (see Resets). Until the offsets of
 both ``SPLICE.net_program`` and ``SPLICE.ins_program`` are known, an insertion boundary is
-treated as before ``S``: it switches no entry and does not trigger the deadline. The
-boundary packet itself belongs to the new state, so
+treated as before ``S``: it switches no entry and does not trigger the deadline. An
+insertion entry that ``CTRL.cue_force`` puts on air before then has its timestamps moved
+with the offsets as they stand (0 for an offset not yet known), so the host should force a
+break only once both programs have sent a PCR. The boundary packet
+itself belongs to the new state, so
 
 * at an out event a network entry goes off air and the boundary packet is dropped, and an
   insertion entry goes on air and the boundary packet is forwarded,
