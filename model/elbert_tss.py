@@ -328,6 +328,7 @@ class Chip:
         self.aligned = []
         self.alignments = {}
         self.after_cue = {}
+        self.cue_continuity = None
         self.requeued = []
         self.forwarded_items = []
         self.output_epoch = 0
@@ -682,10 +683,15 @@ class Chip:
             return
         info = packet.info
 
-        if number == NET and self.cue_pid & 0x10000 and info.pid == self.cue_pid & 0x1FFF \
-                and info.pusi and info.has_payload:
-            cue = parse_splice_insert(info.payload)
-            if cue is not None:
+        if number == NET and self.cue_pid & 0x10000 and info.pid == self.cue_pid & 0x1FFF and info.has_payload:
+            # The parser keeps the cue PID's last counter with the PID itself, so after a change of
+            # CUE_PID the first packet of the new PID is never a duplicate.
+            repeat = self.cue_continuity == (info.pid, info.continuity)
+            self.cue_continuity = (info.pid, info.continuity)
+            cue = parse_splice_insert(info.payload) if info.pusi else None
+            if repeat:
+                self.log.append((tick, "cue duplicate", packet.index))
+            elif cue is not None:
                 end = packet.tick + PACKET_SIZE + self.timing.cue
                 taken = max(end, tick + 0.5)
                 self.schedule(taken, 1, self.do_stream_cue, cue)
@@ -1041,6 +1047,7 @@ class Chip:
                 item.lost = True
                 self.output.append(item)
             state.reset_datapath()
+        self.cue_continuity = None
         self.state = IDLE
         self.event = None
         self.fullness = 0

@@ -1813,15 +1813,37 @@ def insertion_timebase(case):
 
 
 # Network video and audio with duplicate packets: a unit's first packet with its PCR, a packet inside a
-# unit and an audio unit.
+# unit and an audio unit. After the program an out cue comes twice on the cue PID with the same counter,
+# and a return cue follows on a new cue PID with that counter again.
 def duplicates(case):
     splice_setup(case, ctrl=PARTIAL)
     start = case.tick + 300
-    count = 50
+    count = 58
     net = SlotGrid(start, count)
     program(net, case.seed, Clock(NET_CLOCK), start + 3 * PACKET_SIZE, 5, interval=6, sizes=[3, 2, 4],
             repeats=[(1, 0), (2, 1)], audio_repeats=[(3, 0)])
+
+    # stream cues
+    cues = CueStream()
+    splice = event_pts(net.tick(count) + 20000)
+    cues.add(net.tick(47), event_id=0xD0B1E001, out_of_network=True, pts_time=splice)
+    net.place(47, cues.packets[net.tick(47)])
+    net.place(48, cues.packets[net.tick(47)])
+    back = CueStream(CUE_PID + 1)
+    back.add(net.tick(54), event_id=0xD0B1E002, out_of_network=False, pts_time=splice + 100)
+    net.place(54, back.packets[net.tick(54)])
     case.add_stream(NET, *net.packets())
+
+    case.write(model.CUE_PID, CUE_PID | 0x10000, at=net.tick(45), note="cue pid")
+    case.wait_until(net.tick(50))
+    case.read(model.STATUS, mask=0xF03, exact=True, note="one cue from the duplicated packet")
+    case.read(model.CUE_EVENT_ID, exact=True, note="event id of the out cue")
+    case.write(model.CTRL, PARTIAL | model.CUE_FORCE, note="force the out event")
+    case.write(model.CUE_PID, (CUE_PID + 1) | 0x10000, note="new cue pid")
+    case.wait_until(net.tick(56))
+    case.read(model.STATUS, mask=0xF03, exact=True, note="return cue on the new cue pid")
+    case.write(model.CTRL, PARTIAL | model.CUE_FORCE, note="force the return")
+    case.read(model.STATUS, mask=0xF03, exact=True, note="idle after the return")
     end_of_run(case, net.tick(count) + 200,
                extra=lambda case: read_index_records(case, [(NET, word) for word in range(4)]))
 

@@ -275,6 +275,11 @@ def data_packet(pid, continuity):
     return build_packet(pid, continuity, b"\x33" * 184)
 
 
+def cue_packet(pid, continuity, event_id, out):
+    section = splice_insert_section(event_id, out, 5000)
+    return build_packet(pid, continuity, b"\x00" + section, pusi=True)
+
+
 def granted(streams):
     return [item for items in streams.values() for item in items if item.grant is not None]
 
@@ -420,6 +425,37 @@ class DuplicateTest(unittest.TestCase):
         records = chip.inputs[NET].records
         self.assertEqual(len(records), 1)
         self.assertEqual((records[0] >> 19) & 0xFFF, 2)
+
+    def cue_run(self, net, ops):
+        ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True)], []) + ops
+        chip, _ = run(net, [], ops)
+        cues = [entry for entry in chip.log if entry[1] in ("cue", "cue dropped")]
+        return chip, cues
+
+    def test_duplicate_cue_packet_is_not_taken(self):
+        cue = cue_packet(0x1F0, 5, 0x11, True)
+        chip, cues = self.cue_run([(0, cue), (1, cue)], [Op(1000, model.OP_WRITE, model.CUE_PID, 0x101F0)])
+        self.assertEqual([entry[1] for entry in cues], ["cue"])
+        self.assertEqual(chip.state, model.OUT_ARMED)
+        self.assertTrue(chip.status & (1 << model.CUE_RECEIVED))
+        self.assertFalse(chip.status & (1 << model.CUE_DROPPED))
+
+    def test_cue_counter_kept_with_its_pid(self):
+        # A packet that repeats the counter of the former cue PID is taken (and dropped, as the out event is
+        # armed), while one that repeats its own PID's counter is not taken at all.
+        net = [(0, cue_packet(0x1F0, 5, 0x11, True)), (3, cue_packet(0x1F1, 5, 0x12, True)),
+               (4, cue_packet(0x1F1, 5, 0x13, True))]
+        ops = [Op(1000, model.OP_WRITE, model.CUE_PID, 0x101F0), Op(2300, model.OP_WRITE, model.CUE_PID, 0x101F1)]
+        chip, cues = self.cue_run(net, ops)
+        self.assertEqual([entry[1] for entry in cues], ["cue", "cue dropped"])
+
+    def test_core_reset_clears_the_cue_counter(self):
+        cue = cue_packet(0x1F0, 5, 0x11, True)
+        ops = [Op(1000, model.OP_WRITE, model.CUE_PID, 0x101F0),
+               Op(2300, model.OP_WRITE, model.CTRL, ENABLES | model.CORE_RESET)]
+        chip, cues = self.cue_run([(0, cue), (3, cue)], ops)
+        self.assertEqual([entry[1] for entry in cues], ["cue", "cue"])
+        self.assertEqual(chip.state, model.OUT_ARMED)
 
 
 class DepartureTest(unittest.TestCase):
