@@ -130,7 +130,9 @@ cue may also give a break duration. Cues come from two places.
   direction, and ``break_duration`` gives the duration when ``duration_flag`` is set.
   ``splice_event_cancel_indicator`` set, or any other command, is ignored. The CRC is
   not checked. A payload packet on the cue PID that repeats that PID's last counter is a
-  duplicate, as on a mapped PID (see Packets), and its section is not taken again.
+  duplicate, as on a mapped PID (see Packets), and its section is not taken again. The
+  counter is kept with its PID, so the first packet after a change of ``CUE_PID`` is never a
+  duplicate.
 * A write of ``CUE_CMD`` after ``CUE_PTS`` and ``CUE_DURATION``.
 
 The splice controller has four states.
