@@ -92,3 +92,4 @@ gls-release8,1eaaed1,routed,,,,,,72083,2691.36,gate-level cases on release run 8
 power-cts8-slow,ad239e2,cts,,,,,,,2691.36,release run 8's RTL rebuilt to the tree stage (slow setup -0.358 ns as release-8-cts) with the power scripts judging at slow: partial 66.3% (5.237 of 7.894 mW) and idle 14.1% estimate at slow; typical from the same activity 65.9% and 13.5% as power-cts8; IR 0.431% (VSS) estimate; power-macros-fails power-ir-fails and power-units-fails failed as they must
 trial9-cts,d9445a4,cts,-0.095,,0.032,,,,2691.36,RTL with the splice timestamp and output mends to the tree stage in the fixed outline (53.4% routed estimate; a 53% square would be 2721.60 um): 42931 synthesized cells against 40801; ts_clk insertion 3.390 ns; fast setup met and hold 0.028 ns
 fn9,e34570b,bench,,,,,,,,front-end sign-off on the RTL with the splice timestamp output and input mends and the new cases: lock design bench coverage pass (lines 98.3% 2151 of 2188; branches 98.0% 988 of 1008) (bench runs 44 s under load beside release run 9's route; 40 s makes gatesim and mutants slow); mutants 21 of 30 and 17 of 20 in control (108 proved equivalent); survivors 3 7 8 17 19 24 29 31 32 and 92 96 102 in control, the draw of release 1.5 with 17 for 16
+ci-11,2916395,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 366 s beside release run 9's tree stage; mutants 22 of 30 (27 set aside and redrawn) and control passes; survivors 3 7 8 17 19 24 30 32 and 92 96 102 in control
