@@ -217,5 +217,5 @@ layout picture) and Python 3, and the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 | `make outline` | routed area and the square outline at 53% utilization |
 | `make views` | the hand-off views of the final chip into `build/views/` |
 | `make gls` | gate-level BIST and scan shift on the final netlist with routed SDF, slow and fast (each case about 90 to 120 minutes, three side by side, runs gls-release7b, gls-release7c and gls-release8); `make gls-fails` shows both checks failing on broken inputs |
-| `make power` | load-state power and IR drop on the final netlist; `make power-units` gives the table per unit and clock branch, `make power-ir-map` the IR map |
+| `make power` | load-state power and IR drop on the final netlist at the slow corner, where the targets are judged; `make power-typ` gives the typical figures from the same activity without a verdict, `make power-units` the table per unit and clock branch, `make power-ir-map` the IR map |
 | `make image` | the layout picture of the routed chip |
