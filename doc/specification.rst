@@ -71,8 +71,8 @@ A payload packet whose counter repeats the last one of its entry is a duplicate
 (ISO/IEC 13818-1, 2.4.3.3). It carries no new data, so it is dropped as though its PID had
 no map entry. It counts no error, its PCR is not taken, and it is neither a boundary for the
 switch rules, the deadline or the access unit records nor part of a unit's size. The first
-payload packet of an entry after a reset or a bank swap has no last counter and is never a
-duplicate.
+payload packet of an entry after a reset, a bank swap or a time with its input disabled has
+no last counter, so it is neither a duplicate nor a continuity error.
 
 PID map
 -------
@@ -131,8 +131,8 @@ cue may also give a break duration. Cues come from two places.
   ``splice_event_cancel_indicator`` set, or any other command, is ignored. The CRC is
   not checked. A payload packet on the cue PID that repeats that PID's last counter is a
   duplicate, as on a mapped PID (see Packets), and its section is not taken again. The
-  counter is kept with its PID, so the first packet after a change of ``CUE_PID`` is never a
-  duplicate.
+  counter is forgotten whenever ``CUE_PID`` names another PID or its enable is clear, and
+  while the network input is disabled.
 * A write of ``CUE_CMD`` after ``CUE_PTS`` and ``CUE_DURATION``.
 
 The splice controller has four states.
@@ -197,24 +197,35 @@ On an output PID that both inputs use, the packets of the input that goes off ai
 leave before those of the input that comes on. The two inputs reach their boundaries at
 different times (an insertion server typically sends several units ahead of the network),
 so the coming input's first packets can be in its lookahead while the going input still
-sends units before ``S``. The first packet that the coming input forwards after its first
+sends units before ``S``. The first packet that the coming input commits after its first
 switch on air in the event is therefore its **in-point**, and the in-point is not due until
 
 * every entry of the going input that was armed in the event has switched, and
 * every packet that the going input forwarded before that has been granted.
 
 The packets behind the in-point wait with it, since each input's packets leave in arrival
-order, and packets ahead of it are not held. A hold belongs to the event in which its
-in-point was decided, so the in-points of a quick return cannot wait on each other.
+order, and packets ahead of it are not held. At a boundary switch the in-point is the
+boundary packet. At a force it can be a packet decided just before the force, which then
+waits as well. An event completes only once every packet decided before each input's last
+switch has been committed, so a hold always belongs to the event in which its in-point was
+marked, and the in-points of a quick return cannot wait on each other. An input keeps one
+hold. An in-point marked while an earlier hold of the same input is still open is not held
+again, which takes three events within one hold (about ``DELAY``), each ended by
+``CTRL.cue_force``.
 
 At an out event the insertion's in-point waits until every armed network entry has switched,
 at its boundary, at the deadline or by ``CTRL.cue_force``. A network component that stops
 before ``S`` therefore holds the insertion until the deadline. At a return the network must
-not wait for an insertion component that has stopped, so the decision in which the network's
-first entry switches on air also switches off every insertion entry that is still armed,
-without setting ``STATUS.forced``. An insertion packet decided after it is dropped, and the
-network's in-point waits only for insertion packets forwarded before it (typically those
-that the pacer holds). An insertion unit still arriving then is cut, as at a force.
+not wait for an insertion component that has stopped, so the network's first switch on air
+also switches off every insertion entry with ``splice`` set, without setting
+``STATUS.forced``. This cut reaches the insertion map a few core cycles after the network's
+decision. Insertion packets decided before it belong to the insertion's tail, those decided
+after it are dropped, and the network's in-point waits only for the tail (typically packets
+that the pacer holds). The cut also takes an insertion arm that still waits for the end of a
+packet whose source has stopped, so a stalled insertion source never holds the network. An
+insertion unit still arriving is cut short, as at a force. ``CTRL.cue_force`` waits for
+pending arms, so it acts on an input whose source has stopped in a packet only once that
+input's enable is cleared.
 
 Only one network program is spliced at a time. Its program slot is ``SPLICE.net_program``,
 and the insertion program that replaces it is ``SPLICE.ins_program``.
@@ -557,7 +568,8 @@ While a reset is held the ports behave as follows.
 * An input whose parser or ``ts_rx`` is in reset accepts nothing. After release it drops
   bytes until the next packet start, and takes the packet that this start begins.
 * An input whose enable bit is clear drops every byte that reaches its parser from the
-  input FIFO, counts nothing and holds no packet open. The parser goes on dropping for 32
+  input FIFO, counts nothing, holds no packet open and forgets the last continuity counter
+  of every map entry (see Packets). The parser goes on dropping for 32
   ``core_clk`` cycles after the bit clears, so that the bytes the port wrote before it saw
   the disable are not left in the FIFO. After the bit is set, the parser begins at the next
   byte flagged as a start, and bytes before it are dropped without an error.

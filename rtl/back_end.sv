@@ -19,7 +19,7 @@ module back_end (
 
   input  logic [1:0]  slot_commit,
   output logic [1:0]  slot_free,
-  input  logic [1:0]  armed_any,
+  input  logic [1:0]  armed_tail,
   input  logic [1:0]  inpoint_mark,
   output logic [1:0]  read_request,
   output logic [1:0]  read_bank [2],
@@ -82,7 +82,7 @@ module back_end (
     .output_ts_ready      (output_ts_ready),
     .slot_commit          (slot_commit),
     .slot_free            (slot_free),
-    .armed_any            (armed_any),
+    .armed_tail           (armed_tail),
     .inpoint_mark         (inpoint_mark),
     .read_request         (read_request),
     .read_bank            (read_bank),

@@ -163,6 +163,7 @@ module front_end #(
   logic clock_on;
   logic wake;
   logic parser_busy;
+  logic parser_discarding;
   logic map_busy;
   logic writer_busy;
   logic index_busy;
@@ -271,6 +272,7 @@ module front_end #(
     .cue_event_id       (cue_event_id),
     .sync_error         (sync_error),
     .overflow           (overflow),
+    .discarding         (parser_discarding),
     .busy               (parser_busy)
   );
 
@@ -322,6 +324,7 @@ module front_end #(
     .entry_cut        (entry_cut),
     .on_air_first     (on_air_first),
     .actions_pending  (actions_pending),
+    .input_off        (parser_discarding),
     .packet_open      (packet_open),
     .header_valid     (header_valid),
     .pid              (pid),

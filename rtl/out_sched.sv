@@ -27,7 +27,7 @@ module out_sched #(
 
   input  logic [1:0]  slot_commit,
   output logic [1:0]  slot_free,
-  input  logic [1:0]  armed_any,
+  input  logic [1:0]  armed_tail,
   input  logic [1:0]  inpoint_mark,
   output logic [1:0]  read_request,
   output logic [1:0]  read_bank [2],
@@ -160,7 +160,7 @@ module out_sched #(
 
   // Packets of each input committed up to its last armed fall and not yet granted
   for (genvar i = 0; i < 2; i++) begin : g_fall
-    assign armed_fall[i] = armed_seen[i] && !armed_any[i];
+    assign armed_fall[i] = armed_seen[i] && !armed_tail[i];
     assign before_fall_next[i] = armed_fall[i] ? count_next[i]
                                  : before_fall[i] - {7'd0, slot_free[i] && before_fall[i] != 8'd0};
 
@@ -169,7 +169,7 @@ module out_sched #(
         armed_seen[i] <= 1'b0;
         before_fall[i] <= 8'd0;
       end else begin
-        armed_seen[i] <= armed_any[i];
+        armed_seen[i] <= armed_tail[i];
         before_fall[i] <= before_fall_next[i];
       end
     end
@@ -189,7 +189,7 @@ module out_sched #(
         fall_seen[b] <= 1'b0;
         tail[b] <= 8'd0;
       end else if (hold_start[b]) begin
-        fall_seen[b] <= !armed_any[OTHER];
+        fall_seen[b] <= !armed_tail[OTHER];
         tail[b] <= before_fall_next[OTHER];
       end else if (hold_open[b] && !fall_seen[b] && armed_fall[OTHER]) begin
         fall_seen[b] <= 1'b1;

@@ -41,6 +41,7 @@ module pid_map #(
   output logic                     on_air_first,
   output logic                     actions_pending,
 
+  input  logic                     input_off,
   input  logic                     packet_open,
   input  logic                     header_valid,
   input  logic [12:0]              pid,
@@ -130,7 +131,9 @@ module pid_map #(
   assign swap_wake = swap_now;
   assign arm_now = arm_pending && !arm_swap_pending && !host_swap_pending && !packet_open;
   assign force_now = force_pending && !arm_pending && !decide_step;
-  assign cut_now = cut_pending && !arm_pending && !decide_step;
+  // The cut does not wait for an arm held back by a stalled packet: it takes the entries that
+  // the arm would have armed, and the arm is dropped.
+  assign cut_now = cut_pending && !decide_step && !arm_now && !swap_now;
   assign actions_pending = host_swap_pending || arm_pending;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -142,7 +145,7 @@ module pid_map #(
       cut_pending <= 1'b0;
     end else begin
       host_swap_pending <= (host_swap_pending && !swap_now) || swap_request;
-      arm_pending <= (arm_pending && !arm_now) || event_arm;
+      arm_pending <= (arm_pending && !arm_now && !cut_now) || event_arm;
       arm_swap_pending <= (arm_swap_pending && !swap_now) || (event_arm && event_swap);
       force_pending <= (force_pending && !force_now) || event_force;
       cut_pending <= (cut_pending && !cut_now) || event_cut;
@@ -269,8 +272,10 @@ module pid_map #(
 
   always_comb begin
     switch_mask = '0;
-    if (deadline_switch || force_now || cut_now) begin
+    if (deadline_switch || force_now) begin
       switch_mask = armed;
+    end else if (cut_now) begin
+      switch_mask = armed | (entry_armable & {DEPTH{arm_pending}});
     end else if (event_switch) begin
       switch_mask = entry_select;
       if (first_video_switch) begin
@@ -320,31 +325,24 @@ module pid_map #(
   assign armed_any = |armed || arm_pending;
 
   // In-point of the coming input
-  // A boundary switch forwards its own packet, which is the in-point. A force has no packet,
-  // so its mark waits for the next forwarded one, and a mark still waiting at the next arm
-  // request is dropped.
+  // The mark goes out with the first switch on air of the event. The scheduler takes the next
+  // packet this input commits as the in-point: at a boundary switch that is the boundary packet,
+  // and at a force it may be one decided just before, which is then held as well. A mark never
+  // waits, so it always belongs to the event that is armed when it arrives.
   logic on_air_switched;
-  logic inpoint_waiting;
-  logic inpoint_given;
   logic first_on_air_switch;
   logic inpoint_now;
 
   assign first_on_air_switch = |switch_mask && switch_on_air && !on_air_switched;
-  assign inpoint_now = packet_hit && |(on_air_after & entry_select) && (inpoint_waiting || first_on_air_switch);
+  assign inpoint_now = first_on_air_switch;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       on_air_switched <= 1'b0;
-      inpoint_waiting <= 1'b0;
-      inpoint_given <= 1'b0;
     end else if (event_arm) begin
       on_air_switched <= 1'b0;
-      inpoint_waiting <= 1'b0;
-      inpoint_given <= 1'b0;
     end else begin
       on_air_switched <= on_air_switched || first_on_air_switch;
-      inpoint_waiting <= (inpoint_waiting || first_on_air_switch) && !inpoint_now;
-      inpoint_given <= inpoint_given || inpoint_now;
     end
   end
 
@@ -365,7 +363,7 @@ module pid_map #(
       for (int e = 0; e < DEPTH; e++) begin
         continuity_last[e] <= 4'd0;
       end
-    end else if (swap_now) begin
+    end else if (swap_now || input_off) begin
       continuity_seen <= '0;
     end else if (continuity_check) begin
       continuity_seen[entry_index] <= 1'b1;
@@ -415,7 +413,7 @@ module pid_map #(
 
   // One in-point per event, on the input that comes on air
   a_inpoint_once : assert property (@(posedge unit_clk) disable iff (!rst_n)
-    !inpoint_now || (!inpoint_given && switch_on_air));
+    !inpoint_now || (!on_air_switched && switch_on_air));
 
   // No repeated counter reaches a decision, because the lookup has already missed it
   a_duplicate_missed : assert property (@(posedge unit_clk) disable iff (!rst_n)

@@ -34,7 +34,7 @@ module splice_ctrl (
   output logic [32:0] event_pts,
   output logic [32:0] event_deadline,
   output logic [1:0]  event_force,
-  input  logic [1:0]  armed_any,
+  input  logic [1:0]  armed_tail,
   input  logic [1:0]  entry_switched,
   input  logic [1:0]  entry_forced,
   input  logic [1:0]  swap_done,
@@ -57,10 +57,12 @@ module splice_ctrl (
     RETURN_ARMED = 2'd3
   } splice_state_t;
 
-  // Cycles we allow a front end between the arm pulse (or its swap) and raising armed_any
+  // Cycles we allow a front end between the arm pulse (or its swap) and raising its armed report
   localparam logic [1:0] ARM_SETTLE = 2'd3;
 
-  // Completion is judged from armed_any alone.
+  // Completion is judged from the armed reports alone. They stay high until every packet decided
+  // before an input's last switch is committed, so the scheduler sees each input's armed report
+  // fall between two events.
   logic unused_switched;
   assign unused_switched = ^entry_switched;
 
@@ -168,7 +170,7 @@ module splice_ctrl (
   assign armed_state = (state == OUT_ARMED) || (state == RETURN_ARMED);
   assign event_busy = launch || pts_ready || deadline_ready || (|event_arm) || (|event_force);
   assign event_complete = armed_state && !event_busy && settle == 2'd0 && waiting_swap == 2'b00
-                          && armed_any == 2'b00;
+                          && armed_tail == 2'b00;
 
   always_comb begin
     state_next = state;

@@ -64,6 +64,7 @@ module ts_parser #(
 
   output logic        sync_error,
   output logic        overflow,
+  output logic        discarding,
   output logic        busy
 );
 
@@ -142,6 +143,7 @@ module ts_parser #(
   end
 
   assign discard = !enable || flush_count != 6'd0;
+  assign discarding = discard;
 
   always_comb begin
     take_byte = 1'b0;
@@ -477,16 +479,19 @@ module ts_parser #(
 
     // Continuity of the cue PID
     // A payload packet that repeats the cue PID's last counter is a duplicate, which carries
-    // no new section, so its cue is not taken a second time.
-    assign cue_repeat = cue_continuity_seen && cue_continuity_pid == pid && byte_data[4]
-                        && byte_data[3:0] == cue_continuity;
+    // no new section, so its cue is not taken a second time. The counter is forgotten while the
+    // input is off and as soon as CUE_PID no longer names the PID it was kept for.
+    assign cue_repeat = cue_continuity_seen && byte_data[4] && byte_data[3:0] == cue_continuity;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         cue_continuity <= 4'd0;
         cue_continuity_pid <= 13'd0;
         cue_continuity_seen <= 1'b0;
-      end else if (packet_end && packet_good && has_payload && cue_pid_enable && pid == cue_pid) begin
+      end else if (discard || !cue_pid_enable || cue_pid != cue_continuity_pid) begin
+        cue_continuity_pid <= cue_pid;
+        cue_continuity_seen <= 1'b0;
+      end else if (packet_end && packet_good && has_payload && pid == cue_pid) begin
         cue_continuity <= continuity;
         cue_continuity_pid <= pid;
         cue_continuity_seen <= 1'b1;

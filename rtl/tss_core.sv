@@ -809,7 +809,7 @@ module tss_core (
     .event_pts              (event_pts),
     .event_deadline         (event_deadline),
     .event_force            (event_force),
-    .armed_any              (armed_any),
+    .armed_tail             (armed_tail),
     .entry_switched         (entry_switched),
     .entry_forced           (entry_forced),
     .swap_done              ({swap_done[INS], swap_done[NET]}),
@@ -923,7 +923,7 @@ module tss_core (
     .output_ts_ready      (output_ts_ready),
     .slot_commit          (slot_commit),
     .slot_free            (slot_free),
-    .armed_any            (armed_tail),
+    .armed_tail           (armed_tail),
     .inpoint_mark         (inpoint_mark),
     .read_request         (la_read_request),
     .read_bank            (la_read_bank),
@@ -1116,6 +1116,7 @@ module tss_core (
     a_reports_to_splice_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
       test_mode || !(swap_done[i] || entry_forced[i] || pacer_read_ack[i]
                      || armed_any[i] != $past(armed_any[i])
+                     || (in_splice && armed_tail[i] != $past(armed_tail[i]))
                      || index_write_pointer[i] != $past(index_write_pointer[i]))
       || side_gate_open[SPLICE]);
 
