@@ -268,8 +268,10 @@ class InputState:
         self.on_air = [self.number == NET] * ENTRIES
         self.armed = [False] * ENTRIES
         self.last_cc = [None] * ENTRIES
+        self.forgotten_by_disable = False
         self.pending_swap = False
         self.pending_arm = None
+        self.force_pending = False
         self.inpoint = None
         self.offsets = {}
         self.lookahead = []
@@ -303,6 +305,7 @@ class InputState:
         self.on_air = [shared if self.entry(index).splice else reset_state for index in range(ENTRIES)]
         self.armed = [False] * ENTRIES
         self.last_cc = [None] * ENTRIES
+        self.forgotten_by_disable = False
         self.unit = None
         return len(set(spliced)) > 1
 
@@ -448,6 +451,8 @@ class Chip:
             self.inputs[INS].ready = bool(value & 2)
         elif address == CUE_PID:
             self.cue_pid = value & 0x11FFF
+            if self.cue_continuity is not None and self.cue_pid != 0x10000 | self.cue_continuity[0]:
+                self.cue_continuity = None
         elif address == SPLICE:
             self.splice = value & 0x33
         elif address == DELAY:
@@ -488,6 +493,14 @@ class Chip:
     def write_ctrl(self, tick, value):
         was_enabled = self.ctrl & OUT_ENABLE
         self.ctrl = value & (OUT_ENABLE | NET_ENABLE | INS_ENABLE)
+
+        # continuity forgotten on a disabled input
+        for state in self.inputs:
+            if not self.ctrl & (NET_ENABLE << state.number):
+                state.last_cc = [None] * ENTRIES
+                state.forgotten_by_disable = True
+                if state.number == NET:
+                    self.cue_continuity = None
         if value & CORE_RESET:
             self.reset_output(tick)
             self.reset_datapath()
@@ -498,13 +511,12 @@ class Chip:
             if value & bit and not armed and self.inputs[number].ready:
                 self.request_swap(tick, number)
         if value & CUE_FORCE and armed:
+            # a force waits for an input's arm still pending
             for state in self.inputs:
                 if state.pending_arm is not None:
-                    raise ModelError("cue_force while a swap of input %d is pending" % state.number)
-                for index in range(ENTRIES):
-                    if state.armed[index]:
-                        self.switch(state, index)
-                        self.set_status(FORCED)
+                    state.force_pending = True
+                else:
+                    self.force(state)
             self.check_event(tick)
         if not self.ctrl & OUT_ENABLE:
             self.output_epoch += 1
@@ -670,6 +682,11 @@ class Chip:
                             self.schedule(packet[0] + self.timing.decision, 2, self.do_packet, item)
                         packet = None
 
+            # A packet left open when the source stops stays in progress until the parser is cleared.
+            if packet is not None:
+                clears = [begin for begin, end, keeps_parser in self.blocked[number] if begin > last_tick]
+                self.packet_spans[number].append((packet[0], min(clears, default=float("inf"))))
+
     def do_sync_error(self, tick, number):
         if self.ctrl & (NET_ENABLE << number):
             self.set_status(SYNC_ERROR[number])
@@ -684,8 +701,8 @@ class Chip:
         info = packet.info
 
         if number == NET and self.cue_pid & 0x10000 and info.pid == self.cue_pid & 0x1FFF and info.has_payload:
-            # The parser keeps the cue PID's last counter with the PID itself, so after a change of
-            # CUE_PID the first packet of the new PID is never a duplicate.
+            # The parser keeps the cue PID's last counter with the PID itself and forgets it when
+            # CUE_PID changes, so the first packet after any change of CUE_PID is never a duplicate.
             repeat = self.cue_continuity == (info.pid, info.continuity)
             self.cue_continuity = (info.pid, info.continuity)
             cue = parse_splice_insert(info.payload) if info.pusi else None
@@ -710,7 +727,10 @@ class Chip:
                 return
             if last is not None and info.continuity != (last + 1) % 16:
                 self.set_status(CC_ERROR[number])
-            elif last is None and info.continuity not in (0, 1):
+            # After a reset or a swap a first counter other than 0 or 1 leaves CC_ERROR open, which covers
+            # packets that a reset cuts in some corners only. A disable forgets every counter, so the bit
+            # stays checked after it.
+            elif last is None and info.continuity not in (0, 1) and not state.forgotten_by_disable:
                 self.maybe_status |= 1 << CC_ERROR[number]
             state.last_cc[index] = info.continuity
 
@@ -772,7 +792,11 @@ class Chip:
             raise ModelError("insertion packet forwarded before both program offsets are known")
         item = Forwarded(packet, entry, None, entry.splice and entry.klass == VIDEO, delta)
         if state.inpoint is not None:
-            item.hold = state.inpoint
+            # an earlier hold of this input still open already keeps this packet back
+            if any(other.hold is not None and other.hold.waiting() for other in state.lookahead):
+                self.log.append((tick, "in-point not held", number, packet.index))
+            else:
+                item.hold = state.inpoint
             item.inpoint = True
             state.inpoint = None
             self.log.append((tick, "in-point", number, packet.index))
@@ -858,12 +882,12 @@ class Chip:
             self.state = OUT_ARMED
             self.event = CueEvent(True, pts, duration)
             self.prepare(INS)
-            self.arm(self.inputs[NET])
+            self.prepare(NET, swap=False)
         elif not out and self.state == BREAK:
             self.state = RETURN_ARMED
             self.event = CueEvent(False, pts, None)
             self.prepare(NET)
-            self.arm(self.inputs[INS])
+            self.prepare(INS, swap=False)
         else:
             self.set_status(CUE_DROPPED)
             self.log.append((tick, "cue dropped", out, pts))
@@ -874,23 +898,41 @@ class Chip:
         self.log.append((tick, "cue", out, pts, duration, self.fullness))
         self.check_event(tick)
 
-    def prepare(self, number):
+    def prepare(self, number, swap=True):
+        """swap the map if its standby bank is ready, then arm; both wait for a packet in progress"""
         state = self.inputs[number]
-        if state.ready:
-            state.pending_arm = True
+        if swap and state.ready:
+            state.pending_arm = self.event
             self.request_swap(self.now, number)
-        else:
+            return
+        end = self.packet_end(number, self.now)
+        if end is None:
             self.arm(state)
+        else:
+            state.pending_arm = self.event
+            self.schedule(end + 0.5, 3, self.do_arm, number, self.event)
+
+    def packet_end(self, number, tick):
+        """last byte of the packet of that input in progress at tick, None between packets"""
+        for begin, end in self.packet_spans[number]:
+            if begin <= tick <= end:
+                return end
+        return None
 
     def request_swap(self, tick, number):
         """the swap waits for the end of a packet of that input in progress"""
-        when = tick
-        for begin, end in self.packet_spans[number]:
-            if begin <= tick <= end:
-                when = end + 0.5
-                break
+        end = self.packet_end(number, tick)
+        when = tick if end is None else end + 0.5
         self.inputs[number].pending_swap = True
         self.schedule(when, 3, self.do_swap, number)
+
+    def do_arm(self, tick, number, event):
+        state = self.inputs[number]
+        if state.pending_arm is not event or event is not self.event:
+            return
+        state.pending_arm = None
+        self.arm(state)
+        self.check_event(tick)
 
     def do_swap(self, tick, number):
         state = self.inputs[number]
@@ -911,6 +953,15 @@ class Chip:
             state.armed[index] = state.entry(index).splice
         if any(state.armed):
             self.event.armed_inputs.add(state.number)
+        if state.force_pending:
+            self.force(state)
+
+    def force(self, state):
+        state.force_pending = False
+        for index in range(ENTRIES):
+            if state.armed[index]:
+                self.switch(state, index)
+                self.set_status(FORCED)
 
     def switch(self, state, index):
         state.armed[index] = False
@@ -925,9 +976,13 @@ class Chip:
 
         # At a return the network's first switch on air ends every insertion entry still armed, as a
         # force does but without STATUS.forced, so an insertion component that stopped before S cannot
-        # hold the network's in-point.
+        # hold the network's in-point. An arm still waiting for a stalled packet is taken as done.
         if not self.event.out and state.number == NET and state.on_air[index]:
             insertion = self.inputs[INS]
+            insertion.force_pending = False
+            if insertion.pending_arm is not None:
+                insertion.pending_arm = None
+                self.arm(insertion)
             ended = [other for other in range(ENTRIES) if insertion.armed[other]]
             if ended:
                 self.log.append((self.now, "cut off", INS, ended))
@@ -952,7 +1007,7 @@ class Chip:
                 self.state = RETURN_ARMED
                 self.event = CueEvent(False, (self.event.pts + self.event.duration) % PTS_MODULUS, None)
                 self.prepare(NET)
-                self.arm(self.inputs[INS])
+                self.prepare(INS, swap=False)
                 self.log.append((tick, "auto return", self.event.pts))
                 self.check_event(tick)
             else:

@@ -1379,11 +1379,14 @@ def timebase_check(case):
 
 
 def quiet_status_check(case):
-    """the case expects no sync error at all, whatever the model predicts"""
+    """the case expects no sync or continuity error at all, whatever the model predicts"""
+    errors = (3 << model.SYNC_ERROR[0]) | (3 << model.CC_ERROR[0])
     for operation in case.ops:
-        if operation.code == model.OP_READ and operation.address == model.STATUS \
-                and operation.data & (3 << model.SYNC_ERROR[0]):
-            raise CaseError("'%s' expects a sync error" % operation.note)
+        if operation.code == model.OP_READ and operation.address == model.STATUS:
+            if operation.data & errors:
+                raise CaseError("'%s' expects a sync or continuity error" % operation.note)
+            if operation.mask & errors != errors:
+                raise CaseError("'%s' leaves a sync or continuity error unchecked" % operation.note)
         if operation.code == model.OP_CHECK_PIN and operation.data:
             raise CaseError("'%s' expects an interrupt" % operation.note)
 
@@ -1899,7 +1902,8 @@ def output_stop(case):
 
 # The network input is cleared within a tick of the sync byte of a packet at the pins, and set again in
 # the middle of a later packet. The source sends nothing in the slot ahead of the cleared packet, so
-# that the packet before it is whole in every timing corner.
+# that the packet before it is whole in every timing corner. It keeps sending while the input is off,
+# and the map forgets the counters then, so no continuity error may follow the enable.
 REENABLE_SHIFTS = (-1, 0, 1)
 
 
@@ -1913,6 +1917,7 @@ def input_reenable(case):
     program(net, case.seed, Clock(NET_CLOCK), start + 3 * PACKET_SIZE, 4, interval=6, sizes=[2, 1, 3, 1])
     case.add_stream(NET, *net.packets())
     sync_mask = 3 << model.SYNC_ERROR[0]
+    continuity_mask = 3 << model.CC_ERROR[0]
     for slot, shift in zip(quiet, REENABLE_SHIFTS):
         off_effect = net.tick(slot + 1) + shift
         on_effect = net.tick(slot + 5) + 93
@@ -1920,7 +1925,8 @@ def input_reenable(case):
                    note="network input off %d ticks from a sync byte" % shift)
         case.write(model.CTRL, PARTIAL, at=on_effect - 62, phase=8, note="network input on in mid-packet")
         case.wait_until(net.tick(slot + 8))
-        case.read(model.STATUS, mask=sync_mask | 3, exact=True, note="no sync error after the enable")
+        case.read(model.STATUS, mask=sync_mask | continuity_mask | 3, exact=True,
+                  note="no sync or continuity error after the enable")
         case.op(model.OP_CHECK_PIN, model.PIN_CUE_IRQ, note="no interrupt")
     end_of_run(case, net.tick(count) + 200)
 

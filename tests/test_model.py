@@ -369,6 +369,72 @@ class InPointTest(unittest.TestCase):
         self.assertEqual([item.packet.source for item in streams[0x101]], [NET, INS, INS, NET, NET])
 
 
+class ReturnArmTest(unittest.TestCase):
+    """out at S = 660 at once, return at S = 700 by a register cue that lands in insertion packet 3"""
+
+    def setUp(self):
+        self.ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True), entry_word(0x101, 0x101, AUDIO, splice=True)],
+                             [entry_word(0x400, 0x100, VIDEO, splice=True, program=2)])
+        self.ops += [Op(1500, model.OP_WRITE, model.CUE_PTS_LO, 660), Op(1600, model.OP_WRITE, model.CUE_CMD, 1),
+                     Op(2500, model.OP_WRITE, model.CUE_PTS_LO, 700)]
+        # the cue is taken 30 ticks after the sync byte of insertion slot 6, ahead of its decision
+        self.cue_tick = 2047 + 188 * 6 + 30
+        self.ops.append(Op(self.cue_tick - NOMINAL.write, model.OP_WRITE, model.CUE_CMD, 0))
+        self.net = [(0, pes_packet(0x100, 0, 600, pcr=2000 + NET_CLOCK)), (1, pes_packet(0x100, 1, 660)),
+                    (3, pes_packet(0x101, 0, 650)), (4, body_packet(0x101, 1)), (5, pes_packet(0x101, 2, 670)),
+                    (7, pes_packet(0x100, 2, 705)), (8, pes_packet(0x101, 3, 708))]
+        self.ins = [(0, pes_packet(0x400, 0, 600 - 1000, pcr=2047 + INS_CLOCK)), (2, pes_packet(0x400, 1, 665 - 1000)),
+                    (3, body_packet(0x400, 2))]
+
+    def test_arm_waits_for_the_packet_in_progress(self):
+        # insertion packet 3 is a boundary after S, decided before the arm, so it still goes on air
+        ins = self.ins + [(6, pes_packet(0x400, 3, 702 - 1000)), (9, body_packet(0x400, 4))]
+        chip, streams = run(self.net, ins, self.ops)
+        self.assertEqual(chip.state, model.IDLE)
+        self.assertFalse(chip.status & (1 << model.FORCED))
+        items = {item.key: item for item in chip.forwarded_items}
+        self.assertIn((INS, 3), items)
+        self.assertIsNotNone(items[(INS, 3)].grant)
+        self.assertNotIn((INS, 4), items)
+        inpoint = items[(NET, 5)]
+        self.assertTrue(inpoint.inpoint)
+        self.assertGreater(inpoint.grant, items[(INS, 3)].grant)
+        self.assertEqual([entry[3] for entry in chip.log if entry[1] == "cut off"], [[0]])
+
+    def test_cut_ends_an_arm_held_by_a_stalled_packet(self):
+        # the insertion source stops in the middle of packet 3, so its arm waits until the network's cut
+        segments = {NET: [Segment(2000 + 188 * slot, data) for slot, data in self.net],
+                    INS: [Segment(2047 + 188 * slot, data) for slot, data in self.ins]
+                    + [Segment(2047 + 188 * 6, pes_packet(0x400, 3, 702 - 1000)[:100])]}
+        chip, streams = model.simulate(segments, self.ops, NOMINAL)
+        insertion = chip.inputs[INS]
+        self.assertEqual(chip.state, model.IDLE)
+        self.assertFalse(chip.status & (1 << model.FORCED))
+        self.assertIsNone(insertion.pending_arm)
+        self.assertEqual((insertion.on_air[0], insertion.armed[0]), (False, False))
+        cut = [entry[0] for entry in chip.log if entry[1] == "cut off"]
+        switch = [entry[0] for entry in chip.log if entry[1] == "switch" and entry[2] == NET and entry[4]]
+        self.assertEqual(cut, switch[:1])
+        inpoint = {item.key: item for item in chip.forwarded_items}[(NET, 5)]
+        self.assertTrue(inpoint.inpoint)
+        self.assertFalse(inpoint.held)
+
+    def test_force_waits_for_the_arm(self):
+        # the out cue lands in the same stalled insertion packet, and cue_force cannot end the event
+        ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True)],
+                        [entry_word(0x400, 0x100, VIDEO, splice=True, program=2)])
+        ops += [Op(1500, model.OP_WRITE, model.CUE_PTS_LO, 660),
+                Op(int(2047 + 188 + 30 - NOMINAL.write), model.OP_WRITE, model.CUE_CMD, 1),
+                Op(3000, model.OP_WRITE, model.CTRL, ENABLES | model.CUE_FORCE)]
+        segments = {NET: [Segment(2000, pes_packet(0x100, 0, 600, pcr=2000 + NET_CLOCK))],
+                    INS: [Segment(2047, pes_packet(0x400, 0, 600 - 1000, pcr=2047 + INS_CLOCK)),
+                          Segment(2047 + 188, pes_packet(0x400, 1, 665 - 1000)[:100])]}
+        chip, _ = model.simulate(segments, ops, NOMINAL)
+        self.assertEqual(chip.state, model.OUT_ARMED)
+        self.assertEqual(chip.inputs[NET].on_air[0], False)
+        self.assertTrue(chip.inputs[INS].force_pending)
+
+
 class TimelineTest(unittest.TestCase):
     def test_insertion_boundary_waits_for_both_offsets(self):
         ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True)],
@@ -449,6 +515,23 @@ class DuplicateTest(unittest.TestCase):
         chip, cues = self.cue_run(net, ops)
         self.assertEqual([entry[1] for entry in cues], ["cue", "cue dropped"])
 
+    def test_cue_counter_forgotten_when_cue_pid_changes(self):
+        # the repeated packet is taken (and dropped, as the out event is armed) after A -> B -> A, and
+        # after a write of the same PID with the enable clear
+        cue = cue_packet(0x1F0, 5, 0x11, True)
+        for changes in ((0x101F1, 0x101F0), (0x001F0, 0x101F0)):
+            ops = [Op(1000, model.OP_WRITE, model.CUE_PID, 0x101F0),
+                   Op(2300, model.OP_WRITE, model.CUE_PID, changes[0]),
+                   Op(2400, model.OP_WRITE, model.CUE_PID, changes[1])]
+            chip, cues = self.cue_run([(0, cue), (3, cue)], ops)
+            self.assertEqual([entry[1] for entry in cues], ["cue", "cue dropped"], hex(changes[0]))
+
+    def test_same_cue_pid_keeps_the_counter(self):
+        cue = cue_packet(0x1F0, 5, 0x11, True)
+        ops = [Op(1000, model.OP_WRITE, model.CUE_PID, 0x101F0), Op(2300, model.OP_WRITE, model.CUE_PID, 0x101F0)]
+        chip, cues = self.cue_run([(0, cue), (3, cue)], ops)
+        self.assertEqual([entry[1] for entry in cues], ["cue"])
+
     def test_core_reset_clears_the_cue_counter(self):
         cue = cue_packet(0x1F0, 5, 0x11, True)
         ops = [Op(1000, model.OP_WRITE, model.CUE_PID, 0x101F0),
@@ -503,6 +586,26 @@ class EnableTest(unittest.TestCase):
         self.assertEqual(sorted(streams), [0x60])
         self.assertEqual(len(streams[0x60]), 2)
         self.assertFalse(chip.status & (1 << model.SYNC_ERROR[NET]))
+
+    def test_disable_forgets_the_counters(self):
+        # the source sends counters 1 while the input is off, then 0 again on 0x50 and a jump on 0x51
+        net = [(0, data_packet(0x50, 0)), (1, data_packet(0x51, 0)), (3, data_packet(0x50, 1)),
+               (4, data_packet(0x51, 1)), (7, data_packet(0x50, 0)), (8, data_packet(0x51, 9))]
+        self.ops.append(Op(2400, model.OP_WRITE, model.CTRL, self.off))
+        self.ops.append(Op(3100, model.OP_WRITE, model.CTRL, ENABLES))
+        chip, streams = run(net, [], self.ops)
+        self.assertEqual([len(streams[pid]) for pid in (0x60, 0x61)], [2, 2])
+        self.assertFalse(chip.status & (1 << model.CC_ERROR[NET]))
+        self.assertFalse([entry for entry in chip.log if entry[1] == "duplicate"])
+
+    def test_disable_forgets_the_cue_counter(self):
+        ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True)], [])
+        ops += [Op(1000, model.OP_WRITE, model.CUE_PID, 0x101F0), Op(2300, model.OP_WRITE, model.CTRL, self.off),
+                Op(2400, model.OP_WRITE, model.CTRL, ENABLES)]
+        cue = cue_packet(0x1F0, 5, 0x11, True)
+        chip, _ = run([(0, cue), (3, cue)], [], ops)
+        cues = [entry[1] for entry in chip.log if entry[1] in ("cue", "cue dropped")]
+        self.assertEqual(cues, ["cue", "cue dropped"])
 
     def test_disable_after_a_cut_packet_counts_no_sync_error(self):
         # the TS reset cuts a packet at byte 30, and the input is off and on again before the next start
