@@ -152,7 +152,8 @@ arrive in the same cycle, the register cue is taken and the stream cue is discar
 
 On an out cue the controller first swaps the insertion map if its standby bank is ready,
 and then arms every entry with ``splice`` set on both inputs. On a return cue it swaps the
-network map if its standby bank is ready, and then arms the same way. The automatic return
+network map if its standby bank is ready, and then arms the same way. Arming an input waits,
+like its swap, for the end of a packet of that input in progress. The automatic return
 at ``S + duration`` swaps the network map as a return cue does, so a ready bit set while an
 event is armed acts at the next event. While an event is
 armed, host writes to either standby bank are refused and flagged in
