@@ -8,7 +8,10 @@ the plan; each was settled in the specification before the RTL was written. P1 w
 changed clocking plan (side-level gates at the ``core_clk`` root) before its RTL was written. W1 to W4
 came from working the same kind of cases through the splice side's event wake (Clock gating in the
 specification) after its first RTL, against the requirements and the changed plan, with a monitor that
-checked every free-running splice side flop at every closed edge of the twelve testbench runs. Severity:
+checked every free-running splice side flop at every closed edge of the twelve testbench runs. M1 to M6
+came from reading the RTL of the splice, timestamp and output mends of release 1.6 against the
+specification before their layout; they were reasoned from the RTL, and the state column says what has
+been shown since. Severity:
 high means the design would fail a target or not work, medium costs a unit or a floorplan
 respin.
 
@@ -389,3 +392,59 @@ the named flow run), or "open" (measured and still missed).
        ``side_hold[5]`` and +0.140 ns into ``side_enable[2]`` (run signoff-8).
      - sign-off timing of release run 8 (run signoff-8, ``runs/worst-paths-release8.txt``)
      - tested
+   * - M1
+     - The scheduler took an in-point mark or an armed report's fall for the event armed when it
+       arrived. A forced break with a duration could deliver the insertion's mark after the
+       automatic return had armed the network, or keep the network's report high across both
+       events while a commit waited, and the two in-points then waited on each other with only
+       null packets leaving until a core reset.
+     - high
+     - The mark goes out with the first switch on air itself, a force included, and an event
+       completes only once the packets decided before each input's last switch are committed,
+       so the scheduler always sees the fall between two events.
+     - every testbench run with the hold assertions; no case reaches the race
+     - specified
+   * - M2
+     - An input keeps one in-point hold. An in-point marked while an earlier hold of the same
+       input is still open is not held again.
+     - low
+     - Stated in the specification (Splicing). It takes three events within one hold, each
+       ended by ``CTRL.cue_force``.
+     - none (document)
+     - open
+   * - M3
+     - At a return, an insertion source that stopped in the middle of a packet kept the
+       insertion's arm waiting, which blocked the cut and ``CTRL.cue_force``, so the network's
+       in-point and every network program behind it waited with only null packets leaving.
+     - high
+     - The cut no longer waits for a pending arm. It switches off every insertion entry with
+       ``splice`` set and drops the arm. ``CTRL.cue_force`` still waits for pending arms.
+     - model test of a stalled insertion arm; no bench case stops a source in a packet
+     - specified
+   * - M4
+     - An input that was disabled kept its entries' last continuity counters, so the first
+       payload packet of each entry after the enable returned counted a continuity error, or in
+       one case of 16 was dropped as a duplicate. The cue PID's counter could lose a real cue
+       the same way.
+     - medium
+     - A disabled input forgets the counters of its map and of the cue PID (specification,
+       Resets and Packets).
+     - ``input_reenable`` and ``enable_toggle`` (both failed on the RTL before the fix)
+     - tested
+   * - M5
+     - The cue PID's counter was kept with its PID but not forgotten on a change of
+       ``CUE_PID``, so a change from A to B and back to A with no packet of B compared A's first
+       packet with a stale counter.
+     - low
+     - The counter is forgotten whenever ``CUE_PID`` names another PID or its enable is clear.
+     - model test; the ``duplicates`` case changes ``CUE_PID`` once
+     - specified
+   * - M6
+     - The return's cut reaches the insertion map a few core cycles after the network's
+       decision, where the specification said that insertion packets decided after the
+       decision are dropped.
+     - low
+     - The specification states the window: packets decided before the cut belong to the
+       insertion's tail.
+     - none (document)
+     - specified
