@@ -83,6 +83,20 @@ bench and coverage (98.3% of lines, 98.0% of branches). Mutants stayed at 21 of 
 20 in control, with the survivors of release 1.5. CI on a clean clone of commit 2916395,
 which adds the cue PID rule, passed in 366 s with 22 of 30 (run ci-11).
 
+Review of the mends
+-------------------
+
+A reading of the changed RTL against the specification before the layout found six points
+(design review M1 to M6). Two would have stopped the output: a forced break with an automatic
+return could leave the two in-points waiting on each other, and at a return an insertion
+source stopped in the middle of a packet held the network. Commit 50c4eb6 marks an in-point
+at the switch itself, completes an event only once the decided packets are committed, lets
+the return's cut take a pending arm, and makes a disabled input forget its continuity
+counters. The last of these showed in the bench at once: ``input_reenable`` and
+``enable_toggle`` had expected a continuity error after a re-enable, and fail on the RTL
+before the fix (``register 0x02 reads 00010000, expected 00000000 under mask 0003c003``).
+All twelve runs pass on commit 443c6cf.
+
 Outline
 -------
 
@@ -96,6 +110,6 @@ Tree stage
 
 A trial at the tree stage (run trial9-cts) met fast setup, with -0.095 ns of slow setup against
 -0.358 ns for release run 8's RTL rebuilt the same way. A first build of release run 9 at commit d9445a4 was stopped in its ECO stage when the cue
-PID's duplicate rule was added, and the run started again from synthesis at commit c82e3e7.
-It reached the tree stage with slow setup met, hold +0.030 ns, and ``ts_clk`` insertion of
-3.295 ns.
+PID's duplicate rule was added, and a second at commit c82e3e7 (tree stage with slow setup
+met, hold +0.030 ns, ``ts_clk`` insertion 3.295 ns) was stopped in its ECO stage for the
+review's fixes. The run started again from synthesis at commit 50c4eb6 (43,082 cells).
