@@ -93,3 +93,4 @@ power-cts8-slow,ad239e2,cts,,,,,,,2691.36,release run 8's RTL rebuilt to the tre
 trial9-cts,d9445a4,cts,-0.095,,0.032,,,,2691.36,RTL with the splice timestamp and output mends to the tree stage in the fixed outline (53.4% routed estimate; a 53% square would be 2721.60 um): 42931 synthesized cells against 40801; ts_clk insertion 3.390 ns; fast setup met and hold 0.028 ns
 fn9,e34570b,bench,,,,,,,,front-end sign-off on the RTL with the splice timestamp output and input mends and the new cases: lock design bench coverage pass (lines 98.3% 2151 of 2188; branches 98.0% 988 of 1008) (bench runs 44 s under load beside release run 9's route; 40 s makes gatesim and mutants slow); mutants 21 of 30 and 17 of 20 in control (108 proved equivalent); survivors 3 7 8 17 19 24 29 31 32 and 92 96 102 in control, the draw of release 1.5 with 17 for 16
 ci-11,2916395,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 366 s beside release run 9's tree stage; mutants 22 of 30 (27 set aside and redrawn) and control passes; survivors 3 7 8 17 19 24 30 32 and 92 96 102 in control
+fn10,053f9ae,bench,,,,,,,,front-end sign-off of the RTL frozen for release run 9 (50c4eb6) with the cases of the review's rules: lock design bench coverage pass (lines 98.3% 2159 of 2196; branches 98.0% 993 of 1013); mutants 21 of 30 and 17 of 20 in control (107 and 109 proved equivalent); survivors 3 7 8 17 19 24 29 31 32 and 92 97 103 in control
