@@ -94,3 +94,4 @@ trial9-cts,d9445a4,cts,-0.095,,0.032,,,,2691.36,RTL with the splice timestamp an
 fn9,e34570b,bench,,,,,,,,front-end sign-off on the RTL with the splice timestamp output and input mends and the new cases: lock design bench coverage pass (lines 98.3% 2151 of 2188; branches 98.0% 988 of 1008) (bench runs 44 s under load beside release run 9's route; 40 s makes gatesim and mutants slow); mutants 21 of 30 and 17 of 20 in control (108 proved equivalent); survivors 3 7 8 17 19 24 29 31 32 and 92 96 102 in control, the draw of release 1.5 with 17 for 16
 ci-11,2916395,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 366 s beside release run 9's tree stage; mutants 22 of 30 (27 set aside and redrawn) and control passes; survivors 3 7 8 17 19 24 30 32 and 92 96 102 in control
 fn10,053f9ae,bench,,,,,,,,front-end sign-off of the RTL frozen for release run 9 (50c4eb6) with the cases of the review's rules: lock design bench coverage pass (lines 98.3% 2159 of 2196; branches 98.0% 993 of 1013); mutants 21 of 30 and 17 of 20 in control (107 and 109 proved equivalent); survivors 3 7 8 17 19 24 29 31 32 and 92 97 103 in control
+ci-12,6f0aec9,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone of the RTL frozen for release run 9: 3 groups passed in 409 s beside release run 9's ECO stage
