@@ -86,6 +86,38 @@ proc overloaded_delay_cells {} {
   return $cells
 }
 
+# Side enable flops late for their own wake
+# Each side's enable flops sit beside their gates at the core_clk pad, so they take their clock about 3 ns
+# before the gated groups that launch the wake terms, among them the pacer's removal compare on system time
+# (design review W4). A flop that misses setup from such a launch while its own output, which only reaches its
+# side gate's enable, has time to spare takes delay cells in front of its clock pin, 0.21 ns each at slow, for its
+# miss and 0.3 ns more.
+proc side_flop_skew {} {
+  global round
+  set skewed {}
+  set index 0
+  foreach cell [get_cells -quiet {u_core/side_hold* u_core/side_enable*}] {
+    set name [get_full_name $cell]
+    set setup [get_property [get_pins $name/D] slack_max]
+    set spare [get_property [get_pins $name/Q] slack_max]
+    if {$setup >= 0.0} {
+      continue
+    }
+    set count [expr {int(ceil((0.3 - $setup) / 0.21))}]
+    if {$spare - $count * 0.21 < 2.0} {
+      puts [format "ECO close: side flop %s misses %.3f ns with %.3f ns spare at its output, left to repair" \
+        $name $setup $spare]
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    delay_clock_pin $inst $count close${round}_side$index
+    puts [format "ECO close: side flop %s misses %.3f ns, %d delay cells on its clock pin" $name $setup $count]
+    lappend skewed $inst
+    incr index
+  }
+  return $skewed
+}
+
 set worst [slack_summary "close round $round routed"]
 set slow_delays [overloaded_delay_cells]
 puts "ECO close round $round routed: [llength $slow_delays] delay cells over 1.0 ns of output slew"
@@ -126,6 +158,7 @@ if {$worst >= 0.0 && [dict size $drivers] == 0 && [dict size $lead_out] == 0} {
     puts "ECO close: delay cell [$delay getName] drives its subtree through $name"
   }
   set lead_nets [lead_trim $lead_out]
+  set skewed [side_flop_skew]
   # The edits above change the database under the estimates, and repair would stop on it (EST-0104).
   read_parasitics $parasitics_from
   global_route -start_incremental
