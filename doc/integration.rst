@@ -8,10 +8,11 @@ gives what the card needs: pads, supplies, clocks, resets, the SPI and cue seque
 test procedures, the loads we assumed and the power. Behaviour is in the Elbert-TSS
 specification and the registers in the Elbert-TSS interface description.
 
-Figures come from release run 8 (the routed chip of release 1.5, judged by run
-signoff-8), run power-release8 (load-state power and IR drop on its final netlist) and
-run gls-release8 (gate-level simulation of its final netlist with routed delays), except
-where a section names another run.
+Figures come from release run 9 (the routed chip of release 1.6, checked by runs quick9
+and checks9 but not yet signed off) and run power-release9 (load-state power and IR drop on
+its final netlist), except where a section names another run. The gate-level cases have not
+yet been run on release run 9; their figures are those of release run 8 (run gls-release8),
+whose BIST logic, SRAM wrappers and scan insertion release 1.6 leaves unchanged.
 
 Pads
 ----
@@ -194,9 +195,9 @@ pin                 shift
 ``rst_n``           1
 ==================  ===================================================================
 
-The four chains hold 2584, 2584, 2584 and 2583 flops (release run 8). Each starts at the
+The four chains hold 2653, 2653, 2653 and 2652 flops (release run 9). Each starts at the
 flop nearest its ``scan_in`` pad and ends at the one nearest its ``scan_out`` pad. Chain 3
-crosses clock domains through three lockup latches and returns a bit after 2582 shift edges,
+crosses clock domains through three lockup latches and returns a bit after 2651 shift edges,
 the others after as many edges as they have flops. ``build/flow/scan_chains.txt`` lists the
 chains of a run. Hold ``test_mode`` and ``scan_en`` high for four shift cycles before the
 first bit that counts, because the clock gates' latches take ``test_mode`` on the clock's
@@ -253,7 +254,8 @@ case                      run
 ``gls-*-fast``            the same cases with the fast corner's SDF
 ========================  ============================================================
 
-Run gls-release8 ran every case on the final netlist of release run 8, three side by side
+Run gls-release8 ran every case on the final netlist of release run 8 (release 1.5), whose
+chains held 2584, 2584, 2584 and 2583 flops, three side by side
 beside the sign-off run. Each took 5,065 to 6,295 s of simulation, nearly all of it in the
 SDF annotation (see Open items). Runs gls-release7c and gls-release7b had passed the same
 six cases on the netlists of release runs 7c and 7b. ``make gls-fails`` ran on release run 8's netlist too, and both checks failed as they must.
@@ -310,24 +312,26 @@ heavier trace needs the timing rerun.
 Power and IR drop
 -----------------
 
-Run power-release8 analysed the three load states of the specification at the typical
-corner from the testbench runs on the final netlist of release run 8 with its SPEF. The
-SRAM figures come from the macros' Liberty tables and access counts only, so every figure
-that includes them is an estimate. The IR drop is static, on the routed grid, and the
-1.25 x rows scale it to 1.25 times each state's power, against 2%.
+Run power-release9 analysed the three load states of the specification at the slow corner
+(1.08 V, 125 C), where the targets are judged, from the testbench runs on the final netlist of
+release run 9 with its slow SPEF. The SRAM figures come from the macros' Liberty tables and
+access counts only, so every figure that includes them is an estimate. The IR drop is static,
+on the routed grid, and the 1.25 x rows scale it to 1.25 times each state's power, against 2%.
+The typical corner gives 11.632, 7.526 and 1.391 mW of core power from the same activity
+(``make power-typ``).
 
 ==========================  ==============  ==============  ==============
-figure                      full            partial         idle
+figure, slow corner         full            partial         idle
 ==========================  ==============  ==============  ==============
-standard cells              9.318 mW        6.117 mW        1.230 mW
-SRAMs (estimate)            0.692 mW        0.457 mW        0.010 mW
-core (estimate)             10.010 mW       6.575 mW        1.239 mW
-pads                        5.458 mW        3.613 mW        0.039 mW
-total (estimate)            15.467 mW       10.188 mW       1.278 mW
-IR drop VDD                 0.129%          0.095%          0.031%
-IR drop VSS                 0.118%          0.083%          0.045%
-IR drop at 1.25 x, VDD      0.161%          0.119%          0.039%
-IR drop at 1.25 x, VSS      0.148%          0.104%          0.056%
+standard cells              9.078 mW        5.897 mW        1.221 mW
+SRAMs (estimate)            0.572 mW        0.393 mW        0.051 mW
+core (estimate)             9.650 mW        6.290 mW        1.272 mW
+pads                        4.484 mW        2.968 mW        0.029 mW
+total (estimate)            14.134 mW       9.257 mW        1.302 mW
+IR drop VDD                 0.162%          0.105%          0.034%
+IR drop VSS                 0.131%          0.096%          0.054%
+IR drop at 1.25 x, VDD      0.202%          0.131%          0.043%
+IR drop at 1.25 x, VSS      0.164%          0.120%          0.068%
 ==========================  ==============  ==============  ==============
 
 Full load is both inputs at full rate through a splice, partial is the network alone
@@ -337,15 +341,17 @@ passing through, and idle has no traffic with the output disabled. The static IR
 Open items
 ----------
 
-The chip is not signed off. These items are open at release run 8, with their figures, and
-``signoff/pending`` gives each cause and the attempts made. Setup, hold, slew, capacitance,
-clocks, DRC and LVS are met at every mode and corner.
+The chip is not signed off. These items are open at release run 9, with their figures, and
+``signoff/pending`` gives each cause and the attempts made. Setup, hold, slew, capacitance and
+clocks are met at every mode and corner (run quick9). DRC, the sign-off's gate-level
+simulation and the gate-level cases have not yet been run on release run 9.
 
 ==========================  ====================================================================
 item                        state
 ==========================  ====================================================================
-partial / full core power   65.7% against 55% (estimate), bound 65.0% by the pass-through path
-mutants                     21 of 30 caught (26 needed), 16 of 20 in control logic
+partial / full core power   65.2% against 55% at slow (estimate), bound 64.2% by the
+                            pass-through path
+mutants                     21 of 30 caught (26 needed), 17 of 20 in control logic (run fn10)
 gate-level timing checks    Icarus evaluates no setup or hold checks, and each case spends
                             about 40 minutes annotating, because Icarus finds every SDF cell by
                             a linear search of the flat top scope

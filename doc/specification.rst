@@ -710,18 +710,21 @@ per word and per packet), by stopping the insertion side as a whole when its inp
 idle, and by letting the splice machinery react only to events. In idle every side gate
 and both input port gates are closed.
 
-The target cannot be met by gating alone. With the splice side stopped outside its events,
-the final netlist of release run 8 gives 65.7% against a bound of 65.0%, in which the
-insertion side and the splice machinery draw nothing in partial, because the network input
-and the output run at full rate in both states. The pass-through path sets that bound: the
-network front end (1.47 mW), its lookahead SRAMs (0.76 mW), the output FIFO (0.73 mW), the
-output crossing FIFO (0.56 mW), the free trunk (0.50 mW) and the tree above the side gates
-(run power-release8, ``runs/power-units-release8.txt``). The same analysis bounds idle at
-10.0% of full, with only the always-on group and its clock left running. At least 90% of flops sit
-behind a clock gate. Each state is its own analysis case on the one core rail, at the
-typical corner, from the testbench run of that state on the final netlist. Every net takes
-its activity from the simulation, clock nets too, so ``spi_sclk`` counts only where the
-host sends frames.
+The target cannot be met by gating alone. At the slow corner the final netlist of release
+run 9 gives 65.2% against a bound of 64.2%, in which the insertion side and the splice
+machinery draw nothing in partial, because the network input and the output run at full rate
+in both states. The pass-through path sets that bound: the network front end (1.24 mW), the
+output scheduler (0.74 mW), the network lookahead SRAMs (0.64 mW), the output FIFO (0.61 mW),
+the output crossing FIFO (0.40 mW), the network input FIFO (0.34 mW), and the trees above the
+output and network side gates and the free trunk (run power-release9,
+``runs/power-units-release9.txt``). The same analysis bounds idle at 9.9% of full, with only
+the always-on group and its clock left running. At least 90% of flops sit behind a clock gate.
+
+Each state is its own analysis case on the one core rail, at the slow corner (1.08 V, 125 C)
+with the slow extraction, where the targets are judged, from the testbench run of that state
+on the final netlist. The same activity at the typical corner gives figures for information
+only (``make power-typ``). Every net takes its activity from the simulation, clock nets too, so
+``spi_sclk`` counts only where the host sends frames.
 
 Floorplan
 ---------

@@ -113,3 +113,34 @@ A trial at the tree stage (run trial9-cts) met fast setup, with -0.095 ns of slo
 PID's duplicate rule was added, and a second at commit c82e3e7 (tree stage with slow setup
 met, hold +0.030 ns, ``ts_clk`` insertion 3.295 ns) was stopped in its ECO stage for the
 review's fixes. The run started again from synthesis at commit 50c4eb6 (43,082 cells).
+
+Routing, ECO stages and the closing ECO
+---------------------------------------
+
+From the tree stage the run took route 1,103 s (no violation), ECO 665 s and 1,817 s, ECO
+round 1,564 s, closing ECO 1,867 s (two rounds), final 142 s and views 216 s, so the whole
+flow from synthesis ran in about two hours and 15 minutes.
+
+The ECO round left -0.513 ns of slow setup after its repair, and the closing ECO's first round
+read -0.559 ns on its route. Every miss ended in a splice side enable flop: the pacer's removal
+compare is launched from system time on the gated tree about 5.5 ns after the ``core_clk``
+pad, and its wake reaches the side flops, which sit beside their gates at the pad and take
+their clock at about 2.2 ns (design review W4). Sizing could not take that back. The closing
+ECO now gives such a flop delay cells in front of its clock pin when its own output, which
+only reaches its side gate's enable, has time to spare (commit 5c03ba3). Tried first on the
+ECO stage's database, five cells on each of the four splice side flops took their setup from
+-0.61 to +0.30 ns, with 4.3 ns left at the gate's enable and hold unchanged.
+
+=====================================  =================  =================
+closing ECO, slow corner               setup              hold
+=====================================  =================  =================
+round 1 routed                         -0.559 ns          +0.076 ns
+round 1 after the side flop delays     0.000 ns           -0.400 ns
+round 1 repaired                       0.000 ns           +0.081 ns
+round 2 routed                         -0.235 ns          -0.441 ns
+round 2 repaired                       0.000 ns           +0.088 ns
+=====================================  =================  =================
+
+The hold misses after the delays were scan hops into the delayed flops and into the
+restamper's new offset-known flops (``SCD`` pins), mended by delay buffers. As in release run
+8, the route after round 2's repair is not measured by the flow, only by sign-off.

@@ -95,3 +95,6 @@ fn9,e34570b,bench,,,,,,,,front-end sign-off on the RTL with the splice timestamp
 ci-11,2916395,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 366 s beside release run 9's tree stage; mutants 22 of 30 (27 set aside and redrawn) and control passes; survivors 3 7 8 17 19 24 30 32 and 92 96 102 in control
 fn10,053f9ae,bench,,,,,,,,front-end sign-off of the RTL frozen for release run 9 (50c4eb6) with the cases of the review's rules: lock design bench coverage pass (lines 98.3% 2159 of 2196; branches 98.0% 993 of 1013); mutants 21 of 30 and 17 of 20 in control (107 and 109 proved equivalent); survivors 3 7 8 17 19 24 29 31 32 and 92 97 103 in control
 ci-12,6f0aec9,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone of the RTL frozen for release run 9: 3 groups passed in 409 s beside release run 9's ECO stage
+release-9,5c03ba3,routed+gds,0.000,0.000,0.088,0,,75420,2691.36,release run 9 (RTL 50c4eb6) from a clean clone through GDS and views in 7980 s; earlier starts at d9445a4 and c82e3e7 were stopped in their ECO stage for RTL changes; closing ECO round 1 read -0.559 ns slow setup on its route and met after delay cells on the four splice side flops' clocks; round 2 read -0.235 ns and hold -0.441 ns and repaired to met before its last route, which the flow did not measure (runs/release9.rst)
+checks9,5c03ba3,routed,,,,,,75420,2691.36,own checks on release run 9's final database: all pass; TS insertion 2.830 ns; SRAM lead 0.607 to 0.948 ns at slow; utilization 54.8%; clock gating 98.3%; scan flush of 2653 2653 2653 2652; a 53% square would be 2751.84 um
+power-release9,5c03ba3,routed,,,,,,,2691.36,load-state power at slow on the final netlist of release run 9 with its slow SPEF: partial 65.2% (6.290 of 9.650 mW) fails; idle 13.4% (1.221 of 9.078 mW cells) passes; IR 0.162% of 1.08 V at full load; typical from the same activity 64.7% and 12.6%; bounds 64.2% and 9.9%; power-macros-fails and power-ir-fails failed as they must (runs/power-units-release9.txt)

@@ -10,51 +10,86 @@ spliced stream on a third TS port. The core runs at 108 MHz with 12 SRAM macros 
 
 ![routed chip: pads, the twelve SRAMs and the routing on Metal2 to TopMetal2](doc/layout.png)
 
-## Release 1.5
+## Release 1.6 (not signed off)
 
-Release 1.5 is the chip of release run 8: the RTL frozen at commit 69d201d (the splice side
-of the core clock opens only for its own events), built from a clean clone with an empty
-build folder by the flow of commit 1eaaed1 through every stage, the GDS with seal ring and
-fill and the views. `make signoff` at commit 1eaaed1 in that clone found every stage's key
-equal to its committed inputs and judged that build (run signoff-8, `runs/release8.rst`).
-The sign-off command gives **SIGNOFF OPEN (28 checks passed; open: mutants), so the chip is
-not signed off**. Every timing, electrical, clock, DRC and LVS item passes at every mode
-and corner. The one open check is mutants (21 of 30 caught, 26 needed). Of the project's
-own checks, the partial load power ratio misses (65.7% of full against 55%); every other
-own check passes. Each miss stands in `signoff/pending` with its figure, its cause and the
-attempts made. Figures marked "estimate" rest on the SRAMs' Liberty power. A later RTL
-change needs a reason from a report, a review or a failing test.
+Release 1.6 is the RTL frozen at commit 50c4eb6. It mends eight inputs, each legal, that
+release 1.5 handled wrongly, and the corners that a review of the mends found
+(`runs/release9.rst`, design review M1 to M6):
 
-| target | specification | measured | run |
+- on an output PID that both inputs use, the two PES streams no longer interleave at a splice
+  (the coming input's in-point waits for the going input's switch and its tail, and at a
+  return the network's first switch cuts what the insertion still has armed)
+- the insertion's in-point and deadline follow its offsets on the network timeline, also
+  after a time base jump, and nothing switches before both offsets are known
+- duplicate packets, on a mapped PID or on the cue PID, are dropped
+- the PCR offset takes the time of byte 10, so source pauses do not move output PCRs
+- the gap is taken at each grant and added to the PCR, so an OUT_GAP write moves no PCR
+- clearing out_enable no longer loses the packet already granted
+- a pacer removal keeps the offset of its unit's own boundary across a discontinuity
+- a disabled input drops what reaches it and forgets its continuity counters, so re-enabling
+  counts no error
+
+The load-state power ratios and the IR drop are now judged at the slow corner, as the
+requirements name, with the typical figures kept for information (`make power-typ`).
+
+Release run 9 built this RTL from a clean clone with an empty build folder, by the flow of
+commit 5c03ba3, through every stage, the GDS with seal ring and fill and the views
+(`runs/release9.rst`). It is not signed off. `make signoff` has not been run on it, and neither
+have the sign-off's drc and gatesim checks nor the gate-level cases (`make gls`). The checks
+that were run on its final database are in the table below, each with its run. Release 1.5
+(release run 8, RTL 69d201d, run signoff-8) remains the last build judged by `make signoff`:
+SIGNOFF OPEN with 28 checks passed and mutants open, every timing, electrical, clock, DRC and
+LVS item met, and the partial load ratio missed (65.7% at the typical corner). Figures marked
+"estimate" rest on the SRAMs' Liberty power.
+
+| target | specification | release run 9 | run |
 |---|---|---|---|
-| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners; worst flop or macro endpoint +0.104 ns (slow), the scan lockup latches at 0 by time borrowing | signoff-8 |
-| hold, slow / typical / fast | >= 0 | worst +0.100 ns (fast) | signoff-8 |
-| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | met (clocks 33 of 33) | signoff-8 |
-| capacitance, slew, fanout of signal nets | kit limits | met (electrical 28 of 28) | signoff-8 |
-| TS clock insertion from the pad, slow | <= 3.5 ns | 3.174 ns extracted, over 485 registers | signoff-8 (`make checks`) |
-| SRAM clock ahead of its wrapper flops, slow | 0.6 to 1.0 ns | 0.693 to 0.985 ns extracted, all 12 macros inside | signoff-8 (`make sram_lead`) |
-| square core at 53% utilization | 53% | 54.1% routed, core 2691.36 um, die 3417.12 um (11,676,709 um2) | signoff-8 (`make checks`) |
-| flops behind a clock gate | >= 90% | 98.2% of 10,335 on the final netlist | signoff-8 (`make checks`) |
-| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | signoff-8 (`make checks`) |
-| idle / full standard-cell power | <= 15% | 13.2% (1.230 of 9.318 mW), estimate | power-release8 |
-| partial / full core power | <= 55% | 65.7% (6.575 of 10.010 mW), estimate | power-release8 |
-| static IR drop, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.161% VDD, 0.148% VSS at full load (0.129% and 0.118% at 1.0 x) | power-release8 |
-| workload input rate | 100% of one byte per TS clock | 100% | signoff-8 |
-| scan | 4 chains balanced within one flop | 2584, 2584, 2584, 2583 flops; flush passes on the final netlist | signoff-8 (`make checks`) |
-| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | signoff-8 (`make checks`) |
-| RTL coverage | 90% lines and branches | 98.4% lines (2029 of 2063), 98.2% branches (939 of 956) | signoff-8 |
-| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 80% (16 of 20) | signoff-8 |
-| DRC, LVS | clean | DRC clean (863 KLayout rules and the density deck pass; the GDS holds every shape and cell of the database), LVS clean (26 of 26) | signoff-8 |
-| memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles at slow and 10,272 at fast, `BIST_STATUS` 0x1; a stuck bit in `la_ins_2` raises fail and names it at slow and fast | gls-release8 |
-| scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | passes at slow and fast: every chain returns after 2584, 2584, 2584 and 2582 shift edges | gls-release8 |
+| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners (slack 57 of 57); worst flop or macro endpoint +0.015 ns (slow), the scan lockup latches at 0 by time borrowing | quick9 |
+| hold, slow / typical / fast | >= 0 | worst +0.107 ns (fast) | quick9 |
+| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | met (clocks 33 of 33) | quick9 |
+| capacitance, slew, fanout of signal nets | kit limits | met (electrical 28 of 28) | quick9 |
+| TS clock insertion from the pad, slow | <= 3.5 ns | 2.830 ns extracted | checks9 (`make checks`) |
+| SRAM clock ahead of its wrapper flops, slow | 0.6 to 1.0 ns | 0.607 to 0.948 ns extracted, all 12 macros inside | checks9 (`make checks`) |
+| square core at 53% utilization | 53% | 54.8% routed, core 2691.36 um, die 3417.12 um | checks9 (`make checks`) |
+| flops behind a clock gate | >= 90% | 98.3% on the final netlist | checks9 (`make checks`) |
+| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | checks9 (`make checks`) |
+| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | checks9 (`make checks`) |
+| scan | 4 chains balanced within one flop | 2653, 2653, 2653, 2652 flops; flush passes on the final netlist | checks9 (`make checks`) |
+| workload input rate | 100% of one byte per TS clock | 100% | fn10 |
+| RTL coverage | 90% lines and branches | 98.3% lines (2159 of 2196), 98.0% branches (993 of 1013) | fn10 |
+| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | fn10 |
+| idle / full standard-cell power, slow | <= 15% | 13.4% (1.221 of 9.078 mW); 12.6% at the typical corner | power-release9 |
+| partial / full core power, slow | <= 55% | **65.2% (6.290 of 9.650 mW), missed**, estimate; 64.7% at the typical corner | power-release9 |
+| static IR drop at slow, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.202% VDD, 0.164% VSS at full load (0.162% and 0.131% of 1.08 V at 1.0 x) | power-release9 |
+| DRC | clean | not run on release run 9 | |
+| memory BIST and scan shift, gate level with routed SDF | done, no fail; every chain returns its pattern | not run on release run 9 | |
 
-The routed chip holds 72,083 standard cells in 1,345,267 um2 (fill left out) and the 12
-macros in 2,571,214 um2, 54.1% of the 2691.36 um core in a die of 3417.12 um
-(11,676,709 um2, the outline of the locked goal). The routed cell area is more than a row
-above flow12's, so a square core at exactly 53% would now be 2721.60 um on the row step,
-in a die of 3447.36 um (11,884,291 um2) (`make outline`, run signoff-8).
+The routed chip of release run 9 holds 75,420 standard cells in 1,398,813 um2 (fill left out)
+and the 12 macros in 2,571,214 um2, 54.8% of the 2691.36 um core in a die of 3417.12 um, the
+outline that the die area limit fixes. A square core at exactly 53% would now be 2751.84 um on
+the row step, in a die of 3477.60 um (12,093,702 um2), above that limit (`make outline`, run
+checks9).
 
 ### Release notes
+
+What changed for release 1.6 (release run 9), each for a measured reason:
+
+- RTL (commits 7da6ecd to 50c4eb6): the mends listed above. Each has a testbench case that
+  fails on release 1.5 and passes now, with checks that need no model: every PCR within 500 ns
+  of the departure of its own byte 10, no change of input within a splice on a tagged output
+  PID, no duplicate under a new counter, clear sync and continuity bits after a re-enable, and
+  `PACER_FULLNESS` against the decoder buffer rebuilt from the output (`runs/release9.rst`).
+- A review of the changed RTL before its layout found a deadlock of two in-points after a
+  forced break with an automatic return, and a stalled insertion source holding the network
+  at a return; both are mended (design review M1 to M6).
+- Floorplan (commit d9445a4): the outline stays at the one that the die area limit fixes,
+  since the new RTL's 53% square would exceed it; the floorplan fails if the routed estimate
+  leaves 53% by more than 2.5 points.
+- Closing ECO (commit 5c03ba3): a side enable flop late for its own wake takes delay cells in
+  front of its clock pin. The splice side's flops missed by 0.56 ns through the pacer's removal
+  compare, and the closing ECO met slow setup with them (run release-9).
+- Power (commit 511b59f): the three load states and their IR drop are judged at the slow
+  corner with the slow SPEF, as the requirements name the slow corner for every target.
 
 What changed for release 1.5 (release run 8), each for a measured reason:
 
@@ -148,22 +183,24 @@ What changed for release 1.0, each for a measured reason:
 
 Each row of `signoff/pending` gives the figure, the cause and the attempts. In short:
 
-- Partial power 65.7% against 55% (power-release8). Its bound with every idle unit at
-  zero is 65.0%, set by the pass-through path (network front end, network lookahead SRAMs,
-  output FIFO, output crossing FIFO, the free trunk). A saving there counts in full load
-  too, so 55% needs about 2.4 mW off a path that the bound keeps at 6.5 mW in partial load,
-  which is an RTL change that has not been made. A next, smaller saving is measured on
-  branch `study/out-fifo-read-side` (the output FIFO's read side on the output side clock:
-  65.1% against 65.9% at the tree stage, run study9) and is not in release 1.5.
-- Mutants 21 of 30 against 26 (run signoff-8). Nine survivors change no pin. Tests at the
-  ports were tried for the output FIFO take (7) and the host swap term (29), and neither can
-  be seen there. In control logic 16 of 20 pass the 14 needed; mutant 108 counts as a
-  survivor because its equivalence proof, which finished in run fn8, stopped at the
-  command's CPU limit in signoff-8.
-- Not met either: a tree under 5 ns (the front ends' deepest gated groups come at up to
-  6.4 ns at the tree stage of release run 8, run release-8-cts), and fixed arrival-stamp and
-  stream-cue latencies (review finding S8, which the specification leaves free, since the
-  stamp varies by a core cycle with the previous packet's handling).
+- Sign-off of release run 9: `make signoff` (with the drc and gatesim checks) and the
+  gate-level cases have not been run on it yet. Every other sign-off check that was run on its
+  final database passed (run quick9).
+- Partial power 65.2% against 55% at the slow corner (power-release9). Its bound with every
+  idle unit at zero is 64.2%, set by the pass-through path (network front end, output
+  scheduler, network lookahead SRAMs, output FIFO, output crossing FIFO, network input FIFO,
+  the trees above the output and network side gates and the free trunk). A saving there
+  counts in full load too, so 55% needs about 2.2 mW off that path, which is an RTL change
+  that has not been made.
+- Mutants 21 of 30 against 26 (run fn10). Nine survivors change no pin. In control logic 17
+  of 20 pass the 14 needed.
+- A network component that stops before an out event's PTS holds the insertion's in-point
+  until the deadline or `CTRL.cue_force`, and an input keeps one in-point hold (design review
+  M2). Both are stated in the specification (Splicing).
+- Not met either: a tree under 5 ns (the latest `core_clk` flop at 5.887 ns at the tree stage
+  of release run 9, run release-9), and fixed arrival-stamp and stream-cue latencies (review
+  finding S8, which the specification leaves free). The arrival stamp now sets only the due
+  time, since the PCR offset takes the time of byte 10.
 
 ## Hand-off views
 
