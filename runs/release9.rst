@@ -144,3 +144,36 @@ round 2 repaired                       0.000 ns           +0.088 ns
 The hold misses after the delays were scan hops into the delayed flops and into the
 restamper's new offset-known flops (``SCD`` pins), mended by delay buffers. As in release run
 8, the route after round 2's repair is not measured by the flow, only by sign-off.
+
+Checks on the final database
+----------------------------
+
+Sign-off without the front-end checks, drc and gatesim (run quick9, ``signoff run --only``
+with 5 jobs in the release clone) passed all 21 checks it ran: size, structure, antenna,
+placement, crossings, equiv, grid, parasitics, electrical (28 of 28), macros, slack (57 of 57),
+corners, exceptions, clocks (33 of 33), constrained, sdc, power, routing, ir, rtl and lvs (26
+of 26, 3,374 s). Frozen did not apply. The worst flop or macro endpoint has +0.015 ns of setup
+at slow, from the insertion writer's bank select into ``la_ins_1``'s wrapper, and hold is
++0.107 ns at fast (``runs/worst-paths-release9.txt``).
+
+The project's own checks (``make checks outline``, run checks9) all pass: TS insertion
+2.830 ns, SRAM leads 0.607 to 0.948 ns, utilization 54.8% in the fixed outline, clock gating
+98.3%, reset and SRAM selects on the RTL and the final netlist, and the scan flush of chains of
+2653, 2653, 2653 and 2652 flops. ``make checks-fails`` failed every check as it must.
+
+Power at the slow corner on the final netlist with its slow SPEF (run power-release9,
+``runs/power-units-release9.txt``):
+
+=========================  =============  =============
+slow corner                release run 9  limit
+=========================  =============  =============
+partial / full core        65.2%          55%
+idle / full cells          13.4%          15%
+IR drop at full load       0.162%         1.6%
+=========================  =============  =============
+
+The same activity at the typical corner gives 64.7% and 12.6%. The partial ratio misses, and
+its bound with the insertion side and the splice machinery at zero is 64.2%.
+
+Not run on release run 9: the drc and gatesim checks of ``make signoff`` and the six gate-level
+cases of ``make gls``.

@@ -98,3 +98,5 @@ ci-12,6f0aec9,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone of the 
 release-9,5c03ba3,routed+gds,0.000,0.000,0.088,0,,75420,2691.36,release run 9 (RTL 50c4eb6) from a clean clone through GDS and views in 7980 s; earlier starts at d9445a4 and c82e3e7 were stopped in their ECO stage for RTL changes; closing ECO round 1 read -0.559 ns slow setup on its route and met after delay cells on the four splice side flops' clocks; round 2 read -0.235 ns and hold -0.441 ns and repaired to met before its last route, which the flow did not measure (runs/release9.rst)
 checks9,5c03ba3,routed,,,,,,75420,2691.36,own checks on release run 9's final database: all pass; TS insertion 2.830 ns; SRAM lead 0.607 to 0.948 ns at slow; utilization 54.8%; clock gating 98.3%; scan flush of 2653 2653 2653 2652; a 53% square would be 2751.84 um
 power-release9,5c03ba3,routed,,,,,,,2691.36,load-state power at slow on the final netlist of release run 9 with its slow SPEF: partial 65.2% (6.290 of 9.650 mW) fails; idle 13.4% (1.221 of 9.078 mW cells) passes; IR 0.162% of 1.08 V at full load; typical from the same activity 64.7% and 12.6%; bounds 64.2% and 9.9%; power-macros-fails and power-ir-fails failed as they must (runs/power-units-release9.txt)
+quick9,5c03ba3,routed+gds,0.000,0.000,0.107,0,,75420,2691.36,signoff --only (all but the front end drc gatesim and the record) on release run 9 in the release clone with 5 jobs: 21 checks pass (slack 57 of 57; electrical 28 of 28; clocks 33 of 33; lvs 26 of 26 in 3374 s); frozen not applicable; worst flop setup +0.015 ns slow; hold +0.107 ns fast (runs/worst-paths-release9.txt)
+checks9-fails,5c03ba3,routed,,,,,,,2691.36,make checks-fails on release run 9: every own check failed as it must on its broken input (8 of 8)

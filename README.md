@@ -35,8 +35,11 @@ requirements name, with the typical figures kept for information (`make power-ty
 Release run 9 built this RTL from a clean clone with an empty build folder, by the flow of
 commit 5c03ba3, through every stage, the GDS with seal ring and fill and the views
 (`runs/release9.rst`). It is not signed off. `make signoff` has not been run on it, and neither
-have the sign-off's drc and gatesim checks nor the gate-level cases (`make gls`). The checks
-that were run on its final database are in the table below, each with its run. Release 1.5
+have the sign-off's drc and gatesim checks nor the gate-level cases (`make gls`). Sign-off of its
+final database without those two checks and the front-end checks (run quick9, `signoff run
+--only`) passed all 21 checks it ran, LVS among them, and the front-end checks passed on its RTL
+but for mutants (run fn10). The checks that were run are in the table below, each with its
+run. Release 1.5
 (release run 8, RTL 69d201d, run signoff-8) remains the last build judged by `make signoff`:
 SIGNOFF OPEN with 28 checks passed and mutants open, every timing, electrical, clock, DRC and
 LVS item met, and the partial load ratio missed (65.7% at the typical corner). Figures marked
@@ -61,6 +64,7 @@ LVS item met, and the partial load ratio missed (65.7% at the typical corner). F
 | idle / full standard-cell power, slow | <= 15% | 13.4% (1.221 of 9.078 mW); 12.6% at the typical corner | power-release9 |
 | partial / full core power, slow | <= 55% | **65.2% (6.290 of 9.650 mW), missed**, estimate; 64.7% at the typical corner | power-release9 |
 | static IR drop at slow, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.202% VDD, 0.164% VSS at full load (0.162% and 0.131% of 1.08 V at 1.0 x) | power-release9 |
+| LVS | clean | clean (26 of 26) | quick9 |
 | DRC | clean | not run on release run 9 | |
 | memory BIST and scan shift, gate level with routed SDF | done, no fail; every chain returns its pattern | not run on release run 9 | |
 
