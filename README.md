@@ -85,9 +85,9 @@ What changed for release 1.6 (release run 9), each for a measured reason:
   `PACER_FULLNESS` against the decoder buffer rebuilt from the output (`runs/release9.rst`).
 - A review of the changed RTL before its layout found a deadlock of two in-points after a
   forced break with an automatic return, and a stalled insertion source holding the network
-  at a return; both are mended (design review M1 to M6).
+  at a return. Both are mended (design review M1 to M6).
 - Floorplan (commit d9445a4): the outline stays at the one that the die area limit fixes,
-  since the new RTL's 53% square would exceed it; the floorplan fails if the routed estimate
+  since the new RTL's 53% square would exceed it. The floorplan fails if the routed estimate
   leaves 53% by more than 2.5 points.
 - Closing ECO (commit 5c03ba3): a side enable flop late for its own wake takes delay cells in
   front of its clock pin. The splice side's flops missed by 0.56 ns through the pacer's removal
