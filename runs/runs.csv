@@ -100,3 +100,4 @@ checks9,5c03ba3,routed,,,,,,75420,2691.36,own checks on release run 9's final da
 power-release9,5c03ba3,routed,,,,,,,2691.36,load-state power at slow on the final netlist of release run 9 with its slow SPEF: partial 65.2% (6.290 of 9.650 mW) fails; idle 13.4% (1.221 of 9.078 mW cells) passes; IR 0.162% of 1.08 V at full load; typical from the same activity 64.7% and 12.6%; bounds 64.2% and 9.9%; power-macros-fails and power-ir-fails failed as they must (runs/power-units-release9.txt)
 quick9,5c03ba3,routed+gds,0.000,0.000,0.107,0,,75420,2691.36,signoff --only (all but the front end drc gatesim and the record) on release run 9 in the release clone with 5 jobs: 21 checks pass (slack 57 of 57; electrical 28 of 28; clocks 33 of 33; lvs 26 of 26 in 3374 s); frozen not applicable; worst flop setup +0.015 ns slow; hold +0.107 ns fast (runs/worst-paths-release9.txt)
 checks9-fails,5c03ba3,routed,,,,,,,2691.36,make checks-fails on release run 9: every own check failed as it must on its broken input (8 of 8)
+ci-13,b4fc54e,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 569 s beside release run 9's gate-level cases
