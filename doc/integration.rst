@@ -11,7 +11,7 @@ specification and the registers in the Elbert-TSS interface description.
 Figures come from release run 9 (the routed chip of release 1.6, checked by runs quick9
 and checks9 but not yet signed off) and run power-release9 (load-state power and IR drop on
 its final netlist), except where a section names another run. The gate-level cases have not
-yet been run on release run 9; their figures are those of release run 8 (run gls-release8),
+yet been run on release run 9, and their figures are those of release run 8 (run gls-release8),
 whose BIST logic, SRAM wrappers and scan insertion release 1.6 leaves unchanged.
 
 Pads
