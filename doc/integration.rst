@@ -10,9 +10,8 @@ specification and the registers in the Elbert-TSS interface description.
 
 Figures come from release run 9 (the routed chip of release 1.6, checked by runs quick9
 and checks9 but not yet signed off) and run power-release9 (load-state power and IR drop on
-its final netlist), except where a section names another run. The gate-level cases have not
-yet been run on release run 9, and their figures are those of release run 8 (run gls-release8),
-whose BIST logic, SRAM wrappers and scan insertion release 1.6 leaves unchanged.
+its final netlist) and run gls-release9 (gate-level simulation of its final netlist with routed
+delays), except where a section names another run.
 
 Pads
 ----
@@ -254,11 +253,11 @@ case                      run
 ``gls-*-fast``            the same cases with the fast corner's SDF
 ========================  ============================================================
 
-Run gls-release8 ran every case on the final netlist of release run 8 (release 1.5), whose
-chains held 2584, 2584, 2584 and 2583 flops, three side by side
-beside the sign-off run. Each took 5,065 to 6,295 s of simulation, nearly all of it in the
-SDF annotation (see Open items). Runs gls-release7c and gls-release7b had passed the same
-six cases on the netlists of release runs 7c and 7b. ``make gls-fails`` ran on release run 8's netlist too, and both checks failed as they must.
+Run gls-release9 ran every case on the final netlist of release run 9, three side by side.
+Each took 3,909 to 4,158 s of simulation, nearly all of it in the SDF annotation (see Open
+items). Run gls-release8 had passed the same six cases on the netlist of release run 8, and
+``make gls-fails`` ran on that netlist, where both checks failed as they must. It has not been
+run on release run 9's netlist.
 
 ==========================  ======  =======================================================
 case                        result  figures
@@ -270,15 +269,15 @@ case                        result  figures
                                     0x00000403 naming ``la_ins_2``
 ``gls-bist-stuck-fast``     PASS    fail rose after 3,092 cycles, done after 10,272,
                                     ``BIST_STATUS`` 0x00000403 naming ``la_ins_2``
-``gls-scan-slow``           PASS    every chain returned its walking 1 and 0011 after 2584,
-                                    2584, 2584 and 2582 shift edges
+``gls-scan-slow``           PASS    every chain returned its walking 1 and 0011 after 2653,
+                                    2653, 2653 and 2651 shift edges
 ``gls-scan-fast``           PASS    the same
 ``gls-bist-stuck-fails``    passes  ``CHECK gls_bist_slow FAIL la_ins_2 none`` (gls-release8)
 ``gls-scan-fails``          passes  ``CHECK gls_scan_slow FAIL 1 0`` (gls-release8)
 ==========================  ======  =======================================================
 
-Every BIST run read ``ID`` as 0x45545353 over SPI, and ``spi_miso`` changed 9.270 ns
-(slow) and 3.825 ns (fast) after the rising ``spi_sclk``, which shows that the pad and tree
+Every BIST run read ``ID`` as 0x45545353 over SPI, and ``spi_miso`` changed 9.254 ns
+(slow) and 3.852 ns (fast) after the rising ``spi_sclk``, which shows that the pad and tree
 delays were annotated. The scan runs shift four preamble cycles before the pattern, which
 the check does not judge (see Scan).
 
@@ -343,8 +342,9 @@ Open items
 
 The chip is not signed off. These items are open at release run 9, with their figures, and
 ``signoff/pending`` gives each cause and the attempts made. Setup, hold, slew, capacitance and
-clocks are met at every mode and corner (run quick9). DRC, the sign-off's gate-level
-simulation and the gate-level cases have not yet been run on release run 9.
+clocks are met at every mode and corner (run quick9), and the six gate-level cases pass (run
+gls-release9). DRC and the sign-off's gate-level simulation have not yet been run on release
+run 9.
 
 ==========================  ====================================================================
 item                        state

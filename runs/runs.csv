@@ -101,3 +101,4 @@ power-release9,5c03ba3,routed,,,,,,,2691.36,load-state power at slow on the fina
 quick9,5c03ba3,routed+gds,0.000,0.000,0.107,0,,75420,2691.36,signoff --only (all but the front end drc gatesim and the record) on release run 9 in the release clone with 5 jobs: 21 checks pass (slack 57 of 57; electrical 28 of 28; clocks 33 of 33; lvs 26 of 26 in 3374 s); frozen not applicable; worst flop setup +0.015 ns slow; hold +0.107 ns fast (runs/worst-paths-release9.txt)
 checks9-fails,5c03ba3,routed,,,,,,,2691.36,make checks-fails on release run 9: every own check failed as it must on its broken input (8 of 8)
 ci-13,b4fc54e,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 569 s beside release run 9's gate-level cases
+gls-release9,5c03ba3,routed,,,,,,75420,2691.36,gate-level cases on release run 9's netlist with routed SDF: all six pass (bist slow and fast done after 10273 and 10272 cycles with BIST_STATUS 0x1; bist stuck slow and fast naming la_ins_2; scan slow and fast with chains returning after 2653 2653 2653 2651 edges); 3909 to 4158 s each; gls-fails not run

@@ -35,7 +35,8 @@ requirements name, with the typical figures kept for information (`make power-ty
 Release run 9 built this RTL from a clean clone with an empty build folder, by the flow of
 commit 5c03ba3, through every stage, the GDS with seal ring and fill and the views
 (`runs/release9.rst`). It is not signed off. `make signoff` has not been run on it, and neither
-have the sign-off's drc and gatesim checks nor the gate-level cases (`make gls`). Sign-off of its
+have the sign-off's drc and gatesim checks. All six gate-level cases pass on its final netlist
+(run gls-release9), and `make gls-fails` was not run on it. Sign-off of its
 final database without those two checks and the front-end checks (run quick9, `signoff run
 --only`) passed all 21 checks it ran, LVS among them, and the front-end checks passed on its RTL
 but for mutants (run fn10). The checks that were run are in the table below, each with its
@@ -66,7 +67,8 @@ LVS item met, and the partial load ratio missed (65.7% at the typical corner). F
 | static IR drop at slow, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.202% VDD, 0.164% VSS at full load (0.162% and 0.131% of 1.08 V at 1.0 x) | power-release9 |
 | LVS | clean | clean (26 of 26) | quick9 |
 | DRC | clean | not run on release run 9 | |
-| memory BIST and scan shift, gate level with routed SDF | done, no fail; every chain returns its pattern | not run on release run 9 | |
+| memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles at slow and 10,272 at fast, `BIST_STATUS` 0x1; a stuck bit in `la_ins_2` raises fail and names it at slow and fast | gls-release9 |
+| scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | passes at slow and fast: every chain returns after 2653, 2653, 2653 and 2651 shift edges | gls-release9 |
 
 The routed chip of release run 9 holds 75,420 standard cells in 1,398,813 um2 (fill left out)
 and the 12 macros in 2,571,214 um2, 54.8% of the 2691.36 um core in a die of 3417.12 um, the
@@ -187,8 +189,8 @@ What changed for release 1.0, each for a measured reason:
 
 Each row of `signoff/pending` gives the figure, the cause and the attempts. In short:
 
-- Sign-off of release run 9: `make signoff` (with the drc and gatesim checks) and the
-  gate-level cases have not been run on it yet. Every other sign-off check that was run on its
+- Sign-off of release run 9: `make signoff` (with the drc and gatesim checks) has not been
+  run on it yet. Every other sign-off check that was run on its
   final database passed (run quick9).
 - Partial power 65.2% against 55% at the slow corner (power-release9). Its bound with every
   idle unit at zero is 64.2%, set by the pass-through path (network front end, output
