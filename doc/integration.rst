@@ -253,7 +253,7 @@ case                      run
 ``gls-*-fast``            the same cases with the fast corner's SDF
 ========================  ============================================================
 
-Run gls-release9 ran every case on the final netlist of release run 9, three side by side.
+Run gls-release9 ran every case on the final netlist of release run 9, all six side by side.
 Each took 3,909 to 4,158 s of simulation, nearly all of it in the SDF annotation (see Open
 items). Run gls-release8 had passed the same six cases on the netlist of release run 8, and
 ``make gls-fails`` ran on that netlist, where both checks failed as they must. It has not been

@@ -175,7 +175,7 @@ IR drop at full load       0.162%         1.6%
 The same activity at the typical corner gives 64.7% and 12.6%. The partial ratio misses, and
 its bound with the insertion side and the splice machinery at zero is 64.2%.
 
-The six gate-level cases (``make gls``, run gls-release9, three side by side beside CI) pass
+The six gate-level cases (``make gls``, run gls-release9, all six side by side beside the sign-off run and CI) pass
 on the final netlist with routed SDF, each in 3,909 to 4,158 s of simulation: BIST done after
 10,273 core cycles at slow and 10,272 at fast with ``BIST_STATUS`` 0x1, the stuck bit in
 ``la_ins_2`` raising fail and naming it at both corners, and every scan chain returning its
