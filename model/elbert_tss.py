@@ -214,8 +214,7 @@ class Forwarded:
         self.stamp = packet.tick
         self.grant = None
         self.lost = False
-        self.hold = None
-        self.inpoint = False
+        self.committed = None
         self.held = False
         self.gap = None
         self.departure = None
@@ -239,21 +238,31 @@ class Unit:
         self.offset = offset
 
 
-class InPoint:
-    """hold of a coming input's first packet after its first switch on air in an event
+class Hold:
+    """an output PID that the going input of an event keeps from the other input
 
-    The packet waits until the going input has no entry left armed in that event and every packet
-    that input forwarded before its last entry switched has been granted.
+    A hold without a PID stands for an arm of the going input that still waits for the end of a
+    packet, and covers every PID. A PID's hold ends once the going input's entries on it have
+    switched and the packets that input had committed before the last of those switches are granted.
+    Packets of the other input committed before the cue are older than the event and never held, which
+    keeps a quick return from waiting on the tail of the event before it.
     """
 
-    def __init__(self, event, going):
-        self.event = event
+    def __init__(self, going, out_pid, begin):
         self.going = going
+        self.out_pid = out_pid
+        self.begin = begin
+        self.queued = None
 
-    def waiting(self):
-        if self.going in self.event.armed_inputs and self.going not in self.event.tails:
+    def open(self):
+        if self.queued is None:
             return True
-        return any(item.grant is None and not item.lost for item in self.event.tails.get(self.going, ()))
+        return any(item.grant is None and not item.lost for item in self.queued)
+
+    def holds(self, item):
+        if item.packet.source == self.going or item.committed < self.begin:
+            return False
+        return self.out_pid is None or item.entry.out_pid == self.out_pid
 
 
 class InputState:
@@ -272,7 +281,6 @@ class InputState:
         self.pending_swap = False
         self.pending_arm = None
         self.force_pending = False
-        self.inpoint = None
         self.offsets = {}
         self.lookahead = []
         self.unit = None
@@ -324,6 +332,7 @@ class Chip:
         self.inputs = [InputState(NET), InputState(INS)]
         self.state = IDLE
         self.event = None
+        self.holds = []
         self.fullness = 0
         self.fullness_max = 0
         self.output = []
@@ -743,7 +752,8 @@ class Chip:
         if number == INS:
             delta = self.delta()
         boundary = entry.timed and info.access_unit_boundary
-        if boundary and entry.splice and any(state.armed) and (number == NET or delta is not None):
+        armed_event = self.state in (OUT_ARMED, RETURN_ARMED)
+        if boundary and entry.splice and armed_event and (number == NET or delta is not None):
             pts = info.pts if delta is None else (info.pts + delta) % PTS_MODULUS
             own = False
             if state.armed[index] and pts_at_or_after(pts, self.event.pts):
@@ -754,15 +764,7 @@ class Chip:
                         if state.armed[other] and not state.entry(other).timed:
                             self.switch(state, other)
             if pts_at_or_after(pts, (self.event.pts + self.deadline) % PTS_MODULUS):
-                forced = [other for other in range(ENTRIES) if state.armed[other]]
-                for other in forced:
-                    self.switch(state, other)
-                if forced:
-                    self.set_status(FORCED)
-                elif own:
-                    # the boundary's own switch may or may not count as forced
-                    self.maybe_status |= 1 << FORCED
-                self.log.append((tick, "deadline", number, forced))
+                self.reach_deadline(tick, state, own)
         forwarded = state.on_air[index]
 
         if state.tracked_entry() == index:
@@ -791,15 +793,7 @@ class Chip:
         if number == INS and delta is None:
             raise ModelError("insertion packet forwarded before both program offsets are known")
         item = Forwarded(packet, entry, None, entry.splice and entry.klass == VIDEO, delta)
-        if state.inpoint is not None:
-            # an earlier hold of this input still open already keeps this packet back
-            if any(other.hold is not None and other.hold.waiting() for other in state.lookahead):
-                self.log.append((tick, "in-point not held", number, packet.index))
-            else:
-                item.hold = state.inpoint
-            item.inpoint = True
-            state.inpoint = None
-            self.log.append((tick, "in-point", number, packet.index))
+        item.committed = tick
         self.restamp(item)
         item.due = packet.tick + self.delay * TICKS_PER_BASE
         state.lookahead.append(item)
@@ -880,12 +874,12 @@ class Chip:
             if self.forget_at_cue:
                 self.fullness = 0
             self.state = OUT_ARMED
-            self.event = CueEvent(True, pts, duration)
+            self.event = CueEvent(True, pts, duration, tick)
             self.prepare(INS)
             self.prepare(NET, swap=False)
         elif not out and self.state == BREAK:
             self.state = RETURN_ARMED
-            self.event = CueEvent(False, pts, None)
+            self.event = CueEvent(False, pts, None, tick)
             self.prepare(NET)
             self.prepare(INS, swap=False)
         else:
@@ -910,6 +904,8 @@ class Chip:
             self.arm(state)
         else:
             state.pending_arm = self.event
+            if number == self.event.going:
+                self.hold_pids(state)
             self.schedule(end + 0.5, 3, self.do_arm, number, self.event)
 
     def packet_end(self, number, tick):
@@ -951,10 +947,26 @@ class Chip:
     def arm(self, state):
         for index in range(ENTRIES):
             state.armed[index] = state.entry(index).splice
-        if any(state.armed):
-            self.event.armed_inputs.add(state.number)
+        if state.number == self.event.going:
+            self.hold_pids(state)
         if state.force_pending:
             self.force(state)
+
+    def hold_pids(self, state):
+        """the going input's hold of every PID while its arm waits, then of each armed entry's PID"""
+        event = self.event
+        if event.pending_hold is not None:
+            self.holds.remove(event.pending_hold)
+            event.pending_hold = None
+        if state.pending_arm is event:
+            event.pending_hold = Hold(state.number, None, event.begin)
+            self.holds.append(event.pending_hold)
+            return
+        for index in range(ENTRIES):
+            out_pid = state.entry(index).out_pid
+            if state.armed[index] and out_pid not in event.holds:
+                event.holds[out_pid] = Hold(state.number, out_pid, event.begin)
+                self.holds.append(event.holds[out_pid])
 
     def force(self, state):
         state.force_pending = False
@@ -963,37 +975,39 @@ class Chip:
                 self.switch(state, index)
                 self.set_status(FORCED)
 
+    def reach_deadline(self, tick, state, own):
+        """a boundary at or after S + DEADLINE ends the event on both inputs"""
+        other = self.inputs[state.number ^ 1]
+        if other.pending_arm is not None:
+            other.pending_arm = None
+            self.arm(other)
+        forced = []
+        for number in (state.number, other.number):
+            for index in range(ENTRIES):
+                if self.inputs[number].armed[index]:
+                    forced.append((number, index))
+                    self.switch(self.inputs[number], index)
+        if forced:
+            self.set_status(FORCED)
+        elif own:
+            # the boundary's own switch may or may not count as forced
+            self.maybe_status |= 1 << FORCED
+        self.log.append((tick, "deadline", state.number, forced))
+
     def switch(self, state, index):
         state.armed[index] = False
         state.on_air[index] = (state.number == NET) != self.event.out
         self.log.append((self.now, "switch", state.number, index, state.on_air[index]))
 
-        # in-point mark of the coming input
-        coming = INS if self.event.out else NET
-        if state.number == coming and state.on_air[index] and not self.event.marked:
-            self.event.marked = True
-            state.inpoint = InPoint(self.event, coming ^ 1)
-
-        # At a return the network's first switch on air ends every insertion entry still armed, as a
-        # force does but without STATUS.forced, so an insertion component that stopped before S cannot
-        # hold the network's in-point. An arm still waiting for a stalled packet is taken as done.
-        if not self.event.out and state.number == NET and state.on_air[index]:
-            insertion = self.inputs[INS]
-            insertion.force_pending = False
-            if insertion.pending_arm is not None:
-                insertion.pending_arm = None
-                self.arm(insertion)
-            ended = [other for other in range(ENTRIES) if insertion.armed[other]]
-            if ended:
-                self.log.append((self.now, "cut off", INS, ended))
-            for other in ended:
-                self.switch(insertion, other)
-
-        # the going input's tail, at the fall of its last armed entry
-        if not any(state.armed) and state.number in self.event.armed_inputs \
-                and state.number not in self.event.tails:
-            self.event.tails[state.number] = list(state.lookahead)
-            self.log.append((self.now, "fall", state.number, len(state.lookahead)))
+        # The going input's last entry on a PID takes the count of its queue, which the PID's hold
+        # then waits for.
+        if state.number == self.event.going:
+            out_pid = state.entry(index).out_pid
+            if not any(state.armed[other] and state.entry(other).out_pid == out_pid for other in range(ENTRIES)):
+                hold = self.event.holds.get(out_pid)
+                if hold is not None and hold.queued is None:
+                    hold.queued = list(state.lookahead)
+                    self.log.append((self.now, "fall", state.number, out_pid, len(state.lookahead)))
 
     def check_event(self, tick):
         if self.state not in (OUT_ARMED, RETURN_ARMED):
@@ -1005,7 +1019,7 @@ class Chip:
             self.set_status(BREAK_STARTED)
             if self.event.duration is not None:
                 self.state = RETURN_ARMED
-                self.event = CueEvent(False, (self.event.pts + self.event.duration) % PTS_MODULUS, None)
+                self.event = CueEvent(False, (self.event.pts + self.event.duration) % PTS_MODULUS, None, tick)
                 self.prepare(NET)
                 self.prepare(INS, swap=False)
                 self.log.append((tick, "auto return", self.event.pts))
@@ -1031,6 +1045,7 @@ class Chip:
         if epoch != self.output_epoch:
             return
         self.grants.append(tick)
+        self.holds = [hold for hold in self.holds if hold.open()]
         candidates = []
         for state in self.inputs:
             for item in state.lookahead:
@@ -1039,7 +1054,7 @@ class Chip:
                 if self.pacing and item.paced and item.packet.source == INS and self.state != IDLE \
                         and self.fullness >= self.vbv_size:
                     break
-                if item.hold is not None and item.hold.waiting():
+                if any(hold.holds(item) and hold.open() for hold in self.holds):
                     item.held = True
                     break
                 candidates.append(item)
@@ -1105,6 +1120,7 @@ class Chip:
         self.cue_continuity = None
         self.state = IDLE
         self.event = None
+        self.holds = []
         self.fullness = 0
         # F restarts from zero, so a doubt about its earlier value no longer applies
         self.maybe_fullness = False
@@ -1175,13 +1191,16 @@ def signed_modulo(value, modulus):
 
 
 class CueEvent:
-    def __init__(self, out, pts, duration):
+    """going is the input that leaves the air, holds its PID holds by output PID"""
+
+    def __init__(self, out, pts, duration, begin):
         self.out = out
         self.pts = pts
         self.duration = duration
-        self.armed_inputs = set()
-        self.tails = {}
-        self.marked = False
+        self.begin = begin
+        self.going = NET if out else INS
+        self.holds = {}
+        self.pending_hold = None
 
 
 def simulate(segments, ops, timing, pacing=True, forget_at_cue=False, sample_at_grant=True):

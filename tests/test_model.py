@@ -284,89 +284,99 @@ def granted(streams):
     return [item for items in streams.values() for item in items if item.grant is not None]
 
 
-class InPointTest(unittest.TestCase):
-    """network video and audio, insertion video, S = 660 on the network timeline"""
+def sources_by_grant(items):
+    return [item.packet.source for item in sorted((item for item in items if item.grant is not None),
+                                                  key=lambda item: item.grant)]
+
+
+class HoldTest(unittest.TestCase):
+    """network video and audio, insertion video and audio on the same output PIDs, S = 660"""
 
     def setUp(self):
         self.ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True), entry_word(0x101, 0x101, AUDIO, splice=True)],
-                             [entry_word(0x400, 0x100, VIDEO, splice=True, program=2)])
-        self.ops.append(Op(1500, model.OP_WRITE, model.CUE_PTS_LO, 660))
-
-    def streams(self, return_pts=None):
-        net = [(0, pes_packet(0x100, 0, 600, pcr=2000 + NET_CLOCK)), (1, pes_packet(0x100, 1, 660)),
-               (3, pes_packet(0x101, 0, 650)), (4, body_packet(0x101, 1)), (5, pes_packet(0x101, 2, 670))]
-        ins = [(0, pes_packet(0x400, 0, 600 - 1000, pcr=2047 + INS_CLOCK)), (2, pes_packet(0x400, 1, 665 - 1000)),
-               (3, body_packet(0x400, 2))]
-        if return_pts is not None:
-            net += [(7, pes_packet(0x100, 2, return_pts + 5)), (8, pes_packet(0x101, 3, return_pts + 8))]
-            ins += [(6, pes_packet(0x400, 3, return_pts + 2 - 1000)), (9, body_packet(0x400, 4))]
-        return net, ins
-
-    def test_insertion_waits_for_the_network_tail(self):
-        self.ops.append(Op(1600, model.OP_WRITE, model.CUE_CMD, 1))
-        net, ins = self.streams()
-        chip, streams = run(net, ins, self.ops)
-        self.assertEqual(chip.state, model.BREAK)
-        items = {item.key: item for item in granted(streams)}
-        network = [item for key, item in items.items() if key[0] == NET]
-        self.assertEqual(sorted(item.packet.index for item in network), [0, 2, 3])
-        self.assertGreater(items[(INS, 1)].grant, max(item.grant for item in network))
-        self.assertGreater(items[(INS, 2)].grant, items[(INS, 1)].grant)
-        self.assertEqual([item.key for item in chip.forwarded_items if item.inpoint], [(INS, 1)])
-        self.assertTrue(items[(INS, 1)].held)
-
-    def test_hold_stays_with_its_event(self):
-        # the return is armed when the network's last entry switches, while the insertion in-point still waits
-        self.ops.append(Op(1600, model.OP_WRITE, model.CUE_DURATION_LO, 40))
-        self.ops.append(Op(1664, model.OP_WRITE, model.CUE_CMD, 3))
-        net, ins = self.streams(return_pts=700)
-        chip, streams = run(net, ins, self.ops)
-        self.assertEqual(chip.state, model.IDLE)
-        items = {item.key: item for item in chip.forwarded_items}
-        self.assertTrue(all(item.grant is not None for item in items.values()))
-        out_tail = [items[(NET, index)] for index in (0, 2, 3)]
-        self.assertGreater(items[(INS, 1)].grant, max(item.grant for item in out_tail))
-        insertion = [item for key, item in items.items() if key[0] == INS]
-        self.assertGreater(items[(NET, 5)].grant, max(item.grant for item in insertion))
-        inpoints = sorted(key for key, item in items.items() if item.inpoint)
-        self.assertEqual(inpoints, [(NET, 5), (INS, 1)])
-
-    def test_return_ends_a_stopped_insertion_component(self):
-        # insertion audio sends its last boundary before the return's S = 700
-        self.ops = configure([entry_word(0x100, 0x100, VIDEO, splice=True),
-                              entry_word(0x101, 0x101, AUDIO, splice=True)],
                              [entry_word(0x400, 0x100, VIDEO, splice=True, program=2),
                               entry_word(0x401, 0x101, AUDIO, splice=True, program=2)])
         self.ops.append(Op(1500, model.OP_WRITE, model.CUE_PTS_LO, 660))
+
+    def test_coming_packet_waits_only_for_its_own_pid(self):
+        # the insertion's video in-point is due while the network's last video unit still arrives,
+        # and the network's audio tail comes later still
+        self.ops.append(Op(1600, model.OP_WRITE, model.CUE_CMD, 1))
+        net = [(0, pes_packet(0x100, 0, 600, pcr=2000 + NET_CLOCK)), (2, body_packet(0x100, 1)),
+               (3, body_packet(0x100, 2)), (4, pes_packet(0x100, 3, 660)), (5, pes_packet(0x101, 0, 650)),
+               (6, body_packet(0x101, 1)), (7, pes_packet(0x101, 2, 670))]
+        ins = [(0, pes_packet(0x400, 0, 600 - 1000, pcr=2047 + INS_CLOCK)), (1, pes_packet(0x400, 1, 665 - 1000)),
+               (2, body_packet(0x400, 2)), (3, pes_packet(0x401, 0, 662 - 1000))]
+        chip, streams = run(net, ins, self.ops)
+        self.assertEqual(chip.state, model.BREAK)
+        self.assertEqual(sum(chip.drops), 0)
+        items = {item.key: item for item in granted(streams)}
+        self.assertTrue(items[(INS, 1)].held)
+        self.assertGreater(items[(INS, 1)].grant, items[(NET, 2)].grant)
+        self.assertLess(items[(INS, 2)].grant, items[(NET, 4)].grant)
+        self.assertEqual(sources_by_grant(streams[0x100]), [NET, NET, NET, INS, INS])
+        self.assertEqual(sources_by_grant(streams[0x101]), [NET, NET, INS])
+
+    def test_quick_return_does_not_wait_on_the_event_before(self):
+        # the automatic return arms while the network's audio tail of the out event is still queued
+        self.ops.append(Op(1600, model.OP_WRITE, model.CUE_DURATION_LO, 40))
+        self.ops.append(Op(1664, model.OP_WRITE, model.CUE_CMD, 3))
+        net = [(0, pes_packet(0x100, 0, 600, pcr=2000 + NET_CLOCK)), (1, pes_packet(0x100, 1, 660)),
+               (3, pes_packet(0x101, 0, 650)), (4, body_packet(0x101, 1)), (5, pes_packet(0x101, 2, 670)),
+               (7, pes_packet(0x100, 2, 705)), (8, pes_packet(0x101, 3, 708))]
+        ins = [(0, pes_packet(0x400, 0, 600 - 1000, pcr=2047 + INS_CLOCK)), (1, pes_packet(0x401, 0, 662 - 1000)),
+               (2, pes_packet(0x400, 1, 665 - 1000)), (6, pes_packet(0x400, 2, 702 - 1000)),
+               (7, pes_packet(0x401, 1, 704 - 1000))]
+        chip, streams = run(net, ins, self.ops)
+        self.assertEqual(chip.state, model.IDLE)
+        self.assertFalse(chip.status & (1 << model.FORCED))
+        self.assertTrue(all(item.grant is not None for item in chip.forwarded_items))
+        self.assertEqual(sources_by_grant(streams[0x100]), [NET, INS, NET])
+        self.assertEqual(sources_by_grant(streams[0x101]), [NET, NET, INS, NET])
+
+    def test_return_keeps_the_insertion_units_before_s(self):
+        # insertion audio still sends its last unit before the return's S = 700 when the network video
+        # switches on air
         self.ops.append(Op(1600, model.OP_WRITE, model.CUE_DURATION_LO, 40))
         self.ops.append(Op(1664, model.OP_WRITE, model.CUE_CMD, 3))
         net = [(0, pes_packet(0x100, 0, 600, pcr=2000 + NET_CLOCK)), (1, pes_packet(0x100, 1, 660)),
                (2, pes_packet(0x101, 0, 650)), (3, pes_packet(0x101, 1, 670)),
                (7, pes_packet(0x100, 2, 705)), (8, pes_packet(0x101, 2, 708)), (9, body_packet(0x100, 3)),
-               (10, body_packet(0x101, 3))]
+               (12, body_packet(0x101, 3))]
         ins = [(0, pes_packet(0x400, 0, 600 - 1000, pcr=2047 + INS_CLOCK)), (1, pes_packet(0x401, 0, 662 - 1000)),
                (2, pes_packet(0x400, 1, 665 - 1000)), (3, body_packet(0x401, 1)), (6, pes_packet(0x400, 2, 702 - 1000)),
-               (9, body_packet(0x401, 2))]
+               (8, pes_packet(0x401, 2, 694 - 1000)), (9, body_packet(0x401, 3)), (10, pes_packet(0x401, 4, 712 - 1000))]
         chip, streams = run(net, ins, self.ops)
         self.assertEqual(chip.state, model.IDLE)
         self.assertFalse(chip.status & (1 << model.FORCED))
-
-        # the insertion's audio falls with the network's first switch on air, and its late packet is dropped
+        self.assertEqual(sum(chip.drops), 0)
         items = {item.key: item for item in chip.forwarded_items}
-        inpoint = items[(NET, 4)]
-        self.assertTrue(inpoint.inpoint)
-        self.assertFalse(inpoint.hold.event.out)
-        falls = [entry[0] for entry in chip.log if entry[1] == "fall" and entry[2] == INS]
-        switches = [entry[0] for entry in chip.log if entry[1] == "switch" and entry[2] == NET and entry[4]]
-        self.assertEqual(falls[-1], switches[0])
-        self.assertNotIn((INS, 5), items)
-
-        # the network comes back whole, right behind the insertion's queued tail
         self.assertTrue(all(item.grant is not None for item in items.values()))
-        tail = [items[(INS, index)] for index in (1, 2, 3)]
-        self.assertGreater(inpoint.grant, max(item.grant for item in tail))
-        self.assertLessEqual(inpoint.grant, max([inpoint.due] + [item.grant for item in tail]) + 188)
-        self.assertEqual([item.packet.source for item in streams[0x101]], [NET, INS, INS, NET, NET])
+        self.assertEqual([key for key in items if key[0] == INS], [(INS, 1), (INS, 2), (INS, 3), (INS, 5), (INS, 6)])
+        self.assertEqual(sources_by_grant(streams[0x101]), [NET, INS, INS, INS, INS, NET, NET])
+        self.assertTrue(items[(NET, 5)].held)
+
+    def test_deadline_of_the_coming_input_ends_a_stopped_component(self):
+        # insertion audio stops before the return's S = 700, and a network video boundary reaches S + 20
+        self.ops.insert(0, Op(30, model.OP_WRITE, model.DEADLINE, 20))
+        self.ops.append(Op(1600, model.OP_WRITE, model.CUE_DURATION_LO, 40))
+        self.ops.append(Op(1664, model.OP_WRITE, model.CUE_CMD, 3))
+        net = [(0, pes_packet(0x100, 0, 600, pcr=2000 + NET_CLOCK)), (1, pes_packet(0x100, 1, 660)),
+               (2, pes_packet(0x101, 0, 650)), (3, pes_packet(0x101, 1, 670)),
+               (7, pes_packet(0x100, 2, 705)), (8, pes_packet(0x101, 2, 708)), (30, pes_packet(0x100, 3, 725)),
+               (31, body_packet(0x101, 3))]
+        ins = [(0, pes_packet(0x400, 0, 600 - 1000, pcr=2047 + INS_CLOCK)), (1, pes_packet(0x401, 0, 662 - 1000)),
+               (2, pes_packet(0x400, 1, 665 - 1000)), (3, body_packet(0x401, 1)), (6, pes_packet(0x400, 2, 702 - 1000))]
+        chip, streams = run(net, ins, self.ops)
+        self.assertEqual(chip.state, model.IDLE)
+        self.assertTrue(chip.status & (1 << model.FORCED))
+        deadline = [entry for entry in chip.log if entry[1] == "deadline"]
+        self.assertEqual([(entry[2], entry[3]) for entry in deadline], [(NET, [(INS, 1)])])
+        items = {item.key: item for item in chip.forwarded_items}
+        self.assertTrue(all(item.grant is not None for item in items.values()))
+        self.assertTrue(items[(NET, 5)].held)
+        self.assertGreater(items[(NET, 5)].grant, deadline[0][0])
+        self.assertEqual(sources_by_grant(streams[0x101]), [NET, INS, INS, NET, NET])
 
 
 class ReturnArmTest(unittest.TestCase):
@@ -387,37 +397,40 @@ class ReturnArmTest(unittest.TestCase):
                     (3, body_packet(0x400, 2))]
 
     def test_arm_waits_for_the_packet_in_progress(self):
-        # insertion packet 3 is a boundary after S, decided before the arm, so it still goes on air
-        ins = self.ins + [(6, pes_packet(0x400, 3, 702 - 1000)), (9, body_packet(0x400, 4))]
+        # insertion packet 3 is a boundary after S, decided before the arm, so it still goes on air and the
+        # insertion leaves at its next boundary
+        ins = self.ins + [(6, pes_packet(0x400, 3, 702 - 1000)), (9, body_packet(0x400, 4)),
+                          (10, pes_packet(0x400, 5, 712 - 1000))]
         chip, streams = run(self.net, ins, self.ops)
         self.assertEqual(chip.state, model.IDLE)
         self.assertFalse(chip.status & (1 << model.FORCED))
         items = {item.key: item for item in chip.forwarded_items}
-        self.assertIn((INS, 3), items)
-        self.assertIsNotNone(items[(INS, 3)].grant)
-        self.assertNotIn((INS, 4), items)
-        inpoint = items[(NET, 5)]
-        self.assertTrue(inpoint.inpoint)
-        self.assertGreater(inpoint.grant, items[(INS, 3)].grant)
-        self.assertEqual([entry[3] for entry in chip.log if entry[1] == "cut off"], [[0]])
+        self.assertIsNotNone(items[(INS, 4)].grant)
+        self.assertNotIn((INS, 5), items)
+        self.assertGreater(items[(NET, 5)].grant, items[(INS, 4)].grant)
+        self.assertEqual(sources_by_grant(streams[0x100]), [NET, INS, INS, INS, INS, NET])
 
-    def test_cut_ends_an_arm_held_by_a_stalled_packet(self):
-        # the insertion source stops in the middle of packet 3, so its arm waits until the network's cut
-        segments = {NET: [Segment(2000 + 188 * slot, data) for slot, data in self.net],
+    def test_deadline_takes_an_arm_held_by_a_stalled_packet(self):
+        # the insertion source stops in the middle of packet 3, so its arm waits and holds every PID until
+        # a network boundary reaches S + DEADLINE
+        self.ops.insert(0, Op(30, model.OP_WRITE, model.DEADLINE, 20))
+        net = self.net + [(30, pes_packet(0x100, 3, 725)), (31, body_packet(0x101, 4))]
+        segments = {NET: [Segment(2000 + 188 * slot, data) for slot, data in net],
                     INS: [Segment(2047 + 188 * slot, data) for slot, data in self.ins]
                     + [Segment(2047 + 188 * 6, pes_packet(0x400, 3, 702 - 1000)[:100])]}
         chip, streams = model.simulate(segments, self.ops, NOMINAL)
         insertion = chip.inputs[INS]
         self.assertEqual(chip.state, model.IDLE)
-        self.assertFalse(chip.status & (1 << model.FORCED))
+        self.assertTrue(chip.status & (1 << model.FORCED))
         self.assertIsNone(insertion.pending_arm)
         self.assertEqual((insertion.on_air[0], insertion.armed[0]), (False, False))
-        cut = [entry[0] for entry in chip.log if entry[1] == "cut off"]
-        switch = [entry[0] for entry in chip.log if entry[1] == "switch" and entry[2] == NET and entry[4]]
-        self.assertEqual(cut, switch[:1])
-        inpoint = {item.key: item for item in chip.forwarded_items}[(NET, 5)]
-        self.assertTrue(inpoint.inpoint)
-        self.assertFalse(inpoint.held)
+        deadline = [entry for entry in chip.log if entry[1] == "deadline"]
+        self.assertEqual([(entry[2], entry[3]) for entry in deadline], [(NET, [(INS, 0)])])
+        items = {item.key: item for item in chip.forwarded_items}
+        self.assertTrue(all(item.grant is not None for item in items.values()))
+        self.assertTrue(items[(NET, 5)].held)
+        self.assertGreater(items[(NET, 6)].grant, items[(NET, 5)].grant)
+        self.assertGreater(items[(NET, 5)].grant, deadline[0][0])
 
     def test_force_waits_for_the_arm(self):
         # the out cue lands in the same stalled insertion packet, and cue_force cannot end the event
@@ -448,7 +461,6 @@ class TimelineTest(unittest.TestCase):
         chip, streams = run(net, ins, ops)
         inserted = [item for item in granted(streams) if item.packet.source == INS]
         self.assertEqual([item.packet.index for item in inserted], [1])
-        self.assertTrue(inserted[0].inpoint)
         self.assertEqual(PacketInfo(inserted[0].data).pts, 665)
         self.assertFalse(chip.status & (1 << model.FORCED))
         self.assertEqual(chip.state, model.BREAK)
