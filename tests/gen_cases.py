@@ -316,7 +316,7 @@ def check_ordering(case, results):
             if source_a != source_b and second - first < 60:
                 raise CaseError("PID 0x%x: packets of both inputs within %d ticks at tick %d"
                                 % (pid, second - first, first))
-        # across the inputs the order at a splice is set by the in-point, not by the stamps
+        # across the inputs the order at a splice is set by the holds, not by the stamps
         for source in sources:
             granted = [item for item in items if item.grant is not None and item.packet.source == source]
             by_grant = [item.key for item in sorted(granted, key=lambda item: item.grant)]
@@ -1746,7 +1746,7 @@ def splice_order(case):
     for number, grid in ((NET, net), (INS, ins)):
         case.add_stream(number, *grid.packets())
     splice = net_video.units[2][1]
-    case.notes.append("out at PTS %d: insertion in-point at tick %d, network switch at tick %d"
+    case.notes.append("out at PTS %d: insertion switch at tick %d, network switch at tick %d"
                       % (splice, ins_video.units[1][0], net_video.units[2][0]))
     register_cue(case, splice, True, at=net_video.units[0][0] + 200, note="out cue")
     case.splices = 1
@@ -1754,24 +1754,25 @@ def splice_order(case):
 
 
 def splice_order_check(case):
-    """in every corner a network video packet must be forwarded between the insertion's in-point and the
-    network's last switch, and every packet must leave"""
+    """in every corner a network video packet must be forwarded between the insertion video's switch on
+    air and the network video's switch off, and every packet must leave"""
     for timing, chip, streams in case.results:
-        inpoint = [entry[0] for entry in chip.log if entry[1] == "in-point"]
-        fall = [entry[0] for entry in chip.log if entry[1] == "fall" and entry[2] == NET]
-        if not inpoint or not fall:
-            raise CaseError("corner %s: no in-point or no network switch" % timing.name)
+        switches = [entry for entry in chip.log if entry[1] == "switch" and entry[3] == 0]
+        coming = [entry[0] for entry in switches if entry[2] == INS and entry[4]]
+        going = [entry[0] for entry in switches if entry[2] == NET and not entry[4]]
+        if not coming or not going:
+            raise CaseError("corner %s: no switch of the insertion or the network video" % timing.name)
         between = [item for item in streams[NET_VIDEO] if item.packet.source == NET
-                   and inpoint[0] < item.packet.tick + timing.decision < fall[0]]
+                   and coming[0] < item.packet.tick + timing.decision < going[0]]
         if not between:
-            raise CaseError("corner %s: no network video between the in-point and the switch" % timing.name)
+            raise CaseError("corner %s: no network video between the two video switches" % timing.name)
         if any(item.grant is None for items in streams.values() for item in items):
             raise CaseError("corner %s: a packet never leaves" % timing.name)
-    case.notes.append("%d network video packets between the in-point and the network's last switch"
+    case.notes.append("%d network video packets between the insertion's and the network's video switch"
                       % len(between))
 
 
-# The insertion time base jumps after the first cue, so its in-point must follow the offset as it stands
+# The insertion time base jumps after the first cue, so its switch must follow the offset as it stands
 # at each boundary. A core reset in the break clears the offsets, and the second cue comes before any
 # PCR has set them again. The insertion clock runs ahead of the network's, so an insertion PTS read
 # on the network timeline with no offset lies past the deadline.
@@ -1811,7 +1812,7 @@ def insertion_timebase(case):
     register_cue(case, second, True, note="out cue with no offset known")
     case.wait_until(ins_video.units[5][0] + 1500)
     case.read(model.STATUS, mask=(1 << model.FORCED) | 3, exact=True, note="in the break, nothing forced")
-    case.notes.append("in-points at PTS %d and %d, core reset at tick %d" % (splice, second, reset_tick))
+    case.notes.append("switches at PTS %d and %d, core reset at tick %d" % (splice, second, reset_tick))
     end_of_run(case, net.tick(count) + 200)
 
 
