@@ -214,7 +214,6 @@ class Forwarded:
         self.stamp = packet.tick
         self.grant = None
         self.lost = False
-        self.committed = None
         self.held = False
         self.gap = None
         self.departure = None
@@ -244,14 +243,12 @@ class Hold:
     A hold without a PID stands for an arm of the going input that still waits for the end of a
     packet, and covers every PID. A PID's hold ends once the going input's entries on it have
     switched and the packets that input had committed before the last of those switches are granted.
-    Packets of the other input committed before the cue are older than the event and never held, which
-    keeps a quick return from waiting on the tail of the event before it.
     """
 
-    def __init__(self, going, out_pid, begin):
+    def __init__(self, going, out_pid, event):
         self.going = going
         self.out_pid = out_pid
-        self.begin = begin
+        self.event = event
         self.queued = None
 
     def open(self):
@@ -260,9 +257,14 @@ class Hold:
         return any(item.grant is None and not item.lost for item in self.queued)
 
     def holds(self, item):
-        if item.packet.source == self.going or item.committed < self.begin:
+        if item.packet.source == self.going:
             return False
         return self.out_pid is None or item.entry.out_pid == self.out_pid
+
+    def tail_of(self, item, later):
+        """whether item is in its own input's tail on its PID from an event before that of hold later"""
+        return item.packet.source == self.going and item.entry.out_pid == self.out_pid \
+            and self.event < later.event and self.queued is not None and item in self.queued
 
 
 class InputState:
@@ -793,7 +795,6 @@ class Chip:
         if number == INS and delta is None:
             raise ModelError("insertion packet forwarded before both program offsets are known")
         item = Forwarded(packet, entry, None, entry.splice and entry.klass == VIDEO, delta)
-        item.committed = tick
         self.restamp(item)
         item.due = packet.tick + self.delay * TICKS_PER_BASE
         state.lookahead.append(item)
@@ -874,12 +875,12 @@ class Chip:
             if self.forget_at_cue:
                 self.fullness = 0
             self.state = OUT_ARMED
-            self.event = CueEvent(True, pts, duration, tick)
+            self.event = CueEvent(True, pts, duration)
             self.prepare(INS)
             self.prepare(NET, swap=False)
         elif not out and self.state == BREAK:
             self.state = RETURN_ARMED
-            self.event = CueEvent(False, pts, None, tick)
+            self.event = CueEvent(False, pts, None)
             self.prepare(NET)
             self.prepare(INS, swap=False)
         else:
@@ -959,13 +960,13 @@ class Chip:
             self.holds.remove(event.pending_hold)
             event.pending_hold = None
         if state.pending_arm is event:
-            event.pending_hold = Hold(state.number, None, event.begin)
+            event.pending_hold = Hold(state.number, None, event.number)
             self.holds.append(event.pending_hold)
             return
         for index in range(ENTRIES):
             out_pid = state.entry(index).out_pid
             if state.armed[index] and out_pid not in event.holds:
-                event.holds[out_pid] = Hold(state.number, out_pid, event.begin)
+                event.holds[out_pid] = Hold(state.number, out_pid, event.number)
                 self.holds.append(event.holds[out_pid])
 
     def force(self, state):
@@ -1019,7 +1020,7 @@ class Chip:
             self.set_status(BREAK_STARTED)
             if self.event.duration is not None:
                 self.state = RETURN_ARMED
-                self.event = CueEvent(False, (self.event.pts + self.event.duration) % PTS_MODULUS, None, tick)
+                self.event = CueEvent(False, (self.event.pts + self.event.duration) % PTS_MODULUS, None)
                 self.prepare(NET)
                 self.prepare(INS, swap=False)
                 self.log.append((tick, "auto return", self.event.pts))
@@ -1054,7 +1055,10 @@ class Chip:
                 if self.pacing and item.paced and item.packet.source == INS and self.state != IDLE \
                         and self.fullness >= self.vbv_size:
                     break
-                if any(hold.holds(item) and hold.open() for hold in self.holds):
+                # A packet of its own input's tail on its PID from an earlier event is never held, so that
+                # a quick return cannot wait on that tail.
+                if any(hold.holds(item) and hold.open()
+                       and not any(tail.tail_of(item, hold) for tail in self.holds) for hold in self.holds):
                     item.held = True
                     break
                 candidates.append(item)
@@ -1193,11 +1197,14 @@ def signed_modulo(value, modulus):
 class CueEvent:
     """going is the input that leaves the air, holds its PID holds by output PID"""
 
-    def __init__(self, out, pts, duration, begin):
+    count = 0
+
+    def __init__(self, out, pts, duration):
+        CueEvent.count += 1
+        self.number = CueEvent.count
         self.out = out
         self.pts = pts
         self.duration = duration
-        self.begin = begin
         self.going = NET if out else INS
         self.holds = {}
         self.pending_hold = None
