@@ -5,9 +5,10 @@ BUILD := $(PROJECT)/build/bench
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 THREADS := 4
 # a run named first+second+third plays the later cases after the first in one simulation (+next)
-TESTS := workload passthrough idle+pcr_pauses+gap_change+output_stop cue_stream cue_register+output_hold \
-	pacing+partial_cue pes_layouts+splice_order resets+port_reset spi+input_reenable+duplicates bist+bist_busy \
-	errors+enable_toggle timebase+insertion_timebase+pacer_discontinuity
+TESTS := workload passthrough+splice_return_behind idle+pcr_pauses+gap_change+output_stop cue_stream+splice_lead \
+	cue_register+output_hold pacing+partial_cue pes_layouts+splice_order+splice_return resets+port_reset \
+	spi+input_reenable+duplicates+return_stopped+out_stopped bist+bist_busy errors+enable_toggle \
+	timebase+insertion_timebase+pacer_discontinuity+splice_return_ahead
 PERIOD_NS := 9.259
 
 KIT_MODELS := \

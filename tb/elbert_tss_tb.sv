@@ -49,6 +49,7 @@ module elbert_tss_tb;
   localparam logic [7:0] ADDRESS_OUT_GAP = 8'h0F;
   localparam logic [7:0] ADDRESS_OUT_PACKETS = 8'h12;
   localparam logic [7:0] ADDRESS_NULL_PACKETS = 8'h13;
+  localparam logic [7:0] ADDRESS_DROPS = 8'h14;
   localparam logic [7:0] ADDRESS_PACER_FULLNESS = 8'h1A;
 
   // Pins
@@ -127,6 +128,7 @@ module elbert_tss_tb;
   bit rate_figure;
   bit tags_enabled;
   int tag_changes_allowed;
+  bit lossless;
 
   // Clocks
   // Both clocks step from one quarter-period loop so that ts_clk is exactly four core
@@ -1064,6 +1066,10 @@ module elbert_tss_tb;
         if (verbose) begin
           $display("bench: tick %0d %s: register 0x%h reads %h", tick, label, address, value);
         end
+        // checked whatever the model expects
+        if (lossless && address == ADDRESS_DROPS && value !== '0) begin
+          fail($sformatf("%s: DROPS reads %h in a case that allows no loss", label, value));
+        end
         if ((value & mask) !== data) begin
           fail($sformatf("%s: register 0x%h reads %h, expected %h under mask %h", label, address, value,
                          data, mask));
@@ -1399,6 +1405,7 @@ module elbert_tss_tb;
     rate_figure = config_words[8][0];
     tags_enabled = config_words[9][0];
     tag_changes_allowed = int'(config_words[10]);
+    lossless = config_words[11][0];
     for (int index = 0; index < MAX_OPS; index++) begin
       ops[index] = '0;
     end

@@ -98,6 +98,9 @@ class Case:
         self.vbv_size = 0
         self.input_rate_figure = False
         self.splices = None
+        self.lossless = False
+        self.events = None
+        self.settle_removals = True
         self.watchdog = watchdog
         self.notes = []
 
@@ -406,7 +409,8 @@ def settle_drain(case, results):
     """the tick by which every corner has sent its last packet and removed its last access unit"""
     last = 0
     for timing, chip, streams in results:
-        last = max(last, chip.last_removal + 600)
+        if case.settle_removals:
+            last = max(last, chip.last_removal + 600)
         for items in streams.values():
             for item in items:
                 if item.grant is not None:
@@ -421,6 +425,7 @@ def build(case, prepare):
     results, _ = run_model(case)
     drain = settle_drain(case, results)
     fresh = Case(case.name, case.seed, case.watchdog)
+    fresh.settle_removals = case.settle_removals
     fresh.drain_tick = drain + 400
     prepare(fresh)
     results, observations = run_model(fresh)
@@ -494,6 +499,7 @@ def write_case(case):
         int(case.input_rate_figure),
         int(case.splices is not None),
         case.splices or 0,
+        int(case.lossless),
     ]
     write("config.hex", ["%08x" % value for value in config])
 
@@ -1705,9 +1711,8 @@ SPLICE_INS_WORDS = [
 ]
 
 
-def splice_setup(case, ctrl=ENABLES, **options):
-    configure(case, net_words=SPLICE_NET_WORDS, ins_words=SPLICE_INS_WORDS, ctrl=ctrl, cue_pid=None, splice=0,
-              **options)
+def splice_setup(case, ctrl=ENABLES, net_words=SPLICE_NET_WORDS, ins_words=SPLICE_INS_WORDS, **options):
+    configure(case, net_words=net_words, ins_words=ins_words, ctrl=ctrl, cue_pid=None, splice=0, **options)
 
 
 def program(grid, seed, clock, first_tick, units, video_pid=NET_VIDEO, audio_pid=NET_AUDIO1, video_delay=3000,
@@ -1814,6 +1819,233 @@ def insertion_timebase(case):
     case.read(model.STATUS, mask=(1 << model.FORCED) | 3, exact=True, note="in the break, nothing forced")
     case.notes.append("switches at PTS %d and %d, core reset at tick %d" % (splice, second, reset_tick))
     end_of_run(case, net.tick(count) + 200)
+
+
+# Spliced programs with video, audio and data on both inputs, each stream sent the same distance ahead
+# of its PTS on both, video further ahead than audio. The insertion's PIDs map onto the network's.
+SPOT_DATA = 0x302
+NET_SPOT_DATA = 0x102
+SHORT_INTERVAL = 6
+ALIGNED_NET_WORDS = SPLICE_NET_WORDS + [entry_word(NET_SPOT_DATA, NET_SPOT_DATA, DATA, splice=True, program=0)]
+ALIGNED_INS_WORDS = SPLICE_INS_WORDS + [entry_word(SPOT_DATA, NET_SPOT_DATA, DATA, splice=True, program=0)]
+
+
+def data_stream(grid, pid, first_tick, count, spacing, tag):
+    continuity = 0
+    for number in range(count):
+        slot = grid.free_slot(first_tick + number * spacing)
+        grid.place(slot, build_packet(pid, continuity, bytes([number & 0xFF] + [0x5A] * 182 + [tag])))
+        continuity = (continuity + 1) % 16
+
+
+def aligned_first_tick(start, video_delay):
+    """first unit's nominal tick, placed so that the insertion's PTS on the network timeline rounds to the
+    network's for video and for audio alike (both clocks differ by half a base unit)"""
+    remainder = (start + video_delay + NET_CLOCK) % TICKS_PER_BASE
+    return start + (280 - remainder) % TICKS_PER_BASE
+
+
+def aligned_programs(case, count, units, video_delay, audio_delay, interval=SHORT_INTERVAL, sizes=UNIT_SIZES,
+                     ins_shift=0, ins_units=None, data=True):
+    """both programs from one nominal first tick; ins_shift sends the insertion that many ticks further ahead,
+    and with ins_units the insertion source stops after that many video units and the audio up to the next"""
+    start = case.tick + 300
+    net = SlotGrid(start, count)
+    ins = SlotGrid(start + 94, count)
+    first = aligned_first_tick(start + 3 * PACKET_SIZE, video_delay)
+    if (280 - video_delay + audio_delay + PACKET_SIZE) % TICKS_PER_BASE < 150:
+        raise CaseError("audio would not round alike on both inputs")
+    streams = {}
+    for number, grid, clock, pids, shift, tag in (
+            (NET, net, NET_CLOCK, (NET_VIDEO, NET_AUDIO1, NET_SPOT_DATA), 0, TAG_NET),
+            (INS, ins, INS_CLOCK, (SPOT_VIDEO, SPOT_AUDIO, SPOT_DATA), ins_shift, TAG_INS)):
+        last = grid.tick(grid.count - 1)
+        fitting = sum(1 for unit in range(units) if first + unit * interval * TICKS_PER_BASE < last - 2000)
+        audio_units = None
+        if number == INS and ins_units is not None:
+            fitting = ins_units
+            audio_units = 2 * ins_units + 3
+        video, audio = program(grid, case.seed + number, Clock(clock), first, fitting, pids[0], pids[1],
+                               video_delay=video_delay + shift, audio_delay=audio_delay + shift, interval=interval,
+                               sizes=sizes, tag=tag, audio_units=audio_units)
+        if data:
+            data_stream(grid, pids[2], first + 3 * PACKET_SIZE, fitting, interval * TICKS_PER_BASE, tag)
+        if audio_units is not None:
+            grid.count = max(grid.slots) + 1
+        streams[number] = (video, audio)
+        case.add_stream(number, *grid.packets())
+    return net, ins, streams
+
+
+def unit_at(streams, number, pts):
+    """first video unit of an input at or after a PTS of the network timeline"""
+    video, _ = streams[number]
+    difference = NET_CLOCK - INS_CLOCK if number == INS else 0
+    for index in range(len(video.units)):
+        if (program_pts(video, index, difference) - pts) % PTS_MODULUS < PTS_MODULUS // 2:
+            return index
+    raise CaseError("no unit of input %d at or after PTS %d" % (number, pts))
+
+
+# Out event, then a return with the insertion aligned, one video unit ahead or one behind. The network
+# video's unit at the return's S arrives while insertion audio units before S are still arriving.
+RETURN_DELAYS = (18 * TICKS_PER_BASE, 9 * TICKS_PER_BASE)
+
+
+def splice_return(case, ins_shift=0):
+    splice_setup(case, vbv=4095, net_words=ALIGNED_NET_WORDS, ins_words=ALIGNED_INS_WORDS)
+    video_delay, audio_delay = RETURN_DELAYS
+    # an insertion sent behind reaches the return's S one unit later
+    late = int(ins_shift < 0)
+    net, ins, streams = aligned_programs(case, 84 + 10 * late, 9 + late, video_delay, audio_delay,
+                                         ins_shift=ins_shift * SHORT_INTERVAL * TICKS_PER_BASE)
+    net_video = streams[NET][0]
+    out_pts = net_video.units[2][1]
+    back_pts = net_video.units[5][1]
+    register_cue(case, out_pts, True, at=net_video.units[0][0] + 500, note="out cue")
+    behind = SHORT_INTERVAL * TICKS_PER_BASE if ins_shift < 0 else 0
+    case.wait_until(net_video.units[2][0] + video_delay - audio_delay + behind + 500)
+    case.read(model.STATUS, mask=0x203, exact=True, note="break")
+    register_cue(case, back_pts, False, note="return cue")
+    case.notes.append("out at PTS %d, return at PTS %d, insertion units %d and %d"
+                      % (out_pts, back_pts, unit_at(streams, INS, out_pts), unit_at(streams, INS, back_pts)))
+    case.splices = 2
+    case.lossless = True
+    case.events = [out_pts, back_pts]
+    end_of_run(case, net.tick(net.count) + 200)
+
+
+def splice_return_ahead(case):
+    splice_return(case, 1)
+
+
+def splice_return_behind(case):
+    splice_return(case, -1)
+
+
+# Out event with video sent 18 units ahead of its PTS and audio one unit, video units of 10 or 11
+# packets. The insertion video's first unit at S arrives 17 units before the network audio's, longer
+# than the insertion's lookahead lasts at this rate.
+LEAD_INTERVAL = 8
+LEAD_SIZES = [10, 11, 10, 10]
+
+
+def splice_lead(case):
+    splice_setup(case, vbv=4095)
+    # the last units leave the decoder 18 units after they arrive, which the run need not wait for
+    case.settle_removals = False
+    interval = LEAD_INTERVAL * TICKS_PER_BASE
+    net, ins, streams = aligned_programs(case, 250, 21, 18 * interval, interval, interval=LEAD_INTERVAL,
+                                         sizes=LEAD_SIZES, data=False)
+    net_video = streams[NET][0]
+    out_pts = net_video.units[1][1]
+    register_cue(case, out_pts, True, at=net_video.units[0][0] + 400, note="out cue")
+    case.notes.append("out at PTS %d" % out_pts)
+    case.splices = 1
+    case.lossless = True
+    case.events = [out_pts]
+    end_of_run(case, net.tick(net.count) + 200)
+
+
+# A going input that stops before S: at the return the insertion source sends nothing after its last
+# unit before S, and at the out event the network stops a unit before S. The coming input's boundary
+# past S + DEADLINE ends the event. The break ahead of the return is forced at once, so that only the
+# return rests on the deadline. The deadline lies past the audio's S at an event that completes, and its hold outlasts
+# DELAY.
+STOP_DEADLINE = 2 * SHORT_INTERVAL
+
+
+def return_stopped(case):
+    splice_setup(case, vbv=4095, deadline=STOP_DEADLINE)
+    video_delay, audio_delay = RETURN_DELAYS
+    net, ins, streams = aligned_programs(case, 84, 9, video_delay, audio_delay, ins_units=5, data=False)
+    net_video = streams[NET][0]
+    out_pts = net_video.units[1][1]
+    back_pts = net_video.units[5][1]
+    register_cue(case, out_pts, True, at=net_video.units[0][0] + 400, note="out cue")
+    case.write(model.CTRL, ENABLES | model.CUE_FORCE, note="break forced at once")
+    case.write(model.STATUS, 1 << model.FORCED, note="clear forced")
+    case.read(model.STATUS, mask=(1 << model.FORCED) | 0x203, exact=True, note="break, forced cleared")
+    register_cue(case, back_pts, False, at=net_video.units[3][0], note="return cue")
+    case.wait_until(net_video.units[7][0] + 600)
+    case.read(model.STATUS, mask=(1 << model.FORCED) | 0x403, exact=True, note="return forced at the deadline")
+    case.notes.append("insertion stops at tick %d, return at PTS %d" % (ins.tick(ins.count), back_pts))
+    case.splices = 2
+    case.events = [out_pts, back_pts]
+    end_of_run(case, net.tick(net.count) + 200)
+
+
+def out_stopped(case):
+    splice_setup(case, vbv=4095, deadline=STOP_DEADLINE)
+    video_delay, audio_delay = RETURN_DELAYS
+    start = case.tick + 300
+    net = SlotGrid(start, 24)
+    ins = SlotGrid(start + 94, 64)
+    first = aligned_first_tick(start + 3 * PACKET_SIZE, video_delay)
+    net_video, _ = program(net, case.seed, Clock(NET_CLOCK), first, 2, video_delay=video_delay,
+                           audio_delay=audio_delay, interval=SHORT_INTERVAL, tag=TAG_NET)
+    program(ins, case.seed + 1, Clock(INS_CLOCK), first, 6, SPOT_VIDEO, SPOT_AUDIO, video_delay=video_delay,
+            audio_delay=audio_delay, interval=SHORT_INTERVAL, tag=TAG_INS)
+    for number, grid in ((NET, net), (INS, ins)):
+        case.add_stream(number, *grid.packets())
+    out_pts = (net_video.units[1][1] + SHORT_INTERVAL) % PTS_MODULUS
+    register_cue(case, out_pts, True, at=net_video.units[1][0] + 400, note="out cue")
+    case.notes.append("network stops at tick %d, out at PTS %d" % (net.tick(net.count), out_pts))
+    case.splices = 1
+    case.events = [out_pts]
+    end_of_run(case, ins.tick(ins.count) + 200)
+
+
+def input_packets(case, number):
+    """(tick, data) of every whole packet an input sends"""
+    packets = []
+    for segment in case.segments[number]:
+        if segment.start and len(segment.data) == PACKET_SIZE:
+            packets.append((segment.tick, segment.data))
+    return packets
+
+
+def whole_units_check(case):
+    """on each timed output PID the model sends, whole and in this order, the network's units before the
+    first event, the insertion's from there to the next, and the network's after that, with no drop and
+    no forced switch"""
+    for timing, chip, streams in case.results:
+        if any(chip.drops) or chip.status & (1 << model.FORCED):
+            raise CaseError("corner %s: DROPS %s, STATUS %x" % (timing.name, chip.drops, chip.status))
+        delta = chip.delta()
+        for out_pid, inputs in ((NET_VIDEO, (NET_VIDEO, SPOT_VIDEO)), (NET_AUDIO1, (NET_AUDIO1, SPOT_AUDIO))):
+            expected = []
+            for phase, number in enumerate([NET, INS, NET][:len(case.events) + 1]):
+                low = case.events[phase - 1] if phase > 0 else None
+                high = case.events[phase] if phase < len(case.events) else None
+                pts = None
+                for index, (tick, data) in enumerate(input_packets(case, number)):
+                    info = PacketInfo(data)
+                    if info.pid != inputs[number]:
+                        continue
+                    if info.pusi:
+                        pts = info.pts if number == NET else (info.pts + delta) % PTS_MODULUS
+                    inside = (low is None or (pts - low) % PTS_MODULUS < PTS_MODULUS // 2) and \
+                        (high is None or (pts - high) % PTS_MODULUS >= PTS_MODULUS // 2)
+                    if pts is not None and inside:
+                        expected.append(tick)
+            sent = [item.packet.tick for item in sorted(streams.get(out_pid, []), key=lambda item: item.grant)
+                    if item.grant is not None and not item.lost]
+            if sent != expected:
+                raise CaseError("corner %s: PID 0x%x sends %d packets where the units give %d"
+                                % (timing.name, out_pid, len(sent), len(expected)))
+    case.notes.append("every unit whole and in order on both timed PIDs in every corner")
+
+
+def stopped_check(case):
+    """the event ends at the deadline, and every packet leaves without a drop"""
+    for timing, chip, streams in case.results:
+        if not chip.status & (1 << model.FORCED) or any(chip.drops):
+            raise CaseError("corner %s: STATUS %x, DROPS %s" % (timing.name, chip.status, chip.drops))
+        if any(item.grant is None for items in streams.values() for item in items):
+            raise CaseError("corner %s: a packet never leaves" % timing.name)
+        if chip.state != (model.IDLE if len(case.events) == 2 else model.BREAK):
+            raise CaseError("corner %s: controller in state %d" % (timing.name, chip.state))
 
 
 # Network video and audio with duplicate packets: a unit's first packet with its PCR, a packet inside a
@@ -1991,6 +2223,12 @@ CASES = {
     "output_stop": (output_stop, 33),
     "input_reenable": (input_reenable, 34),
     "pacer_discontinuity": (pacer_discontinuity, 35),
+    "splice_return": (splice_return, 36),
+    "splice_return_ahead": (splice_return_ahead, 37),
+    "splice_return_behind": (splice_return_behind, 38),
+    "splice_lead": (splice_lead, 39),
+    "return_stopped": (return_stopped, 40),
+    "out_stopped": (out_stopped, 41),
 }
 
 
@@ -2011,6 +2249,10 @@ def main(arguments):
             quiet_status_check(case)
         if name == "splice_order":
             splice_order_check(case)
+        if name.startswith("splice_return") or name == "splice_lead":
+            whole_units_check(case)
+        if name.endswith("_stopped"):
+            stopped_check(case)
         write_case(case)
         summary(case)
 
