@@ -167,12 +167,14 @@ switch and sets ``STATUS.forced``, and ``CTRL.cue_force`` does the same at once.
 ``STATUS`` bits are cleared by writing 1 to them, and ``cue_irq`` falls once no enabled
 sticky bit is left.
 
-On an output PID that both programs use, the insertion's first packets wait until the
-network's last packets before the event have left, so the insertion server may send ahead.
-Its lookahead holds 168 packets, about 1.2 ms at full rate, so while a network component
-that has stopped before the event holds the insertion until the deadline, insertion packets
-beyond that are dropped and counted in ``DROPS``. A short ``DEADLINE`` or ``CTRL.cue_force``
-ends such a wait. At a return the network never waits for a stopped insertion component.
+On an output PID that both programs use, the coming program's first packets wait until the
+going program's last packets on that PID before the event have left, so the insertion server
+may send ahead. Each output PID waits only for its own going component, and the waiting
+input's later packets wait behind it. Its lookahead holds 168 packets, about 1.2 ms at full
+rate, so while a going component that has stopped before the event holds its PID until the
+deadline, packets of the waiting input beyond that are dropped and counted in ``DROPS``. A
+short ``DEADLINE`` or ``CTRL.cue_force`` ends such a wait. A deadline reached on either input
+ends the event on both, so a source that stops altogether holds nothing past it.
 Force a break only once both programs have sent a PCR, because the insertion's timestamps are
 moved with the program offsets.
 

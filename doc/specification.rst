@@ -186,10 +186,15 @@ Data-class entries have no access units. An armed data entry switches together w
 first video entry of its input that switches, or at the deadline.
 
 A component that stops before the event PTS would keep the event armed for ever, so each
-event has a **deadline**. When an access unit boundary of any entry of an input with
-``splice`` set, armed or not, has a PTS at or after ``S + DEADLINE``, every entry of that
-input that is still armed switches at once and ``STATUS.forced`` is set. The host can also end the armed event at once with
-``CTRL.cue_force``, which switches every armed entry on both inputs.
+event has a **deadline**. When an access unit boundary of any entry with ``splice`` set, on
+either input and armed or not, has a PTS at or after ``S + DEADLINE``, every entry still armed
+on both inputs switches at once and ``STATUS.forced`` is set. An arm of the other input that
+still waits for the end of a packet whose source has stopped is taken as done, and its entries
+switch with the rest. The deadline reaches the other input's map a few core cycles after the
+decision, and that input's packets decided in between belong to the state before it. The host
+can also end the armed event at once with ``CTRL.cue_force``, which switches every armed entry
+on both inputs. ``CTRL.cue_force`` waits for pending arms, so it acts on an input whose source
+has stopped in a packet only once that input's enable is cleared.
 
 PTS comparisons are modulo 2^33: ``a`` is at or after ``b`` when ``(a - b) mod 2^33`` is
 below 2^32.
@@ -197,36 +202,24 @@ below 2^32.
 On an output PID that both inputs use, the packets of the input that goes off air must all
 leave before those of the input that comes on. The two inputs reach their boundaries at
 different times (an insertion server typically sends several units ahead of the network),
-so the coming input's first packets can be in its lookahead while the going input still
-sends units before ``S``. The first packet that the coming input commits after its first
-switch on air in the event is therefore its **in-point**, and the in-point is not due until
+so the coming input's first packets on a PID can be in its lookahead while the going input
+still sends units before ``S`` on that PID. The going input (the network at an out event, the
+insertion at a return) therefore **holds** each output PID from its arm until
 
-* every entry of the going input that was armed in the event has switched, and
-* every packet that the going input forwarded before that has been granted.
+* its entry with that ``out_pid`` has switched, at its own boundary, at the deadline or by
+  ``CTRL.cue_force``, and
+* every packet that the going input committed to its lookahead before that switch has been
+  granted.
 
-The packets behind the in-point wait with it, since each input's packets leave in arrival
-order, and packets ahead of it are not held. At a boundary switch the in-point is the
-boundary packet. At a force it can be a packet decided just before the force, which then
-waits as well. An event completes only once every packet decided before each input's last
-switch has been committed, so a hold always belongs to the event in which its in-point was
-marked, and the in-points of a quick return cannot wait on each other. An input keeps one
-hold. An in-point marked while an earlier hold of the same input is still open is not held
-again, which takes three events within one hold (about ``DELAY``), each ended by
-``CTRL.cue_force``.
-
-At an out event the insertion's in-point waits until every armed network entry has switched,
-at its boundary, at the deadline or by ``CTRL.cue_force``. A network component that stops
-before ``S`` therefore holds the insertion until the deadline. At a return the network must
-not wait for an insertion component that has stopped, so the network's first switch on air
-also switches off every insertion entry with ``splice`` set, without setting
-``STATUS.forced``. This cut reaches the insertion map a few core cycles after the network's
-decision. Insertion packets decided before it belong to the insertion's tail, those decided
-after it are dropped, and the network's in-point waits only for the tail (typically packets
-that the pacer holds). The cut also takes an insertion arm that still waits for the end of a
-packet whose source has stopped, so a stalled insertion source never holds the network. An
-insertion unit still arriving is cut short, as at a force. ``CTRL.cue_force`` waits for
-pending arms, so it acts on an input whose source has stopped in a packet only once that
-input's enable is cleared.
+While the going input holds an output PID, a packet of the other input with that ``out_pid``
+is not due. A pending arm of the going input holds every output PID until it takes effect.
+The packets behind a held packet wait with it, since each input's packets leave in arrival
+order, and packets ahead of it are not held. Each output PID waits only for the going
+component on that PID, so when the two inputs are aligned on every output PID, nothing waits
+for another component and no packet is lost. A going component that stops before ``S`` holds
+its output PID, and the coming input's packets behind it, until the deadline or
+``CTRL.cue_force``. At a return the insertion's entries switch off at their own boundaries
+like the network's at an out event, so every insertion unit before ``S`` leaves whole.
 
 Only one network program is spliced at a time. Its program slot is ``SPLICE.net_program``,
 and the insertion program that replaces it is ``SPLICE.ins_program``.
@@ -322,7 +315,8 @@ the network's undecoded tail is in the model when a break starts. ``F`` is a 13-
 complement count without saturation. A removal that takes ``F`` below zero sets
 ``STATUS.pacer_underflow``. A trajectory record that finds its SRAM full is dropped. While the controller is
 in OUT_ARMED, BREAK or RETURN_ARMED, an insertion paced packet is due only while
-``F < VBV_SIZE``. Network packets are held only by an in-point (see Splicing).
+``F < VBV_SIZE``. Network packets are held only while the insertion holds their output PID
+(see Splicing).
 
 Access unit records
 -------------------

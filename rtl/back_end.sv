@@ -1,6 +1,8 @@
 // Output path of the core: scheduler, assembler and output FIFO
 
-module back_end (
+module back_end #(
+  parameter int MAP_DEPTH = 16
+) (
   input  logic        clk,
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
@@ -19,8 +21,15 @@ module back_end (
 
   input  logic [1:0]  slot_commit,
   output logic [1:0]  slot_free,
-  input  logic [1:0]  armed_tail,
-  input  logic [1:0]  inpoint_mark,
+  input  logic [1:0]  commit_due,
+  output logic [12:0] hold_query_pid [2],
+  input  logic [MAP_DEPTH-1:0] hold_match [2],
+  output logic [12:0] tail_query_pid [2],
+  input  logic [MAP_DEPTH-1:0] tail_match [2],
+  input  logic [MAP_DEPTH-1:0] going_armed [2],
+  input  logic [1:0]  going_arm_pending,
+  input  logic [MAP_DEPTH-1:0] switched_off [2],
+  input  logic [1:0]  map_swap,
   output logic [1:0]  read_request,
   output logic [1:0]  read_bank [2],
   output logic [9:0]  read_address [2],
@@ -68,7 +77,9 @@ module back_end (
   logic [31:0] correct_data;
   logic [2:0]  unit_gate_enable;
 
-  out_sched u_out_sched (
+  out_sched #(
+    .MAP_DEPTH (MAP_DEPTH)
+  ) u_out_sched (
     .clk                  (clk),
     .rst_n                (rst_n),
     .rst_datapath_n       (rst_datapath_n),
@@ -82,8 +93,15 @@ module back_end (
     .output_ts_ready      (output_ts_ready),
     .slot_commit          (slot_commit),
     .slot_free            (slot_free),
-    .armed_tail           (armed_tail),
-    .inpoint_mark         (inpoint_mark),
+    .commit_due           (commit_due),
+    .hold_query_pid       (hold_query_pid),
+    .hold_match           (hold_match),
+    .tail_query_pid       (tail_query_pid),
+    .tail_match           (tail_match),
+    .going_armed          (going_armed),
+    .going_arm_pending    (going_arm_pending),
+    .switched_off         (switched_off),
+    .map_swap             (map_swap),
     .read_request         (read_request),
     .read_bank            (read_bank),
     .read_address         (read_address),

@@ -59,8 +59,15 @@ module front_end #(
   output logic                             entry_switched,
   output logic                             entry_forced,
   output logic                             entry_cut,
-  output logic                             on_air_first,
-  output logic                             inpoint_mark,
+  output logic                             deadline_reached,
+  input  logic [12:0]                      hold_query_pid,
+  output logic [PID_MAP_DEPTH-1:0]         hold_match,
+  input  logic [12:0]                      tail_query_pid,
+  output logic [PID_MAP_DEPTH-1:0]         tail_match,
+  output logic [PID_MAP_DEPTH-1:0]         going_armed,
+  output logic                             going_arm_pending,
+  output logic [PID_MAP_DEPTH-1:0]         switched_off,
+  output logic                             commit_due,
 
   output logic                             pcr_valid,
   output logic [1:0]                       pcr_program,
@@ -322,8 +329,15 @@ module front_end #(
     .entry_switched   (entry_switched),
     .entry_forced     (entry_forced),
     .entry_cut        (entry_cut),
-    .on_air_first     (on_air_first),
+    .deadline_reached (deadline_reached),
     .actions_pending  (actions_pending),
+    .hold_query_pid   (hold_query_pid),
+    .hold_match       (hold_match),
+    .tail_query_pid   (tail_query_pid),
+    .tail_match       (tail_match),
+    .going_armed      (going_armed),
+    .going_arm_pending (going_arm_pending),
+    .switched_off     (switched_off),
     .input_off        (parser_discarding),
     .packet_open      (packet_open),
     .header_valid     (header_valid),
@@ -343,7 +357,6 @@ module front_end #(
     .decide_hit       (decide_hit),
     .decide_forward   (decide_forward),
     .decide_logged    (decide_logged),
-    .inpoint_mark     (inpoint_mark),
     .cc_error         (cc_error),
     .busy             (map_busy)
   );
@@ -351,9 +364,10 @@ module front_end #(
   // The arm request counts as armed from the cycle after event_arm.
   assign armed_any = map_armed_any || event_arm_seen;
 
-  // The scheduler counts this input's tail from the fall of this report, so it also waits for
+  // An event completes only once this report has fallen on both inputs, so it also waits for
   // every packet decided before the last switch to be committed.
   assign armed_tail = armed_any || writer_commit_due;
+  assign commit_due = writer_commit_due;
 
   assign pcr_valid = decide_hit && pcr_present;
   assign pcr_program = entry_program;

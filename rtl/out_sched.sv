@@ -2,14 +2,16 @@
 // each head slot with a one-word read, and grant one packet per output slot once the output
 // level is at or below the threshold: the due head with the older stamp (the network's on a
 // tie), or a null packet. A granted slot is read as 24 words on consecutive cycles from edge 0.
-// At a splice the first packet of the input coming on air is held at its queue head until the
-// other input's armed entries have all switched and its packets from before that have left.
+// At a splice the input going off air holds each output PID until its entry with that PID has
+// switched and the packets it committed before that switch have left, and a head of the other
+// input with that PID waits.
 
 module out_sched #(
   parameter int SLOTS = 168,
   parameter int THRESHOLD = 60,
   parameter int LOW_MARGIN = 8,
-  parameter int WAKE_MARGIN = 2
+  parameter int WAKE_MARGIN = 2,
+  parameter int MAP_DEPTH = 16
 ) (
   input  logic        clk,
   // verilator lint_off SYNCASYNCNET
@@ -27,8 +29,15 @@ module out_sched #(
 
   input  logic [1:0]  slot_commit,
   output logic [1:0]  slot_free,
-  input  logic [1:0]  armed_tail,
-  input  logic [1:0]  inpoint_mark,
+  input  logic [1:0]  commit_due,
+  output logic [12:0] hold_query_pid [2],
+  input  logic [MAP_DEPTH-1:0] hold_match [2],
+  output logic [12:0] tail_query_pid [2],
+  input  logic [MAP_DEPTH-1:0] tail_match [2],
+  input  logic [MAP_DEPTH-1:0] going_armed [2],
+  input  logic [1:0]  going_arm_pending,
+  input  logic [MAP_DEPTH-1:0] switched_off [2],
+  input  logic [1:0]  map_swap,
   output logic [1:0]  read_request,
   output logic [1:0]  read_bank [2],
   output logic [9:0]  read_address [2],
@@ -139,90 +148,65 @@ module out_sched #(
     assign head_base[i] = {head_row[i], 4'd0} + {1'b0, head_row[i], 3'd0};
   end
 
-  // In-point holds
-  // A hold takes the other input's tail only at the first armed fall after its mark. Taken again
-  // at a later event, the tail could include that input's own held in-point after a quick
-  // return, and the two holds would wait on each other. Like the queues, this state is on the
-  // side clock, and the due flags take it up from the second edge after the gate opens.
-  logic [1:0] armed_seen;
-  logic [1:0] armed_fall;
-  logic [7:0] before_fall [2];
-  logic [7:0] before_fall_next [2];
-  logic [1:0] mark_waiting;
-  logic [1:0] inpoint_queued;
-  logic [1:0] hold_open;
-  logic [1:0] hold_start;
-  logic [1:0] fall_seen;
-  logic [1:0] released;
-  logic [7:0] tail [2];
-  logic [7:0] ahead [2];
-  logic [1:0] inpoint_held;
+  // Output PID holds
+  // Each input keeps, per map entry, the count of its packets committed before the entry
+  // switched off and not yet granted. The count follows the queue while the writer still has a
+  // commit due, because those packets were decided before the switch. Like the queues, this
+  // state is on the side clock. A map swap with a count still running makes that input hold
+  // every PID until its counts are done, because the entry numbers then name other PIDs. A
+  // head inside its own input's count for its PID was committed before that input went off air
+  // on the PID, so no hold of the other input applies to it. A quick return would otherwise
+  // hold the network's old tail behind the insertion's hold, while the insertion's in-point
+  // waits for that same tail.
+  logic [MAP_DEPTH-1:0] off_pending [2];
+  logic [MAP_DEPTH-1:0] off_open [2];
+  logic [7:0]           off_count [2][MAP_DEPTH];
+  logic [MAP_DEPTH-1:0] off_counting [2];
+  logic [1:0]           off_any;
+  logic [1:0]           owns_head;
+  logic [1:0]           head_in_tail;
 
-  // Packets of each input committed up to its last armed fall and not yet granted
-  for (genvar i = 0; i < 2; i++) begin : g_fall
-    assign armed_fall[i] = armed_seen[i] && !armed_tail[i];
-    assign before_fall_next[i] = armed_fall[i] ? count_next[i]
-                                 : before_fall[i] - {7'd0, slot_free[i] && before_fall[i] != 8'd0};
+  for (genvar i = 0; i < 2; i++) begin : g_off
+    for (genvar e = 0; e < MAP_DEPTH; e++) begin : g_entry
+      assign off_counting[i][e] = off_pending[i][e] && (off_open[i][e] || off_count[i][e] != 8'd0);
 
-    always_ff @(posedge clk or negedge rst_datapath_n) begin
-      if (!rst_datapath_n) begin
-        armed_seen[i] <= 1'b0;
-        before_fall[i] <= 8'd0;
-      end else begin
-        armed_seen[i] <= armed_tail[i];
-        before_fall[i] <= before_fall_next[i];
-      end
-    end
-  end
-
-  for (genvar b = 0; b < 2; b++) begin : g_hold
-    localparam int OTHER = 1 - b;
-
-    assign hold_open[b] = mark_waiting[b] || inpoint_queued[b];
-    assign hold_start[b] = inpoint_mark[b] && !hold_open[b];
-    assign released[b] = hold_open[b] && fall_seen[b] && tail[b] == 8'd0;
-    assign inpoint_held[b] = inpoint_queued[b] && ahead[b] == 8'd0;
-
-    // Tail of the other input
-    always_ff @(posedge clk or negedge rst_datapath_n) begin
-      if (!rst_datapath_n) begin
-        fall_seen[b] <= 1'b0;
-        tail[b] <= 8'd0;
-      end else if (hold_start[b]) begin
-        fall_seen[b] <= !armed_tail[OTHER];
-        tail[b] <= before_fall_next[OTHER];
-      end else if (hold_open[b] && !fall_seen[b] && armed_fall[OTHER]) begin
-        fall_seen[b] <= 1'b1;
-        tail[b] <= before_fall_next[OTHER];
-      end else if (fall_seen[b] && slot_free[OTHER] && tail[b] != 8'd0) begin
-        tail[b] <= tail[b] - 8'd1;
-      end
-    end
-
-    // The marked packet is the next one committed after the mark, and its place in the queue
-    // counts down to the head.
-    always_ff @(posedge clk or negedge rst_datapath_n) begin
-      if (!rst_datapath_n) begin
-        mark_waiting[b] <= 1'b0;
-        inpoint_queued[b] <= 1'b0;
-        ahead[b] <= 8'd0;
-      end else if (released[b]) begin
-        mark_waiting[b] <= 1'b0;
-        inpoint_queued[b] <= 1'b0;
-      end else if (hold_start[b]) begin
-        mark_waiting[b] <= 1'b1;
-      end else if (mark_waiting[b] && slot_commit[b]) begin
-        mark_waiting[b] <= 1'b0;
-        inpoint_queued[b] <= 1'b1;
-        ahead[b] <= count[b] - {7'd0, slot_free[b]};
-      end else if (inpoint_queued[b] && slot_free[b]) begin
-        if (ahead[b] == 8'd0) begin
-          inpoint_queued[b] <= 1'b0;
-        end else begin
-          ahead[b] <= ahead[b] - 8'd1;
+      always_ff @(posedge clk or negedge rst_datapath_n) begin
+        if (!rst_datapath_n) begin
+          off_pending[i][e] <= 1'b0;
+          off_open[i][e] <= 1'b0;
+          off_count[i][e] <= 8'd0;
+        end else if (switched_off[i][e]) begin
+          off_pending[i][e] <= 1'b1;
+          off_open[i][e] <= 1'b1;
+          off_count[i][e] <= count_next[i];
+        end else if (off_open[i][e]) begin
+          off_open[i][e] <= commit_due[i];
+          off_count[i][e] <= count_next[i];
+        end else if (off_pending[i][e]) begin
+          if (off_count[i][e] == 8'd0) begin
+            off_pending[i][e] <= 1'b0;
+          end else if (slot_free[i]) begin
+            off_count[i][e] <= off_count[i][e] - 8'd1;
+          end
         end
       end
     end
+
+    always_ff @(posedge clk or negedge rst_datapath_n) begin
+      if (!rst_datapath_n) begin
+        off_any[i] <= 1'b0;
+      end else if (map_swap[i] && |off_pending[i]) begin
+        off_any[i] <= 1'b1;
+      end else if (!(|off_pending[i])) begin
+        off_any[i] <= 1'b0;
+      end
+    end
+
+    // Input i asked about the other input's head
+    assign head_in_tail[i] = |(tail_match[i] & off_counting[i]);
+    assign owns_head[i] = !head_in_tail[1 - i]
+                          && (going_arm_pending[i] || (off_any[i] && |off_pending[i])
+                              || |(hold_match[i] & (going_armed[i] | off_pending[i])));
   end
 
   // Output level in bytes
@@ -339,8 +323,12 @@ module out_sched #(
   logic        network_first;
   logic [1:0]  held;
 
-  assign held[0] = inpoint_held[0];
-  assign held[1] = inpoint_held[1] || (head_paced[1] && hold_insertion_paced);
+  assign hold_query_pid[0] = head_pid[1];
+  assign hold_query_pid[1] = head_pid[0];
+  assign tail_query_pid[0] = head_pid[0];
+  assign tail_query_pid[1] = head_pid[1];
+  assign held[0] = owns_head[1];
+  assign held[1] = owns_head[0] || (head_paced[1] && hold_insertion_paced);
   assign stamp_order = head_arrival[1] - head_arrival[0];
 
   // One base unit is 300 ticks.
@@ -511,19 +499,15 @@ module out_sched #(
   a_packet_grant_level : assert property (@(posedge gated_clk) disable iff (!rst_n)
     !(grant_next && pick_packet) || level >= 10'(THRESHOLD - LOW_MARGIN - 2));
 
-  for (genvar b = 0; b < 2; b++) begin : g_hold_checks
-    // No packet of b from its in-point on leaves while the other input's tail is queued.
-    a_inpoint_order : assert property (@(posedge gated_clk) disable iff (!rst_n || !rst_datapath_n)
-      !(start_read[b] && inpoint_held[b]));
+  for (genvar i = 0; i < 2; i++) begin : g_hold_checks
+    // A granted head never carries a PID that the other input holds.
+    a_held_not_granted : assert property (@(posedge gated_clk) disable iff (!rst_n || !rst_datapath_n)
+      !(start_read[i] && owns_head[1 - i]));
 
-    a_tail_queued : assert property (@(posedge clk) disable iff (!rst_datapath_n)
-      !(hold_open[b] && fall_seen[b]) || tail[b] <= count[1 - b]);
-
-    a_before_fall_queued : assert property (@(posedge clk) disable iff (!rst_datapath_n)
-      before_fall[b] <= count[b]);
-
-    a_inpoint_behind_queue : assert property (@(posedge clk) disable iff (!rst_datapath_n)
-      !inpoint_queued[b] || ahead[b] < count[b]);
+    for (genvar e = 0; e < MAP_DEPTH; e++) begin : g_entry
+      a_off_count_queued : assert property (@(posedge clk) disable iff (!rst_datapath_n)
+        !off_pending[i][e] || off_count[i][e] <= count[i]);
+    end
   end
 
 endmodule

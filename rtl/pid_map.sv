@@ -3,8 +3,9 @@
 // forwarding decision with the switch rules runs at the end of the packet. A payload packet
 // that repeats its entry's continuity counter is a duplicate, and the lookup treats it as a
 // miss. Bank swaps and arming wait for a packet boundary, and a force acts in the next cycle
-// without a decision. At a return the network's first switch on air cuts the insertion's
-// armed entries in the same way, so that no insertion component can hold the network back.
+// without a decision. A deadline reached on the other input cuts the armed entries in the same
+// way. The scheduler asks which entries carry the other input's head PID, to order the two
+// inputs on an output PID at a splice.
 
 module pid_map #(
   parameter bit IS_INSERTION = 1'b0,
@@ -38,8 +39,16 @@ module pid_map #(
   output logic                     entry_switched,
   output logic                     entry_forced,
   output logic                     entry_cut,
-  output logic                     on_air_first,
+  output logic                     deadline_reached,
   output logic                     actions_pending,
+
+  input  logic [12:0]              hold_query_pid,
+  output logic [DEPTH-1:0]         hold_match,
+  input  logic [12:0]              tail_query_pid,
+  output logic [DEPTH-1:0]         tail_match,
+  output logic [DEPTH-1:0]         going_armed,
+  output logic                     going_arm_pending,
+  output logic [DEPTH-1:0]         switched_off,
 
   input  logic                     input_off,
   input  logic                     packet_open,
@@ -62,7 +71,6 @@ module pid_map #(
   output logic                     decide_hit,
   output logic                     decide_forward,
   output logic                     decide_logged,
-  output logic                     inpoint_mark,
   output logic                     cc_error,
   output logic                     busy
 );
@@ -132,7 +140,8 @@ module pid_map #(
   assign arm_now = arm_pending && !arm_swap_pending && !host_swap_pending && !packet_open;
   assign force_now = force_pending && !arm_pending && !decide_step;
   // The cut does not wait for an arm held back by a stalled packet: it takes the entries that
-  // the arm would have armed, and the arm is dropped.
+  // the arm would have armed, and the arm is dropped. A cut still pending at a new arm belongs
+  // to the event before, so the arm clears it.
   assign cut_now = cut_pending && !decide_step && !arm_now && !swap_now;
   assign actions_pending = host_swap_pending || arm_pending;
 
@@ -148,7 +157,7 @@ module pid_map #(
       arm_pending <= (arm_pending && !arm_now && !cut_now) || event_arm;
       arm_swap_pending <= (arm_swap_pending && !swap_now) || (event_arm && event_swap);
       force_pending <= (force_pending && !force_now) || event_force;
-      cut_pending <= (cut_pending && !cut_now) || event_cut;
+      cut_pending <= ((cut_pending && !cut_now) || event_cut) && !event_arm;
     end
   end
 
@@ -324,25 +333,31 @@ module pid_map #(
 
   assign armed_any = |armed || arm_pending;
 
-  // In-point of the coming input
-  // The mark goes out with the first switch on air of the event. The scheduler takes the next
-  // packet this input commits as the in-point: at a boundary switch that is the boundary packet,
-  // and at a force it may be one decided just before, which is then held as well. A mark never
-  // waits, so it always belongs to the event that is armed when it arrives.
-  logic on_air_switched;
-  logic first_on_air_switch;
-  logic inpoint_now;
+  // Going side for the scheduler
+  // The going input holds an output PID from its arm until that entry has switched off. A
+  // pending arm holds every PID, since the entries it will arm are not known before a swap.
+  // The scheduler also asks which entries carry this input's own head PID, to find its tail.
+  assign going_armed = armed & {DEPTH{!switch_on_air}};
+  assign going_arm_pending = arm_pending && !switch_on_air;
+  assign switched_off = switch_mask & {DEPTH{!switch_on_air}};
 
-  assign first_on_air_switch = |switch_mask && switch_on_air && !on_air_switched;
-  assign inpoint_now = first_on_air_switch;
+  for (genvar e = 0; e < DEPTH; e++) begin : g_hold_match
+    assign hold_match[e] = entry_keep[e] && active_entries[e][18:6] == hold_query_pid;
+    assign tail_match[e] = entry_keep[e] && active_entries[e][18:6] == tail_query_pid;
+  end
+
+  // Deadline for the other input
+  // A boundary past the deadline counts only once this input's arm has taken the event's
+  // deadline, so a decision made with the previous event's deadline cuts nothing.
+  logic event_live;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      on_air_switched <= 1'b0;
+      event_live <= 1'b0;
     end else if (event_arm) begin
-      on_air_switched <= 1'b0;
-    end else begin
-      on_air_switched <= on_air_switched || first_on_air_switch;
+      event_live <= 1'b0;
+    end else if (arm_now) begin
+      event_live <= 1'b1;
     end
   end
 
@@ -384,26 +399,24 @@ module pid_map #(
       decide_hit <= 1'b0;
       decide_forward <= 1'b0;
       decide_logged <= 1'b0;
-      inpoint_mark <= 1'b0;
       cc_error <= 1'b0;
       swap_done <= 1'b0;
       entry_switched <= 1'b0;
       entry_forced <= 1'b0;
       entry_cut <= 1'b0;
-      on_air_first <= 1'b0;
+      deadline_reached <= 1'b0;
     end else begin
       decide_valid <= decide_step;
       decide_hit <= packet_hit;
       decide_forward <= packet_hit && |(on_air_after & entry_select);
       decide_logged <= packet_hit && logged_present && entry_index == logged_index;
-      inpoint_mark <= inpoint_now;
       cc_error <= continuity_check && continuity_seen[entry_index]
                && continuity != continuity_expected && continuity != continuity_previous;
       swap_done <= swap_now;
       entry_switched <= |switch_mask;
-      entry_forced <= (deadline_switch || force_now) && |switch_mask;
+      entry_forced <= (deadline_switch || force_now || cut_now) && |switch_mask;
       entry_cut <= cut_now && !deadline_switch && !force_now && |switch_mask;
-      on_air_first <= first_on_air_switch;
+      deadline_reached <= boundary_spliced && after_deadline && event_live;
     end
   end
 
@@ -411,16 +424,12 @@ module pid_map #(
   a_control_between_packets : assert property (@(posedge unit_clk) disable iff (!rst_n)
     !(swap_now || arm_now) || (!decide_step && !match_valid));
 
-  // One in-point per event, on the input that comes on air
-  a_inpoint_once : assert property (@(posedge unit_clk) disable iff (!rst_n)
-    !inpoint_now || (!on_air_switched && switch_on_air));
-
   // No repeated counter reaches a decision, because the lookup has already missed it
   a_duplicate_missed : assert property (@(posedge unit_clk) disable iff (!rst_n)
     !continuity_check || !continuity_seen[entry_index] || continuity != continuity_previous);
 
   assign busy = match_valid || decide_step || decide_valid || cc_error || swap_done || entry_switched
-             || entry_forced || entry_cut || on_air_first || force_pending || cut_pending
+             || entry_forced || entry_cut || deadline_reached || force_pending || cut_pending
              || (actions_pending && !packet_open);
 
 endmodule

@@ -461,17 +461,26 @@ module tss_core (
   logic [1:0]  event_force;
   logic [1:0]  armed_any;
   logic [1:0]  armed_tail;
-  logic [1:0]  inpoint_mark;
   logic [1:0]  entry_switched;
   logic [1:0]  entry_forced;
   logic [1:0]  entry_cut;
-  logic [1:0]  on_air_first;
+  logic [1:0]  deadline_reached;
   logic [1:0]  event_cut;
 
-  // Only the network comes on air at a return, and its first switch cuts what the insertion
-  // still has armed.
-  assign event_cut[NET] = 1'b0;
-  assign event_cut[INS] = on_air_first[NET];
+  // A deadline reached on either input ends the event on both, so a going input whose source
+  // has stopped holds its output PIDs only until the other input passes the deadline.
+  assign event_cut[NET] = deadline_reached[INS];
+  assign event_cut[INS] = deadline_reached[NET];
+
+  // Output PID holds
+  logic [1:0]                 commit_due;
+  logic [12:0]                hold_query_pid [2];
+  logic [PID_MAP_DEPTH-1:0]   hold_match [2];
+  logic [12:0]                tail_query_pid [2];
+  logic [PID_MAP_DEPTH-1:0]   tail_match [2];
+  logic [PID_MAP_DEPTH-1:0]   going_armed [2];
+  logic [1:0]                 going_arm_pending;
+  logic [PID_MAP_DEPTH-1:0]   switched_off [2];
 
   // Program offsets
   logic [32:0] offset_base [2][4];
@@ -584,8 +593,15 @@ module tss_core (
       .entry_switched      (entry_switched[i]),
       .entry_forced        (entry_forced[i]),
       .entry_cut           (entry_cut[i]),
-      .on_air_first        (on_air_first[i]),
-      .inpoint_mark        (inpoint_mark[i]),
+      .deadline_reached    (deadline_reached[i]),
+      .hold_query_pid      (hold_query_pid[i]),
+      .hold_match          (hold_match[i]),
+      .tail_query_pid      (tail_query_pid[i]),
+      .tail_match          (tail_match[i]),
+      .going_armed         (going_armed[i]),
+      .going_arm_pending   (going_arm_pending[i]),
+      .switched_off        (switched_off[i]),
+      .commit_due          (commit_due[i]),
       .pcr_valid           (pcr_valid[i]),
       .pcr_program         (pcr_program[i]),
       .pcr_base            (pcr_base[i]),
@@ -909,7 +925,9 @@ module tss_core (
   logic       out_empty;
   logic       back_end_gate_enable;
 
-  back_end u_back_end (
+  back_end #(
+    .MAP_DEPTH (PID_MAP_DEPTH)
+  ) u_back_end (
     .clk                  (core_clk_out),
     .rst_n                (rst_output_n),
     .rst_datapath_n       (rst_datapath_n),
@@ -923,8 +941,15 @@ module tss_core (
     .output_ts_ready      (output_ts_ready),
     .slot_commit          (slot_commit),
     .slot_free            (slot_free),
-    .armed_tail           (armed_tail),
-    .inpoint_mark         (inpoint_mark),
+    .commit_due           (commit_due),
+    .hold_query_pid       (hold_query_pid),
+    .hold_match           (hold_match),
+    .tail_query_pid       (tail_query_pid),
+    .tail_match           (tail_match),
+    .going_armed          (going_armed),
+    .going_arm_pending    (going_arm_pending),
+    .switched_off         (switched_off),
+    .map_swap             ({swap_wake[INS], swap_wake[NET]}),
     .read_request         (la_read_request),
     .read_bank            (la_read_bank),
     .read_address         (la_read_address),
@@ -1121,7 +1146,7 @@ module tss_core (
       || side_gate_open[SPLICE]);
 
     a_reports_to_output_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
-      test_mode || !(slot_commit[i] || inpoint_mark[i] || armed_tail[i] != $past(armed_tail[i]) || pcr_valid[i]
+      test_mode || !(slot_commit[i] || (|switched_off[i]) || swap_wake[i] || pcr_valid[i]
                      || (|bank_read_valid[i])) || side_gate_open[OUT]);
   end
 
