@@ -212,7 +212,10 @@ insertion at a return) therefore **holds** each output PID from its arm until
   granted.
 
 While the going input holds an output PID, a packet of the other input with that ``out_pid``
-is not due. A pending arm of the going input holds every output PID until it takes effect.
+is not due, unless it belongs to its own input's tail on that PID from an earlier event (it was
+committed before its own entry with that ``out_pid`` switched off and has not yet left). After
+a quick return the network's packets from before the out event therefore still leave ahead of
+the insertion's. A pending arm of the going input holds every output PID until it takes effect.
 The packets behind a held packet wait with it, since each input's packets leave in arrival
 order, and packets ahead of it are not held. Each output PID waits only for the going
 component on that PID, so when the two inputs are aligned on every output PID, nothing waits
