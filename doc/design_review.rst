@@ -408,18 +408,19 @@ the named flow run), or "open" (measured and still missed).
      - An input keeps one in-point hold. An in-point marked while an earlier hold of the same
        input is still open is not held again.
      - low
-     - Stated in the specification (Splicing). It takes three events within one hold, each
-       ended by ``CTRL.cue_force``.
-     - none (document)
-     - open
+     - The in-point hold is gone. Each output PID is held by the going input's entry on that PID,
+       and every head of the other input is judged against it, so no hold is ever skipped.
+     - every testbench run; the splice cases of release 1.7
+     - specified
    * - M3
      - At a return, an insertion source that stopped in the middle of a packet kept the
        insertion's arm waiting, which blocked the cut and ``CTRL.cue_force``, so the network's
        in-point and every network program behind it waited with only null packets leaving.
      - high
-     - The cut no longer waits for a pending arm. It switches off every insertion entry with
-       ``splice`` set and drops the arm. ``CTRL.cue_force`` still waits for pending arms.
-     - model test of a stalled insertion arm; no bench case stops a source in a packet
+     - A boundary past the deadline on either input switches what the other input has armed and
+       takes its pending arm as done. The return's cut that mended this in release 1.6 dropped
+       insertion units before the return and is gone.
+     - testbench case of a going source that stops before the event
      - specified
    * - M4
      - An input that was disabled kept its entries' last continuity counters, so the first
@@ -440,11 +441,11 @@ the named flow run), or "open" (measured and still missed).
      - model test; the ``duplicates`` case changes ``CUE_PID`` once
      - specified
    * - M6
-     - The return's cut reaches the insertion map a few core cycles after the network's
+     - The return's cut reached the insertion map a few core cycles after the network's
        decision, where the specification said that insertion packets decided after the
        decision are dropped.
      - low
-     - The specification states the window: packets decided before the cut belong to the
-       insertion's tail.
+     - The cut is now the deadline of the other input, and the specification states the same
+       window for it: packets decided before it belong to the state before it.
      - none (document)
      - specified
