@@ -86,10 +86,11 @@ against = "pin"
 figure = "bench_input_rate_pct"
 min = 100
 
-# Square core at 53% utilization, from the routed standard-cell area (1,240,915 um2) and the twelve
-# macros (2,571,214 um2) at RTL freeze: core 2691.36 um on the 30.24 um row step (2681.92 um exact),
-# die 3417.12 um (11,676,709 um2). The floor keeps the core from shrinking below the 53% outline.
+# Square core at 53% utilization: the twelve macros (2,571,214 um2) and the routed standard cells (fill
+# left out) over the core area, within one point of 53%, since the 30.24 um row step moves it by about
+# 1.2 points at this size. The outline follows the netlist that is laid out.
 [[goal]]
-figure = "die_area_um2"
-min = 11600000
-max = 11677000
+figure = "core_utilization"
+value = "(cell_area_um2 + 2571214) / core_area_um2"
+min = 0.52
+max = 0.54
