@@ -7,9 +7,8 @@ set_dont_use $dont_use
 # ABC's buffers go now, and repair puts back what the placed nets need
 remove_buffers
 
-# Core size from the netlist
+# Cell and macro area of the netlist
 # Flops count at the area of their scan twins, since scan replaces every one of them before placement.
-set utilization 0.53
 set cell_area 0.0
 set macro_area 0.0
 set scan_twin {
@@ -30,28 +29,32 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# The core holds the routed cells at 53%, so the synthesized area is scaled by what the later stages add: taps,
-# the clock tree, repair and hold buffers took 928,327 um2 after scan replacement to 1,240,915 um2 routed (run flow12).
-set routed_growth 1.337
-# The core side is a whole number of 30.24 um steps, so it holds whole sites (0.48) and rows (3.78).
-set step 30.24
-set square_side [expr {ceil(sqrt(($cell_area * $routed_growth + $macro_area) / $utilization) / $step) * $step}]
+# The synthesized area is scaled by what the later stages add: taps, the clock tree, repair and hold buffers.
+# The RTL of release run 9 synthesizes to 970,764 um2 here, and that run routed 1,398,813 um2 of cells.
+set routed_growth 1.441
+set routed_area [expr {$cell_area * $routed_growth + $macro_area}]
 
-# The die area limit fixes the outline at the 53% square of the RTL frozen for release 1.0 (core 2691.36 um).
-# A later netlist keeps it while its routed estimate stays within the floorplan check's 2.5 points of 53%.
-set core_side 2691.36
-set estimate [expr {($cell_area * $routed_growth + $macro_area) / ($core_side * $core_side)}]
-if {abs($estimate - $utilization) > 0.025} {
-  error [format "routed estimate %.1f%% in the fixed core of %.2f um (a 53%% square would be %.2f um)" \
-    [expr {100.0 * $estimate}] $core_side $square_side]
-}
+# The side is a whole number of 30.24 um steps, so it holds whole sites (0.48) and rows (3.78). It goes to the
+# nearest step, because a step moves the figure by about 1.2 points and rounding up can leave it below 52%.
+set utilization 0.53
+set step 30.24
+set exact_side [expr {sqrt($routed_area / $utilization)}]
+set core_side [expr {round($exact_side / $step) * $step}]
+set estimate [expr {$routed_area / ($core_side * $core_side)}]
 
 # Ring from the die edge inwards: 140 um for seal ring and bond pads, 180 um of pads, 30 um for the core ring.
 # The core origin is rounded up to the same 30.24 um step, because rows start at multiples of 3.78 um from the die origin.
 set core_offset [expr {ceil((140.0 + 180.0 + 30.0) / $step) * $step}]
 set die_side [expr {$core_side + 2 * $core_offset}]
-puts [format "FLOOR cells %.0f um2 (%.0f um2 routed), macros %.0f um2, core %.2f um (%.1f%% estimated, 53%% square %.2f um), die %.2f um" \
-  $cell_area [expr {$cell_area * $routed_growth}] $macro_area $core_side [expr {100.0 * $estimate}] $square_side $die_side]
+puts [format "FLOOR cells %.0f um2 (%.0f um2 routed), macros %.0f um2, core %.2f um (%.2f um exact, %.2f%% estimated), die %.2f um" \
+  $cell_area [expr {$cell_area * $routed_growth}] $macro_area $core_side $exact_side [expr {100.0 * $estimate}] $die_side]
+
+# The estimate must lie within half a point of 53%, which leaves the other half of the sign-off bound (52 to 54%)
+# for the estimate's own error.
+if {abs($estimate - $utilization) > 0.005} {
+  error [format "routed estimate %.2f%% in a core of %.2f um lies outside 52.5 to 53.5%%" \
+    [expr {100.0 * $estimate}] $core_side]
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_side $die_side] \
