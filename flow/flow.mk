@@ -79,7 +79,8 @@ $(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.key
 
 $(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.key | $(FLOW_OUT)/synth.v
 	$(call start,floorplan)
-	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/floorplan.tcl > $(FLOW_OUT)/logs/floorplan.log
+	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/floorplan.tcl > $(FLOW_OUT)/logs/floorplan.log \
+	  || (grep '^FLOOR\|^Error' $(FLOW_OUT)/logs/floorplan.log; exit 1)
 	$(FLOW_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/pad_ring.py >> $(FLOW_OUT)/logs/floorplan.log
 	$(FLOW_ENV) $(OPENROAD_PYTHON) $(FLOW_DIR)/macros.py >> $(FLOW_OUT)/logs/floorplan.log
 	$(FLOW_ENV) $(OPENROAD) $(FLOW_DIR)/floorplan_rows.tcl >> $(FLOW_OUT)/logs/floorplan.log
