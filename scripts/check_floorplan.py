@@ -6,8 +6,8 @@ from pathlib import Path
 from openroad import Design, Tech
 
 UTILIZATION = 53.0
-# Rounding the core side up to whole 30.24 um steps lowers the figure, and placement repair raises it.
-UTILIZATION_TOLERANCE = 2.5
+# One point either way, as the sign-off bound (52 to 54%)
+UTILIZATION_TOLERANCE = 1.0
 HALO = 40.0
 CHAINS = 4
 SCAN_MASTERS = {"sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2"}
