@@ -161,10 +161,12 @@ scan_flush-fails:
 	  --fault $(CHECKS_FAULTS)/scan_cut_link.py --out $(CHECKS_OUT)/scan/fault > $(CHECKS_OUT)/scan/fault/check.log 2>&1; \
 	$(call expect_failure,$(CHECKS_OUT)/scan/fault/check.log,^CHECK scan_flush FAIL 1 0,$@)
 
-# Routed area and the square outline at 53% utilization (a figure, not a check)
+# Routed area, the square outline at 53% utilization and the present core within one point of it
 .PHONY: outline
 outline:
-	@$(CHECKS_OPENROAD_PYTHON) $(CHECKS_SCRIPTS)/outline.py $(or $(CHECKS_FINAL),$(CHECKS_PLACED)) 2>&1 | grep '^OUTLINE'
+	@mkdir -p $(CHECKS_OUT)/outline
+	@$(CHECKS_OPENROAD_PYTHON) $(CHECKS_SCRIPTS)/outline.py $(or $(CHECKS_FINAL),$(CHECKS_PLACED)) \
+	  > $(CHECKS_OUT)/outline/outline.log 2>&1; status=$$?; grep '^OUTLINE' $(CHECKS_OUT)/outline/outline.log; exit $$status
 
 # Two-cycle output levels: the bench's assertion behind the multicycle paths of cue_irq and scan_out[1:0] must
 # stop a bench whose cue_irq toggles every core cycle.

@@ -5,6 +5,7 @@ import sys
 import odb
 
 UTILIZATION = 0.53
+TOLERANCE = 0.01
 STEP = 30.24
 CORE_OFFSET = 362.88
 
@@ -25,10 +26,18 @@ macros = [inst for inst in block.getInsts() if inst.isBlock()]
 cell_area = sum(area(inst) for inst in cells)
 macro_area = sum(area(inst) for inst in macros)
 exact = math.sqrt((cell_area + macro_area) / UTILIZATION)
-core = math.ceil(exact / STEP) * STEP
+core = round(exact / STEP) * STEP
 die = core + 2 * CORE_OFFSET
 print(f"OUTLINE cells {len(cells)} {cell_area:.0f} um2, macros {len(macros)} {macro_area:.0f} um2")
 print(f"OUTLINE core at {100 * UTILIZATION:.0f}%: side {exact:.2f} um exact, {core:.2f} um on the {STEP} um step "
       f"({core * core:.0f} um2), die {die:.2f} um ({die * die:.0f} um2)")
+
+# Present core, judged only once routed as in the floorplan check
 box = block.getCoreArea()
-print(f"OUTLINE present core {box.dx() / dbu:.2f} um, utilization {100 * (cell_area + macro_area) / (box.dx() * box.dy() / dbu / dbu):.1f}%")
+utilization = (cell_area + macro_area) / (box.dx() * box.dy() / dbu / dbu)
+routed = any(net.getWire() is not None for net in block.getNets() if not net.isSpecial())
+inside = abs(utilization - UTILIZATION) <= TOLERANCE
+verdict = ("within" if inside else "outside") if routed else "placed, judged only when routed, against"
+print(f"OUTLINE present core {box.dx() / dbu:.2f} um, utilization {100 * utilization:.1f}% ({verdict} "
+      f"{100 * (UTILIZATION - TOLERANCE):.0f} to {100 * (UTILIZATION + TOLERANCE):.0f}%)")
+sys.exit(0 if inside or not routed else 1)
