@@ -16,8 +16,10 @@ delays), except where a section names another run.
 Pads
 ----
 
-The die is 3417.12 um square (11.68 mm2). Each edge holds one row of pads, 180 um deep,
-whose order comes from ``flow/pad_ring.py``. Every supply pad keeps a 10 um filled gap to
+The die is the square core plus 362.88 um on each side, and the core is sized at the
+floorplan for 53% utilization of the netlist being laid out. Release run 9's die is
+3417.12 um square (11.68 mm2). Each edge holds one row of pads, 180 um deep, whose order
+comes from ``flow/pad_ring.py``. Every supply pad keeps a 10 um filled gap to
 its neighbours, and I/O filler cells close every other gap, so the pad ring's rails are
 continuous. The ring holds 70 pads. The 70th is an ``IOVSS`` pad between ``core_clk`` and
 ``ts_clk``, which gives both clock inputs a quiet ground return.

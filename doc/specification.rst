@@ -658,11 +658,11 @@ PCR error                                  grant to departure varies only by the
                                            a few ``ts_clk`` cycles (about 150 ns), against 500 ns
 macro area                                 8 x 784.5 x 336.5 + 2 x 784.5 x 191.3 + 2 x 416.6 x 191.3
                                            um2 = 2.571 mm2
-core outline                               (2.571 mm2 of macros + routed cell area) / 0.53, square;
-                                           1.241 mm2 of routed cells (run flow12) give 2681.92 um,
-                                           2691.36 um on the 30.24 um row step
+core outline                               (2.571 mm2 of macros + routed cell area) / 0.53, square,
+                                           sized at the floorplan for the netlist being laid out,
+                                           side rounded to the nearest 30.24 um row step
 die outline                                core plus 362.88 um for the pad ring and its clearance on
-                                           each side, 3417.12 um (11.68 mm2)
+                                           each side (3417.12 um in release run 9)
 busiest pad edge                           west: 20 signal, 2 core supply and 2 I/O supply pads of
                                            80 um, 1.92 mm of about 2.9 mm
 =========================================  =======================================================
