@@ -49,10 +49,10 @@ set die_side [expr {$core_side + 2 * $core_offset}]
 puts [format "FLOOR cells %.0f um2 (%.0f um2 routed), macros %.0f um2, core %.2f um (%.2f um exact, %.2f%% estimated), die %.2f um" \
   $cell_area [expr {$cell_area * $routed_growth}] $macro_area $core_side $exact_side [expr {100.0 * $estimate}] $die_side]
 
-# The estimate must lie within half a point of 53%, which leaves the other half of the sign-off bound (52 to 54%)
-# for the estimate's own error.
-if {abs($estimate - $utilization) > 0.005} {
-  error [format "routed estimate %.2f%% in a core of %.2f um lies outside 52.5 to 53.5%%" \
+# The nearest step leaves the estimate within about 0.6 points of 53%, so a figure further off means the area
+# count itself is wrong. The sign-off bound is 52 to 54%.
+if {abs($estimate - $utilization) > 0.006} {
+  error [format "routed estimate %.2f%% in a core of %.2f um lies outside 52.4 to 53.6%%" \
     [expr {100.0 * $estimate}] $core_side]
 }
 
