@@ -587,6 +587,25 @@ report_clock_skew > $::env(FLOW_OUT)/reports/cts_skew.txt
 # up to 434 fF extracted, against a limit of 300 fF.
 repair_design -max_wire_length 400
 repair_timing -setup -repair_tns 100 -setup_margin 0.05
+
+# Delay chains that the setup repair strings
+# Release run 10's first build strung chains of about 10 and 30 rebuffer cells into the insertion timeline's subtract.
+# Their pile in the centre band overflowed the global route (GRT-0232) during the route stage's repair. They go
+# as in the ECO rounds, and the setup repair runs once more.
+source $::env(FLOW_DIR)/eco_common.tcl
+set chains [delay_chains]
+puts "CTS delay chains after setup repair [llength $chains]"
+if {$chains ne {}} {
+  remove_buffers {*}[concat {*}$chains]
+  estimate_parasitics -placement
+  repair_timing -setup -repair_tns 100 -setup_margin 0.05
+  set chains [delay_chains]
+  puts "CTS delay chains after the second setup repair [llength $chains]"
+  if {$chains ne {}} {
+    remove_buffers {*}[concat {*}$chains]
+    estimate_parasitics -placement
+  }
+}
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 

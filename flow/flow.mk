@@ -30,7 +30,7 @@ KEY_scan = $(call hash,$(KEY_floorplan),$(FLOW_DIR)/scan_replace.py)
 KEY_pdn = $(call hash,$(KEY_scan),$(FLOW_DIR)/pdn.tcl)
 KEY_place = $(call hash,$(KEY_pdn),$(addprefix $(FLOW_DIR)/,constraints.tcl parasitics.tcl rc.tcl place_global.tcl \
   scan_stitch.py place_legal.tcl) $(wildcard $(FLOW_ROOT)/constraints/*.sdc))
-KEY_cts = $(call hash,$(KEY_place),$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_balance.tcl)
+KEY_cts = $(call hash,$(KEY_place),$(FLOW_DIR)/cts.tcl $(FLOW_DIR)/cts_balance.tcl $(FLOW_DIR)/eco_common.tcl)
 KEY_route = $(call hash,$(KEY_cts),$(FLOW_DIR)/route.tcl)
 KEY_eco_placed = $(call hash,$(KEY_route),$(addprefix $(FLOW_DIR)/,extract.tcl eco.tcl eco_common.tcl rc.tcl))
 KEY_eco = $(call hash,$(KEY_eco_placed),$(addprefix $(FLOW_DIR)/,eco_route.tcl eco_common.tcl rc.tcl routing.tcl supplies.tcl))
