@@ -596,15 +596,13 @@ source $::env(FLOW_DIR)/eco_common.tcl
 set chains [delay_chains]
 puts "CTS delay chains after setup repair [llength $chains]"
 if {$chains ne {}} {
-  remove_buffers {*}[concat {*}$chains]
+  remove_chain_buffers $chains
   estimate_parasitics -placement
   repair_timing -setup -repair_tns 100 -setup_margin 0.05
   set chains [delay_chains]
   puts "CTS delay chains after the second setup repair [llength $chains]"
-  if {$chains ne {}} {
-    remove_buffers {*}[concat {*}$chains]
-    estimate_parasitics -placement
-  }
+  remove_chain_buffers $chains
+  estimate_parasitics -placement
 }
 repair_timing -hold -hold_margin 0.03
 detailed_placement

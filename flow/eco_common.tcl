@@ -328,9 +328,32 @@ proc mend_chains_and_clocks {chains clock_nets early} {
   if {$clock_nets ne {} || $early ne {}} {
     read_parasitics $::parasitics_from
   }
-  set names [concat {*}$chains]
-  if {$names ne {}} {
-    remove_buffers {*}$names
-  }
+  remove_chain_buffers $chains
   return $touched
+}
+
+# Chain buffers by object
+# remove_buffers hands its arguments to get_cells as one list, whose string form doubles the backslash of an
+# escaped name such as g_input\[1\]. Nothing then matches, and remove_buffers left with nothing strips every
+# buffer in the design, the clock tree's too (release run 10's second tree stage: -11.1 ns). So the cells are
+# found one by one, and a name that finds nothing stops the stage.
+proc remove_chain_buffers {chains} {
+  set cells {}
+  set count 0
+  foreach chain $chains {
+    foreach name $chain {
+      incr count
+      set cell [sta::find_instance $name]
+      if {$cell ne "NULL" && $cell ne ""} {
+        lappend cells $cell
+      }
+    }
+  }
+  if {$count == 0} {
+    return
+  }
+  if {[llength $cells] != $count} {
+    error "delay chains: [llength $cells] of $count buffers found"
+  }
+  remove_buffers {*}$cells
 }
