@@ -102,3 +102,7 @@ quick9,5c03ba3,routed+gds,0.000,0.000,0.107,0,,75420,2691.36,signoff --only (all
 checks9-fails,5c03ba3,routed,,,,,,,2691.36,make checks-fails on release run 9: every own check failed as it must on its broken input (8 of 8)
 ci-13,b4fc54e,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone: 3 groups passed in 569 s beside release run 9's gate-level cases
 gls-release9,5c03ba3,routed,,,,,,75420,2691.36,gate-level cases on release run 9's netlist with routed SDF: all six pass (bist slow and fast done after 10273 and 10272 cycles with BIST_STATUS 0x1; bist stuck slow and fast naming la_ins_2; scan slow and fast with chains returning after 2653 2653 2653 2651 edges); 3909 to 4158 s each; gls-fails not run
+fn11,4fe8129,rtl,,,,,,,,signoff --only lock design bench coverage mutants on the per-PID hold RTL: bench 17 of 17 (45 s of runs); coverage passes; mutants 21 of 30 and 17 of 20 in control with the survivors of release 1.6
+ci-14,95f482c,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone of main with the per-PID hold RTL and the 53% floorplan: 3 groups passed in 558 s beside release run 10's tree stage
+release-10a,7836063,global route,-1.383,,-0.374,stopped,,,2751.84,first build of release run 10 (core 2751.84 um for 52.77% estimated): the route stage's repair stopped with GRT-0232 on a pile of cells in the centre band; the tree stage's setup repair had strung rebuffer chains of about 10 and 30 cells on the insertion timeline's subtract (WNS -0.444 ns at the tree stage against -0.279 in release run 9)
+release-10b,4990f0c,tree,-11.140,-5837.0,,,,,2751.84,tree stage with delay chain removal: remove_buffers found none of the 69 chain buffers (backslash of g_input\[1\] doubled in get_cells) and stripped every buffer including the clock tree; stopped

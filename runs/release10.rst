@@ -1,0 +1,91 @@
+Release run 10: splice order per output PID, and the core at 53%
+================================================================
+
+Testing release 1.6 (RTL 50c4eb6, release run 9) against the requirements, ISO/IEC 13818-1
+and the specification showed that the mends of the interleave lost packets of inputs that
+needed no hold at all. The inputs were aligned on every output PID, with video sent further
+ahead of its PTS than audio, as encoders normally send it. Separately, the routed core was at
+54.8% where the requirements ask for 53%. The RTL of commit 4fe8129 and the floorplan of
+commit 6a79310 mend both, and release run 10 lays them out from synthesis in a clean clone.
+
+What went wrong and what changed
+--------------------------------
+
+=====================================  ==================================================  =========================================
+fault on release 1.6                   cause                                               mend
+=====================================  ==================================================  =========================================
+at a return, insertion audio units     the network's first switch on air switched off      no cut; insertion entries switch off at
+before ``S`` are dropped, and a video  every insertion entry with ``splice`` set           their own boundaries, like the network's
+unit still arriving is cut short       (``event_cut[INS] = on_air_first[NET]``)            at an out event
+at an out event with a large lead,     the coming input's in-point, and every packet       the going input holds each output PID
+the insertion lookahead overflows      behind it, waited until every armed entry of the    only until its own entry on that PID has
+                                       going input had switched, so the insertion waited   switched and the packets committed
+                                       for the network's audio, 3.2 ms behind its video    before that switch have left
+a going source that stops altogether   the deadline was judged on each input's own         a boundary past the deadline on either
+held the coming input until            boundaries only, and the cut covered the return     input switches what the other input
+``CTRL.cue_force``                     alone                                               has armed, a pending arm included
+the core routed at 54.8%               the floorplan fixed the core at 2691.36 um, the     the square core is sized at the
+                                       53% square of release 1.0's netlist, under the      floorplan for 53% of the netlist laid
+                                       old die area limit                                  out, on the nearest 30.24 um step
+=====================================  ==================================================  =========================================
+
+The map reports to the scheduler which of its entries are armed to go off air, which
+switched off in the cycle, and which carry a PID that the scheduler asks about. The scheduler
+keeps, for each entry of each input, the count of that input's packets committed before the
+entry switched off and not yet granted, and a head whose PID an entry of the other input
+still holds is not due (``rtl/out_sched.sv``). The first bench run of that RTL stopped the
+output in ``cue_stream``: an automatic return armed while the network's packets from before
+the out event were still queued, so the network's own old packets on 0x100 waited for the
+insertion's hold on 0x100, and the insertion's in-point waited for that same network tail
+(both inputs owning the other's head PID, seen in a trace of the scheduler). A head inside
+its own input's count for its PID was committed before that input went off air on the PID,
+so no hold applies to it (commit 4fe8129, specification, Splicing). The in-point mark, the
+one-hold limit (design review M2) and the return's cut (M3, M6) are gone.
+
+Cases
+-----
+
+Each case fails on release 1.6 and passes on the mended RTL. They are chained behind
+existing runs, so the bench keeps twelve runs. The cases send video, audio and data on both
+inputs, each stream the same distance ahead of its PTS on both, so that on each output PID
+the going input's last unit before ``S`` arrives together with the coming input's first.
+Besides the model's expected output, the case generator checks that the model sends every
+unit whole and in order on both timed PIDs with ``DROPS`` zero and ``STATUS.forced`` clear
+(``whole_units_check``), and the testbench fails on any non-zero ``DROPS`` read in a case
+that allows no loss.
+
+========================  ==========================================================  ===================================
+case                      first failing line on release 1.6                           what it sends
+========================  ==========================================================  ===================================
+``splice_return``         PID 0x100 packet 8 left at tick 11088, later than 9213      out and return, inputs aligned
+``splice_return_ahead``   PID 0x100 packet 8 left at tick 11088, later than 10982     the insertion one video unit ahead
+``splice_return_behind``  PID 0x100 packet 15 (insertion, due at tick 13614) never    the insertion one video unit behind
+                          left, packet 20 came instead
+``splice_lead``           PID 0x100 packet 10 left at tick 47996, later than 7957     out event, video sent far ahead of
+                                                                                      audio, units of many packets
+``return_stopped``        PID 0x101 packet 10 (insertion, due at tick 13738) never    the insertion source stops before
+                          left, packet 13 came instead                                the return's ``S``
+``out_stopped``           output still missing packets after 60000 ticks              the network source stops before
+                                                                                      the out event's ``S``
+========================  ==========================================================  ===================================
+
+``splice_return`` and ``splice_return_ahead`` first fail at the out event on release 1.6,
+where the whole-input hold makes the insertion wait for the network's audio. With the
+departure windows opened in a scratch copy of the bench, release 1.6 then drops insertion
+audio on 0x101 from packet 10 on at the return. The existing interleave case
+(``splice_order``, an insertion sent several units ahead) still passes its check, with two
+network video packets between the two inputs' video switches in every corner.
+
+``whole_units_check`` fails with the release 1.6 model (``splice_return`` three audio packets
+short, ``splice_lead`` 18 insertion drops). The check of the two stopped cases
+(``stopped_check``: the event ends at the deadline with ``STATUS.forced``, nothing dropped,
+every packet leaves) fails with the release 1.6 model on ``return_stopped`` (``STATUS``
+0x100100, forced clear, because the return's cut ended the event).
+
+Not covered by a case: a quick return with the network's old tail still queued is covered by
+a model test and by ``cue_stream``'s automatic return, not by a dedicated case, and no case
+puts a packet of the other input within a few core cycles of a deadline cut, where the model
+applies the cut at once and the RTL a few cycles later.
+
+The bench now takes about 49 s of CPU in the 12 runs on a loaded machine, against 34 s idle
+and 44 s loaded before.
