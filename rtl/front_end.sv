@@ -414,7 +414,9 @@ module front_end #(
         timeline_deadline <= '0;
         timeline_known <= 1'b0;
       end else begin
-        delta <= net_offset_base - own_offset_base - {32'd0, net_offset_ext < own_offset_ext};
+        // One adder with the borrow as its carry in. Written as two subtractions, it was built as
+        // two carry chains in series, 1 ns longer at the slow corner.
+        delta <= net_offset_base + ~own_offset_base + {32'd0, net_offset_ext >= own_offset_ext};
         delta_known <= net_offset_known && (packet_offset_used || ins_offset_known);
         timeline_event_pts <= event_pts_held - delta;
         timeline_deadline <= event_deadline_held - delta;
