@@ -106,3 +106,4 @@ fn11,4fe8129,rtl,,,,,,,,signoff --only lock design bench coverage mutants on the
 ci-14,95f482c,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone of main with the per-PID hold RTL and the 53% floorplan: 3 groups passed in 558 s beside release run 10's tree stage
 release-10a,7836063,global route,-1.383,,-0.374,stopped,,,2751.84,first build of release run 10 (core 2751.84 um for 52.77% estimated): the route stage's repair stopped with GRT-0232 on a pile of cells in the centre band; the tree stage's setup repair had strung rebuffer chains of about 10 and 30 cells on the insertion timeline's subtract (WNS -0.444 ns at the tree stage against -0.279 in release run 9)
 release-10b,4990f0c,tree,-11.140,-5837.0,,,,,2751.84,tree stage with delay chain removal: remove_buffers found none of the 69 chain buffers (backslash of g_input\[1\] doubled in get_cells) and stripped every buffer including the clock tree; stopped
+release-10c,a04ad8e,global route,-1.322,-47.8,-0.293,stopped,,,2751.84,third start (tree stage again with chain removal by object): the tree stage removed 6 and then 3 chains and reached -0.343 ns setup; the route stage's repair left -1.038 ns on the insertion timeline's delta and its incremental global route ended with congestion (GRT-0116); synthesis had built delta as two carry chains in series
