@@ -410,8 +410,9 @@ the named flow run), or "open" (measured and still missed).
      - low
      - The in-point hold is gone. Each output PID is held by the going input's entry on that PID,
        and every head of the other input is judged against it, so no hold is ever skipped.
-     - every testbench run; the splice cases of release 1.7
-     - specified
+     - testbench cases ``splice_return``, ``splice_return_ahead``, ``splice_return_behind`` and
+       ``splice_lead``
+     - tested
    * - M3
      - At a return, an insertion source that stopped in the middle of a packet kept the
        insertion's arm waiting, which blocked the cut and ``CTRL.cue_force``, so the network's
@@ -420,7 +421,8 @@ the named flow run), or "open" (measured and still missed).
      - A boundary past the deadline on either input switches what the other input has armed and
        takes its pending arm as done. The return's cut that mended this in release 1.6 dropped
        insertion units before the return and is gone.
-     - testbench case of a going source that stops before the event
+     - testbench cases ``return_stopped`` and ``out_stopped`` stop a source between packets; no
+       case stops one in a packet, so a pending arm taken as done is shown only by the model test
      - specified
    * - M4
      - An input that was disabled kept its entries' last continuity counters, so the first
