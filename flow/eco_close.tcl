@@ -118,6 +118,126 @@ proc side_flop_skew {} {
   return $skewed
 }
 
+# Port registers away from the clock's mean arrival
+# Sign-off holds the registers on core_clk's port paths within 0.5 ns of the mean clock arrival of all its
+# registers. The ECO rounds compare a port register with the mean of the port registers alone, and in release
+# run 10 the BIST status registers, 0.7 ns late behind their group's balancing delay cell, pulled that mean up,
+# so cue_irq and four scan chain tails took delay cells as well: sign-off then read bist_fail 1.08 ns after the
+# mean of 4.95 ns, and bist_done and cue_irq 0.74 ns. A late port register is moved, alone, to the latest net
+# of its own clock path that the clock reaches by the mean, and a buf_8 beside that net's driver drives the wire
+# when the register is over 300 um away. Buffers and delay cells that no longer drive anything go. An early one
+# takes delay cells as in the ECO rounds.
+proc clock_mean {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -rise_clock core_clk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+proc port_registers {} {
+  set registers [dict create]
+  foreach cell [all_registers -clock core_clk -cells] {
+    dict set registers [get_full_name $cell] $cell
+  }
+  set ports [dict create]
+  foreach port [get_ports *] {
+    if {[get_property $port direction] eq "output"} {
+      foreach start [get_fanin -to $port -flat -startpoints_only -only_cells] {
+        set name [get_full_name $start]
+        if {[dict exists $registers $name]} {
+          dict set ports $name [dict get $registers $name]
+        }
+      }
+    }
+  }
+  return $ports
+}
+
+proc port_register_skew {label} {
+  set mean [clock_mean]
+  set late {}
+  set early {}
+  dict for {name cell} [port_registers] {
+    set arrival [get_property [clock_pin_of $cell] arrival_max_rise]
+    puts [format "ECO %s: port register %s clock at %.3f ns, mean %.3f ns" $label $name $arrival $mean]
+    if {$arrival > $mean + 0.3} {
+      lappend late [list [sta::sta_to_db_inst $cell] $arrival]
+    } elseif {$arrival < $mean - 0.3} {
+      lappend early [list [sta::sta_to_db_inst $cell] [expr {int(round(($mean - $arrival) / 0.21))}]]
+    }
+  }
+  return [list $mean $late $early]
+}
+
+proc drop_unloaded {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        return
+      }
+    }
+    set driver [driver_term $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set upstream [[$inst findITerm A] getNet]
+    puts "ECO close: [$inst getName] drives nothing and goes"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+proc retap_port_register {inst mean index} {
+  global block
+  set term [$inst findITerm CLK]
+  set net [$term getNet]
+  set tap $net
+  while {1} {
+    set driver [driver_term $tap]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate|slgcp)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set pin [get_pins -of_objects [sta::find_instance [[$driver getInst] getName]] -filter "direction == output"]
+    if {[get_property $pin arrival_max_rise] <= $mean + 0.1} {
+      break
+    }
+    set input [[$driver getInst] findITerm [expr {[string match *slgcp* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]]
+    set tap [$input getNet]
+  }
+  if {$tap eq $net} {
+    return {}
+  }
+  $term disconnect
+  set source [driver_term $tap]
+  lassign [[$source getInst] getLocation] sx sy
+  lassign [$inst getLocation] x y
+  set touched [list $tap]
+  if {abs($x - $sx) + abs($y - $sy) > 300000} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_eco_port_$index]
+    set branch [odb::dbNet_create $block clock_eco_port_${index}_net]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation $sx $sy
+    $buffer setPlacementStatus PLACED
+    $term connect $branch
+  } else {
+    $term connect $tap
+  }
+  puts "ECO close: port register [$inst getName] moves from [$net getName] to [$tap getName]"
+  drop_unloaded $net
+  return $touched
+}
+
 set worst [slack_summary "close round $round routed"]
 set slow_delays [overloaded_delay_cells]
 puts "ECO close round $round routed: [llength $slow_delays] delay cells over 1.0 ns of output slew"
@@ -128,7 +248,9 @@ set drivers [electrical_drivers]
 puts "ECO close round $round routed: [dict size $drivers] drivers over the slew or capacitance limit"
 set lead_out [lead_misses [sram_leads] "close round $round routed"]
 puts "ECO close round $round routed: [dict size $lead_out] SRAM clock leads outside $lead_low to $lead_high ns"
-if {$worst >= 0.0 && [dict size $drivers] == 0 && [dict size $lead_out] == 0} {
+lassign [port_register_skew "close round $round routed"] clock_mean late_ports early_ports
+puts "ECO close round $round routed: [llength $late_ports] port registers late, [llength $early_ports] early"
+if {$worst >= 0.0 && [dict size $drivers] == 0 && [dict size $lead_out] == 0 && $late_ports eq {} && $early_ports eq {}} {
   puts "ECO close round $round met"
 } else {
   remove_fillers
@@ -158,6 +280,17 @@ if {$worst >= 0.0 && [dict size $drivers] == 0 && [dict size $lead_out] == 0} {
     puts "ECO close: delay cell [$delay getName] drives its subtree through $name"
   }
   set lead_nets [lead_trim $lead_out]
+  set index 0
+  foreach entry $late_ports {
+    lappend lead_nets {*}[retap_port_register [lindex $entry 0] $clock_mean close${round}_$index]
+    incr index
+  }
+  foreach entry $early_ports {
+    lassign $entry inst count
+    delay_clock_pin $inst $count close${round}_port$index
+    puts "ECO close: port register [$inst getName] takes $count delay cells"
+    incr index
+  }
   set skewed [side_flop_skew]
   # The edits above change the database under the estimates, and repair would stop on it (EST-0104).
   read_parasitics $parasitics_from
