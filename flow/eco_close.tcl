@@ -124,7 +124,8 @@ proc side_flop_skew {} {
 # run 10 the BIST status registers, 0.7 ns late behind their group's balancing delay cell, pulled that mean up,
 # so cue_irq and four scan chain tails took delay cells as well: sign-off then read bist_fail 1.08 ns after the
 # mean of 4.95 ns, and bist_done and cue_irq 0.74 ns. A late port register is moved, alone, to the latest net
-# of its own clock path that the clock reaches by the mean, and a buf_8 beside that net's driver drives the wire
+# of its own clock path that the clock reaches by the mean, never past a clock gate, whose output is the
+# earliest net it may take. A buf_8 beside that net's driver drives the wire
 # when the register is over 300 um away. Buffers and delay cells that no longer drive anything go. An early one
 # takes delay cells as in the ECO rounds.
 proc clock_mean {} {
@@ -203,15 +204,14 @@ proc retap_port_register {inst mean index} {
   set tap $net
   while {1} {
     set driver [driver_term $tap]
-    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate|slgcp)} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set pin [get_pins -of_objects [sta::find_instance [[$driver getInst] getName]] -filter "direction == output"]
     if {[get_property $pin arrival_max_rise] <= $mean + 0.1} {
       break
     }
-    set input [[$driver getInst] findITerm [expr {[string match *slgcp* [[[$driver getInst] getMaster] getName]] ? "CLK" : "A"}]]
-    set tap [$input getNet]
+    set tap [[[$driver getInst] findITerm A] getNet]
   }
   if {$tap eq $net} {
     return {}

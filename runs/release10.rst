@@ -89,3 +89,38 @@ applies the cut at once and the RTL a few cycles later.
 
 The bench now takes about 49 s of CPU in the 12 runs on a loaded machine, against 34 s idle
 and 44 s loaded before.
+
+Layout
+------
+
+Release run 10 builds the RTL of commit 8c33804 from synthesis in a clean clone, by the flow of
+that commit, with the closing ECO of commit f0e5775. Its first three starts stopped, each on a
+cause that the next one mends:
+
+==============  ================================================================  ====================================
+start           what stopped it                                                   mend
+==============  ================================================================  ====================================
+release-10a     the route stage's repair ended with GRT-0232: a pile of cells     the tree stage takes out the delay
+                in the centre band, where the tree stage's setup repair had       chains that its setup repair strings,
+                strung rebuffer chains of about 10 and 30 cells on the            as the ECO rounds do
+                insertion timeline's subtract (-0.444 ns at the tree stage)       (commit 95f482c)
+release-10b     -11.1 ns at the tree stage: ``remove_buffers`` matched none of    each chain buffer is found by object,
+                the 69 chain buffers (the backslash of ``g_input\[1\]`` doubled   and a name that finds nothing stops
+                on the way to ``get_cells``) and so stripped every buffer, the    the stage (commit a04ad8e)
+                clock tree's too
+release-10c     the route stage's repair left -1.038 ns on the insertion          ``delta`` written as one adder with
+                timeline's ``delta`` and its incremental global route ended       the borrow as carry in, 1.04 ns
+                with congestion (GRT-0116); synthesis had built the subtraction   shorter before placement
+                as two carry chains in series                                     (commit 8c33804)
+==============  ================================================================  ====================================
+
+The fourth start ran through every stage in 7,930 s (the route stage 1,396 s, the three ECO
+stages 4,756 s). Sign-off of that database without drc (run quick10) failed one check, clocks,
+on port skew in func and bist at slow and typical: bist_fail 1.08 ns after the mean clock
+arrival of 4.95 ns, bist_done and cue_irq 0.74 ns, against 0.5 ns. The ECO rounds had judged
+port registers against the mean of the port registers alone, which the late BIST status
+registers pulled up, so cue_irq and four scan chain tails took delay cells as well. The
+closing ECO now moves a late port register to the latest net of its own clock path that the
+clock reaches by the mean of all registers, and removes what is left driving nothing
+(commit f0e5775). The closing ECO ran again on the same ECO database, followed by the final
+stage and the views.
