@@ -94,7 +94,7 @@ Layout
 ------
 
 Release run 10 builds the RTL of commit 8c33804 from synthesis in a clean clone, by the flow of
-that commit, with the closing ECO of commit f0e5775. Its first three starts stopped, each on a
+that commit, with the closing ECO of commit 6a65f28. Its first three starts stopped, each on a
 cause that the next one mends:
 
 ==============  ================================================================  ====================================
@@ -122,5 +122,7 @@ port registers against the mean of the port registers alone, which the late BIST
 registers pulled up, so cue_irq and four scan chain tails took delay cells as well. The
 closing ECO now moves a late port register to the latest net of its own clock path that the
 clock reaches by the mean of all registers, and removes what is left driving nothing
-(commit f0e5775). The closing ECO ran again on the same ECO database, followed by the final
-stage and the views.
+(commit f0e5775). Its first run walked through the BIST controller's group gate and clocked
+bist_fail and bist_done ahead of it, which would drop their enables, and was stopped in its
+first round (release-10e). The walk now stops at a clock gate (commit 6a65f28). The closing
+ECO ran again on the same ECO database, followed by the final stage and the views.

@@ -107,3 +107,6 @@ ci-14,95f482c,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone of main
 release-10a,7836063,global route,-1.383,,-0.374,stopped,,,2751.84,first build of release run 10 (core 2751.84 um for 52.77% estimated): the route stage's repair stopped with GRT-0232 on a pile of cells in the centre band; the tree stage's setup repair had strung rebuffer chains of about 10 and 30 cells on the insertion timeline's subtract (WNS -0.444 ns at the tree stage against -0.279 in release run 9)
 release-10b,4990f0c,tree,-11.140,-5837.0,,,,,2751.84,tree stage with delay chain removal: remove_buffers found none of the 69 chain buffers (backslash of g_input\[1\] doubled in get_cells) and stripped every buffer including the clock tree; stopped
 release-10c,a04ad8e,global route,-1.322,-47.8,-0.293,stopped,,,2751.84,third start (tree stage again with chain removal by object): the tree stage removed 6 and then 3 chains and reached -0.343 ns setup; the route stage's repair left -1.038 ns on the insertion timeline's delta and its incremental global route ended with congestion (GRT-0116); synthesis had built delta as two carry chains in series
+release-10d,8c33804,routed+gds,0.000,0.000,0.082,0,,,2751.84,fourth start of release run 10 from synthesis through GDS and views in 7930 s; closing ECO round 2 met; sign-off without drc (quick10) stopped after 24 checks with clocks failing port skew in func and bist (bist_fail 1.08 ns and bist_done and cue_irq 0.74 ns after the mean of 4.95 ns); the rest passed up to then
+quick10,8c33804,routed+gds,,,,,,,2751.84,signoff --only (all but drc and the record) on release-10d with 6 jobs: lock design size bench structure placement antenna crossings equiv coverage grid parasitics electrical slack (57 of 57) corners constrained exceptions sdc power ir routing macros pass; clocks fails 29 of 33 (port skew); stopped before lvs gatesim and mutants ended for the closing ECO fix
+release-10e,f0e5775,close,,,,,,,2751.84,closing ECO with the port register move: stopped in round 1 because the move walked through the BIST controller's group gate (bist_fail and bist_done clocked ahead of their gates)
