@@ -125,7 +125,9 @@ proc side_flop_skew {} {
 # so cue_irq and four scan chain tails took delay cells as well: sign-off then read bist_fail 1.08 ns after the
 # mean of 4.95 ns, and bist_done and cue_irq 0.74 ns. A late port register is moved, alone, to the latest net
 # of its own clock path that the clock reaches by the mean, never past a clock gate, whose output is the
-# earliest net it may take. A buf_8 beside that net's driver drives the wire
+# earliest net it may take, nor onto a net that already drives eight pins, the kit's fanout limit: the four
+# scan chain tails of release run 10 went to a split buffer's net and gave it 12. A buf_8 beside that net's
+# driver drives the wire
 # when the register is over 300 um away. Buffers and delay cells that no longer drive anything go. An early one
 # takes delay cells as in the ECO rounds.
 proc clock_mean {} {
@@ -197,6 +199,16 @@ proc drop_unloaded {net} {
   }
 }
 
+proc input_count {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc retap_port_register {inst mean index} {
   global block
   set term [$inst findITerm CLK]
@@ -211,7 +223,12 @@ proc retap_port_register {inst mean index} {
     if {[get_property $pin arrival_max_rise] <= $mean + 0.1} {
       break
     }
-    set tap [[[$driver getInst] findITerm A] getNet]
+    # The driver goes with the move when it drives this path alone, and its pin on the net above is then free.
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    if {[input_count $upstream] + 1 - ([input_count $tap] == 1) > 8} {
+      break
+    }
+    set tap $upstream
   }
   if {$tap eq $net} {
     return {}
