@@ -110,3 +110,6 @@ release-10c,a04ad8e,global route,-1.322,-47.8,-0.293,stopped,,,2751.84,third sta
 release-10d,8c33804,routed+gds,0.000,0.000,0.082,0,,,2751.84,fourth start of release run 10 from synthesis through GDS and views in 7930 s; closing ECO round 2 met; sign-off without drc (quick10) stopped after 24 checks with clocks failing port skew in func and bist (bist_fail 1.08 ns and bist_done and cue_irq 0.74 ns after the mean of 4.95 ns); the rest passed up to then
 quick10,8c33804,routed+gds,,,,,,,2751.84,signoff --only (all but drc and the record) on release-10d with 6 jobs: lock design size bench structure placement antenna crossings equiv coverage grid parasitics electrical slack (57 of 57) corners constrained exceptions sdc power ir routing macros pass; clocks fails 29 of 33 (port skew); stopped before lvs gatesim and mutants ended for the closing ECO fix
 release-10e,f0e5775,close,,,,,,,2751.84,closing ECO with the port register move: stopped in round 1 because the move walked through the BIST controller's group gate (bist_fail and bist_done clocked ahead of their gates)
+release-10f,6a65f28,routed+gds,0.000,0.000,0.098,0,,,2751.84,closing ECO of release run 10 again on its ECO database with the port register move stopping at clock gates: round 1 moved 7 port registers and met setup; round 2 gave bist_done 3 delay cells; final and views
+quick10b,6a65f28,routed+gds,,,,,,,2751.84,signoff --only (all but drc and the record) on release-10f: slack 57 of 57 and 14 more checks pass; electrical fails 19 of 28 on one pin (clkbuf_split_68/X drives 12 pins against 8: the four scan chain tails moved onto its net); stopped for the next closing ECO
+checks10f,6a65f28,routed,,,,,,,2751.84,own checks on release-10f: all pass; TS insertion 3.099 ns; SRAM lead 0.655 to 0.967 ns; utilization 52.5%; clock gating 98.3%; scan flush of 2680 2679 2679 2679
