@@ -127,9 +127,10 @@ proc side_flop_skew {} {
 # of its own clock path that the clock reaches by the mean, never past a clock gate, whose output is the
 # earliest net it may take, nor onto a net that already drives eight pins, the kit's fanout limit: the four
 # scan chain tails of release run 10 went to a split buffer's net and gave it 12. A buf_8 beside that net's
-# driver drives the wire
-# when the register is over 300 um away. Buffers and delay cells that no longer drive anything go. An early one
-# takes delay cells as in the ECO rounds.
+# driver drives the wire when the register is over 300 um away, or when the driver is weaker than a buf_4:
+# bist_fail on its group gate's own output read 228.9 ps of clock slew at typical, against 150 ps (run
+# quick10c). Buffers and delay cells that no longer drive anything go. An early one takes delay cells as in
+# the ECO rounds.
 proc clock_mean {} {
   set sum 0.0
   set count 0
@@ -238,7 +239,7 @@ proc retap_port_register {inst mean index} {
   lassign [[$source getInst] getLocation] sx sy
   lassign [$inst getLocation] x y
   set touched [list $tap]
-  if {abs($x - $sx) + abs($y - $sy) > 300000} {
+  if {abs($x - $sx) + abs($y - $sy) > 300000 || ![regexp {^sg13g2_buf_(4|8|16)$} [[[$source getInst] getMaster] getName]]} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_eco_port_$index]
     set branch [odb::dbNet_create $block clock_eco_port_${index}_net]
     $branch setSigType CLOCK
