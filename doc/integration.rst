@@ -8,17 +8,16 @@ gives what the card needs: pads, supplies, clocks, resets, the SPI and cue seque
 test procedures, the loads we assumed and the power. Behaviour is in the Elbert-TSS
 specification and the registers in the Elbert-TSS interface description.
 
-Figures come from release run 9 (the routed chip of release 1.6, checked by runs quick9
-and checks9 but not yet signed off) and run power-release9 (load-state power and IR drop on
-its final netlist) and run gls-release9 (gate-level simulation of its final netlist with routed
-delays), except where a section names another run.
+Figures come from release run 10 (the routed chip of release 1.7, checked by runs quick10c
+and checks10 but not yet signed off) and run power-release10 (load-state power and IR drop on
+its final netlist), except where a section names another run.
 
 Pads
 ----
 
 The die is the square core plus 362.88 um on each side, and the core is sized at the
-floorplan for 53% utilization of the netlist being laid out. Release run 9's die is
-3417.12 um square (11.68 mm2). Each edge holds one row of pads, 180 um deep, whose order
+floorplan for 53% utilization of the netlist being laid out. Release run 10's die is
+3477.60 um square (12.09 mm2). Each edge holds one row of pads, 180 um deep, whose order
 comes from ``flow/pad_ring.py``. Every supply pad keeps a 10 um filled gap to
 its neighbours, and I/O filler cells close every other gap, so the pad ring's rails are
 continuous. The ring holds 70 pads. The 70th is an ``IOVSS`` pad between ``core_clk`` and
@@ -198,7 +197,7 @@ pin                 shift
 ``rst_n``           1
 ==================  ===================================================================
 
-The four chains hold 2653, 2653, 2653 and 2652 flops (release run 9). Each starts at the
+The four chains hold 2680, 2679, 2679 and 2679 flops (release run 10). Each starts at the
 flop nearest its ``scan_in`` pad and ends at the one nearest its ``scan_out`` pad. Chain 3
 crosses clock domains through three lockup latches and returns a bit after 2651 shift edges,
 the others after as many edges as they have flops. ``build/flow/scan_chains.txt`` lists the
@@ -257,11 +256,11 @@ case                      run
 ``gls-*-fast``            the same cases with the fast corner's SDF
 ========================  ============================================================
 
-Run gls-release9 ran every case on the final netlist of release run 9, all six side by side.
-Each took 3,909 to 4,158 s of simulation, nearly all of it in the SDF annotation (see Open
-items). Run gls-release8 had passed the same six cases on the netlist of release run 8, and
-``make gls-fails`` ran on that netlist, where both checks failed as they must. It has not been
-run on release run 9's netlist.
+Run gls-release9 ran every case on the final netlist of release run 9, all six side by side,
+and all passed. Each took 3,909 to 4,158 s of simulation, nearly all of it in the SDF
+annotation (see Open items). Run gls-release8 had passed the same six cases on the netlist of
+release run 8, and ``make gls-fails`` ran on that netlist, where both checks failed as they
+must. Neither has been run on release run 10's netlist.
 
 ==========================  ======  =======================================================
 case                        result  figures
@@ -315,26 +314,26 @@ heavier trace needs the timing rerun.
 Power and IR drop
 -----------------
 
-Run power-release9 analysed the three load states of the specification at the slow corner
+Run power-release10 analysed the three load states of the specification at the slow corner
 (1.08 V, 125 C), where the targets are judged, from the testbench runs on the final netlist of
-release run 9 with its slow SPEF. The SRAM figures come from the macros' Liberty tables and
+release run 10 with its slow SPEF. The SRAM figures come from the macros' Liberty tables and
 access counts only, so every figure that includes them is an estimate. The IR drop is static,
 on the routed grid, and the 1.25 x rows scale it to 1.25 times each state's power, against 2%.
-The typical corner gives 11.632, 7.526 and 1.391 mW of core power from the same activity
-(``make power-typ``).
+``make power-typ`` gives the typical figures from the same activity, and was not run on
+release run 10 (release run 9 gave 11.632, 7.526 and 1.391 mW of core power there).
 
 ==========================  ==============  ==============  ==============
 figure, slow corner         full            partial         idle
 ==========================  ==============  ==============  ==============
-standard cells              9.078 mW        5.897 mW        1.221 mW
+standard cells              9.180 mW        6.139 mW        1.153 mW
 SRAMs (estimate)            0.572 mW        0.393 mW        0.051 mW
-core (estimate)             9.650 mW        6.290 mW        1.272 mW
-pads                        4.484 mW        2.968 mW        0.029 mW
-total (estimate)            14.134 mW       9.257 mW        1.302 mW
-IR drop VDD                 0.162%          0.105%          0.034%
-IR drop VSS                 0.131%          0.096%          0.054%
-IR drop at 1.25 x, VDD      0.202%          0.131%          0.043%
-IR drop at 1.25 x, VSS      0.164%          0.120%          0.068%
+core (estimate)             9.752 mW        6.532 mW        1.204 mW
+pads                        4.492 mW        2.976 mW        0.038 mW
+total (estimate)            14.245 mW       9.507 mW        1.241 mW
+IR drop VDD                 0.142%          0.103%          0.034%
+IR drop VSS                 0.134%          0.093%          0.042%
+IR drop at 1.25 x, VDD      0.178%          0.129%          0.043%
+IR drop at 1.25 x, VSS      0.168%          0.116%          0.053%
 ==========================  ==============  ==============  ==============
 
 Full load is both inputs at full rate through a splice, partial is the network alone
@@ -344,18 +343,20 @@ passing through, and idle has no traffic with the output disabled. The static IR
 Open items
 ----------
 
-The chip is not signed off. These items are open at release run 9, with their figures, and
+The chip is not signed off. These items are open at release run 10, with their figures, and
 ``signoff/pending`` gives each cause and the attempts made. Setup, hold, slew, capacitance and
-clocks are met at every mode and corner (run quick9), and the six gate-level cases pass (run
-gls-release9). DRC and the sign-off's gate-level simulation have not yet been run on release
-run 9.
+port skew are met at every mode and corner (run quick10c). DRC, the gate-level cases and
+``make signoff`` have not yet been run on release run 10.
 
 ==========================  ====================================================================
 item                        state
 ==========================  ====================================================================
-partial / full core power   65.2% against 55% at slow (estimate), bound 64.2% by the
+clock pin slew              ``bist_fail``'s clock pin at 228.9 ps against 150 ps at typical, in
+                            every mode (run quick10c), after the closing ECO moved it onto a
+                            delay cell's net to bring it to the mean clock arrival
+partial / full core power   67.0% against 55% at slow (estimate), bound 66.0% by the
                             pass-through path
-mutants                     21 of 30 caught (26 needed), 17 of 20 in control logic (run fn10)
+mutants                     21 of 30 caught (26 needed), 17 of 20 in control logic (run fn12)
 gate-level timing checks    Icarus evaluates no setup or hold checks, and each case spends
                             about 40 minutes annotating, because Icarus finds every SDF cell by
                             a linear search of the flat top scope

@@ -126,3 +126,45 @@ clock reaches by the mean of all registers, and removes what is left driving not
 bist_fail and bist_done ahead of it, which would drop their enables, and was stopped in its
 first round (release-10e). The walk now stops at a clock gate (commit 6a65f28). The closing
 ECO ran again on the same ECO database, followed by the final stage and the views.
+
+Its first run moved the four scan chain tails onto a split buffer's net, which then drove 12
+pins against the kit's limit of 8 (electrical failed in every mode, run quick10b). The walk now
+stops below a net that would go over eight pins (commit 3a8095f). The closing ECO then ran a
+third time on the same ECO database: round 1 moved all seven port registers and met setup
+(-0.867 ns routed, 0.000 after sizing), round 2 gave ``bist_done`` three delay cells, and the
+final stage and the views followed. This is release run 10's final database.
+
+Results
+-------
+
+======================================  ===============================================  ==========
+check                                   release run 10                                   run
+======================================  ===============================================  ==========
+setup, every mode and corner            met (slack 57 of 57), worst flop +0.302 ns       quick10c
+                                        (slow, ``out_sched`` ``due[1]``)
+hold                                    worst +0.109 ns (fast, ``u_idx_ins`` address)    quick10c
+electrical                              28 of 28                                         quick10c
+clocks                                  30 of 33: port skew met; ``bist_fail``'s clock   quick10c
+                                        pin at 228.9 ps against 150 ps at typical, in
+                                        func, shift and bist
+TS insertion, SRAM leads                3.035 ns; 0.655 to 0.967 ns                      checks10
+utilization                             52.5% of a 2751.84 um core (76,434 cells in      checks10
+                                        1,407,998 um2 and the macros)
+clock gating, scan                      98.3%; chains of 2680, 2679, 2679, 2679 flops,   checks10
+                                        flush passes
+partial / idle power, slow              67.0% (6.532 of 9.752 mW), missed; 12.6%         power-release10
+IR drop, full load                      0.142% VDD, 0.134% VSS of 1.08 V                 power-release10
+own checks' failure cases               every one failed as it must, the routed          checks10-fails
+                                        utilization check among them (71.9% in a
+                                        2351.84 um core)
+======================================  ===============================================  ==========
+
+The partial-load ratio went from 65.2% to 67.0%. The unit table (``runs/power-units-release10.txt``)
+puts the difference in the output scheduler, 0.972 mW in partial load against 0.739 mW in
+release run 9: the per-entry tail counts and the PID compares of the per-PID hold sit on the
+output side's clock, which runs in both states.
+
+Not run on release run 10: ``make signoff`` (the sign-off's drc check takes about 3.5 hours
+on this die), the gate-level BIST and scan cases, ``make gls-fails`` and ``make power-typ``.
+The bist_fail clock slew is mended in the closing ECO of commit 2ef8d12 (a buf_8 beside a
+driver weaker than a buf_4), which has not yet been laid out in a run that sign-off judged.

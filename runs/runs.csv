@@ -113,3 +113,7 @@ release-10e,f0e5775,close,,,,,,,2751.84,closing ECO with the port register move:
 release-10f,6a65f28,routed+gds,0.000,0.000,0.098,0,,,2751.84,closing ECO of release run 10 again on its ECO database with the port register move stopping at clock gates: round 1 moved 7 port registers and met setup; round 2 gave bist_done 3 delay cells; final and views
 quick10b,6a65f28,routed+gds,,,,,,,2751.84,signoff --only (all but drc and the record) on release-10f: slack 57 of 57 and 14 more checks pass; electrical fails 19 of 28 on one pin (clkbuf_split_68/X drives 12 pins against 8: the four scan chain tails moved onto its net); stopped for the next closing ECO
 checks10f,6a65f28,routed,,,,,,,2751.84,own checks on release-10f: all pass; TS insertion 3.099 ns; SRAM lead 0.655 to 0.967 ns; utilization 52.5%; clock gating 98.3%; scan flush of 2680 2679 2679 2679
+release-10,3a8095f,routed+gds,0.000,0.000,0.099,0,,76434,2751.84,release run 10 (RTL 8c33804): the closing ECO with the port register move run a third time on the fourth start's ECO database (round 1 moved 7 port registers; round 2 gave bist_done 3 delay cells); final and views
+checks10,3a8095f,routed,,,,,,76434,2751.84,own checks on release run 10's final database: all pass; TS insertion 3.035 ns; SRAM lead 0.655 to 0.967 ns at slow; utilization 52.5%; clock gating 98.3%; scan flush of 2680 2679 2679 2679
+checks10-fails,3a8095f,routed,,,,,,,2751.84,make checks-fails power-macros-fails power-ir-fails on release run 10: every own check failed as it must on its broken input (the routed utilization check at 71.9% in a 2351.84 um core)
+power-release10,3a8095f,routed,,,,,,,2751.84,load-state power at slow on release run 10's final netlist with its slow SPEF: partial 67.0% (6.532 of 9.752 mW) fails; idle 12.6% (1.153 of 9.180 mW cells) passes; IR 0.142% of 1.08 V at full load; output scheduler 0.972 mW in partial against 0.739 in release run 9

@@ -10,77 +10,88 @@ spliced stream on a third TS port. The core runs at 108 MHz with 12 SRAM macros 
 
 ![routed chip: pads, the twelve SRAMs and the routing on Metal2 to TopMetal2](doc/layout.png)
 
-## Release 1.6 (not signed off)
+## Release 1.7 (not signed off)
 
-Release 1.6 is the RTL frozen at commit 50c4eb6. It mends eight inputs, each legal, that
-release 1.5 handled wrongly, and the corners that a review of the mends found
-(`runs/release9.rst`, design review M1 to M6):
+Release 1.7 is the RTL of commit 8c33804. At a splice, the input that goes off air now holds each
+output PID only until its own entry on that PID has switched and the packets it committed before
+that switch have left, so a coming component waits for the going component on its own PID and for
+nothing else. At a return the insertion's entries switch off at their own boundaries, as the
+network's do at an out event, and a deadline reached on either input ends the event on both.
+Inputs aligned on every output PID, with video sent further ahead than audio, now lose no packet
+at a splice. Release 1.6 dropped insertion audio units before a return there, and overflowed the
+insertion lookahead at an out event with a large lead (`runs/release10.rst`). The square core is
+now sized at the floorplan for 53% of the netlist being laid out.
 
-- on an output PID that both inputs use, the two PES streams no longer interleave at a splice
-  (the coming input's in-point waits for the going input's switch and its tail, and at a
-  return the network's first switch cuts what the insertion still has armed)
-- the insertion's in-point and deadline follow its offsets on the network timeline, also
-  after a time base jump, and nothing switches before both offsets are known
-- duplicate packets, on a mapped PID or on the cue PID, are dropped
-- the PCR offset takes the time of byte 10, so source pauses do not move output PCRs
-- the gap is taken at each grant and added to the PCR, so an OUT_GAP write moves no PCR
-- clearing out_enable no longer loses the packet already granted
-- a pacer removal keeps the offset of its unit's own boundary across a discontinuity
-- a disabled input drops what reaches it and forgets its continuity counters, so re-enabling
-  counts no error
+Release run 10 built this RTL from a clean clone with an empty build folder, through every stage,
+the GDS with seal ring and fill and the views, with the flow of commit 3a8095f
+(`runs/release10.rst`). It is not signed off. `make signoff` has not been run on it, and the
+sign-off's drc check has not run on its GDS. Sign-off of its final database without drc (run
+quick10c, `signoff run --only`) failed only clocks, on the slew of one clock pin, among the 25 checks that had finished at the time of this record. LVS, gatesim, mutants, IR, macros and the RTL checks were still running then. The gate-level BIST and scan cases have not run on its
+final netlist. The checks that were run are in the table below, each with its run. Release 1.5
+(release run 8, RTL 69d201d, run signoff-8) remains the last build judged by `make signoff`.
+Figures marked "estimate" rest on the SRAMs' Liberty power.
 
-The load-state power ratios and the IR drop are now judged at the slow corner, as the
-requirements name, with the typical figures kept for information (`make power-typ`).
-
-Release run 9 built this RTL from a clean clone with an empty build folder, by the flow of
-commit 5c03ba3, through every stage, the GDS with seal ring and fill and the views
-(`runs/release9.rst`). It is not signed off. `make signoff` has not been run on it, and neither
-have the sign-off's drc and gatesim checks. All six gate-level cases pass on its final netlist
-(run gls-release9), and `make gls-fails` was not run on it. Sign-off of its
-final database without those two checks and the front-end checks (run quick9, `signoff run
---only`) passed all 21 checks it ran, LVS among them, and the front-end checks passed on its RTL
-but for mutants (run fn10). The checks that were run are in the table below, each with its
-run. Release 1.5
-(release run 8, RTL 69d201d, run signoff-8) remains the last build judged by `make signoff`:
-SIGNOFF OPEN with 28 checks passed and mutants open, every timing, electrical, clock, DRC and
-LVS item met, and the partial load ratio missed (65.7% at the typical corner). Figures marked
-"estimate" rest on the SRAMs' Liberty power.
-
-| target | specification | release run 9 | run |
+| target | specification | release run 10 | run |
 |---|---|---|---|
-| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners (slack 57 of 57); worst flop or macro endpoint +0.015 ns (slow), the scan lockup latches at 0 by time borrowing | quick9 |
-| hold, slow / typical / fast | >= 0 | worst +0.107 ns (fast) | quick9 |
-| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | met (clocks 33 of 33) | quick9 |
-| capacitance, slew, fanout of signal nets | kit limits | met (electrical 28 of 28) | quick9 |
-| TS clock insertion from the pad, slow | <= 3.5 ns | 2.830 ns extracted | checks9 (`make checks`) |
-| SRAM clock ahead of its wrapper flops, slow | 0.6 to 1.0 ns | 0.607 to 0.948 ns extracted, all 12 macros inside | checks9 (`make checks`) |
-| square core at 53% utilization | 52 to 54% | 54.8% routed in release run 9's core of 2691.36 um and die of 3417.12 um | checks9 (`make checks`) |
-| flops behind a clock gate | >= 90% | 98.3% on the final netlist | checks9 (`make checks`) |
-| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | checks9 (`make checks`) |
-| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | checks9 (`make checks`) |
-| scan | 4 chains balanced within one flop | 2653, 2653, 2653, 2652 flops; flush passes on the final netlist | checks9 (`make checks`) |
-| workload input rate | 100% of one byte per TS clock | 100% | fn10 |
-| RTL coverage | 90% lines and branches | 98.3% lines (2159 of 2196), 98.0% branches (993 of 1013) | fn10 |
-| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | fn10 |
-| idle / full standard-cell power, slow | <= 15% | 13.4% (1.221 of 9.078 mW); 12.6% at the typical corner | power-release9 |
-| partial / full core power, slow | <= 55% | **65.2% (6.290 of 9.650 mW), missed**, estimate; 64.7% at the typical corner | power-release9 |
-| static IR drop at slow, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.202% VDD, 0.164% VSS at full load (0.162% and 0.131% of 1.08 V at 1.0 x) | power-release9 |
-| LVS | clean | clean (26 of 26) | quick9 |
-| DRC | clean | not run on release run 9 | |
-| memory BIST at 108 MHz, gate level with routed SDF | done, no fail, all 12 macros | done after 10,273 cycles at slow and 10,272 at fast, `BIST_STATUS` 0x1; a stuck bit in `la_ins_2` raises fail and names it at slow and fast | gls-release9 |
-| scan shift at 25 MHz, gate level with routed SDF | every chain returns its pattern | passes at slow and fast: every chain returns after 2653, 2653, 2653 and 2651 shift edges | gls-release9 |
+| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners (slack 57 of 57); worst flop or macro endpoint +0.302 ns (slow), the scan lockup latches at 0 by time borrowing | quick10c |
+| hold, slow / typical / fast | >= 0 | worst +0.109 ns (fast) | quick10c |
+| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | port skew met; **clock slew missed on one pin** (clocks 30 of 33): `bist_fail`'s clock pin at 228.9 ps at typical in every mode, after the closing ECO moved it onto its group gate's own output | quick10c |
+| capacitance, slew, fanout of signal nets | kit limits | met (electrical 28 of 28) | quick10c |
+| TS clock insertion from the pad, slow | <= 3.5 ns | 3.035 ns extracted | checks10 (`make checks`) |
+| SRAM clock ahead of its wrapper flops, slow | 0.6 to 1.0 ns | 0.655 to 0.967 ns extracted, all 12 macros inside | checks10 (`make checks`) |
+| square core at 53% utilization | 52 to 54% | 52.5% routed, core 2751.84 um, die 3477.60 um | checks10 (`make checks`) |
+| flops behind a clock gate | >= 90% | 98.3% on the final netlist | checks10 (`make checks`) |
+| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | checks10 (`make checks`) |
+| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | checks10 (`make checks`) |
+| scan | 4 chains balanced within one flop | 2680, 2679, 2679, 2679 flops; flush passes on the final netlist | checks10 (`make checks`) |
+| workload input rate | 100% of one byte per TS clock | 100% | fn12 |
+| RTL coverage | 90% lines and branches | 98.3% lines (2141 of 2178), 98.0% branches (989 of 1009) | fn12 |
+| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | fn12 |
+| idle / full standard-cell power, slow | <= 15% | 12.6% (1.153 of 9.180 mW) | power-release10 |
+| partial / full core power, slow | <= 55% | **67.0% (6.532 of 9.752 mW), missed**, estimate | power-release10 |
+| static IR drop at slow, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.178% VDD, 0.168% VSS at full load (0.142% and 0.134% of 1.08 V at 1.0 x) | quick10c, power-release10 |
+| LVS | clean | not finished at the time of this record | quick10c |
+| DRC | clean | not run on release run 10 | |
+| memory BIST and scan shift at gate level with routed SDF | done, no fail; every chain returns its pattern | not run on release run 10's final netlist | |
 
-The routed chip of release run 9 holds 75,420 standard cells in 1,398,813 um2 (fill left out)
-and the 12 macros in 2,571,214 um2, 54.8% of its 2691.36 um core in a die of 3417.12 um
-(`make outline`, run checks9). The square core is sized at the floorplan for 53% of the
-netlist being laid out, from its synthesized cell area and the growth to the routed area seen in
-release run 9, and its side is rounded to the nearest 30.24 um row step.
+The routed chip of release run 10 holds 76,434 standard cells in 1,407,998 um2 (fill left out)
+and the 12 macros in 2,571,214 um2, 52.5% of its 2751.84 um core in a die of 3477.60 um
+(`make outline`, run checks10). The core is the 53% square of the netlist on the nearest
+30.24 um row step (2740.06 um exact).
 
 ### Release notes
 
+What changed for release 1.7 (release run 10), each for a measured reason:
+
+- RTL (commits 1833b6e and 4fe8129): the per-PID hold, no cut at a return, and the deadline on
+  both inputs. Release 1.6 dropped insertion audio units before a return and cut a video unit
+  short, and at an out event with video sent far ahead of audio the insertion lookahead
+  overflowed. Six testbench cases (`splice_return`, `splice_return_ahead`, `splice_return_behind`,
+  `splice_lead`, `return_stopped`, `out_stopped`) fail on release 1.6 and pass now
+  (`runs/release10.rst`).
+- RTL (commit 8c33804): the insertion timeline's `delta` is one adder with the borrow as carry in.
+  Synthesis had built the two subtractions as two carry chains in series, and its repair
+  overflowed the global route (release run 10's third start).
+- Floorplan (commits 9fdedfc and 6a79310): the square core is sized for 53% of the netlist being
+  laid out, on the nearest 30.24 um step, and the stage fails if its estimate leaves 52.4 to
+  53.6%. Release run 9 routed at 54.8% in the core that the old die area limit fixed.
+- Tree stage (commits 95f482c and a04ad8e): the delay chains that its setup repair strings are
+  taken out, and the chain buffers are found one by one, since a name that matched nothing made
+  `remove_buffers` strip every buffer of the chip.
+- Closing ECO (commits f0e5775, 6a65f28 and 3a8095f): port registers are held to the mean
+  clock arrival of all core_clk registers, the reference that sign-off uses. A late one moves
+  up its own clock path, never past a clock gate nor onto a net that would drive more than
+  eight pins. Port skew went from 1.08 ns over the mean to met (runs quick10 and quick10c),
+  and one moved register was left with a clock pin over the slew limit.
+
 What changed for release 1.6 (release run 9), each for a measured reason:
 
-- RTL (commits 7da6ecd to 50c4eb6): the mends listed above. Each has a testbench case that
+- RTL (commits 7da6ecd to 50c4eb6): eight mends. The two PES streams on an output PID no
+  longer interleave at a splice. The insertion's in-point and deadline follow its offsets on
+  the network timeline. Duplicate packets are dropped. The PCR offset takes the time of byte
+  10, and the gap is taken at each grant and added to the PCR. Clearing out_enable loses no
+  granted packet. A pacer removal keeps the offset of its unit's own boundary, and a disabled
+  input forgets its continuity counters. Each has a testbench case that
   fails on release 1.5 and passes now, with checks that need no model: every PCR within 500 ns
   of the departure of its own byte 10, no change of input within a splice on a tagged output
   PID, no duplicate under a new counter, clear sync and continuity bits after a re-enable, and
@@ -189,24 +200,26 @@ What changed for release 1.0, each for a measured reason:
 
 Each row of `signoff/pending` gives the figure, the cause and the attempts. In short:
 
-- Sign-off of release run 9: `make signoff` (with the drc and gatesim checks) has not been
-  run on it yet. Every other sign-off check that was run on its
-  final database passed (run quick9).
-- Partial power 65.2% against 55% at the slow corner (power-release9). Its bound with every
-  idle unit at zero is 64.2%, set by the pass-through path (network front end, output
-  scheduler, network lookahead SRAMs, output FIFO, output crossing FIFO, network input FIFO,
-  the trees above the output and network side gates and the free trunk). A saving there
-  counts in full load too, so 55% needs about 2.2 mW off that path, which is an RTL change
-  that has not been made.
-- Mutants 21 of 30 against 26 (run fn10). Nine survivors change no pin. In control logic 17
+- Sign-off of release run 10: `make signoff` (with the drc check) has not been run on it, nor
+  have the gate-level cases. Of the checks that ran on its final database (run quick10c), only
+  clocks failed, on the slew of one clock pin that the closing ECO's port register move left on
+  a clock gate's output. The closing ECO of commit 2ef8d12 puts a buffer there, and has not yet
+  been laid out in a run that sign-off judged.
+- Partial power 67.0% against 55% at the slow corner (power-release10). Its bound with every
+  idle unit at zero is 66.0%, set by the pass-through path (network front end, output
+  scheduler, network lookahead SRAMs, output FIFO, output crossing FIFO, network input FIFO and
+  the shared clock tree). The per-PID hold added 0.24 mW to the output scheduler in both
+  states. A saving there counts in full load too, so 55% needs about 2.6 mW off that path,
+  which is an RTL change that has not been made.
+- Mutants 21 of 30 against 26 (run fn12). Nine survivors change no pin. In control logic 17
   of 20 pass the 14 needed.
-- A network component that stops before an out event's PTS holds the insertion's in-point
-  until the deadline or `CTRL.cue_force`, and an input keeps one in-point hold (design review
-  M2). Both are stated in the specification (Splicing).
-- Not met either: a tree under 5 ns (the latest `core_clk` flop at 5.887 ns at the tree stage
-  of release run 9, run release-9), and fixed arrival-stamp and stream-cue latencies (review
-  finding S8, which the specification leaves free). The arrival stamp now sets only the due
-  time, since the PCR offset takes the time of byte 10.
+- A going component that stops before the event's PTS holds its output PID, and the coming
+  input's packets behind it, until the deadline or `CTRL.cue_force` (specification,
+  Splicing).
+- Not met either: a tree under 5 ns (the latest `core_clk` flop at 6.110 ns at the tree stage
+  of release run 10), and fixed arrival-stamp and stream-cue latencies (review finding S8,
+  which the specification leaves free). The arrival stamp sets only the due time, since the
+  PCR offset takes the time of byte 10.
 
 ## Hand-off views
 
