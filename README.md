@@ -26,7 +26,7 @@ Release run 10 built this RTL from a clean clone with an empty build folder, thr
 the GDS with seal ring and fill and the views, with the flow of commit 3a8095f
 (`runs/release10.rst`). It is not signed off. `make signoff` has not been run on it, and the
 sign-off's drc check has not run on its GDS. Sign-off of its final database without drc (run
-quick10c, `signoff run --only`) failed only clocks, on the slew of one clock pin, among the 25 checks that had finished at the time of this record. LVS, gatesim, mutants, IR, macros and the RTL checks were still running then. The gate-level BIST and scan cases have not run on its
+quick10c, `signoff run --only`) failed only clocks, on the slew of one clock pin, among the 28 checks that had finished at the time of this record, LVS among them. Gatesim, mutants and the RTL checks were still running then. The gate-level BIST and scan cases have not run on its
 final netlist. The checks that were run are in the table below, each with its run. Release 1.5
 (release run 8, RTL 69d201d, run signoff-8) remains the last build judged by `make signoff`.
 Figures marked "estimate" rest on the SRAMs' Liberty power.
@@ -50,7 +50,7 @@ Figures marked "estimate" rest on the SRAMs' Liberty power.
 | idle / full standard-cell power, slow | <= 15% | 12.6% (1.153 of 9.180 mW) | power-release10 |
 | partial / full core power, slow | <= 55% | **67.0% (6.532 of 9.752 mW), missed**, estimate | power-release10 |
 | static IR drop at slow, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.178% VDD, 0.168% VSS at full load (0.142% and 0.134% of 1.08 V at 1.0 x) | quick10c, power-release10 |
-| LVS | clean | not finished at the time of this record | quick10c |
+| LVS | clean | clean (26 of 26) | quick10c |
 | DRC | clean | not run on release run 10 | |
 | memory BIST and scan shift at gate level with routed SDF | done, no fail; every chain returns its pattern | not run on release run 10's final netlist | |
 
