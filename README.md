@@ -26,7 +26,7 @@ Release run 10 built this RTL from a clean clone with an empty build folder, thr
 the GDS with seal ring and fill and the views, with the flow of commit 3a8095f
 (`runs/release10.rst`). It is not signed off. `make signoff` has not been run on it, and the
 sign-off's drc check has not run on its GDS. Sign-off of its final database without drc (run
-quick10c, `signoff run --only`) failed only clocks, on the slew of one clock pin, among the 24 checks that had finished at the time of this record, LVS among them. Gatesim, mutants and the RTL checks were still running then. The gate-level BIST and scan cases have not run on its
+quick10c, `signoff run --only`) failed only clocks, on the slew of one clock pin, among the 26 checks that had finished at the time of this record, LVS and gatesim (24 of 24) among them. Mutants and the level, goal and fault checks were still running then. The gate-level BIST and scan cases have not run on its
 final netlist. The checks that were run are in the table below, each with its run. Release 1.5
 (release run 8, RTL 69d201d, run signoff-8) remains the last build judged by `make signoff`.
 Figures marked "estimate" rest on the SRAMs' Liberty power.
