@@ -117,5 +117,5 @@ release-10,3a8095f,routed+gds,0.000,0.000,0.099,0,,76434,2751.84,release run 10 
 checks10,3a8095f,routed,,,,,,76434,2751.84,own checks on release run 10's final database: all pass; TS insertion 3.035 ns; SRAM lead 0.655 to 0.967 ns at slow; utilization 52.5%; clock gating 98.3%; scan flush of 2680 2679 2679 2679
 checks10-fails,3a8095f,routed,,,,,,,2751.84,make checks-fails power-macros-fails power-ir-fails on release run 10: every own check failed as it must on its broken input (the routed utilization check at 71.9% in a 2351.84 um core)
 power-release10,3a8095f,routed,,,,,,,2751.84,load-state power at slow on release run 10's final netlist with its slow SPEF: partial 67.0% (6.532 of 9.752 mW) fails; idle 12.6% (1.153 of 9.180 mW cells) passes; IR 0.142% of 1.08 V at full load; output scheduler 0.972 mW in partial against 0.739 in release run 9
-quick10c,3a8095f,routed+gds,0.000,0.000,0.109,0,,76434,2751.84,signoff --only (all but drc and the record) on release run 10 with 6 jobs: 24 checks finished at the record and only clocks failed (30 of 33: bist_fail clock pin 228.9 ps against 150 ps at typical in func shift and bist; port skew met); slack 57 of 57 (worst flop +0.302 ns slow; hold +0.109 ns fast); electrical 28 of 28; lvs 26 of 26; gatesim 24 of 24; rtl ir routing macros grid pass; mutants levels goals and faults still running
+quick10c,3a8095f,routed+gds,0.000,0.000,0.109,0,,76434,2751.84,signoff --only (all but drc and the record) on release run 10 with 6 jobs: 26 checks finished at the record and only clocks failed (30 of 33: bist_fail clock pin 228.9 ps against 150 ps at typical in func shift and bist; port skew met); slack 57 of 57 (worst flop +0.302 ns slow; hold +0.109 ns fast); electrical 28 of 28; lvs 26 of 26; gatesim 24 of 24; rtl ir routing macros grid pass; mutants levels goals and faults still running
 ci-15,e9a082b,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone of main after the release 1.7 records: 3 groups passed in 610 s beside the closing ECO of commit 2ef8d12
