@@ -352,7 +352,7 @@ port skew are met at every mode and corner (run quick10c). DRC, the gate-level c
 item                        state
 ==========================  ====================================================================
 clock pin slew              ``bist_fail``'s clock pin at 228.9 ps against 150 ps at typical, in
-                            every mode (run quick10c); met on release run 10b (run clk10b), whose
+                            every mode (run quick10c); met on release run 10g (run clk10g), whose
                             closing ECO puts a buf_8 beside the gate that drove it
 partial / full core power   67.0% against 55% at slow (estimate), bound 66.0% by the
                             pass-through path

@@ -169,8 +169,8 @@ on this die), the gate-level BIST and scan cases, ``make gls-fails`` and ``make 
 The bist_fail clock slew is mended in the closing ECO of commit 2ef8d12 (a buf_8 beside a
 driver weaker than a buf_4), which has not yet been laid out in a run that sign-off judged.
 
-Release run 10b runs the closing ECO of commit 2ef8d12 again on the same ECO database, in a
+Release run 10g runs the closing ECO of commit 2ef8d12 again on the same ECO database, in a
 copy of release run 10's build: a moved port register whose new net is driven by a cell
 weaker than a buf_4 takes a buf_8 beside that driver. ``bist_fail`` now hangs behind a buf_8
-beside its group gate, and sign-off of slack, clocks and electrical passes on it (run clk10b:
-57 of 57, 33 of 33 and 28 of 28). No other check has run on release run 10b.
+beside its group gate, and sign-off of slack, clocks and electrical passes on it (run clk10g:
+57 of 57, 33 of 33 and 28 of 28). No other check has run on release run 10g.

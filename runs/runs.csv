@@ -117,7 +117,7 @@ release-10,3a8095f,routed+gds,0.000,0.000,0.099,0,,76434,2751.84,release run 10 
 checks10,3a8095f,routed,,,,,,76434,2751.84,own checks on release run 10's final database: all pass; TS insertion 3.035 ns; SRAM lead 0.655 to 0.967 ns at slow; utilization 52.5%; clock gating 98.3%; scan flush of 2680 2679 2679 2679
 checks10-fails,3a8095f,routed,,,,,,,2751.84,make checks-fails power-macros-fails power-ir-fails on release run 10: every own check failed as it must on its broken input (the routed utilization check at 71.9% in a 2351.84 um core)
 power-release10,3a8095f,routed,,,,,,,2751.84,load-state power at slow on release run 10's final netlist with its slow SPEF: partial 67.0% (6.532 of 9.752 mW) fails; idle 12.6% (1.153 of 9.180 mW cells) passes; IR 0.142% of 1.08 V at full load; output scheduler 0.972 mW in partial against 0.739 in release run 9
-quick10c,3a8095f,routed+gds,0.000,0.000,0.109,0,,76434,2751.84,signoff --only (all but drc and the record) on release run 10 with 6 jobs: 26 checks finished at the record and only clocks failed (30 of 33: bist_fail clock pin 228.9 ps against 150 ps at typical in func shift and bist; port skew met); slack 57 of 57 (worst flop +0.302 ns slow; hold +0.109 ns fast); electrical 28 of 28; lvs 26 of 26; gatesim 24 of 24; rtl ir routing macros grid pass; mutants levels goals and faults still running
+quick10c,3a8095f,routed+gds,0.000,0.000,0.109,0,,76434,2751.84,signoff --only (all but drc and the record) on release run 10 with 6 jobs: SIGNOFF FAIL with 26 checks passed, clocks failed and mutants open (30 of 33: bist_fail clock pin 228.9 ps against 150 ps at typical in func shift and bist; port skew met); slack 57 of 57 (worst flop +0.302 ns slow; hold +0.109 ns fast); electrical 28 of 28; lvs 26 of 26; gatesim 24 of 24; rtl ir routing macros grid goals pass; mutants open (21 of 30)
 ci-15,e9a082b,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone of main after the release 1.7 records: 3 groups passed in 610 s beside the closing ECO of commit 2ef8d12
-release-10b,2ef8d12,routed+gds,0.000,0.000,0.111,0,,,2751.84,closing ECO of commit 2ef8d12 on release run 10's ECO database in a copy of its build (round 1 moved 7 port registers with a buf_8 beside the gate now driving bist_fail; round 2 changed 4 cells); final and views
-clk10b,2ef8d12,routed+gds,0.000,0.000,0.111,,,,2751.84,signoff --only slack clocks electrical on release run 10b with 8 jobs: slack 57 of 57 (worst flop +0.271 ns slow; hold +0.111 ns fast); clocks 33 of 33 (port skew and clock slew met); electrical 28 of 28
+release-10g,2ef8d12,routed+gds,0.000,0.000,0.111,0,,,2751.84,closing ECO of commit 2ef8d12 on release run 10's ECO database in a copy of its build (round 1 moved 7 port registers with a buf_8 beside the gate now driving bist_fail; round 2 changed 4 cells); final and views
+clk10g,2ef8d12,routed+gds,0.000,0.000,0.111,,,,2751.84,signoff --only slack clocks electrical on release run 10g with 8 jobs: slack 57 of 57 (worst flop +0.271 ns slow; hold +0.111 ns fast); clocks 33 of 33 (port skew and clock slew met); electrical 28 of 28

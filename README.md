@@ -26,11 +26,11 @@ Release run 10 built this RTL from a clean clone with an empty build folder, thr
 the GDS with seal ring and fill and the views, with the flow of commit 3a8095f
 (`runs/release10.rst`). It is not signed off. `make signoff` has not been run on it, and the
 sign-off's drc check has not run on its GDS. Sign-off of its final database without drc (run
-quick10c, `signoff run --only`) failed only clocks, on the slew of one clock pin, among the 26 checks that had finished at the time of this record, LVS and gatesim (24 of 24) among them. Mutants and the level, goal and fault checks were still running then. The gate-level BIST and scan cases have not run on its
-final netlist. Release run 10b is the closing ECO of commit 2ef8d12 run again on release run
+quick10c, `signoff run --only`) gave SIGNOFF FAIL with 26 checks passed, LVS and gatesim (24 of 24) among them, clocks failed on the slew of one clock pin, and mutants open. The gate-level BIST and scan cases have not run on its
+final netlist. Release run 10g is the closing ECO of commit 2ef8d12 run again on release run
 10's ECO database, in a copy of its build. It puts a buffer beside the gate that drove
 `bist_fail`'s clock, and meets slack (57 of 57), clocks (33 of 33) and electrical (28 of 28)
-(run clk10b). No other check has run on it. The checks that were run are in the table below,
+(run clk10g). No other check has run on it. The checks that were run are in the table below,
 each with its run. Release 1.5
 (release run 8, RTL 69d201d, run signoff-8) remains the last build judged by `make signoff`.
 Figures marked "estimate" rest on the SRAMs' Liberty power.
@@ -39,7 +39,7 @@ Figures marked "estimate" rest on the SRAMs' Liberty power.
 |---|---|---|---|
 | core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners (slack 57 of 57); worst flop or macro endpoint +0.302 ns (slow), the scan lockup latches at 0 by time borrowing | quick10c |
 | hold, slow / typical / fast | >= 0 | worst +0.109 ns (fast) | quick10c |
-| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | port skew met; one clock pin over the slew limit (clocks 30 of 33), `bist_fail`'s at 228.9 ps at typical in every mode; met (33 of 33) on release run 10b | quick10c, clk10b |
+| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | port skew met; one clock pin over the slew limit (clocks 30 of 33), `bist_fail`'s at 228.9 ps at typical in every mode; met (33 of 33) on release run 10g | quick10c, clk10g |
 | capacitance, slew, fanout of signal nets | kit limits | met (electrical 28 of 28) | quick10c |
 | TS clock insertion from the pad, slow | <= 3.5 ns | 3.035 ns extracted | checks10 (`make checks`) |
 | SRAM clock ahead of its wrapper flops, slow | 0.6 to 1.0 ns | 0.655 to 0.967 ns extracted, all 12 macros inside | checks10 (`make checks`) |
@@ -208,7 +208,7 @@ Each row of `signoff/pending` gives the figure, the cause and the attempts. In s
   the gate-level cases. Of the checks that ran on its final database (run quick10c), only
   clocks failed, on the slew of one clock pin that the closing ECO's port register move left on
   a clock gate's output. The closing ECO of commit 2ef8d12 puts a buffer there, and release run
-  10b meets clocks, slack and electrical with it (run clk10b).
+  10b meets clocks, slack and electrical with it (run clk10g).
 - Partial power 67.0% against 55% at the slow corner (power-release10). Its bound with every
   idle unit at zero is 66.0%, set by the pass-through path (network front end, output
   scheduler, network lookahead SRAMs, output FIFO, output crossing FIFO, network input FIFO and
