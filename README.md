@@ -208,7 +208,7 @@ Each row of `signoff/pending` gives the figure, the cause and the attempts. In s
   the gate-level cases. Of the checks that ran on its final database (run quick10c), only
   clocks failed, on the slew of one clock pin that the closing ECO's port register move left on
   a clock gate's output. The closing ECO of commit 2ef8d12 puts a buffer there, and release run
-  10b meets clocks, slack and electrical with it (run clk10g).
+  10g meets clocks, slack and electrical with it (run clk10g).
 - Partial power 67.0% against 55% at the slow corner (power-release10). Its bound with every
   idle unit at zero is 66.0%, set by the pass-through path (network front end, output
   scheduler, network lookahead SRAMs, output FIFO, output crossing FIFO, network input FIFO and
