@@ -191,7 +191,10 @@ either input and armed or not, has a PTS at or after ``S + DEADLINE``, every ent
 on both inputs switches at once and ``STATUS.forced`` is set. An arm of the other input that
 still waits for the end of a packet whose source has stopped is taken as done, and its entries
 switch with the rest. The deadline reaches the other input's map a few core cycles after the
-decision, and that input's packets decided in between belong to the state before it. The host
+decision, and that input's packets decided in between belong to the state before it. A deadline
+belongs to its own event. A boundary decided against the previous event's deadline, in the
+cycles just before or at a new arm, switches nothing of the new event and sets no
+``STATUS.forced``, whenever its report reaches the other map. The host
 can also end the armed event at once with ``CTRL.cue_force``, which switches every armed entry
 on both inputs. ``CTRL.cue_force`` waits for pending arms, so it acts on an input whose source
 has stopped in a packet only once that input's enable is cleared.
@@ -215,7 +218,11 @@ While the going input holds an output PID, a packet of the other input with that
 is not due, unless it belongs to its own input's tail on that PID from an earlier event (it was
 committed before its own entry with that ``out_pid`` switched off and has not yet left). After
 a quick return the network's packets from before the out event therefore still leave ahead of
-the insertion's. A pending arm of the going input holds every output PID until it takes effect.
+the insertion's. A pending arm of the going input holds every output PID until it takes effect. Each input
+keeps the ``out_pid`` that an entry had when it switched off, together with its count of
+packets committed before the switch, so a later bank swap of either input changes no hold and
+no tail. A swap therefore never makes one input wait on an output PID that the other does not
+hold.
 The packets behind a held packet wait with it, since each input's packets leave in arrival
 order, and packets ahead of it are not held. Each output PID waits only for the going
 component on that PID, so when the two inputs are aligned on every output PID, nothing waits
@@ -437,7 +444,10 @@ The ``core_clk`` tree has a unit-level clock gate at the root of each unit's bra
 its enable registered one cycle ahead beside the gate, and register-level gates below.
 Units that only react to events (pacer, splice controller, au_index, restamper offsets,
 output scheduler and assembler between packets, an input front end with its input
-disabled) have their unit gate closed when idle. ``test_mode`` opens every clock gate.
+disabled) have their unit gate closed when idle. The output scheduler's splice holds (the
+``out_pid`` and packet count of each switched entry) have a gate of their own, open only in a
+cycle with an entry switching off and while a count runs, so they draw no clock power while no
+event is in progress. ``test_mode`` opens every clock gate.
 
 A closed unit gate still leaves the trunk above it toggling, with its buffers, the gates'
 own clock pins, the SRAM clock lead chains and the flops that notice new work. The root of

@@ -44,6 +44,7 @@ module front_end #(
   input  logic [32:0]                      event_deadline,
   input  logic                             event_force,
   input  logic                             event_cut,
+  input  logic                             event_cut_phase,
   // Only the insertion copy moves its boundaries onto the network's timeline.
   // verilator lint_off UNUSEDSIGNAL
   input  logic [1:0]                       ins_program,
@@ -60,13 +61,13 @@ module front_end #(
   output logic                             entry_forced,
   output logic                             entry_cut,
   output logic                             deadline_reached,
+  output logic                             deadline_phase,
   input  logic [12:0]                      hold_query_pid,
   output logic [PID_MAP_DEPTH-1:0]         hold_match,
-  input  logic [12:0]                      tail_query_pid,
-  output logic [PID_MAP_DEPTH-1:0]         tail_match,
   output logic [PID_MAP_DEPTH-1:0]         going_armed,
   output logic                             going_arm_pending,
   output logic [PID_MAP_DEPTH-1:0]         switched_off,
+  output logic [PID_MAP_DEPTH-1:0][12:0]   entry_pid,
   output logic                             commit_due,
 
   output logic                             pcr_valid,
@@ -129,6 +130,7 @@ module front_end #(
   logic        event_arm_seen;
   logic        event_force_seen;
   logic        event_cut_seen;
+  logic        event_cut_phase_seen;
   logic        slot_free_seen;
   logic        event_swap_held;
   logic        event_return_held;
@@ -141,12 +143,14 @@ module front_end #(
       event_arm_seen <= 1'b0;
       event_force_seen <= 1'b0;
       event_cut_seen <= 1'b0;
+      event_cut_phase_seen <= 1'b0;
       slot_free_seen <= 1'b0;
     end else begin
       swap_request_seen <= swap_request;
       event_arm_seen <= event_arm;
       event_force_seen <= event_force;
       event_cut_seen <= event_cut;
+      event_cut_phase_seen <= event_cut_phase;
       slot_free_seen <= slot_free;
     end
   end
@@ -322,6 +326,7 @@ module front_end #(
     .timeline_known   (timeline_known),
     .event_force      (event_force_seen),
     .event_cut        (event_cut_seen),
+    .event_cut_phase  (event_cut_phase_seen),
     .swap_done        (swap_done),
     .swap_wake        (swap_wake),
     .active_bank      (active_bank),
@@ -330,14 +335,14 @@ module front_end #(
     .entry_forced     (entry_forced),
     .entry_cut        (entry_cut),
     .deadline_reached (deadline_reached),
+    .deadline_phase   (deadline_phase),
     .actions_pending  (actions_pending),
     .hold_query_pid   (hold_query_pid),
     .hold_match       (hold_match),
-    .tail_query_pid   (tail_query_pid),
-    .tail_match       (tail_match),
     .going_armed      (going_armed),
     .going_arm_pending (going_arm_pending),
     .switched_off     (switched_off),
+    .entry_pid        (entry_pid),
     .input_off        (parser_discarding),
     .packet_open      (packet_open),
     .header_valid     (header_valid),

@@ -32,12 +32,10 @@ module out_sched #(
   input  logic [1:0]  commit_due,
   output logic [12:0] hold_query_pid [2],
   input  logic [MAP_DEPTH-1:0] hold_match [2],
-  output logic [12:0] tail_query_pid [2],
-  input  logic [MAP_DEPTH-1:0] tail_match [2],
   input  logic [MAP_DEPTH-1:0] going_armed [2],
   input  logic [1:0]  going_arm_pending,
   input  logic [MAP_DEPTH-1:0] switched_off [2],
-  input  logic [1:0]  map_swap,
+  input  logic [MAP_DEPTH-1:0][12:0] entry_pid [2],
   output logic [1:0]  read_request,
   output logic [1:0]  read_bank [2],
   output logic [9:0]  read_address [2],
@@ -149,28 +147,52 @@ module out_sched #(
   end
 
   // Output PID holds
-  // Each input keeps, per map entry, the count of its packets committed before the entry
-  // switched off and not yet granted. The count follows the queue while the writer still has a
-  // commit due, because those packets were decided before the switch. Like the queues, this
-  // state is on the side clock. A map swap with a count still running makes that input hold
-  // every PID until its counts are done, because the entry numbers then name other PIDs. A
-  // head inside its own input's count for its PID was committed before that input went off air
-  // on the PID, so no hold of the other input applies to it. A quick return would otherwise
-  // hold the network's old tail behind the insertion's hold, while the insertion's in-point
-  // waits for that same tail.
+  // Each input keeps, per map entry, the output PID that the entry had when it switched off and
+  // the count of its packets committed before that switch and not yet granted. The count
+  // follows the queue while the writer still has a commit due, because those packets were
+  // decided before the switch. The PID is kept with the count because a map swap gives the
+  // entry numbers other PIDs. A head inside its own input's count for its PID was committed
+  // before that input went off air on the PID, so no hold of the other input applies to it. A
+  // quick return would otherwise hold the network's old tail behind the insertion's hold, while
+  // the insertion's in-point waits for that same tail. Like the queues, this state follows the
+  // side clock, through a gate of its own that opens only at a switch and while a count runs.
+  logic [12:0]          head_pid [2];
+  logic                 hold_clk;
+  logic                 hold_clock_enable;
   logic [MAP_DEPTH-1:0] off_pending [2];
   logic [MAP_DEPTH-1:0] off_open [2];
   logic [7:0]           off_count [2][MAP_DEPTH];
+  logic [12:0]          off_pid [2][MAP_DEPTH];
   logic [MAP_DEPTH-1:0] off_counting [2];
-  logic [1:0]           off_any;
+  logic [MAP_DEPTH-1:0] off_own_head [2];
+  logic [MAP_DEPTH-1:0] off_other_head [2];
   logic [1:0]           owns_head;
   logic [1:0]           head_in_tail;
+
+  assign hold_clock_enable = (|switched_off[0]) || (|switched_off[1]) || (|off_pending[0]) || (|off_pending[1]);
+
+  clk_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (hold_clock_enable),
+    .test_mode (test_mode),
+    .gated_clk (hold_clk)
+  );
 
   for (genvar i = 0; i < 2; i++) begin : g_off
     for (genvar e = 0; e < MAP_DEPTH; e++) begin : g_entry
       assign off_counting[i][e] = off_pending[i][e] && (off_open[i][e] || off_count[i][e] != 8'd0);
+      assign off_own_head[i][e] = off_counting[i][e] && off_pid[i][e] == head_pid[i];
+      assign off_other_head[i][e] = off_pending[i][e] && off_pid[i][e] == head_pid[1 - i];
 
-      always_ff @(posedge clk or negedge rst_datapath_n) begin
+      always_ff @(posedge hold_clk or negedge rst_datapath_n) begin
+        if (!rst_datapath_n) begin
+          off_pid[i][e] <= 13'd0;
+        end else if (switched_off[i][e]) begin
+          off_pid[i][e] <= entry_pid[i][e];
+        end
+      end
+
+      always_ff @(posedge hold_clk or negedge rst_datapath_n) begin
         if (!rst_datapath_n) begin
           off_pending[i][e] <= 1'b0;
           off_open[i][e] <= 1'b0;
@@ -192,21 +214,10 @@ module out_sched #(
       end
     end
 
-    always_ff @(posedge clk or negedge rst_datapath_n) begin
-      if (!rst_datapath_n) begin
-        off_any[i] <= 1'b0;
-      end else if (map_swap[i] && |off_pending[i]) begin
-        off_any[i] <= 1'b1;
-      end else if (!(|off_pending[i])) begin
-        off_any[i] <= 1'b0;
-      end
-    end
-
     // Input i asked about the other input's head
-    assign head_in_tail[i] = |(tail_match[i] & off_counting[i]);
+    assign head_in_tail[i] = |off_own_head[i];
     assign owns_head[i] = !head_in_tail[1 - i]
-                          && (going_arm_pending[i] || (off_any[i] && |off_pending[i])
-                              || |(hold_match[i] & (going_armed[i] | off_pending[i])));
+                          && (going_arm_pending[i] || |(hold_match[i] & going_armed[i]) || |off_other_head[i]);
   end
 
   // Output level in bytes
@@ -263,7 +274,6 @@ module out_sched #(
   logic [23:0] head_arrival [2];
   logic [1:0]  head_program [2];
   logic [1:0]  head_paced;
-  logic [12:0] head_pid [2];
   logic [1:0]  head_payload;
 
   for (genvar i = 0; i < 2; i++) begin : g_fetch
@@ -325,8 +335,6 @@ module out_sched #(
 
   assign hold_query_pid[0] = head_pid[1];
   assign hold_query_pid[1] = head_pid[0];
-  assign tail_query_pid[0] = head_pid[0];
-  assign tail_query_pid[1] = head_pid[1];
   assign held[0] = owns_head[1];
   assign held[1] = owns_head[0] || (head_paced[1] && hold_insertion_paced);
   assign stamp_order = head_arrival[1] - head_arrival[0];

@@ -4,8 +4,8 @@
 // that repeats its entry's continuity counter is a duplicate, and the lookup treats it as a
 // miss. Bank swaps and arming wait for a packet boundary, and a force acts in the next cycle
 // without a decision. A deadline reached on the other input cuts the armed entries in the same
-// way. The scheduler asks which entries carry the other input's head PID, to order the two
-// inputs on an output PID at a splice.
+// way, if it belongs to the event that this input has armed last. The scheduler asks which
+// entries carry the other input's head PID, to order the two inputs on an output PID at a splice.
 
 module pid_map #(
   parameter bit IS_INSERTION = 1'b0,
@@ -32,6 +32,7 @@ module pid_map #(
   input  logic                     timeline_known,
   input  logic                     event_force,
   input  logic                     event_cut,
+  input  logic                     event_cut_phase,
   output logic                     swap_done,
   output logic                     swap_wake,
   output logic                     active_bank,
@@ -40,15 +41,15 @@ module pid_map #(
   output logic                     entry_forced,
   output logic                     entry_cut,
   output logic                     deadline_reached,
+  output logic                     deadline_phase,
   output logic                     actions_pending,
 
   input  logic [12:0]              hold_query_pid,
   output logic [DEPTH-1:0]         hold_match,
-  input  logic [12:0]              tail_query_pid,
-  output logic [DEPTH-1:0]         tail_match,
   output logic [DEPTH-1:0]         going_armed,
   output logic                     going_arm_pending,
   output logic [DEPTH-1:0]         switched_off,
+  output logic [DEPTH-1:0][12:0]   entry_pid,
 
   input  logic                     input_off,
   input  logic                     packet_open,
@@ -134,6 +135,7 @@ module pid_map #(
   logic swap_now;
   logic arm_now;
   logic force_now;
+  logic event_phase;
 
   assign swap_now = (host_swap_pending || arm_swap_pending) && !packet_open;
   assign swap_wake = swap_now;
@@ -157,7 +159,8 @@ module pid_map #(
       arm_pending <= (arm_pending && !arm_now && !cut_now) || event_arm;
       arm_swap_pending <= (arm_swap_pending && !swap_now) || (event_arm && event_swap);
       force_pending <= (force_pending && !force_now) || event_force;
-      cut_pending <= ((cut_pending && !cut_now) || event_cut) && !event_arm;
+      cut_pending <= ((cut_pending && !cut_now) || (event_cut && event_cut_phase == event_phase))
+                     && !event_arm;
     end
   end
 
@@ -339,23 +342,27 @@ module pid_map #(
   // The scheduler also asks which entries carry this input's own head PID, to find its tail.
   assign going_armed = armed & {DEPTH{!switch_on_air}};
   assign going_arm_pending = arm_pending && !switch_on_air;
-  assign switched_off = switch_mask & {DEPTH{!switch_on_air}};
+  assign switched_off = switch_mask & entry_keep & {DEPTH{!switch_on_air}};
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_hold_match
     assign hold_match[e] = entry_keep[e] && active_entries[e][18:6] == hold_query_pid;
-    assign tail_match[e] = entry_keep[e] && active_entries[e][18:6] == tail_query_pid;
+    assign entry_pid[e] = active_entries[e][18:6];
   end
 
   // Deadline for the other input
   // A boundary past the deadline counts only once this input's arm has taken the event's
-  // deadline, so a decision made with the previous event's deadline cuts nothing.
+  // deadline. The report carries the phase of the event that it was decided in, and both maps
+  // flip their phase at each arm, so a report decided against the previous event's deadline
+  // cuts nothing of the new event, however late it arrives.
   logic event_live;
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       event_live <= 1'b0;
+      event_phase <= 1'b0;
     end else if (event_arm) begin
       event_live <= 1'b0;
+      event_phase <= !event_phase;
     end else if (arm_now) begin
       event_live <= 1'b1;
     end
@@ -405,6 +412,7 @@ module pid_map #(
       entry_forced <= 1'b0;
       entry_cut <= 1'b0;
       deadline_reached <= 1'b0;
+      deadline_phase <= 1'b0;
     end else begin
       decide_valid <= decide_step;
       decide_hit <= packet_hit;
@@ -417,6 +425,7 @@ module pid_map #(
       entry_forced <= (deadline_switch || force_now || cut_now) && |switch_mask;
       entry_cut <= cut_now && !deadline_switch && !force_now && |switch_mask;
       deadline_reached <= boundary_spliced && after_deadline && event_live;
+      deadline_phase <= event_phase;
     end
   end
 

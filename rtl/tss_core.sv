@@ -465,22 +465,25 @@ module tss_core (
   logic [1:0]  entry_forced;
   logic [1:0]  entry_cut;
   logic [1:0]  deadline_reached;
+  logic [1:0]  deadline_phase;
   logic [1:0]  event_cut;
+  logic [1:0]  event_cut_phase;
 
   // A deadline reached on either input ends the event on both, so a going input whose source
   // has stopped holds its output PIDs only until the other input passes the deadline.
   assign event_cut[NET] = deadline_reached[INS];
   assign event_cut[INS] = deadline_reached[NET];
+  assign event_cut_phase[NET] = deadline_phase[INS];
+  assign event_cut_phase[INS] = deadline_phase[NET];
 
   // Output PID holds
   logic [1:0]                 commit_due;
   logic [12:0]                hold_query_pid [2];
   logic [PID_MAP_DEPTH-1:0]   hold_match [2];
-  logic [12:0]                tail_query_pid [2];
-  logic [PID_MAP_DEPTH-1:0]   tail_match [2];
   logic [PID_MAP_DEPTH-1:0]   going_armed [2];
   logic [1:0]                 going_arm_pending;
   logic [PID_MAP_DEPTH-1:0]   switched_off [2];
+  logic [PID_MAP_DEPTH-1:0][12:0] entry_pid [2];
 
   // Program offsets
   logic [32:0] offset_base [2][4];
@@ -581,6 +584,7 @@ module tss_core (
       .event_deadline      (event_deadline),
       .event_force         (event_force[i]),
       .event_cut           (event_cut[i]),
+      .event_cut_phase     (event_cut_phase[i]),
       .ins_program         (cfg_ins_program),
       .net_offset_base     (offset_base[NET][cfg_net_program]),
       .net_offset_ext      (offset_ext[NET][cfg_net_program]),
@@ -594,13 +598,13 @@ module tss_core (
       .entry_forced        (entry_forced[i]),
       .entry_cut           (entry_cut[i]),
       .deadline_reached    (deadline_reached[i]),
+      .deadline_phase      (deadline_phase[i]),
       .hold_query_pid      (hold_query_pid[i]),
       .hold_match          (hold_match[i]),
-      .tail_query_pid      (tail_query_pid[i]),
-      .tail_match          (tail_match[i]),
       .going_armed         (going_armed[i]),
       .going_arm_pending   (going_arm_pending[i]),
       .switched_off        (switched_off[i]),
+      .entry_pid           (entry_pid[i]),
       .commit_due          (commit_due[i]),
       .pcr_valid           (pcr_valid[i]),
       .pcr_program         (pcr_program[i]),
@@ -944,12 +948,10 @@ module tss_core (
     .commit_due           (commit_due),
     .hold_query_pid       (hold_query_pid),
     .hold_match           (hold_match),
-    .tail_query_pid       (tail_query_pid),
-    .tail_match           (tail_match),
     .going_armed          (going_armed),
     .going_arm_pending    (going_arm_pending),
     .switched_off         (switched_off),
-    .map_swap             ({swap_wake[INS], swap_wake[NET]}),
+    .entry_pid            (entry_pid),
     .read_request         (la_read_request),
     .read_bank            (la_read_bank),
     .read_address         (la_read_address),
@@ -1146,7 +1148,7 @@ module tss_core (
       || side_gate_open[SPLICE]);
 
     a_reports_to_output_clocked : assert property (@(posedge core_clk) disable iff (!rst_regs_n)
-      test_mode || !(slot_commit[i] || (|switched_off[i]) || swap_wake[i] || pcr_valid[i]
+      test_mode || !(slot_commit[i] || (|switched_off[i]) || pcr_valid[i]
                      || (|bank_read_valid[i])) || side_gate_open[OUT]);
   end
 
