@@ -1996,6 +1996,128 @@ def out_stopped(case):
     end_of_run(case, ins.tick(ins.count) + 200)
 
 
+# Map swaps on programs with video units of 24 to 28 packets, each component sent as far ahead of its
+# PTS on both inputs, and a DELAY that keeps about a millisecond of each input queued. A first out event
+# and return leave the insertion mapped onto the network's PIDs. At the second out cue the insertion
+# map swaps onto its own video and audio PIDs while its tail from the return is still queued, and at
+# the return cue that follows the network map swaps while its tail from that out event is still
+# queued. The streams end before that return's S. Each hold covers only the PIDs of its own entries,
+# so nothing is late and nothing is dropped.
+SWAP_VIDEO = 0x640
+SWAP_AUDIO = SWAP_VIDEO + 0x100
+SWAP_INTERVAL = 24
+SWAP_SIZES = [24, 27, 25, 28, 26]
+SWAP_DELAYS = (3 * SWAP_INTERVAL * TICKS_PER_BASE, 3 * SWAP_INTERVAL * TICKS_PER_BASE // 2)
+SWAP_INS_WORDS = [
+    entry_word(SPOT_VIDEO, SWAP_VIDEO, VIDEO, splice=True, program=0),
+    entry_word(SPOT_AUDIO, SWAP_AUDIO, AUDIO, splice=True, program=0),
+    entry_word(SPOT_DATA, NET_SPOT_DATA, DATA, splice=True, program=0),
+]
+SWAP_UNITS = 8
+
+
+def standby_bank(case, base, words, ready, note):
+    for index, word in enumerate(words):
+        case.write(base + index, word, note="%s standby %d" % (note, index))
+    case.write(model.BANK, ready, note=note + " standby ready")
+
+
+def last_switch(streams, pts):
+    """arrival tick of the last network unit, video or audio, at or after a PTS"""
+    ticks = []
+    for stream in streams[NET]:
+        for tick, unit_pts, _ in stream.units:
+            if (unit_pts - pts) % PTS_MODULUS < PTS_MODULUS // 2:
+                ticks.append(tick)
+                break
+    return max(ticks)
+
+
+def splice_swap(case):
+    splice_setup(case, vbv=4095, delay=90, net_words=ALIGNED_NET_WORDS, ins_words=ALIGNED_INS_WORDS)
+    case.settle_removals = False
+    video_delay, audio_delay = SWAP_DELAYS
+    net, ins, streams = aligned_programs(case, 38 * SWAP_UNITS + 8, SWAP_UNITS, video_delay, audio_delay,
+                                         interval=SWAP_INTERVAL, sizes=SWAP_SIZES)
+    net_video = streams[NET][0]
+    pts = [net_video.units[unit][1] for unit in (1, 3, 5)]
+    pts.append((pts[2] + 3 * SWAP_INTERVAL) % PTS_MODULUS)
+    ends = [last_switch(streams, value) + 600 for value in pts[:3]]
+
+    # out and return with no swap
+    register_cue(case, pts[0], True, at=net_video.units[0][0] + 500, note="first out cue")
+    case.wait_until(ends[0])
+    case.read(model.STATUS, mask=0x203, exact=True, note="first break")
+    register_cue(case, pts[1], False, note="first return cue")
+    case.wait_until(ends[1])
+    case.read(model.STATUS, mask=0x403, exact=True, note="idle after the first return")
+
+    # insertion swap at an out cue while its tail from the return is queued
+    standby_bank(case, model.INS_MAP, SWAP_INS_WORDS, 2, "insertion")
+    register_cue(case, pts[2], True, note="out cue with insertion swap")
+    case.wait_until(ends[2])
+    case.read(model.STATUS, mask=0x203, exact=True, note="second break")
+    case.read(model.BANK, mask=0x33, exact=True, note="insertion bank swapped")
+
+    # network swap at a return cue while its tail from that out event is queued
+    case.wait_until(case.tick + 1000)
+    standby_bank(case, model.NET_MAP, ALIGNED_NET_WORDS, 1, "network")
+    register_cue(case, pts[3], False, note="return cue with network swap")
+    case.wait_until(case.tick + 300)
+    case.read(model.STATUS, mask=0x403, exact=True, note="second return armed")
+    case.read(model.BANK, mask=0x33, exact=True, note="network bank swapped")
+
+    case.notes.append("events at PTS %s" % ", ".join(str(value) for value in pts))
+    case.splices = 4
+    case.lossless = True
+    case.events = pts
+    end_of_run(case, net.tick(net.count) + 200)
+
+
+def swap_units_check(case):
+    """every output PID sends, whole and in order, the units of the input on air for their PTS, with no
+    drop and no forced switch"""
+    phases = [
+        (NET_VIDEO, [(NET, NET_VIDEO, None, 0), (INS, SPOT_VIDEO, 0, 1), (NET, NET_VIDEO, 1, 2),
+                     (NET, NET_VIDEO, 3, None)]),
+        (NET_AUDIO1, [(NET, NET_AUDIO1, None, 0), (INS, SPOT_AUDIO, 0, 1), (NET, NET_AUDIO1, 1, 2),
+                      (NET, NET_AUDIO1, 3, None)]),
+        (SWAP_VIDEO, [(INS, SPOT_VIDEO, 2, 3)]),
+        (SWAP_AUDIO, [(INS, SPOT_AUDIO, 2, 3)]),
+    ]
+    for timing, chip, streams in case.results:
+        if any(chip.drops) or chip.status & (1 << model.FORCED):
+            raise CaseError("corner %s: DROPS %s, STATUS %x" % (timing.name, chip.drops, chip.status))
+        if any(item.grant is None for items in streams.values() for item in items):
+            raise CaseError("corner %s: a packet never leaves" % timing.name)
+        delta = chip.delta()
+        for out_pid, ranges in phases:
+            expected = []
+            for number, in_pid, first, last in ranges:
+                low = case.events[first] if first is not None else None
+                high = case.events[last] if last is not None else None
+                pts = None
+                for tick, data in input_packets(case, number):
+                    info = PacketInfo(data)
+                    if info.pid != in_pid:
+                        continue
+                    if info.pusi:
+                        pts = info.pts if number == NET else (info.pts + delta) % PTS_MODULUS
+                    inside = (low is None or (pts - low) % PTS_MODULUS < PTS_MODULUS // 2) and \
+                        (high is None or (pts - high) % PTS_MODULUS >= PTS_MODULUS // 2)
+                    if pts is not None and inside:
+                        expected.append(tick)
+            sent = [item.packet.tick for item in sorted(streams.get(out_pid, []), key=lambda item: item.grant)
+                    if item.grant is not None and not item.lost]
+            if sent != expected:
+                raise CaseError("corner %s: PID 0x%x sends %d packets where the units give %d"
+                                % (timing.name, out_pid, len(sent), len(expected)))
+        late = max(item.grant - item.due for items in streams.values() for item in items)
+        if late > 2 * SLOT_MARGIN:
+            raise CaseError("corner %s: a packet leaves %d ticks after it is due" % (timing.name, late))
+    case.notes.append("every unit whole and in order on the timed PIDs, at most %d ticks late" % late)
+
+
 def input_packets(case, number):
     """(tick, data) of every whole packet an input sends"""
     packets = []
@@ -2229,6 +2351,7 @@ CASES = {
     "splice_lead": (splice_lead, 39),
     "return_stopped": (return_stopped, 40),
     "out_stopped": (out_stopped, 41),
+    "splice_swap": (splice_swap, 42),
 }
 
 
@@ -2253,6 +2376,8 @@ def main(arguments):
             whole_units_check(case)
         if name.endswith("_stopped"):
             stopped_check(case)
+        if name == "splice_swap":
+            swap_units_check(case)
         write_case(case)
         summary(case)
 
