@@ -2035,7 +2035,6 @@ def last_switch(streams, pts):
 
 def splice_swap(case):
     splice_setup(case, vbv=4095, delay=90, net_words=ALIGNED_NET_WORDS, ins_words=ALIGNED_INS_WORDS)
-    case.settle_removals = False
     video_delay, audio_delay = SWAP_DELAYS
     net, ins, streams = aligned_programs(case, 38 * SWAP_UNITS + 8, SWAP_UNITS, video_delay, audio_delay,
                                          interval=SWAP_INTERVAL, sizes=SWAP_SIZES)
