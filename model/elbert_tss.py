@@ -101,6 +101,10 @@ FLAG_ALIGN = 0x08
 FLAG_EDGE_RELEASE = 0x10
 FLAG_CALIBRATE = 0x20
 FLAG_AFTER_CUE = 0x40
+FLAG_FRAME_END = 0x80
+
+# A 56-bit write frame raises spi_cs_n this many ticks after it starts (2260 ns)
+FRAME_TICKS = 2260 / 37.037
 
 # An aligned write starts a fixed time after an output packet of one PID leaves, which puts its
 # effect at a known point after the next grant. These are the design's latencies as the testbench
@@ -587,6 +591,11 @@ class Chip:
                 # lands op.phase core cycles after the cue is taken, and a calibration cue comes just before it.
                 cycles = -1 if op.flags & FLAG_CALIBRATE else op.phase
                 self.after_cue.setdefault(op.mask, []).append((op, cycles))
+            elif op.code == OP_WRITE and op.flags & FLAG_FRAME_END:
+                # the frame ends op.phase core cycles (signed) after the tick op.mask at the input pins
+                cycles = op.phase - 256 if op.phase & 0x80 else op.phase
+                effect = op.mask + cycles / 4.0 - FRAME_TICKS + timing.write
+                self.schedule(effect, 1, self.do_write, op)
             elif op.code == OP_WRITE:
                 effect = start + timing.write + max(0, op.param - 56) * 1.08
                 self.schedule(effect, 1, self.do_write, op)

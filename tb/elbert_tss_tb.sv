@@ -13,6 +13,8 @@ module elbert_tss_tb;
   localparam int PACKET_BYTES = 188;
   localparam longint PCR_MODULUS = 64'd2576980377600;
   localparam real SPI_HALF_NS = 20.0;
+  // spi_cs_n rises this long after a 56-bit write frame starts
+  localparam real SPI_FRAME_NS = 113.0 * SPI_HALF_NS;
   localparam int DISTURB_TICKS = 3000;
   localparam int CC_TABLE_PIDS = 32;
   localparam logic [7:0] TAG_NET = 8'h4E;
@@ -43,6 +45,7 @@ module elbert_tss_tb;
   localparam logic [7:0] FLAG_EDGE_RELEASE = 8'h10;
   localparam logic [7:0] FLAG_CALIBRATE = 8'h20;
   localparam logic [7:0] FLAG_AFTER_CUE = 8'h40;
+  localparam logic [7:0] FLAG_FRAME_END = 8'h80;
 
   localparam logic [7:0] ADDRESS_CTRL = 8'h01;
   localparam logic [7:0] ADDRESS_DELAY = 8'h07;
@@ -1006,7 +1009,7 @@ module elbert_tss_tb;
     if ((flags & FLAG_STRICT) != 0 && tick > scheduled + 1) begin
       fail($sformatf("%s started at tick %0d, scheduled for %0d", label, tick, scheduled));
     end
-    if ((flags & (FLAG_ALIGN | FLAG_CALIBRATE | FLAG_AFTER_CUE)) == 0) begin
+    if ((flags & (FLAG_ALIGN | FLAG_CALIBRATE | FLAG_AFTER_CUE | FLAG_FRAME_END)) == 0) begin
       #(ts_period_ns * real'(phase) / 16.0);
     end
     if ((flags & FLAG_DISTURB) != 0) begin
@@ -1037,6 +1040,15 @@ module elbert_tss_tb;
             end
             start_ns = cue_frame_start(longint'(mask), calibration_high + int'(phase));
           end
+          if (start_ns < $realtime) begin
+            fail($sformatf("%s: the frame should have started at %0.3f ns", label, start_ns));
+          end
+          #(start_ns - $realtime);
+        end
+        // frame ending a signed number of core cycles (phase) after the tick (mask) samples an input byte
+        if ((flags & FLAG_FRAME_END) != 0) begin
+          real start_ns;
+          start_ns = tick_time(longint'(mask)) + real'(int'(signed'(phase))) * tick_period_ns / 4.0 - SPI_FRAME_NS;
           if (start_ns < $realtime) begin
             fail($sformatf("%s: the frame should have started at %0.3f ns", label, start_ns));
           end

@@ -2074,6 +2074,54 @@ def splice_swap(case):
     end_of_run(case, net.tick(net.count) + 200)
 
 
+# Register cues whose CUE_CMD frame ends a few core cycles after the last byte of a boundary packet at
+# the pins, while that boundary lies past the previous event's S + DEADLINE. Return cues are placed
+# against a network video boundary and out cues against an insertion one, alternately, and the frame end
+# moves by one core cycle from cue to cue. Each kind of cue is thus tried every second cycle over six,
+# which catches a report of the previous event's deadline that meets the arm in any two adjacent cycles
+# of that span. Every event has S one audio unit and a base unit past the swept boundary, so the going
+# input still sends a unit before S after the arm, and the next swept boundary is two video units later,
+# just past S + DEADLINE.
+CUE_OFFSETS = (0, 1, 2, 3, 4, 5)
+CUE_AHEAD = 13
+CUE_DEADLINE = 2 * VIDEO_INTERVAL - CUE_AHEAD - 1
+CUE_CHECK_TICKS = 810
+
+
+def deadline_cue(case):
+    splice_setup(case, vbv=4095, deadline=CUE_DEADLINE, net_words=ALIGNED_NET_WORDS, ins_words=ALIGNED_INS_WORDS)
+    case.settle_removals = False
+    delay = 12 * TICKS_PER_BASE
+    units = 2 * len(CUE_OFFSETS) + 4
+    count = (units * VIDEO_INTERVAL * TICKS_PER_BASE) // PACKET_SIZE + 12
+    net, ins, streams = aligned_programs(case, count, units, delay, delay, interval=VIDEO_INTERVAL, sizes=[1, 2])
+    net_video, ins_video = streams[NET][0], streams[INS][0]
+
+    # first out event, cued between packets
+    pts = [(net_video.units[1][1] + CUE_AHEAD) % PTS_MODULUS]
+    register_cue(case, pts[0], True, at=max(net_video.units[1][0], ins_video.units[1][0]) + 300, note="first out cue")
+
+    # swept cues, return first
+    for step, offset in enumerate(CUE_OFFSETS):
+        out = step % 2 == 1
+        unit = 3 + 2 * step
+        boundary = (ins_video if out else net_video).units[unit][0]
+        last_byte = boundary + PACKET_SIZE - 1
+        pts.append((net_video.units[unit][1] + CUE_AHEAD) % PTS_MODULUS)
+        name = "%s cue %+d" % ("out" if out else "return", offset)
+        case.write(model.CUE_PTS_LO, pts[-1] & 0xFFFFFFFF, at=last_byte - 400, note=name + " pts low")
+        case.write(model.CUE_PTS_HI, pts[-1] >> 32, note=name + " pts high")
+        case.write(model.CUE_CMD, int(out), at=last_byte - 80, flags=model.FLAG_STRICT | model.FLAG_FRAME_END,
+                   mask=last_byte, phase=offset & 0xFF, note=name + " command")
+        case.read(model.STATUS, mask=(1 << model.FORCED) | 3, exact=True, at=last_byte + CUE_CHECK_TICKS,
+                  note=name + ": armed, not forced")
+    case.notes.append("events at PTS %s, DEADLINE %d" % (", ".join(str(value) for value in pts), CUE_DEADLINE))
+    case.splices = len(pts)
+    case.lossless = True
+    case.events = pts
+    end_of_run(case, net.tick(net.count) + 200)
+
+
 def swap_units_check(case):
     """every output PID sends, whole and in order, the units of the input on air for their PTS, with no
     drop and no forced switch"""
@@ -2137,7 +2185,8 @@ def whole_units_check(case):
         delta = chip.delta()
         for out_pid, inputs in ((NET_VIDEO, (NET_VIDEO, SPOT_VIDEO)), (NET_AUDIO1, (NET_AUDIO1, SPOT_AUDIO))):
             expected = []
-            for phase, number in enumerate([NET, INS, NET][:len(case.events) + 1]):
+            for phase in range(len(case.events) + 1):
+                number = (NET, INS)[phase % 2]
                 low = case.events[phase - 1] if phase > 0 else None
                 high = case.events[phase] if phase < len(case.events) else None
                 pts = None
@@ -2352,6 +2401,7 @@ CASES = {
     "return_stopped": (return_stopped, 40),
     "out_stopped": (out_stopped, 41),
     "splice_swap": (splice_swap, 42),
+    "deadline_cue": (deadline_cue, 43),
 }
 
 
@@ -2372,7 +2422,7 @@ def main(arguments):
             quiet_status_check(case)
         if name == "splice_order":
             splice_order_check(case)
-        if name.startswith("splice_return") or name == "splice_lead":
+        if name.startswith("splice_return") or name in ("splice_lead", "deadline_cue"):
             whole_units_check(case)
         if name.endswith("_stopped"):
             stopped_check(case)
