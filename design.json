@@ -63,17 +63,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=passthrough",
-      "+test=idle +next=pcr_pauses,gap_change,output_stop",
-      "+test=cue_stream",
+      "+test=passthrough +next=splice_return_behind",
+      "+test=idle +next=pcr_pauses,gap_change,output_stop,deadline_cue",
+      "+test=cue_stream +next=splice_lead,splice_swap",
       "+test=cue_register +next=output_hold",
       "+test=pacing +next=partial_cue",
-      "+test=pes_layouts +next=splice_order",
+      "+test=pes_layouts +next=splice_order,splice_return",
       "+test=resets +next=port_reset",
-      "+test=spi +next=input_reenable,duplicates",
+      "+test=spi +next=input_reenable,duplicates,return_stopped,out_stopped",
       "+test=bist +next=bist_busy",
       "+test=errors +next=enable_toggle",
-      "+test=timebase +next=insertion_timebase,pacer_discontinuity"
+      "+test=timebase +next=insertion_timebase,pacer_discontinuity,splice_return_ahead"
     ]
   },
   "spec": "doc/specification.rst",
