@@ -170,8 +170,8 @@ sticky bit is left.
 
 On an output PID that both programs use, the coming program's first packets wait until the
 going program's last packets on that PID before the event have left, so the insertion server
-may send ahead. Each output PID waits only for its own going component, and the waiting
-input's later packets wait behind it. Its lookahead holds 168 packets, about 1.2 ms at full
+may send ahead. Each output PID waits only for its own going component, also when a map swaps
+at the cue, and the waiting input's later packets wait behind it. Its lookahead holds 168 packets, about 1.2 ms at full
 rate, so while a going component that has stopped before the event holds its PID until the
 deadline, packets of the waiting input beyond that are dropped and counted in ``DROPS``. A
 short ``DEADLINE`` or ``CTRL.cue_force`` ends such a wait. A deadline reached on either input

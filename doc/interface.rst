@@ -132,7 +132,8 @@ Counters (0x10 to 0x14) wrap, and a write sets them to the written value.
 Sticky status bits are set as follows: ``cue_received`` by an accepted cue only,
 ``break_started`` when the splice state leaves OUT_ARMED (to BREAK or to RETURN_ARMED),
 ``break_ended`` when it leaves RETURN_ARMED, ``forced`` whenever a boundary at or after
-``S + DEADLINE`` switches an armed entry (its own entry included) or ``CTRL.cue_force``
+``S + DEADLINE`` of the event in progress switches an armed entry (its own entry included) or
+``CTRL.cue_force``
 switches at least one, ``pacer_underflow`` by a removal that takes the pacer's ``F`` below
 zero. ``BIST_STATUS``
 holds done and fail from the end of a BIST run until ``mbist_en`` falls.
