@@ -70,17 +70,21 @@ proc upsize {inst} {
   return ""
 }
 
-# Balancing delay cells that drive a long wire
+# Clock cells that drive a long wire
 # The tree stage sizes each group's delay chain for 0.28 to 0.66 ns a cell, but a chain's last cell can end up
 # driving its subtree over a long wire. In release run 7 the assembler's head_word group hung behind a
 # dlygate4sd1_1 with 225 fF of load, 1.42 ns of output slew and 1.17 ns of delay, and its paths into the
-# write_data group missed setup by 0.384 ns at sign-off. Such a cell gets a buf_8 beside it for the wire.
-proc overloaded_delay_cells {} {
+# write_data group missed setup by 0.384 ns at sign-off. A register-level gate, which the kit has only at drive
+# 1, does the same: in release run 11 the head_word group's gate drove 154 fF over its wire with 0.97 ns of
+# slew and 0.82 ns of delay, the group's clock came 1.4 ns after write_data's, and those paths missed by 0.72 ns.
+# Such a cell, with more than 0.9 ns of output slew, gets a buf_8 beside it for the wire.
+proc overloaded_clock_cells {} {
   set cells {}
-  foreach cell [get_cells -quiet clock_delay_*] {
-    set pin [get_pins [get_full_name $cell]/X]
-    if {[get_property $pin slew_max] > 1.0} {
-      lappend cells [sta::sta_to_db_inst $cell]
+  foreach cell [concat [get_cells -quiet clock_delay_*] [get_cells -hierarchical -quiet -filter "ref_name == sg13g2_slgcp_1"]] {
+    set output [expr {[get_property $cell ref_name] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]
+    set pin [get_pins [get_full_name $cell]/$output]
+    if {[get_property $pin slew_max] > 0.9} {
+      lappend cells [list [sta::sta_to_db_inst $cell] $output]
     }
   }
   return $cells
@@ -257,9 +261,9 @@ proc retap_port_register {inst mean index} {
 }
 
 set worst [slack_summary "close round $round routed"]
-set slow_delays [overloaded_delay_cells]
-puts "ECO close round $round routed: [llength $slow_delays] delay cells over 1.0 ns of output slew"
-if {[llength $slow_delays] > 0} {
+set slow_cells [overloaded_clock_cells]
+puts "ECO close round $round routed: [llength $slow_cells] clock cells over 0.9 ns of output slew"
+if {[llength $slow_cells] > 0} {
   set worst -1.0
 }
 set drivers [electrical_drivers]
@@ -279,9 +283,10 @@ if {$worst >= 0.0 && [dict size $drivers] == 0 && [dict size $lead_out] == 0 && 
     set now [upsize $inst]
     puts "ECO close: driver $name of $pin, $was to [expr {$now eq {} ? {no stronger cell} : $now}]"
   }
-  foreach delay $slow_delays {
+  foreach entry $slow_cells {
+    lassign $entry delay pin
     set name "[$delay getName]_drive"
-    set output [[$delay findITerm X] getNet]
+    set output [[$delay findITerm $pin] getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
@@ -295,7 +300,7 @@ if {$worst >= 0.0 && [dict size $drivers] == 0 && [dict size $lead_out] == 0 && 
     [$buffer findITerm X] connect $net
     $buffer setLocation {*}[$delay getLocation]
     $buffer setPlacementStatus PLACED
-    puts "ECO close: delay cell [$delay getName] drives its subtree through $name"
+    puts "ECO close: clock cell [$delay getName] drives its subtree through $name"
   }
   set lead_nets [lead_trim $lead_out]
   set index 0
