@@ -277,6 +277,10 @@ if {$worst >= 0.0 && [dict size $drivers] == 0 && [dict size $lead_out] == 0 && 
 } else {
   remove_fillers
   set before [placement_snapshot]
+  # The incremental global route takes only the nets that change after it starts. A net made before it stayed
+  # without a route unless its cells moved in legalization (four nets of release run 11's first closing ECO), so
+  # it starts ahead of every edit.
+  global_route -start_incremental
   dict for {name pin} $drivers {
     set inst [$block findInst $name]
     set was [[$inst getMaster] getName]
@@ -317,7 +321,6 @@ if {$worst >= 0.0 && [dict size $drivers] == 0 && [dict size $lead_out] == 0 && 
   set skewed [side_flop_skew]
   # The edits above change the database under the estimates, and repair would stop on it (EST-0104).
   read_parasitics $parasitics_from
-  global_route -start_incremental
 
   # Setup first by sizing and pin swaps alone, which keep every net and its route; only what that leaves is
   # buffered. The margins are small, since the changed nets keep their extraction: on release run 4's routed
