@@ -150,9 +150,10 @@ $(FLOW_OUT)/eco2.odb: $(FLOW_OUT)/eco2.key | $(FLOW_OUT)/eco.odb
 	$(call took,eco2)
 
 # Closing ECO: only the cells on the remaining misses change, mostly sized in place, so that the route and its
-# extraction stay as they were. Up to two rounds, each on the extraction of the one before; a round that finds
-# nothing to mend ends the stage.
-CLOSE_ROUNDS := 2
+# extraction stay as they were. Up to three rounds, each on the extraction of the one before; a round that finds
+# nothing to mend ends the stage. Release run 11 needed a third, because the buffers beside slow clock gates
+# moved whole clock groups in its first round, and its second round began at -0.465 ns of routed slow setup.
+CLOSE_ROUNDS := 3
 $(FLOW_OUT)/close.odb: $(FLOW_OUT)/close.key | $(FLOW_OUT)/eco2.odb
 	$(call start,close)
 	rm -f $(FLOW_OUT)/logs/close.log $(FLOW_OUT)/close_*.odb
