@@ -74,3 +74,53 @@ case at about 4 s of CPU, and the fault does not depend on its value.
 
 The bench now takes about 51 s of CPU in the 12 runs (run fn15), over the 40 s that the
 sign-off's note asks for, which makes its gatesim and mutants checks slower.
+
+Layout
+------
+
+Release run 11 builds the RTL of commit feb7ad4 from synthesis in the project's own build
+folder, by the flow of commit 8410084. Synthesis gave 45,674 cells, and the floorplan kept
+release run 10's outline (core 2751.84 um, 53.14% estimated). The closing ECO stopped twice
+before the run went through:
+
+==============  ================================================================  ====================================
+start           what stopped it                                                   mend
+==============  ================================================================  ====================================
+release-11a     the closing ECO's first round left -0.399 ns of slow setup on     a register-level gate with more than
+                63 ``write_data`` endpoints of the assembler: their launch        0.9 ns of output slew gets a buf_8
+                group ``head_word`` hung behind its gate (slgcp_1), which drove   beside it, as a slow balancing delay
+                154 fF with 0.97 ns of slew and 0.82 ns of delay, so the group's  cell already did (commit d4f5eca)
+                clock came at 6.09 ns against 4.69 ns for ``write_data``
+release-11b     four nets without wires after the first round's route: three of   the incremental global route starts
+                the new gate buffers' nets and the lead trim's new net on         ahead of the round's edits
+                ``la_net_0``, made before ``global_route -start_incremental``     (commit 8a98b33)
+                and never taken by it
+==============  ================================================================  ====================================
+
+The stages before the closing ECO are those of the first start. Their slow setup at each step:
+
+==========================  ==============  ==============
+step                        setup, slow     hold, slow
+==========================  ==============  ==============
+tree stage                  -0.407 ns       +0.030 ns
+global route, repaired      -0.563 ns       -0.021 ns
+first ECO, routed           -0.819 ns       -0.676 ns
+first ECO, repaired         -0.191 ns       +0.082 ns
+ECO round 1, routed         -0.684 ns       -0.083 ns
+ECO round 1, repaired       -0.479 ns       +0.160 ns
+closing round 1, routed     -0.723 ns       +0.077 ns
+closing round 2, routed     -0.465 ns       -0.511 ns
+closing round 3, routed     -0.158 ns       -0.124 ns
+closing round 3, repaired   -0.040 ns       +0.094 ns
+==========================  ==============  ==============
+
+The first closing round put a buf_8 beside five register-level gates (two in the assembler, one
+in the insertion map, two in the insertion writer) and three balancing delay cells, and the
+second beside one more writer gate. Those groups then took their clock up to 0.7 ns earlier,
+which opened hold misses into them (-0.511 ns routed in round 2) that the round's hold repair
+mended. Two rounds were not enough, so the stage now takes up to three (commit 8410084). The
+third round of release run 11 was run by hand on the second round's database with the stage's
+own commands, and its database became the stage's output, since rerunning the first two rounds
+at the same thread count gives the same databases. The stage's log of that run was lost when a
+make call rebuilt the stage's key; the figures above are from the console output of the make
+runs and of the third round. The whole run took about 11,600 s.
