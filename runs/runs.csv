@@ -121,3 +121,10 @@ quick10c,3a8095f,routed+gds,0.000,0.000,0.109,0,,76434,2751.84,signoff --only (a
 ci-15,e9a082b,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone of main after the release 1.7 records: 3 groups passed in 610 s beside the closing ECO of commit 2ef8d12
 release-10g,2ef8d12,routed+gds,0.000,0.000,0.111,0,,,2751.84,closing ECO of commit 2ef8d12 on release run 10's ECO database in a copy of its build (round 1 moved 7 port registers with a buf_8 beside the gate now driving bist_fail; round 2 changed 4 cells); final and views
 clk10g,2ef8d12,routed+gds,0.000,0.000,0.111,,,,2751.84,signoff --only slack clocks electrical on release run 10g with 8 jobs: slack 57 of 57 (worst flop +0.271 ns slow; hold +0.111 ns fast); clocks 33 of 33 (port skew and clock slew met); electrical 28 of 28
+fn13,feb7ad4,rtl,,,,,,,,signoff --only lock design bench coverage on the RTL of release 1.8 (holds keep the switched entry's output PID; deadline cut with its event's phase; gated hold state): bench 17 of 17 and coverage pass
+fn14,3804ae3,rtl,,,,,,,,signoff --only lock design bench coverage with the bench list of design.json brought to tb/Makefile's twelve chains and case splice_swap: all pass; bench 60 s
+fn15,fcc205e,rtl,,,,,,,,signoff --only lock design bench coverage mutants with cases splice_swap and deadline_cue: bench 17 of 17 (runs 51 s in all); coverage passes; mutants open with 21 of 30 and 17 of 20 in control (the survivors of release 1.7)
+release-11a,feb7ad4,close,-0.399,-15.5,0.083,0,,,2751.84,release run 11 from synthesis (45674 cells; tree -0.407 ns; global route repaired -0.563 ns; first ECO routed -0.819 ns): the closing ECO's first round left -0.399 ns on 63 write_data endpoints of the assembler behind head_word's slow register-level gate (0.97 ns of slew); stopped
+release-11b,d4f5eca,close,,,,,,,2751.84,closing ECO with a buf_8 beside clock cells over 0.9 ns of slew (five gates and three delay cells): round 1 left four new nets without wires (made before the incremental global route started); stopped
+release-11,8410084,routed+gds,-0.040,,0.094,0,,,2751.84,release run 11 (RTL feb7ad4): closing ECO with the incremental route started ahead of the edits; round 1 routed -0.723 ns; round 2 routed -0.465 ns (hold -0.511 ns); round 3 (run by hand on round 2's database with the stage's commands) routed -0.158 ns and repaired -0.040 ns on the flow's estimates; final and views (runs/release11.rst)
+checks11,8410084,routed,,,,,,,2751.84,own checks on release run 11: all pass; TS insertion 2.966 ns; SRAM lead 0.617 to 0.992 ns; utilization 53.0%; clock gating 98.3%; scan flush of 2733 2732 2732 2732
