@@ -128,3 +128,4 @@ release-11a,feb7ad4,close,-0.399,-15.5,0.083,0,,,2751.84,release run 11 from syn
 release-11b,d4f5eca,close,,,,,,,2751.84,closing ECO with a buf_8 beside clock cells over 0.9 ns of slew (five gates and three delay cells): round 1 left four new nets without wires (made before the incremental global route started); stopped
 release-11,8410084,routed+gds,-0.040,,0.094,0,,,2751.84,release run 11 (RTL feb7ad4): closing ECO with the incremental route started ahead of the edits; round 1 routed -0.723 ns; round 2 routed -0.465 ns (hold -0.511 ns); round 3 (run by hand on round 2's database with the stage's commands) routed -0.158 ns and repaired -0.040 ns on the flow's estimates; final and views (runs/release11.rst)
 checks11,8410084,routed,,,,,,,2751.84,own checks on release run 11: all pass; TS insertion 2.966 ns; SRAM lead 0.617 to 0.992 ns; utilization 53.0%; clock gating 98.3%; scan flush of 2733 2732 2732 2732
+power-release11,8410084,routed,,,,,,,2751.84,load-state power at slow on release run 11's final netlist with its slow SPEF: partial 63.2% (6.024 of 9.530 mW) fails; idle 14.0% (1.254 of 8.958 mW cells) passes; IR 0.144% of 1.08 V at full load; output scheduler 0.415 mW in partial against 0.972 in release run 10; free core_clk trunk 0.537 mW in every state against 0.445
