@@ -129,3 +129,5 @@ release-11b,d4f5eca,close,,,,,,,2751.84,closing ECO with a buf_8 beside clock ce
 release-11,8410084,routed+gds,-0.040,,0.094,0,,,2751.84,release run 11 (RTL feb7ad4): closing ECO with the incremental route started ahead of the edits; round 1 routed -0.723 ns; round 2 routed -0.465 ns (hold -0.511 ns); round 3 (run by hand on round 2's database with the stage's commands) routed -0.158 ns and repaired -0.040 ns on the flow's estimates; final and views (runs/release11.rst)
 checks11,8410084,routed,,,,,,,2751.84,own checks on release run 11: all pass; TS insertion 2.966 ns; SRAM lead 0.617 to 0.992 ns; utilization 53.0%; clock gating 98.3%; scan flush of 2733 2732 2732 2732
 power-release11,8410084,routed,,,,,,,2751.84,load-state power at slow on release run 11's final netlist with its slow SPEF: partial 63.2% (6.024 of 9.530 mW) fails; idle 14.0% (1.254 of 8.958 mW cells) passes; IR 0.144% of 1.08 V at full load; output scheduler 0.415 mW in partial against 0.972 in release run 10; free core_clk trunk 0.537 mW in every state against 0.445
+cov16,8410084,rtl,,,,,,,,signoff --only coverage -v on the RTL and bench of release run 11 for the figures that signoff-11's coverage check passed on: 98.4% lines (2148 of 2183) and 98.1% branches (989 of 1008)
+checks11-fails,8410084,routed,,,,,,,2751.84,the own checks' failure cases (make checks-fails power-macros-fails power-ir-fails) on release run 11: every one failed as it must (utilization 72.6% in a shrunken core; clock gating 0.0%; TS insertion 5.426 ns; SRAM lead 1.390 to 2.620 ns; IR 2.500% at full load; reset_x; scan_flush; sram_select; two-cycle levels; macro energy)
