@@ -8,9 +8,9 @@ gives what the card needs: pads, supplies, clocks, resets, the SPI and cue seque
 test procedures, the loads we assumed and the power. Behaviour is in the Elbert-TSS
 specification and the registers in the Elbert-TSS interface description.
 
-Figures come from release run 10 (the routed chip of release 1.7, checked by runs quick10c
-and checks10 but not yet signed off) and run power-release10 (load-state power and IR drop on
-its final netlist), except where a section names another run.
+Figures come from release run 11 (the routed chip of release 1.8, judged by ``make signoff``
+in run signoff-11 and by the project's own checks in run checks11) and run power-release11
+(load-state power and IR drop on its final netlist), except where a section names another run.
 
 Pads
 ----
@@ -197,7 +197,7 @@ pin                 shift
 ``rst_n``           1
 ==================  ===================================================================
 
-The four chains hold 2680, 2679, 2679 and 2679 flops (release run 10). Each starts at the
+The four chains hold 2733, 2732, 2732 and 2732 flops (release run 11). Each starts at the
 flop nearest its ``scan_in`` pad and ends at the one nearest its ``scan_out`` pad. Chain 3
 crosses clock domains through three lockup latches and returns a bit after 2651 shift edges,
 the others after as many edges as they have flops. ``build/flow/scan_chains.txt`` lists the
@@ -314,26 +314,26 @@ heavier trace needs the timing rerun.
 Power and IR drop
 -----------------
 
-Run power-release10 analysed the three load states of the specification at the slow corner
+Run power-release11 analysed the three load states of the specification at the slow corner
 (1.08 V, 125 C), where the targets are judged, from the testbench runs on the final netlist of
-release run 10 with its slow SPEF. The SRAM figures come from the macros' Liberty tables and
+release run 11 with its slow SPEF. The SRAM figures come from the macros' Liberty tables and
 access counts only, so every figure that includes them is an estimate. The IR drop is static,
 on the routed grid, and the 1.25 x rows scale it to 1.25 times each state's power, against 2%.
-``make power-typ`` gives the typical figures from the same activity, and was not run on
-release run 10 (release run 9 gave 11.632, 7.526 and 1.391 mW of core power there).
+``make power-typ`` gives the typical figures from the same activity: 11.463, 7.176 and
+1.422 mW of core power (62.6% and 13.1% of full, run power-typ-release11).
 
 ==========================  ==============  ==============  ==============
 figure, slow corner         full            partial         idle
 ==========================  ==============  ==============  ==============
-standard cells              9.180 mW        6.139 mW        1.153 mW
+standard cells              8.958 mW        5.631 mW        1.254 mW
 SRAMs (estimate)            0.572 mW        0.393 mW        0.051 mW
-core (estimate)             9.752 mW        6.532 mW        1.204 mW
-pads                        4.492 mW        2.976 mW        0.038 mW
-total (estimate)            14.245 mW       9.507 mW        1.241 mW
-IR drop VDD                 0.142%          0.103%          0.034%
-IR drop VSS                 0.134%          0.093%          0.042%
-IR drop at 1.25 x, VDD      0.178%          0.129%          0.043%
-IR drop at 1.25 x, VSS      0.168%          0.116%          0.053%
+core (estimate)             9.530 mW        6.024 mW        1.306 mW
+pads                        4.492 mW        2.976 mW        0.037 mW
+total (estimate)            14.022 mW       8.999 mW        1.343 mW
+IR drop VDD                 0.144%          0.102%          0.051%
+IR drop VSS                 0.127%          0.081%          0.035%
+IR drop at 1.25 x, VDD      0.180%          0.128%          0.064%
+IR drop at 1.25 x, VSS      0.159%          0.101%          0.044%
 ==========================  ==============  ==============  ==============
 
 Full load is both inputs at full rate through a splice, partial is the network alone
@@ -354,7 +354,7 @@ item                        state
 clock pin slew              ``bist_fail``'s clock pin at 228.9 ps against 150 ps at typical, in
                             every mode (run quick10c); met on release run 10g (run clk10g), whose
                             closing ECO puts a buf_8 beside the gate that drove it
-partial / full core power   67.0% against 55% at slow (estimate), bound 66.0% by the
+partial / full core power   63.2% against 55% at slow (estimate), bound 62.1% by the
                             pass-through path
 mutants                     21 of 30 caught (26 needed), 17 of 20 in control logic (run fn12)
 gate-level timing checks    Icarus evaluates no setup or hold checks, and each case spends

@@ -669,7 +669,7 @@ core outline                               (2.571 mm2 of macros + routed cell ar
                                            sized at the floorplan for the netlist being laid out,
                                            side rounded to the nearest 30.24 um row step
 die outline                                core plus 362.88 um for the pad ring and its clearance on
-                                           each side (3477.60 um in release run 10)
+                                           each side (3477.60 um in release run 11)
 busiest pad edge                           west: 20 signal, 2 core supply and 2 I/O supply pads of
                                            80 um, 1.92 mm of about 2.9 mm
 =========================================  =======================================================
@@ -718,13 +718,13 @@ idle, and by letting the splice machinery react only to events. In idle every si
 and both input port gates are closed.
 
 The target cannot be met by gating alone. At the slow corner the final netlist of release
-run 10 gives 67.0% against a bound of 66.0%, in which the insertion side and the splice
+run 11 gives 63.2% against a bound of 62.1%, in which the insertion side and the splice
 machinery draw nothing in partial, because the network input and the output run at full rate
-in both states. The pass-through path sets that bound: the network front end (1.28 mW), the
-output scheduler (0.97 mW), the network lookahead SRAMs (0.63 mW), the output FIFO (0.60 mW),
-the output crossing FIFO (0.35 mW), the network input FIFO (0.35 mW), and the shared clock
-tree (1.31 mW) (run power-release10, ``runs/power-units-release10.txt``). The same analysis
-bounds idle at 9.3% of full, with only the always-on group and its clock left running. At least 90% of flops sit behind a clock gate.
+in both states. The pass-through path sets that bound: the network front end (1.40 mW), the
+network lookahead SRAMs (0.61 mW), the output FIFO (0.60 mW), the output scheduler (0.42 mW),
+the output crossing FIFO (0.39 mW), the network input FIFO (0.33 mW), and the shared clock
+tree (1.20 mW) (run power-release11, ``runs/power-units-release11.txt``). The same analysis
+bounds idle at 10.4% of full, with only the always-on group and its clock left running. At least 90% of flops sit behind a clock gate.
 
 Each state is its own analysis case on the one core rail, at the slow corner (1.08 V, 125 C)
 with the slow extraction, where the targets are judged, from the testbench run of that state

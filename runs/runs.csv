@@ -131,3 +131,4 @@ checks11,8410084,routed,,,,,,,2751.84,own checks on release run 11: all pass; TS
 power-release11,8410084,routed,,,,,,,2751.84,load-state power at slow on release run 11's final netlist with its slow SPEF: partial 63.2% (6.024 of 9.530 mW) fails; idle 14.0% (1.254 of 8.958 mW cells) passes; IR 0.144% of 1.08 V at full load; output scheduler 0.415 mW in partial against 0.972 in release run 10; free core_clk trunk 0.537 mW in every state against 0.445
 cov16,8410084,rtl,,,,,,,,signoff --only coverage -v on the RTL and bench of release run 11 for the figures that signoff-11's coverage check passed on: 98.4% lines (2148 of 2183) and 98.1% branches (989 of 1008)
 checks11-fails,8410084,routed,,,,,,,2751.84,the own checks' failure cases (make checks-fails power-macros-fails power-ir-fails) on release run 11: every one failed as it must (utilization 72.6% in a shrunken core; clock gating 0.0%; TS insertion 5.426 ns; SRAM lead 1.390 to 2.620 ns; IR 2.500% at full load; reset_x; scan_flush; sram_select; two-cycle levels; macro energy)
+power-typ-release11,8410084,routed,,,,,,,2751.84,make power-typ on release run 11 (information only): core 11.463 / 7.176 / 1.422 mW in full / partial / idle at typical; partial 62.6% and idle 13.1% of full; IR 0.139% of 1.2 V at full load
