@@ -260,7 +260,10 @@ Run gls-release9 ran every case on the final netlist of release run 9, all six s
 and all passed. Each took 3,909 to 4,158 s of simulation, nearly all of it in the SDF
 annotation (see Open items). Run gls-release8 had passed the same six cases on the netlist of
 release run 8, and ``make gls-fails`` ran on that netlist, where both checks failed as they
-must. Neither has been run on release run 10's netlist.
+must. Run gls-release11 ran the cases on the final netlist of release run 11, four side by
+side: the BIST cases passed at slow and fast (done after 10273 core cycles at slow with
+``BIST_STATUS`` 0x1, and the stuck bit named ``la_ins_2``), and the scan cases had not ended at
+this writing. ``make gls-fails`` has not been run on that netlist.
 
 ==========================  ======  =======================================================
 case                        result  figures
@@ -343,20 +346,18 @@ passing through, and idle has no traffic with the output disabled. The static IR
 Open items
 ----------
 
-The chip is not signed off. These items are open at release run 10, with their figures, and
-``signoff/pending`` gives each cause and the attempts made. Setup, hold, slew, capacitance and
-port skew are met at every mode and corner (run quick10c). DRC, the gate-level cases and
-``make signoff`` have not yet been run on release run 10.
+The chip is not signed off. These items are open at release run 11, with their figures, and
+``signoff/pending`` gives each cause and the attempts made. Setup, hold, slew, capacitance,
+clock slew and port skew are met at every mode and corner, and LVS and IR drop pass (run
+signoff-11). That ``make signoff`` had not ended at this writing: its drc, rtl, gatesim and
+mutants checks and the gate-level scan cases were still running.
 
 ==========================  ====================================================================
 item                        state
 ==========================  ====================================================================
-clock pin slew              ``bist_fail``'s clock pin at 228.9 ps against 150 ps at typical, in
-                            every mode (run quick10c); met on release run 10g (run clk10g), whose
-                            closing ECO puts a buf_8 beside the gate that drove it
 partial / full core power   63.2% against 55% at slow (estimate), bound 62.1% by the
                             pass-through path
-mutants                     21 of 30 caught (26 needed), 17 of 20 in control logic (run fn12)
+mutants                     21 of 30 caught (26 needed), 17 of 20 in control logic (run fn15)
 gate-level timing checks    Icarus evaluates no setup or hold checks, and each case spends
                             about 40 minutes annotating, because Icarus finds every SDF cell by
                             a linear search of the flat top scope

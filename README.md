@@ -10,60 +10,73 @@ spliced stream on a third TS port. The core runs at 108 MHz with 12 SRAM macros 
 
 ![routed chip: pads, the twelve SRAMs and the routing on Metal2 to TopMetal2](doc/layout.png)
 
-## Release 1.7 (not signed off)
+## Release 1.8 (not signed off)
 
-Release 1.7 is the RTL of commit 8c33804. At a splice, the input that goes off air now holds each
-output PID only until its own entry on that PID has switched and the packets it committed before
-that switch have left, so a coming component waits for the going component on its own PID and for
-nothing else. At a return the insertion's entries switch off at their own boundaries, as the
-network's do at an out event, and a deadline reached on either input ends the event on both.
-Inputs aligned on every output PID, with video sent further ahead than audio, now lose no packet
-at a splice. Release 1.6 dropped insertion audio units before a return there, and overflowed the
-insertion lookahead at an out event with a large lead (`runs/release10.rst`). The square core is
-now sized at the floorplan for 53% of the netlist being laid out.
+Release 1.8 is the RTL of commit feb7ad4. Each splice hold now keeps the output PID that its entry
+had when it switched off, so a map swap at a cue no longer makes one input wait for the other on
+every output PID, nor loses the tail exemption of the packets counted before the swap. A deadline
+report carries the phase of the event that it was decided in, so a cut from the previous event's
+deadline no longer switches a new event at once. The hold state has a clock gate of its own, open
+only with an entry switching off or a count running. Two testbench cases (`splice_swap`,
+`deadline_cue`) fail on release 1.7 and pass now (`runs/release11.rst`).
 
-Release run 10 built this RTL from a clean clone with an empty build folder, through every stage,
-the GDS with seal ring and fill and the views, with the flow of commit 3a8095f
-(`runs/release10.rst`). It is not signed off. `make signoff` has not been run on it, and the
-sign-off's drc check has not run on its GDS. Sign-off of its final database without drc (run
-quick10c, `signoff run --only`) gave SIGNOFF FAIL with 26 checks passed, LVS and gatesim (24 of 24) among them, clocks failed on the slew of one clock pin, and mutants open. The gate-level BIST and scan cases have not run on its
-final netlist. Release run 10g is the closing ECO of commit 2ef8d12 run again on release run
-10's ECO database, in a copy of its build. It puts a buffer beside the gate that drove
-`bist_fail`'s clock, and meets slack (57 of 57), clocks (33 of 33) and electrical (28 of 28)
-(run clk10g). No other check has run on it. The checks that were run are in the table below,
-each with its run. Release 1.5
-(release run 8, RTL 69d201d, run signoff-8) remains the last build judged by `make signoff`.
+Release run 11 built this RTL from synthesis through every stage, the GDS with seal ring and fill
+and the views, with the flow of commit 8410084 (`runs/release11.rst`). `make signoff` ran on it
+(run signoff-11). At this writing its drc, rtl, gatesim and mutants checks were still running,
+and each of the 24 checks that had ended passed, slack, clocks, electrical, LVS and IR among
+them; the verdict is therefore not yet known. The checks are in the table below, each with its run.
 Figures marked "estimate" rest on the SRAMs' Liberty power.
 
-| target | specification | release run 10 | run |
+| target | specification | release run 11 | run |
 |---|---|---|---|
-| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners (slack 57 of 57); worst flop or macro endpoint +0.302 ns (slow), the scan lockup latches at 0 by time borrowing | quick10c |
-| hold, slow / typical / fast | >= 0 | worst +0.109 ns (fast) | quick10c |
-| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | port skew met; one clock pin over the slew limit (clocks 30 of 33), `bist_fail`'s at 228.9 ps at typical in every mode; met (33 of 33) on release run 10g | quick10c, clk10g |
-| capacitance, slew, fanout of signal nets | kit limits | met (electrical 28 of 28) | quick10c |
-| TS clock insertion from the pad, slow | <= 3.5 ns | 3.035 ns extracted | checks10 (`make checks`) |
-| SRAM clock ahead of its wrapper flops, slow | 0.6 to 1.0 ns | 0.655 to 0.967 ns extracted, all 12 macros inside | checks10 (`make checks`) |
-| square core at 53% utilization | 52 to 54% | 52.5% routed, core 2751.84 um, die 3477.60 um | checks10 (`make checks`) |
-| flops behind a clock gate | >= 90% | 98.3% on the final netlist | checks10 (`make checks`) |
-| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | checks10 (`make checks`) |
-| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | checks10 (`make checks`) |
-| scan | 4 chains balanced within one flop | 2680, 2679, 2679, 2679 flops; flush passes on the final netlist | checks10 (`make checks`) |
-| workload input rate | 100% of one byte per TS clock | 100% | fn12 |
-| RTL coverage | 90% lines and branches | 98.3% lines (2141 of 2178), 98.0% branches (989 of 1009) | fn12 |
-| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) | fn12 |
-| idle / full standard-cell power, slow | <= 15% | 12.6% (1.153 of 9.180 mW) | power-release10 |
-| partial / full core power, slow | <= 55% | **67.0% (6.532 of 9.752 mW), missed**, estimate | power-release10 |
-| static IR drop at slow, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.178% VDD, 0.168% VSS at full load (0.142% and 0.134% of 1.08 V at 1.0 x) | quick10c, power-release10 |
-| LVS | clean | clean (26 of 26) | quick10c |
-| DRC | clean | not run on release run 10 | |
-| memory BIST and scan shift at gate level with routed SDF | done, no fail; every chain returns its pattern | not run on release run 10's final netlist | |
+| core clock at slow_1p08V_125C, 5% OCV | 9.259 ns, slack >= 0 | met in func, shift and bist at all three corners (slack 57 of 57); worst flop or macro endpoint +0.086 ns (slow, assembler `write_data`), the scan lockup latches at 0 by time borrowing | signoff-11 |
+| hold, slow / typical / fast | >= 0 | worst +0.086 ns (fast) | signoff-11 |
+| clock skew and slew | port skew <= 0.5 ns, slew <= 150 ps | met (clocks 33 of 33) | signoff-11 |
+| capacitance, slew, fanout of signal nets | kit limits | met (electrical 28 of 28) | signoff-11 |
+| TS clock insertion from the pad, slow | <= 3.5 ns | 2.966 ns extracted | checks11 (`make checks`) |
+| SRAM clock ahead of its wrapper flops, slow | 0.6 to 1.0 ns | 0.617 to 0.992 ns extracted, all 12 macros inside | checks11 (`make checks`) |
+| square core at 53% utilization | 52 to 54% | 53.0% routed, core 2751.84 um, die 3477.60 um | checks11 (`make checks`) |
+| flops behind a clock gate | >= 90% | 98.3% on the final netlist | checks11 (`make checks`) |
+| no SRAM selected without an access | 0 cycles | 0 in the workload on the RTL and the final netlist | checks11 (`make checks`) |
+| no control output unknown after reset | 0 | 0 on the RTL and the final netlist | checks11 (`make checks`) |
+| scan | 4 chains balanced within one flop | 2733, 2732, 2732, 2732 flops; flush passes on the final netlist | checks11 (`make checks`) |
+| workload input rate | 100% of one byte per TS clock | 100% | signoff-11 |
+| RTL coverage | 90% lines and branches | 98.4% lines (2148 of 2183), 98.1% branches (989 of 1008) | signoff-11, cov16 |
+| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) on the same RTL and bench, missed; the sign-off's own mutants check was still running | fn15 |
+| idle / full standard-cell power, slow | <= 15% | 14.0% (1.254 of 8.958 mW) | power-release11 |
+| partial / full core power, slow | <= 55% | **63.2% (6.024 of 9.530 mW), missed**, estimate; 67.0% in release run 10 | power-release11 |
+| static IR drop at slow, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.180% VDD, 0.159% VSS at full load (0.144% and 0.127% of 1.08 V at 1.0 x); ir 2 of 2 | signoff-11, power-release11 |
+| LVS | clean | clean (26 of 26) | signoff-11 |
+| DRC | clean | still running in signoff-11 at this writing (the extra decks, back end and wells had finished) | signoff-11 |
+| memory BIST and scan shift at gate level with routed SDF | done, no fail; every chain returns its pattern | BIST slow and fast done with BIST_STATUS 0x1 (10273 cycles slow), stuck bit named la_ins_2 slow and fast; the scan cases were still running | gls-release11 |
 
-The routed chip of release run 10 holds 76,434 standard cells in 1,407,998 um2 (fill left out)
-and the 12 macros in 2,571,214 um2, 52.5% of its 2751.84 um core in a die of 3477.60 um
-(`make outline`, run checks10). The core is the 53% square of the netlist on the nearest
-30.24 um row step (2740.06 um exact).
+The routed chip of release run 11 holds 78,644 standard cells in 1,443,658 um2 (fill left out)
+and the 12 macros in 2,571,214 um2, 53.0% of its 2751.84 um core in a die of 3477.60 um
+(`make outline`, run checks11). The core is the 53% square of the netlist on the nearest
+30.24 um row step (2752.31 um exact).
+
+No ECO script or patch lies outside the flow. Release run 11 runs every stage from synthesis,
+and the closing ECO runs of release runs 10b to 10g were the flow's own closing ECO stage at
+commit 2ef8d12, whose changes the stage still contains.
 
 ### Release notes
+
+What changed for release 1.8 (release run 11), each for a measured reason:
+
+- RTL (commit feb7ad4): each splice hold keeps its entry's output PID as it was at the switch,
+  a deadline cut carries the phase of its event, and the hold state has a clock gate of its
+  own. On release 1.7 a map swap at a cue held the other input on every output PID until the
+  swapping input's old tail had left, and overflowed both lookaheads in one case; a cue whose
+  arm met a boundary past the previous event's deadline was cut at once with `STATUS.forced`;
+  and partial load had risen to 67.0%. Cases `splice_swap` and `deadline_cue` fail on release
+  1.7 and pass now, and partial load is 63.2% (runs power-release10 and power-release11).
+- Bench list (commit fcc205e): `design.json` names the same twelve chains as `tb/Makefile`.
+  The sign-off's bench, gatesim and mutants checks had not played the six cases of release 1.7.
+- Closing ECO (commits d4f5eca, 8a98b33 and 8410084): a register-level clock gate with more
+  than 0.9 ns of output slew gets a buf_8 beside it, the incremental global route starts ahead
+  of the round's edits, and the stage takes up to three rounds. The assembler's `head_word`
+  group hung behind a gate with 0.97 ns of slew, and its paths into `write_data` missed by
+  0.723 ns routed; release run 11's sign-off reads +0.086 ns there (run signoff-11).
 
 What changed for release 1.7 (release run 10), each for a measured reason:
 
@@ -204,24 +217,29 @@ What changed for release 1.0, each for a measured reason:
 
 Each row of `signoff/pending` gives the figure, the cause and the attempts. In short:
 
-- Sign-off: `make signoff` (with the drc check) has not been run on release run 10, nor have
-  the gate-level cases. Of the checks that ran on its final database (run quick10c), only
-  clocks failed, on the slew of one clock pin that the closing ECO's port register move left on
-  a clock gate's output. The closing ECO of commit 2ef8d12 puts a buffer there, and release run
-  10g meets clocks, slack and electrical with it (run clk10g).
-- Partial power 67.0% against 55% at the slow corner (power-release10). Its bound with every
-  idle unit at zero is 66.0%, set by the pass-through path (network front end, output
-  scheduler, network lookahead SRAMs, output FIFO, output crossing FIFO, network input FIFO and
-  the shared clock tree). The per-PID hold added 0.24 mW to the output scheduler in both
-  states. A saving there counts in full load too, so 55% needs about 2.6 mW off that path,
-  which is an RTL change that has not been made.
-- Mutants 21 of 30 against 26 (run fn12). Nine survivors change no pin. In control logic 17
+- Sign-off: `make signoff` on release run 11 (run signoff-11) had not ended at this writing:
+  drc, rtl, gatesim and mutants were running, and every check that had ended passed. The
+  gate-level scan cases and `make gls-fails` had not ended either. Release 1.5 (release run 8,
+  run signoff-8) remains the last build with a finished `make signoff`.
+- Partial power 63.2% against 55% at the slow corner (power-release11), from 67.0% in release
+  run 10. Its bound with every idle unit at zero is 62.1%, set by the pass-through path (network
+  front end, network lookahead SRAMs, output FIFO, output scheduler, output crossing FIFO,
+  network input FIFO and the shared clock tree). A saving there counts in full load too, so 55%
+  needs about 1.7 mW off that path, which is an RTL change that has not been made.
+- Idle stays within its limit at 14.0% but rose from 12.6% in release run 10: the free
+  `core_clk` trunk draws 0.537 mW in every state against 0.445 mW, a difference of the tree that
+  release run 11's tree stage built (`runs/power-units-release11.txt`), not of the RTL.
+- Mutants 21 of 30 against 26 (run signoff-11). Nine survivors change no pin. In control logic 17
   of 20 pass the 14 needed.
 - A going component that stops before the event's PTS holds its output PID, and the coming
   input's packets behind it, until the deadline or `CTRL.cue_force` (specification,
   Splicing).
-- Not met either: a tree under 5 ns (the latest `core_clk` flop at 6.110 ns at the tree stage
-  of release run 10), and fixed arrival-stamp and stream-cue latencies (review finding S8,
+- The testbench's twelve runs take about 51 s of CPU (run fn15), over the 40 s that the
+  sign-off asks for to keep its gatesim and mutants checks short.
+- The case `deadline_cue` sweeps the cue in steps of two core cycles, so a race window one
+  cycle wide could fall between its steps.
+- Not met either: a tree under 5 ns (the latest `core_clk` flop at 6.024 ns at the tree stage
+  of release run 11), and fixed arrival-stamp and stream-cue latencies (review finding S8,
   which the specification leaves free). The arrival stamp sets only the due time, since the
   PCR offset takes the time of byte 10.
 
