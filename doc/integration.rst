@@ -349,8 +349,8 @@ Open items
 The chip is not signed off. These items are open at release run 11, with their figures, and
 ``signoff/pending`` gives each cause and the attempts made. Setup, hold, slew, capacitance,
 clock slew and port skew are met at every mode and corner, and LVS and IR drop pass (run
-signoff-11). That ``make signoff`` had not ended at this writing: its drc, rtl, gatesim and
-mutants checks and the gate-level scan cases were still running.
+signoff-11), as do gatesim (24 of 24) and the RTL checks. That ``make signoff`` had not ended
+at this writing: its drc check and the gate-level scan cases were still running.
 
 ==========================  ====================================================================
 item                        state

@@ -22,9 +22,10 @@ only with an entry switching off or a count running. Two testbench cases (`splic
 
 Release run 11 built this RTL from synthesis through every stage, the GDS with seal ring and fill
 and the views, with the flow of commit 8410084 (`runs/release11.rst`). `make signoff` ran on it
-(run signoff-11). At this writing its drc, rtl, gatesim and mutants checks were still running,
-and each of the 24 checks that had ended passed, slack, clocks, electrical, LVS and IR among
-them; the verdict is therefore not yet known. The checks are in the table below, each with its run.
+(run signoff-11). At this writing its drc check was still running, with one of its decks
+(extra0) left. Of the other checks, 27 passed, slack, clocks, electrical, LVS, IR and gatesim
+(24 of 24) among them, and mutants stayed open on its listed miss; the verdict is therefore
+not yet known. The checks are in the table below, each with its run.
 Figures marked "estimate" rest on the SRAMs' Liberty power.
 
 | target | specification | release run 11 | run |
@@ -42,7 +43,7 @@ Figures marked "estimate" rest on the SRAMs' Liberty power.
 | scan | 4 chains balanced within one flop | 2733, 2732, 2732, 2732 flops; flush passes on the final netlist | checks11 (`make checks`) |
 | workload input rate | 100% of one byte per TS clock | 100% | signoff-11 |
 | RTL coverage | 90% lines and branches | 98.4% lines (2148 of 2183), 98.1% branches (989 of 1008) | signoff-11, cov16 |
-| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20) on the same RTL and bench, missed; the sign-off's own mutants check was still running | fn15 |
+| mutants | 85% of 30, 70% of 20 in control | 70% (21 of 30), 85% (17 of 20), missed (listed) | signoff-11 |
 | idle / full standard-cell power, slow | <= 15% | 14.0% (1.254 of 8.958 mW) | power-release11 |
 | partial / full core power, slow | <= 55% | **63.2% (6.024 of 9.530 mW), missed**, estimate; 67.0% in release run 10 | power-release11 |
 | static IR drop at slow, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.180% VDD, 0.159% VSS at full load (0.144% and 0.127% of 1.08 V at 1.0 x); ir 2 of 2 | signoff-11, power-release11 |
@@ -218,7 +219,7 @@ What changed for release 1.0, each for a measured reason:
 Each row of `signoff/pending` gives the figure, the cause and the attempts. In short:
 
 - Sign-off: `make signoff` on release run 11 (run signoff-11) had not ended at this writing:
-  drc, rtl, gatesim and mutants were running, and every check that had ended passed. The
+  its drc check was running, every other check passed but mutants, which is listed. The
   gate-level scan cases and `make gls-fails` had not ended either. Release 1.5 (release run 8,
   run signoff-8) remains the last build with a finished `make signoff`.
 - Partial power 63.2% against 55% at the slow corner (power-release11), from 67.0% in release
