@@ -23,7 +23,7 @@ only with an entry switching off or a count running. Two testbench cases (`splic
 Release run 11 built this RTL from synthesis through every stage, the GDS with seal ring and fill
 and the views, with the flow of commit 8410084 (`runs/release11.rst`). `make signoff` ran on it
 (run signoff-11). At this writing its drc check was still running, with one of its decks
-(extra0) left. Of the other checks, 27 passed, slack, clocks, electrical, LVS, IR and gatesim
+(extra0) left. Of the other checks, 26 passed, slack, clocks, electrical, LVS, IR and gatesim
 (24 of 24) among them, and mutants stayed open on its listed miss; the verdict is therefore
 not yet known. The checks are in the table below, each with its run.
 Figures marked "estimate" rest on the SRAMs' Liberty power.
