@@ -261,9 +261,9 @@ and all passed. Each took 3,909 to 4,158 s of simulation, nearly all of it in th
 annotation (see Open items). Run gls-release8 had passed the same six cases on the netlist of
 release run 8, and ``make gls-fails`` ran on that netlist, where both checks failed as they
 must. Run gls-release11 ran the cases on the final netlist of release run 11, four side by
-side: the BIST cases passed at slow and fast (done after 10273 core cycles at slow with
-``BIST_STATUS`` 0x1, and the stuck bit named ``la_ins_2``), and the scan cases had not ended at
-this writing. ``make gls-fails`` has not been run on that netlist.
+side, and all six passed: BIST done after 10273 core cycles at slow with ``BIST_STATUS`` 0x1,
+the stuck bit named ``la_ins_2``, and every scan chain returning its pattern. Each took 4,438 to
+5,542 s. ``make gls-fails`` ran on that netlist, and both checks failed as they must.
 
 ==========================  ======  =======================================================
 case                        result  figures
@@ -350,7 +350,7 @@ The chip is not signed off. These items are open at release run 11, with their f
 ``signoff/pending`` gives each cause and the attempts made. Setup, hold, slew, capacitance,
 clock slew and port skew are met at every mode and corner, and LVS and IR drop pass (run
 signoff-11), as do gatesim (24 of 24) and the RTL checks. That ``make signoff`` had not ended
-at this writing: its drc check and the gate-level scan cases were still running.
+at this writing: its drc check was still running.
 
 ==========================  ====================================================================
 item                        state

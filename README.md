@@ -49,7 +49,7 @@ Figures marked "estimate" rest on the SRAMs' Liberty power.
 | static IR drop at slow, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.180% VDD, 0.159% VSS at full load (0.144% and 0.127% of 1.08 V at 1.0 x); ir 2 of 2 | signoff-11, power-release11 |
 | LVS | clean | clean (26 of 26) | signoff-11 |
 | DRC | clean | still running in signoff-11 at this writing (the extra decks, back end and wells had finished) | signoff-11 |
-| memory BIST and scan shift at gate level with routed SDF | done, no fail; every chain returns its pattern | BIST slow and fast done with BIST_STATUS 0x1 (10273 cycles slow), stuck bit named la_ins_2 slow and fast; the scan cases were still running | gls-release11 |
+| memory BIST and scan shift at gate level with routed SDF | done, no fail; every chain returns its pattern | all six cases pass: BIST slow and fast done with BIST_STATUS 0x1 (10273 cycles slow), stuck bit named la_ins_2 slow and fast, scan slow and fast with every chain returning its pattern (2733, 2732, 2732, 2731 edges); `make gls-fails` failed as it must | gls-release11 |
 
 The routed chip of release run 11 holds 78,644 standard cells in 1,443,658 um2 (fill left out)
 and the 12 macros in 2,571,214 um2, 53.0% of its 2751.84 um core in a die of 3477.60 um
@@ -219,8 +219,7 @@ What changed for release 1.0, each for a measured reason:
 Each row of `signoff/pending` gives the figure, the cause and the attempts. In short:
 
 - Sign-off: `make signoff` on release run 11 (run signoff-11) had not ended at this writing:
-  its drc check was running, every other check passed but mutants, which is listed. The
-  gate-level scan cases and `make gls-fails` had not ended either. Release 1.5 (release run 8,
+  its drc check was running, every other check passed but mutants, which is listed. Release 1.5 (release run 8,
   run signoff-8) remains the last build with a finished `make signoff`.
 - Partial power 63.2% against 55% at the slow corner (power-release11), from 67.0% in release
   run 10. Its bound with every idle unit at zero is 62.1%, set by the pass-through path (network
