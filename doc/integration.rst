@@ -262,7 +262,7 @@ annotation (see Open items). Run gls-release8 had passed the same six cases on t
 release run 8, and ``make gls-fails`` ran on that netlist, where both checks failed as they
 must. Run gls-release11 ran the cases on the final netlist of release run 11, four side by
 side, and all six passed: BIST done after 10273 core cycles at slow with ``BIST_STATUS`` 0x1,
-the stuck bit named ``la_ins_2``, and every scan chain returning its pattern. Each took 4,438 to
+the stuck bit named ``la_ins_2``, and every scan chain returning its pattern. Each took 4,305 to
 5,542 s. ``make gls-fails`` ran on that netlist, and both checks failed as they must.
 
 ==========================  ======  =======================================================
