@@ -124,3 +124,39 @@ own commands, and its database became the stage's output, since rerunning the fi
 at the same thread count gives the same databases. The stage's log of that run was lost when a
 make call rebuilt the stage's key; the figures above are from the console output of the make
 runs and of the third round. The whole run took about 11,600 s.
+
+Results
+-------
+
+======================================  ===============================================  ==============
+check                                   release run 11                                   run
+======================================  ===============================================  ==============
+verdict of ``make signoff``             SIGNOFF OPEN: 28 checks passed, mutants open     signoff-11
+setup, every mode and corner            met (slack 57 of 57), worst flop +0.086 ns       signoff-11
+                                        (slow, assembler ``write_data``)
+hold                                    worst +0.086 ns (fast, insertion writer)         signoff-11
+clocks, electrical                      33 of 33; 28 of 28                               signoff-11
+DRC, LVS                                3 of 3 (10,953 s); 26 of 26                      signoff-11
+gatesim, RTL checks                     24 of 24; 6 of 6                                 signoff-11
+mutants                                 21 of 30 and 17 of 20 in control (listed)        signoff-11
+TS insertion, SRAM leads                2.966 ns; 0.617 to 0.992 ns                      checks11
+utilization                             53.0% of a 2751.84 um core (78,644 cells in      checks11
+                                        1,443,658 um2 and the macros)
+clock gating, scan                      98.3%; chains of 2733, 2732, 2732, 2732 flops,   checks11
+                                        flush passes
+partial / idle power, slow              63.2% (6.024 of 9.530 mW), missed; 14.0%        power-release11
+IR drop, full load                      0.144% VDD, 0.127% VSS of 1.08 V                 power-release11
+gate-level BIST and scan                all six cases pass; ``gls-fails`` fails as it    gls-release11
+                                        must
+own checks' failure cases               every one failed as it must                      checks11-fails
+======================================  ===============================================  ==============
+
+The partial-load ratio went from 67.0% to 63.2%, below release run 9's 65.2%. The unit table
+(``runs/power-units-release11.txt``) puts the output scheduler at 0.415 mW in partial load,
+against 0.972 mW in release run 10 and 0.739 mW in release run 9. Idle rose from 12.6% to 14.0%,
+within its 15%: the free ``core_clk`` trunk draws 0.537 mW in every state against 0.445 mW, a
+difference of the tree that the tree stage built, since the always-on group's RTL did not change.
+
+The sign-off's record wrote its 17 figures to ``runs/signoff.csv``. The steps of ``make signoff``
+after the sign-off command (own checks, load-state power and the failure cases) were also run
+beside it, with the results above; the make run repeats them after the command.

@@ -132,6 +132,6 @@ power-release11,8410084,routed,,,,,,,2751.84,load-state power at slow on release
 cov16,8410084,rtl,,,,,,,,signoff --only coverage -v on the RTL and bench of release run 11 for the figures that signoff-11's coverage check passed on: 98.4% lines (2148 of 2183) and 98.1% branches (989 of 1008)
 checks11-fails,8410084,routed,,,,,,,2751.84,the own checks' failure cases (make checks-fails power-macros-fails power-ir-fails) on release run 11: every one failed as it must (utilization 72.6% in a shrunken core; clock gating 0.0%; TS insertion 5.426 ns; SRAM lead 1.390 to 2.620 ns; IR 2.500% at full load; reset_x; scan_flush; sram_select; two-cycle levels; macro energy)
 power-typ-release11,8410084,routed,,,,,,,2751.84,make power-typ on release run 11 (information only): core 11.463 / 7.176 / 1.422 mW in full / partial / idle at typical; partial 62.6% and idle 13.1% of full; IR 0.139% of 1.2 V at full load
-signoff-11,8410084,routed+gds,0.000,0.000,0.086,0,,78644,2751.84,make signoff on release run 11 with 8 jobs (partial at this writing): 26 checks passed (slack 57 of 57 with the worst flop +0.086 ns slow; hold +0.086 ns fast; clocks 33 of 33; electrical 28 of 28; lvs 26 of 26; ir; routing; macros; power; coverage; bench); gatesim 24 of 24; rtl 6 of 6; mutants open (21 of 30; 17 of 20 in control); drc still running with deck extra0 left
+signoff-11,8410084,routed+gds,0.000,0.000,0.086,0,0,78644,2751.84,release 1.8: make signoff on release run 11's build with 8 jobs: SIGNOFF OPEN with 28 passed and mutants open (21 of 30; 17 of 20 in control); drc 3 of 3 in 10953 s; lvs 26 of 26; gatesim 24 of 24; slack 57 of 57 (worst flop +0.086 ns slow; hold +0.086 ns fast); clocks 33 of 33; electrical 28 of 28; ir rtl routing macros grid goals pass; own checks pass but the partial power ratio (63.2%); every -fails target failed as it must (runs/release11.rst)
 gls-release11,8410084,routed,,,,,,78644,2751.84,gate-level cases on release run 11's netlist with routed SDF, four side by side: all six pass (bist slow and fast done after 10273 cycles slow with BIST_STATUS 0x1; bist stuck slow and fast naming la_ins_2; scan slow and fast with chains returning after 2733 2732 2732 2731 edges); 4305 to 5542 s each; gls-fails failed as it must
 ci-16,e5d1dcb,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone of main with the release 1.8 records: 3 groups passed (mutants open at 21 of 30 as listed, 652 s) beside the sign-off of release run 11
