@@ -8,8 +8,8 @@ gives what the card needs: pads, supplies, clocks, resets, the SPI and cue seque
 test procedures, the loads we assumed and the power. Behaviour is in the Elbert-TSS
 specification and the registers in the Elbert-TSS interface description.
 
-Figures come from release run 11 (the routed chip of release 1.8, judged by ``make signoff``
-in run signoff-11 and by the project's own checks in run checks11) and run power-release11
+Figures come from release run 11 (the routed chip of release 1.8, judged SIGNOFF OPEN by
+``make signoff`` in run signoff-11 and by the project's own checks in run checks11) and run power-release11
 (load-state power and IR drop on its final netlist), except where a section names another run.
 
 Pads
@@ -348,9 +348,9 @@ Open items
 
 The chip is not signed off. These items are open at release run 11, with their figures, and
 ``signoff/pending`` gives each cause and the attempts made. Setup, hold, slew, capacitance,
-clock slew and port skew are met at every mode and corner, and LVS and IR drop pass (run
-signoff-11), as do gatesim (24 of 24) and the RTL checks. That ``make signoff`` had not ended
-at this writing: its drc check was still running.
+clock slew and port skew are met at every mode and corner, and DRC, LVS, IR drop, gatesim
+(24 of 24) and the RTL checks pass. ``make signoff`` gave SIGNOFF OPEN with mutants open (run
+signoff-11).
 
 ==========================  ====================================================================
 item                        state

@@ -22,10 +22,10 @@ only with an entry switching off or a count running. Two testbench cases (`splic
 
 Release run 11 built this RTL from synthesis through every stage, the GDS with seal ring and fill
 and the views, with the flow of commit 8410084 (`runs/release11.rst`). `make signoff` ran on it
-(run signoff-11). At this writing its drc check was still running, with one of its decks
-(extra0) left. Of the other checks, 26 passed, slack, clocks, electrical, LVS, IR and gatesim
-(24 of 24) among them, and mutants stayed open on its listed miss; the verdict is therefore
-not yet known. The checks are in the table below, each with its run.
+(run signoff-11) and gave SIGNOFF OPEN: 28 checks passed, drc (3 of 3, with the extra decks),
+LVS, slack, clocks, electrical, IR and gatesim (24 of 24) among them, and only mutants is open,
+on its listed miss. The project's own checks pass but the partial-load power ratio, which is
+listed too. The checks are in the table below, each with its run.
 Figures marked "estimate" rest on the SRAMs' Liberty power.
 
 | target | specification | release run 11 | run |
@@ -48,7 +48,7 @@ Figures marked "estimate" rest on the SRAMs' Liberty power.
 | partial / full core power, slow | <= 55% | **63.2% (6.024 of 9.530 mW), missed**, estimate; 67.0% in release run 10 | power-release11 |
 | static IR drop at slow, every state and rail at 1.25 x its power | <= 2% (1.6% at full load) | 0.180% VDD, 0.159% VSS at full load (0.144% and 0.127% of 1.08 V at 1.0 x); ir 2 of 2 | signoff-11, power-release11 |
 | LVS | clean | clean (26 of 26) | signoff-11 |
-| DRC | clean | still running in signoff-11 at this writing (the extra decks, back end and wells had finished) | signoff-11 |
+| DRC | clean | clean (3 of 3, main and extra rules, 10,953 s) | signoff-11 |
 | memory BIST and scan shift at gate level with routed SDF | done, no fail; every chain returns its pattern | all six cases pass: BIST slow and fast done with BIST_STATUS 0x1 (10273 cycles slow), stuck bit named la_ins_2 slow and fast, scan slow and fast with every chain returning its pattern (2733, 2732, 2732, 2731 edges); `make gls-fails` failed as it must | gls-release11 |
 
 The routed chip of release run 11 holds 78,644 standard cells in 1,443,658 um2 (fill left out)
@@ -218,9 +218,9 @@ What changed for release 1.0, each for a measured reason:
 
 Each row of `signoff/pending` gives the figure, the cause and the attempts. In short:
 
-- Sign-off: `make signoff` on release run 11 (run signoff-11) had not ended at this writing:
-  its drc check was running, every other check passed but mutants, which is listed. Release 1.5 (release run 8,
-  run signoff-8) remains the last build with a finished `make signoff`.
+- Sign-off: `make signoff` on release run 11 gives SIGNOFF OPEN (run signoff-11), not SIGNOFF
+  PASS, because of the two listed misses below (mutants, and partial power in the project's own
+  checks).
 - Partial power 63.2% against 55% at the slow corner (power-release11), from 67.0% in release
   run 10. Its bound with every idle unit at zero is 62.1%, set by the pass-through path (network
   front end, network lookahead SRAMs, output FIFO, output scheduler, output crossing FIFO,
