@@ -63,7 +63,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=passthrough +next=splice_return_behind",
+      "+test=passthrough +next=splice_return_behind,splice_reswitch",
       "+test=idle +next=pcr_pauses,gap_change,output_stop,deadline_cue",
       "+test=cue_stream +next=splice_lead,splice_swap",
       "+test=cue_register +next=output_hold",

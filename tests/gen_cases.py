@@ -2121,6 +2121,140 @@ def deadline_cue(case):
     end_of_run(case, net.tick(net.count) + 200)
 
 
+# Rounds of three forced events on programs with video, audio and data, each sent far ahead of its PTS,
+# and a DELAY that keeps about a millisecond of each input queued. A round forces an out event while the
+# network's packets on 0x100 to 0x102 of the last millisecond are queued, loads the network's standby
+# bank with its video and audio on a PID v and on v + 0x100, forces a return, at which that bank swaps
+# in while the insertion's packets of the break are queued, and forces a second out event, at which the
+# network's video and audio entries switch off again under v and v + 0x100. The network's packets from
+# before the round's first event are still queued then and stay its tail on 0x100 and 0x101, so they
+# leave as they fall due and only then the insertion's. Every cue has S far ahead, so that only
+# CTRL.cue_force ends each event, and no force falls inside a video unit of either input, so that no
+# unit is cut. After a round a forced return swaps the first network bank back in. The first force
+# of each round comes two packets ahead of a network video unit, so that the insertion's unit in the
+# break is queued at the return. The rules are those of the specification, section Splicing: a hold
+# never covers the other input's tail from an earlier event, and each input keeps the out_pid of an
+# entry as it was at its switch, so the swap at the return changes no tail.
+RESWITCH_INTERVAL = 24
+RESWITCH_SIZES = [2, 4, 3, 2, 3, 4]
+RESWITCH_DELAYS = (3 * RESWITCH_INTERVAL * TICKS_PER_BASE, 3 * RESWITCH_INTERVAL * TICKS_PER_BASE // 2)
+RESWITCH_DATA_INTERVAL = 2 * RESWITCH_INTERVAL
+RESWITCH_CUE_AHEAD = 24 * RESWITCH_INTERVAL
+CUE_ENTRY = 5
+RESWITCH_NET_WORDS = ALIGNED_NET_WORDS + [0, 0, entry_word(CUE_PID, CUE_PID, DATA, program=0)]
+# v, and the return's force and the second out event's force in microseconds after the round's first force
+RESWITCH_ROUNDS = ((0x6B3, 60, 150), (0x600, 75, 200))
+# microseconds from the enables to the first round, from a round's last force to its forced return to
+# the first network bank, from that return to the next round, and from the last round to the end of
+# the traffic
+RESWITCH_FIRST = 1100
+RESWITCH_RESTORE = 40
+RESWITCH_GAP = 100
+RESWITCH_TRAFFIC = 320
+
+
+def microseconds(value):
+    """ticks of the 27 MHz station clock in value microseconds"""
+    return int(round(value * 27))
+
+
+def reswitch_words(video):
+    return [
+        entry_word(NET_VIDEO, video, VIDEO, splice=True, program=0),
+        entry_word(NET_AUDIO1, video + 0x100, AUDIO, splice=True, program=0),
+        entry_word(NET_SPOT_DATA, NET_SPOT_DATA, DATA, splice=True, program=0),
+    ]
+
+
+def forced_cue(case, out, force_tick, note):
+    """CUE_PTS with S far ahead and CUE_CMD, then CTRL.cue_force at force_tick"""
+    pts = (event_pts(force_tick) + RESWITCH_CUE_AHEAD) % PTS_MODULUS
+    register_cue(case, pts, out, at=force_tick - 3 * SPI_OP_TICKS, note=note)
+    case.write(model.CTRL, ENABLES | model.CUE_FORCE, at=force_tick, note=note + " force")
+
+
+def round_start(streams, tick, offsets):
+    """tick of a first force two packets ahead of a network video unit at or after tick, such that no video
+    packet of either input is at the pins within a packet of that tick plus any of offsets"""
+    spans = []
+    for number in (NET, INS):
+        for unit_tick, _, size in streams[number][0].units:
+            spans.append((unit_tick, unit_tick + (size + 1) * PACKET_SIZE))
+    for unit_tick, _, _ in streams[NET][0].units:
+        start = unit_tick - 2 * PACKET_SIZE
+        if start < tick:
+            continue
+        if not any(begin < start + offset + PACKET_SIZE and start + offset - PACKET_SIZE < end
+                   for offset in offsets for begin, end in spans):
+            return start
+    raise CaseError("no video unit after tick %d leaves room for forces at %s" % (tick, offsets))
+
+
+def reswitch_streams(case, start, count):
+    """both programs on grids of count slots, and their video and audio streams by input"""
+    net = SlotGrid(start, count)
+    ins = SlotGrid(start + 94, count)
+    video_delay, audio_delay = RESWITCH_DELAYS
+    first = aligned_first_tick(start + 3 * PACKET_SIZE, video_delay)
+    units = (net.tick(count - 1) - 8 * PACKET_SIZE - first) // (RESWITCH_INTERVAL * TICKS_PER_BASE) + 1
+    streams = {}
+    for number, grid, clock, pids, tag in (
+            (NET, net, NET_CLOCK, (NET_VIDEO, NET_AUDIO1, NET_SPOT_DATA), TAG_NET),
+            (INS, ins, INS_CLOCK, (SPOT_VIDEO, SPOT_AUDIO, SPOT_DATA), TAG_INS)):
+        streams[number] = program(grid, case.seed + number, Clock(clock), first, units, pids[0], pids[1],
+                                  video_delay=video_delay, audio_delay=audio_delay, interval=RESWITCH_INTERVAL,
+                                  sizes=RESWITCH_SIZES, tag=tag)
+        data_stream(grid, pids[2], first + 3 * PACKET_SIZE, units * RESWITCH_INTERVAL // RESWITCH_DATA_INTERVAL,
+                    RESWITCH_DATA_INTERVAL * TICKS_PER_BASE, tag)
+    return {NET: net, INS: ins}, streams
+
+
+def splice_reswitch(case, rounds=RESWITCH_ROUNDS):
+    configure(case, net_words=RESWITCH_NET_WORDS, ins_words=ALIGNED_INS_WORDS, vbv=4095, delay=90, splice=0)
+    case.settle_removals = False
+    enabled = case.ops[-1].tick
+    start = case.tick + 300
+
+    # the rounds' forces on streams longer than needed, whose unit ticks the final streams keep
+    longest = microseconds(RESWITCH_FIRST + 1000 * len(rounds) + 1000) // PACKET_SIZE
+    _, streams = reswitch_streams(case, start, longest)
+    schedule = []
+    nominal = enabled + microseconds(RESWITCH_FIRST)
+    for video, back, again in rounds:
+        out_tick = round_start(streams, nominal, [0, microseconds(back), microseconds(again)])
+        restore = out_tick + microseconds(again + RESWITCH_RESTORE)
+        schedule.append((video, out_tick, out_tick + microseconds(back), out_tick + microseconds(again), restore))
+        nominal = restore + microseconds(RESWITCH_GAP)
+    count = (schedule[-1][1] + microseconds(RESWITCH_TRAFFIC) - start) // PACKET_SIZE
+    grids, streams = reswitch_streams(case, start, count)
+    for number in (NET, INS):
+        case.add_stream(number, *grids[number].packets())
+
+    for number, (video, out_tick, back_tick, again_tick, restore) in enumerate(schedule):
+        name = "round %d" % number
+        forced_cue(case, True, out_tick, name + ": out cue")
+        case.wait_until(back_tick - 5 * SPI_OP_TICKS - 3 * SPI_OP_TICKS)
+        for index, word in enumerate(reswitch_words(video)):
+            case.write(model.NET_MAP + index, word, note="%s: network standby %d" % (name, index))
+        case.write(model.NET_MAP + CUE_ENTRY, RESWITCH_NET_WORDS[CUE_ENTRY], note=name + ": network standby cue entry")
+        case.write(model.BANK, 1, note=name + ": network standby ready")
+        forced_cue(case, False, back_tick, name + ": return cue with network swap")
+        forced_cue(case, True, again_tick, name + ": out cue on the new network PIDs")
+        case.wait_until(again_tick + 400)
+        case.read(model.STATUS, mask=(1 << model.FORCED) | 0x203, exact=True, note=name + ": break, forced")
+        case.read(model.BANK, mask=0x33, exact=True, note=name + ": network bank swapped")
+        if number + 1 < len(schedule):
+            case.write(model.BANK, 1, at=restore - 4 * SPI_OP_TICKS, note=name + ": first network bank ready")
+            forced_cue(case, False, restore, name + ": return to the first network bank")
+        case.notes.append("%s: v 0x%x, forces at ticks %d, %d (%+d us) and %d (%+d us)"
+                          % (name, video, out_tick, back_tick, (back_tick - out_tick) // 27, again_tick,
+                             (again_tick - out_tick) // 27))
+    case.rounds = schedule
+    case.splices = 4 * len(schedule) - 1
+    case.lossless = True
+    end_of_run(case, grids[NET].tick(count) + 200)
+
+
 def swap_units_check(case):
     """every output PID sends, whole and in order, the units of the input on air for their PTS, with no
     drop and no forced switch"""
@@ -2205,6 +2339,60 @@ def whole_units_check(case):
                 raise CaseError("corner %s: PID 0x%x sends %d packets where the units give %d"
                                 % (timing.name, out_pid, len(sent), len(expected)))
     case.notes.append("every unit whole and in order on both timed PIDs in every corner")
+
+
+def reswitch_check(case):
+    """in every corner, with no drop and no packet left behind or late: each round's second out event comes
+    while the network's packets on 0x100 and 0x101 from before its first out event are queued, and while
+    the insertion's packets of the first break are queued on 0x100; 0x100 and 0x101 change source once in
+    each round and once at each return to the first bank; every timed output PID sends whole units"""
+    # arrival ticks of every unit's packets, by input and the tick of the unit's first packet
+    units = {}
+    for number in (NET, INS):
+        current = {}
+        for tick, data in input_packets(case, number):
+            info = PacketInfo(data)
+            if info.pusi:
+                current[info.pid] = units.setdefault((number, tick), [])
+            if info.pid in current:
+                current[info.pid].append(tick)
+    for timing, chip, streams in case.results:
+        if any(chip.drops):
+            raise CaseError("corner %s: DROPS %s" % (timing.name, chip.drops))
+        if any(item.grant is None or item.lost for items in streams.values() for item in items):
+            raise CaseError("corner %s: a packet never leaves" % timing.name)
+        late = max(item.grant - item.due for items in streams.values() for item in items)
+        if late > 2 * SLOT_MARGIN:
+            raise CaseError("corner %s: a packet leaves %d ticks after it is due" % (timing.name, late))
+        for _, out_tick, back_tick, again_tick, _ in case.rounds:
+            for out_pid in (NET_VIDEO, NET_AUDIO1):
+                if not any(item.packet.source == NET and item.packet.tick < out_tick and item.grant > again_tick
+                           for item in streams[out_pid]):
+                    raise CaseError("corner %s: no network tail on PID 0x%x at tick %d"
+                                    % (timing.name, out_pid, again_tick))
+            if not any(item.packet.source == INS and out_tick < item.packet.tick < back_tick
+                       and item.grant > again_tick for item in streams[NET_VIDEO]):
+                raise CaseError("corner %s: no insertion packet of the break queued on PID 0x%x at tick %d"
+                                % (timing.name, NET_VIDEO, again_tick))
+        for out_pid, items in streams.items():
+            sent = [item for item in items if item.packet.info.pid in (NET_VIDEO, NET_AUDIO1, SPOT_VIDEO, SPOT_AUDIO)]
+            if out_pid in (NET_VIDEO, NET_AUDIO1):
+                sources = [item.packet.source for item in sent]
+                changes = sum(1 for first, second in zip(sources, sources[1:]) if first != second)
+                if sources[0] != NET or changes != 2 * len(case.rounds) - 1:
+                    raise CaseError("corner %s: PID 0x%x changes source %d times" % (timing.name, out_pid, changes))
+            position = 0
+            while position < len(sent):
+                item = sent[position]
+                unit = units.get((item.packet.source, item.packet.tick))
+                ticks = [later.packet.tick for later in sent[position:position + len(unit or [])]
+                         if later.packet.source == item.packet.source]
+                if unit is None or ticks != unit:
+                    raise CaseError("corner %s: PID 0x%x does not send the unit at tick %d whole"
+                                    % (timing.name, out_pid, item.packet.tick))
+                position += len(unit)
+    case.notes.append("each round's tail and break queued at its second out event, whole units, one change of "
+                      "source per event on 0x100 and 0x101, at most %d ticks late" % late)
 
 
 def stopped_check(case):
@@ -2401,6 +2589,7 @@ CASES = {
     "out_stopped": (out_stopped, 41),
     "splice_swap": (splice_swap, 42),
     "deadline_cue": (deadline_cue, 43),
+    "splice_reswitch": (splice_reswitch, 44),
 }
 
 
@@ -2427,6 +2616,8 @@ def main(arguments):
             stopped_check(case)
         if name == "splice_swap":
             swap_units_check(case)
+        if name == "splice_reswitch":
+            reswitch_check(case)
         write_case(case)
         summary(case)
 
