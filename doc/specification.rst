@@ -222,7 +222,12 @@ the insertion's. A pending arm of the going input holds every output PID until i
 keeps the ``out_pid`` that an entry had when it switched off, together with its count of
 packets committed before the switch, so a later bank swap of either input changes no hold and
 no tail. A swap therefore never makes one input wait on an output PID that the other does not
-hold.
+hold. Each switch keeps its ``out_pid`` and count until that count has run out, also when its
+entry switches off again before then with another ``out_pid`` (after a swap between two of its
+input's events): the earlier switch then moves to one of 16 prior records of its input. A switch
+with the ``out_pid`` that the entry already holds renews the count, which covers the earlier one.
+At most 16 such earlier switches of one input can count at once; a 17th is not kept, which
+takes 17 entries switching off again with new ``out_pid`` values within one count.
 The packets behind a held packet wait with it, since each input's packets leave in arrival
 order, and packets ahead of it are not held. Each output PID waits only for the going
 component on that PID, so when the two inputs are aligned on every output PID, nothing waits
@@ -445,7 +450,8 @@ its enable registered one cycle ahead beside the gate, and register-level gates 
 Units that only react to events (pacer, splice controller, au_index, restamper offsets,
 output scheduler and assembler between packets, an input front end with its input
 disabled) have their unit gate closed when idle. The output scheduler's splice holds (the
-``out_pid`` and packet count of each switched entry) have a gate of their own, open only in a
+``out_pid`` and packet count of each switched entry and of its earlier switches still counting)
+have a gate of their own, open only in a
 cycle with an entry switching off and while a count runs, so they draw no clock power while no
 event is in progress. ``test_mode`` opens every clock gate.
 

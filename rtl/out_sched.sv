@@ -4,14 +4,16 @@
 // tie), or a null packet. A granted slot is read as 24 words on consecutive cycles from edge 0.
 // At a splice the input going off air holds each output PID until its entry with that PID has
 // switched and the packets it committed before that switch have left, and a head of the other
-// input with that PID waits.
+// input with that PID waits. Each switch keeps its output PID and count until the count runs
+// out, also when its entry switches off again, with another PID, before then.
 
 module out_sched #(
   parameter int SLOTS = 168,
   parameter int THRESHOLD = 60,
   parameter int LOW_MARGIN = 8,
   parameter int WAKE_MARGIN = 2,
-  parameter int MAP_DEPTH = 16
+  parameter int MAP_DEPTH = 16,
+  parameter int PRIOR_RECORDS = 16
 ) (
   input  logic        clk,
   // verilator lint_off SYNCASYNCNET
@@ -156,6 +158,13 @@ module out_sched #(
   // quick return would otherwise hold the network's old tail behind the insertion's hold, while
   // the insertion's in-point waits for that same tail. Like the queues, this state follows the
   // side clock, through a gate of its own that opens only at a switch and while a count runs.
+  //
+  // An entry can switch off again, after a swap of its input's map, while the count of its
+  // earlier switch still runs. The earlier switch's PID and count then move to a prior record
+  // of that input, which keeps them until the count runs out, and the entry's record takes the
+  // new switch. A switch with the PID that the entry's record already holds only renews its
+  // count, since the later count covers the earlier one. The records of one input all count
+  // down on the same queue, so a prior record always runs out before its entry's record.
   logic [12:0]          head_pid [2];
   logic                 hold_clk;
   logic                 hold_clock_enable;
@@ -166,10 +175,28 @@ module out_sched #(
   logic [MAP_DEPTH-1:0] off_counting [2];
   logic [MAP_DEPTH-1:0] off_own_head [2];
   logic [MAP_DEPTH-1:0] off_other_head [2];
+  logic [MAP_DEPTH-1:0] next_pending [2];
+  logic [MAP_DEPTH-1:0] next_open [2];
+  logic [7:0]           next_count [2][MAP_DEPTH];
+  logic [MAP_DEPTH-1:0] retire [2];
+
+  logic [PRIOR_RECORDS-1:0] prior_pending [2];
+  logic [PRIOR_RECORDS-1:0] prior_open [2];
+  logic [7:0]               prior_count [2][PRIOR_RECORDS];
+  logic [12:0]              prior_pid [2][PRIOR_RECORDS];
+  logic [PRIOR_RECORDS-1:0] prior_counting [2];
+  logic [PRIOR_RECORDS-1:0] prior_own_head [2];
+  logic [PRIOR_RECORDS-1:0] prior_other_head [2];
+  logic [PRIOR_RECORDS-1:0] prior_load [2];
+  logic [$clog2(MAP_DEPTH)-1:0] prior_source [2][PRIOR_RECORDS];
+  logic [PRIOR_RECORDS-1:0] prior_taken [2][MAP_DEPTH+1];
+  logic [MAP_DEPTH-1:0]     retire_placed [2];
+
   logic [1:0]           owns_head;
   logic [1:0]           head_in_tail;
 
-  assign hold_clock_enable = (|switched_off[0]) || (|switched_off[1]) || (|off_pending[0]) || (|off_pending[1]);
+  assign hold_clock_enable = (|switched_off[0]) || (|switched_off[1]) || (|off_pending[0]) || (|off_pending[1])
+                             || (|prior_pending[0]) || (|prior_pending[1]);
 
   clk_gate u_hold_gate (
     .clk       (clk),
@@ -183,6 +210,25 @@ module out_sched #(
       assign off_counting[i][e] = off_pending[i][e] && (off_open[i][e] || off_count[i][e] != 8'd0);
       assign off_own_head[i][e] = off_counting[i][e] && off_pid[i][e] == head_pid[i];
       assign off_other_head[i][e] = off_pending[i][e] && off_pid[i][e] == head_pid[1 - i];
+
+      // The record as it goes on when its entry does not switch
+      always_comb begin
+        next_pending[i][e] = off_pending[i][e];
+        next_open[i][e] = off_open[i][e];
+        next_count[i][e] = off_count[i][e];
+        if (off_open[i][e]) begin
+          next_open[i][e] = commit_due[i];
+          next_count[i][e] = count_next[i];
+        end else if (off_pending[i][e]) begin
+          if (off_count[i][e] == 8'd0) begin
+            next_pending[i][e] = 1'b0;
+          end else if (slot_free[i]) begin
+            next_count[i][e] = off_count[i][e] - 8'd1;
+          end
+        end
+      end
+
+      assign retire[i][e] = switched_off[i][e] && off_counting[i][e] && off_pid[i][e] != entry_pid[i][e];
 
       always_ff @(posedge hold_clk or negedge rst_datapath_n) begin
         if (!rst_datapath_n) begin
@@ -201,23 +247,78 @@ module out_sched #(
           off_pending[i][e] <= 1'b1;
           off_open[i][e] <= 1'b1;
           off_count[i][e] <= count_next[i];
-        end else if (off_open[i][e]) begin
-          off_open[i][e] <= commit_due[i];
-          off_count[i][e] <= count_next[i];
-        end else if (off_pending[i][e]) begin
-          if (off_count[i][e] == 8'd0) begin
-            off_pending[i][e] <= 1'b0;
+        end else begin
+          off_pending[i][e] <= next_pending[i][e];
+          off_open[i][e] <= next_open[i][e];
+          off_count[i][e] <= next_count[i][e];
+        end
+      end
+    end
+
+    // Each retiring record takes the lowest free prior record left by the entries below it.
+    assign prior_taken[i][0] = prior_pending[i];
+
+    for (genvar e = 0; e < MAP_DEPTH; e++) begin : g_place
+      logic [PRIOR_RECORDS-1:0] free_here;
+      logic [PRIOR_RECORDS-1:0] pick_here;
+
+      assign free_here = ~prior_taken[i][e];
+      assign pick_here = retire[i][e] ? (free_here & (~free_here + 1'b1)) : '0;
+      assign retire_placed[i][e] = |pick_here;
+      assign prior_taken[i][e + 1] = prior_taken[i][e] | pick_here;
+    end
+
+    for (genvar r = 0; r < PRIOR_RECORDS; r++) begin : g_prior
+      assign prior_load[i][r] = prior_taken[i][MAP_DEPTH][r] && !prior_pending[i][r];
+      assign prior_counting[i][r] = prior_pending[i][r] && (prior_open[i][r] || prior_count[i][r] != 8'd0);
+      assign prior_own_head[i][r] = prior_counting[i][r] && prior_pid[i][r] == head_pid[i];
+      assign prior_other_head[i][r] = prior_pending[i][r] && prior_pid[i][r] == head_pid[1 - i];
+
+      // The entry whose record a newly taken prior record receives
+      always_comb begin
+        prior_source[i][r] = '0;
+        for (int e = 0; e < MAP_DEPTH; e++) begin
+          if (retire[i][e] && !prior_taken[i][e][r] && prior_taken[i][e + 1][r]) begin
+            prior_source[i][r] = e[$clog2(MAP_DEPTH)-1:0];
+          end
+        end
+      end
+
+      always_ff @(posedge hold_clk or negedge rst_datapath_n) begin
+        if (!rst_datapath_n) begin
+          prior_pid[i][r] <= 13'd0;
+        end else if (prior_load[i][r]) begin
+          prior_pid[i][r] <= off_pid[i][prior_source[i][r]];
+        end
+      end
+
+      always_ff @(posedge hold_clk or negedge rst_datapath_n) begin
+        if (!rst_datapath_n) begin
+          prior_pending[i][r] <= 1'b0;
+          prior_open[i][r] <= 1'b0;
+          prior_count[i][r] <= 8'd0;
+        end else if (prior_load[i][r]) begin
+          prior_pending[i][r] <= next_pending[i][prior_source[i][r]];
+          prior_open[i][r] <= next_open[i][prior_source[i][r]];
+          prior_count[i][r] <= next_count[i][prior_source[i][r]];
+        end else if (prior_open[i][r]) begin
+          prior_open[i][r] <= commit_due[i];
+          prior_count[i][r] <= count_next[i];
+        end else if (prior_pending[i][r]) begin
+          if (prior_count[i][r] == 8'd0) begin
+            prior_pending[i][r] <= 1'b0;
           end else if (slot_free[i]) begin
-            off_count[i][e] <= off_count[i][e] - 8'd1;
+            prior_count[i][r] <= prior_count[i][r] - 8'd1;
           end
         end
       end
     end
 
     // Input i asked about the other input's head
-    assign head_in_tail[i] = |off_own_head[i];
+    assign head_in_tail[i] = (|off_own_head[i]) || (|prior_own_head[i]);
     assign owns_head[i] = !head_in_tail[1 - i]
-                          && (going_arm_pending[i] || |(hold_match[i] & going_armed[i]) || |off_other_head[i]);
+                          && (going_arm_pending[i] || |(hold_match[i] & going_armed[i]) || |off_other_head[i]
+                              || |prior_other_head[i]);
   end
 
   // Output level in bytes
@@ -515,6 +616,15 @@ module out_sched #(
     for (genvar e = 0; e < MAP_DEPTH; e++) begin : g_entry
       a_off_count_queued : assert property (@(posedge clk) disable iff (!rst_datapath_n)
         !off_pending[i][e] || off_count[i][e] <= count[i]);
+
+      // Every earlier switch whose count still runs finds a prior record.
+      a_prior_record_free : assert property (@(posedge clk) disable iff (!rst_datapath_n)
+        !retire[i][e] || retire_placed[i][e]);
+    end
+
+    for (genvar r = 0; r < PRIOR_RECORDS; r++) begin : g_prior_checks
+      a_prior_count_queued : assert property (@(posedge clk) disable iff (!rst_datapath_n)
+        !prior_pending[i][r] || prior_count[i][r] <= count[i]);
     end
   end
 
