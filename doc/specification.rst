@@ -224,7 +224,8 @@ packets committed before the switch, so a later bank swap of either input change
 no tail. A swap therefore never makes one input wait on an output PID that the other does not
 hold. Each switch keeps its ``out_pid`` and count until that count has run out, also when its
 entry switches off again before then with another ``out_pid`` (after a swap between two of its
-input's events): the earlier switch then moves to one of 16 prior records of its input. A switch
+input's events): the earlier switch then moves, one core cycle later, to one of 16 prior records
+of its input, while the new switch holds and counts from a one-cycle stage. A switch
 with the ``out_pid`` that the entry already holds renews the count, which covers the earlier one.
 At most 16 such earlier switches of one input can count at once; a 17th is not kept, which
 takes 17 entries switching off again with new ``out_pid`` values within one count.

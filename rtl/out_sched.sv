@@ -160,11 +160,13 @@ module out_sched #(
   // side clock, through a gate of its own that opens only at a switch and while a count runs.
   //
   // An entry can switch off again, after a swap of its input's map, while the count of its
-  // earlier switch still runs. The earlier switch's PID and count then move to a prior record
-  // of that input, which keeps them until the count runs out, and the entry's record takes the
-  // new switch. A switch with the PID that the entry's record already holds only renews its
-  // count, since the later count covers the earlier one. The records of one input all count
-  // down on the same queue, so a prior record always runs out before its entry's record.
+  // earlier switch still runs. Its record then goes on for one more cycle, while the new switch
+  // stands in a one-cycle stage, and at the end of that cycle the record moves to one of the
+  // input's prior records and the entry's record takes the new switch. A prior record keeps the
+  // earlier switch's PID and count until the count runs out. The stage keeps the long path from
+  // the switch decision to the choice of a prior record out of one cycle. A switch with the PID
+  // that the entry's record already holds only renews its count, since the later count covers
+  // the earlier one.
   logic [12:0]          head_pid [2];
   logic                 hold_clk;
   logic                 hold_clock_enable;
@@ -179,6 +181,9 @@ module out_sched #(
   logic [MAP_DEPTH-1:0] next_open [2];
   logic [7:0]           next_count [2][MAP_DEPTH];
   logic [MAP_DEPTH-1:0] retire [2];
+  logic [MAP_DEPTH-1:0] staged [2];
+  logic [MAP_DEPTH-1:0] staged_own_head [2];
+  logic [MAP_DEPTH-1:0] staged_other_head [2];
 
   logic [PRIOR_RECORDS-1:0] prior_pending [2];
   logic [PRIOR_RECORDS-1:0] prior_open [2];
@@ -187,16 +192,20 @@ module out_sched #(
   logic [PRIOR_RECORDS-1:0] prior_counting [2];
   logic [PRIOR_RECORDS-1:0] prior_own_head [2];
   logic [PRIOR_RECORDS-1:0] prior_other_head [2];
+  logic [4:0]               staged_rank [2][MAP_DEPTH];
+  logic [4:0]               free_rank [2][PRIOR_RECORDS];
+  logic [4:0]               free_total [2];
+  logic [MAP_DEPTH-1:0]     prior_select [2][PRIOR_RECORDS];
   logic [PRIOR_RECORDS-1:0] prior_load [2];
-  logic [$clog2(MAP_DEPTH)-1:0] prior_source [2][PRIOR_RECORDS];
-  logic [PRIOR_RECORDS-1:0] prior_taken [2][MAP_DEPTH+1];
-  logic [MAP_DEPTH-1:0]     retire_placed [2];
+  logic [12:0]              load_pid [2][PRIOR_RECORDS];
+  logic                     load_open [2][PRIOR_RECORDS];
+  logic [7:0]               load_count [2][PRIOR_RECORDS];
 
   logic [1:0]           owns_head;
   logic [1:0]           head_in_tail;
 
   assign hold_clock_enable = (|switched_off[0]) || (|switched_off[1]) || (|off_pending[0]) || (|off_pending[1])
-                             || (|prior_pending[0]) || (|prior_pending[1]);
+                             || (|staged[0]) || (|staged[1]) || (|prior_pending[0]) || (|prior_pending[1]);
 
   clk_gate u_hold_gate (
     .clk       (clk),
@@ -211,7 +220,12 @@ module out_sched #(
       assign off_own_head[i][e] = off_counting[i][e] && off_pid[i][e] == head_pid[i];
       assign off_other_head[i][e] = off_pending[i][e] && off_pid[i][e] == head_pid[1 - i];
 
-      // The record as it goes on when its entry does not switch
+      // The new switch in its stage cycle counts as open, with the entry's PID in the map, which
+      // no swap changes in that cycle.
+      assign staged_own_head[i][e] = staged[i][e] && entry_pid[i][e] == head_pid[i];
+      assign staged_other_head[i][e] = staged[i][e] && hold_match[i][e];
+
+      // The record as it goes on when it takes no switch
       always_comb begin
         next_pending[i][e] = off_pending[i][e];
         next_open[i][e] = off_open[i][e];
@@ -232,20 +246,34 @@ module out_sched #(
 
       always_ff @(posedge hold_clk or negedge rst_datapath_n) begin
         if (!rst_datapath_n) begin
-          off_pid[i][e] <= 13'd0;
-        end else if (switched_off[i][e]) begin
-          off_pid[i][e] <= entry_pid[i][e];
+          staged[i][e] <= 1'b0;
+        end else begin
+          staged[i][e] <= retire[i][e];
         end
       end
 
       always_ff @(posedge hold_clk or negedge rst_datapath_n) begin
         if (!rst_datapath_n) begin
+          off_pid[i][e] <= 13'd0;
+        end else if ((switched_off[i][e] && !retire[i][e]) || staged[i][e]) begin
+          off_pid[i][e] <= entry_pid[i][e];
+        end
+      end
+
+      // A staged switch takes the record as the switch would have left it one cycle on: open,
+      // following the queue.
+      always_ff @(posedge hold_clk or negedge rst_datapath_n) begin
+        if (!rst_datapath_n) begin
           off_pending[i][e] <= 1'b0;
           off_open[i][e] <= 1'b0;
           off_count[i][e] <= 8'd0;
-        end else if (switched_off[i][e]) begin
+        end else if (switched_off[i][e] && !retire[i][e]) begin
           off_pending[i][e] <= 1'b1;
           off_open[i][e] <= 1'b1;
+          off_count[i][e] <= count_next[i];
+        end else if (staged[i][e]) begin
+          off_pending[i][e] <= 1'b1;
+          off_open[i][e] <= commit_due[i];
           off_count[i][e] <= count_next[i];
         end else begin
           off_pending[i][e] <= next_pending[i][e];
@@ -253,34 +281,34 @@ module out_sched #(
           off_count[i][e] <= next_count[i][e];
         end
       end
+
+      // Order of this staged record among the input's staged records
+      assign staged_rank[i][e] = 5'($countones(staged[i][e:0])) - 5'd1;
     end
 
-    // Each retiring record takes the lowest free prior record left by the entries below it.
-    assign prior_taken[i][0] = prior_pending[i];
-
-    for (genvar e = 0; e < MAP_DEPTH; e++) begin : g_place
-      logic [PRIOR_RECORDS-1:0] free_here;
-      logic [PRIOR_RECORDS-1:0] pick_here;
-
-      assign free_here = ~prior_taken[i][e];
-      assign pick_here = retire[i][e] ? (free_here & (~free_here + 1'b1)) : '0;
-      assign retire_placed[i][e] = |pick_here;
-      assign prior_taken[i][e + 1] = prior_taken[i][e] | pick_here;
-    end
+    // The n-th staged record, in entry order, takes the n-th free prior record.
+    assign free_total[i] = 5'($countones(~prior_pending[i]));
 
     for (genvar r = 0; r < PRIOR_RECORDS; r++) begin : g_prior
-      assign prior_load[i][r] = prior_taken[i][MAP_DEPTH][r] && !prior_pending[i][r];
+      assign free_rank[i][r] = 5'($countones(~prior_pending[i][r:0])) - 5'd1;
       assign prior_counting[i][r] = prior_pending[i][r] && (prior_open[i][r] || prior_count[i][r] != 8'd0);
       assign prior_own_head[i][r] = prior_counting[i][r] && prior_pid[i][r] == head_pid[i];
       assign prior_other_head[i][r] = prior_pending[i][r] && prior_pid[i][r] == head_pid[1 - i];
 
-      // The entry whose record a newly taken prior record receives
+      for (genvar e = 0; e < MAP_DEPTH; e++) begin : g_select
+        assign prior_select[i][r][e] = staged[i][e] && !prior_pending[i][r] && staged_rank[i][e] == free_rank[i][r];
+      end
+
+      assign prior_load[i][r] = |prior_select[i][r];
+
       always_comb begin
-        prior_source[i][r] = '0;
+        load_pid[i][r] = '0;
+        load_open[i][r] = 1'b0;
+        load_count[i][r] = '0;
         for (int e = 0; e < MAP_DEPTH; e++) begin
-          if (retire[i][e] && !prior_taken[i][e][r] && prior_taken[i][e + 1][r]) begin
-            prior_source[i][r] = e[$clog2(MAP_DEPTH)-1:0];
-          end
+          load_pid[i][r] = load_pid[i][r] | ({13{prior_select[i][r][e]}} & off_pid[i][e]);
+          load_open[i][r] = load_open[i][r] | (prior_select[i][r][e] & next_open[i][e]);
+          load_count[i][r] = load_count[i][r] | ({8{prior_select[i][r][e]}} & next_count[i][e]);
         end
       end
 
@@ -288,7 +316,7 @@ module out_sched #(
         if (!rst_datapath_n) begin
           prior_pid[i][r] <= 13'd0;
         end else if (prior_load[i][r]) begin
-          prior_pid[i][r] <= off_pid[i][prior_source[i][r]];
+          prior_pid[i][r] <= load_pid[i][r];
         end
       end
 
@@ -298,9 +326,9 @@ module out_sched #(
           prior_open[i][r] <= 1'b0;
           prior_count[i][r] <= 8'd0;
         end else if (prior_load[i][r]) begin
-          prior_pending[i][r] <= next_pending[i][prior_source[i][r]];
-          prior_open[i][r] <= next_open[i][prior_source[i][r]];
-          prior_count[i][r] <= next_count[i][prior_source[i][r]];
+          prior_pending[i][r] <= 1'b1;
+          prior_open[i][r] <= load_open[i][r];
+          prior_count[i][r] <= load_count[i][r];
         end else if (prior_open[i][r]) begin
           prior_open[i][r] <= commit_due[i];
           prior_count[i][r] <= count_next[i];
@@ -315,10 +343,10 @@ module out_sched #(
     end
 
     // Input i asked about the other input's head
-    assign head_in_tail[i] = (|off_own_head[i]) || (|prior_own_head[i]);
+    assign head_in_tail[i] = (|off_own_head[i]) || (|staged_own_head[i]) || (|prior_own_head[i]);
     assign owns_head[i] = !head_in_tail[1 - i]
                           && (going_arm_pending[i] || |(hold_match[i] & going_armed[i]) || |off_other_head[i]
-                              || |prior_other_head[i]);
+                              || |staged_other_head[i] || |prior_other_head[i]);
   end
 
   // Output level in bytes
@@ -619,7 +647,11 @@ module out_sched #(
 
       // Every earlier switch whose count still runs finds a prior record.
       a_prior_record_free : assert property (@(posedge clk) disable iff (!rst_datapath_n)
-        !retire[i][e] || retire_placed[i][e]);
+        !staged[i][e] || staged_rank[i][e] < free_total[i]);
+
+      // An entry switches on between two switches off, so no switch meets its own stage.
+      a_stage_alone : assert property (@(posedge clk) disable iff (!rst_datapath_n)
+        !(staged[i][e] && switched_off[i][e]));
     end
 
     for (genvar r = 0; r < PRIOR_RECORDS; r++) begin : g_prior_checks
