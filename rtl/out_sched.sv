@@ -198,6 +198,7 @@ module out_sched #(
   logic [MAP_DEPTH-1:0]     prior_select [2][PRIOR_RECORDS];
   logic [PRIOR_RECORDS-1:0] prior_load [2];
   logic [12:0]              load_pid [2][PRIOR_RECORDS];
+  logic                     load_pending [2][PRIOR_RECORDS];
   logic                     load_open [2][PRIOR_RECORDS];
   logic [7:0]               load_count [2][PRIOR_RECORDS];
 
@@ -301,14 +302,18 @@ module out_sched #(
 
       assign prior_load[i][r] = |prior_select[i][r];
 
+      // The moving record as it stands; the load below moves it on by one cycle, as its entry
+      // would have, so the queue's count reaches it only through the last multiplexer.
       always_comb begin
         load_pid[i][r] = '0;
+        load_pending[i][r] = 1'b0;
         load_open[i][r] = 1'b0;
         load_count[i][r] = '0;
         for (int e = 0; e < MAP_DEPTH; e++) begin
           load_pid[i][r] = load_pid[i][r] | ({13{prior_select[i][r][e]}} & off_pid[i][e]);
-          load_open[i][r] = load_open[i][r] | (prior_select[i][r][e] & next_open[i][e]);
-          load_count[i][r] = load_count[i][r] | ({8{prior_select[i][r][e]}} & next_count[i][e]);
+          load_pending[i][r] = load_pending[i][r] | (prior_select[i][r][e] & off_pending[i][e]);
+          load_open[i][r] = load_open[i][r] | (prior_select[i][r][e] & off_open[i][e]);
+          load_count[i][r] = load_count[i][r] | ({8{prior_select[i][r][e]}} & off_count[i][e]);
         end
       end
 
@@ -326,9 +331,15 @@ module out_sched #(
           prior_open[i][r] <= 1'b0;
           prior_count[i][r] <= 8'd0;
         end else if (prior_load[i][r]) begin
-          prior_pending[i][r] <= 1'b1;
-          prior_open[i][r] <= load_open[i][r];
-          prior_count[i][r] <= load_count[i][r];
+          if (load_open[i][r]) begin
+            prior_pending[i][r] <= 1'b1;
+            prior_open[i][r] <= commit_due[i];
+            prior_count[i][r] <= count_next[i];
+          end else begin
+            prior_pending[i][r] <= load_pending[i][r] && load_count[i][r] != 8'd0;
+            prior_open[i][r] <= 1'b0;
+            prior_count[i][r] <= load_count[i][r] - {7'd0, slot_free[i] && load_count[i][r] != 8'd0};
+          end
         end else if (prior_open[i][r]) begin
           prior_open[i][r] <= commit_due[i];
           prior_count[i][r] <= count_next[i];
