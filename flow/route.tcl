@@ -78,13 +78,14 @@ global_route -congestion_report_file $reports/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 slack_summary global
 
-# Repair on the global route's parasitics
-global_route -start_incremental
+# Repair on the global route's parasitics, then a whole new global route. Repair inside an
+# incremental global route stopped release run 12 with GRT-0228 (an edge usage of 65533 against a
+# limit of 3400, an underflow of the incremental router's edge count) in its first setup pass.
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0.03
 detailed_placement
-global_route -end_incremental
+global_route -congestion_report_file $reports/route_congestion_repaired.rpt -verbose
 estimate_parasitics -global_routing
 slack_summary repaired
 write_db $::env(FLOW_OUT)/route_global.odb

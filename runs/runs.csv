@@ -135,3 +135,9 @@ power-typ-release11,8410084,routed,,,,,,,2751.84,make power-typ on release run 1
 signoff-11,8410084,routed+gds,0.000,0.000,0.086,0,0,78644,2751.84,release 1.8: make signoff on release run 11's build with 8 jobs: SIGNOFF OPEN with 28 passed and mutants open (21 of 30; 17 of 20 in control); drc 3 of 3 in 10953 s; lvs 26 of 26; gatesim 24 of 24; slack 57 of 57 (worst flop +0.086 ns slow; hold +0.086 ns fast); clocks 33 of 33; electrical 28 of 28; ir rtl routing macros grid goals pass; own checks pass but the partial power ratio (63.2%); every -fails target failed as it must (runs/release11.rst)
 gls-release11,8410084,routed,,,,,,78644,2751.84,gate-level cases on release run 11's netlist with routed SDF, four side by side: all six pass (bist slow and fast done after 10273 cycles slow with BIST_STATUS 0x1; bist stuck slow and fast naming la_ins_2; scan slow and fast with chains returning after 2733 2732 2732 2731 edges); 4305 to 5542 s each; gls-fails failed as it must
 ci-16,e5d1dcb,ci,,,,,,,,CI (.ci/run with an empty HOME) on a clean clone of main with the release 1.8 records: 3 groups passed (mutants open at 21 of 30 as listed, 652 s) beside the sign-off of release run 11
+case-18,08129ee,rtl,,,,,,,,case splice_reswitch on the RTL of release 1.8 (commit 1d190dd): fails in round 0 with network packet 6 on 0x100 leaving at tick 52392 against a window ending at tick 44598 (the insertion's count held the network's tail from before the first out event); passes on the RTL of commits 3b01376 and 7116ba8
+prior1,7116ba8,rtl,,,,,,,,splice_reswitch on the RTL of commit 7116ba8 with one prior record in place of 16 (a scratch copy): a_prior_record_free fails at the second out event of round 0 (network entry 1 finds no free record); the assertion is seen to fail on a bad input
+release-12a,3b01376,cts,-2.974,-413.5,,,,,,first form of the prior records: the tree stage's timing repair started from -2.974 ns on 888 endpoints (worst prior_pid behind a chain of sixteen lowest-free-bit picks after the map's switch decision); stopped
+release-12b,38be7af,placed,-0.889,-14.354,-0.597,,,,,prior records through a one-cycle stage: placed (func slow; ideal clocks) -0.889 ns from the writer's commit flag through the queue's next count and a sixteen-way multiplexer into prior_count; stopped
+fn16,7116ba8,rtl,,,,,,,,signoff --only lock design bench coverage mutants on the RTL of commit 7116ba8 with case splice_reswitch: bench 17 of 17 (runs 117 s in all on this machine); coverage passes; mutants open with 20 of 30 and 14 of 20 in control: the draw now holds six mutants in the prior records (27 28 31 over all modules and 96 98 110 in control) and all six survive
+release-12c,7116ba8,route,-0.845,-32.1,-0.499,0,,,,release run 12 from synthesis with the RTL of commit 7116ba8: placed -1.098 ns (func slow; ideal clocks; due[1] behind the head PID compares and prior_count behind the stage ranks); tree stage -0.233 ns slow and +0.032 ns hold (1674 s); global route with no overflow at -0.845 ns (assembler write_data); the repair inside the incremental global route stopped with GRT-0228 (edge usage 65533 against a limit of 3400) in its first setup pass
