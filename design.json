@@ -71,7 +71,7 @@
       "+test=pes_layouts +next=splice_order,splice_return",
       "+test=resets +next=port_reset",
       "+test=spi +next=input_reenable,duplicates,return_stopped,out_stopped",
-      "+test=bist +next=bist_busy",
+      "+test=bist +next=bist_busy,splice_reswitch_wide",
       "+test=errors +next=enable_toggle",
       "+test=timebase +next=insertion_timebase,pacer_discontinuity,splice_return_ahead"
     ]

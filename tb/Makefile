@@ -7,7 +7,7 @@ THREADS := 4
 # a run named first+second+third plays the later cases after the first in one simulation (+next)
 TESTS := workload passthrough+splice_return_behind+splice_reswitch idle+pcr_pauses+gap_change+output_stop+deadline_cue cue_stream+splice_lead+splice_swap \
 	cue_register+output_hold pacing+partial_cue pes_layouts+splice_order+splice_return resets+port_reset \
-	spi+input_reenable+duplicates+return_stopped+out_stopped bist+bist_busy errors+enable_toggle \
+	spi+input_reenable+duplicates+return_stopped+out_stopped bist+bist_busy+splice_reswitch_wide errors+enable_toggle \
 	timebase+insertion_timebase+pacer_discontinuity+splice_return_ahead
 PERIOD_NS := 9.259
 

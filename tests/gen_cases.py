@@ -2395,6 +2395,263 @@ def reswitch_check(case):
                       "source per event on 0x100 and 0x101, at most %d ticks late" % late)
 
 
+# Spliced programs of eight components on both inputs, video, audio and six data PIDs, the insertion's
+# mapped onto the same output PIDs, and a DELAY that keeps 400 us of each input queued. Forced events
+# alternate between out and return, an out every WIDE_SPACING microseconds and each return half way to
+# the next out. At every return the network's standby bank swaps in with the output PIDs of the next out
+# event, and at every out from the second on the insertion's standby bank swaps in with the same output
+# PIDs, so each input goes off air at each of its events under the PIDs that the other input used on air
+# before. Each entry's output PID moves between two values, 0x100 or 0x180 plus the entry number, and
+# changes from one event of an input to the next for all eight entries or for six or seven of them, so
+# that up to eight entries of an input switch off again at once with a new PID while the count of their
+# earlier switch still runs, and their earlier switches move to prior records (specification, section
+# Splicing). A count runs for about DELAY, between two and three times the spacing, so at each move the
+# records of the move before are still in use and those of the move before that are free again: the
+# moves fill all sixteen prior records of each input at the third event and then take free records
+# around those in use. As an entry mostly returns to a PID two events later, the other input holds that
+# PID again while the tail of the moved switch is still queued. Just ahead of each force the going input
+# sends a packet on each data PID, so that the last packets of every count are on spliced PIDs. No force
+# falls inside a video unit of either input, so that no unit is cut.
+WIDE_DATA_PIDS = 6
+WIDE_ENTRIES = 2 + WIDE_DATA_PIDS
+WIDE_NET_PIDS = [NET_VIDEO, NET_AUDIO1] + [0x102 + index for index in range(WIDE_DATA_PIDS)]
+WIDE_INS_PIDS = [SPOT_VIDEO, SPOT_AUDIO] + [0x302 + index for index in range(WIDE_DATA_PIDS)]
+WIDE_CLASSES = [VIDEO, AUDIO] + [DATA] * WIDE_DATA_PIDS
+# by entry, the output PID base at each out event: A for 0x100, B for 0x180
+WIDE_PATTERNS = ("ABABABA", "ABABABA", "ABAABAB", "ABABBAB", "ABABAAB", "ABAABAB", "ABABABB", "ABABABA")
+WIDE_BASES = {"A": 0x100, "B": 0x180}
+# DELAY in 90 kHz units, and in microseconds the spacing of the out events, the first out event after the
+# enables and the traffic after the last out event
+WIDE_DELAY = 36
+WIDE_SPACING = 160
+WIDE_FIRST = 450
+WIDE_TRAFFIC = 150
+WIDE_DATA_SPACING = 12 * PACKET_SIZE
+# microseconds by which a prior record's end may lie from a move and still count as certain
+WIDE_MARGIN = 20
+
+
+def wide_pids():
+    """output PIDs of the eight entries at each out event"""
+    return [[WIDE_BASES[pattern[index]] + entry for entry, pattern in enumerate(WIDE_PATTERNS)]
+            for index in range(len(WIDE_PATTERNS[0]))]
+
+
+def wide_words(number, pids):
+    in_pids = WIDE_NET_PIDS if number == NET else WIDE_INS_PIDS
+    return [entry_word(in_pid, out_pid, kind, splice=True, program=0)
+            for in_pid, out_pid, kind in zip(in_pids, pids, WIDE_CLASSES)]
+
+
+def wide_streams(case, start, count, forces):
+    """both programs on grids of count slots, and their video and audio streams by input; with forces, the
+    data PIDs' packets, and a packet on each data PID just ahead of each force by the going input"""
+    grids = {NET: SlotGrid(start, count), INS: SlotGrid(start + 94, count)}
+    video_delay, audio_delay = RESWITCH_DELAYS
+    first = aligned_first_tick(start + 3 * PACKET_SIZE, video_delay)
+    units = (grids[NET].tick(count - 1) - 8 * PACKET_SIZE - first) // (RESWITCH_INTERVAL * TICKS_PER_BASE) + 1
+    streams = {}
+    for number, clock, pids, tag in ((NET, NET_CLOCK, WIDE_NET_PIDS, TAG_NET), (INS, INS_CLOCK, WIDE_INS_PIDS, TAG_INS)):
+        grid = grids[number]
+        streams[number] = program(grid, case.seed + number, Clock(clock), first, units, pids[0], pids[1],
+                                  video_delay=video_delay, audio_delay=audio_delay, interval=RESWITCH_INTERVAL,
+                                  sizes=RESWITCH_SIZES, tag=tag)
+    if forces is None:
+        return grids, streams
+    for number, pids, tag in ((NET, WIDE_NET_PIDS, TAG_NET), (INS, WIDE_INS_PIDS, TAG_INS)):
+        grid = grids[number]
+        ticks = {pid: [] for pid in pids[2:]}
+        for out, tick in forces:
+            if out == (number == NET):
+                # the latest free slots that end a packet or more ahead of the force
+                slot = (tick - 2 * PACKET_SIZE - grid.first_tick) // PACKET_SIZE
+                for pid in reversed(pids[2:]):
+                    while slot in grid.slots:
+                        slot -= 1
+                    grid.place(slot, None)
+                    ticks[pid].append(slot)
+        last = grid.tick(count - 1) - 2 * PACKET_SIZE
+        for index, pid in enumerate(pids[2:]):
+            tick = first + (4 + index) * PACKET_SIZE + index * (WIDE_DATA_SPACING // WIDE_DATA_PIDS)
+            while tick < last:
+                slot = grid.free_slot(tick)
+                grid.place(slot, None)
+                ticks[pid].append(slot)
+                tick += WIDE_DATA_SPACING
+        for pid, slots in ticks.items():
+            for number_in_stream, slot in enumerate(sorted(slots)):
+                grid.slots[slot] = build_packet(pid, number_in_stream % 16,
+                                                bytes([number_in_stream & 0xFF] + [0x5A] * 182 + [tag]))
+    return grids, streams
+
+
+def clear_tick(streams, tick):
+    """first tick at or after tick with no video packet of either input at the pins within a packet of it"""
+    spans = []
+    for number in (NET, INS):
+        for unit_tick, _, size in streams[number][0].units:
+            spans.append((unit_tick, unit_tick + (size + 1) * PACKET_SIZE))
+    while any(begin < tick + PACKET_SIZE and tick - PACKET_SIZE < end for begin, end in spans):
+        tick += PACKET_SIZE // 4
+    return tick
+
+
+def splice_reswitch_wide(case):
+    sets = wide_pids()
+    configure(case, net_words=wide_words(NET, sets[0]), ins_words=wide_words(INS, sets[0]), vbv=4095,
+              delay=WIDE_DELAY, splice=0, cue_pid=None)
+    case.settle_removals = False
+    enabled = case.ops[-1].tick
+    start = case.tick + 300
+    first = enabled + microseconds(WIDE_FIRST)
+    last = first + microseconds(WIDE_SPACING * len(sets))
+    count = (last + microseconds(WIDE_TRAFFIC) - start) // PACKET_SIZE
+
+    # the forces from the video units, which the streams with the data keep
+    _, streams = wide_streams(case, start, count, None)
+    events = []
+    for index in range(len(sets)):
+        out_tick = clear_tick(streams, first + microseconds(WIDE_SPACING * index))
+        events.append((True, out_tick, index))
+        if index + 1 < len(sets):
+            events.append((False, clear_tick(streams, out_tick + microseconds(WIDE_SPACING // 2)), index + 1))
+    grids, streams = wide_streams(case, start, count, [(out, tick) for out, tick, _ in events])
+    for number in (NET, INS):
+        case.add_stream(number, *grids[number].packets())
+
+    for out, tick, index in events:
+        name = "%s %d" % ("out" if out else "return", index)
+        number, base = (INS, model.INS_MAP) if out else (NET, model.NET_MAP)
+        swap = index > 0 or not out
+        if swap:
+            case.wait_until(tick - (WIDE_ENTRIES + 8) * SPI_OP_TICKS)
+            for entry, word in enumerate(wide_words(number, sets[index])):
+                case.write(base + entry, word, note="%s: %s standby %d" % (name, ("network", "insertion")[number], entry))
+            case.write(model.BANK, 2 if out else 1, note=name + ": standby ready")
+        forced_cue(case, out, tick, name + (" with a swap" if swap else ""))
+        case.read(model.STATUS, mask=(1 << model.FORCED) | (0x203 if out else 0x403), exact=True,
+                  at=tick + 400, note=name + ": forced")
+        case.read(model.BANK, mask=0x33, exact=True, note=name + ": banks")
+    case.events = events
+    case.pid_sets = sets
+    case.splices = len(events)
+    case.lossless = True
+    case.notes.append("forces at %s us" % ", ".join("%d" % ((tick - enabled) // 27) for _, tick, _ in events))
+    end_of_run(case, grids[NET].tick(count) + 200)
+
+
+def wide_moves(case, chip, streams):
+    """by input, the moves of earlier switches to prior records: (tick of the move, entries, ticks at which the
+    counts of the moving switches run out), from the model's switches and grants"""
+    grants = {NET: [], INS: []}
+    for items in streams.values():
+        for item in items:
+            grants[item.packet.source].append(item.grant)
+    for number in grants:
+        grants[number].sort()
+    falls = {}
+    for entry in chip.log:
+        if entry[1] == "fall":
+            falls[(entry[2], entry[3], entry[0])] = entry[4]
+    moves = {NET: [], INS: []}
+    last = {NET: {}, INS: {}}
+    for out, tick, index in case.events:
+        number = NET if out else INS
+        pids = case.pid_sets[index if out else index - 1]
+        switches = [entry for entry in chip.log if entry[1] == "switch" and entry[2] == number and not entry[4]
+                    and tick <= entry[0] < tick + microseconds(20)]
+        if len(switches) != WIDE_ENTRIES:
+            raise CaseError("%d switches of input %d at tick %d" % (len(switches), number, tick))
+        now = switches[0][0]
+        queued = [value for key, value in falls.items() if key[0] == number and now <= key[2] < now + 40]
+        if len(queued) != len(set(pids)):
+            raise CaseError("no count of input %d at tick %d" % (number, tick))
+        after = [grant for grant in grants[number] if grant > now]
+        end = after[queued[0] - 1] if queued[0] else now
+        staged = []
+        for entry in range(WIDE_ENTRIES):
+            earlier = last[number].get(entry)
+            if earlier is not None and earlier[0] != pids[entry]:
+                if earlier[1] > now:
+                    staged.append((entry, earlier[1]))
+            if earlier is None or earlier[0] != pids[entry] or earlier[1] < end:
+                last[number][entry] = (pids[entry], end)
+        if staged:
+            moves[number].append((now, staged))
+    return moves
+
+
+def wide_check(case):
+    """in every corner, with no drop and no packet left behind or late: each output PID sends its packets in
+    arrival order, so that it changes source only at events; the timed PIDs send whole units; each input's
+    moves find enough free prior records with a margin, and the moves fill all sixteen prior records"""
+    units = {}
+    for number in (NET, INS):
+        current = {}
+        for tick, data in input_packets(case, number):
+            info = PacketInfo(data)
+            if info.pusi:
+                current[info.pid] = units.setdefault((number, tick), [])
+            if info.pid in current:
+                current[info.pid].append(tick)
+    timed = set(WIDE_NET_PIDS[:2] + WIDE_INS_PIDS[:2])
+    margin = microseconds(WIDE_MARGIN)
+    for timing, chip, streams in case.results:
+        if any(chip.drops) or not chip.status & (1 << model.FORCED):
+            raise CaseError("corner %s: DROPS %s, STATUS %x" % (timing.name, chip.drops, chip.status))
+        if any(item.grant is None or item.lost for items in streams.values() for item in items):
+            raise CaseError("corner %s: a packet never leaves" % timing.name)
+        late = max(item.grant - item.due for items in streams.values() for item in items)
+        if late > 2 * SLOT_MARGIN:
+            raise CaseError("corner %s: a packet leaves %d ticks after it is due" % (timing.name, late))
+        changes = 0
+        for out_pid, items in streams.items():
+            sent = sorted(items, key=lambda item: item.grant)
+            ticks = [item.packet.tick for item in sent]
+            if ticks != sorted(ticks):
+                raise CaseError("corner %s: PID 0x%x does not send in arrival order" % (timing.name, out_pid))
+            sources = [item.packet.source for item in sent]
+            changes = max(changes, sum(1 for first, second in zip(sources, sources[1:]) if first != second))
+            timed_items = [item for item in sent if item.packet.info.pid in timed]
+            position = 0
+            while position < len(timed_items):
+                item = timed_items[position]
+                unit = units.get((item.packet.source, item.packet.tick))
+                following = [later.packet.tick for later in timed_items[position:position + len(unit or [])]
+                             if later.packet.source == item.packet.source]
+                if unit is None or following != unit:
+                    raise CaseError("corner %s: PID 0x%x does not send the unit at tick %d whole"
+                                    % (timing.name, out_pid, item.packet.tick))
+                position += len(unit)
+        if changes > len(case.events):
+            raise CaseError("corner %s: a PID changes source %d times" % (timing.name, changes))
+        report = []
+        for number, moves in wide_moves(case, chip, streams).items():
+            ends = []
+            used = set()
+            pairs = set()
+            for now, staged in moves:
+                if any(abs(now - end) < margin for end in ends) or any(end - now < margin for _, end in staged):
+                    raise CaseError("corner %s: a prior record of input %d ends within %d us of a move at tick %d"
+                                    % (timing.name, number, WIDE_MARGIN, now))
+                busy = [record for record, end in enumerate(ends) if end > now]
+                free = [record for record in range(16) if record not in busy]
+                if len(staged) > len(free):
+                    raise CaseError("corner %s: %d moves of input %d find %d free prior records"
+                                    % (timing.name, len(staged), number, len(free)))
+                for (entry, end), record in zip(staged, free):
+                    ends.extend([0] * (record + 1 - len(ends)))
+                    ends[record] = end
+                    used.add(record)
+                    pairs.add((record, entry))
+            if used != set(range(16)):
+                raise CaseError("corner %s: input %d uses prior records %s" % (timing.name, number, sorted(used)))
+            report.append("%s %d moves, %d record and entry pairs" % (("network", "insertion")[number],
+                                                                      len(moves), len(pairs)))
+    case.notes.append("arrival order on every PID, whole units, at most %d changes of source on a PID, at most "
+                      "%d ticks late; %s" % (changes, late, "; ".join(report)))
+
+
 def stopped_check(case):
     """the event ends at the deadline, and every packet leaves without a drop"""
     for timing, chip, streams in case.results:
@@ -2590,6 +2847,7 @@ CASES = {
     "splice_swap": (splice_swap, 42),
     "deadline_cue": (deadline_cue, 43),
     "splice_reswitch": (splice_reswitch, 44),
+    "splice_reswitch_wide": (splice_reswitch_wide, 45),
 }
 
 
@@ -2618,6 +2876,8 @@ def main(arguments):
             swap_units_check(case)
         if name == "splice_reswitch":
             reswitch_check(case)
+        if name == "splice_reswitch_wide":
+            wide_check(case)
         write_case(case)
         summary(case)
 
