@@ -2398,27 +2398,36 @@ def reswitch_check(case):
 # Spliced programs of eight components on both inputs, video, audio and six data PIDs, the insertion's
 # mapped onto the same output PIDs, and a DELAY that keeps 400 us of each input queued. Forced events
 # alternate between out and return, an out every WIDE_SPACING microseconds and each return half way to
-# the next out. At every return the network's standby bank swaps in with the output PIDs of the next out
-# event, and at every out from the second on the insertion's standby bank swaps in with the same output
-# PIDs, so each input goes off air at each of its events under the PIDs that the other input used on air
-# before. Each entry's output PID moves between two values, 0x100 or 0x180 plus the entry number, and
-# changes from one event of an input to the next for all eight entries or for six or seven of them, so
-# that up to eight entries of an input switch off again at once with a new PID while the count of their
-# earlier switch still runs, and their earlier switches move to prior records (specification, section
-# Splicing). A count runs for about DELAY, between two and three times the spacing, so at each move the
-# records of the move before are still in use and those of the move before that are free again: the
-# moves fill all sixteen prior records of each input at the third event and then take free records
-# around those in use. As an entry mostly returns to a PID two events later, the other input holds that
-# PID again while the tail of the moved switch is still queued. Just ahead of each force the going input
-# sends a packet on each data PID, so that the last packets of every count are on spliced PIDs. No force
-# falls inside a video unit of either input, so that no unit is cut.
+# the next out. At every return the network's standby bank swaps in, and at every out from the second on
+# the insertion's, each with the output PIDs that WIDE_PATTERNS gives that input for that out event. Each
+# entry's output PID moves between two values, 0x100 or 0x180 plus the entry number, so that up to eight
+# entries of an input switch off again at once with a new PID while the count of their earlier switch
+# still runs, and their earlier switches move to prior records (specification, section Splicing). A count
+# runs for about DELAY, between two and three times the spacing, so at each move the records of the move
+# before are still in use and those of the move before that are free again. As the number of entries that
+# move changes from one event to the next, the moves take free records around those in use, and the
+# entries reach most pairs of entry and prior record that the order of free records allows. For most
+# moves the patterns make the tail of the moved switch leave while the other input holds its PID from a
+# switch off of its own, with the going input not switching off on that PID again before the tail has
+# left: the tail then leaves in time only through the prior record's exemption, which ends with the
+# record's count. Just ahead of each force the going input sends a packet on each data PID, so that the
+# last packets of every count are on spliced PIDs. No force falls inside a video unit of either input or
+# next to an audio packet of the input coming on air, and no other data packet lies within a packet of a
+# force, so that no unit is cut and no packet's sending or output PID depends on the timing.
 WIDE_DATA_PIDS = 6
 WIDE_ENTRIES = 2 + WIDE_DATA_PIDS
 WIDE_NET_PIDS = [NET_VIDEO, NET_AUDIO1] + [0x102 + index for index in range(WIDE_DATA_PIDS)]
 WIDE_INS_PIDS = [SPOT_VIDEO, SPOT_AUDIO] + [0x302 + index for index in range(WIDE_DATA_PIDS)]
 WIDE_CLASSES = [VIDEO, AUDIO] + [DATA] * WIDE_DATA_PIDS
-# by entry, the output PID base at each out event: A for 0x100, B for 0x180
-WIDE_PATTERNS = ("ABABABA", "ABABABA", "ABAABAB", "ABABBAB", "ABABAAB", "ABAABAB", "ABABABB", "ABABABA")
+# by input and entry, the output PID base at each out event: A for 0x100, B for 0x180
+WIDE_PATTERNS = {
+    NET: ("ABAAABABAABBBBAABAAABAABAABAAA", "ABABBABABABBAABBBABBABBAAAABBA", "BBAAABABBABBAAAABAAABABBAABAAB",
+          "BABAABABBABBAABAABAAABBABBBABB", "ABABBABBAABBAAABBABBABBBAAABBB", "BABABABBAABBABAABABBBABBAABAAB",
+          "ABAAABAABBABBABBBBAABABBAABBAA", "BABBBABBBABABAABBABBABBABBAABB"),
+    INS: ("AABBABAABBABBABBABBAABAABABBAA", "BBAABABBABAAABAABAAABABBBBAAAA", "ABBBBBAABBABBABBABBABBAAAABBAA",
+          "ABABBABABBABBABBABBBBABBAABBAA", "ABBAABAABBABBBAABAAABABABBAAAA", "BABBBBAABAABBABBABBABABABBABBA",
+          "BABABABBAABAABABABBAABAABAAABA", "ABAABBAAAABAABAABAABBABBABBAAB"),
+}
 WIDE_BASES = {"A": 0x100, "B": 0x180}
 # DELAY in 90 kHz units, and in microseconds the spacing of the out events, the first out event after the
 # enables and the traffic after the last out event
@@ -2431,10 +2440,11 @@ WIDE_DATA_SPACING = 12 * PACKET_SIZE
 WIDE_MARGIN = 20
 
 
-def wide_pids():
-    """output PIDs of the eight entries at each out event"""
-    return [[WIDE_BASES[pattern[index]] + entry for entry, pattern in enumerate(WIDE_PATTERNS)]
-            for index in range(len(WIDE_PATTERNS[0]))]
+def wide_pids(number):
+    """output PIDs of an input's eight entries at each out event"""
+    patterns = WIDE_PATTERNS[number]
+    return [[WIDE_BASES[pattern[index]] + entry for entry, pattern in enumerate(patterns)]
+            for index in range(len(patterns[0]))]
 
 
 def wide_words(number, pids):
@@ -2461,12 +2471,18 @@ def wide_streams(case, start, count, forces):
     for number, pids, tag in ((NET, WIDE_NET_PIDS, TAG_NET), (INS, WIDE_INS_PIDS, TAG_INS)):
         grid = grids[number]
         ticks = {pid: [] for pid in pids[2:]}
+
+        # no data packet at the pins within a packet of a force, where its sending or output PID would
+        # depend on the timing
+        def near(slot):
+            return any(abs(grid.tick(slot) - force) < PACKET_SIZE for _, force in forces)
+
         for out, tick in forces:
             if out == (number == NET):
                 # the latest free slots that end a packet or more ahead of the force
                 slot = (tick - 2 * PACKET_SIZE - grid.first_tick) // PACKET_SIZE
                 for pid in reversed(pids[2:]):
-                    while slot in grid.slots:
+                    while slot in grid.slots or near(slot):
                         slot -= 1
                     grid.place(slot, None)
                     ticks[pid].append(slot)
@@ -2475,9 +2491,11 @@ def wide_streams(case, start, count, forces):
             tick = first + (4 + index) * PACKET_SIZE + index * (WIDE_DATA_SPACING // WIDE_DATA_PIDS)
             while tick < last:
                 slot = grid.free_slot(tick)
+                tick += WIDE_DATA_SPACING
+                if near(slot):
+                    continue
                 grid.place(slot, None)
                 ticks[pid].append(slot)
-                tick += WIDE_DATA_SPACING
         for pid, slots in ticks.items():
             for number_in_stream, slot in enumerate(sorted(slots)):
                 grid.slots[slot] = build_packet(pid, number_in_stream % 16,
@@ -2485,36 +2503,41 @@ def wide_streams(case, start, count, forces):
     return grids, streams
 
 
-def clear_tick(streams, tick):
-    """first tick at or after tick with no video packet of either input at the pins within a packet of it"""
+def clear_tick(streams, tick, coming):
+    """first tick at or after tick with no video packet of either input at the pins within a packet of it,
+    and no audio packet of the input coming on air starting within a quarter of a packet before it or half
+    a packet after it"""
     spans = []
     for number in (NET, INS):
         for unit_tick, _, size in streams[number][0].units:
             spans.append((unit_tick, unit_tick + (size + 1) * PACKET_SIZE))
-    while any(begin < tick + PACKET_SIZE and tick - PACKET_SIZE < end for begin, end in spans):
+    audio = [unit_tick for unit_tick, _, _ in streams[coming][1].units]
+    while any(begin < tick + PACKET_SIZE and tick - PACKET_SIZE < end for begin, end in spans) \
+            or any(-PACKET_SIZE // 4 <= unit_tick - tick < PACKET_SIZE // 2 for unit_tick in audio):
         tick += PACKET_SIZE // 4
     return tick
 
 
 def splice_reswitch_wide(case):
-    sets = wide_pids()
-    configure(case, net_words=wide_words(NET, sets[0]), ins_words=wide_words(INS, sets[0]), vbv=4095,
+    sets = {NET: wide_pids(NET), INS: wide_pids(INS)}
+    configure(case, net_words=wide_words(NET, sets[NET][0]), ins_words=wide_words(INS, sets[INS][0]), vbv=4095,
               delay=WIDE_DELAY, splice=0, cue_pid=None)
     case.settle_removals = False
     enabled = case.ops[-1].tick
     start = case.tick + 300
     first = enabled + microseconds(WIDE_FIRST)
-    last = first + microseconds(WIDE_SPACING * len(sets))
+    last = first + microseconds(WIDE_SPACING * len(sets[NET]))
     count = (last + microseconds(WIDE_TRAFFIC) - start) // PACKET_SIZE
 
     # the forces from the video units, which the streams with the data keep
     _, streams = wide_streams(case, start, count, None)
     events = []
-    for index in range(len(sets)):
-        out_tick = clear_tick(streams, first + microseconds(WIDE_SPACING * index))
+    for index in range(len(sets[NET])):
+        out_tick = clear_tick(streams, first + microseconds(WIDE_SPACING * index), INS)
         events.append((True, out_tick, index))
-        if index + 1 < len(sets):
-            events.append((False, clear_tick(streams, out_tick + microseconds(WIDE_SPACING // 2)), index + 1))
+        if index + 1 < len(sets[NET]):
+            events.append((False, clear_tick(streams, out_tick + microseconds(WIDE_SPACING // 2), NET),
+                           index + 1))
     grids, streams = wide_streams(case, start, count, [(out, tick) for out, tick, _ in events])
     for number in (NET, INS):
         case.add_stream(number, *grids[number].packets())
@@ -2525,7 +2548,7 @@ def splice_reswitch_wide(case):
         swap = index > 0 or not out
         if swap:
             case.wait_until(tick - (WIDE_ENTRIES + 8) * SPI_OP_TICKS)
-            for entry, word in enumerate(wide_words(number, sets[index])):
+            for entry, word in enumerate(wide_words(number, sets[number][index])):
                 case.write(base + entry, word, note="%s: %s standby %d" % (name, ("network", "insertion")[number], entry))
             case.write(model.BANK, 2 if out else 1, note=name + ": standby ready")
         forced_cue(case, out, tick, name + (" with a swap" if swap else ""))
@@ -2557,7 +2580,7 @@ def wide_moves(case, chip, streams):
     last = {NET: {}, INS: {}}
     for out, tick, index in case.events:
         number = NET if out else INS
-        pids = case.pid_sets[index if out else index - 1]
+        pids = case.pid_sets[number][index if out else index - 1]
         switches = [entry for entry in chip.log if entry[1] == "switch" and entry[2] == number and not entry[4]
                     and tick <= entry[0] < tick + microseconds(20)]
         if len(switches) != WIDE_ENTRIES:
