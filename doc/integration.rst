@@ -11,6 +11,9 @@ specification and the registers in the Elbert-TSS interface description.
 Figures come from release run 11 (the routed chip of release 1.8, judged SIGNOFF OPEN by
 ``make signoff`` in run signoff-11 and by the project's own checks in run checks11) and run power-release11
 (load-state power and IR drop on its final netlist), except where a section names another run.
+Release 1.9 (RTL of commit 7116ba8) changes only the output scheduler's splice holds (see
+Start-up and cue sequence below); its layout, release run 12, has not finished, so release run 11 of commit
+1d190dd is the last finished layout, and the release 1.9 mend is not in it.
 
 Pads
 ----
@@ -171,7 +174,13 @@ sticky bit is left.
 On an output PID that both programs use, the coming program's first packets wait until the
 going program's last packets on that PID before the event have left, so the insertion server
 may send ahead. Each output PID waits only for its own going component, also when a map swaps
-at the cue, and the waiting input's later packets wait behind it. Its lookahead holds 168 packets, about 1.2 ms at full
+at the cue, and the waiting input's later packets wait behind it. From release 1.9 this also
+holds when an entry switches off again, after a swap, while the packets of its earlier switch
+are still queued: each input keeps up to 16 such earlier switches at once (specification,
+Splicing). Release 1.8, the chip of release run 11, keeps only the latest switch of each entry,
+so on that chip the host should not let a swapped entry switch off again while the packets
+queued before its earlier switch are still waiting, about the lookahead time (DELAY) after that
+switch. Its lookahead holds 168 packets, about 1.2 ms at full
 rate, so while a going component that has stopped before the event holds its PID until the
 deadline, packets of the waiting input beyond that are dropped and counted in ``DROPS``. A
 short ``DEADLINE`` or ``CTRL.cue_force`` ends such a wait. A deadline reached on either input
@@ -357,7 +366,11 @@ item                        state
 ==========================  ====================================================================
 partial / full core power   63.2% against 55% at slow (estimate), bound 62.1% by the
                             pass-through path
-mutants                     21 of 30 caught (26 needed), 17 of 20 in control logic (run fn15)
+mutants                     22 of 30 caught (26 needed), 16 of 20 in control logic (14 needed)
+                            on the RTL of release 1.9 (run fn18); 21 of 30 and 17 of 20 on
+                            release 1.8 (run fn15)
+release 1.9 layout          release run 12 has not finished; the chip of these notes is release
+                            1.8 (release run 11), without the release 1.9 mend
 gate-level timing checks    Icarus evaluates no setup or hold checks, and each case spends
                             about 40 minutes annotating, because Icarus finds every SDF cell by
                             a linear search of the flat top scope

@@ -141,3 +141,9 @@ release-12a,3b01376,cts,-2.974,-413.5,,,,,,first form of the prior records: the 
 release-12b,38be7af,placed,-0.889,-14.354,-0.597,,,,,prior records through a one-cycle stage: placed (func slow; ideal clocks) -0.889 ns from the writer's commit flag through the queue's next count and a sixteen-way multiplexer into prior_count; stopped
 fn16,7116ba8,rtl,,,,,,,,signoff --only lock design bench coverage mutants on the RTL of commit 7116ba8 with case splice_reswitch: bench 17 of 17 (runs 117 s in all on this machine); coverage passes; mutants open with 20 of 30 and 14 of 20 in control: the draw now holds six mutants in the prior records (27 28 31 over all modules and 96 98 110 in control) and all six survive
 release-12c,7116ba8,route,-0.845,-32.1,-0.499,0,,,,release run 12 from synthesis with the RTL of commit 7116ba8: placed -1.098 ns (func slow; ideal clocks; due[1] behind the head PID compares and prior_count behind the stage ranks); tree stage -0.233 ns slow and +0.032 ns hold (1674 s); global route with no overflow at -0.845 ns (assembler write_data); the repair inside the incremental global route stopped with GRT-0228 (edge usage 65533 against a limit of 3400) in its first setup pass
+fn17,8f365cc,rtl,,,,,,,,signoff --only lock design bench coverage mutants with case splice_reswitch_wide (first form; eight entries of each input move at once): bench passes; mutants open with 21 of 30 and 14 of 20 in control (31 caught; 27 28 96 98 110 survive)
+fn18,e3a9783,rtl,,,,,,,,signoff --only lock design bench coverage mutants with splice_reswitch_wide over thirty out events and each input's own PID pattern: bench passes (runs 128 s in all); mutants open with 22 of 30 and 16 of 20 in control (27 96 110 caught as well; 28 and 98 survive in the prior records); control passes its 14
+rtlchecks12,7116ba8,rtl,,,,,,,,make reset_x sram_select on the RTL of release 1.9: no control output unknown after reset (6 outputs; 2477 samples); no SRAM selected without an access in the workload (301587 cycles)
+bench12,e3a9783,rtl,,,,,,,,make bench on the RTL of release 1.9 with both new cases: all twelve runs pass in 171 s of CPU on this machine (beside the layout run)
+ci-17,e3a9783,ci,,,,,,,,CI (.ci/run with an empty HOME and SIGNOFF_CORES=6) on a clean clone of main at the release 1.9 RTL and bench: 3 groups passed in 1459 s beside the layout run (mutants open at 22 of 30 as listed)
+release-12,7116ba8,eco_placed,-1.174,-36.4,0.080,0,,,,release run 12 (release 1.9) with the flow of commit 53a5384: placed -1.098 ns; tree -0.233 ns; global route repaired -0.218 ns (no overflow); route 4632 s to no violation; first ECO routed -1.627 ns (due[1] behind the head PID compares; 499 endpoints) and repaired -1.174 ns (assembler correct; 97 endpoints) with hold +0.080 ns; not finished at this record (runs/release12.rst)

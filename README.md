@@ -10,6 +10,28 @@ spliced stream on a third TS port. The core runs at 108 MHz with 12 SRAM macros 
 
 ![routed chip: pads, the twelve SRAMs and the routing on Metal2 to TopMetal2](doc/layout.png)
 
+## Release 1.9 (RTL only; not laid out to the end)
+
+Release 1.9 is the RTL of commit 7116ba8. Each switch of a map entry now keeps its output PID
+and its count of packets committed before it until that count runs out, also when the entry
+switches off again, with another output PID after a bank swap, before then: the earlier switch
+moves, one cycle later, to one of 16 prior records of its input. On release 1.8 the second
+switch wrote over the first, so the input's packets from before the first switch waited while
+due, behind the other input's hold, and the two PES streams interleaved on the old PID. Case
+`splice_reswitch` fails on release 1.8 and passes now; case `splice_reswitch_wide` moves the
+records of eight entries of each input through all 16 prior records (`runs/release12.rst`).
+
+Release run 12 lays out release 1.9 from synthesis with the flow of commit 53a5384
+(`runs/release12.rst`). It has not finished: its first ECO stage repaired slow setup only to
+-1.174 ns (97 endpoints), from -1.627 ns routed, where release run 11 reached -0.191 ns. The
+widened head PID compares in front of the output scheduler's due flags set the routed worst
+path; registering those matches is the next step, an RTL change that has not been made. So no layout
+of release 1.9 has been signed off. The last layout that finished and was signed off is release
+run 11 of commit 1d190dd (release 1.8, SIGNOFF OPEN), and the release 1.9 mend is not in it;
+the targets table below is release run 11's. On release 1.9's RTL the sign-off's lock, design,
+bench and coverage checks pass and mutants stay open at 22 of 30 and 16 of 20 in control (run
+fn18), the own reset and SRAM select checks pass (run rtlchecks12), and CI passes (run ci-17).
+
 ## Release 1.8 (not signed off)
 
 Release 1.8 is the RTL of commit feb7ad4. Each splice hold now keeps the output PID that its entry
@@ -61,6 +83,19 @@ and the closing ECO runs of release runs 10b to 10g were the flow's own closing 
 commit 2ef8d12, whose changes the stage still contains.
 
 ### Release notes
+
+What changed for release 1.9, each for a measured reason (its layout, release run 12, has not
+finished):
+
+- RTL (commits 3b01376, 38be7af and 7116ba8): prior records for the earlier switch of an entry
+  that switches off again while it counts. The first form chose the records in the switch's own
+  cycle and read -2.974 ns at the tree stage (run release-12a); the second, through a one-cycle
+  stage, read -0.889 ns placed from the queue count into the records (run release-12b); the
+  third moves the record as it stands (run release-12c: tree stage -0.233 ns).
+- Bench (commits 08129ee and 8f365cc): cases `splice_reswitch` and `splice_reswitch_wide`.
+- Route stage (commit 53a5384): the repair at global route runs on the first global route's
+  parasitics and a second whole global route follows. Inside an incremental global route the
+  router stopped with GRT-0228 (an edge usage of 65533 against 3400) in release run 12.
 
 What changed for release 1.8 (release run 11), each for a measured reason:
 
@@ -220,7 +255,9 @@ Each row of `signoff/pending` gives the figure, the cause and the attempts. In s
 
 - Sign-off: `make signoff` on release run 11 gives SIGNOFF OPEN (run signoff-11), not SIGNOFF
   PASS, because of the two listed misses below (mutants, and partial power in the project's own
-  checks).
+  checks). Release 1.9's layout (release run 12) has not finished, so no sign-off of release 1.9
+  beyond its RTL checks (runs fn18, bench12 and rtlchecks12) has run, and release run 11 does not
+  hold the release 1.9 mend.
 - Partial power 63.2% against 55% at the slow corner (power-release11), from 67.0% in release
   run 10. Its bound with every idle unit at zero is 62.1%, set by the pass-through path (network
   front end, network lookahead SRAMs, output FIFO, output scheduler, output crossing FIFO,
@@ -229,13 +266,28 @@ Each row of `signoff/pending` gives the figure, the cause and the attempts. In s
 - Idle stays within its limit at 14.0% but rose from 12.6% in release run 10: the free
   `core_clk` trunk draws 0.537 mW in every state against 0.445 mW, a difference of the tree that
   release run 11's tree stage built (`runs/power-units-release11.txt`), not of the RTL.
-- Mutants 21 of 30 against 26 (run signoff-11). Nine survivors change no pin. In control logic 17
-  of 20 pass the 14 needed.
+- Mutants on release 1.9's RTL: 22 of 30 against 26, and 16 of 20 in control logic, which passes
+  its 14 (run fn18); release 1.8 gave 21 of 30 and 17 of 20 (runs signoff-11 and fn15). The prior
+  records brought six new mutants into the draw. The bench catches four of them; of the other
+  two, one (98, control) sits in a branch that no legal input is known to reach (a record moved
+  while its switch is still open), and one (28) needs a PID pair that no case sends yet. So the
+  control figure is one below release 1.8's. The older survivors change no pin
+  (`signoff/pending`).
+- Release 1.9's load-state power, IR drop, gate-level cases and own layout checks have not run,
+  since they need its final netlist; the mend must keep partial load at or below release run
+  11's 63.2% of full, which is not yet shown.
+- Each input keeps at most 16 earlier switches counting at once; a 17th is not kept
+  (specification, Splicing), and the assertion `a_prior_record_free` flags it in simulation.
+- The scheduler exempts a head from the other input's hold whenever the head lies inside a
+  count of its own input on its PID, while the reference model exempts it only when that count
+  comes from an event before the hold's, as the specification (Splicing) says. Found by reading
+  the two, not by a run: no case shows a difference, and neither has been changed.
 - A going component that stops before the event's PTS holds its output PID, and the coming
   input's packets behind it, until the deadline or `CTRL.cue_force` (specification,
   Splicing).
-- The testbench's twelve runs take about 51 s of CPU (run fn15), over the 40 s that the
-  sign-off asks for to keep its gatesim and mutants checks short.
+- The testbench's twelve runs take 128 s in the sign-off's bench (run fn18) and 171 s of CPU
+  with `make bench` beside a layout run (run bench12), over the 40 s that the sign-off asks for
+  to keep its gatesim and mutants checks short.
 - The case `deadline_cue` sweeps the cue in steps of two core cycles, so a race window one
   cycle wide could fall between its steps.
 - Not met either: a tree under 5 ns (the latest `core_clk` flop at 6.024 ns at the tree stage
