@@ -2400,7 +2400,8 @@ def reswitch_check(case):
 # alternate between out and return, an out every WIDE_SPACING microseconds and each return half way to
 # the next out. At every return the network's standby bank swaps in, and at every out from the second on
 # the insertion's, each with the output PIDs that WIDE_PATTERNS gives that input for that out event. Each
-# entry's output PID moves between two values, 0x100 or 0x180 plus the entry number, so that up to eight
+# entry's output PID moves between two values, 0x100 or 0x180 plus the entry number (and for entries 1
+# and 7 around one pair of out events, two more that differ only in bit 0), so that up to eight
 # entries of an input switch off again at once with a new PID while the count of their earlier switch
 # still runs, and their earlier switches move to prior records (specification, section Splicing). A count
 # runs for about DELAY, between two and three times the spacing, so at each move the records of the move
@@ -2419,16 +2420,26 @@ WIDE_ENTRIES = 2 + WIDE_DATA_PIDS
 WIDE_NET_PIDS = [NET_VIDEO, NET_AUDIO1] + [0x102 + index for index in range(WIDE_DATA_PIDS)]
 WIDE_INS_PIDS = [SPOT_VIDEO, SPOT_AUDIO] + [0x302 + index for index in range(WIDE_DATA_PIDS)]
 WIDE_CLASSES = [VIDEO, AUDIO] + [DATA] * WIDE_DATA_PIDS
-# by input and entry, the output PID base at each out event: A for 0x100, B for 0x180
+# by input and entry, the output PID at each out event: A for 0x100 and B for 0x180 plus the entry number,
+# C for the even PID 0x1C0 plus twice the entry number and D for the PID one above it, which differs from
+# it only in bit 0. Network entries 1 (out events 7 and 8) and 7 (out events 10 and 11) switch off under C
+# and then, after a swap and within that switch's count, under D (WIDE_PAIRS). The insertion's entry of
+# the same number is on air under C between the two and switches off under C at the return in between,
+# so the network's packets on C from before its switch under C leave after its switch under D while the
+# insertion holds C: they leave ahead of the insertion's only through the exemption of the prior record
+# that the switch under C moves to.
 WIDE_PATTERNS = {
-    NET: ("ABAAABABAABBBBAABAAABAABAABAAA", "ABABBABABABBAABBBABBABBAAAABBA", "BBAAABABBABBAAAABAAABABBAABAAB",
+    NET: ("ABAAABABAABBBBAABAAABAABAABAAA", "ABABBABCDABBAABBBABBABBAAAABBA", "BBAAABABBABBAAAABAAABABBAABAAB",
           "BABAABABBABBAABAABAAABBABBBABB", "ABABBABBAABBAAABBABBABBBAAABBB", "BABABABBAABBABAABABBBABBAABAAB",
-          "ABAAABAABBABBABBBBAABABBAABBAA", "BABBBABBBABABAABBABBABBABBAABB"),
-    INS: ("AABBABAABBABBABBABBAABAABABBAA", "BBAABABBABAAABAABAAABABBBBAAAA", "ABBBBBAABBABBABBABBABBAAAABBAA",
+          "ABAAABAABBABBABBBBAABABBAABBAA", "BABBBABBBACDBAABBABBABBABBAABB"),
+    INS: ("AABBABAABBABBABBABBAABAABABBAA", "BBAABABCABAAABAABAAABABBBBAAAA", "ABBBBBAABBABBABBABBABBAAAABBAA",
           "ABABBABABBABBABBABBBBABBAABBAA", "ABBAABAABBABBBAABAAABABABBAAAA", "BABBBBAABAABBABBABBABABABBABBA",
-          "BABABABBAABAABABABBAABAABAAABA", "ABAABBAAAABAABAABAABBABBABBAAB"),
+          "BABABABBAABAABABABBAABAABAAABA", "ABAABBAAAACAABAABAABBABBABBAAB"),
 }
 WIDE_BASES = {"A": 0x100, "B": 0x180}
+WIDE_EVEN = 0x1C0
+# by network entry, the out event of its switch under C, followed by one under D
+WIDE_PAIRS = {1: 7, 7: 10}
 # DELAY in 90 kHz units, and in microseconds the spacing of the out events, the first out event after the
 # enables and the traffic after the last out event
 WIDE_DELAY = 36
@@ -2443,8 +2454,15 @@ WIDE_MARGIN = 20
 def wide_pids(number):
     """output PIDs of an input's eight entries at each out event"""
     patterns = WIDE_PATTERNS[number]
-    return [[WIDE_BASES[pattern[index]] + entry for entry, pattern in enumerate(patterns)]
+    return [[wide_pid(pattern[index], entry) for entry, pattern in enumerate(patterns)]
             for index in range(len(patterns[0]))]
+
+
+def wide_pid(letter, entry):
+    """output PID of an entry for a letter of WIDE_PATTERNS"""
+    if letter in WIDE_BASES:
+        return WIDE_BASES[letter] + entry
+    return WIDE_EVEN + 2 * entry + (letter == "D")
 
 
 def wide_words(number, pids):
@@ -2648,6 +2666,7 @@ def wide_check(case):
                 position += len(unit)
         if changes > len(case.events):
             raise CaseError("corner %s: a PID changes source %d times" % (timing.name, changes))
+        tails = wide_even_tails(case, chip, streams)
         report = []
         for number, moves in wide_moves(case, chip, streams).items():
             ends = []
@@ -2672,7 +2691,36 @@ def wide_check(case):
             report.append("%s %d moves, %d record and entry pairs" % (("network", "insertion")[number],
                                                                       len(moves), len(pairs)))
     case.notes.append("arrival order on every PID, whole units, at most %d changes of source on a PID, at most "
-                      "%d ticks late; %s" % (changes, late, "; ".join(report)))
+                      "%d ticks late; %s; %s" % (changes, late, "; ".join(report), tails))
+
+
+def wide_even_tails(case, chip, streams):
+    """for each network entry of WIDE_PAIRS: the network's packets on the even PID from before its first
+    switch leave after its second switch, on the PID one above, while the insertion's packets on the even
+    PID from before its return in between are still queued"""
+    report = []
+    for entry, index in WIDE_PAIRS.items():
+        pid = WIDE_EVEN + 2 * entry
+        if (case.pid_sets[NET][index][entry], case.pid_sets[NET][index + 1][entry], case.pid_sets[INS][index][entry]) \
+                != (pid, pid + 1, pid):
+            raise CaseError("network entry %d: no switch under 0x%x and then 0x%x" % (entry, pid, pid + 1))
+        ticks = {}
+        for out, tick, event in case.events:
+            if event in (index, index + 1):
+                number = NET if out else INS
+                ticks[(out, event)] = [item[0] for item in chip.log if item[1] == "switch" and item[2] == number
+                                       and item[3] == entry and not item[4]
+                                       and tick <= item[0] < tick + microseconds(20)][0]
+        first, ret, second = ticks[(True, index)], ticks[(False, index + 1)], ticks[(True, index + 1)]
+        tail = [item.grant for item in streams[pid] if item.packet.source == NET and item.packet.tick < first]
+        held = [item.grant for item in streams[pid] if item.packet.source == INS and item.packet.tick < ret]
+        late = [grant for grant in tail if grant > second]
+        if not late or not held or min(held) < max(tail):
+            raise CaseError("network entry %d: no tail on 0x%x after the switch under 0x%x while the insertion "
+                            "holds it" % (entry, pid, pid + 1))
+        report.append("network entry %d: %d packets on 0x%x leave after its switch under 0x%x, ahead of %d of the "
+                      "insertion" % (entry, len(late), pid, pid + 1, len(held)))
+    return "; ".join(report)
 
 
 def stopped_check(case):
