@@ -366,8 +366,8 @@ item                        state
 ==========================  ====================================================================
 partial / full core power   63.2% against 55% at slow (estimate), bound 62.1% by the
                             pass-through path
-mutants                     22 of 30 caught (26 needed), 16 of 20 in control logic (14 needed)
-                            on the RTL of release 1.9 (run fn18); 21 of 30 and 17 of 20 on
+mutants                     23 of 30 caught (26 needed), 16 of 20 in control logic (14 needed)
+                            on the RTL of release 1.9 (run fn19); 21 of 30 and 17 of 20 on
                             release 1.8 (run fn15)
 release 1.9 layout          release run 12 has not finished; the chip of these notes is release
                             1.8 (release run 11), without the release 1.9 mend

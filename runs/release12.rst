@@ -67,11 +67,14 @@ case                        result                                              
                                                                                         0x100 and 0x101 onto v and v + 0x100,
                                                                                         a forced return that swaps it in,
                                                                                         and a second forced out event
-``splice_reswitch_wide``    passes on release 1.9; written to catch the mutants that    thirteen forced events on eight
-(commit 8f365cc)            the draw now places in the prior records                    spliced entries per input, each
-                                                                                        entry's PID alternating at every
-                                                                                        swap, so that all 16 prior records
-                                                                                        of both inputs are used
+``splice_reswitch_wide``    passes on release 1.9; written to catch the mutants that    30 forced out events and 29 returns
+(commits 8f365cc, e3a9783   the draw now places in the prior records                    on eight spliced entries per input,
+and 4fb18eb)                                                                            each input's PIDs in a pattern of
+                                                                                        its own that changes at every swap,
+                                                                                        so that all 16 prior records of
+                                                                                        both inputs are used, and network
+                                                                                        entries 1 and 7 switch off under an
+                                                                                        even PID and then the next odd one
 ==========================  ==========================================================  ===================================
 
 Both cases check every packet against the model's order and departure window, no loss
@@ -87,7 +90,9 @@ Mutants
 The prior records add logic that the sign-off's draw now reaches: six of the 50 mutants fell in
 them (runs fn16 and fn17), and all six survived the bench of release 1.8. The first form of
 ``splice_reswitch_wide`` caught one (run fn17); its extension, with thirty out events and a PID
-pattern of each input's own, caught three more (run fn18):
+pattern of each input's own, caught three more (run fn18), and a second extension, with network
+entries 1 and 7 switching off under an even PID and then under the next odd one, the fifth (run
+fn19):
 
 ==============  ======================  ============  ============  ================================
 run             bench                   over all      in control    survivors in the prior records
@@ -96,14 +101,14 @@ fn15            release 1.8             21 of 30      17 of 20      none drawn
 fn16            ``splice_reswitch``     20 of 30      14 of 20      27, 28, 31, 96, 98, 110
 fn17            first wide case         21 of 30      14 of 20      27, 28, 96, 98, 110
 fn18            extended wide case      22 of 30      16 of 20      28, 98
+fn19            even and odd PID pair   23 of 30      16 of 20      98
 ==============  ======================  ============  ============  ================================
 
 Mutant 98 keeps network prior record 2 out of its branch for a record moved while its switch
 is still open. An earlier switch stays open only until its packet in flight is written, and
 switching the same entry off again needs a return first, whose arm and bank swap wait for the
 end of that packet, so no legal input is known to reach it (reasoning, not shown by a run).
-Mutant 28 needs network entry 1 to switch off under an even PID and, within that count, under
-the next odd one. The control figure is therefore one below release 1.8's 17 of 20, while it
+The control figure is therefore one below release 1.8's 17 of 20, while it
 passes the 14 that the limit needs.
 
 Layout

@@ -29,8 +29,8 @@ path; registering those matches is the next step, an RTL change that has not bee
 of release 1.9 has been signed off. The last layout that finished and was signed off is release
 run 11 of commit 1d190dd (release 1.8, SIGNOFF OPEN), and the release 1.9 mend is not in it;
 the targets table below is release run 11's. On release 1.9's RTL the sign-off's lock, design,
-bench and coverage checks pass and mutants stay open at 22 of 30 and 16 of 20 in control (run
-fn18), the own reset and SRAM select checks pass (run rtlchecks12), and CI passes (run ci-17).
+bench and coverage checks pass and mutants stay open at 23 of 30 and 16 of 20 in control (run
+fn19), the own reset and SRAM select checks pass (run rtlchecks12), and CI passes (run ci-17).
 
 ## Release 1.8 (not signed off)
 
@@ -92,7 +92,9 @@ finished):
   cycle and read -2.974 ns at the tree stage (run release-12a); the second, through a one-cycle
   stage, read -0.889 ns placed from the queue count into the records (run release-12b); the
   third moves the record as it stands (run release-12c: tree stage -0.233 ns).
-- Bench (commits 08129ee and 8f365cc): cases `splice_reswitch` and `splice_reswitch_wide`.
+- Bench (commits 08129ee, 8f365cc, e3a9783 and 4fb18eb): cases `splice_reswitch` and
+  `splice_reswitch_wide`; the second was extended twice to catch the mutants that the draw
+  places in the prior records (runs fn17 to fn19).
 - Route stage (commit 53a5384): the repair at global route runs on the first global route's
   parasitics and a second whole global route follows. Inside an incremental global route the
   router stopped with GRT-0228 (an edge usage of 65533 against 3400) in release run 12.
@@ -266,13 +268,12 @@ Each row of `signoff/pending` gives the figure, the cause and the attempts. In s
 - Idle stays within its limit at 14.0% but rose from 12.6% in release run 10: the free
   `core_clk` trunk draws 0.537 mW in every state against 0.445 mW, a difference of the tree that
   release run 11's tree stage built (`runs/power-units-release11.txt`), not of the RTL.
-- Mutants on release 1.9's RTL: 22 of 30 against 26, and 16 of 20 in control logic, which passes
-  its 14 (run fn18); release 1.8 gave 21 of 30 and 17 of 20 (runs signoff-11 and fn15). The prior
-  records brought six new mutants into the draw. The bench catches four of them; of the other
-  two, one (98, control) sits in a branch that no legal input is known to reach (a record moved
-  while its switch is still open), and one (28) needs a PID pair that no case sends yet. So the
-  control figure is one below release 1.8's. The older survivors change no pin
-  (`signoff/pending`).
+- Mutants on release 1.9's RTL: 23 of 30 against 26, and 16 of 20 in control logic, which passes
+  its 14 (run fn19); release 1.8 gave 21 of 30 and 17 of 20 (runs signoff-11 and fn15). The prior
+  records brought six new mutants into the draw. The bench catches five of them; the sixth (98,
+  control) sits in a branch that no legal input is known to reach (a record moved while its
+  switch is still open). So the control figure is one below release 1.8's 17. The older
+  survivors change no pin (`signoff/pending`).
 - Release 1.9's load-state power, IR drop, gate-level cases and own layout checks have not run,
   since they need its final netlist; the mend must keep partial load at or below release run
   11's 63.2% of full, which is not yet shown.
