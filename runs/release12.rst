@@ -130,7 +130,9 @@ first ECO, repaired         -1.174 ns       +0.080 ns       ``u_assembler/correc
 
 The stages took 146 s (synthesis), 584 s (placement), 1674 s (tree), 4632 s (route, with its
 second global route and detailed routing to no violation) and 2974 s (first ECO). The global
-route had no overflow.
+route had no overflow. The run was stopped in the stage that routes the first ECO's edits (its
+detailed router at 29,702 violations after the first pass), since it could not reach the end
+and the sign-off in the time left, and its closing stages would start from -1.174 ns.
 
 The routed extraction puts the due flag of the insertion head behind the head PID compares,
 which release 1.9 widened: each head's PID is compared with every entry record, stage flop and

@@ -146,6 +146,6 @@ fn18,e3a9783,rtl,,,,,,,,signoff --only lock design bench coverage mutants with s
 rtlchecks12,7116ba8,rtl,,,,,,,,make reset_x sram_select on the RTL of release 1.9: no control output unknown after reset (6 outputs; 2477 samples); no SRAM selected without an access in the workload (301587 cycles)
 bench12,e3a9783,rtl,,,,,,,,make bench on the RTL of release 1.9 with both new cases: all twelve runs pass in 171 s of CPU on this machine (beside the layout run)
 ci-17,e3a9783,ci,,,,,,,,CI (.ci/run with an empty HOME and SIGNOFF_CORES=6) on a clean clone of main at the release 1.9 RTL and bench: 3 groups passed in 1459 s beside the layout run (mutants open at 22 of 30 as listed)
-release-12,7116ba8,eco_placed,-1.174,-36.4,0.080,0,,,,release run 12 (release 1.9) with the flow of commit 53a5384: placed -1.098 ns; tree -0.233 ns; global route repaired -0.218 ns (no overflow); route 4632 s to no violation; first ECO routed -1.627 ns (due[1] behind the head PID compares; 499 endpoints) and repaired -1.174 ns (assembler correct; 97 endpoints) with hold +0.080 ns; not finished at this record (runs/release12.rst)
-fn19,4fb18eb,rtl,,,,,,,,signoff --only lock design bench coverage mutants with splice_reswitch_wide's second extension (network entries 1 and 7 switch off under an even PID and then the next odd one): bench passes; mutants open with 23 of 30 and 16 of 20 in control (28 caught as well; 98 survives, which no legal input is known to reach); control passes its 14
+release-12,7116ba8,eco_placed,-1.174,-36.4,0.080,0,,,,"release run 12 (release 1.9) with the flow of commit 53a5384: placed -1.098 ns; tree -0.233 ns; global route repaired -0.218 ns (no overflow); route 4632 s to no violation; first ECO routed -1.627 ns (due[1] behind the head PID compares; 499 endpoints) and repaired -1.174 ns (assembler correct; 97 endpoints) with hold +0.080 ns; stopped in the detailed routing of the first ECO's edits, short of the closing stages and the sign-off (runs/release12.rst)"
+fn19,4fb18eb,rtl,,,,,,,,"signoff --only lock design bench coverage mutants with splice_reswitch_wide's second extension (network entries 1 and 7 switch off under an even PID and then the next odd one): bench passes; mutants open with 23 of 30 and 16 of 20 in control (28 caught as well; 98 survives, which no legal input is known to reach); control passes its 14"
 bench13,4fb18eb,rtl,,,,,,,,make bench on the RTL of release 1.9 with the extended cases: all twelve runs pass (beside the layout run)
