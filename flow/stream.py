@@ -1,5 +1,6 @@
-# GDS of the routed chip: the DEF over the kit's cell layouts, with active and poly fill
+# GDS of the routed chip: the DEF over the kit's cell layouts, with active, poly and more metal fill
 # $PYTHON_EXE flow/stream.py CHIP.def OUT.gds
+import multiprocessing
 import os
 import sys
 
@@ -125,6 +126,89 @@ top.fill_region(free, pattern.cell_index(), db.Box(0, 0, int(2.0 / dbu), int(2.0
                 db.Vector(int(2.6 / dbu), 0), db.Vector(0, int(2.6 / dbu)), None)
 filled = (row_fill() - before) * dbu * dbu / 1e6
 print(f"STREAM fill Metal1 {filled:.2f} mm2 in rows of fill cells, {free.area() * dbu * dbu / 1e6:.2f} mm2 free")
+
+# Narrow Metal2, Metal3 and Metal4 fill between the routes
+# The database's fill needs a clear square of 3.2 um, which the routes of the logic seldom leave. On the routed
+# database of release run 13, in the 800 um window from x 400 and y 1200 um (centred at 800, 1600 um, as the deck
+# names it), the Metal3 routes covered 17.6% and that fill 6.0%, and two Metal3 windows of the core's west strip
+# stayed at 23.6 and 24.8% against the 25% of M3Fil.h (run fill-13a). Shapes 1 and 1.5 um wide and up to 5 um long,
+# along each layer's routing direction, go into what is left, 0.5 um from every other shape of the layer and from
+# each other (the kit asks 1 um, 0.42 um and 0.42 um), 1.0 um from TRANS, outside the macros and pads; the same
+# windows then read 27.9 and 29.0% (run fill-13b). Each size is laid on four grids, offset by a quarter of its
+# pitch, each in what the ones before left. The work goes in tiles of 100 um on eight processes; the footprints of
+# one tile stay inside it, so tiles keep the spacing between them too, and the result does not depend on the number
+# of processes.
+blocked = db.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "RM_IHPSG13")):
+        blocked.insert(instance.bbox())
+blocked.merge()
+narrow_space = 0.5
+sizes = ((5.0, 1.5), (3.0, 1.5), (5.0, 1.0), (3.0, 1.0), (2.0, 1.0), (1.0, 1.0))
+offsets = 4
+# A shape's footprint is the shape grown by half the spacing, so footprints that do not overlap keep the spacing.
+half = int(narrow_space / 2 / dbu)
+tile = int(100.0 / dbu)
+reach = int(1.0 / dbu)
+tiles = [db.Box(x, y, min(x + tile, die.right), min(y + tile, die.top))
+         for x in range(die.left, die.right, tile) for y in range(die.bottom, die.top, tile)]
+narrow = {}
+
+
+def narrow_tile(box):
+    """Places of the narrow fill shapes in one tile, as (size, x, y), for the layer in narrow."""
+    number, vertical, patterns = narrow["number"], narrow["vertical"], narrow["patterns"]
+    part = (inside & db.Region(box)) - blocked
+    if part.is_empty():
+        return []
+    near = box.enlarged(reach, reach)
+    shapes = db.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer == number and info.datatype != 22:
+            shapes.insert(db.RecursiveShapeIterator(layout, top, index, near))
+    fill = db.Region(db.RecursiveShapeIterator(layout, top, layer(number, 22), near))
+    transistors = db.Region(db.RecursiveShapeIterator(layout, top, layer(26, 0), near))
+    part -= shapes.sized(int(narrow_space / dbu) - half) + fill.sized(half) + transistors.sized(int(1.0 / dbu) - half)
+    places = []
+    for size, (pattern, footprint) in enumerate(patterns):
+        along = footprint.height() if vertical else footprint.width()
+        across = footprint.width() if vertical else footprint.height()
+        for step in range(offsets):
+            if part.is_empty():
+                return places
+            shift_along, shift_across = along * ((3 * step) % offsets) // offsets, across * step // offsets
+            origin = db.Point(die.left + shift_across, die.bottom + shift_along) if vertical else \
+                db.Point(die.left + shift_along, die.bottom + shift_across)
+            scratch = layout.create_cell("NARROW_SCRATCH")
+            left, untouched = db.Region(), db.Region()
+            scratch.fill_region(part, pattern, footprint, origin, left, db.Vector(), untouched)
+            places += [(size, instance.trans.disp.x, instance.trans.disp.y) for instance in scratch.each_inst()]
+            scratch.delete()
+            # The parts left by the filled polygons and the polygons that took no shape at all
+            part = left + untouched
+    return places
+
+
+for number, name, vertical in ((10, "Metal2", True), (30, "Metal3", False), (50, "Metal4", True)):
+    before = db.Region(top.begin_shapes_rec(layer(number, 22))).area()
+    patterns = []
+    for length, width in sizes:
+        width_x, width_y = (width, length) if vertical else (length, width)
+        pattern = layout.create_cell(f"FILL_{name}Narrow{length:.0f}x{width:.1f}")
+        pattern.shapes(layer(number, 22)).insert(db.Box(half, half, half + int(width_x / dbu), half + int(width_y / dbu)))
+        patterns.append((pattern.cell_index(), db.Box(0, 0, int(width_x / dbu) + 2 * half, int(width_y / dbu) + 2 * half)))
+    narrow.update(number=number, vertical=vertical, patterns=patterns)
+    with multiprocessing.get_context("fork").Pool(8) as pool:
+        results = pool.map(narrow_tile, tiles, chunksize=4)
+    count = 0
+    for places in results:
+        for size, x, y in places:
+            top.insert(db.CellInstArray(patterns[size][0], db.Trans(db.Vector(x, y))))
+        count += len(places)
+    after = db.Region(top.begin_shapes_rec(layer(number, 22))).area()
+    print(f"STREAM fill {name} narrow {count} shapes, {(after - before) * dbu * dbu / 1e6:.2f} mm2 added to "
+          f"{before * dbu * dbu / 1e6:.2f} mm2")
 
 layout.write(gds_file)
 print(f"STREAM wrote {gds_file}")
