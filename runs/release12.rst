@@ -143,3 +143,7 @@ from -1.627 ns to above -1.174 ns, and left the assembler's straddle correction 
 release 1.9 that can close needs the hold and tail matches registered, one cycle after the head
 PID is taken, with the stamp fetch waiting one cycle more before the due flag is trusted; that
 is an RTL change, and it has not been made.
+
+Release run 13 later ran the same flow to the end and its closing stages repaired that setup on
+the flow's own estimate (``runs/release13.rst``); registering the matches has not been needed to
+reach the final GDS, and whether the final database meets setup is for the sign-off to judge.

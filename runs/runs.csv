@@ -149,3 +149,7 @@ ci-17,e3a9783,ci,,,,,,,,CI (.ci/run with an empty HOME and SIGNOFF_CORES=6) on a
 release-12,7116ba8,eco_placed,-1.174,-36.4,0.080,0,,,,"release run 12 (release 1.9) with the flow of commit 53a5384: placed -1.098 ns; tree -0.233 ns; global route repaired -0.218 ns (no overflow); route 4632 s to no violation; first ECO routed -1.627 ns (due[1] behind the head PID compares; 499 endpoints) and repaired -1.174 ns (assembler correct; 97 endpoints) with hold +0.080 ns; stopped in the detailed routing of the first ECO's edits, short of the closing stages and the sign-off (runs/release12.rst)"
 fn19,4fb18eb,rtl,,,,,,,,"signoff --only lock design bench coverage mutants with splice_reswitch_wide's second extension (network entries 1 and 7 switch off under an even PID and then the next odd one): bench passes; mutants open with 23 of 30 and 16 of 20 in control (28 caught as well; 98 survives, which no legal input is known to reach); control passes its 14"
 bench13,4fb18eb,rtl,,,,,,,,make bench on the RTL of release 1.9 with the extended cases: all twelve runs pass (beside the layout run)
+release-13,ac3ad30,final,,,,0,,,2842.56,"release run 13 (release 1.9, RTL 7116ba8) with the flow of commit 53a5384 from synthesis in an empty build folder: the same figures as release run 12 up to the first ECO (repaired -1.174 ns); ECO round 1 routed -1.377 ns; closing rounds routed -1.482, -0.319 and -0.043 ns, the third repaired to 0.000 ns with hold +0.085 ns on the flow's estimate; final stage with the narrow metal fill of commit 19fc4e5 (1602 s); about 14,800 s in all (runs/release13.rst)"
+fill-13a,ac3ad30,route,,,,,,,2842.56,"trial: the final stage's density_fill and stream.py of commit ac3ad30 on release run 13's route.odb; lowest Metal3 800 um windows 23.56% (centre 800, 1600 um) and 24.80% (centre 800, 2000 um), with Metal3 routes 17.6% and fill 6.0% of the first; lowest Metal2 26.46% and Metal4 28.38% in the same first window"
+fill-13b,19fc4e5,route,,,,,,,2842.56,trial: as fill-13a with the narrow Metal2 to Metal4 fill of stream.py; the two Metal3 windows 27.86% and 28.99%; the kit's run_drc.py --density_only (1678 s) and --table=metalnfiller (242 s) on the trial GDS found no violation
+den-13,19fc4e5,final,,,,,,,2842.56,"the kit's run_drc.py --density_only (4 threads) on release run 13's final GDS: no violation in 2027 s; global Metal1 to Metal5 44.32, 46.07, 48.04, 51.19 and 42.13%; the Metal3 windows centred at (800, 1600) and (800, 2000) um read 27.86% and 28.89% on a scratch reading of the same GDS"

@@ -10,7 +10,7 @@ spliced stream on a third TS port. The core runs at 108 MHz with 12 SRAM macros 
 
 ![routed chip: pads, the twelve SRAMs and the routing on Metal2 to TopMetal2](doc/layout.png)
 
-## Release 1.9 (RTL only; not laid out to the end)
+## Release 1.9 (laid out; sign-off not run to the end)
 
 Release 1.9 is the RTL of commit 7116ba8. Each switch of a map entry now keeps its output PID
 and its count of packets committed before it until that count runs out, also when the entry
@@ -21,16 +21,26 @@ due, behind the other input's hold, and the two PES streams interleaved on the o
 `splice_reswitch` fails on release 1.8 and passes now; case `splice_reswitch_wide` moves the
 records of eight entries of each input through all 16 prior records (`runs/release12.rst`).
 
-Release run 12 lays out release 1.9 from synthesis with the flow of commit 53a5384
-(`runs/release12.rst`). It has not finished: its first ECO stage repaired slow setup only to
--1.174 ns (97 endpoints), from -1.627 ns routed, where release run 11 reached -0.191 ns. The
-widened head PID compares in front of the output scheduler's due flags set the routed worst
-path; registering those matches is the next step, an RTL change that has not been made. So no layout
-of release 1.9 has been signed off. The last layout that finished and was signed off is release
-run 11 of commit 1d190dd (release 1.8, SIGNOFF OPEN), and the release 1.9 mend is not in it;
-the targets table below is release run 11's. On release 1.9's RTL the sign-off's lock, design,
-bench and coverage checks pass and mutants stay open at 23 of 30 and 16 of 20 in control (run
-fn19), the own reset and SRAM select checks pass (run rtlchecks12), and CI passes (run ci-17).
+Release run 12 started the layout with the flow of commit 53a5384 and was stopped in its first
+ECO stage (`runs/release12.rst`). Release run 13 ran the same flow from synthesis to the final
+GDS in an empty build folder, with the same figures at every step that both reached
+(`runs/release13.rst`): the first ECO repaired slow setup to -1.174 ns, and the closing ECO's
+third round routed at -0.043 ns and repaired to 0.000 ns on the flow's own estimate. The routed
+slack of the final database is the sign-off's to judge, and that check has not run on it.
+
+The fill of that flow left two 800 um Metal3 windows of the core's west strip below the 25% of
+the kit's density rule M3Fil.h, centred at (800, 1600) and (800, 2000) um: 23.56% and 24.80% on a
+trial fill of the routed database (run fill-13a). The final stage now adds a narrow metal fill on
+Metal2 to Metal4 between the routes (commit 19fc4e5), and the same windows read 27.86% and 28.99%
+(run fill-13b). On release run 13's final GDS the kit's density deck finds no violation (run
+den-13); the sign-off's drc and lvs were started on it and have not finished (runs drc13 and
+lvs13).
+
+So no layout of release 1.9 has been signed off. The last layout that was signed off is release
+run 11 of commit 1d190dd (release 1.8, SIGNOFF OPEN), and the release 1.9 mend is not in it; the
+targets table below is release run 11's. On release 1.9's RTL the sign-off's lock, design, bench
+and coverage checks pass and mutants stay open at 23 of 30 and 16 of 20 in control (run fn19),
+the own reset and SRAM select checks pass (run rtlchecks12), and CI passes (run ci-17).
 
 ## Release 1.8 (not signed off)
 
@@ -84,8 +94,8 @@ commit 2ef8d12, whose changes the stage still contains.
 
 ### Release notes
 
-What changed for release 1.9, each for a measured reason (its layout, release run 12, has not
-finished):
+What changed for release 1.9, each for a measured reason (its layout is release run 13, which
+has not been signed off):
 
 - RTL (commits 3b01376, 38be7af and 7116ba8): prior records for the earlier switch of an entry
   that switches off again while it counts. The first form chose the records in the switch's own
@@ -98,6 +108,11 @@ finished):
 - Route stage (commit 53a5384): the repair at global route runs on the first global route's
   parasitics and a second whole global route follows. Inside an incremental global route the
   router stopped with GRT-0228 (an edge usage of 65533 against 3400) in release run 12.
+- Final stage (commit 19fc4e5): narrow Metal2, Metal3 and Metal4 fill in the GDS, 1 and 1.5 um
+  wide and up to 5 um long, 0.5 um from other metal, where the database's fill finds no clear
+  3.2 um square. Two Metal3 windows of the core's west strip read 23.56% and 24.80% against the
+  25% of M3Fil.h without it and 27.86% and 28.99% with it (runs fill-13a and fill-13b). The
+  stage took 1602 s in release run 13.
 
 What changed for release 1.8 (release run 11), each for a measured reason:
 
@@ -257,9 +272,12 @@ Each row of `signoff/pending` gives the figure, the cause and the attempts. In s
 
 - Sign-off: `make signoff` on release run 11 gives SIGNOFF OPEN (run signoff-11), not SIGNOFF
   PASS, because of the two listed misses below (mutants, and partial power in the project's own
-  checks). Release 1.9's layout (release run 12) has not finished, so no sign-off of release 1.9
-  beyond its RTL checks (runs fn18, bench12 and rtlchecks12) has run, and release run 11 does not
-  hold the release 1.9 mend.
+  checks). Release 1.9's layout (release run 13) reached the final GDS, but of its sign-off only
+  drc and lvs have been started (runs drc13 and lvs13, not finished), beside the kit's density
+  deck, which passes (run den-13). Release run 11 does not hold the release 1.9 mend.
+- The narrow metal fill stands 0.5 um from signal wires and the database's fill 0.6 um, and
+  neither is in the parasitics that the flow and the sign-off extract, so the coupling of the fill
+  to the routes is in no timing figure.
 - Partial power 63.2% against 55% at the slow corner (power-release11), from 67.0% in release
   run 10. Its bound with every idle unit at zero is 62.1%, set by the pass-through path (network
   front end, network lookahead SRAMs, output FIFO, output scheduler, output crossing FIFO,
