@@ -100,10 +100,13 @@ the kit's density deck alone (``run_drc.py        no violation, 2027 s; global M
                                                   (the latter by a scratch reading of the same
                                                   windows, not by the deck, which prints failing
                                                   windows only)
-``signoff run --only drc`` (-j 10)                started at 08:00 UTC beside the next run; not       drc13
-                                                  finished when this record was written
-``signoff run --only lvs`` (-j 4)                 started at 08:03 UTC; not finished when this        lvs13
-                                                  record was written
+``signoff run --only drc`` (-j 10)                started at 08:00 UTC; not finished when this        drc13
+                                                  record was written. At 09:07 UTC the reports of
+                                                  its finished decks held no marker: density
+                                                  (M3Fil.h among its rules), front, wells and
+                                                  extra1 to extra5; back and extra0 were running
+``signoff run --only lvs`` (-j 4)                 PASS: lvs 26 of 26 items, 3651 s (SIGNOFF PARTIAL,  lvs13
+                                                  as ``--only`` gives)
 ================================================  ==================================================  ========
 
 Nothing else of ``make signoff`` has run on release run 13: not the sign-off's other checks

@@ -153,3 +153,4 @@ release-13,ac3ad30,final,,,,0,,,2842.56,"release run 13 (release 1.9, RTL 7116ba
 fill-13a,ac3ad30,route,,,,,,,2842.56,"trial: the final stage's density_fill and stream.py of commit ac3ad30 on release run 13's route.odb; lowest Metal3 800 um windows 23.56% (centre 800, 1600 um) and 24.80% (centre 800, 2000 um), with Metal3 routes 17.6% and fill 6.0% of the first; lowest Metal2 26.46% and Metal4 28.38% in the same first window"
 fill-13b,19fc4e5,route,,,,,,,2842.56,trial: as fill-13a with the narrow Metal2 to Metal4 fill of stream.py; the two Metal3 windows 27.86% and 28.99%; the kit's run_drc.py --density_only (1678 s) and --table=metalnfiller (242 s) on the trial GDS found no violation
 den-13,19fc4e5,final,,,,,,,2842.56,"the kit's run_drc.py --density_only (4 threads) on release run 13's final GDS: no violation in 2027 s; global Metal1 to Metal5 44.32, 46.07, 48.04, 51.19 and 42.13%; the Metal3 windows centred at (800, 1600) and (800, 2000) um read 27.86% and 28.89% on a scratch reading of the same GDS"
+lvs13,19fc4e5,final,,,,,,,2842.56,signoff run --only lvs -j 4 on release run 13's final database and GDS (with the narrow fill): lvs passes 26 of 26 items in 3651 s; SIGNOFF PARTIAL as --only gives
