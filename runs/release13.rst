@@ -100,11 +100,9 @@ the kit's density deck alone (``run_drc.py        no violation, 2027 s; global M
                                                   (the latter by a scratch reading of the same
                                                   windows, not by the deck, which prints failing
                                                   windows only)
-``signoff run --only drc`` (-j 10)                started at 08:00 UTC; not finished when this        drc13
-                                                  record was written. At 09:07 UTC the reports of
-                                                  its finished decks held no marker: density
-                                                  (M3Fil.h among its rules), front, wells and
-                                                  extra1 to extra5; back and extra0 were running
+``signoff run --only drc`` (-j 10)                PASS: drc 3 of 3 items, 7544 s, with the density   drc13
+                                                  deck (M3Fil.h among its rules) and the extra
+                                                  rules (SIGNOFF PARTIAL, as ``--only`` gives)
 ``signoff run --only lvs`` (-j 4)                 PASS: lvs 26 of 26 items, 3651 s (SIGNOFF PARTIAL,  lvs13
                                                   as ``--only`` gives)
 ================================================  ==================================================  ========

@@ -154,3 +154,4 @@ fill-13a,ac3ad30,route,,,,,,,2842.56,"trial: the final stage's density_fill and 
 fill-13b,19fc4e5,route,,,,,,,2842.56,trial: as fill-13a with the narrow Metal2 to Metal4 fill of stream.py; the two Metal3 windows 27.86% and 28.99%; the kit's run_drc.py --density_only (1678 s) and --table=metalnfiller (242 s) on the trial GDS found no violation
 den-13,19fc4e5,final,,,,,,,2842.56,"the kit's run_drc.py --density_only (4 threads) on release run 13's final GDS: no violation in 2027 s; global Metal1 to Metal5 44.32, 46.07, 48.04, 51.19 and 42.13%; the Metal3 windows centred at (800, 1600) and (800, 2000) um read 27.86% and 28.89% on a scratch reading of the same GDS"
 lvs13,19fc4e5,final,,,,,,,2842.56,signoff run --only lvs -j 4 on release run 13's final database and GDS (with the narrow fill): lvs passes 26 of 26 items in 3651 s; SIGNOFF PARTIAL as --only gives
+drc13,19fc4e5,final,,,,,0,,2842.56,"signoff run --only drc -j 10 on release run 13's final GDS with the narrow fill: drc passes 3 of 3 items in 7544 s, with the density deck (M3Fil.h) and the extra rules; SIGNOFF PARTIAL as --only gives"

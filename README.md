@@ -33,8 +33,8 @@ the kit's density rule M3Fil.h, centred at (800, 1600) and (800, 2000) um: 23.56
 trial fill of the routed database (run fill-13a). The final stage now adds a narrow metal fill on
 Metal2 to Metal4 between the routes (commit 19fc4e5), and the same windows read 27.86% and 28.99%
 (run fill-13b). On release run 13's final GDS the kit's density deck finds no violation (run
-den-13), the sign-off's lvs passes 26 of 26 (run lvs13), and the sign-off's drc had not finished
-when this was written (run drc13; its density deck, with M3Fil.h, had reported no marker).
+den-13), and the sign-off's drc passes 3 of 3, with the density deck and the extra rules (run
+drc13), as does its lvs, 26 of 26 (run lvs13).
 
 So no layout of release 1.9 has been signed off. The last layout that was signed off is release
 run 11 of commit 1d190dd (release 1.8, SIGNOFF OPEN), and the release 1.9 mend is not in it; the
@@ -273,8 +273,8 @@ Each row of `signoff/pending` gives the figure, the cause and the attempts. In s
 - Sign-off: `make signoff` on release run 11 gives SIGNOFF OPEN (run signoff-11), not SIGNOFF
   PASS, because of the two listed misses below (mutants, and partial power in the project's own
   checks). Release 1.9's layout (release run 13) reached the final GDS, but of its sign-off only
-  lvs has run to the end (26 of 26, run lvs13) and drc had not finished (run drc13), beside the
-  kit's density deck, which passes (run den-13). Release run 11 does not hold the release 1.9
+  drc (3 of 3, run drc13) and lvs (26 of 26, run lvs13) have run, each on its own, and both pass;
+  the rest of `make signoff` has not run on it. Release run 11 does not hold the release 1.9
   mend.
 - The narrow metal fill stands 0.5 um from signal wires and the database's fill 0.6 um, and
   neither is in the parasitics that the flow and the sign-off extract, so the coupling of the fill
