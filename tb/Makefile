@@ -5,10 +5,13 @@ BUILD := $(PROJECT)/build/bench
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 THREADS := 4
 # a run named first+second+third plays the later cases after the first in one simulation (+next)
+# The first twelve runs are the sign-off's bench (design.json). The last, splice_reswitch_burst, fails on
+# the RTL of release 1.9 and is listed in the README; the sign-off's bench leaves it out, since a failing
+# run stops its coverage and mutants checks from measuring anything (run fn20).
 TESTS := workload passthrough+splice_return_behind+splice_reswitch idle+pcr_pauses+gap_change+output_stop+deadline_cue cue_stream+splice_lead+splice_swap \
 	cue_register+output_hold pacing+partial_cue pes_layouts+splice_order+splice_return resets+port_reset \
 	spi+input_reenable+duplicates+return_stopped+out_stopped bist+bist_busy+splice_reswitch_wide errors+enable_toggle \
-	timebase+insertion_timebase+pacer_discontinuity+splice_return_ahead
+	timebase+insertion_timebase+pacer_discontinuity+splice_return_ahead splice_reswitch_burst
 PERIOD_NS := 9.259
 
 KIT_MODELS := \

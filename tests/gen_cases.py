@@ -2395,6 +2395,161 @@ def reswitch_check(case):
                       "source per event on 0x100 and 0x101, at most %d ticks late" % late)
 
 
+# Six forced out events within about half a millisecond, each but the last followed by a forced return
+# at which the network's standby bank swaps in, on the programs of splice_reswitch and a DELAY of 1 ms.
+# The network's map has its video, audio and data on 0x100 to 0x102 (entries 0 to 2), the cue PID on
+# entry 5 with splice clear, and on entries 3, 4, 6 and 7 four data components that the program lists
+# but does not send (0x110 to 0x113, no packets), with splice set. The bank loaded in the break of out
+# event k maps those four onto 0x400 + 0x10 k to 0x403 + 0x10 k, and for k = 5 also the video and audio
+# onto v and v + 0x100. From the second out event on, entries 3, 4, 6 and 7 therefore switch off again
+# with a new output PID while the count of their switch at the previous out event still runs, and at
+# the sixth entries 0 and 1 do so too, with the counts of 0x100 and 0x101 running: 22 earlier switches
+# of the network then count at once (specification, section Splicing). The rules are those of that
+# section: the network's packets from before the first out event leave as they fall due, ahead of the
+# insertion's on 0x100 and 0x101, and every output PID changes source at most once at each event.
+# Every cue has S far ahead, so that only CTRL.cue_force ends each event, and no force falls inside a
+# video unit of either input, so that no unit is cut.
+BURST_EVENTS = 6
+BURST_VIDEO = 0x6B3
+BURST_SWAP_EVENT = 5
+BURST_UNSENT = [(3, 0x110), (4, 0x111), (6, 0x112), (7, 0x113)]
+# microseconds from the enables to the first out event, from a force to the state read, from the state
+# read after a return to the next out event's cue, and from the last out event to the end of the traffic
+BURST_FIRST = 1500
+BURST_READ = 15
+BURST_PAUSE = 30
+BURST_TRAFFIC = 600
+
+
+def burst_words(event, video=NET_VIDEO):
+    """the network bank for the switches of out event event (1 to 6)"""
+    words = (ALIGNED_NET_WORDS if video == NET_VIDEO else reswitch_words(video)) + [0] * 5
+    words[CUE_ENTRY] = RESWITCH_NET_WORDS[CUE_ENTRY]
+    for number, (entry, in_pid) in enumerate(BURST_UNSENT):
+        words[entry] = entry_word(in_pid, 0x400 + 0x10 * (event - 1) + number, DATA, splice=True, program=0)
+    return words
+
+
+def splice_reswitch_burst(case):
+    configure(case, net_words=burst_words(1), ins_words=ALIGNED_INS_WORDS, vbv=4095, delay=90, splice=0)
+    case.settle_removals = False
+    enabled = case.ops[-1].tick
+    start = case.tick + 300
+
+    # the forces on streams longer than needed, whose unit ticks the final streams keep
+    longest = microseconds(BURST_FIRST + 150 * BURST_EVENTS + BURST_TRAFFIC + 200) // PACKET_SIZE
+    _, streams = reswitch_streams(case, start, longest)
+    events = []
+    nominal = enabled + microseconds(BURST_FIRST)
+    for event in range(1, BURST_EVENTS + 1):
+        out_tick = clear_tick(streams, nominal, INS)
+        events.append((True, out_tick, event))
+        if event == BURST_EVENTS:
+            break
+        # the state read, nine standby writes and the return cue's three writes come first
+        back_tick = clear_tick(streams, out_tick + microseconds(BURST_READ) + 13 * SPI_OP_TICKS, NET)
+        events.append((False, back_tick, event))
+        nominal = back_tick + microseconds(BURST_READ) + SPI_OP_TICKS + microseconds(BURST_PAUSE) \
+            + 3 * SPI_OP_TICKS
+    count = (events[-1][1] + microseconds(BURST_TRAFFIC) - start) // PACKET_SIZE
+    grids, streams = reswitch_streams(case, start, count)
+    for number in (NET, INS):
+        case.add_stream(number, *grids[number].packets())
+
+    for out, tick, event in events:
+        name = "%s %d" % ("out" if out else "return", event)
+        forced_cue(case, out, tick, name + (": out cue" if out else ": return cue with network swap"))
+        case.read(model.STATUS, mask=(1 << model.FORCED) | (0x203 if out else 0x403), exact=True,
+                  at=tick + microseconds(BURST_READ), note=name + (": break" if out else ": idle"))
+        if out and event < BURST_EVENTS:
+            video = BURST_VIDEO if event == BURST_SWAP_EVENT else NET_VIDEO
+            for entry, word in enumerate(burst_words(event + 1, video)):
+                case.write(model.NET_MAP + entry, word, note="%s: network standby %d" % (name, entry))
+            case.write(model.BANK, 1, note=name + ": network standby ready")
+    case.events = events
+    case.splices = len(events)
+    case.lossless = True
+    case.notes.append("forces at %s us" % ", ".join("%d" % ((tick - enabled) // 27) for _, tick, _ in events))
+    end_of_run(case, grids[NET].tick(count) + 200)
+
+
+def burst_counting(case, chip, streams):
+    """the network's earlier switches whose count still runs when an entry switches off again with another
+    output PID, at each out event: (tick, number of such switches counting then, the latest tick at which
+    one of their counts runs out), from the model's switches, falls and grants"""
+    grants = sorted(item.grant for items in streams.values() for item in items if item.packet.source == NET)
+    falls = [entry for entry in chip.log if entry[1] == "fall" and entry[2] == NET]
+    last = {}
+    moved = []
+    report = []
+    for out, tick, event in case.events:
+        if not out:
+            continue
+        video = BURST_VIDEO if event == BURST_SWAP_EVENT + 1 else NET_VIDEO
+        words = burst_words(event, video)
+        switches = [entry for entry in chip.log if entry[1] == "switch" and entry[2] == NET and not entry[4]
+                    and tick <= entry[0] < tick + microseconds(BURST_READ)]
+        spliced = [index for index, word in enumerate(words) if model.Entry(word).splice]
+        if sorted(entry[3] for entry in switches) != spliced:
+            raise CaseError("out event %d: network switches %s" % (event, [entry[3] for entry in switches]))
+        now = switches[0][0]
+        queued = [entry[4] for entry in falls if now <= entry[0] < now + 40]
+        if sorted(entry[3] for entry in falls if now <= entry[0] < now + 40) \
+                != sorted(model.Entry(words[index]).out_pid for index in spliced):
+            raise CaseError("out event %d: the network's output PIDs are not those of its bank" % event)
+        if len(queued) != len(spliced):
+            raise CaseError("out event %d: %d counts of the network" % (event, len(queued)))
+        after = [grant for grant in grants if grant > now]
+        end = after[queued[0] - 1] if queued[0] else now
+        for entry in spliced:
+            pid = model.Entry(words[entry]).out_pid
+            earlier = last.get(entry)
+            if earlier is not None and earlier[0] != pid and earlier[1] > now:
+                moved.append(earlier[1])
+            last[entry] = (pid, end)
+        counting = [ending for ending in moved if ending > now]
+        report.append((now, len(counting), max(counting) if counting else now))
+    return report
+
+
+def burst_check(case):
+    """in every corner, with no drop and no packet left behind or late: the network's packets on 0x100 and
+    0x101 from before the first out event all leave ahead of the insertion's first packet on that PID,
+    each output PID changes source at most once at each event, and at the sixth out event 22 earlier
+    switches of the network count at once"""
+    first_out = case.events[0][1]
+    for timing, chip, streams in case.results:
+        if any(chip.drops):
+            raise CaseError("corner %s: DROPS %s" % (timing.name, chip.drops))
+        if any(item.grant is None or item.lost for items in streams.values() for item in items):
+            raise CaseError("corner %s: a packet never leaves" % timing.name)
+        late = max(item.grant - item.due for items in streams.values() for item in items)
+        if late > 2 * SLOT_MARGIN:
+            raise CaseError("corner %s: a packet leaves %d ticks after it is due" % (timing.name, late))
+        for out_pid in (NET_VIDEO, NET_AUDIO1):
+            tail = [item.grant for item in streams[out_pid] if item.packet.source == NET and item.packet.tick < first_out]
+            coming = [item.grant for item in streams[out_pid] if item.packet.source == INS]
+            if not tail or not coming or max(tail) > min(coming):
+                raise CaseError("corner %s: PID 0x%x sends an insertion packet ahead of the network's tail"
+                                % (timing.name, out_pid))
+        changes = 0
+        for out_pid, items in streams.items():
+            sources = [item.packet.source for item in sorted(items, key=lambda item: item.grant)]
+            changes = max(changes, sum(1 for first, second in zip(sources, sources[1:]) if first != second))
+        if changes > len(case.events):
+            raise CaseError("corner %s: a PID changes source %d times at %d events"
+                            % (timing.name, changes, len(case.events)))
+        counting = burst_counting(case, chip, streams)
+        if [number for _, number, _ in counting] != [0, 4, 8, 12, 16, 22]:
+            raise CaseError("corner %s: earlier switches counting at the out events: %s"
+                            % (timing.name, [number for _, number, _ in counting]))
+        now, _, ending = counting[-1]
+    case.notes.append("network tail ahead of the insertion on 0x100 and 0x101, at most %d changes of source on a "
+                      "PID, at most %d ticks late; earlier switches counting at the out events: %s, the last of "
+                      "them until %d us after the sixth" % (changes, late, ", ".join(str(number) for _, number, _
+                                                                                     in counting), (ending - now) // 27))
+
+
 # Spliced programs of eight components on both inputs, video, audio and six data PIDs, the insertion's
 # mapped onto the same output PIDs, and a DELAY that keeps 400 us of each input queued. Forced events
 # alternate between out and return, an out every WIDE_SPACING microseconds and each return half way to
@@ -2919,6 +3074,7 @@ CASES = {
     "deadline_cue": (deadline_cue, 43),
     "splice_reswitch": (splice_reswitch, 44),
     "splice_reswitch_wide": (splice_reswitch_wide, 45),
+    "splice_reswitch_burst": (splice_reswitch_burst, 46),
 }
 
 
@@ -2949,6 +3105,8 @@ def main(arguments):
             reswitch_check(case)
         if name == "splice_reswitch_wide":
             wide_check(case)
+        if name == "splice_reswitch_burst":
+            burst_check(case)
         write_case(case)
         summary(case)
 
