@@ -12,8 +12,9 @@ Figures come from release run 11 (the routed chip of release 1.8, judged SIGNOFF
 ``make signoff`` in run signoff-11 and by the project's own checks in run checks11) and run power-release11
 (load-state power and IR drop on its final netlist), except where a section names another run.
 Release 1.9 (RTL of commit 7116ba8) changes only the output scheduler's splice holds (see
-Start-up and cue sequence below); its layout, release run 12, has not finished, so release run 11 of commit
-1d190dd is the last finished layout, and the release 1.9 mend is not in it.
+Start-up and cue sequence below). Its layout, release run 13 of commit a96eefe, reached the final
+GDS, on which the sign-off's drc and lvs pass and nothing else has run, so release run 11 of commit
+1d190dd is the last layout that was signed off (SIGNOFF OPEN), and the release 1.9 mend is not in it.
 
 Pads
 ----
@@ -177,7 +178,12 @@ may send ahead. Each output PID waits only for its own going component, also whe
 at the cue, and the waiting input's later packets wait behind it. From release 1.9 this also
 holds when an entry switches off again, after a swap, while the packets of its earlier switch
 are still queued: each input keeps up to 16 such earlier switches at once (specification,
-Splicing). Release 1.8, the chip of release run 11, keeps only the latest switch of each entry,
+Splicing). A 17th is not kept, and then the input's due packets can wait behind the other
+input's hold and the two inputs' packets can interleave on the old output PID. Each out event
+that follows a return with a swap onto new output PIDs takes one for each spliced entry whose
+``out_pid`` changed, and each counts for about DELAY, so the host should let at most 16 entries
+of an input switch off again under a new ``out_pid`` within DELAY. That is a known fault of
+release 1.9, not a rule of the specification. Release 1.8, the chip of release run 11, keeps only the latest switch of each entry,
 so on that chip the host should not let a swapped entry switch off again while the packets
 queued before its earlier switch are still waiting, about the lookahead time (DELAY) after that
 switch. Its lookahead holds 168 packets, about 1.2 ms at full

@@ -227,8 +227,12 @@ entry switches off again before then with another ``out_pid`` (after a swap betw
 input's events): the earlier switch then moves, one core cycle later, to one of 16 prior records
 of its input, while the new switch holds and counts from a one-cycle stage. A switch
 with the ``out_pid`` that the entry already holds renews the count, which covers the earlier one.
-At most 16 such earlier switches of one input can count at once; a 17th is not kept, which
-takes 17 entries switching off again with new ``out_pid`` values within one count.
+At most 16 such earlier switches of one input can count at once; a 17th is not kept, and its
+hold and its tail exemption are lost. Legal input can need more: each out event that follows
+a return with a swap onto new output PIDs takes one for each spliced entry whose ``out_pid``
+changed, and each counts for about ``DELAY``, so events of that kind faster than ``DELAY``
+run out of them (the testbench case ``splice_reswitch_burst`` needs 22 at its sixth out
+event). This is a known fault of the design and breaks the rules above for such input.
 The packets behind a held packet wait with it, since each input's packets leave in arrival
 order, and packets ahead of it are not held. Each output PID waits only for the going
 component on that PID, so when the two inputs are aligned on every output PID, nothing waits

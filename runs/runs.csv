@@ -155,3 +155,7 @@ fill-13b,19fc4e5,route,,,,,,,2842.56,trial: as fill-13a with the narrow Metal2 t
 den-13,19fc4e5,final,,,,,,,2842.56,"the kit's run_drc.py --density_only (4 threads) on release run 13's final GDS: no violation in 2027 s; global Metal1 to Metal5 44.32, 46.07, 48.04, 51.19 and 42.13%; the Metal3 windows centred at (800, 1600) and (800, 2000) um read 27.86% and 28.89% on a scratch reading of the same GDS"
 lvs13,19fc4e5,final,,,,,,,2842.56,signoff run --only lvs -j 4 on release run 13's final database and GDS (with the narrow fill): lvs passes 26 of 26 items in 3651 s; SIGNOFF PARTIAL as --only gives
 drc13,19fc4e5,final,,,,,0,,2842.56,"signoff run --only drc -j 10 on release run 13's final GDS with the narrow fill: drc passes 3 of 3 items in 7544 s, with the density deck (M3Fil.h) and the extra rules; SIGNOFF PARTIAL as --only gives"
+bench-burst,fc99c43,rtl,,,,,,,,"make bench on the RTL of release 1.9 (7116ba8): the twelve runs of the sign-off's bench pass; splice_reswitch_burst fails with a_prior_record_free at 2095.691 us, its sixth out event, where 22 earlier switches of the network count against 16 prior records"
+burst-noassert,fc99c43,rtl,,,,,,,,"splice_reswitch_burst on a copy of the release 1.9 RTL without a_prior_record_free: BENCH FAIL, the network's packet 8 on 0x101 (due at tick 58572) never leaves and packet 11 comes instead"
+burst-24,fc99c43,rtl,,,,,,,,"splice_reswitch_burst on a copy of the release 1.9 RTL with 24 prior records in place of 16: passes (5.14 s of CPU); trial, not a mend"
+fn20,fc99c43,rtl,,,,,,,,"signoff --only lock design bench coverage mutants with splice_reswitch_burst as the last case of the second run: bench fails on that run, coverage stops on it, mutants open and unmeasured since a run fails with no mutant on; the case then left the sign-off's bench for make bench alone"

@@ -36,6 +36,18 @@ Metal2 to Metal4 between the routes (commit 19fc4e5), and the same windows read 
 den-13), and the sign-off's drc passes 3 of 3, with the density deck and the extra rules (run
 drc13), as does its lvs, 26 of 26 (run lvs13).
 
+Release 1.9's prior records do not cover all legal input. An input keeps at most 16 earlier
+switches counting, and legal input can need more: each out event that follows a return with a
+swap onto new output PIDs takes one for each spliced entry whose output PID changed, and each
+counts for about DELAY. Case `splice_reswitch_burst` (commit fc99c43) makes six such out events
+within half a millisecond and needs 22 at the sixth. It fails on release 1.9:
+`a_prior_record_free` fires there, and without that assertion a network packet on 0x101 is held
+while due and an insertion packet goes first (runs bench-burst and burst-noassert). With 24
+records the case passes (run burst-24), but a larger fixed number is no mend, since nothing
+bounds how many such events the host makes within DELAY. A hold with no record per earlier
+switch needs state for each of the 8192 output PIDs of each input, which the design has no room
+for (`runs/reswitch-burst.rst`). The RTL is unchanged, and the fault is open.
+
 So no layout of release 1.9 has been signed off. The last layout that was signed off is release
 run 11 of commit 1d190dd (release 1.8, SIGNOFF OPEN), and the release 1.9 mend is not in it; the
 targets table below is release run 11's. On release 1.9's RTL the sign-off's lock, design, bench
@@ -293,11 +305,16 @@ Each row of `signoff/pending` gives the figure, the cause and the attempts. In s
   control) sits in a branch that no legal input is known to reach (a record moved while its
   switch is still open). So the control figure is one below release 1.8's 17. The older
   survivors change no pin (`signoff/pending`).
-- Release 1.9's load-state power, IR drop, gate-level cases and own layout checks have not run,
-  since they need its final netlist; the mend must keep partial load at or below release run
-  11's 63.2% of full, which is not yet shown.
+- Release 1.9's load-state power, IR drop, gate-level cases and own layout checks have not run on
+  release run 13's final netlist, so it is not shown that release 1.9 keeps partial load at or
+  below release run 11's 63.2% of full.
 - Each input keeps at most 16 earlier switches counting at once; a 17th is not kept
   (specification, Splicing), and the assertion `a_prior_record_free` flags it in simulation.
+  Legal input needs more: case `splice_reswitch_burst` needs 22 and fails, as the thirteenth run
+  of `make bench`; the sign-off's bench holds the other twelve, since a failing run there leaves
+  coverage and the mutants figure unmeasured (run fn20). The rules of the specification need
+  state per output PID to hold for all input (`runs/reswitch-burst.rst`), and the design has
+  none.
 - The scheduler exempts a head from the other input's hold whenever the head lies inside a
   count of its own input on its PID, while the reference model exempts it only when that count
   comes from an event before the hold's, as the specification (Splicing) says. Found by reading
@@ -359,7 +376,7 @@ layout picture) and Python 3, and the IHP SG13G2 PDK at `$PDK_ROOT/ihp-sg13g2`.
 | command | what it does |
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants; the flow through global placement with the floorplan check; the early sign-off of the placed database |
-| `make bench` | every testbench run on the RTL |
+| `make bench` | every testbench run on the RTL; it fails on its last run, `splice_reswitch_burst`, a listed miss |
 | `make flow` | synthesis through placement and the placed timing report |
 | `scripts/trace/traces.sh OUT` | pin traces of every testbench run, and `scripts/trace/compare.sh A B` to compare two such folders cycle by cycle |
 | `make checks` | the project's own checks, each printing `CHECK name PASS/FAIL` |
