@@ -159,3 +159,4 @@ bench-burst,fc99c43,rtl,,,,,,,,"make bench on the RTL of release 1.9 (7116ba8): 
 burst-noassert,fc99c43,rtl,,,,,,,,"splice_reswitch_burst on a copy of the release 1.9 RTL without a_prior_record_free: BENCH FAIL, the network's packet 8 on 0x101 (due at tick 58572) never leaves and packet 11 comes instead"
 burst-24,fc99c43,rtl,,,,,,,,"splice_reswitch_burst on a copy of the release 1.9 RTL with 24 prior records in place of 16: passes (5.14 s of CPU); trial, not a mend"
 fn20,fc99c43,rtl,,,,,,,,"signoff --only lock design bench coverage mutants with splice_reswitch_burst as the last case of the second run: bench fails on that run, coverage stops on it, mutants open and unmeasured since a run fails with no mutant on; the case then left the sign-off's bench for make bench alone"
+ci-18,fc99c43,ci,,,,,,,,"CI (.ci/run with an empty HOME, 8 threads) on a clean clone of main with case splice_reswitch_burst in make bench: 3 groups passed in 867 s; sign-off bench 17 of 17, coverage 3 of 3, mutants open at 23 of 30 as listed (the case is not in the sign-off's bench)"

@@ -48,11 +48,14 @@ bounds how many such events the host makes within DELAY. A hold with no record p
 switch needs state for each of the 8192 output PIDs of each input, which the design has no room
 for (`runs/reswitch-burst.rst`). The RTL is unchanged, and the fault is open.
 
-So no layout of release 1.9 has been signed off. The last layout that was signed off is release
-run 11 of commit 1d190dd (release 1.8, SIGNOFF OPEN), and the release 1.9 mend is not in it; the
-targets table below is release run 11's. On release 1.9's RTL the sign-off's lock, design, bench
-and coverage checks pass and mutants stay open at 23 of 30 and 16 of 20 in control (run fn19),
-the own reset and SRAM select checks pass (run rtlchecks12), and CI passes (run ci-17).
+So no layout of release 1.9 has been signed off. The last finished layout is release run 13 (RTL
+of commit 7116ba8, with the final stage of commit 19fc4e5), and the last that was signed off is
+release run 11 of commit 1d190dd (release 1.8, SIGNOFF OPEN), which does not hold release 1.9's
+prior records; neither holds a mend of the fault above, since none has been made. The targets
+table below is release run 11's. On release 1.9's RTL the sign-off's lock, design, bench and coverage
+checks pass and mutants stay open at 23 of 30 and 16 of 20 in control (run fn19), the own reset
+and SRAM select checks pass (run rtlchecks12), and CI passes (runs ci-17 and, with case
+`splice_reswitch_burst` in `make bench` only, ci-18).
 
 ## Release 1.8 (not signed off)
 
